@@ -35,16 +35,16 @@ Descriptors
 
 Every beat of the descriptor stream holds one descriptor. Bits [3:0] give its kind. Bits that the table does not name are ignored.
 
-========  ====  =====================================================================================
-Kind      Code  Fields
-========  ====  =====================================================================================
-RUN       1     [12:4] row, [21:13] start column, [30:22] length minus one, [31] row end
-BLOCK     2     [4] slice select
-ROWBLOCK  3     [12:4] row count minus one, [63:32] row-block base
-VLOAD     4     [4] target slice, [11:5] beat count minus one
-FLUSH     5     none
+========  ==========  =====================================================================================
+Kind      Code        Fields
+========  ==========  =====================================================================================
+RUN       1           [12:4] row, [21:13] start column, [30:22] length minus one, [31] row end
+BLOCK     2           [4] slice select
+ROWBLOCK  3           [12:4] row count minus one, [63:32] row-block base
+VLOAD     4           [4] target slice, [11:5] beat count minus one
+FLUSH     5           none
 unknown   0, 6 to 15
-========  ====  =====================================================================================
+========  ==========  =====================================================================================
 
 A RUN describes n = length + 1 (1 to 512) consecutive stored elements of one row of the current block, at columns start, start + 1, ... start + n - 1 of the block. Its row is counted from the start of the current row-block (0 to 511). Its values are the next n elements of the value stream. When row end is set, the row is closed after this run. The stored elements include the explicit zeros that the format pads into short gaps, so a zero element is multiplied and added like any other.
 
@@ -125,7 +125,7 @@ Errors
 
 Every code of every field has a defined beat count, so a malformed descriptor never puts the two input streams out of step.
 
-- A RUN with start + length + 1 greater than 512 (run_range), or with a row at or past the current row count (run_row), consumes its n elements from the value stream and discards them. Nothing else changes: an open row stays open.
+- A RUN with start + length + 1 greater than 512 (run_range), or with a row at or past the current row count (run_row), consumes its n elements from the value stream and discards them. Nothing else changes: an open row stays open, even when the malformed RUN names another row, and no row_change is flagged for it.
 - A RUN for another row while a row is open first closes the open row (row_change), then proceeds. So does a FLUSH or a ROWBLOCK while a row is open. The close is an empty group, with all four lanes masked, issued for the open row, so that its group sum +0 takes its place in the order above.
 - A descriptor of unknown kind carries no values and is otherwise ignored (bad_kind).
 
@@ -142,7 +142,7 @@ VLOAD while a drain is in progress                        Allowed. The slice is 
 RUN, ROWBLOCK or FLUSH while a drain is in progress       Held until the drain ends. BLOCK and VLOAD go on.
 A row closed twice, three or more cycles apart            The second row sum is added to the first result.
 A row closed twice, one or two cycles apart               The second close is held for up to two cycles, then as above. This costs up to two cycles of throughput.
-Value stream ahead of the descriptor stream               Value beats are taken while the element buffers have room, then ``s_val_tready`` stays low.
+Value stream ahead of the descriptor stream               Value beats are taken while the ingress buffers have room (at least two beats), then ``s_val_tready`` stays low.
 Value stream behind the descriptor stream                 Descriptors are taken while the descriptor queue has room, then ``s_desc_tready`` stays low. Groups wait for their values.
 ``m_res_tready`` low during a drain                        The drain stops. No beat is lost or repeated.
 Row-block without RUNs (ROWBLOCK, FLUSH)                  Drains rows of +0 and a status beat.
@@ -156,7 +156,7 @@ Reset
 
 The engine has one clock domain. ``rst_n`` low resets all of it at once: every queue and buffer is emptied, open rows are dropped, a drain in progress is abandoned, the collected flags are cleared, every row of the result block reads +0, and the current slice, row count and row-block base take their values after reset. The vector slices are undefined after a reset and must be loaded again.
 
-While ``rst_n`` is low, and at the first three rising edges of ``clk`` after it rises, ``s_val_tready``, ``s_desc_tready`` and ``m_res_tvalid`` are low. From the sixth rising edge on, both ``tready`` outputs are high while the engine has room. They fall as soon as ``rst_n`` falls, before the next edge of ``clk``, so no transfer completes at or after the edge where the reset takes effect, even when ``rst_n`` falls between edges. A transfer offered in the first cycle after ``rst_n`` rises completes once ``tready`` rises.
+While ``rst_n`` is low, and at the first three rising edges of ``clk`` after it rises, ``s_val_tready``, ``s_desc_tready`` and ``m_res_tvalid`` are low. At the fourth and fifth edges they may be either. From the sixth rising edge on, both ``tready`` outputs are high while the engine has room. They fall as soon as ``rst_n`` falls, through a path of bounded delay that is shorter than a period, so no transfer completes at or after the edge where the reset takes effect, even when ``rst_n`` falls between edges. A transfer offered in the first cycle after ``rst_n`` rises completes once ``tready`` rises.
 
 Partition boundaries
 --------------------
@@ -202,7 +202,7 @@ Port                    Dir    Width  Function
 ``prod_out_last``       out    1      The product's group closes its row
 ======================  =====  =====  ======================================================================
 
-In one cycle at most one of ``cmd_in_read``, ``cmd_in_write`` and ``cmd_in_flush`` is high. ``cmd_in_push`` and ``cmd_in_write`` are never high together, because they share ``cmd_in_data``. A push may come together with a read slot, and the top never issues a read slot for an element before the cycle after its push. The top keeps the FIFO occupancy itself and never pushes into a full FIFO. A masked lane still pops its FIFO entry, which the top pushed as an empty slot. A read of lane i addresses column ``cmd_in_column + i``, which lies in bank (column mod 4) at address {slice, column[8:2]}. A write slot writes element k of the beat into bank k at address {slice, ``cmd_in_column[8:2]``} in all four banks at once.
+Fields that a slot does not use carry no defined value, and so does the data of a masked lane. In one cycle at most one of ``cmd_in_read``, ``cmd_in_write`` and ``cmd_in_flush`` is high. ``cmd_in_push`` and ``cmd_in_write`` are never high together, because they share ``cmd_in_data``. A push may come together with a read slot, and the top never issues a read slot for an element before the cycle after its push. The top keeps the FIFO occupancy itself and never pushes into a full FIFO. A masked lane still pops its FIFO entry, which the top pushed as an empty slot. A read of lane i addresses column ``cmd_in_column + i``, which lies in bank (column mod 4) at address {slice, column[8:2]}. A write slot writes element k of the beat into bank k at address {slice, ``cmd_in_column[8:2]``} in all four banks at once.
 
 A read or flush slot on ``cmd_in_*`` in cycle t gives ``prod_out_*`` in cycle t + 10. Each SRAM sees at most one access a cycle, in slot order.
 

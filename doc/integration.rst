@@ -1,0 +1,89 @@
+Integration
+===========
+
+``spmv_top`` is delivered as one hard macro of about 314 x 207 um (first estimate). The accelerator places one for each HBM pseudo-channel pair, 32 in all. The memory fabric feeds it from the west and the NoC router takes its results on the east. Its ports and everything seen at them are defined in :doc:`interface`, and its port budgets in :ref:`top-port-budgets`. This page lists what the chip needs beyond those.
+
+Edges and pins
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 10 32
+
+   * - Edge
+     - Ports
+     - Layer
+     - Neighbour
+   * - west
+     - ``s_val_*``, ``s_desc_*``
+     - M4
+     - memory fabric
+   * - east
+     - ``m_res_*``
+     - M4
+     - NoC router
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+     - clock, reset and test
+   * - north
+     - none
+     -
+     -
+
+The engine routes signals on M2 to M7 and its power on M8 and M9, so no chip-level wire crosses it. Each signal port has a buffer inside the macro. The constraints take each input as driven by a ``BUFx2_ASAP7_75t_L`` and each output as loading 3 fF, and the chip's drivers and loads must be no worse.
+
+Clock
+-----
+
+``clk`` is the only clock. It runs at 800 MHz in functional mode and at up to 100 MHz in scan shift, and the constraints take a 50% duty cycle. No clock is generated inside the macro apart from the outputs of its clock gates. The Liberty views carry the macro's clock insertion delay, against which the chip balances its own tree. The port budgets count from the mean clock arrival at the engine's registers.
+
+Reset
+-----
+
+``rst_n`` is active low and may be asserted at any time, with no timing relation to ``clk``. It is released inside through a two-stage synchronizer, and its rising edge needs no timing relation either. All flip-flops except the synchronizer's are reset synchronously, so ``clk`` must run while the reset takes effect. A low pulse of at least one ``clk`` period, followed by three rising edges of ``clk``, resets the whole engine. ``rst_n`` must be held high in scan shift.
+
+Scan
+----
+
+The engine has full scan in twelve chains, from ``scan_in[i]`` to ``scan_out[i]``, assigned to levels as :doc:`interface` states. To shift, ``scan_en`` is held high and ``clk`` runs at up to 100 MHz. All flip-flops then take their scan inputs and all clock gates are open. The scan ports have 2.0 ns of budget on each side in shift mode. Capture uses the functional mode with ``scan_en`` low. The two synchronizer flip-flops are on no chain. Chain lengths come from scan insertion and have not been measured yet.
+
+Power
+-----
+
+The engine has one supply, with ``VDD`` and ``VSS`` pins on its M9 straps over the whole macro. It has no power domains and no level shifters.
+
+The specification's static IR-drop limit of 3% per rail is used up inside the engine, as 2.2% from its M9 pins to the partitions and 0.8% inside each partition. The drop is judged from the M9 pins at the power of the workload run at the typical corner (TT, 0.7 V). The chip grid's own drop to those pins is therefore outside the engine's budget. At the first estimate the engine draws 113 mW, about 162 mA on each rail, of which the 20 SRAMs take 60 mW at the 3 mW assumed for each.
+
+Hand-off views
+--------------
+
+``make views LEVEL=spmv_top`` builds the views of the top from its routed database into ``build/spmv_top/views/``, after the partitions' own views. The same target builds the views of each stepping from that stepping's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - View
+     - Content
+     - Corners or modes
+   * - GDS
+     - merged layout of the top and its partitions
+     -
+   * - LEF
+     - abstract with pins, obstructions and supply pins on M9
+     -
+   * - Liberty
+     - timing model of the ports
+     - slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V, 25 C), fast (FF, 0.77 V, 0 C)
+   * - Netlist
+     - Verilog of the routed design
+     -
+   * - SPEF
+     - extracted parasitics
+     - one set, as the PDK has one RC corner
+   * - SDC
+     - clocks and port budgets
+     - ``func``, ``shift``
+
+The two SRAM macros of the PDK, ``fakeram_256x64`` and ``fakeregfile_128x64``, are abstract models. They have a LEF and a typical Liberty view only, and the GDS holds no layout for them. Timing inside the engine through an SRAM at the slow and fast corners, the hold closure at their inputs, and all power figures rest on that typical view and on the 3 mW taken for each macro, and are estimates. The port arcs of the engine's own Liberty views do not pass through an SRAM.

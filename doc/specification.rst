@@ -1,0 +1,603 @@
+Specification
+=============
+
+Sapphire-SPMV computes y = A x in IEEE 754 binary64 for a sparse matrix A stored in the two-level blocked format of the BVCSR SpMV paper (sections "BVCSR storage format" and "Implementation on FPGA"), with 512 x 512 blocks. One engine serves one HBM pseudo-channel pair, and the accelerator carries 32 engines. The engine takes matrix values and vector slices on a 256-bit stream and run descriptors on a 128-bit stream, and returns each finished 512-row result block on a 256-bit stream. At peak it takes one value beat, four stored elements, in each cycle of the 800 MHz clock, which is 3.2 x 10^9 elements or 25.6 GB/s of values.
+
+Everything that is seen at the ports of the engine and of its partitions, including the descriptor layout, the arithmetic and the order of the additions, is defined in :doc:`interface`. This manual describes how the engine is built and the budgets that its levels are closed against.
+
+The engine is built in the ASAP7 PDK as three levels. ``spmv_lane`` is hardened once and placed four times (``u_lane0`` to ``u_lane3``), ``spmv_reduce`` is hardened and placed once (``u_reduce``), and ``spmv_top`` holds them together with the ingress, the run expander and the port buffers. There is one clock, ``clk``, and one reset, ``rst_n``. The sign-off modes are ``func`` (``clk`` at 1.25 ns) and ``shift`` (``clk`` at 10 ns, ``scan_en`` high). Setup is signed off at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation, and hold at the slow and the fast (FF) corners.
+
+No layout has been built yet. Sizes, delays, currents and instance counts below are first estimates, derived from the cell counts that the requirements estimate and from the PDK's cell and macro data, and each will be replaced by the figure of the run that measures it. Figures that rest on the SRAM macros are estimates in any case, because both macros have only a typical Liberty view.
+
+Targets
+-------
+
+The following targets apply at each level unless the table names one. The B stepping is the hold and transition ECO described in `B-stepping ECO`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - Clock
+     - ``clk`` at 800 MHz in ``func`` and 100 MHz in ``shift``, no other clock
+   * - Setup uncertainty
+     - 35 ps
+   * - Hold uncertainty
+     - 5 ps in the A stepping, 10 ps in the B stepping
+   * - Maximum transition, signal nets
+     - 150 ps in the A stepping, 100 ps in the B stepping
+   * - Maximum transition, clock nets
+     - 80 ps in both steppings
+   * - Utilization
+     - 56% starting figure in every partition
+   * - Channels between partitions
+     - at most 10 um wide
+   * - Routing layers
+     - M2 to M6 in the partitions, M2 to M7 at the top, M8 and M9 for power
+   * - Threshold voltage mix
+     - SLVT on at most 28% of the cells of a level, LVT unrestricted
+   * - Static IR drop
+     - 3% per rail in all, split as 2.2% for the top and 0.8% for each partition, with each SRAM taken as 3 mW
+   * - Hold buffers
+     - under 8% of the standard-cell area of a level after the ECO
+   * - ECO changes
+     - at most 4% of the instances of a level added, resized or swapped in threshold voltage
+
+Data flow
+---------
+
+A group is up to four consecutive elements of one run, one element for each lane. The top decodes descriptors ahead of the run expander and tells the value realigner what each coming value beat holds. The realigner keeps a window of two value beats and an element offset. For each group of a decoded run it takes the four elements at the offset, pushes one element (or an empty slot for a masked lane) into the element FIFO of each lane, and moves the offset on by the number of elements in the group. Because a block's values and each vector slice start on a new beat, the realigner drops the rest of the current beat at those points.
+
+The run expander issues at most one group a cycle. A read slot carries the group's first column c, the lane mask and a tag with the row, the row-end flag and the slice select. Lane i pops its element and multiplies it by x[c + i], read from its own copy of the slice. The reduce adds the four products into a group sum, accumulates the group sums of each row, and adds each closed row sum into the result block. A run of n elements therefore takes ceil(n/4) cycles, and one group is issued a cycle while elements and descriptors keep up.
+
+The lanes form two chains, ``u_lane0`` to ``u_lane1`` in the north row and ``u_lane2`` to ``u_lane3`` in the south row. The top keeps one copy of its issue register beside the first lane of each chain. The first lane registers the command bus and passes it to the second lane one cycle later. It also passes its product to the second lane, which registers it once more (``prod_fwd_*``) to align it with its own product, and both reach the reduce in the same cycle. The last lane of each chain leaves its copy outputs open, and the first lane of each chain has its product inputs tied off at the top. The flip-flops behind those ports do no work in that position (2 x 284 command bits and 2 x 67 product bits, about 700 in all), which is the price of hardening one lane for all four positions.
+
+Pipeline
+~~~~~~~~
+
+Every FP64 adder takes three cycles. The accumulator sends group j of a row to partial sum j mod 3, and a partial sum is therefore reused no sooner than three groups later. A partial sum is reusable three cycles after its group enters, which meets one group a cycle, and it waits in its register when the next group of the same partial sum comes later. This loop is fixed at three cycles and is never deepened, because the merge is built around three interleaved partial sums.
+
+.. list-table:: Stages (planned)
+   :header-rows: 1
+   :widths: 55 15 15
+
+   * - Stage
+     - Level
+     - Cycles
+   * - Ingress skid buffers, descriptor decoder, descriptor queue, value realigner
+     - top
+     - 3
+   * - Run expander and issue register
+     - top
+     - 1
+   * - Lane input register, element FIFO pop, SRAM address
+     - lane
+     - 2
+   * - SRAM read, bank select register
+     - lane
+     - 2
+   * - FP64 multiplier
+     - lane
+     - 5
+   * - Product register
+     - lane
+     - 1
+   * - Chain hop (second lane of a chain, and ``prod_fwd_*`` of the first)
+     - lane
+     - 1
+   * - Adder tree, two levels of FP64 adders
+     - reduce
+     - 6
+   * - Row accumulator, three interleaved partial sums
+     - reduce
+     - 3 a loop
+   * - Row merge, two FP64 adds
+     - reduce
+     - 7
+   * - Result update (read, FP64 add, write)
+     - reduce
+     - 5
+
+The lane stages add up to the fixed latency of 10 cycles from a read slot to its product. Nothing from the lane input register to the result write stalls.
+
+The table below follows a single-group row through an empty pipeline. Cycle 0 is the cycle in which its RUN descriptor and its value beat are accepted. A row of g groups from one RUN closes g - 1 cycles later.
+
+.. list-table:: Latency of one row (planned)
+   :header-rows: 1
+   :widths: 65 15
+
+   * - Point
+     - Cycle
+   * - Descriptor and value beat accepted
+     - 0
+   * - Read slot on ``cmd_in_*`` of ``u_lane0`` and ``u_lane2``
+     - 4
+   * - Read slot on ``cmd_in_*`` of ``u_lane1`` and ``u_lane3``
+     - 5
+   * - Products on ``prod_out_*`` of ``u_lane0`` and ``u_lane2``
+     - 14
+   * - All four products on ``prod_in_*`` of ``u_reduce``
+     - 15
+   * - Group sum
+     - 21
+   * - Partial sum
+     - 24
+   * - Row sum
+     - 31
+   * - Result row written
+     - 36
+
+A FLUSH slot follows the groups through the same stages. When it is issued in cycle f, the last row of the row-block is written by cycle f + 32, and the drain starts then. The drain's read takes three cycles. The first result beat is offered in about cycle f + 35 and the status beat ceil(rows/4) cycles after it. For a full row-block of 512 rows the engine issues no group for about 165 cycles, from the FLUSH slot until the cycle after ``drain_done``. These figures are planned and will be replaced by the cycle counts of the testbench.
+
+Flow control
+------------
+
+The top makes all flow-control decisions on the input side, so no ready signal crosses a partition boundary there. The top counts the occupancy of the element FIFOs itself, because it issues both the pushes and the pops, and it never pushes into a full FIFO. From the lane input register to the result write the pipeline has a fixed latency, and the lanes and the reduce do not hold their input.
+
+The element FIFO (parameter ``ELEMENT_FIFO_DEPTH``) lets the value stream run ahead of the issue of groups, which waits for descriptors and, during a drain, for ``drain_done``. Peak rate does not depend on its depth, because the top's count has no round trip. A vector beat waits at the realigner until the run expander reaches its load marker, and is then issued as a write slot in the command stream. Because a write slot passes the same lane stages as a read slot, each SRAM sees at most one access a cycle, in issue order.
+
+The holds are listed below. Each is released by the condition in the last column and by nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 30 28
+
+   * - Condition
+     - Decided by
+     - Held
+     - Released when
+   * - Element FIFO of the lanes full (top's count)
+     - top
+     - New groups at the realigner, then ``s_val_tready``
+     - A read slot pops an entry
+   * - Descriptor queue full
+     - top
+     - ``s_desc_tready``
+     - The expander takes a descriptor
+   * - Elements of the next group not yet pushed
+     - top
+     - Issue of that group
+     - The push has been made one cycle earlier
+   * - Vector beat at the realigner before its load marker
+     - top
+     - The beat, and the value stream behind it
+     - The expander reaches the marker
+   * - FLUSH issued and ``drain_done`` not yet seen
+     - top
+     - Read slots, FLUSH and ROWBLOCK
+     - ``drain_done`` (BLOCK and VLOAD proceed meanwhile)
+   * - Close of a row one or two cycles after the previous close of the same row
+     - top
+     - That read slot, for up to two cycles
+     - Three cycles have passed since the previous close
+   * - ``m_res_tready`` low during a drain
+     - reduce
+     - The output register and the drain's reads
+     - ``m_res_tready`` high
+
+A row may stay open across a BLOCK descriptor, because a block row can span several blocks, and the accumulator carries it with no bubble. The result update forwards its adder's output to a second close of the same row three or more cycles later. A stream whose rows rise within each block closes a row twice only across a block boundary, which is why the throughput figure is measured within blocks.
+
+``m_res_tready`` is the one ready signal that crosses a partition boundary. It passes the top's port buffer in the east strip and enters ``u_reduce`` without a register, where it enables the output register and pops the output buffer. The drain requests a read only while the output buffer has room for all beats requested and not yet sent. That count leaves out the pop of the current cycle, so ``m_res_tready`` never reaches the read request. With a read of three cycles, four entries cover the reads in flight and the one cycle that the count lags, and a drain runs at one beat a cycle.
+
+The descriptor decoder keeps the two input streams in step whatever a descriptor holds. A malformed RUN becomes a discard slot that consumes its elements from the value stream, an unknown kind consumes nothing, and a row change without row end issues an empty close slot for the open row. The decoder collects the error flags of a row-block and hands them to the reduce with the FLUSH on ``flush_errors``, together with ``flush_base`` and ``flush_count``, which stay stable until ``drain_done``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 14 14 30
+
+   * - Level
+     - Macro
+     - Count
+     - Words x bits
+     - Ports
+     - Banking and address
+   * - ``spmv_lane``
+     - ``fakeram_256x64``
+     - 4 a lane
+     - 256 x 64
+     - one read or write
+     - column c in bank c mod 4, address {slice, c[8:2]}
+   * - ``spmv_reduce``
+     - ``fakeregfile_128x64``
+     - 4
+     - 128 x 64
+     - one read, one write
+     - row r in bank r mod 4, address r[8:2]
+
+Each lane holds two 512-entry vector slices in its four SRAMs. A read slot uses one bank in each lane, the bank of column c + i in lane i. A write slot for vector beat j writes x[4j + k] into bank k at {slice, j} in all four banks of all four lanes at once. One load beat thus writes all 16 lane SRAMs, and a 512-entry slice loads in 128 cycles. The two slices let a block reuse a resident slice without a reload. They cannot hide a load, because values and vectors come on one stream. The SRAM wrapper asserts that no cycle requests both a read and a write. The macro's output after a write is unknown and is never used.
+
+The reduce holds the 512-row result block in its four two-port SRAMs, with the write mask tied to all ones. A closed row is read, added to its row sum and written back within the five cycles of the result update. A 512-bit register records which rows have been written since the last drain. An unwritten row reads as +0 in the update and in the drain, so no clearing pass is needed after a reset or a drain. The update does not rely on the macro's behaviour when one address is read and written in the same cycle, because a second close of a row is either held or served by the forward path. A drain reads row 4b + k from bank k at address b in all four banks at once, which is one 256-bit result beat a cycle, and ends with the status beat. The drain and the update do not read in the same cycle, since no read slot is issued during a drain.
+
+Both macros have only a typical Liberty view. Sign-off derates their delays by 10% instead of 5%. The view gives 218 ps from clock to read data and 50 ps of setup and hold on all inputs, the same at all corners, before derating. Timing and power that rest on these figures are estimates.
+
+Each macro, clock gate and synchronizer stands behind a wrapper module.
+
+Partitions and floorplan
+------------------------
+
+Region sizes
+~~~~~~~~~~~~
+
+A region is sized so that its standard cells and macros fill 56% of its core. The first estimate takes 0.15 um2 a cell at the cell counts of the requirements. The floorplan script repeats the calculation from the synthesized cell area, with the scan flip-flops that replace the plain ones, and rounds to 2.16 um in y (eight rows and 45 M4 tracks) and 0.432 um in x. Each partition's die is its core plus 1.08 um on each side.
+
+The lane's height is set by its SRAM columns. Two ``fakeram_256x64`` (16.72 x 42.0 um) stand one above the other on a south strip of 9.72 um, which gives 93.72 um, rounded to a core height of 95.04 um. The reduce and the top's strips take the height of two lanes and the channel between them.
+
+.. list-table:: Region sizes (first estimate)
+   :header-rows: 1
+   :widths: 22 24 14 20
+
+   * - Region
+     - Content (um2)
+     - Core (um)
+     - Die or region (um)
+   * - ``spmv_lane``
+     - 22,000 x 0.15 = 3,300 cells, 4 x 702.2 = 2,809 macros
+     - 116.2 x 95.0
+     - 118.4 x 97.2
+   * - ``spmv_reduce``
+     - 20,000 x 0.15 = 3,000 cells, 4 x 280.9 = 1,124 macros
+     - 38.4 x 197.2
+     - 40.6 x 199.4
+   * - West strip of the top
+     - 10,000 x 0.15 = 1,500 cells
+     -
+     - 14.0 x 199.4
+   * - East strip of the top
+     - 259 port buffers, the ``m_res_tvalid`` reset gate
+     -
+     - 8.0 x 199.4
+   * - South margin of the top
+     - clock, reset and scan port buffers, clock root, repeaters
+     -
+     - 314.4 x 8.0
+   * - ``spmv_top``
+     -
+     -
+     - 314.4 x 207.4 (1.52:1)
+
+The lane's core width is 6,109 / 0.56 / 95.04 = 114.8 um before taps and 116.2 um with them. The reduce's is 4,124 / 0.56 / 197.2 = 37.3 um, 38.4 um with taps. The top's own cells need 1,500 / 0.56 / 199.4 = 13.4 um of west strip, which is rounded up to 14 um. The top's width is 14 + 5 + 118.4 + 5 + 118.4 + 5 + 40.6 + 8 = 314.4 um and its height 8 + 97.2 + 5 + 97.2 = 207.4 um.
+
+The placement check of the top counts the partitions as macros and will report about 85% utilization at the first estimate ((1,500 + 4 x 11,506 + 8,098) / 65,200). The 56% applies to the partitions and to the west strip.
+
+The limits in ``signoff/`` plan 44,000 cells for a lane, 40,000 for the reduce and 20,000 for the top, twice the estimates (see `Size`_). At those counts the lane, whose height is fixed by its SRAM columns, grows to 181 x 97 um and the top to 480 x 207 um (2.3:1). With all levels growing alike, the outline passes 1.6:1 once a lane passes about 25,000 cells. From there the lane is made taller, with logic rows above its SRAM columns, to keep the top near 1.5:1.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The lanes form two rows of two, with the reduce as a column on the east side. North is up in the sketch, which is not to scale. Coordinates are in um at the first estimate.
+
+::
+
+   207.4 +----+--+-----------+--+-----------+--+------+----+
+         |    |  |  u_lane0  |  |  u_lane1  |  |      |    |
+         |    |  |   (R0)    |  |   (R0)    |  |      |    |
+   110.2 |    |  +-----------+  +-----------+  |u_re- |    |
+         |west|      row channel               |duce  |east|
+   105.2 |    |  +-----------+  +-----------+  |      |    |
+         |    |  |  u_lane2  |  |  u_lane3  |  |      |    |
+         |    |  |   (MX)    |  |   (MX)    |  |      |    |
+     8.0 +----+--+-----------+--+-----------+--+------+----+
+         |                  south margin                   |
+     0.0 +-------------------------------------------------+
+         0   14 19        137.4 142.4     260.7 265.7  306.4 314.4
+
+The south lanes are mirrored about the x axis (MX), so the clock, reset and scan pins of all four lanes face the row channel. The top routes over a partition only on M7, which runs north and south. All other top-level wires run in a channel, in a strip or in the south margin.
+
+Channels carry wires only. A hard placement blockage covers each of them, because rows that short beside a macro get no taps. They are 5 um wide, against the limit of 10 um. The widest need is the center channel, which carries the lane clock branch and the 32 reset, scan and lane-number wires of the four lanes. At the M5 pitch of 0.048 um, 32 wires take about 1.5 um, and the double-width clock wire and the keep-out at the partition edges take the rest. All top-level cells, clock buffers included, are placed in the west strip, the east strip or the south margin. Each row segment there gets a tap, which keeps all cells within 30 um of one.
+
+No top-level signal runs unbuffered for more than about 160 um. At the PDK's resistance and capacitance for M6 (11.9 ohm and 0.176 fF an um) and M7 (12.5 ohm and 0.147 fF an um), 160 um is about 1.9 kohm and 25 fF, an Elmore delay of about 30 ps and a wire transition of about 70 ps, which meets the 100 ps of the B stepping. Signals between the west strip and the reduce (``flush_*``, ``drain_done``, and the reduce's reset and scan) therefore run along the south margin, where repeaters can stand, and enter the reduce on its south edge. The synchronized reset that gates ``m_res_tvalid`` reaches the east strip the same way.
+
+Pin sides
+~~~~~~~~~
+
+The top's pins are listed with their edges in :doc:`interface`. East and west pins are on M4, south pins on M5. Partition pins face the neighbour they connect to, at the same heights, and each boundary wire crosses its channel straight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 10 60
+
+   * - Level
+     - Edge (R0)
+     - Layer
+     - Ports
+   * - ``spmv_lane``
+     - west
+     - M4
+     - ``cmd_in_*``, ``prod_in_*``
+   * - ``spmv_lane``
+     - east
+     - M4
+     - ``cmd_out_*`` and ``prod_fwd_*`` at the heights of their inputs, ``prod_out_*``
+   * - ``spmv_lane``
+     - south, middle
+     - M3
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``lane_id``
+   * - ``spmv_reduce``
+     - west
+     - M4
+     - ``prod_in_*`` at the heights of ``u_lane1`` and ``u_lane3`` products, ``clk`` at the height of the row channel
+   * - ``spmv_reduce``
+     - south
+     - M3
+     - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``flush_*``, ``drain_done``
+   * - ``spmv_reduce``
+     - east
+     - M4
+     - ``m_res_*``, above and below the SRAM stack
+
+A lane has 351 signal pins on its west edge and 429 on its east edge. At four M4 tracks a pin (0.192 um), 429 pins take 82 um of the 95 um core height.
+
+Partition floorplans
+~~~~~~~~~~~~~~~~~~~~
+
+In the lane, a west strip of 15.12 um holds the input registers next to the input pins. The four SRAMs stand in two columns of two east of it. The west column is mirrored (MY) so that the pin edges of both columns face a logic channel of 18.14 um, which holds the element FIFO and the SRAM interface. The columns stand on a south strip of 9.72 um for the clock, reset and scan logic. The FP64 multiplier and the output registers fill the east half. The west strip and the channel are wider than 14 um plus the macro halo (1.08 um), so their rows get taps. The command bus is registered in the west strip and repeated across the lane to the copy registers at the east edge.
+
+In the reduce, the four SRAMs stand in one stack in the middle of the east side, with their pins facing west. The adder tree adds the north pair of products (``u_lane1``) and the south pair (``u_lane3``) near their pins and makes the final add in the middle. The accumulator, the merge and the result update stand west of the SRAM pins, and the drain and output buffer at the east edge above and below the stack.
+
+Hold buffers are needed at the SRAM inputs and at the partition input pins. A band of 3 um along each SRAM pin edge and along the input pins of the lane is kept at a placement density of at most 35%, for the hold buffers of the A stepping and for the B-stepping ECO. The reduce keeps the same band west of its SRAM stack and along its west and south pins.
+
+Power grid
+~~~~~~~~~~
+
+The partitions have rails on M1 and M2 and straps on M5 and M6, and their M6 straps are their supply pins. M5 straps cross each SRAM to reach its supply rails on M4. The top carries power on M8 and M9 over the whole die, connects down through M7 to the partitions' M6 pins, and feeds the rails of its strips and margin the same way. The strap pitch is set by the IR-drop budget in `Power and IR drop`_.
+
+Clocking, reset and test
+------------------------
+
+``clk`` enters on the south edge. Its root buffers stand in the south margin. Each partition clock pin gets a separate branch, which the top balances against that partition's insertion delay. The branch to the lanes runs north in the center channel to the row channel, then west and east along it to the pins of ``u_lane0`` and ``u_lane2`` and of ``u_lane1`` and ``u_lane3``, which face each other across the channel. The branch to the reduce runs north in the channel west of the reduce to its clock pin at the height of the row channel. A lane branch is about 160 um without a buffer, 1.9 kohm and 29 fF with two clock pins at minimum width, and about 75 ps of wire transition. These wires therefore use double width and double spacing, which halves the resistance for about 20% more capacitance and brings the transition to about 60 ps with the driver, under the 80 ps limit for clock nets. The top's own tree serves the west strip from the south margin.
+
+Each partition builds its tree from its clock pin, and sign-off holds the registers on its port paths near its mean clock arrival.
+
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the west strip. Its flip-flops have an asynchronous clear and stay out of the scan chains. Its output is registered once more, in the top and inside each partition, and the other flip-flops use that registered reset synchronously, because the ASAP7 scan flip-flops have no asynchronous reset. The logic behind the ports is therefore reset at the second rising edge after ``rst_n`` falls, at the earliest. Both ``tready`` outputs and ``m_res_tvalid`` are gated by the synchronizer's output directly, so they are low at the ports before that edge. The bound on this path is given in `Timing budgets`_.
+
+Scan is full scan with SDFH flip-flops, inserted after the floorplan and stitched by location after global placement. There are twelve chains, two in each partition and two in the top's own logic, assigned to ports as :doc:`interface` states. Chains within a level are balanced in length. The clock gates are ICG cells whose test enable is ``scan_en``, so all gates are open while shifting. They gate the element FIFO entries, the pipeline stages behind valid bits, the SRAM interface registers and the command and beat bus registers.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the registers of the level and do not depend on insertion delay.
+
+.. _top-port-budgets:
+
+Top ports
+~~~~~~~~~
+
+The top's port budgets are the requirements'. Inputs are taken as driven by a ``BUFx2_ASAP7_75t_L`` and outputs as loaded with 3 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 14 30
+
+   * - Ports
+     - Mode
+     - Maximum (ps)
+     - Minimum (ps)
+     - Left inside the top
+   * - ``s_val_*``, ``s_desc_*`` (inputs and ``tready``)
+     - ``func``
+     - 500
+     - 0
+     - 1,250 - 500 - 35 = 715 ps
+   * - ``m_res_*`` (outputs and ``m_res_tready``)
+     - ``func``
+     - 560
+     - 0
+     - 1,250 - 560 - 35 = 655 ps, split with ``u_reduce``
+   * - ``scan_in``, ``scan_out``
+     - ``shift``
+     - 2,000
+     - 0
+     - 10,000 - 2,000 - 35 = 7,965 ps
+
+In ``func`` the scan ports keep the stream budget, so that no path is left untimed.
+
+All paths from ``rst_n`` have a maximum delay of one period less the setup uncertainty, 1,215 ps, and no hold check. At the three gated ports the output budget counts inside that bound, which leaves 715 ps from ``rst_n`` to ``s_val_tready`` and ``s_desc_tready`` and 655 ps to ``m_res_tvalid``. A ``tready`` output is thus low at the source before the second edge after ``rst_n`` falls, which is the first edge at which the logic behind it can be reset. The longest of these paths runs from the synchronizer in the west strip along the south margin to the east strip, about 300 um with repeaters, against 655 ps.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition port is driven by a flip-flop and captured by a flip-flop, except the result stream of the reduce. Each side of a boundary therefore gets half the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Ports
+     - Input max (ps)
+     - Input min (ps)
+     - Output max (ps)
+     - Output min (ps)
+   * - Lane and reduce ports between levels, ``rst_n`` included
+     - 625
+     - 20
+     - 625
+     - -15
+   * - ``m_res_tdata``, ``m_res_tvalid``, ``m_res_tlast`` of ``u_reduce``
+     -
+     -
+     - 700
+     - 0
+   * - ``m_res_tready`` of ``u_reduce``
+     - 700
+     - 0
+     -
+     -
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - 2,500
+     - 0
+     - 2,500
+     - 0
+
+The maximum delays follow from the period. A 625 ps budget leaves 1,250 - 35 - 625 = 590 ps inside each partition. On a boundary both sides then use at most 590 + 590 = 1,180 ps of the 1,215 ps that flat timing allows, and the remaining 35 ps covers the wire across the 5 um channel and the offset between the two partitions' port registers.
+
+The minimum delays follow from the earliest change at a partition output. The earliest clock-to-output of a port flip-flop and its buffer at FF is about 34 ps. Less 5% derate (2 ps), 5 ps of variation on the launching tree and 5 ps of hold uncertainty, that leaves about 20 ps. An input may assume that its data changes no earlier than 20 ps after the mean clock arrival, and each output must keep that. The output minimum of -15 ps, with the launching partition's own 5 ps of hold uncertainty, makes its timing check prove the 20 ps wherever its port registers stand in its tree. Hold at the capturing register is fixed inside the capturing partition, next to its pins, where the placement bands are kept. About 1,600 bits cross a partition boundary flop to flop (4 x 284 command bits, 2 x 67 lane products, 276 product bits into the reduce, 45 flush bits, ``drain_done`` and five resets), and flat timing across the hierarchy at FF checks all of them with the actual clock arrivals.
+
+In ``func`` the scan ports of a partition keep the boundary budget of 625 ps. In ``shift`` they take the top's 2,000 ps and 500 ps more for the top's buffers on the way to the south pins.
+
+The result stream of the reduce passes the top's port buffers with no flip-flop between. Its budget at the reduce is the top's 560 ps plus 140 ps for the buffers, the ``m_res_tvalid`` reset gate and the east strip.
+
+.. list-table:: ``m_res_tready`` path, from the mean clock edge (ps)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Segment
+     - Budget
+   * - Sink's share (top input delay)
+     - 560
+   * - Top port buffer and east-strip wire to the ``u_reduce`` pin
+     - 140
+   * - ``u_reduce``: fanout to the output buffer pointers and the output register enable, setup
+     - 515
+   * - Setup uncertainty
+     - 35
+   * - Period
+     - 1,250
+
+Inside the reduce, ``m_res_tready`` reaches about 260 output-register enables and the buffer's read pointer. A fanout tree of four levels of about 30 ps, a multiplexer of about 40 ps and a setup of about 25 ps come to about 185 ps at SS (first estimate), against 515 ps. Because the drain's read request does not depend on ``m_res_tready``, this path ends at the output stage.
+
+SRAM paths
+~~~~~~~~~~
+
+With 10% derate the SRAM's clock-to-output becomes 240 ps, which leaves 1,250 - 35 - 240 = 975 ps for the bank select and the setup of the next register. Its hold requirement of 50 ps is the largest in the design. A register at FF changes its output about 30 ps after the clock (28 ps with early derate). Each SRAM address, data and enable input therefore needs about 27 ps of added delay in the A stepping and 32 ps in the B stepping. That is one or two hold cells, since ``HB4xp67_ASAP7_75t_L`` gives about 30 ps at FF. These figures rest on the typical-only view and are estimates.
+
+Power and IR drop
+-----------------
+
+The static IR-drop limit of 3% per rail is divided between the levels, because their drops add. The top takes 2.2% from its M9 pins to the partitions' M6 pins, and each partition takes 0.8% from its M6 pins to its cells. Sign-off judges the drop at the power of the workload run at the typical corner (TT, 0.7 V), which makes the shares 15.4 mV and 5.6 mV, and takes each SRAM as 3 mW.
+
+The first power estimate takes 0.45 uW a cell at 800 MHz and 0.7 V. That is about 2 fF switched a cell at an activity of 0.2 (0.16 uW), plus about 3 fF switched in each cycle for the clock pin of each flip-flop and its share of the tree, with flip-flops taken as a quarter of the cells (0.29 uW). It will be replaced by the power of the workload run.
+
+.. list-table:: Current and grid resistance (first estimate)
+   :header-rows: 1
+   :widths: 24 14 12 12 12 12 14
+
+   * - Level
+     - Cells
+     - Logic (mW)
+     - SRAMs (mW)
+     - Current (mA)
+     - Drop limit (mV)
+     - Grid resistance (ohm)
+   * - ``spmv_lane``
+     - 22,000
+     - 9.9
+     - 12
+     - 31.3
+     - 5.6
+     - 0.18
+   * - ``spmv_reduce``
+     - 20,000
+     - 9.0
+     - 12
+     - 30.0
+     - 5.6
+     - 0.19
+   * - ``spmv_top``, own cells
+     - 10,000
+     - 4.5
+     - 0
+     - 6.4
+     -
+     -
+   * - ``spmv_top``, whole engine
+     -
+     - 53.1
+     - 60
+     - 161.6
+     - 15.4
+     - 0.095
+
+The grid resistance is the effective resistance from a level's supply pins to its worst cell that the drop limit allows at that current. Each SRAM draws 3 mW / 0.7 V = 4.3 mA at one spot, which the M5 straps over the macros carry to the M6 pins. At the cell counts planned in the limits the logic power doubles, and the currents rise to about 45 mA a lane, 43 mA for the reduce and 237 mA for the engine.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 22 22 24
+
+   * - Level
+     - Copies
+     - Estimate of the requirements
+     - Planned in the limits
+     - Accepted by the size check
+   * - ``spmv_lane``
+     - 4
+     - 22,000
+     - 44,000
+     - 66,000
+   * - ``spmv_reduce``
+     - 1
+     - 20,000
+     - 40,000
+     - 60,000
+   * - ``spmv_top`` (own cells)
+     - 1
+     - 10,000
+     - 20,000
+     - 30,000
+   * - Placed in all
+     -
+     - 118,000
+     - 236,000
+     -
+
+The lane is mostly the FP64 multiplier and the element FIFO. The reduce holds seven FP64 adders: three in the tree, one in the accumulator, two in the merge and one in the result update. The top holds the skid buffers, the decoder, the realigner's two-beat window, the expander and two copies of the issue register. The size check of sign-off accepts a synthesized level of up to 1.5 times its planned count.
+
+``ELEMENT_FIFO_DEPTH`` is 16 for the first synthesis. It is then set, within 8 to 24, to the depth that brings the placed total of four lanes, the reduce and the top nearest 118,000 cells. One entry is 64 flip-flops and about 64 cells of read multiplexer in each lane. It moves the placed total by about 4 x 130 = 520 cells, and the whole range of 8 to 24 by about 8,300. Region sizes are then derived again from the measured cell area.
+
+B-stepping ECO
+--------------
+
+First-silicon correlation at the fast corner raises the hold uncertainty to 10 ps and lowers the signal transition limit to 100 ps for the B stepping. Both steppings are delivered and the function is unchanged. The ECO is a script for each level that runs on the frozen A database. It may add, resize or swap the threshold voltage of at most 4% of the instances of a level and may move other standard cells locally. The clock tree, the SRAM placement and the flip-flop placement are frozen. Setup must stay at zero negative slack at the slow corner, and the SLVT cap and the hold-buffer limit still apply. Each level's ECO comes with an equivalence proof against the frozen netlist and a count of cells added and resized.
+
+Without margins in A, the B stepping would touch three groups in a lane: the SRAM inputs padded to just meet hold in A (4 x 74 = 296), the lane's flop-captured inputs (351) and the nets of the command copy bus across the lane, at about 137 ps (284). Of these 931, about 820 would need a change. That is 3.7% of 22,000 cells against the 880 (4%) allowed, with 60 instances left for everything else. The reduce (4 x 80 = 320 SRAM inputs and 322 flop-captured inputs, against 800) and the top (386 stream input bits against 400) have the same exposure.
+
+.. list-table:: ECO limit (first estimate)
+   :header-rows: 1
+   :widths: 25 20 15 40
+
+   * - Level
+     - Instances
+     - 4%
+     - Changes without margins in A
+   * - ``spmv_lane``
+     - 22,004
+     - 880
+     - about 820
+   * - ``spmv_reduce``
+     - 20,004
+     - 800
+     - up to 642
+   * - ``spmv_top``
+     - 10,005
+     - 400
+     - up to 386
+
+The A stepping is therefore closed with margins at those places.
+
+- Hold is repaired against 10 ps of uncertainty at the SRAM inputs, the flop-captured partition inputs and the top's input ports, where A requires 5 ps.
+- Signal transition is repaired to 100 ps on the command copy bus, on all nets to or from partition ports and on all top-level nets, where A allows 150 ps.
+- The 3 um bands at 35% density along the SRAM pin edges and the input pins keep room for the ECO's cells next to the flip-flops and macros, which it cannot move.
+
+The B ECO then covers the internal paths whose hold slack lies between 0 and 5 ps in A and the internal nets between 100 and 150 ps. A trial of the ECO on the first routed databases counts the changes at each level. Where a level comes near 4%, the A margins are widened there before A is frozen.
+
+The hold buffers of both steppings fit the 8% limit at the first estimate. In a lane, 296 SRAM inputs at about 0.16 um2 of hold cells each and 351 inputs at about 0.07 um2 come to about 72 um2, 2.2% of 3,300 um2.
+
+Throughput
+----------
+
+The engine issues one group in each cycle in which elements and descriptors are available. A stream of runs whose rows rise within each block therefore runs at ceil(n/4) cycles a run, with no bubble between runs or rows. Peak rate does not depend on ``ELEMENT_FIFO_DEPTH``.
+
+The throughput figure ``run_throughput_pct`` is measured by the testbench's workload run (``+test=workload``) on long blocks, each of which repeats one pattern of runs over rising rows. Both input streams are offered continuously and ``m_res_tready`` is held high. In the middle of a block the descriptor queue is full, so it takes a descriptor exactly when the run expander finishes a run, and the cycles between two descriptor handshakes at ``s_desc`` are the issue cycles of the runs between them. The measured cycles are counted between the handshake of a descriptor and that of the descriptor a whole number m of patterns later, inside one block, clear of its first and last patterns. With n_i the lengths of the runs of one pattern,
+
+  ideal cycles = m x sum over the pattern of ceil(n_i / 4)
+
+  run_throughput_pct = 100 x ideal cycles / measured cycles
+
+which is 100 with no bubble and less for each lost cycle. Sign-off requires at least 100. Row-block changes, the drain and a row closed twice across a block boundary fall outside the window, and the testbench checks their cycle counts in separate runs.
