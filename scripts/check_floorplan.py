@@ -1,0 +1,471 @@
+import argparse
+import re
+import sys
+from pathlib import Path
+
+# targets of the plan for each level
+LEVELS = {
+    "spmv_lane": {
+        "layers": ("M2", "M6"),
+        "supply_top": "M6",
+        "chains": 2,
+        "pin_sides": [
+            ("cmd_in_*", "W"),
+            ("prod_in_*", "W"),
+            ("cmd_out_*", "E"),
+            ("prod_out_*", "E"),
+            ("prod_fwd_*", "E"),
+            ("clk", "S"),
+            ("rst_n", "S"),
+            ("scan_*", "S"),
+        ],
+        "same_heights": ("cmd_in_", "cmd_out_"),
+        "sram": "fakeram_256x64",
+        "sram_pins_face": "channel",
+    },
+    "spmv_reduce": {
+        "layers": ("M2", "M6"),
+        "supply_top": "M6",
+        "chains": 2,
+        "pin_sides": [
+            ("prod_in_*", "W"),
+            ("clk", "W"),
+            ("m_res_*", "E"),
+        ],
+        "sram": "fakeregfile_128x64",
+        "sram_pins_face": "W",
+    },
+    "spmv_top": {
+        "layers": ("M2", "M7"),
+        "supply_top": "M9",
+        "chains": 2,
+        "pin_sides": [
+            ("s_val_*", "W"),
+            ("s_desc_*", "W"),
+            ("m_res_*", "E"),
+            ("clk", "S"),
+            ("rst_n", "S"),
+            ("scan_*", "S"),
+        ],
+        "partitions": ("spmv_lane", "spmv_reduce"),
+        "partition_orient": {"u_lane0": "N", "u_lane1": "N", "u_lane2": "FS", "u_lane3": "FS"},
+        "channel_max_um": 10.0,
+    },
+}
+
+TARGET_UTILIZATION = 0.56
+
+# the placed figure may lie 2 points under the floorplan's and 6 over it, for the scan flops and the buffers of placement
+UTILIZATION_BELOW = 0.02
+UTILIZATION_ABOVE = 0.06
+
+# a gap between partitions up to this width counts as a channel
+CHANNEL_SEARCH_UM = 30.0
+
+# DEF orientations applied to a direction
+ORIENT_TRANSFORM = {
+    "N": lambda x, y: (x, y),
+    "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x),
+    "FE": lambda x, y: (-y, -x),
+}
+
+SIDE_OF_DIRECTION = {(-1, 0): "W", (1, 0): "E", (0, -1): "S", (0, 1): "N"}
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+        self.passed = 0
+
+    def note(self, name, text):
+        print(f"note  {name}: {text}")
+
+    def item(self, name, ok, text):
+        print(f"{'PASS' if ok else 'FAIL'}  {name}: {text}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def read_lefs(paths):
+    macros = {}
+    layers = []
+    sites = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^SITE\s+(\S+)(.*?)^END\s+\1\b", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            if size:
+                sites[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+        for match in re.finditer(r"^\s*LAYER\s+(\S+)\s*\n\s*TYPE\s+ROUTING", text, re.M):
+            if match.group(1) not in layers:
+                layers.append(match.group(1))
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.M | re.S):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+(\w+)", body)
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body, re.M | re.S):
+                if re.search(r"USE\s+(POWER|GROUND)", pin.group(2)):
+                    continue
+                rects = [tuple(map(float, r)) for r in
+                         re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))]
+                if rects:
+                    pins[pin.group(1)] = rects
+            macros[name] = {
+                "size": (float(size.group(1)), float(size.group(2))) if size else (0.0, 0.0),
+                "class": kind.group(1) if kind else "CORE",
+                "pins": pins,
+            }
+    return macros, layers, sites
+
+
+def section(text, name):
+    match = re.search(rf"^\s*{name}\b[^;]*;(.*?)^\s*END\s+{name}\b", text, re.M | re.S)
+    return match.group(1) if match else ""
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(
+        r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+
+    components = []
+    for statement in section(text, "COMPONENTS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)", statement)
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", statement)
+        if not match:
+            continue
+        components.append({
+            "name": match.group(1).replace("\\", ""),
+            "master": match.group(2),
+            "placed": bool(place),
+            "x": float(place.group(2)) / units if place else 0.0,
+            "y": float(place.group(3)) / units if place else 0.0,
+            "orient": place.group(4) if place else "N",
+        })
+
+    pins = []
+    for statement in section(text, "PINS").split(";"):
+        match = re.search(r"-\s+(\S+)", statement)
+        if not match:
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        layers = re.findall(r"\+\s*LAYER\s+(\S+)", statement)
+        use = re.search(r"\+\s*USE\s+(\w+)", statement)
+        pins.append({
+            "name": match.group(1).replace("\\", ""),
+            "placed": bool(place),
+            "x": float(place.group(2)) / units if place else 0.0,
+            "y": float(place.group(3)) / units if place else 0.0,
+            "layers": layers,
+            "use": use.group(1) if use else "SIGNAL",
+        })
+
+    blockages = []
+    for statement in section(text, "BLOCKAGES").split(";"):
+        if not re.search(r"-\s*PLACEMENT", statement):
+            continue
+        hard = not re.search(r"\+\s*(SOFT|PARTIAL)", statement)
+        for rect in re.findall(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
+            x1, y1, x2, y2 = (float(v) / units for v in rect)
+            blockages.append({"rect": (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)), "hard": hard})
+
+    rows = []
+    for match in re.finditer(
+            r"^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\w+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+            text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = match.groups()
+        rows.append({"site": site, "x": float(x) / units, "y": float(y) / units,
+                     "count": int(count_x) * int(count_y), "step": float(step_x) / units})
+
+    wiring = r"(?:ROUTED|FIXED|COVER|NEW)\s+(\w+)"
+    signal_layers = set(re.findall(wiring, section(text, "NETS")))
+    supply_layers = set(re.findall(wiring, section(text, "SPECIALNETS")))
+
+    return {"die": die, "components": components, "pins": pins, "blockages": blockages,
+            "rows": rows,
+            "signal_layers": signal_layers, "supply_layers": supply_layers}
+
+
+def placed_box(component, macro):
+    width, height = macro["size"]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def macro_pin_side(component, macro):
+    width, height = macro["size"]
+    edges = {"W": 0, "E": 0, "S": 0, "N": 0}
+    for rects in macro["pins"].values():
+        for x1, y1, x2, y2 in rects:
+            cx, cy = (x1 + x2) / 2, (y1 + y2) / 2
+            distances = {"W": cx, "E": width - cx, "S": cy, "N": height - cy}
+            edges[min(distances, key=distances.get)] += 1
+    local = max(edges, key=edges.get)
+    normal = {"W": (-1, 0), "E": (1, 0), "S": (0, -1), "N": (0, 1)}[local]
+    turned = ORIENT_TRANSFORM[component["orient"]](*normal)
+    return SIDE_OF_DIRECTION[turned]
+
+
+def area(box):
+    return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
+
+
+def overlap(a, b):
+    return (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
+
+
+def glob_match(pattern, name):
+    base = re.sub(r"\[\d+\]$", "", name)
+    return re.fullmatch(pattern.replace("*", ".*"), base) is not None
+
+
+def union_area(boxes):
+    boxes = [b for b in boxes if area(b) > 0]
+    xs = sorted({v for b in boxes for v in (b[0], b[2])})
+    total = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((b[1], b[3]) for b in boxes if b[0] <= left and b[2] >= right)
+        covered, top = 0.0, None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        total += covered * (right - left)
+    return total
+
+
+def check_utilization(report, design, macros, sites, target, setting):
+    report.item("utilization/setting", abs(setting - TARGET_UTILIZATION) < 1e-6,
+                f"the flow's utilization is {setting:.2f}, the plan's {TARGET_UTILIZATION:.2f}")
+
+    rows = design["rows"]
+    if not rows or any(r["site"] not in sites for r in rows):
+        report.item("utilization/placed", False, "the DEF has no rows, or rows of a site that the LEF lacks")
+        return
+    core = (min(r["x"] for r in rows), min(r["y"] for r in rows),
+            max(r["x"] + r["count"] * r["step"] for r in rows),
+            max(r["y"] + sites[r["site"]][1] for r in rows))
+
+    # SRAMs count as content, as in the floorplan, while partitions and channels at the top are not the level's own.
+    # the figure binds in the partitions alone, since the top's strips are sized by taps and ports.
+    content = 0.0
+    taken = []
+    unknown = set()
+    partitions = target.get("partitions", ())
+    for component in design["components"]:
+        macro = macros.get(component["master"])
+        if macro is None:
+            unknown.add(component["master"])
+        elif component["master"] in partitions:
+            taken.append(overlap(placed_box(component, macro), core))
+        else:
+            content += macro["size"][0] * macro["size"][1]
+    taken += [overlap(b["rect"], core) for b in design["blockages"] if b["hard"]]
+    if unknown:
+        report.item("utilization/placed", False, f"no LEF for {len(unknown)} masters, such as {sorted(unknown)[0]}")
+        return
+
+    free = area(core) - union_area(taken)
+    measured = content / free if free > 0 else 0.0
+    low = TARGET_UTILIZATION - UTILIZATION_BELOW
+    high = TARGET_UTILIZATION + UTILIZATION_ABOVE
+    text = f"{100 * measured:.1f}% of {free:.0f} um2 of core"
+    if partitions:
+        report.note("utilization/placed", f"{text}, not bound at the top")
+    else:
+        report.item("utilization/placed", low <= measured <= high,
+                    f"{text}, allowed {100 * low:.0f}% to {100 * high:.0f}%")
+
+
+def check_pins(report, design, target):
+    xl, yl, xh, yh = design["die"]
+    signal_pins = [p for p in design["pins"] if p["use"] not in ("POWER", "GROUND")]
+    unplaced = [p["name"] for p in signal_pins if not p["placed"]]
+    report.item("pins/placed", not unplaced,
+                f"{len(unplaced)} of {len(signal_pins)} pins unplaced" + (f", such as {unplaced[0]}" if unplaced else ""))
+
+    for pattern, side in target["pin_sides"]:
+        group = [p for p in signal_pins if p["placed"] and glob_match(pattern, p["name"])]
+        wrong = []
+        for pin in group:
+            distances = {"W": pin["x"] - xl, "E": xh - pin["x"], "S": pin["y"] - yl, "N": yh - pin["y"]}
+            nearest = min(distances, key=distances.get)
+            if nearest != side:
+                wrong.append(f"{pin['name']} ({nearest})")
+        if not group:
+            report.item(f"pins/{pattern}", False, "no placed pin matches")
+            continue
+        report.item(f"pins/{pattern}", not wrong,
+                    f"{len(group) - len(wrong)} of {len(group)} on the {side} edge"
+                    + (f", not {', '.join(wrong[:3])}" if wrong else ""))
+
+    if "same_heights" in target:
+        first, second = target["same_heights"]
+        heights = {p["name"]: p["y"] for p in signal_pins if p["placed"]}
+        pairs = [(name, first_y, heights.get(second + name[len(first):]))
+                 for name, first_y in heights.items() if name.startswith(first)]
+        missing = [name for name, _, other in pairs if other is None]
+        off = [name for name, y, other in pairs if other is not None and abs(y - other) > 1e-3]
+        report.item(f"pins/{first}*_heights", bool(pairs) and not missing and not off,
+                    f"{len(pairs)} pins of {first}* against {second}*, {len(missing)} without a copy, "
+                    f"{len(off)} at another height" + (f", such as {(missing + off)[0]}" if missing or off else ""))
+
+
+def check_srams(report, design, macros, target):
+    srams = [c for c in design["components"] if c["master"] == target["sram"]]
+    if not srams:
+        report.item("macros/orientation", False, f"no {target['sram']} is placed")
+        return
+    macro = macros.get(target["sram"])
+    if macro is None or not macro["pins"]:
+        report.item("macros/orientation", False, f"no LEF pins for {target['sram']}")
+        return
+
+    wanted = {}
+    if target["sram_pins_face"] == "channel":
+        centres = sorted((placed_box(c, macro)[0] + placed_box(c, macro)[2]) / 2 for c in srams)
+        gaps = [(centres[i + 1] - centres[i], i) for i in range(len(centres) - 1)]
+        widest = max(gaps)[1] if gaps else 0
+        split = (centres[widest] + centres[widest + 1]) / 2 if gaps else centres[0]
+        for component in srams:
+            box = placed_box(component, macro)
+            wanted[component["name"]] = "E" if (box[0] + box[2]) / 2 < split else "W"
+        west = sum(1 for side in wanted.values() if side == "E")
+        report.item("macros/columns", west == len(srams) - west,
+                    f"{west} SRAMs west and {len(srams) - west} east of the logic channel")
+    else:
+        wanted = {c["name"]: target["sram_pins_face"] for c in srams}
+
+    wrong = []
+    for component in srams:
+        side = macro_pin_side(component, macro)
+        if side != wanted[component["name"]]:
+            wrong.append(f"{component['name']} faces {side} ({component['orient']})")
+    report.item("macros/orientation", not wrong,
+                f"{len(srams) - len(wrong)} of {len(srams)} SRAMs have their pins toward the logic"
+                + (f", not {'; '.join(wrong[:2])}" if wrong else ""))
+
+
+def check_partitions(report, design, macros, target):
+    blocks = [c for c in design["components"] if c["master"] in target["partitions"]]
+    if not blocks:
+        report.item("partitions/placed", False, "no partition is placed")
+        return
+    for name, orient in target["partition_orient"].items():
+        found = [c for c in blocks if c["name"] == name]
+        report.item(f"partitions/{name}", bool(found) and found[0]["orient"] == orient,
+                    f"orientation {found[0]['orient'] if found else 'missing'}, the plan's {orient}")
+
+    boxes = {}
+    for component in blocks:
+        macro = macros.get(component["master"])
+        if macro is None:
+            report.item("channels", False, f"no LEF for {component['master']}")
+            return
+        boxes[component["name"]] = placed_box(component, macro)
+
+    hard = [b["rect"] for b in design["blockages"] if b["hard"]]
+    channels = []
+    names = sorted(boxes)
+    for i, first in enumerate(names):
+        for second in names[i + 1:]:
+            a, b = boxes[first], boxes[second]
+            if min(a[3], b[3]) > max(a[1], b[1]):
+                gap = max(a[0], b[0]) - min(a[2], b[2])
+                rect = (min(a[2], b[2]), max(a[1], b[1]), max(a[0], b[0]), min(a[3], b[3]))
+            elif min(a[2], b[2]) > max(a[0], b[0]):
+                gap = max(a[1], b[1]) - min(a[3], b[3])
+                rect = (max(a[0], b[0]), min(a[3], b[3]), min(a[2], b[2]), max(a[1], b[1]))
+            else:
+                continue
+            if 0 < gap <= CHANNEL_SEARCH_UM:
+                channels.append((f"{first}/{second}", gap, rect))
+            elif gap <= 0:
+                report.item(f"channels/{first}/{second}", False, "the partitions overlap")
+
+    report.item("channels/found", bool(channels), f"{len(channels)} channels between partitions")
+    for label, gap, rect in channels:
+        covered = sum(area(overlap(rect, block)) for block in hard)
+        share = covered / area(rect) if area(rect) > 0 else 0.0
+        report.item(f"channels/{label}", gap <= target["channel_max_um"] and share >= 0.999,
+                    f"{gap:.2f} um wide (at most {target['channel_max_um']:.0f}), "
+                    f"{100 * min(share, 1.0):.0f}% under a hard placement blockage")
+
+
+def check_layers(report, design, layers, target, setting):
+    low, high = target["layers"]
+    report.item("layers/setting", setting == (low, high),
+                f"the flow routes {setting[0]} to {setting[1]}, the plan {low} to {high}")
+    if low not in layers or high not in layers:
+        report.item("layers/design", False, f"{low} or {high} is no routing layer of the LEF")
+        return
+    allowed = set(layers[layers.index(low):layers.index(high) + 1])
+    pin_layers = {layer for pin in design["pins"] if pin["use"] not in ("POWER", "GROUND") for layer in pin["layers"]}
+    outside = sorted(pin_layers - allowed)
+    report.item("layers/pins", not outside, f"signal pins on {', '.join(sorted(pin_layers)) or 'no layer'}"
+                + (f", outside {low} to {high}" if outside else ""))
+    for kind, top in (("signal", high), ("supply", target["supply_top"])):
+        wires = design[f"{kind}_layers"] & set(layers)
+        above = sorted(layer for layer in wires if layers.index(layer) > layers.index(top))
+        report.item(f"layers/{kind}_wires", not above,
+                    f"{kind} wires on {', '.join(sorted(wires)) or 'no layer yet'}" + (f", above {top}" if above else ""))
+
+
+def check_chains(report, path, expected):
+    if not path.exists():
+        report.item("scan/chains", False, f"{path} is missing")
+        return
+    chains = {line.split()[0] for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")}
+    report.item("scan/chains", len(chains) == expected, f"{len(chains)} chains in {path}, the plan {expected}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=sorted(LEVELS))
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--utilization", type=float, required=True)
+    parser.add_argument("--min-layer", required=True)
+    parser.add_argument("--max-layer", required=True)
+    parser.add_argument("--chains", required=True)
+    args = parser.parse_args()
+
+    report = Report()
+    target = LEVELS[args.level]
+    missing = [path for path in [args.def_file] + args.lef if not Path(path).is_file()]
+    if missing:
+        report.item("inputs", False, f"{missing[0]} is missing")
+        print(f"{report.passed} passed, {report.failed} failed")
+        return 1
+
+    macros, layers, sites = read_lefs(args.lef)
+    design = read_def(args.def_file)
+
+    check_utilization(report, design, macros, sites, target, args.utilization)
+    check_pins(report, design, target)
+    if "sram" in target:
+        check_srams(report, design, macros, target)
+    if "partitions" in target:
+        check_partitions(report, design, macros, target)
+    check_layers(report, design, layers, target, (args.min_layer, args.max_layer))
+    check_chains(report, Path(args.chains), target["chains"])
+
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,1 @@
+/^ *- cmd_in_data\[0\] + NET/,/\(FIXED\|PLACED\) (/s/\(FIXED\|PLACED\) ( -\?[0-9]* -\?[0-9]* )/\1 ( 30000 20 )/
