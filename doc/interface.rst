@@ -187,7 +187,7 @@ Port                    Dir    Width  Function
 ``cmd_in_mask``         in     4      Lanes enabled in a read slot, bit i for lane i
 ``cmd_in_row``          in     9      Row of a read slot
 ``cmd_in_last``         in     1      Read slot closes its row
-``cmd_out_*``           out           Registered copy of each ``cmd_in_*`` port, one cycle later
+``cmd_out_*``           out           Copy of each ``cmd_in_*`` port, one cycle later, valid with its slot bit
 ``prod_in_valid``       in     1      Upstream lane's product (tied low in the first lane of a chain)
 ``prod_in_data``        in     64
 ``prod_in_flags``       in     2      [0] invalid, [1] overflow
@@ -204,7 +204,7 @@ Port                    Dir    Width  Function
 
 Fields that a slot does not use carry no defined value, and so does the data of a masked lane. In one cycle at most one of ``cmd_in_read``, ``cmd_in_write`` and ``cmd_in_flush`` is high. ``cmd_in_push`` and ``cmd_in_write`` are never high together, because they share ``cmd_in_data``. A push may come together with a read slot, and the top never issues a read slot for an element before the cycle after its push. The top keeps the FIFO occupancy itself and never pushes into a full FIFO. A masked lane still pops its FIFO entry, which the top pushed as an empty slot. A read of lane i addresses column ``cmd_in_column + i``, which lies in bank (column mod 4) at address {slice, column[8:2]}. A write slot writes element k of the beat into bank k at address {slice, ``cmd_in_column[8:2]``} in all four banks at once.
 
-A read or flush slot on ``cmd_in_*`` in cycle t gives ``prod_out_*`` in cycle t + 10. Each SRAM sees at most one access a cycle, in slot order.
+A read or flush slot on ``cmd_in_*`` in cycle t gives ``prod_out_*`` in cycle t + 10. The data, flags, row and last outputs are valid only in a cycle with ``prod_out_valid`` or ``prod_out_flush`` high, and hold otherwise. A lane takes slots from the cycle after its ``rst_n`` rises. Each SRAM sees at most one access a cycle, in slot order.
 
 ``spmv_reduce``
 ~~~~~~~~~~~~~~~

@@ -1,0 +1,30 @@
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [256];
+
+  // a write replaces the word, where the PDK's own model ORs it in
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  // the output is unknown after a write so that nothing can depend on it
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        rd_out <= 'x;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
