@@ -15,7 +15,7 @@ package spmv_pkg;
   localparam int ERROR_BITS   = 4;
 
   // element FIFO entries in every lane
-  localparam int ELEMENT_FIFO_DEPTH = 16;
+  localparam int ELEMENT_FIFO_DEPTH = 24;
 
   // status error flags
   localparam int ERROR_RUN_RANGE  = 0;
