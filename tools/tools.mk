@@ -1,0 +1,21 @@
+# synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+export SYNTH_EFFORT ?= medium
+
+# layout
+PNR := laypnr
+PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
+PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
+
+# pictures
+VIEWER := openroad
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -no_splash -exit
+
+# equivalence
+EQCHECK := eqcheck
+
+# commands of the layout tool's own, sourced by the flow
+export HOOK_TRACKS := tools/hooks/tracks.tcl
+include tools/eqcheck.mk
