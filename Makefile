@@ -1,0 +1,129 @@
+LEVEL ?= spmv_lane
+LEVELS := spmv_lane spmv_reduce spmv_top
+PARTITIONS := spmv_lane spmv_reduce
+
+# every run uses exactly this many threads, so that results repeat
+THREADS := 4
+
+export LEVEL THREADS
+export TOP := $(LEVEL)
+
+B := build/$(LEVEL)
+export RESULTS_DIR := $(B)
+export REPORTS_DIR := $(B)/reports
+export LOGS_DIR := $(B)/logs
+export EQUIVALENCE_DIR := $(B)/equivalence
+
+include tools/tools.mk
+include flow/config.mk
+include flow/$(LEVEL).mk
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan pdn scan place image check views place-all ci-flow clean FORCE
+
+# a stage is redone when the content of its inputs changes. each stage has a stamp
+# with the hash of its inputs, rewritten only when that hash changes, so dates of a
+# fresh checkout do not count.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(STAMP_TOOLS)"; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+STAMP_TOOLS = $(SYNTH_VERSION) $(PNR_VERSION) $(THREADS)
+FLOW_MAKE := Makefile tools/tools.mk flow/config.mk flow/$(LEVEL).mk
+LAYOUT_COMMON := flow/open.tcl $(FLOW_MAKE) $(wildcard tools/hooks/*.tcl) $(MACRO_LEFS) $(MACRO_LIBS)
+
+# run time of each step, in seconds
+timed = start=$$(date +%s) && $(2) && echo "$(1) $$(( $$(date +%s) - start ))" >> $(LOGS_DIR)/times.txt
+
+run_layout = mkdir -p $(LOGS_DIR) $(REPORTS_DIR) && \
+  $(call timed,$(1),$(PNR_RUN) -log $(LOGS_DIR)/$(1).log flow/$(2).tcl > /dev/null)
+
+# stages
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+pdn: $(B)/3_pdn.odb
+scan: $(B)/4_scan.odb
+place: $(B)/5_place.odb
+image: $(REPORTS_DIR)/$(LEVEL)_place.png
+check: $(REPORTS_DIR)/checks.txt
+
+$(B)/stamps/synth: $(MACRO_LIBS) $(MACRO_LEFS) FORCE
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(FLOW_MAKE) $(MACRO_LIBS))
+$(B)/1_synth.v: $(B)/stamps/synth
+	mkdir -p $(LOGS_DIR) $(REPORTS_DIR) $(EQUIVALENCE_DIR)
+	$(call timed,1_synth,$(SYNTH) $(SYNTH_SCRIPT) > $(LOGS_DIR)/1_synth.log 2>&1) \
+	  || { tail -20 $(LOGS_DIR)/1_synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(LOGS_DIR)/1_synth.log
+
+$(B)/stamps/floorplan: $(B)/1_synth.v $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$< $(FLOORPLAN_INPUTS) $(FUNC_SDC) flow/floorplan.tcl flow/pins.tcl flow/$(LEVEL).tcl $(LAYOUT_COMMON))
+$(B)/2_floorplan.odb: $(B)/stamps/floorplan
+	$(call run_layout,2_floorplan,floorplan)
+
+$(B)/stamps/pdn: $(B)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/pdn.tcl $(PDN_GRID) $(LAYOUT_COMMON))
+$(B)/3_pdn.odb: $(B)/stamps/pdn
+	$(call run_layout,3_pdn,pdn)
+
+$(B)/stamps/scan: $(B)/3_pdn.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) flow/scan.tcl $(LAYOUT_COMMON))
+$(B)/4_scan.odb: $(B)/stamps/scan
+	$(call run_layout,4_scan,scan)
+
+$(B)/stamps/place: $(B)/4_scan.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) flow/place.tcl flow/report.tcl $(LAYOUT_COMMON))
+$(B)/5_place.odb: $(B)/stamps/place
+	$(call run_layout,5_place,place)
+	cat $(REPORTS_DIR)/place_summary.txt
+
+$(B)/5_place.v: $(B)/5_place.odb ;
+
+$(B)/stamps/check: $(B)/5_place.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) $(SHIFT_SDC) flow/check.tcl $(LAYOUT_COMMON))
+$(REPORTS_DIR)/checks.txt: $(B)/stamps/check
+	$(call run_layout,check,check) || { cat $@; exit 1; }
+	cat $@
+
+$(B)/stamps/image: $(B)/5_place.odb FORCE
+	$(call stamp,$(B)/5_place.def flow/image.tcl)
+$(REPORTS_DIR)/$(LEVEL)_place.png: $(B)/stamps/image
+	IMAGE_DEF=$(B)/5_place.def IMAGE_FILE=$@ $(VIEWER_RUN) -log $(LOGS_DIR)/image.log flow/image.tcl > /dev/null
+
+# views of a partition for the top, written from its placed database with
+# constraints that leave out the input driving cell
+export VIEWS_DIR := $(B)/views
+CORNERS := slow fast typical
+views: $(VIEWS_DIR)/$(LEVEL).lef
+
+$(B)/stamps/views: $(B)/5_place.odb FORCE
+	$(call stamp,$< $(wildcard constraints/$(LEVEL)/*.sdc) flow/views.tcl $(LAYOUT_COMMON))
+$(VIEWS_DIR)/$(LEVEL).lef: $(B)/stamps/views
+	mkdir -p $(VIEWS_DIR)/sdc $(LOGS_DIR)
+	for file in constraints/$(LEVEL)/*.sdc; do \
+	  grep -v '^set_driving_cell' $$file > $(VIEWS_DIR)/sdc/$$(basename $$file); \
+	done
+	export VIEW_SDC=$(VIEWS_DIR)/sdc/$(notdir $(FUNC_SDC)); for corner in $(CORNERS); do \
+	  export VIEW_CORNER=$$corner; \
+	  $(call timed,views_$$corner,$(PNR_RUN) -log $(LOGS_DIR)/views_$$corner.log flow/views.tcl > /dev/null) || exit 1; \
+	done
+
+# outlines and pins that another level lines up with
+$(foreach level,$(filter-out $(LEVEL),$(LEVELS)),build/$(level)/2_floorplan.pins): FORCE
+	$(MAKE) LEVEL=$(word 2,$(subst /, ,$@)) floorplan
+
+# all levels, partitions first
+place-all:
+	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) place image check &&) true
+
+# the main partition through placement, with its checks
+ci-flow:
+	$(MAKE) LEVEL=spmv_lane check
+
+clean:
+	rm -rf $(B)
+
+FORCE:
+
+include flow/ci.mk

@@ -1,0 +1,17 @@
+# rails on M1 and M2 in the strips and the margin, straps on M7, mesh on M8 and M9
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 3.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# pdngen's default cut arrays break the spacing rules of V6 and V8
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# the M7 straps reach the M6 supply pins of the partitions
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {spmv_lane spmv_reduce}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

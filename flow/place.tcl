@@ -1,0 +1,34 @@
+set checkpoint $::env(RESULTS_DIR)/4_scan.odb
+source flow/open.tcl
+
+buffer_ports
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# the partial blockages have kept room free in global placement. the detailed placer
+# and the placement check take them for full ones, so they become soft from here on,
+# which leaves the room to hold buffers and other later cells.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    $blockage setMaxDensity 0
+    $blockage setSoft
+  }
+}
+
+# case analysis holds scan_en in the functional mode, and repair passes over a
+# constant net, so it is lifted while repair builds the scan_en buffer tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/5_place.odb
+write_def $::env(RESULTS_DIR)/5_place.def
+write_verilog -remove_cells [list $::env(TAP_CELL)] $::env(RESULTS_DIR)/5_place.v
+
+estimate_parasitics -placement
+set stage place
+source flow/report.tcl

@@ -1,0 +1,127 @@
+set checkpoint $::env(RESULTS_DIR)/3_pdn.odb
+source flow/open.tcl
+
+set db [ord::get_db]
+set scan_enable [$block findNet scan_en]
+
+# swap every DFFHQN for its SDFH twin, keeping name, clock, data and output
+set flops {}
+set kept {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQN(x[0-9])(_ASAP7_75t_.*)$} $name -> size suffix]} {
+    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match ICG* $name]} {
+      lappend kept "[$inst getName] $name"
+    }
+    continue
+  }
+  set instance [$inst getName]
+  set connections {}
+  foreach pin {CLK D QN} {
+    lappend connections $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block [$db findMaster SDFH$size$suffix] $instance]
+  foreach {pin net} $connections {
+    if {$net ne "NULL"} {
+      [$flop findITerm $pin] connect $net
+    }
+  }
+  [$flop findITerm SE] connect $scan_enable
+  lappend flops $flop
+}
+global_connect
+puts "scan: [llength $flops] flops swapped to SDFH"
+foreach line $kept {
+  puts "scan: not in a chain: $line"
+}
+
+# first placement, for the chain order
+global_placement -density $::env(PLACE_DENSITY)
+
+# two chains, the west and the east half of the flops by x. each runs in stripes of
+# alternating direction over its half and ends at the south edge, near its pins.
+set stripe_width 6.0
+set dbu [$block getDbUnitsPerMicron]
+set by_x [lsort -integer -index 1 [lmap flop $flops {list $flop [lindex [$flop getLocation] 0]}]]
+set half [expr {[llength $by_x] / 2}]
+set halves [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]]
+
+set record [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $record "# chain position instance inverted"
+puts $record "# inverted: the flop holds the scan_in bit inverted, since every SDFH passes QN on"
+set chain 0
+foreach members $halves {
+  set left [lindex $members 0 1]
+  set stripes [dict create]
+  foreach member $members {
+    lassign $member flop x
+    set stripe [expr {int(($x - $left) / ($stripe_width * $dbu))}]
+    dict lappend stripes $stripe [list $flop [lindex [$flop getLocation] 1]]
+  }
+  set order {}
+  set count [dict size $stripes]
+  set index 0
+  foreach stripe [lsort -integer [dict keys $stripes]] {
+    # the last stripe runs south, so that the chain ends at the south edge
+    if {($count - 1 - $index) % 2 == 0} {
+      set direction -decreasing
+    } else {
+      set direction -increasing
+    }
+    foreach item [lsort -integer $direction -index 1 [dict get $stripes $stripe]] {
+      lappend order [lindex $item 0]
+    }
+    incr index
+  }
+
+  # scan_in to the first SI, each QN to the next SI, the last QN to the scan_out buffer
+  set previous [$block findNet "scan_in\[$chain\]"]
+  set position 0
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName]_scan_qn"]
+      [$flop findITerm QN] connect $previous
+    }
+    puts $record "$chain $position [string map {\\ {}} [$flop getName]] [expr {$position % 2}]"
+    incr position
+  }
+
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set buffer [lindex [lmap iterm [$port_net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    $iterm getInst
+  }] 0]
+  if {$buffer eq ""} {
+    error "scan_out\[$chain\] has no driver"
+  }
+  set input [lindex [lmap iterm [$buffer getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }] 0]
+  set tie_net [$input getNet]
+  $input connect $previous
+  puts $record "$chain end scan_out\[$chain\] [expr {$position % 2}]"
+  puts "scan: chain $chain from scan_in\[$chain\] through $position flops to scan_out\[$chain\]"
+
+  # the tie that held the output low goes once nothing else reads it
+  set readers [lmap iterm [$tie_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $readers] == 0 && [llength [$tie_net getBTerms]] == 0} {
+    foreach iterm [$tie_net getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    odb::dbNet_destroy $tie_net
+  }
+  incr chain
+}
+close $record
+
+write_db $::env(RESULTS_DIR)/4_scan.odb
+write_def $::env(RESULTS_DIR)/4_scan.def

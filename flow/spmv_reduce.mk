@@ -1,0 +1,8 @@
+export MACRO_LEFS := $(LEF_DIR)/fakeregfile_128x64.lef
+export MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
+export SYNTH_KEEP :=
+export SYNTH_BLACKBOXES :=
+export MIN_LAYER := M2
+export MAX_LAYER := M6
+export PDN_GRID := flow/grid_partition.tcl
+export FLOORPLAN_INPUTS := build/spmv_lane/2_floorplan.pins
