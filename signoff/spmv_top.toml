@@ -88,3 +88,8 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "the synchronizer stays out of the scan chains, so shifting leaves the reset path as in func"
+
+# an idle issue cycle after every row end must break the throughput goal
+[[fault]]
+patch = "tests/faults/row_end_bubble.patch"
+fails = "goals"
