@@ -2,6 +2,7 @@ module lane_element_fifo #(
   parameter int DEPTH = 16
 ) (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        reset,
   input  logic        scan_en,
   input  logic        push,
@@ -39,8 +40,17 @@ module lane_element_fifo #(
   end
 
   // the head is read before the edge that pops it, so a push into the entry
-  // being popped is safe when the FIFO is full
-  assign pop_data = entry_data[head];
+  // being popped is safe when the FIFO is full. the read compares the head with
+  // each entry, because an indexed read could pass the last entry when the
+  // depth is not a power of two
+  always_comb begin
+    pop_data = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (head == INDEX_BITS'(k)) begin
+        pop_data = entry_data[k];
+      end
+    end
+  end
 
   // pointers
   always_ff @(posedge clk) begin
@@ -68,7 +78,9 @@ module lane_element_fifo #(
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (reset) !(push && !pop && count == COUNT_BITS'(DEPTH)));
-  no_underflow: assert property (@(posedge clk) disable iff (reset) !(pop && count == '0));
+  // the checks also wait for rst_n, because at the first edge the reset
+  // register still holds its power-up value
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) !(push && !pop && count == COUNT_BITS'(DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) !(pop && count == '0));
 
 endmodule

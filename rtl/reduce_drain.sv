@@ -1,5 +1,6 @@
 module reduce_drain (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         reset,
   input  logic         group_valid,
   input  logic         flush,
@@ -136,7 +137,9 @@ module reduce_drain (
   assign beat_last = data_status;
   assign clear = data_valid & data_status;
 
-  // the top holds groups and flushes until drain_done
-  hold_until_done: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(state != IDLE && (group_valid || flush)));
+  // the top holds groups and flushes until drain_done. the check also waits for
+  // rst_n, because at the first edge the reset register still holds its
+  // power-up value
+  hold_until_done: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) !(state != IDLE && (group_valid || flush)));
 
 endmodule

@@ -1,5 +1,6 @@
 module reduce_output_buffer (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         reset,
   input  logic         test_enable,
   input  logic         request,
@@ -117,7 +118,9 @@ module reduce_output_buffer (
     m_res_tdata <= entry_data[read_pointer];
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(beat_valid && entry_valid[write_pointer]));
-  reserved_in_range: assert property (@(posedge clk) disable iff (reset !== 1'b0) reserved <= 3'(ENTRIES));
+  // the checks also wait for rst_n, because at the first edge the reset
+  // register still holds its power-up value
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) !(beat_valid && entry_valid[write_pointer]));
+  reserved_in_range: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) reserved <= 3'(ENTRIES));
 
 endmodule

@@ -1,5 +1,6 @@
 module result_block (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         reset,
   input  logic         test_enable,
   input  logic         update_read_valid,
@@ -81,9 +82,11 @@ module result_block (
     );
   end
 
-  drain_apart_from_update: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(drain_read_valid && update_read_valid));
+  // the checks also wait for rst_n, because at the first edge the reset
+  // register still holds its power-up value
+  drain_apart_from_update: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) !(drain_read_valid && update_read_valid));
 
   // a drain starts only after the last write
-  drain_after_writes: assert property (@(posedge clk) disable iff (reset !== 1'b0) !((&read_enable) && (|write_enable)));
+  drain_after_writes: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) !((&read_enable) && (|write_enable)));
 
 endmodule

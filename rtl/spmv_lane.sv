@@ -142,6 +142,7 @@ module spmv_lane #(
     .DEPTH (ELEMENT_FIFO_DEPTH)
   ) u_element_fifo (
     .clk       (clk),
+    .rst_n     (rst_n),
     .reset     (reset),
     .scan_en   (scan_en),
     .push      (cmd_out_push),
@@ -162,6 +163,7 @@ module spmv_lane #(
 
   vector_ram u_bank0 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .reset      (reset),
     .scan_en    (scan_en),
     .read       (bank_read[0]),
@@ -173,6 +175,7 @@ module spmv_lane #(
 
   vector_ram u_bank1 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .reset      (reset),
     .scan_en    (scan_en),
     .read       (bank_read[1]),
@@ -184,6 +187,7 @@ module spmv_lane #(
 
   vector_ram u_bank2 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .reset      (reset),
     .scan_en    (scan_en),
     .read       (bank_read[2]),
@@ -195,6 +199,7 @@ module spmv_lane #(
 
   vector_ram u_bank3 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .reset      (reset),
     .scan_en    (scan_en),
     .read       (bank_read[3]),
@@ -308,8 +313,9 @@ module spmv_lane #(
     prod_fwd_flags <= prod_in_flags;
   end
 
-  // slot rules of the command bus
-  one_slot: assert property (@(posedge clk) disable iff (reset) !(cmd_out_read && cmd_out_write) && !(cmd_out_flush && (cmd_out_read || cmd_out_write)));
-  push_apart_from_write: assert property (@(posedge clk) disable iff (reset) !(cmd_out_push && cmd_out_write));
+  // slot rules of the command bus. the checks also wait for rst_n, because at
+  // the first edge the reset register still holds its power-up value
+  one_slot: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) !(cmd_out_read && cmd_out_write) && !(cmd_out_flush && (cmd_out_read || cmd_out_write)));
+  push_apart_from_write: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) !(cmd_out_push && cmd_out_write));
 
 endmodule

@@ -193,6 +193,7 @@ module spmv_reduce (
   // result block
   result_update u_result_update (
     .clk            (clk),
+    .rst_n          (rst_n),
     .reset          (reset),
     .test_enable    (scan_en),
     .compare_valid  (compare_valid),
@@ -214,6 +215,7 @@ module spmv_reduce (
 
   result_block u_result_block (
     .clk                (clk),
+    .rst_n              (rst_n),
     .reset              (reset),
     .test_enable        (scan_en),
     .update_read_valid  (merge_read_valid),
@@ -248,6 +250,7 @@ module spmv_reduce (
 
   reduce_drain u_drain (
     .clk             (clk),
+    .rst_n           (rst_n),
     .reset           (reset),
     .group_valid     (input_valid),
     .flush           (input_flush),
@@ -272,6 +275,7 @@ module spmv_reduce (
 
   reduce_output_buffer u_output_buffer (
     .clk          (clk),
+    .rst_n        (rst_n),
     .reset        (reset),
     .test_enable  (scan_en),
     .request      (request),
@@ -286,6 +290,8 @@ module spmv_reduce (
     .drain_done   (drain_done)
   );
 
-  group_apart_from_flush: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(input_valid && input_flush));
+  // the checks also wait for rst_n, because at the first edge the reset
+  // register still holds its power-up value
+  group_apart_from_flush: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) !(input_valid && input_flush));
 
 endmodule

@@ -1,5 +1,6 @@
 module vector_ram (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        reset,
   input  logic        scan_en,
   input  logic        read,
@@ -57,7 +58,8 @@ module vector_ram (
     .rd_out  (read_data)
   );
 
-  // single port
-  read_write_apart: assert property (@(posedge clk) disable iff (reset) !(read && write));
+  // single port. the check also waits for rst_n, because at the first edge the
+  // reset register still holds its power-up value
+  read_write_apart: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) !(read && write));
 
 endmodule
