@@ -89,7 +89,9 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "the synchronizer stays out of the scan chains, so shifting leaves the reset path as in func"
 
-# an idle issue cycle after every row end must break the throughput goal
+# an idle issue cycle after every row end must be caught. the bench's
+# cycle count of banded rows fails on it, and the throughput goal drops
+# to 88.966 (goals cannot be named here, since a goal is not a check)
 [[fault]]
 patch = "tests/faults/row_end_bubble.patch"
-fails = "goals"
+fails = "bench"
