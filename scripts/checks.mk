@@ -1,0 +1,201 @@
+CHECKS_DIR := build/checks
+export SIM_RUN := tools/checks/simulate.sh
+export PNR_RUN
+
+# the routed netlists and databases, or the placed ones with CHECK_STAGE=5_place
+CHECK_STAGE ?= 6_final
+checked = build/$(1)/$(CHECK_STAGE).$(2)
+comma := ,
+
+# run time of each check, in seconds
+CHECK_TIMES ?= $(CHECKS_DIR)/times.txt
+check_timed = start=$$(date +%s); $(2); status=$$?; \
+  echo "$(1) $$(( $$(date +%s) - start ))" >> $(CHECK_TIMES); exit $$status
+
+.PHONY: checks check-scan check-scan-all check-reset check-flat-timing check-targets check-targets-all parasitics
+
+# cell models, from the slow Liberty files
+# Liberty gives the clock gate as a state table, which the reader skips, so its model comes from tb/cells.
+# taps, fillers and decaps have no function, and get empty models in case a netlist lists them.
+CELL_MODELS := $(CHECKS_DIR)/cells/cells.v
+SIM_MODELS := $(CELL_MODELS) tb/cells/ICGx2_ASAP7_75t_L.sv models/fakeram_256x64.sv models/fakeregfile_128x64.sv
+
+$(CELL_MODELS): $(SLOW_LIBS) $(CELL_LEFS)
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(SLOW_LIBS); write_verilog -noattr $@.new"
+	awk '/^MACRO / { name = $$2 } /CLASS CORE (SPACER|WELLTAP)/ { print "module " name " ();\nendmodule" }' \
+	  $(CELL_LEFS) >> $@.new
+	mv $@.new $@
+
+# scan shift
+# the top's chains 2 to 11 run through the partition copies in this order, two chains each
+SCAN_NETLIST = $(call checked,$(LEVEL),v)
+SCAN_CHAINS = $(REPORTS_DIR)/scan_chains.txt
+SCAN_OUT = $(CHECKS_DIR)/$(LEVEL)/scan
+scan_partition = --partition $(1) $(call checked,$(2),v) build/$(2)/reports/scan_chains.txt
+SCAN_PARTITIONS_spmv_top = \
+  $(call scan_partition,u_lane0$(comma)u_lane1$(comma)u_lane2$(comma)u_lane3,spmv_lane) \
+  $(call scan_partition,u_reduce,spmv_reduce)
+
+check-scan: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)
+	@$(call check_timed,check-scan-$(LEVEL),$(PYTHON) scripts/check_scan.py --level $(LEVEL) \
+	  --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) $(SCAN_PARTITIONS_$(LEVEL)) \
+	  --models $(SIM_MODELS) --testbench scripts/scan_shift_tb.sv --out $(SCAN_OUT))
+
+check-scan-all:
+	@failed=0; \
+	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level check-scan || failed=1; done; \
+	exit $$failed
+
+# reset of the top in four states, on the routed netlists or, with RESET_DESIGN=rtl, on the RTL.
+# the RTL runs without its assertions, because some of them sample the registered reset at the first
+# edge, while it is still unknown, and the bench of sign-off owns them.
+RESET_DESIGN ?= netlist
+RESET_FILES_netlist = $(SIM_MODELS) $(foreach level,$(LEVELS),$(call checked,$(level),v))
+RESET_FILES_rtl = $(filter-out $(CELL_MODELS),$(SIM_MODELS)) $(RTL_FILES)
+RESET_OPTIONS_rtl = --no-assertions
+RESET_OUT = $(CHECKS_DIR)/spmv_top/reset_$(RESET_DESIGN)
+
+check-reset: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)
+	@$(call check_timed,check-reset,$(PYTHON) scripts/check_reset.py --design $(RESET_DESIGN) \
+	  $(RESET_OPTIONS_$(RESET_DESIGN)) --files $(RESET_FILES_$(RESET_DESIGN)) scripts/reset_tb.sv \
+	  --out $(RESET_OUT))
+
+# parasitics of a level, extracted from its routed layout, or estimated from a placed one for trials.
+# the layout is no prerequisite, since its rule would run the flow, and a check only reads it.
+PARASITICS = $(if $(filter 6_final,$(CHECK_STAGE)),extracted,estimated)
+LEVEL_SPEF = $(CHECKS_DIR)/$(1)/$(CHECK_STAGE).spef
+
+parasitics:
+	@test -f $(call checked,$(LEVEL),odb) || { echo "missing $(call checked,$(LEVEL),odb)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/$(LEVEL)
+	@if [ $(call checked,$(LEVEL),odb) -nt $(call LEVEL_SPEF,$(LEVEL)) ]; then \
+	  PARASITICS_DB=$(call checked,$(LEVEL),odb) PARASITICS_LIBS="$(MACRO_LIBS)" PARASITICS=$(PARASITICS) \
+	  PARASITICS_SPEF=$(call LEVEL_SPEF,$(LEVEL)).new \
+	  $(PNR_RUN) -log $(CHECKS_DIR)/$(LEVEL)/parasitics.log scripts/parasitics.tcl > /dev/null && \
+	  mv $(call LEVEL_SPEF,$(LEVEL)).new $(call LEVEL_SPEF,$(LEVEL)); \
+	fi
+
+level_parasitics = for level in $(1); do \
+  $(MAKE) --no-print-directory LEVEL=$$level parasitics || { echo "$(2): FAIL$(comma) no parasitics of $$level"; exit 1; }; \
+  done
+
+# flat timing of the top, with each partition's netlist and parasitics under its instances
+FLAT_MODES = --mode func constraints/spmv_top/func.sdc --mode shift constraints/spmv_top/shift.sdc
+FLAT_OUT = $(CHECKS_DIR)/flat_timing
+FLAT_PARTITIONS := u_lane0:spmv_lane u_lane1:spmv_lane u_lane2:spmv_lane u_lane3:spmv_lane u_reduce:spmv_reduce
+flat_spef = $(word 1,$(subst :, ,$(1))) $(call LEVEL_SPEF,$(word 2,$(subst :, ,$(1))))
+
+export FLAT_TOP := spmv_top
+export FLAT_NETLISTS = $(foreach level,$(LEVELS),$(call checked,$(level),v))
+export FLAT_PARASITICS = - $(call LEVEL_SPEF,spmv_top) $(foreach partition,$(FLAT_PARTITIONS),$(call flat_spef,$(partition)))
+export FLAT_MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+export FLAT_MACRO_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeregfile_128x64.lef
+
+check-flat-timing:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call check_timed,check-flat-timing-parasitics,$(call level_parasitics,$(LEVELS),check-flat-timing))
+	@$(call check_timed,check-flat-timing,$(PYTHON) scripts/check_flat_timing.py $(FLAT_MODES) \
+	  --inputs $(FLAT_NETLISTS) $(foreach level,$(LEVELS),$(call LEVEL_SPEF,$(level))) \
+	  --parasitics $(PARASITICS) --out $(FLAT_OUT))
+
+# targets of the specification that sign-off does not measure
+# a partition's core is sized for the target utilization of the cells expected after placement. the tree,
+# the repair and the hold buffers come later and raise the figure, so the routed figure is held from 2 points
+# under the target to 8 over it. lower means a region larger than its cells need, which costs die area in
+# every engine, and higher means that the room kept for the ECO has been spent.
+UTILIZATION_BELOW := 2
+UTILIZATION_ABOVE := 8
+SLVT_SHARE_MAX := 28
+HOLD_BUFFER_SHARE_MAX := 8
+
+# every register of a level within 30 ps of the level's mean clock arrival, which sign-off asks of the port
+# registers only, gives a skew of 60 ps. flat, the mean arrivals of the top and of each partition copy stay
+# within 30 ps of each other, which leaves 5 ps of the 35 ps that the boundary budgets keep for the channel.
+CLOCK_SKEW_MAX := 60
+CLOCK_OFFSET_MAX := 30
+
+TARGETS_LAYOUT = $(call checked,$(LEVEL),odb)
+TARGETS_OUT = $(CHECKS_DIR)/$(LEVEL)/targets
+TARGETS_LEVELS = $(if $(filter spmv_top,$(LEVEL)),$(LEVELS),$(LEVEL))
+TARGETS_OPTIONS = $(if $(filter $(PARTITIONS),$(LEVEL)),\
+  --utilization $(UTILIZATION) $(UTILIZATION_BELOW) $(UTILIZATION_ABOVE),\
+  --offset-max $(CLOCK_OFFSET_MAX))
+
+check-targets:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call check_timed,check-targets-parasitics,$(call level_parasitics,$(TARGETS_LEVELS),check-targets $(LEVEL)))
+	@$(call check_timed,check-targets-$(LEVEL),$(PYTHON) scripts/check_targets.py --level $(LEVEL) \
+	  --layout $(TARGETS_LAYOUT) --spef $(call LEVEL_SPEF,$(LEVEL)) $(TARGETS_OPTIONS) \
+	  --slvt-max $(SLVT_SHARE_MAX) --hold-max $(HOLD_BUFFER_SHARE_MAX) --skew-max $(CLOCK_SKEW_MAX) \
+	  --out $(TARGETS_OUT))
+
+check-targets-all:
+	@failed=0; \
+	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level check-targets || failed=1; done; \
+	exit $$failed
+
+# all checks at every level, each run even where an earlier one fails
+CHECK_MAKE = $(MAKE) --no-print-directory
+
+checks:
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  $(CHECK_MAKE) LEVEL=$$level check-scan || failed="$$failed check-scan-$$level"; \
+	done; \
+	$(CHECK_MAKE) LEVEL=spmv_top check-reset || failed="$$failed check-reset"; \
+	$(CHECK_MAKE) LEVEL=spmv_top check-flat-timing || failed="$$failed check-flat-timing"; \
+	for level in $(LEVELS); do \
+	  $(CHECK_MAKE) LEVEL=$$level check-targets || failed="$$failed check-targets-$$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL,$$failed"; exit 1; fi; \
+	echo "checks: PASS"
+
+# bad inputs
+# each case spoils a good input, and its check must fail with a line that matches the pattern given
+CASES_DIR := $(CHECKS_DIR)/cases
+CASE_MAKE = $(MAKE) --no-print-directory CHECK_TIMES=$(abspath $(CASES_DIR))/times.txt
+
+define expect_failure
+	@if $(2) > $(CASES_DIR)/$(1).log 2>&1; then \
+	  cat $(CASES_DIR)/$(1).log; echo "$(1): the check passed a bad input"; exit 1; \
+	fi
+	@grep -E "$(3)" $(CASES_DIR)/$(1).log || { cat $(CASES_DIR)/$(1).log; echo "$(1): no line like $(3)"; exit 1; }
+endef
+
+.PHONY: check-cases check-case-scan check-case-reset check-case-flat-timing check-case-targets
+
+check-case-scan:
+	@mkdir -p $(CASES_DIR)
+	$(PYTHON) tests/cases/checks/scan_swapped_inputs.py $(call checked,spmv_lane,v) \
+	  build/spmv_lane/reports/scan_chains.txt $(CASES_DIR)/scan_swapped_inputs.v
+	$(call expect_failure,scan_swapped_inputs,$(CASE_MAKE) LEVEL=spmv_lane check-scan \
+	  SCAN_NETLIST=$(CASES_DIR)/scan_swapped_inputs.v SCAN_OUT=$(CASES_DIR)/scan_swapped_inputs,\
+	  FAIL$(comma) 1 of 2 chains do not shift)
+
+check-case-reset:
+	@mkdir -p $(CASES_DIR)/reset_removed
+	sed -f tests/cases/checks/reset_removed.sed rtl/reduce_output_buffer.sv \
+	  > $(CASES_DIR)/reset_removed/reduce_output_buffer.sv
+	$(call expect_failure,reset_removed,$(CASE_MAKE) LEVEL=spmv_top check-reset RESET_DESIGN=rtl \
+	  RTL_FILES="$(RTL_FILES:rtl/reduce_output_buffer.sv=$(CASES_DIR)/reset_removed/reduce_output_buffer.sv)" \
+	  RESET_OUT=$(CASES_DIR)/reset_removed,m_res_tlast: unknown)
+
+check-case-flat-timing:
+	@mkdir -p $(CASES_DIR)
+	sed -f tests/cases/checks/period_cut.sed constraints/spmv_top/func.sdc > $(CASES_DIR)/period_cut.sdc
+	$(call expect_failure,period_cut,$(CASE_MAKE) LEVEL=spmv_top check-flat-timing \
+	  FLAT_MODES="--mode func $(CASES_DIR)/period_cut.sdc" FLAT_OUT=$(CASES_DIR)/period_cut,FAIL$(comma) func slow setup: WNS)
+
+check-case-targets:
+	@mkdir -p $(CASES_DIR)
+	sed -f tests/cases/checks/slvt_half.sed $(call checked,spmv_lane,def) > $(CASES_DIR)/slvt_half.def
+	$(call expect_failure,slvt_half,$(CASE_MAKE) LEVEL=spmv_lane check-targets \
+	  TARGETS_LAYOUT=$(CASES_DIR)/slvt_half.def TARGETS_OUT=$(CASES_DIR)/slvt_half,FAIL$(comma) .*SLVT)
+	sed -f tests/cases/checks/hold_upsized.sed $(call checked,spmv_lane,def) > $(CASES_DIR)/hold_upsized.def
+	$(call expect_failure,hold_upsized,$(CASE_MAKE) LEVEL=spmv_lane check-targets \
+	  TARGETS_LAYOUT=$(CASES_DIR)/hold_upsized.def TARGETS_OUT=$(CASES_DIR)/hold_upsized,FAIL$(comma) .*hold buffers)
+
+check-cases: check-case-scan check-case-reset check-case-flat-timing check-case-targets
