@@ -6,7 +6,7 @@ CI_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 early_input = $(firstword $(wildcard build/$(1)/5_place.def) build/$(1)/1_synth.v)
 
 # steps in order, each run even when an earlier one fails
-CI_STEPS := sources-spmv_lane sources-spmv_reduce sources-spmv_top \
+CI_STEPS := sources \
             flow equiv synth-spmv_reduce synth-spmv_top \
             early-spmv_lane early-spmv_reduce early-spmv_top \
             floorplan floorplan-cases
@@ -27,8 +27,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# the three levels' function checks run side by side, since each takes several minutes
+ci-sources:
+	$(CI_MAKE) -j3 --output-sync=target ci-sources-spmv_lane ci-sources-spmv_reduce ci-sources-spmv_top
+
 ci-sources-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(CI_OUT)/$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$*
 
 ci-equiv:
 	$(CI_MAKE) equiv LEVEL=spmv_lane
