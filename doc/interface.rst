@@ -61,7 +61,7 @@ After reset the current slice is 0, the row count is 512 and the row-block base 
 Value stream
 ------------
 
-Element k (0 to 3) of a value beat is ``s_val_tdata[64k+63:64k]``, and element 0 comes first. The value stream carries, in descriptor order, the elements of every RUN and the beats of every VLOAD. The values of the RUNs between one BLOCK or VLOAD and the next are packed densely: a run's first element follows the previous run's last element in the same beat where there is room. A BLOCK and each VLOAD start on a new beat, and the unused elements of the last beat before one are ignored. There is no other padding.
+Element k (0 to 3) of a value beat is ``s_val_tdata[64k+63:64k]``, and element 0 comes first. The value stream carries, in descriptor order, the elements of every RUN and the beats of every VLOAD. The values of the RUNs between one BLOCK or VLOAD and the next are packed densely: a run's first element follows the previous run's last element in the same beat where there is room. A BLOCK and each VLOAD start on a new beat, and the unused elements of the last beat before one are ignored. FLUSH, ROWBLOCK and descriptors of unknown kind do not start a new beat. There is no other padding.
 
 Example, runs of 1, 3 and 5 elements after a BLOCK: beat 0 holds a | b c d, beat 1 holds e f g h, beat 2 holds i and three ignored elements. The first run is a, the second b c d, the third e to i.
 
@@ -70,7 +70,7 @@ A VLOAD beat holds x[4j+k] in element k.
 Processing
 ----------
 
-A run of n elements is processed as ceil(n/4) groups. Group g of a run covers columns c = start + 4g to c + 3 and the matching elements, one element for each of the four lanes, and lanes whose column lies beyond the run's end are masked. Lane i multiplies its element by x[c + i] of the selected slice. Every cycle one group can be issued. A run of n elements takes ceil(n/4) cycles, and runs and rows follow each other without a bubble, so peak rate is four stored elements a cycle.
+A run of n elements is processed as ceil(n/4) groups. Group g of a run covers columns c = start + 4g to c + 3 and the matching elements, one element for each of the four lanes, and lanes whose column lies beyond the run's end are masked. Lane i multiplies its element by x[c + i] of the selected slice. Every cycle one group can be issued. A run of n elements takes ceil(n/4) cycles, and runs and rows follow each other without a bubble, so peak rate is four stored elements a cycle. A BLOCK, a ROWBLOCK or a descriptor of unknown kind may cost one issue cycle.
 
 Arithmetic
 ~~~~~~~~~~
@@ -129,7 +129,7 @@ Every code of every field has a defined beat count, so a malformed descriptor ne
 - A RUN for another row while a row is open first closes the open row (row_change), then proceeds. So does a FLUSH or a ROWBLOCK while a row is open. The close is an empty group, with all four lanes masked, issued for the open row, so that its group sum +0 takes its place in the order above.
 - A descriptor of unknown kind carries no values and is otherwise ignored (bad_kind).
 
-Each error flag is set in the status beat of the row-block in which the descriptor is processed, which is the row-block of the FLUSH that follows it.
+Each error flag is set in the status beat of the row-block in which the descriptor is processed: that of the next FLUSH, or of the FLUSH itself when a FLUSH closes an open row. A RUN that breaks both rules sets both flags.
 
 Ordering where requests meet
 -----------------------------

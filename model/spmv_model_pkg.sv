@@ -207,13 +207,11 @@ package spmv_model_pkg;
     int rowblocks;
     int undefined_reads;
     int missing_values;
-    int descriptors;
 
     function new();
       rowblocks = 0;
       undefined_reads = 0;
       missing_values = 0;
-      descriptors = 0;
       current_beat = '0;
       reset();
     endfunction
@@ -429,7 +427,6 @@ package spmv_model_pkg;
     endfunction
 
     function void process(bit [127:0] word);
-      descriptors++;
       case (word[3:0])
         KIND_RUN:
           run(word);

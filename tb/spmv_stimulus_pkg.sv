@@ -13,6 +13,9 @@ package spmv_stimulus_pkg;
     int baseline;
   } window_t;
 
+  // Every draw stands in a statement of its own, outside ?: and apart from any
+  // other draw, because simulators evaluate operands in different orders and one
+  // of them evaluates both arms of ?:. The stimulus is then the same in each.
   class spmv_random;
     bit [63:0] state;
 
@@ -41,7 +44,6 @@ package spmv_stimulus_pkg;
       return range(0, 99) < percent;
     endfunction
 
-    // one call a statement keeps the sequence the same in every simulator
     function bit [127:0] bits128();
       bit [127:0] word;
       word[63:0] = next();
@@ -97,8 +99,8 @@ package spmv_stimulus_pkg;
     int spread;
     int filler_nan_percent;
 
-    function new(spmv_random random);
-      this.random = random;
+    function new(spmv_random source);
+      random = source;
       scramble = 0;
       special_percent = 0;
       spread = 12;
@@ -586,7 +588,6 @@ package spmv_stimulus_pkg;
 
   function automatic void build_reclose(spmv_stimulus s);
     int first;
-    int base_index;
     int row;
     int periods;
     int span_cycles;
@@ -621,7 +622,7 @@ package spmv_stimulus_pkg;
     end
     s.flush();
 
-    // one row closed again 1 to 4 cycles later, then a run of four groups
+    // one row closed again 1 to 4 cycles later, or 2 groups later in one run
     for (int distance = 1; distance <= 5; distance++) begin
       s.rowblock(511, 32'h0002_0000 + 1024 * distance);
       s.block(1'(distance));
