@@ -204,7 +204,7 @@ Port                    Dir    Width  Function
 
 Fields that a slot does not use carry no defined value, and so does the data of a masked lane. In one cycle at most one of ``cmd_in_read``, ``cmd_in_write`` and ``cmd_in_flush`` is high. ``cmd_in_push`` and ``cmd_in_write`` are never high together, because they share ``cmd_in_data``. A push may come together with a read slot, and the top never issues a read slot for an element before the cycle after its push. The top keeps the FIFO occupancy itself and never pushes into a full FIFO. A masked lane still pops its FIFO entry, which the top pushed as an empty slot. A read of lane i addresses column ``cmd_in_column + i``, which lies in bank (column mod 4) at address {slice, column[8:2]}. A write slot writes element k of the beat into bank k at address {slice, ``cmd_in_column[8:2]``} in all four banks at once.
 
-A read or flush slot on ``cmd_in_*`` in cycle t gives ``prod_out_*`` in cycle t + 10. The data, flags, row and last outputs are valid only in a cycle with ``prod_out_valid`` or ``prod_out_flush`` high, and hold otherwise. A lane takes slots from the cycle after its ``rst_n`` rises. Each SRAM sees at most one access a cycle, in slot order.
+A read or flush slot on ``cmd_in_*`` in cycle t gives ``prod_out_*`` in cycle t + 10. The data, flags, row and last outputs are valid only in a cycle with ``prod_out_valid`` or ``prod_out_flush`` high, and hold otherwise, outside reset. ``prod_fwd_data`` and ``prod_fwd_flags`` change only after a cycle with ``prod_in_valid`` high. The column, slice, mask, row and last fields of ``cmd_out_*`` change only after a read or write slot, and ``cmd_out_data`` only after a push or a write slot. A lane takes slots from the cycle after its ``rst_n`` rises. Each SRAM sees at most one access a cycle, in slot order.
 
 ``spmv_reduce``
 ~~~~~~~~~~~~~~~

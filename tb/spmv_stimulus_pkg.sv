@@ -886,6 +886,76 @@ package spmv_stimulus_pkg;
 
     build_adder_pairs(s);
     build_product_ties(s);
+    build_flag_sources(s);
+  endfunction
+
+  // Row-blocks in which a single add decides the invalid flag. Slice 0 holds
+  // +0, -0, +inf, -inf and two quiet NaNs in columns 0 to 5 and 1.0 from
+  // column 24 on. Each adder of the datapath, in each operand order, meets a
+  // quiet NaN beside an infinity of the other sign, which must not count as
+  // infinity minus infinity. In the second row-block the group add of +inf
+  // and -inf is the only invalid operation.
+  function automatic void build_flag_sources(spmv_stimulus s);
+    bit [63:0] one;
+    bit [63:0] minus_one;
+    bit [63:0] zero;
+    bit [63:0] quiet;
+    bit [63:0] zeros[$];
+
+    one = 64'h3FF0000000000000;
+    minus_one = 64'hBFF0000000000000;
+    zero = 64'h0;
+    quiet = 64'h7FF8000000000000;
+    repeat (12)
+      zeros.push_back(zero);
+
+    s.block(0);
+    s.rowblock(15, 32'h2000_B000);
+
+    // tree adders
+    s.run_values(0, 2, 1, '{minus_one, quiet});
+    s.run_values(1, 0, 1, '{zero, zero, minus_one, quiet});
+    s.run_values(2, 2, 1, '{minus_one, one, quiet, zero});
+    s.run_values(3, 2, 1, '{quiet, one});
+    s.run_values(4, 0, 1, '{zero, zero, quiet, one});
+    s.run_values(5, 0, 1, '{quiet, zero, minus_one, one});
+
+    // result update, with and without forwarding
+    s.run_values(6, 2, 1, '{minus_one});
+    s.run_values(6, 24, 1, '{quiet});
+    s.run_values(7, 24, 1, '{quiet});
+    s.run_values(7, 2, 1, '{minus_one});
+    s.run_values(14, 2, 1, '{minus_one});
+    s.run_values(15, 24, 1, '{quiet});
+
+    // row merge
+    s.run_values(8, 2, 0, '{minus_one});
+    s.run_values(8, 24, 1, '{quiet});
+    s.run_values(11, 24, 0, '{quiet});
+    s.run_values(11, 2, 1, '{minus_one});
+    s.run_values(12, 2, 0, '{minus_one});
+    s.run_values(12, 24, 0, '{zero});
+    s.run_values(12, 24, 1, '{quiet});
+    s.run_values(13, 24, 0, '{quiet});
+    s.run_values(13, 24, 0, '{zero});
+    s.run_values(13, 2, 1, '{minus_one});
+
+    // accumulator, group 3 onto group 0
+    zeros[0] = quiet;
+    s.run_values(9, 24, 0, zeros);
+    s.run_values(9, 2, 1, '{minus_one});
+    zeros[0] = zero;
+    s.run_values(10, 2, 0, '{minus_one});
+    zeros[8] = quiet;
+    s.run_values(10, 24, 1, zeros);
+
+    s.run_values(14, 24, 1, '{quiet});
+    s.run_values(15, 2, 1, '{minus_one});
+    s.flush();
+
+    s.rowblock(15, 32'h2000_B100);
+    s.run_values(0, 24, 1, '{64'h7FF0000000000000, one, 64'hFFF0000000000000, one});
+    s.flush();
   endfunction
 
   // Pairs that cancel deeply or round at a tie pass through each adder of the
@@ -952,6 +1022,16 @@ package spmv_stimulus_pkg;
     foreach (second[i]) begin
       s.run_values(row + 6, 24, 1, '{second[i]});
       row += 7;
+    end
+    s.flush();
+
+    // the same pairs in the adder of lanes 2 and 3, in both orders
+    s.rowblock(511, 32'h2000_9800);
+    row = 0;
+    foreach (first[i]) begin
+      s.run_values(row, 24, 1, '{zero, zero, first[i], second[i]});
+      s.run_values(row + 1, 24, 1, '{zero, zero, second[i], first[i]});
+      row += 2;
     end
     s.flush();
   endfunction

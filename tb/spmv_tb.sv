@@ -70,6 +70,7 @@ module spmv_tb;
   int ready_low_cycles;
   int hold_ready_cycles;
   bit ready_bursts;
+  bit ready_after_valid;
   int burst_left;
   int burst_mode;
   bit vary_sources;
@@ -224,8 +225,13 @@ module spmv_tb;
   endfunction
 
   function automatic void drive_ready();
+    bit ready;
+
     if (!judging) begin
       m_res_tready = 0;
+    end else if (ready_after_valid) begin
+      ready = random.chance(70);
+      m_res_tready = m_res_tvalid && ready;
     end else if (ready_low_cycles > 0) begin
       m_res_tready = 0;
       ready_low_cycles--;
@@ -591,6 +597,21 @@ module spmv_tb;
     run_until_done();
     if (longest_result_wait < 60)
       fail($sformatf("case not reached: the longest wait of a result beat was %0d cycles", longest_result_wait));
+
+    // A sink may wait for m_res_tvalid before it raises m_res_tready, so a
+    // drain that waits for m_res_tready hangs here.
+    s = new(random);
+    s.rowblock(9, 32'h0000_C000);
+    s.block(0);
+    for (int row = 0; row < 10; row++)
+      s.run_anywhere(row, s.random.range(1, 12), 1);
+    s.flush();
+    s.rowblock(0, 32'h0000_C100);
+    s.flush();
+    ready_bursts = 0;
+    ready_after_valid = 1;
+    queue_traffic(s);
+    run_until_done();
   endtask
 
   task automatic test_flush();
@@ -766,6 +787,7 @@ module spmv_tb;
     ready_low_cycles = 0;
     hold_ready_cycles = 0;
     ready_bursts = 0;
+    ready_after_valid = 0;
     burst_left = 0;
     burst_mode = 0;
     vary_sources = 0;
