@@ -13,9 +13,14 @@ PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -no_splash -exit
 
+# GDS merge
+STREAM := klayout
+STREAM_RUN = $(STREAM) -zz
+
 # equivalence
 EQCHECK := eqcheck
 
 # commands of the layout tool's own, sourced by the flow
 export HOOK_TRACKS := tools/hooks/tracks.tcl
+export HOOK_ROUTED_REPAIR := tools/hooks/routed_repair.tcl
 include tools/eqcheck.mk
