@@ -19,7 +19,7 @@ include flow/config.mk
 include flow/$(LEVEL).mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan place image check views place-all ci-flow clean FORCE
+.PHONY: synth floorplan pdn scan place cts route final image check views place-all final-all signoff ci-flow clean FORCE
 
 # a stage is redone when the content of its inputs changes. each stage has a stamp
 # with the hash of its inputs, rewritten only when that hash changes, so dates of a
@@ -46,6 +46,8 @@ floorplan: $(B)/2_floorplan.odb
 pdn: $(B)/3_pdn.odb
 scan: $(B)/4_scan.odb
 place: $(B)/5_place.odb
+cts: $(B)/6_1_cts.odb
+route: $(B)/6_2_route.odb
 image: $(REPORTS_DIR)/$(LEVEL)_place.png
 check: $(REPORTS_DIR)/checks.txt
 
@@ -80,6 +82,25 @@ $(B)/5_place.odb: $(B)/stamps/place
 
 $(B)/5_place.v: $(B)/5_place.odb ;
 
+$(B)/stamps/cts: $(B)/5_place.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) flow/cts.tcl flow/report.tcl $(LAYOUT_COMMON))
+$(B)/6_1_cts.odb: $(B)/stamps/cts
+	$(call run_layout,6_1_cts,cts)
+	cat $(REPORTS_DIR)/cts_summary.txt
+
+$(B)/stamps/route: $(B)/6_1_cts.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) flow/route.tcl $(LAYOUT_COMMON))
+$(B)/6_2_route.odb: $(B)/stamps/route
+	$(call run_layout,6_2_route,route)
+
+$(B)/stamps/final: $(B)/6_2_route.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) flow/final.tcl flow/report.tcl $(LAYOUT_COMMON))
+$(B)/6_final.odb: $(B)/stamps/final
+	$(call run_layout,6_final,final)
+	cat $(REPORTS_DIR)/final_summary.txt
+
+$(B)/6_final.def $(B)/6_final.v $(B)/6_final.spef $(B)/6_final.sdc: $(B)/6_final.odb ;
+
 $(B)/stamps/check: $(B)/5_place.odb FORCE
 	$(call stamp,$< $(FUNC_SDC) $(SHIFT_SDC) flow/check.tcl $(LAYOUT_COMMON))
 $(REPORTS_DIR)/checks.txt: $(B)/stamps/check
@@ -89,25 +110,45 @@ $(REPORTS_DIR)/checks.txt: $(B)/stamps/check
 $(B)/stamps/image: $(B)/5_place.odb FORCE
 	$(call stamp,$(B)/5_place.def flow/image.tcl)
 $(REPORTS_DIR)/$(LEVEL)_place.png: $(B)/stamps/image
-	IMAGE_DEF=$(B)/5_place.def IMAGE_FILE=$@ $(VIEWER_RUN) -log $(LOGS_DIR)/image.log flow/image.tcl > /dev/null
+	IMAGE_DEF=$(B)/5_place.def IMAGE_FILE=$@ IMAGE_WIDTH=1200 IMAGE_WIRES=0 $(VIEWER_RUN) -log $(LOGS_DIR)/image.log flow/image.tcl > /dev/null
 
-# views of a partition for the top, written from its placed database with
-# constraints that leave out the input driving cell
+# the layout with the kit's cells and, at the top, the partitions' own layouts
+$(B)/stamps/gds: $(B)/6_final.odb $(MACRO_GDS) FORCE
+	$(call stamp,$(B)/6_final.def $(MACRO_GDS) flow/gds.py $(FLOW_MAKE))
+$(B)/6_final.gds: $(B)/stamps/gds
+	$(call timed,6_final_gds,$(STREAM_RUN) -rd tech=$(STREAM_TECH) -rd design=$(B)/6_final.def \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))" -rd layouts="$(CELL_GDS) $(MACRO_GDS)" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd output=$@ -r flow/gds.py > $(LOGS_DIR)/6_final_gds.log) \
+	  || { cat $(LOGS_DIR)/6_final_gds.log; exit 1; }
+
+$(B)/stamps/final_image: $(B)/6_final.odb FORCE
+	$(call stamp,$(B)/6_final.def flow/image.tcl)
+$(REPORTS_DIR)/$(LEVEL)_final.png: $(B)/stamps/final_image
+	IMAGE_DEF=$(B)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=800 IMAGE_WIRES=1 $(VIEWER_RUN) -log $(LOGS_DIR)/final_image.log flow/image.tcl > /dev/null
+
+# views of a partition for the top, written from its routed layout, one corner a session,
+# with constraints that leave out the input driving cell
 export VIEWS_DIR := $(B)/views
-CORNERS := slow fast typical
-views: $(VIEWS_DIR)/$(LEVEL).lef
+VIEW_CORNERS := slow fast typical
+views: $(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL).gds
 
-$(B)/stamps/views: $(B)/5_place.odb FORCE
-	$(call stamp,$< $(wildcard constraints/$(LEVEL)/*.sdc) flow/views.tcl $(LAYOUT_COMMON))
+$(B)/stamps/views: $(B)/6_final.odb FORCE
+	$(call stamp,$< $(B)/6_final.spef $(wildcard constraints/$(LEVEL)/*.sdc) flow/views.tcl $(LAYOUT_COMMON))
 $(VIEWS_DIR)/$(LEVEL).lef: $(B)/stamps/views
 	mkdir -p $(VIEWS_DIR)/sdc $(LOGS_DIR)
 	for file in constraints/$(LEVEL)/*.sdc; do \
 	  grep -v '^set_driving_cell' $$file > $(VIEWS_DIR)/sdc/$$(basename $$file); \
 	done
-	export VIEW_SDC=$(VIEWS_DIR)/sdc/$(notdir $(FUNC_SDC)); for corner in $(CORNERS); do \
+	export VIEW_SDC=$(VIEWS_DIR)/sdc/$(notdir $(FUNC_SDC)); for corner in $(VIEW_CORNERS); do \
 	  export VIEW_CORNER=$$corner; \
 	  $(call timed,views_$$corner,$(PNR_RUN) -log $(LOGS_DIR)/views_$$corner.log flow/views.tcl > /dev/null) || exit 1; \
 	done
+$(VIEWS_DIR)/$(LEVEL).gds: $(B)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# a level to its GDS, and a partition to its views
+final: $(B)/6_final.gds $(REPORTS_DIR)/$(LEVEL)_final.png $(if $(filter $(LEVEL),$(PARTITIONS)),views)
 
 # outlines and pins that another level lines up with
 $(foreach level,$(filter-out $(LEVEL),$(LEVELS)),build/$(level)/2_floorplan.pins): FORCE
@@ -116,6 +157,18 @@ $(foreach level,$(filter-out $(LEVEL),$(LEVELS)),build/$(level)/2_floorplan.pins
 # all levels, partitions first
 place-all:
 	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) place image check &&) true
+
+final-all:
+	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) final &&) true
+
+# every level from scratch to GDS, then sign-off one level at a time, partitions first,
+# and the project's own checks
+signoff: final-all
+	status=0; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # the main partition through placement, with its checks
 ci-flow:
@@ -127,3 +180,4 @@ clean:
 FORCE:
 
 include flow/ci.mk
+-include scripts/checks.mk

@@ -60,6 +60,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=reset",
       "+test=malformed",
       "+test=fp_special",

@@ -8,6 +8,13 @@ export CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
                     $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
                     $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
 
+CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# the SRAMs are abstracts with no layout of their own
+GDS_ALLOW_EMPTY := fakeram.*|fakeregfile.*
+MACRO_GDS :=
+
 # LVT comes first, so that flops and clock buffers are LVT
 corner_libs = $(foreach vt,LVT SLVT,\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
@@ -18,6 +25,11 @@ corner_libs = $(foreach vt,LVT SLVT,\
 export SLOW_LIBS := $(call corner_libs,SS)
 export FAST_LIBS := $(call corner_libs,FF)
 export TYPICAL_LIBS := $(call corner_libs,TT)
+
+# macros at each corner; the SRAMs have one typical view for all three
+export MACRO_SLOW_LIBS = $(MACRO_LIBS)
+export MACRO_FAST_LIBS = $(MACRO_LIBS)
+export MACRO_TYPICAL_LIBS = $(MACRO_LIBS)
 
 # flops without a scan twin, and the platform's hard-to-route sizes
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG*
@@ -38,4 +50,31 @@ export TAP_DISTANCE := 25
 export SITE := asap7sc7p5t
 export TIE_LOW := TIELOx1_ASAP7_75t_L/L
 export PLACE_DENSITY := 0.60
+export PLACE_ROUTABILITY := 0
 export CHANNEL := 6.48
+
+# clock tree
+# sign-off holds clock pins to 60 ps at the typical corner and port registers to 5% of the
+# period around the mean arrival, and the tree is built to both at the slow corner.
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW := 25
+export CTS_MAX_SLEW := 60
+export CTS_MEMORY_LEAD := 40
+export CTS_BRANCH_BUFFER := BUFx24_ASAP7_75t_L
+export CTS_WIRE_LAYER := M5
+
+# repair
+# hold is repaired 7 ps past the uncertainty, 5 ps for the 10 ps of the B stepping and 2 ps
+# that sign-off reads worse than the flow. signal slews are aimed at 90 ps, 40% under the
+# 150 ps limit, which routing brings to about the 100 ps of the B stepping.
+export SETUP_MARGIN := 10
+export HOLD_MARGIN := 7
+export SLEW_MARGIN := 40
+export HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# routing
+export MIN_CLOCK_LAYER := M4
+export ROUTING_ADJUSTMENT := 0.25
+# fill follows the threshold voltage of its neighbours, so each flavour has its own
+export FILL_CELLS := FILLER*_ASAP7_75t_*

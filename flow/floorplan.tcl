@@ -40,11 +40,16 @@ proc snap_down {value grid} {
   expr {floor($value / $grid + 1e-9) * $grid}
 }
 
+# placement adds port buffers and repair buffers, 7 to 13% of the synthesized area in the
+# partitions, so a core is sized for the cells as they stand after placement.
+set placement_growth 1.10
+
 proc core_width_for {height} {
-  global cell_area macro_area tap_area utilization row_height grid_x
-  set width [expr {($cell_area + $macro_area) / $utilization / $height}]
+  global cell_area macro_area tap_area utilization row_height grid_x placement_growth
+  set cells [expr {$cell_area * $placement_growth}]
+  set width [expr {($cells + $macro_area) / $utilization / $height}]
   set taps [expr {$height / $row_height * (ceil($width / $::env(TAP_DISTANCE)) + 2)}]
-  set width [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization / $height}]
+  set width [expr {($cells + $macro_area + $taps * $tap_area) / $utilization / $height}]
   snap $width $grid_x
 }
 

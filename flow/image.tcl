@@ -4,10 +4,13 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -width 1200 \
-  -display_option {Nets/Signal false} \
+# a placement is shown by its cells, a routed layout by its signal and clock wires
+set wires [expr {$::env(IMAGE_WIRES) ? "true" : "false"}]
+save_image -width $::env(IMAGE_WIDTH) \
+  -display_option [list Nets/Signal $wires] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Nets/Clock false} \
+  -display_option [list Nets/Clock $wires] \
+  -display_option {{Instances/Physical/Fill cell} false} \
   -display_option {Misc/Instances/Names false} \
   $::env(IMAGE_FILE)

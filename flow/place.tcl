@@ -3,7 +3,11 @@ source flow/open.tcl
 
 buffer_ports
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+set options {}
+if {$::env(PLACE_ROUTABILITY)} {
+  lappend options -routability_driven
+}
+global_placement -timing_driven {*}$options -density $::env(PLACE_DENSITY)
 
 # the partial blockages have kept room free in global placement. the detailed placer
 # and the placement check take them for full ones, so they become soft from here on,

@@ -10,17 +10,20 @@ set ram_master [[$block findInst [lindex $rams 0]] getMaster]
 set ram_width [expr {double([$ram_master getWidth]) / $dbu}]
 set ram_height [expr {double([$ram_master getHeight]) / $dbu}]
 
-# each column stands on a south strip for the clock, reset and scan logic. the west
+# the columns stand on a south strip for the clock, reset and scan logic. the west
 # strip takes the input registers, the channel the FIFO and SRAM interface; both are
 # wider than 14 um plus the halo, so that their rows get taps.
 set halo_x 1.08
 set halo_y 0.54
-set south_strip 9.72
 set west_strip 15.12
 set channel 18.144
 
 # size
-set core_height [snap [expr {2 * $ram_height + $south_strip}] $grid_y]
+# the top is about 2.2 lane heights tall (two rows, the row channel and the south margin) and 2.9
+# lane widths wide (two lanes, the reduce, the strips and channels), so a lane of 1.15:1 gives it 1.5:1.
+# at the lane's area of about 9,900 um2 that is a core height of 90.72 um, which keeps both SRAM
+# columns at their full 84 um above a south strip of 6.72 um.
+set core_height 90.72
 set core_width [core_width_for $core_height]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -34,12 +37,15 @@ initialize_floorplan -site $::env(SITE) \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 source $::env(HOOK_TRACKS)
 
-# macros: the west column mirrored so that its pins face east
-set ram_y [snap_down [expr {$margin + $core_height - 2 * $ram_height}] $grid_y]
+# macros: the west column mirrored so that its pins face east. the SRAMs of a column stand
+# 12 M4 tracks apart, because the lowest pin of the upper one lies 48 nm above its edge, and
+# a wire into it breaks the M4 spacing to the obstruction of the lower one.
+set ram_gap 0.576
+set ram_y [snap_down [expr {$margin + $core_height - 2 * $ram_height - $ram_gap}] $grid_y]
+set upper_y [expr {$ram_y + $ram_height + $ram_gap}]
 set west_x [expr {$margin + $west_strip}]
 set east_x [snap [expr {$west_x + $ram_width + $channel}] 0.108]
-foreach ram $rams x [list $west_x $west_x $east_x $east_x] \
-  y [list $ram_y [expr {$ram_y + $ram_height}] $ram_y [expr {$ram_y + $ram_height}]] \
+foreach ram $rams x [list $west_x $west_x $east_x $east_x] y [list $ram_y $upper_y $ram_y $upper_y] \
   orientation {MY MY R0 R0} {
   place_macro -macro_name $ram -location [list $x $y] -orientation $orientation -exact
   [$block findInst $ram] setPlacementStatus FIRM
@@ -53,7 +59,7 @@ set clear 0.324
 set keep_density 35
 set west_band [expr {$west_x + $ram_width + $halo_x + $clear}]
 set east_band [expr {$east_x - $halo_x - $clear}]
-set top [expr {$ram_y + 2 * $ram_height}]
+set top [expr {$upper_y + $ram_height}]
 foreach region [list \
   [list $west_band $ram_y [expr {$west_band + $band}] $top] \
   [list [expr {$east_band - $band}] $ram_y $east_band $top] \

@@ -37,16 +37,18 @@ initialize_floorplan -site $::env(SITE) \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 source $::env(HOOK_TRACKS)
 
-# macros
+# macros, 12 M4 tracks apart so that a wire into the lowest pin of one keeps its M4 spacing
+# to the obstruction of the one below
+set ram_gap 0.576
 set ram_x [expr {$margin + $core_width - $ram_width}]
-set ram_y [snap_down [expr {$margin + ($core_height - 4 * $ram_height) / 2}] $grid_y]
+set ram_y [snap_down [expr {$margin + ($core_height - 4 * $ram_height - 3 * $ram_gap) / 2}] $grid_y]
 set y $ram_y
 foreach ram $rams {
   place_macro -macro_name $ram -location [list $ram_x $y] -orientation R0 -exact
   [$block findInst $ram] setPlacementStatus FIRM
-  set y [expr {$y + $ram_height}]
+  set y [expr {$y + $ram_height + $ram_gap}]
 }
-set stack_top $y
+set stack_top [expr {$y - $ram_gap}]
 
 # room for hold buffers at the SRAM inputs and at the input pins, kept by global
 # placement at this density. the bands start clear of the row ends and their endcaps.

@@ -1,12 +1,15 @@
 # one corner a session, so that each view gets that corner's clock-to-output
 set corner $::env(VIEW_CORNER)
-read_db $::env(RESULTS_DIR)/5_place.odb
-foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
+read_db $::env(RESULTS_DIR)/6_final.odb
+set name [string toupper $corner]
+foreach lib [concat $::env(${name}_LIBS) $::env(MACRO_${name}_LIBS)] {
   read_liberty $lib
 }
+
+# the routed wires, with the clock as built
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 write_timing_model -library_name $::env(TOP)_$corner $::env(VIEWS_DIR)/$::env(TOP)_$corner.lib
 if {$corner eq "slow"} {

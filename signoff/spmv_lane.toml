@@ -3,7 +3,8 @@ design = "designs/spmv_lane.json"
 
 [files]
 synth = "build/spmv_lane/1_synth.v"
-def = "build/spmv_lane/5_place.def"
+def = "build/spmv_lane/6_final.def"
+gds = "build/spmv_lane/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -40,6 +41,12 @@ input_ns = [0.02, 0.625]
 output_ns = [-0.015, 0.625]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3.0
+
+# the lane's own ports against the partition contract, one run a lane position
+[[extra_bench]]
+top = "spmv_lane_tb"
+files = ["model/spmv_model_pkg.sv", "tb/spmv_stimulus_pkg.sv", "tb/spmv_lane_tb.sv"]
+plusargs = ["+lane=0 +seed=1", "+lane=1 +seed=2", "+lane=2 +seed=3", "+lane=3 +seed=4"]
 
 [[macro]]
 name = "fakeram_256x64"

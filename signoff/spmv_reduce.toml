@@ -3,7 +3,8 @@ design = "designs/spmv_reduce.json"
 
 [files]
 synth = "build/spmv_reduce/1_synth.v"
-def = "build/spmv_reduce/5_place.def"
+def = "build/spmv_reduce/6_final.def"
+gds = "build/spmv_reduce/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -45,6 +46,11 @@ input_ns = [0.02, 0.625]
 output_ns = [-0.015, 0.625]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3.0
+
+[[coverage.exclude]]
+module = "reduce_drain"
+text = ["default: begin"]
+reason = "the drain state is only ever loaded with one of its five named codes, so no input reaches the three spare codes"
 
 [[macro]]
 name = "fakeregfile_128x64"

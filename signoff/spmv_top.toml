@@ -3,7 +3,8 @@ design = "designs/spmv_top.json"
 
 [files]
 synth = "build/spmv_top/1_synth.v"
-def = "build/spmv_top/5_place.def"
+def = "build/spmv_top/6_final.def"
+gds = "build/spmv_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -89,9 +90,94 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "the synchronizer stays out of the scan chains, so shifting leaves the reset path as in func"
 
+[[coverage.exclude]]
+module = "reduce_drain"
+text = ["default: begin"]
+reason = "the drain state is only ever loaded with one of its five named codes, so no input reaches the three spare codes"
+
 # an idle issue cycle after every row end must be caught. the bench's
 # cycle count of banded rows fails on it, and the throughput goal drops
 # to 88.966 (goals cannot be named here, since a goal is not a check)
 [[fault]]
 patch = "tests/faults/row_end_bubble.patch"
 fails = "bench"
+
+# the supply bumps of each rail stand on every second M9 strap of that rail, 43.2 um apart in x
+# and 51 um apart in y, beside those of the other rail. each bump is a pad of about 16 um, so its
+# current enters at five points 4 um apart along the strap under it.
+[power]
+sources.VDD = [
+  ["M9", 7.28, 17.5], ["M9", 7.28, 21.5], ["M9", 7.28, 25.5], ["M9", 7.28, 29.5], ["M9", 7.28, 33.5],
+  ["M9", 7.28, 68.5], ["M9", 7.28, 72.5], ["M9", 7.28, 76.5], ["M9", 7.28, 80.5], ["M9", 7.28, 84.5],
+  ["M9", 7.28, 119.5], ["M9", 7.28, 123.5], ["M9", 7.28, 127.5], ["M9", 7.28, 131.5], ["M9", 7.28, 135.5],
+  ["M9", 7.28, 170.5], ["M9", 7.28, 174.5], ["M9", 7.28, 178.5], ["M9", 7.28, 182.5], ["M9", 7.28, 186.5],
+  ["M9", 50.48, 17.5], ["M9", 50.48, 21.5], ["M9", 50.48, 25.5], ["M9", 50.48, 29.5], ["M9", 50.48, 33.5],
+  ["M9", 50.48, 68.5], ["M9", 50.48, 72.5], ["M9", 50.48, 76.5], ["M9", 50.48, 80.5], ["M9", 50.48, 84.5],
+  ["M9", 50.48, 119.5], ["M9", 50.48, 123.5], ["M9", 50.48, 127.5], ["M9", 50.48, 131.5], ["M9", 50.48, 135.5],
+  ["M9", 50.48, 170.5], ["M9", 50.48, 174.5], ["M9", 50.48, 178.5], ["M9", 50.48, 182.5], ["M9", 50.48, 186.5],
+  ["M9", 93.68, 17.5], ["M9", 93.68, 21.5], ["M9", 93.68, 25.5], ["M9", 93.68, 29.5], ["M9", 93.68, 33.5],
+  ["M9", 93.68, 68.5], ["M9", 93.68, 72.5], ["M9", 93.68, 76.5], ["M9", 93.68, 80.5], ["M9", 93.68, 84.5],
+  ["M9", 93.68, 119.5], ["M9", 93.68, 123.5], ["M9", 93.68, 127.5], ["M9", 93.68, 131.5], ["M9", 93.68, 135.5],
+  ["M9", 93.68, 170.5], ["M9", 93.68, 174.5], ["M9", 93.68, 178.5], ["M9", 93.68, 182.5], ["M9", 93.68, 186.5],
+  ["M9", 136.88, 17.5], ["M9", 136.88, 21.5], ["M9", 136.88, 25.5], ["M9", 136.88, 29.5], ["M9", 136.88, 33.5],
+  ["M9", 136.88, 68.5], ["M9", 136.88, 72.5], ["M9", 136.88, 76.5], ["M9", 136.88, 80.5], ["M9", 136.88, 84.5],
+  ["M9", 136.88, 119.5], ["M9", 136.88, 123.5], ["M9", 136.88, 127.5], ["M9", 136.88, 131.5], ["M9", 136.88, 135.5],
+  ["M9", 136.88, 170.5], ["M9", 136.88, 174.5], ["M9", 136.88, 178.5], ["M9", 136.88, 182.5], ["M9", 136.88, 186.5],
+  ["M9", 180.08, 17.5], ["M9", 180.08, 21.5], ["M9", 180.08, 25.5], ["M9", 180.08, 29.5], ["M9", 180.08, 33.5],
+  ["M9", 180.08, 68.5], ["M9", 180.08, 72.5], ["M9", 180.08, 76.5], ["M9", 180.08, 80.5], ["M9", 180.08, 84.5],
+  ["M9", 180.08, 119.5], ["M9", 180.08, 123.5], ["M9", 180.08, 127.5], ["M9", 180.08, 131.5], ["M9", 180.08, 135.5],
+  ["M9", 180.08, 170.5], ["M9", 180.08, 174.5], ["M9", 180.08, 178.5], ["M9", 180.08, 182.5], ["M9", 180.08, 186.5],
+  ["M9", 223.28, 17.5], ["M9", 223.28, 21.5], ["M9", 223.28, 25.5], ["M9", 223.28, 29.5], ["M9", 223.28, 33.5],
+  ["M9", 223.28, 68.5], ["M9", 223.28, 72.5], ["M9", 223.28, 76.5], ["M9", 223.28, 80.5], ["M9", 223.28, 84.5],
+  ["M9", 223.28, 119.5], ["M9", 223.28, 123.5], ["M9", 223.28, 127.5], ["M9", 223.28, 131.5], ["M9", 223.28, 135.5],
+  ["M9", 223.28, 170.5], ["M9", 223.28, 174.5], ["M9", 223.28, 178.5], ["M9", 223.28, 182.5], ["M9", 223.28, 186.5],
+  ["M9", 266.48, 17.5], ["M9", 266.48, 21.5], ["M9", 266.48, 25.5], ["M9", 266.48, 29.5], ["M9", 266.48, 33.5],
+  ["M9", 266.48, 68.5], ["M9", 266.48, 72.5], ["M9", 266.48, 76.5], ["M9", 266.48, 80.5], ["M9", 266.48, 84.5],
+  ["M9", 266.48, 119.5], ["M9", 266.48, 123.5], ["M9", 266.48, 127.5], ["M9", 266.48, 131.5], ["M9", 266.48, 135.5],
+  ["M9", 266.48, 170.5], ["M9", 266.48, 174.5], ["M9", 266.48, 178.5], ["M9", 266.48, 182.5], ["M9", 266.48, 186.5],
+]
+sources.VSS = [
+  ["M9", 25.68, 17.5], ["M9", 25.68, 21.5], ["M9", 25.68, 25.5], ["M9", 25.68, 29.5], ["M9", 25.68, 33.5],
+  ["M9", 25.68, 68.5], ["M9", 25.68, 72.5], ["M9", 25.68, 76.5], ["M9", 25.68, 80.5], ["M9", 25.68, 84.5],
+  ["M9", 25.68, 119.5], ["M9", 25.68, 123.5], ["M9", 25.68, 127.5], ["M9", 25.68, 131.5], ["M9", 25.68, 135.5],
+  ["M9", 25.68, 170.5], ["M9", 25.68, 174.5], ["M9", 25.68, 178.5], ["M9", 25.68, 182.5], ["M9", 25.68, 186.5],
+  ["M9", 68.88, 17.5], ["M9", 68.88, 21.5], ["M9", 68.88, 25.5], ["M9", 68.88, 29.5], ["M9", 68.88, 33.5],
+  ["M9", 68.88, 68.5], ["M9", 68.88, 72.5], ["M9", 68.88, 76.5], ["M9", 68.88, 80.5], ["M9", 68.88, 84.5],
+  ["M9", 68.88, 119.5], ["M9", 68.88, 123.5], ["M9", 68.88, 127.5], ["M9", 68.88, 131.5], ["M9", 68.88, 135.5],
+  ["M9", 68.88, 170.5], ["M9", 68.88, 174.5], ["M9", 68.88, 178.5], ["M9", 68.88, 182.5], ["M9", 68.88, 186.5],
+  ["M9", 112.08, 17.5], ["M9", 112.08, 21.5], ["M9", 112.08, 25.5], ["M9", 112.08, 29.5], ["M9", 112.08, 33.5],
+  ["M9", 112.08, 68.5], ["M9", 112.08, 72.5], ["M9", 112.08, 76.5], ["M9", 112.08, 80.5], ["M9", 112.08, 84.5],
+  ["M9", 112.08, 119.5], ["M9", 112.08, 123.5], ["M9", 112.08, 127.5], ["M9", 112.08, 131.5], ["M9", 112.08, 135.5],
+  ["M9", 112.08, 170.5], ["M9", 112.08, 174.5], ["M9", 112.08, 178.5], ["M9", 112.08, 182.5], ["M9", 112.08, 186.5],
+  ["M9", 155.28, 17.5], ["M9", 155.28, 21.5], ["M9", 155.28, 25.5], ["M9", 155.28, 29.5], ["M9", 155.28, 33.5],
+  ["M9", 155.28, 68.5], ["M9", 155.28, 72.5], ["M9", 155.28, 76.5], ["M9", 155.28, 80.5], ["M9", 155.28, 84.5],
+  ["M9", 155.28, 119.5], ["M9", 155.28, 123.5], ["M9", 155.28, 127.5], ["M9", 155.28, 131.5], ["M9", 155.28, 135.5],
+  ["M9", 155.28, 170.5], ["M9", 155.28, 174.5], ["M9", 155.28, 178.5], ["M9", 155.28, 182.5], ["M9", 155.28, 186.5],
+  ["M9", 198.48, 17.5], ["M9", 198.48, 21.5], ["M9", 198.48, 25.5], ["M9", 198.48, 29.5], ["M9", 198.48, 33.5],
+  ["M9", 198.48, 68.5], ["M9", 198.48, 72.5], ["M9", 198.48, 76.5], ["M9", 198.48, 80.5], ["M9", 198.48, 84.5],
+  ["M9", 198.48, 119.5], ["M9", 198.48, 123.5], ["M9", 198.48, 127.5], ["M9", 198.48, 131.5], ["M9", 198.48, 135.5],
+  ["M9", 198.48, 170.5], ["M9", 198.48, 174.5], ["M9", 198.48, 178.5], ["M9", 198.48, 182.5], ["M9", 198.48, 186.5],
+  ["M9", 241.68, 17.5], ["M9", 241.68, 21.5], ["M9", 241.68, 25.5], ["M9", 241.68, 29.5], ["M9", 241.68, 33.5],
+  ["M9", 241.68, 68.5], ["M9", 241.68, 72.5], ["M9", 241.68, 76.5], ["M9", 241.68, 80.5], ["M9", 241.68, 84.5],
+  ["M9", 241.68, 119.5], ["M9", 241.68, 123.5], ["M9", 241.68, 127.5], ["M9", 241.68, 131.5], ["M9", 241.68, 135.5],
+  ["M9", 241.68, 170.5], ["M9", 241.68, 174.5], ["M9", 241.68, 178.5], ["M9", 241.68, 182.5], ["M9", 241.68, 186.5],
+  ["M9", 284.88, 17.5], ["M9", 284.88, 21.5], ["M9", 284.88, 25.5], ["M9", 284.88, 29.5], ["M9", 284.88, 33.5],
+  ["M9", 284.88, 68.5], ["M9", 284.88, 72.5], ["M9", 284.88, 76.5], ["M9", 284.88, 80.5], ["M9", 284.88, 84.5],
+  ["M9", 284.88, 119.5], ["M9", 284.88, 123.5], ["M9", 284.88, 127.5], ["M9", 284.88, 131.5], ["M9", 284.88, 135.5],
+  ["M9", 284.88, 170.5], ["M9", 284.88, 174.5], ["M9", 284.88, 178.5], ["M9", 284.88, 182.5], ["M9", 284.88, 186.5],
+]
+
+# descriptor bits 127 to 64 are named by no descriptor kind, and the interface ignores them
+[[allow]]
+what = "unread_input"
+names = [
+  "s_desc_tdata[64]", "s_desc_tdata[65]", "s_desc_tdata[66]", "s_desc_tdata[67]", "s_desc_tdata[68]", "s_desc_tdata[69]", "s_desc_tdata[70]", "s_desc_tdata[71]",
+  "s_desc_tdata[72]", "s_desc_tdata[73]", "s_desc_tdata[74]", "s_desc_tdata[75]", "s_desc_tdata[76]", "s_desc_tdata[77]", "s_desc_tdata[78]", "s_desc_tdata[79]",
+  "s_desc_tdata[80]", "s_desc_tdata[81]", "s_desc_tdata[82]", "s_desc_tdata[83]", "s_desc_tdata[84]", "s_desc_tdata[85]", "s_desc_tdata[86]", "s_desc_tdata[87]",
+  "s_desc_tdata[88]", "s_desc_tdata[89]", "s_desc_tdata[90]", "s_desc_tdata[91]", "s_desc_tdata[92]", "s_desc_tdata[93]", "s_desc_tdata[94]", "s_desc_tdata[95]",
+  "s_desc_tdata[96]", "s_desc_tdata[97]", "s_desc_tdata[98]", "s_desc_tdata[99]", "s_desc_tdata[100]", "s_desc_tdata[101]", "s_desc_tdata[102]", "s_desc_tdata[103]",
+  "s_desc_tdata[104]", "s_desc_tdata[105]", "s_desc_tdata[106]", "s_desc_tdata[107]", "s_desc_tdata[108]", "s_desc_tdata[109]", "s_desc_tdata[110]", "s_desc_tdata[111]",
+  "s_desc_tdata[112]", "s_desc_tdata[113]", "s_desc_tdata[114]", "s_desc_tdata[115]", "s_desc_tdata[116]", "s_desc_tdata[117]", "s_desc_tdata[118]", "s_desc_tdata[119]",
+  "s_desc_tdata[120]", "s_desc_tdata[121]", "s_desc_tdata[122]", "s_desc_tdata[123]", "s_desc_tdata[124]", "s_desc_tdata[125]", "s_desc_tdata[126]", "s_desc_tdata[127]",
+]
+reason = "no descriptor kind uses bits 127 to 64 of a descriptor beat, so the ingress does not store them"

@@ -1,0 +1,182 @@
+set checkpoint $::env(RESULTS_DIR)/5_place.odb
+set corners {slow fast}
+source flow/open.tcl
+
+# the platform's clock wire is an average of all layers, and the tree is routed on the upper ones
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# the tree builder would give the SRAMs a macro tree of their own, clocked well before the
+# registers that talk to them. their clock pins leave the net here and join the register
+# tree after it is built.
+set memories [get_cells -quiet -filter "is_memory == 1"]
+set memory_clocks {}
+foreach memory $memories {
+  set iterms {}
+  foreach pin [get_pins -of_objects $memory -filter "is_clock == 1"] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    lappend iterms $iterm
+    $iterm disconnect
+  }
+  lappend memory_clocks $iterms
+}
+
+set dbu [$block getDbUnitsPerMicron]
+
+# each partition gets a branch of its own: a buffer on the south edge of the core below its
+# clock pin, and a wire of double width and spacing that runs north to the pin, on M7 where
+# it crosses a partition. the tree builder leaves these nets alone and balances the registers
+# of this level against the buffer, its wire and the insertion delay in the partition's view.
+set branches {}
+set core [$block getCoreArea]
+create_ndr -name clock_branch -width *2 -spacing *2
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [get_cells -quiet -filter "is_memory == 1" [$inst getName]] ne ""} continue
+  set iterm [$inst findITerm clk]
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set location [list [expr {double($pin_x) / $dbu}] [expr {double([$core yMin]) / $dbu + 2.0}]]
+  set buffer [insert_buffer -buffer_cell $::env(CTS_BRANCH_BUFFER) -load_pins [get_pins [$inst getName]/clk] \
+    -location $location -buffer_name [$inst getName]_clock -net_name [$inst getName]_clock]
+  set_dont_touch $buffer
+  set net [[$block findITerm [$inst getName]/clk] getNet]
+  assign_ndr -ndr clock_branch -net [$net getName]
+  lappend branches [$net getName]
+}
+if {[llength $branches] > 0} {
+  detailed_placement
+  set_cts_config -skip_nets $branches
+}
+
+# tree
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr half
+
+# the clock gate above a clock net, found through the buffers of the tree
+proc gate_above {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      return $inst
+    }
+    set inputs [lmap iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set iterm
+    }]
+    if {[llength $inputs] != 1} break
+    set net [[lindex $inputs 0] getNet]
+  }
+  return NULL
+}
+
+# the timing pin of an instance pin
+proc timing_pin {iterm} {
+  get_pins [string map {[ \\[ ] \\]} [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
+}
+
+# each SRAM gets a clock buffer of its own beside its clock pin, because that pin loads a net
+# like 50 registers do. the buffer is fed from the nearby net of the tree at which it clocks
+# the SRAM a lead ahead of the earliest register that drives the SRAM. the 50 ps hold time of
+# the SRAM then takes fewer buffers, and its read data leaves earlier, at the cost of setup on
+# the short paths into it.
+estimate_parasitics -placement
+set free_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" || [gate_above $net] ne "NULL"} continue
+  lappend free_nets $net
+}
+set memory_lead $::env(CTS_MEMORY_LEAD)
+set reach 30.0
+set index 0
+foreach memory $memories iterms $memory_clocks {
+  set name [get_full_name $memory]
+  set earliest 1e30
+  foreach start [get_fanin -to [get_pins -of_objects $memory -filter "direction == input && is_clock == 0"] \
+    -startpoints_only -flat] {
+    if {![get_property $start is_register_clock]} continue
+    set earliest [expr {min($earliest, [get_property $start arrival_max_rise])}]
+  }
+
+  # nets of the tree within reach of the clock pin, the nearest first
+  lassign [[lindex $iterms 0] getAvgXY] - pin_x pin_y
+  set nearby {}
+  foreach net $free_nets {
+    set gap 1e30
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] - x y
+      set gap [expr {min($gap, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    lappend nearby [list [expr {double($gap) / $dbu}] $net]
+  }
+  set nearby [lsort -real -index 0 $nearby]
+  set limit [expr {max($reach, [lindex $nearby 0 0])}]
+
+  # the buffer starts on the nearest, which gives its own delay
+  set nearest [lindex $nearby 0 1]
+  foreach iterm $iterms {
+    $iterm connect $nearest
+  }
+  set box [[[lindex $iterms 0] getInst] getBBox]
+  set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+  set location [list [expr {double($pin_x) / $dbu + 2.0 * $side}] [expr {double($pin_y) / $dbu}]]
+  set loads [lmap iterm $iterms {timing_pin $iterm}]
+  set buffer [insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) end] -load_pins $loads \
+    -location $location -buffer_name memory_clock_$index -net_name memory_clock_$index]
+  set buffer [$block findInst [get_full_name $buffer]]
+  set input [lindex [lmap iterm [$buffer getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }] 0]
+  estimate_parasitics -placement
+  set delay [expr {[get_property [lindex $loads 0] arrival_max_rise] - [get_property [timing_pin $input] arrival_max_rise]}]
+
+  # and moves to the net within reach that is nearest the aim
+  set aim [expr {$earliest - $memory_lead - $delay}]
+  set stage $nearest
+  set miss 1e30
+  foreach item $nearby {
+    lassign $item gap net
+    if {$gap > $limit} break
+    set arrival [get_property [timing_pin [$net getFirstOutput]] arrival_max_rise]
+    if {abs($arrival - $aim) < $miss} {
+      set stage $net
+      set miss [expr {abs($arrival - $aim)}]
+    }
+  }
+  $input disconnect
+  $input connect $stage
+  estimate_parasitics -placement
+  set lead [expr {$earliest - [get_property [lindex $loads 0] arrival_max_rise]}]
+  puts [format "cts: %s from %s, %.1f ps ahead of its earliest register" $name [$stage getName] $lead]
+  incr index
+}
+
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_min_period
+
+# timing repair with the port budgets of the built tree, at both corners
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+# the scan enable is left free in repair, so that the shift paths get their hold buffers too.
+# hold may also take the kit's delay cells, which give about twice the delay of a buffer for
+# their area, although the platform bars their size for other uses.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(SLEW_MARGIN)
+if {[worst_slack -max] < $::env(SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+}
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+set_dont_use $::env(HOLD_CELLS)
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_cts.odb
+write_def $::env(RESULTS_DIR)/6_1_cts.def
+
+estimate_parasitics -placement
+set stage cts
+source flow/report.tcl

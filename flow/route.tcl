@@ -1,0 +1,49 @@
+set checkpoint $::env(RESULTS_DIR)/6_1_cts.odb
+set corners {slow fast}
+set ::clock_tree_built 1
+source flow/open.tcl
+set reports $::env(REPORTS_DIR)
+
+# layers
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+# global route
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair on the global routes, as after the tree
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(SLEW_MARGIN)
+if {[worst_slack -max] < $::env(SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+}
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+set_dont_use $::env(HOLD_CELLS)
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $::env(MIN_LAYER) \
+  -top_routing_layer $::env(MAX_LAYER) -verbose 1
+
+# repair on the extracted wires, with the scan enable free as before
+unset_case_analysis [get_ports scan_en]
+unset_dont_use $::env(HOLD_CELLS)
+source $::env(HOOK_ROUTED_REPAIR)
+set_dont_use $::env(HOLD_CELLS)
+set_case_analysis 0 [get_ports scan_en]
+
+# fill in every row. the fill cells have no metal but their supply rails, so they can
+# go in after routing.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_2_route.odb
+write_def $::env(RESULTS_DIR)/6_2_route.def
