@@ -5,7 +5,7 @@ The plan of Sapphire-SPMV, now the :doc:`specification`, was reviewed before any
 
 The following held up on paper: the accumulator's three partial sums and the merge for rows of one to five groups back to back, the alignment of the two lanes of a chain, the drain's four rows a beat, the area and the pin counts on each edge, the SRAM read path, the three-cycle add loop, the 500 ps and 560 ps port budgets, and the IR-drop split.
 
-The last column states whether the covering test or run exists and has passed. No run is recorded in ``runs/`` yet, and none has passed.
+The last column states what has been run and its result, with the run recorded in ``runs/``. Testbench runs count as passed when they passed in the sign-off bench of run 005 (commit ``d2d810b``), which runs every case on the RTL and on the synthesized and routed netlists of the lane and the reduce.
 
 .. list-table::
    :header-rows: 1
@@ -22,58 +22,58 @@ The last column states whether the covering test or run exists and has passed. N
      - serious
      - ``m_res_tready`` is the one ready that crosses a partition boundary. It goes from the top's port buffer straight into the reduce's output stage, within a budget taken from the 560 ps. The ``m_res_*`` ports belong to the reduce, and its output buffer covers the ready path and the drain's read latency with four entries.
      - Testbench ``+test=backpressure`` (``m_res_tready`` random and held low for long stretches in each drain, all beats checked). Timing of that path at the top and in flat timing.
-     - Written in the testbench, no passing run yet. Timing not yet run.
+     - ``+test=backpressure`` passed in run 005. The path from ``m_res_tready`` passed the reduce's sign-off timing in run 005 (+243.5 ps at TT, +302.5 ps at FF). Flat timing as in DR-8.
    * - DR-2
      - Runs of 1, 3 and 5 elements are packed densely (beat 0 holds a b c d, beat 1 holds e f g h). With each run starting on a new beat, the second run takes e f g instead of b c d, and all later groups slip.
      - serious
      - The values of a block are packed densely, and a block's values and each vector slice start on a new beat. A realigner with a two-beat window and an element offset forms the groups, and the element FIFOs take one entry a group.
      - Testbench ``+test=packing`` (back-to-back runs of 1 to 13 elements across beat boundaries, against the reference model).
-     - Written in the testbench, no passing run yet.
+     - ``+test=packing`` passed in run 005.
    * - DR-3
      - The last group of a block reads lane 0, bank 0, and a VLOAD follows at once. The vector beat skips a lane stage and reaches bank 0 at the same edge as the read, on a single-port SRAM.
      - serious
      - Vector beats are issued as write slots in the command stream and pass the same lane stages as reads.
      - Testbench ``+test=vload_order`` (a VLOAD right behind a group on the same bank), with the assertion in the SRAM wrapper that no access both reads and writes.
-     - Written in the testbench and the wrapper, no passing run yet.
+     - ``+test=vload_order`` passed in run 005, with the wrapper's assertion in place.
    * - DR-4
      - A RUN whose start plus length passes 512 is dropped, but its values still come. All later runs take the wrong values and the value stream never completes. The same holds for a bad VLOAD and for a length or count of zero.
      - serious
      - Lengths and counts are encoded minus one. A malformed RUN still consumes its elements and discards them, an unknown kind carries no values, and a row change without row end closes the open row. Each case sets an error flag.
      - Testbench ``+test=malformed`` (malformed descriptors among good ones, checking the good rows and the status flags).
-     - Written in the testbench, no passing run yet.
+     - ``+test=malformed`` passed in run 005.
    * - DR-5
      - FLUSH, then ROWBLOCK and FLUSH for an empty row-block. The second FLUSH reaches the reduce about 30 cycles later, in the middle of the first drain, so a result block or its status beat is lost, or the top waits forever.
      - serious
      - One flush is in flight at a time. Until ``drain_done`` the top holds read slots, FLUSH and ROWBLOCK, while BLOCK and VLOAD proceed.
      - Testbench ``+test=flush`` (empty row-blocks and back-to-back FLUSH descriptors).
-     - Written in the testbench, no passing run yet.
+     - ``+test=flush`` passed in run 005.
    * - DR-6
      - Block b ends with row 40 and block b + 1 starts with row 40. Holding the second close for the whole update window leaves up to four empty cycles at each such boundary, which a banded matrix meets in each row-block.
      - serious
      - A row may stay open across a BLOCK with no bubble. A second close three or more cycles after the first takes the update adder's forwarded output, and one or two cycles after it waits for up to two cycles. The order is fixed in the specification, and the throughput figure is measured within blocks.
      - Testbench ``+test=reclose`` (repeated closes one, two and three cycles apart, results and cycle counts checked) and ``+test=workload`` (banded blocks).
-     - Written in the testbench, no passing run yet.
+     - ``+test=reclose`` and ``+test=workload`` passed in run 005, with ``run_throughput_pct`` at 100.0. An idle cycle after each row end fails ``+test=reclose`` (run 003).
    * - DR-7
      - The 4 um east strip and the 5 um channels are rows under 14 um beside macros, which get no taps. The 259 result port buffers and any repeater or clock buffer placed there fail the 30 um tap rule.
      - serious
      - Channels carry wires only, under a hard placement blockage. The east strip is 8 um wide and a south margin of 8 um is added, each with a tap in each row segment. All top-level cells, clock buffers included, are placed in the west strip, the east strip or the south margin.
      - Sign-off placement check at the top, and the project's floorplan check of keep-outs.
-     - Planned, not yet run (no top floorplan yet).
+     - The sign-off placement check passed at the top in its first whole run (run 005), with every cell within 30 um of a tap. The project's floorplan check last passed on the placed top of run 002, before the lanes were reshaped.
    * - DR-8
      - About 1,600 partition boundary bits go flop to flop across 5 um channels. At FF, with 10 ps of hold uncertainty after the ECO and 5% variation on two trees, hold slack is about -3.5 ps a bit, and the plan gave setup budgets only.
      - serious
      - Each partition port has a minimum delay as well as a maximum. Hold is fixed inside the capturing partition next to its pins, where placement room is kept.
      - Flat timing across the hierarchy at FF, and sign-off at each level, in both steppings.
-     - Planned, not yet run (needs routed databases).
+     - Sign-off hold passed at every level in run 005 (+5.5 ps at FF in the lane and the reduce, +4.1 ps at the top in its first whole run). ``make check-flat-timing`` last ran on routed databases made before ``d2d810b`` and failed, with hold at -12.5 ps at SS and -6.6 ps at FF on paths from the top's stream inputs into the ingress skid buffers. Every partition boundary passed hold in that run (worst +6.1 ps at FF, into ``u_reduce``). Not yet run on the databases of run 005, nor in the B stepping.
    * - DR-9
      - SRAM inputs padded to just meet hold in A, the lane's boundary inputs, and the copy bus across each lane at about 137 ps all need changes in B. That is about 820 of 22,000 cells a lane (3.7%), against the 4% ECO limit.
      - serious
      - The A closure keeps margins on hold and signal transition at those places, and placement room near the SRAM and partition pins, so that the B ECO stays within 4%. A trial ECO on the first routed databases counts the changes.
      - Trial B-stepping ECO count for each level in ``runs/``, then sign-off of the B stepping.
-     - Planned, not yet run (needs routed databases).
+     - The trial ECO of run 010 changed 136 instances of the lane (0.79%) and none of the reduce or the top, with the router's timing. At the top, sign-off reads hold up to 7 ps worse than the router at the stream inputs, so the top's A margin is open. The B stepping has not been signed off.
    * - DR-10
      - ``rst_n`` falls between edges while ``s_val_tvalid`` and ``s_val_tready`` are high. With a synchronous reset the transfer completes at the next edge, which is the edge that resets the ingress, so the beat is lost.
      - minor
      - Both ``tready`` outputs and ``m_res_tvalid`` are gated by the synchronizer's asynchronously cleared output, and that path has a maximum delay.
      - Testbench ``+test=reset`` (``rst_n`` asserted between edges in mid-traffic, checking that no transfer completes from then on).
-     - Written in the testbench, no passing run yet.
+     - ``+test=reset`` passed in run 005.

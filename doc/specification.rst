@@ -7,7 +7,7 @@ Everything that is seen at the ports of the engine and of its partitions, includ
 
 The engine is built in the ASAP7 PDK as three levels. ``spmv_lane`` is hardened once and placed four times (``u_lane0`` to ``u_lane3``), ``spmv_reduce`` is hardened and placed once (``u_reduce``), and ``spmv_top`` holds them together with the ingress, the run expander and the port buffers. There is one clock, ``clk``, and one reset, ``rst_n``. The sign-off modes are ``func`` (``clk`` at 1.25 ns) and ``shift`` (``clk`` at 10 ns, ``scan_en`` high). Setup is signed off at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation, and hold at the slow and the fast (FF) corners.
 
-No layout has been built yet. Sizes, delays, currents and instance counts below are first estimates, derived from the cell counts that the requirements estimate and from the PDK's cell and macro data, and each will be replaced by the figure of the run that measures it. Figures that rest on the SRAM macros are estimates in any case, because both macros have only a typical Liberty view.
+Every level has been taken to GDS with the flow of commit ``d2d810b``, and the whole sign-off was run on that commit (run 005 in ``runs/``). Each figure below names the run that measured it. Figures that no run measures are derived from the PDK's cell and macro data and are called derived. Figures that rest on the SRAM macros are estimates in any case, because both macros have only a typical Liberty view.
 
 Targets
 -------
@@ -59,7 +59,7 @@ Pipeline
 
 Every FP64 adder takes three cycles. The accumulator sends group j of a row to partial sum j mod 3, and a partial sum is therefore reused no sooner than three groups later. A partial sum is reusable three cycles after its group enters, which meets one group a cycle, and it waits in its register when the next group of the same partial sum comes later. This loop is fixed at three cycles and is never deepened, because the merge is built around three interleaved partial sums.
 
-.. list-table:: Stages (planned)
+.. list-table:: Stages
    :header-rows: 1
    :widths: 55 15 15
 
@@ -100,11 +100,11 @@ Every FP64 adder takes three cycles. The accumulator sends group j of a row to p
      - reduce
      - 5
 
-The lane stages add up to the fixed latency of 10 cycles from a read slot to its product. Nothing from the lane input register to the result write stalls.
+The lane stages add up to the fixed latency of 10 cycles from a read slot to its product (``PRODUCT_STAGE`` in ``spmv_lane``). Nothing from the lane input register to the result write stalls.
 
-The table below follows a single-group row through an empty pipeline. Cycle 0 is the cycle in which its RUN descriptor and its value beat are accepted. A row of g groups from one RUN closes g - 1 cycles later.
+The table below follows a single-group row through an empty pipeline. It is derived from the stage counts above, and the testbench does not measure it separately. Cycle 0 is the cycle in which its RUN descriptor and its value beat are accepted. A row of g groups from one RUN closes g - 1 cycles later.
 
-.. list-table:: Latency of one row (planned)
+.. list-table:: Latency of one row (derived)
    :header-rows: 1
    :widths: 65 15
 
@@ -129,7 +129,7 @@ The table below follows a single-group row through an empty pipeline. Cycle 0 is
    * - Result row written
      - 36
 
-A FLUSH slot follows the groups through the same stages. When it is issued in cycle f, the last row of the row-block is written by cycle f + 32, and the drain starts then. The drain's read takes three cycles. The first result beat is offered in about cycle f + 35 and the status beat ceil(rows/4) cycles after it. For a full row-block of 512 rows the engine issues no group for about 165 cycles, from the FLUSH slot until the cycle after ``drain_done``. These figures are planned and will be replaced by the cycle counts of the testbench.
+A FLUSH slot follows the groups through the same stages. When it is issued in cycle f, the last row of the row-block is written by cycle f + 32, and the drain starts then. The drain's read takes three cycles. The first result beat is offered in about cycle f + 35 and the status beat ceil(rows/4) cycles after it. For a full row-block of 512 rows the engine issues no group for about 165 cycles, from the FLUSH slot until the cycle after ``drain_done``. These drain figures are derived as well.
 
 Flow control
 ------------
@@ -223,72 +223,42 @@ Partitions and floorplan
 Region sizes
 ~~~~~~~~~~~~
 
-A region is sized so that its standard cells and macros fill 56% of its core. The first estimate takes 0.15 um2 a cell at the cell counts of the requirements. The floorplan script repeats the calculation from the synthesized cell area, with the scan flip-flops that replace the plain ones, and rounds to 2.16 um in y (eight rows and 45 M4 tracks) and 0.432 um in x. Each partition's die is its core plus 1.08 um on each side.
+A partition's core is sized so that its standard cells and macros fill 56% of it. The floorplan script takes the synthesized cell area with the scan flip-flops in place, adds 10% for the port and repair buffers that placement inserts, adds the macros and the taps, and divides by 0.56 and by the core height. Sizes are rounded to 2.16 um in y (eight rows and 45 M4 tracks) and to 0.432 um in x. Each die is its core plus 1.08 um on each side. The outlines that result are listed in `RTL freeze`_.
 
-The lane's height is set by its SRAM columns. Two ``fakeram_256x64`` (16.72 x 42.0 um) stand one above the other on a south strip of 9.72 um, which gives 93.72 um, rounded to a core height of 95.04 um. The reduce and the top's strips take the height of two lanes and the channel between them.
+The lane's core height is chosen for the outline of the top. The top is about 2.2 lane heights tall and 2.9 lane widths wide, so a lane of about 1.15:1 makes it 1.5:1. At the lane's area that is a core height of 90.72 um, which keeps both SRAM columns (two ``fakeram_256x64`` of 16.72 x 42.0 um each) at their full 84 um above a south strip of 6.72 um. With 2,229.6 um2 of synthesized cells and 2,809.0 um2 of macros, the lane's core width is (2,229.6 x 1.10 + 2,809.0) / 0.56 / 90.72 = 103.6 um before taps and 104.976 um with them.
 
-.. list-table:: Region sizes (first estimate)
-   :header-rows: 1
-   :widths: 22 24 14 20
+The reduce stands beside both lane rows and the channel between them, so its die is 2 x 92.88 + 6.48 = 192.24 um tall and its core 190.08 um. With 3,672.7 um2 of cells and 1,123.6 um2 of macros its core width is (3,672.7 x 1.10 + 1,123.6) / 0.56 / 190.08 = 48.5 um before taps and 49.68 um with them.
 
-   * - Region
-     - Content (um2)
-     - Core (um)
-     - Die or region (um)
-   * - ``spmv_lane``
-     - 22,000 x 0.15 = 3,300 cells, 4 x 702.2 = 2,809 macros
-     - 116.2 x 95.0
-     - 118.4 x 97.2
-   * - ``spmv_reduce``
-     - 20,000 x 0.15 = 3,000 cells, 4 x 280.9 = 1,124 macros
-     - 38.4 x 197.2
-     - 40.6 x 199.4
-   * - West strip of the top
-     - 10,000 x 0.15 = 1,500 cells
-     -
-     - 14.0 x 199.4
-   * - East strip of the top
-     - 259 port buffers, the ``m_res_tvalid`` reset gate
-     -
-     - 8.0 x 199.4
-   * - South margin of the top
-     - clock, reset and scan port buffers, clock root, repeaters
-     -
-     - 314.4 x 8.0
-   * - ``spmv_top``
-     -
-     -
-     - 314.4 x 207.4 (1.52:1)
+The top's own cells (1,406.1 um2 after synthesis) need about 2,510 um2 of rows at 56%. The south margin and the east strip of 8.64 um each already hold more than that, so the west strip takes its least width, 14 um for rows with taps plus the 1.08 um halo, which rounds to 15.12 um. The top's core is 15.12 + 1.08 + 2 x 107.136 + 2 x 6.48 + 51.84 + 1.08 + 8.64 = 304.992 um wide. Its height of 203.04 um holds the south margin (8.64 um), the reduce (192.24 um) and 2.16 um of rounding above it.
 
-The lane's core width is 6,109 / 0.56 / 95.04 = 114.8 um before taps and 116.2 um with them. The reduce's is 4,124 / 0.56 / 197.2 = 37.3 um, 38.4 um with taps. The top's own cells need 1,500 / 0.56 / 199.4 = 13.4 um of west strip, which is rounded up to 14 um. The top's width is 14 + 5 + 118.4 + 5 + 118.4 + 5 + 40.6 + 8 = 314.4 um and its height 8 + 97.2 + 5 + 97.2 = 207.4 um.
+The placement starts at 56.8% in the lane and 54.2% in the reduce (run 004). The clock tree, the hold buffers and the slew repair then raise the lane to 58.4% and the reduce to 56.0% after routing. The top's utilization of 83.6% counts the five partitions as macros, and the 56% applies to its strips.
 
-The placement check of the top counts the partitions as macros and will report about 85% utilization at the first estimate ((1,500 + 4 x 11,506 + 8,098) / 65,200). The 56% applies to the partitions and to the west strip.
-
-The limits in ``signoff/`` plan 44,000 cells for a lane, 40,000 for the reduce and 20,000 for the top, twice the estimates (see `Size`_). At those counts the lane, whose height is fixed by its SRAM columns, grows to 181 x 97 um and the top to 480 x 207 um (2.3:1). With all levels growing alike, the outline passes 1.6:1 once a lane passes about 25,000 cells. From there the lane is made taller, with logic rows above its SRAM columns, to keep the top near 1.5:1.
+The lane was first made square (98 x 97 um in run 002), which gave the top 1.33:1. It was then reshaped to 107.136 x 92.88 um, which gives the top 307.152 x 205.2 um, or 1.497:1.
 
 Top floorplan
 ~~~~~~~~~~~~~
 
-The lanes form two rows of two, with the reduce as a column on the east side. North is up in the sketch, which is not to scale. Coordinates are in um at the first estimate.
+The lanes form two rows of two, with the reduce as a column on the east side. North is up in the sketch, which is not to scale. Coordinates are in um, from the floorplan of run 004.
 
 ::
 
-   207.4 +----+--+-----------+--+-----------+--+------+----+
-         |    |  |  u_lane0  |  |  u_lane1  |  |      |    |
-         |    |  |   (R0)    |  |   (R0)    |  |      |    |
-   110.2 |    |  +-----------+  +-----------+  |u_re- |    |
-         |west|      row channel               |duce  |east|
-   105.2 |    |  +-----------+  +-----------+  |      |    |
-         |    |  |  u_lane2  |  |  u_lane3  |  |      |    |
-         |    |  |   (MX)    |  |   (MX)    |  |      |    |
-     8.0 +----+--+-----------+--+-----------+--+------+----+
-         |                  south margin                   |
-     0.0 +-------------------------------------------------+
-         0   14 19        137.4 142.4     260.7 265.7  306.4 314.4
+   205.2 +--------------------------------------------------+
+   201.9 +----+--+-----------+--+-----------+--+------+-----+
+         |    |  |  u_lane0  |  |  u_lane1  |  |      |     |
+         |    |  |   (R0)    |  |   (R0)    |  |      |     |
+   109.1 |    |  +-----------+  +-----------+  |u_re- |     |
+         |west|      row channel               |duce  |east |
+   102.6 |    |  +-----------+  +-----------+  |      |     |
+         |    |  |  u_lane2  |  |  u_lane3  |  |      |     |
+         |    |  |   (MX)    |  |   (MX)    |  |      |     |
+     9.7 +----+--+-----------+--+-----------+--+------+-----+
+         |                  south margin                    |
+     0.0 +--------------------------------------------------+
+         0  16.2 17.3    124.4 130.9     238.0 244.5  296.4  307.2
 
 The south lanes are mirrored about the x axis (MX), so the clock, reset and scan pins of all four lanes face the row channel. The top routes over a partition only on M7, which runs north and south. All other top-level wires run in a channel, in a strip or in the south margin.
 
-Channels carry wires only. A hard placement blockage covers each of them, because rows that short beside a macro get no taps. They are 5 um wide, against the limit of 10 um. The widest need is the center channel, which carries the lane clock branch and the 32 reset, scan and lane-number wires of the four lanes. At the M5 pitch of 0.048 um, 32 wires take about 1.5 um, and the double-width clock wire and the keep-out at the partition edges take the rest. All top-level cells, clock buffers included, are placed in the west strip, the east strip or the south margin. Each row segment there gets a tap, which keeps all cells within 30 um of one.
+Channels carry wires only. A hard placement blockage covers each of them, because rows that short beside a macro get no taps. They are 6.48 um wide, against the limit of 10 um. The widest need is the center channel, which carries the lane clock branch and the 32 reset, scan and lane-number wires of the four lanes. At the M5 pitch of 0.048 um, 32 wires take about 1.5 um, and the double-width clock wire and the keep-out at the partition edges take the rest. All top-level cells, clock buffers included, are placed in the west strip, the east strip or the south margin. Each row segment there gets a tap, which keeps all cells within 30 um of one.
 
 No top-level signal runs unbuffered for more than about 160 um. At the PDK's resistance and capacitance for M6 (11.9 ohm and 0.176 fF an um) and M7 (12.5 ohm and 0.147 fF an um), 160 um is about 1.9 kohm and 25 fF, an Elmore delay of about 30 ps and a wire transition of about 70 ps, which meets the 100 ps of the B stepping. Signals between the west strip and the reduce (``flush_*``, ``drain_done``, and the reduce's reset and scan) therefore run along the south margin, where repeaters can stand, and enter the reduce on its south edge. The synchronized reset that gates ``m_res_tvalid`` reaches the east strip the same way.
 
@@ -330,12 +300,12 @@ The top's pins are listed with their edges in :doc:`interface`. East and west pi
      - M4
      - ``m_res_*``, above and below the SRAM stack
 
-A lane has 351 signal pins on its west edge and 429 on its east edge. At four M4 tracks a pin (0.192 um), 429 pins take 82 um of the 95 um core height.
+A lane has 351 signal pins on its west edge and 429 on its east edge. At four M4 tracks a pin (0.192 um), 429 pins take 82 um of the 90.72 um core height.
 
 Partition floorplans
 ~~~~~~~~~~~~~~~~~~~~
 
-In the lane, a west strip of 15.12 um holds the input registers next to the input pins. The four SRAMs stand in two columns of two east of it. The west column is mirrored (MY) so that the pin edges of both columns face a logic channel of 18.14 um, which holds the element FIFO and the SRAM interface. The columns stand on a south strip of 9.72 um for the clock, reset and scan logic. The FP64 multiplier and the output registers fill the east half. The west strip and the channel are wider than 14 um plus the macro halo (1.08 um), so their rows get taps. The command bus is registered in the west strip and repeated across the lane to the copy registers at the east edge.
+In the lane, a west strip of 15.12 um holds the input registers next to the input pins. The four SRAMs stand in two columns of two east of it. The west column is mirrored (MY) so that the pin edges of both columns face a logic channel of 18.14 um, which holds the element FIFO and the SRAM interface. The columns stand on a south strip of 6.72 um for the clock, reset and scan logic. The FP64 multiplier and the output registers fill the east half. The west strip and the channel are wider than 14 um plus the macro halo (1.08 um), so their rows get taps. The command bus is registered in the west strip and repeated across the lane to the copy registers at the east edge.
 
 In the reduce, the four SRAMs stand in one stack in the middle of the east side, with their pins facing west. The adder tree adds the north pair of products (``u_lane1``) and the south pair (``u_lane3``) near their pins and makes the final add in the middle. The accumulator, the merge and the result update stand west of the SRAM pins, and the drain and output buffer at the east edge above and below the stack.
 
@@ -351,7 +321,35 @@ Clocking, reset and test
 
 ``clk`` enters on the south edge. Its root buffers stand in the south margin. Each partition clock pin gets a separate branch, which the top balances against that partition's insertion delay. The branch to the lanes runs north in the center channel to the row channel, then west and east along it to the pins of ``u_lane0`` and ``u_lane2`` and of ``u_lane1`` and ``u_lane3``, which face each other across the channel. The branch to the reduce runs north in the channel west of the reduce to its clock pin at the height of the row channel. A lane branch is about 160 um without a buffer, 1.9 kohm and 29 fF with two clock pins at minimum width, and about 75 ps of wire transition. These wires therefore use double width and double spacing, which halves the resistance for about 20% more capacitance and brings the transition to about 60 ps with the driver, under the 80 ps limit for clock nets. The top's own tree serves the west strip from the south margin.
 
-Each partition builds its tree from its clock pin, and sign-off holds the registers on its port paths near its mean clock arrival.
+Each partition builds its tree from its clock pin, and sign-off holds the registers on its port paths near its mean clock arrival. The trees that run 005 measured are listed below. Insertion delay is the mean arrival at the level's registers from its clock pin, skew is the spread of all arrivals, port skew is the largest offset of a port register from the mean, and slew is the worst clock transition at TT.
+
+.. list-table:: Clock trees (run 005, sign-off)
+   :header-rows: 1
+   :widths: 20 14 14 14 12 14 12
+
+   * - Level
+     - Insertion SS (ps)
+     - Insertion TT (ps)
+     - Insertion FF (ps)
+     - Skew (ps)
+     - Port skew SS (ps)
+     - Slew TT (ps)
+   * - ``spmv_lane``
+     - 170.9
+     - 128.2
+     - 104.6
+     - 29.2
+     - 13.6
+     - 37.3
+   * - ``spmv_reduce``
+     - 202.5
+     - 150.1
+     - 121.0
+     - 14.0
+     - 6.5
+     - 28.8
+
+Sign-off allows 62.5 ps of port skew in ``func`` and 60 ps of clock slew. The lane carries 3,224 clock pins and the reduce 5,185.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the west strip. Its flip-flops have an asynchronous clear and stay out of the scan chains. Its output is registered once more, in the top and inside each partition, and the other flip-flops use that registered reset synchronously, because the ASAP7 scan flip-flops have no asynchronous reset. The logic behind the ports is therefore reset at the second rising edge after ``rst_n`` falls, at the earliest. Both ``tready`` outputs and ``m_res_tvalid`` are gated by the synchronizer's output directly, so they are low at the ports before that edge. The bound on this path is given in `Timing budgets`_.
 
@@ -433,11 +431,11 @@ Every partition port is driven by a flip-flop and captured by a flip-flop, excep
      - 2,500
      - 0
 
-The maximum delays follow from the period. A 625 ps budget leaves 1,250 - 35 - 625 = 590 ps inside each partition. On a boundary both sides then use at most 590 + 590 = 1,180 ps of the 1,215 ps that flat timing allows, and the remaining 35 ps covers the wire across the 5 um channel and the offset between the two partitions' port registers.
+The maximum delays follow from the period. A 625 ps budget leaves 1,250 - 35 - 625 = 590 ps inside each partition. On a boundary both sides then use at most 590 + 590 = 1,180 ps of the 1,215 ps that flat timing allows, and the remaining 35 ps covers the wire across the 6.48 um channel and the offset between the two partitions' port registers.
 
 The minimum delays follow from the earliest change at a partition output. The earliest clock-to-output of a port flip-flop and its buffer at FF is about 34 ps. Less 5% derate (2 ps), 5 ps of variation on the launching tree and 5 ps of hold uncertainty, that leaves about 20 ps. An input may assume that its data changes no earlier than 20 ps after the mean clock arrival, and each output must keep that. The output minimum of -15 ps, with the launching partition's own 5 ps of hold uncertainty, makes its timing check prove the 20 ps wherever its port registers stand in its tree. Hold at the capturing register is fixed inside the capturing partition, next to its pins, where the placement bands are kept. About 1,600 bits cross a partition boundary flop to flop (4 x 284 command bits, 2 x 67 lane products, 276 product bits into the reduce, 45 flush bits, ``drain_done`` and five resets), and flat timing across the hierarchy at FF checks all of them with the actual clock arrivals.
 
-In ``func`` the scan ports of a partition keep the boundary budget of 625 ps. In ``shift`` they take the top's 2,000 ps and 500 ps more for the top's buffers on the way to the south pins.
+In ``func`` the scan ports of a partition take the 500 ps that the top gives its scan pins. In ``shift`` they take the top's 2,000 ps and 500 ps more for the top's buffers on the way to the south pins.
 
 The result stream of the reduce passes the top's port buffers with no flip-flop between. Its budget at the reduce is the top's 560 ps plus 140 ps for the buffers, the ``m_res_tvalid`` reset gate and the east strip.
 
@@ -458,7 +456,7 @@ The result stream of the reduce passes the top's port buffers with no flip-flop 
    * - Period
      - 1,250
 
-Inside the reduce, ``m_res_tready`` reaches about 260 output-register enables and the buffer's read pointer. A fanout tree of four levels of about 30 ps, a multiplexer of about 40 ps and a setup of about 25 ps come to about 185 ps at SS (first estimate), against 515 ps. Because the drain's read request does not depend on ``m_res_tready``, this path ends at the output stage.
+Inside the reduce, ``m_res_tready`` reaches about 260 output-register enables and the buffer's read pointer. A fanout tree of four levels of about 30 ps, a multiplexer of about 40 ps and a setup of about 25 ps come to about 185 ps at SS (derived), against 515 ps. Because the drain's read request does not depend on ``m_res_tready``, this path ends at the output stage. In the reduce's sign-off (run 005) it is the worst setup path at TT (+243.5 ps) and at FF (+302.5 ps), and not the worst at SS, where the worst path has +78.7 ps.
 
 SRAM paths
 ~~~~~~~~~~
@@ -470,114 +468,152 @@ Power and IR drop
 
 The static IR-drop limit of 3% per rail is divided between the levels, because their drops add. The top takes 2.2% from its M9 pins to the partitions' M6 pins, and each partition takes 0.8% from its M6 pins to its cells. Sign-off judges the drop at the power of the workload run at the typical corner (TT, 0.7 V), which makes the shares 15.4 mV and 5.6 mV, and takes each SRAM as 3 mW.
 
-The first power estimate takes 0.45 uW a cell at 800 MHz and 0.7 V. That is about 2 fF switched a cell at an activity of 0.2 (0.16 uW), plus about 3 fF switched in each cycle for the clock pin of each flip-flop and its share of the tree, with flip-flops taken as a quarter of the cells (0.29 uW). It will be replaced by the power of the workload run.
+Run 005 measured the power of the workload run (``+test=workload``) at TT in ``func``, with that run's activity and the extracted parasitics of the routed layout. Glitch power is left out, because the activity comes from a simulation without cell delays. The SRAMs count with the power that their typical Liberty view gives, so every figure in the table is an estimate.
 
-.. list-table:: Current and grid resistance (first estimate)
+.. list-table:: Power and static IR drop (run 005, sign-off)
    :header-rows: 1
-   :widths: 24 14 12 12 12 12 14
+   :widths: 18 12 12 12 12 17 17
 
    * - Level
-     - Cells
-     - Logic (mW)
+     - Total (mW)
      - SRAMs (mW)
-     - Current (mA)
-     - Drop limit (mV)
-     - Grid resistance (ohm)
+     - Clock (mW)
+     - Leakage (mW)
+     - Drop on VDD
+     - Drop on VSS
    * - ``spmv_lane``
-     - 22,000
-     - 9.9
-     - 12
-     - 31.3
-     - 5.6
-     - 0.18
+     - 29.14
+     - 21.16
+     - 0.90
+     - 0.54
+     - 0.553% (3.87 mV)
+     - 0.542% (3.80 mV)
    * - ``spmv_reduce``
-     - 20,000
-     - 9.0
-     - 12
-     - 30.0
-     - 5.6
-     - 0.19
-   * - ``spmv_top``, own cells
-     - 10,000
-     - 4.5
-     - 0
-     - 6.4
-     -
-     -
-   * - ``spmv_top``, whole engine
-     -
-     - 53.1
-     - 60
-     - 161.6
-     - 15.4
-     - 0.095
+     - 37.93
+     - 29.75
+     - 1.87
+     - 0.55
+     - 0.609% (4.26 mV)
+     - 0.614% (4.30 mV)
 
-The grid resistance is the effective resistance from a level's supply pins to its worst cell that the drop limit allows at that current. Each SRAM draws 3 mW / 0.7 V = 4.3 mA at one spot, which the M5 straps over the macros carry to the M6 pins. At the cell counts planned in the limits the logic power doubles, and the currents rise to about 45 mA a lane, 43 mA for the reduce and 237 mA for the engine.
+The drop is static, with the partition's M6 pin shapes taken as ideal supplies, against the 0.8% share of each partition. The lane's worst point is a clock leaf buffer (``clkbuf_leaf_7_clk``) and the reduce's is the SRAM of bank 3. The typical view gives each lane SRAM about 5.3 mW in the workload run, more than the 3 mW that the drop limit assumes, and the drop still meets its share.
 
 Size
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 22 22 24
+   :widths: 20 8 14 14 14 14 16
 
    * - Level
      - Copies
      - Estimate of the requirements
+     - Synthesized
+     - Placed after routing
      - Planned in the limits
      - Accepted by the size check
    * - ``spmv_lane``
      - 4
      - 22,000
+     - 11,741
+     - 17,312
      - 44,000
      - 66,000
    * - ``spmv_reduce``
      - 1
      - 20,000
+     - 22,950
+     - 27,334
      - 40,000
      - 60,000
    * - ``spmv_top`` (own cells)
      - 1
      - 10,000
+     - 6,957
+     - 12,295
      - 20,000
      - 30,000
-   * - Placed in all
+   * - Engine
      -
      - 118,000
+     - 76,871
+     - 108,877
      - 236,000
      -
 
-The lane is mostly the FP64 multiplier and the element FIFO. The reduce holds seven FP64 adders: three in the tree, one in the accumulator, two in the merge and one in the result update. The top holds the skid buffers, the decoder, the realigner's two-beat window, the expander and two copies of the issue register. The size check of sign-off accepts a synthesized level of up to 1.5 times its planned count.
+The synthesized counts are those of the sign-off size check in run 005, and the placed counts those of the routed layouts of run 004, without taps and fill. The placed count grows by the port buffers, the repair and hold buffers and the clock tree. The lane is mostly the FP64 multiplier and the element FIFO. The reduce holds seven FP64 adders: three in the tree, one in the accumulator, two in the merge and one in the result update. The top holds the skid buffers, the decoder, the realigner's two-beat window, the expander and two copies of the issue register. The size check of sign-off accepts a synthesized level of up to 1.5 times its planned count.
 
-``ELEMENT_FIFO_DEPTH`` is 16 for the first synthesis. It is then set, within 8 to 24, to the depth that brings the placed total of four lanes, the reduce and the top nearest 118,000 cells. One entry is 64 flip-flops and about 64 cells of read multiplexer in each lane. It moves the placed total by about 4 x 130 = 520 cells, and the whole range of 8 to 24 by about 8,300. Region sizes are then derived again from the measured cell area.
+The engine synthesizes to about 77,000 cells against the estimate of 118,000. Run 001 traced the gap to the lane's multiplier, which synthesizes to about 7,400 cells where the estimate took it as most of 22,000. No logic is added to reach a size.
+
+``ELEMENT_FIFO_DEPTH`` is 24. The requirements accept 8 to 24 after trial synthesis and ask for the depth that brings the engine nearest the estimate. An entry costs about 95 cells in each lane (run 001), so the whole range moves the engine by about 6,100 cells, and the deepest FIFO comes nearest. Peak rate does not depend on the depth.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``d2d810b``, on which the whole sign-off of run 005 ran. From then on an RTL change needs a reason from a report, a review or a failing test, and the reason is given with the change. The B-stepping ECO leaves the RTL and the A scripts as they are.
+
+At freeze each level has the outline that the 56% utilization gave, as derived in `Region sizes`_. The dies are those of the final DEFs of run 004, and the partition figures are those of the sign-off placement check in run 005. The top's core is that of its floorplan in run 004.
+
+.. list-table:: Outlines at freeze
+   :header-rows: 1
+   :widths: 18 20 20 14 14 14
+
+   * - Level
+     - Die, width x height (um)
+     - Core, width x height (um)
+     - Die area (um2)
+     - Core area (um2)
+     - Aspect ratio
+   * - ``spmv_lane``
+     - 107.136 x 92.880
+     - 104.976 x 90.720
+     - 9,950.8
+     - 9,523.4
+     - 1.15:1
+   * - ``spmv_reduce``
+     - 51.840 x 192.240
+     - 49.680 x 190.080
+     - 9,965.7
+     - 9,443.2
+     - 1:3.71
+   * - ``spmv_top``
+     - 307.152 x 205.200
+     - 304.992 x 203.040
+     - 63,027.6
+     - 61,925.6
+     - 1.497:1
 
 B-stepping ECO
 --------------
 
 First-silicon correlation at the fast corner raises the hold uncertainty to 10 ps and lowers the signal transition limit to 100 ps for the B stepping. Both steppings are delivered and the function is unchanged. The ECO is a script for each level that runs on the frozen A database. It may add, resize or swap the threshold voltage of at most 4% of the instances of a level and may move other standard cells locally. The clock tree, the SRAM placement and the flip-flop placement are frozen. Setup must stay at zero negative slack at the slow corner, and the SLVT cap and the hold-buffer limit still apply. Each level's ECO comes with an equivalence proof against the frozen netlist and a count of cells added and resized.
 
-Without margins in A, the B stepping would touch three groups in a lane: the SRAM inputs padded to just meet hold in A (4 x 74 = 296), the lane's flop-captured inputs (351) and the nets of the command copy bus across the lane, at about 137 ps (284). Of these 931, about 820 would need a change. That is 3.7% of 22,000 cells against the 880 (4%) allowed, with 60 instances left for everything else. The reduce (4 x 80 = 320 SRAM inputs and 322 flop-captured inputs, against 800) and the top (386 stream input bits against 400) have the same exposure.
+At the planned size, and without margins in A, the B stepping would touch three groups in a lane: the SRAM inputs padded to just meet hold in A (4 x 74 = 296), the lane's flop-captured inputs (351) and the nets of the command copy bus across the lane, at about 137 ps (284). Of these 931, about 820 would need a change. That is 3.7% of 22,000 cells against the 880 (4%) allowed, with 60 instances left for everything else. The reduce (4 x 80 = 320 SRAM inputs and 322 flop-captured inputs, against 800) and the top (386 stream input bits against 400) have the same exposure.
 
-.. list-table:: ECO limit (first estimate)
+.. list-table:: ECO limit
    :header-rows: 1
-   :widths: 25 20 15 40
+   :widths: 20 18 12 25 25
 
    * - Level
-     - Instances
+     - Instances (run 010)
      - 4%
-     - Changes without margins in A
+     - Changes without margins in A (derived)
+     - Changes in the trial ECO (run 010)
    * - ``spmv_lane``
-     - 22,004
-     - 880
+     - 17,316
+     - 692
      - about 820
+     - 136 (0.79%)
    * - ``spmv_reduce``
-     - 20,004
-     - 800
+     - 27,338
+     - 1,093
      - up to 642
+     - 0
    * - ``spmv_top``
-     - 10,005
-     - 400
+     - 12,300
+     - 492
      - up to 386
+     - 0
 
 The A stepping is therefore closed with margins at those places.
 
@@ -585,9 +621,9 @@ The A stepping is therefore closed with margins at those places.
 - Signal transition is repaired to 100 ps on the command copy bus, on all nets to or from partition ports and on all top-level nets, where A allows 150 ps.
 - The 3 um bands at 35% density along the SRAM pin edges and the input pins keep room for the ECO's cells next to the flip-flops and macros, which it cannot move.
 
-The B ECO then covers the internal paths whose hold slack lies between 0 and 5 ps in A and the internal nets between 100 and 150 ps. A trial of the ECO on the first routed databases counts the changes at each level. Where a level comes near 4%, the A margins are widened there before A is frozen.
+The B ECO then covers the internal paths whose hold slack lies between 0 and 5 ps in A and the internal nets between 100 and 150 ps. The trial of run 010 applied it to the first routed databases with the router's timing. The margins hold at the lane and the reduce. At the top, sign-off reads the hold of the stream inputs up to 7 ps worse than the router, against the 2 ps that the flow allows, so the top's margin there must be met as sign-off measures it before the B stepping is signed off.
 
-The hold buffers of both steppings fit the 8% limit at the first estimate. In a lane, 296 SRAM inputs at about 0.16 um2 of hold cells each and 351 inputs at about 0.07 um2 come to about 72 um2, 2.2% of 3,300 um2.
+After routing, hold buffers take 3.2% of the cell area of the lane, 1.6% of the reduce and 5.0% of the top (run 004). After the trial ECO they take 3.4%, 1.6% and 5.0% (run 010), against the limit of 8%.
 
 Throughput
 ----------
@@ -601,3 +637,5 @@ The throughput figure ``run_throughput_pct`` is measured by the testbench's work
   run_throughput_pct = 100 x ideal cycles / measured cycles
 
 which is 100 with no bubble and less for each lost cycle. Sign-off requires at least 100. Row-block changes, the drain and a row closed twice across a block boundary fall outside the window, and the testbench checks their cycle counts in separate runs.
+
+The workload run of run 005 measured 100.0 at both partitions. With one idle issue cycle after every row end, the figure drops to 88.966 and the cycle count of the ``+test=reclose`` run fails (run 003).

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that reached a stage. Slacks are at the slow corner unless the stage says otherwise. Area is standard-cell area without taps.
+One row a run that reached a stage. Setup slack is at the slow corner. Hold slack is at the slow corner up to placement and at the fast corner from the clock tree on. Area is standard-cell area without taps. Rows of run 004 give the router's figures, and rows of run 005 the sign-off's. Overflow is that of the last global route, in tracks, or at the top in gcells over capacity. The top's row of run 005 is its first whole run, made before ``d2d810b`` was committed, which failed on structure, levels and record.
 
 ===  ===========  ===============  =========  =========  =========  ========  ========  =========  =========  =========================================
 Run  Commit       Level            Stage      Setup WNS  Setup TNS  Hold WNS  Overflow  DRC count  Cell area  Record
@@ -10,4 +10,11 @@ Run  Commit       Level            Stage      Setup WNS  Setup TNS  Hold WNS  Ov
 002  ``d89675d``  ``spmv_lane``    placement  +93.6 ps   0          +10.4 ps  0         n/a        2,526 um2  :doc:`002-first-placement`
 002  ``d89675d``  ``spmv_reduce``  placement  +81.7 ps   0          +10.4 ps  0         n/a        3,938 um2  :doc:`002-first-placement`
 002  ``d89675d``  ``spmv_top``     placement  +161.2 ps  0          +14.6 ps  0         n/a        1,684 um2  :doc:`002-first-placement`
+003  ``745bb89``  ``spmv_top``     bench      n/a        n/a        n/a       n/a       n/a        n/a        :doc:`003-throughput-fault`
+004  ``d2d810b``  ``spmv_lane``    GDS        +67.6 ps   0          +7.0 ps   17 trk    0          2,687 um2  :doc:`004-routed-layouts`
+004  ``d2d810b``  ``spmv_reduce``  GDS        +69.3 ps   0          +7.1 ps   1 trk     0          4,111 um2  :doc:`004-routed-layouts`
+004  ``d2d810b``  ``spmv_top``     GDS        +136.5 ps  0          +7.1 ps   45 gcell  0          1,939 um2  :doc:`004-routed-layouts`
+005  ``d2d810b``  ``spmv_lane``    sign-off   +75.9 ps   0          +5.5 ps   n/a       0          2,687 um2  :doc:`005-first-whole-signoff`
+005  ``d2d810b``  ``spmv_reduce``  sign-off   +78.7 ps   0          +5.5 ps   n/a       0          4,111 um2  :doc:`005-first-whole-signoff`
+005  before       ``spmv_top``     sign-off   +150.0 ps  0          +4.1 ps   n/a       0          1,939 um2  :doc:`005-first-whole-signoff`
 ===  ===========  ===============  =========  =========  =========  ========  ========  =========  =========  =========================================
