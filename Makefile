@@ -110,7 +110,7 @@ $(REPORTS_DIR)/checks.txt: $(B)/stamps/check
 $(B)/stamps/image: $(B)/5_place.odb FORCE
 	$(call stamp,$(B)/5_place.def flow/image.tcl)
 $(REPORTS_DIR)/$(LEVEL)_place.png: $(B)/stamps/image
-	IMAGE_DEF=$(B)/5_place.def IMAGE_FILE=$@ IMAGE_WIDTH=1200 IMAGE_WIRES=0 $(VIEWER_RUN) -log $(LOGS_DIR)/image.log flow/image.tcl > /dev/null
+	IMAGE_DEF=$(B)/5_place.def IMAGE_FILE=$@ IMAGE_SIZE=1200 IMAGE_WIRES=0 $(VIEWER_RUN) -log $(LOGS_DIR)/image.log flow/image.tcl > /dev/null
 
 # the layout with the kit's cells and, at the top, the partitions' own layouts
 $(B)/stamps/gds: $(B)/6_final.odb $(MACRO_GDS) FORCE
@@ -124,7 +124,7 @@ $(B)/6_final.gds: $(B)/stamps/gds
 $(B)/stamps/final_image: $(B)/6_final.odb FORCE
 	$(call stamp,$(B)/6_final.def flow/image.tcl)
 $(REPORTS_DIR)/$(LEVEL)_final.png: $(B)/stamps/final_image
-	IMAGE_DEF=$(B)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=800 IMAGE_WIRES=1 $(VIEWER_RUN) -log $(LOGS_DIR)/final_image.log flow/image.tcl > /dev/null
+	IMAGE_DEF=$(B)/6_final.def IMAGE_FILE=$@ IMAGE_SIZE=800 IMAGE_WIRES=1 $(VIEWER_RUN) -log $(LOGS_DIR)/final_image.log flow/image.tcl > /dev/null
 
 # views of a partition for the top, written from its routed layout, one corner a session,
 # with constraints that leave out the input driving cell

@@ -67,10 +67,11 @@ export CTS_WIRE_LAYER := M5
 # repair
 # hold is repaired 7 ps past the uncertainty, 5 ps for the 10 ps of the B stepping and 2 ps
 # that sign-off reads worse than the flow. signal slews are aimed at 90 ps, 40% under the
-# 150 ps limit, which routing brings to about the 100 ps of the B stepping.
+# 150 ps limit, and held to the 100 ps of the B stepping once routed.
 export SETUP_MARGIN := 10
 export HOLD_MARGIN := 7
 export SLEW_MARGIN := 40
+export SLEW_LIMIT := 100
 export HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # routing

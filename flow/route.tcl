@@ -32,7 +32,10 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $::env(MIN_LAYER) \
   -top_routing_layer $::env(MAX_LAYER) -verbose 1
 
-# repair on the extracted wires, with the scan enable free as before
+# repair on the extracted wires, with the scan enable free as before. signal slews are held
+# to the limit of the B stepping here, since the hold cells that came after the slew repair
+# drive some inputs, of the SRAMs above all, a little slower.
+set_max_transition $::env(SLEW_LIMIT) [current_design]
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $::env(HOLD_CELLS)
 source $::env(HOOK_ROUTED_REPAIR)
