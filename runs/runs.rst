@@ -17,4 +17,7 @@ Run  Commit       Level            Stage      Setup WNS  Setup TNS  Hold WNS  Ov
 005  ``d2d810b``  ``spmv_lane``    sign-off   +75.9 ps   0          +5.5 ps   n/a       0          2,687 um2  :doc:`005-first-whole-signoff`
 005  ``d2d810b``  ``spmv_reduce``  sign-off   +78.7 ps   0          +5.5 ps   n/a       0          4,111 um2  :doc:`005-first-whole-signoff`
 005  before       ``spmv_top``     sign-off   +150.0 ps  0          +4.1 ps   n/a       0          1,939 um2  :doc:`005-first-whole-signoff`
+006  ``46bea82``  ``spmv_lane``    sign-off   +75.9 ps   0          +5.4 ps   0         0          2,696 um2  :doc:`006-partitions-signed-off`
+006  ``46bea82``  ``spmv_reduce``  sign-off   +78.7 ps   0          +5.7 ps   0         0          4,112 um2  :doc:`006-partitions-signed-off`
+006  ``aef95af``  ``spmv_top``     sign-off   met        0          met       0         n/a        1,964 um2  :doc:`006-partitions-signed-off`
 ===  ===========  ===============  =========  =========  =========  ========  ========  =========  =========  =========================================
