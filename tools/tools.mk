@@ -23,4 +23,5 @@ EQCHECK := eqcheck
 # commands of the layout tool's own, sourced by the flow
 export HOOK_TRACKS := tools/hooks/tracks.tcl
 export HOOK_ROUTED_REPAIR := tools/hooks/routed_repair.tcl
+export HOOK_PORT_BUFFERS := tools/hooks/port_buffers.tcl
 include tools/eqcheck.mk
