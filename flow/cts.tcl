@@ -27,6 +27,7 @@ set dbu [$block getDbUnitsPerMicron]
 # it crosses a partition. the tree builder leaves these nets alone and balances the registers
 # of this level against the buffer, its wire and the insertion delay in the partition's view.
 set branches {}
+set partitions {}
 set core [$block getCoreArea]
 create_ndr -name clock_branch -width *2 -spacing *2
 foreach inst [$block getInsts] {
@@ -40,6 +41,7 @@ foreach inst [$block getInsts] {
   set net [[$block findITerm [$inst getName]/clk] getNet]
   assign_ndr -ndr clock_branch -net [$net getName]
   lappend branches [$net getName]
+  lappend partitions $inst [$block findInst [get_full_name $buffer]]
 }
 if {[llength $branches] > 0} {
   detailed_placement
@@ -147,6 +149,94 @@ foreach memory $memories iterms $memory_clocks {
   set lead [expr {$earliest - [get_property [lindex $loads 0] arrival_max_rise]}]
   puts [format "cts: %s from %s, %.1f ps ahead of its earliest register" $name [$stage getName] $lead]
   incr index
+}
+
+# a value of a Liberty table of one index
+proc table_value {index row at} {
+  for {set i 1} {$i < [llength $index] - 1 && $at > [lindex $index $i]} {incr i} {}
+  set low [lindex $index [expr {$i - 1}]]
+  set share [expr {($at - $low) / ([lindex $index $i] - $low)}]
+  expr {[lindex $row [expr {$i - 1}]] + $share * ([lindex $row $i] - [lindex $row [expr {$i - 1}]])}
+}
+
+# middle of the early and the late clock arrival at a pin, at the slow corner alone
+proc slow_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene [lindex $::corners 0] -digits 3 $pin]
+  regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  expr {($early + $late) / 2}
+}
+
+# middle clock arrival at the registers of a partition: at its clock pin, and behind it the
+# middle of its earliest and its latest register, as its slow view gives them for that slew
+proc partition_arrival {inst} {
+  set pin [get_pins [$inst getName]/clk]
+  set master [[$inst getMaster] getName]
+  foreach file $::env(MACRO_SLOW_LIBS) {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set cell [string first "cell (\"$master\")" $text]
+    if {$cell < 0} continue
+    set clock [string first {pin("clk")} $text $cell]
+    set insertion 0.0
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+      set at [string first "timing_type : $kind" $text $clock]
+      regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template row
+      regexp [string cat {lu_table_template\(} $template {\)[^\}]*index_1\("([^"]*)"\)}] $text -> index
+      set time [table_value [split $index ,] [split $row ,] [get_property $pin slew_max]]
+      set insertion [expr {$insertion + $time / 2}]
+    }
+    return [expr {[slow_arrival $pin] + $insertion}]
+  }
+  error "no slow view of $master"
+}
+
+# balanced by the tree builder alone, the registers of this level came out 45 ps after those
+# of the partitions in flat timing. each branch gets buffers ahead of it, one at a time, while
+# they bring the middle arrivals closer.
+if {[llength $partitions] > 0} {
+  estimate_parasitics -placement
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} continue
+    set sum [expr {$sum + [slow_arrival $pin]}]
+    incr count
+  }
+  set level_arrival [expr {$sum / $count}]
+  foreach {inst buffer} $partitions {
+    set input [lindex [lmap term [$buffer getITerms] {
+      if {![$term isInputSignal]} continue
+      set term
+    }] 0]
+    lassign [$buffer getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    unset_dont_touch [get_cells [$buffer getName]]
+    set added 0
+    while {[set early [expr {$level_arrival - [partition_arrival $inst]}]] > 0} {
+      set feed [$input getNet]
+      set delay [insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -load_pins [timing_pin $input] \
+        -location $location -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay]
+      estimate_parasitics -placement
+      if {abs($level_arrival - [partition_arrival $inst]) < $early} {
+        incr added
+        continue
+      }
+
+      # the last buffer overshoots and goes again
+      set delay [$block findInst [get_full_name $delay]]
+      set net [$input getNet]
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      break
+    }
+    set_dont_touch [get_cells [$buffer getName]]
+    puts [format "cts: %s, %d buffers ahead of its branch, its registers %.1f ps from those of this level" \
+      [$inst getName] $added [expr {[partition_arrival $inst] - $level_arrival}]]
+  }
 }
 
 estimate_parasitics -placement

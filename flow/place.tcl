@@ -2,6 +2,9 @@ set checkpoint $::env(RESULTS_DIR)/4_scan.odb
 source flow/open.tcl
 
 buffer_ports
+if {$::env(KEEP_PORT_BUFFERS)} {
+  source $::env(HOOK_PORT_BUFFERS)
+}
 
 set options {}
 if {$::env(PLACE_ROUTABILITY)} {

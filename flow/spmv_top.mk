@@ -11,10 +11,18 @@ export MIN_LAYER := M2
 export MAX_LAYER := M7
 export PDN_GRID := flow/grid_top.tcl
 
-# the strips fill to about 40%, and cells spread at half density keep the wires from the
-# stream pins through the realigner to the lane pins within the global router's capacity
+# the strips fill to about 40%. their cells are spread at half density with room for wires,
+# which takes the west strip's global-route overflow from 20 gcell edges to a few
 export PLACE_DENSITY := 0.50
 export PLACE_ROUTABILITY := 1
+
+# the repair after the tree took out the buffer of rst_n, which sign-off wants at every port
+export KEEP_PORT_BUFFERS := 1
+
+# sign-off reads hold at the descriptor stream inputs 3 ps worse than the router, 1 ps more
+# than the margin allows for
+export HOLD_MARGIN := 8
+
 export CTS_WIRE_LAYER := M6
 export MIN_CLOCK_LAYER := M6
 export FLOORPLAN_INPUTS := build/spmv_reduce/2_floorplan.pins

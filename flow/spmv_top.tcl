@@ -73,6 +73,11 @@ set channels [list \
   [list [expr {$west_x + $lane_width}] $south_y $east_x [expr {$south_y + $reduce_height}]] \
   [list [expr {$east_x + $lane_width}] $south_y $reduce_x [expr {$south_y + $reduce_height}]] \
   [list $west_x [expr {$north_y - $channel}] $reduce_x $north_y]]
+
+# the core ends on a whole number of rows, which leaves a strip of about 2 um over the
+# partitions. it is closed like the channels, since cells there stand far from the rest.
+lappend channels [list $west_x [expr {$south_y + $reduce_height}] [expr {$reduce_x + $reduce_width}] \
+  [expr {$margin + $core_height}]]
 foreach region $channels {
   create_blockage -region $region
   lassign $region x1 y1 x2 y2
