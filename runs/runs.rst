@@ -20,4 +20,5 @@ Run  Commit       Level            Stage      Setup WNS  Setup TNS  Hold WNS  Ov
 006  ``46bea82``  ``spmv_lane``    sign-off   +75.9 ps   0          +5.4 ps   0         0          2,696 um2  :doc:`006-partitions-signed-off`
 006  ``46bea82``  ``spmv_reduce``  sign-off   +78.7 ps   0          +5.7 ps   0         0          4,112 um2  :doc:`006-partitions-signed-off`
 006  ``aef95af``  ``spmv_top``     sign-off   met        0          met       0         n/a        1,964 um2  :doc:`006-partitions-signed-off`
+007  ``b004e81``  ``spmv_top``     route      +201.6 ps  0          +8.1 ps   0         0          n/a        :doc:`007-top-balanced`
 ===  ===========  ===============  =========  =========  =========  ========  ========  =========  =========  =========================================

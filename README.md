@@ -34,11 +34,13 @@ Signed off: `spmv_lane` and `spmv_reduce` each gave SIGNOFF PASS in a whole run 
 
 Not signed off: `spmv_top`. Its last whole run (run 006) failed `electrical` because `rst_n` lost its input buffer to the setup repair after the clock tree. Its static IR drop read 3.08% on VDD against its 2.2% share once the lanes' power was counted, the M8 and M9 mesh was then doubled, and the drop on the new mesh has not been measured with the partitions' power yet. Every other check of the top passed in run 005 or 006.
 
+The flow at HEAD (run 007) keeps the top's port buffers and balances the top's tree against the partitions; on that layout the project's flat timing and targets checks pass, but no whole sign-off has run on it yet.
+
 Open, each with its figure in `signoff/pending`:
 
 - the top's `rst_n` port buffer and its IR drop, above;
-- the top's clock tree is not balanced against the partitions' insertion delays: the top's registers are clocked 47.9 ps after the partitions' (`make check-targets`), so flat timing of the whole hierarchy (`make check-flat-timing`) misses hold by 18.2 ps at SS on the descriptor inputs; every partition boundary meets hold;
-- `make check-reset` finds ten `scan_out` bits unknown after reset, because their chains end on flops without a reset;
+- a whole sign-off of every level on the layouts of run 007;
+- `make check-reset` finds nine `scan_out` bits unknown after reset, because their chains end on flops without a reset;
 - the trial B-stepping ECO (run 010) stays within 4% at every level with the router's timing, but the top's stream inputs read about 3 ps worse in sign-off, so their hold margin must grow before the B ECO;
 - the B-stepping ECO scripts, their equivalence proofs and their sign-off configurations are not written yet;
 - the engine is about 109,400 placed cells against the estimate of 118,000, with `ELEMENT_FIFO_DEPTH` at its maximum of 24 (run 001).
