@@ -9,7 +9,8 @@ set flops {}
 set kept {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {![regexp {^DFFHQN(x[0-9])(_ASAP7_75t_.*)$} $name -> size suffix]} {
+  if {![regexp {^DFFHQN(x[0-9])(_ASAP7_75t_.*)$} $name -> size suffix]
+      || [string match "u_reset_synchronizer*" [$inst getName]]} {
     if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match ICG* $name]} {
       lappend kept "[$inst getName] $name"
     }
@@ -102,7 +103,16 @@ foreach members $halves {
     set iterm
   }] 0]
   set tie_net [$input getNet]
-  $input connect $previous
+
+  # scan_out reads 0 outside shift, so that the port is known from the first reset on,
+  # whatever the last flop of the chain holds
+  set suffix [lindex [regexp -inline {_ASAP7_75t_.*$} [[$buffer getMaster] getName]] 0]
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2$suffix] "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gated
+  $input connect $gated
   puts $record "$chain end scan_out\[$chain\] [expr {$position % 2}]"
   puts "scan: chain $chain from scan_in\[$chain\] through $position flops to scan_out\[$chain\]"
 
