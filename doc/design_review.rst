@@ -74,6 +74,12 @@ The last column states what has been run and its result, with the run recorded i
    * - DR-10
      - ``rst_n`` falls between edges while ``s_val_tvalid`` and ``s_val_tready`` are high. With a synchronous reset the transfer completes at the next edge, which is the edge that resets the ingress, so the beat is lost.
      - minor
-     - Both ``tready`` outputs and ``m_res_tvalid`` are gated by the synchronizer's asynchronously cleared output, and that path has a maximum delay.
-     - Testbench ``+test=reset`` (``rst_n`` asserted between edges in mid-traffic, checking that no transfer completes from then on).
-     - ``+test=reset`` passed in run 005.
+     - Both ``tready`` outputs and ``m_res_tvalid`` are gated by a reset register, one edge before the logic behind them is cleared (the fix of DR-11, which replaced the first fix, an asynchronously cleared gate).
+     - Testbench ``+test=reset`` (``rst_n`` asserted between edges in mid-traffic, checking that no handshake is high ahead of an edge that clears the engine).
+     - ``+test=reset`` passed with the first fix in run 005 and with the present one in run 008.
+   * - DR-11
+     - Result beats stream to a router that is not being reset, with ``m_res_tready`` high, and ``rst_n`` falls at an arbitrary time. The asynchronously cleared synchronizer drops ``m_res_tvalid`` at any point of the cycle, up to just before an edge, so some of the router's flip-flops see the beat and others do not. Both ``tready`` outputs expose the memory fabric the same way. RTL simulation and timing sign-off both pass, because a maximum delay bounds the path but not the phase of ``rst_n``.
+     - serious
+     - Both edges of ``rst_n`` pass the two-stage synchronizer, which has no asynchronous clear. The three handshake outputs are gated by the top's registered reset, which is cleared at the same edge as the reset registers of the partitions, so they change only after a clock edge and are timed as ordinary paths with the port budgets. The engine runs on for three edges after it samples ``rst_n`` low, and the interface manual gives the exact edges.
+     - Testbench ``+test=reset``: no handshake output may change later than a fifth of a period after a rising edge, and all three must be low ahead of each edge that clears the engine, with ``rst_n`` falling 0.25 and 0.37 of a period after an edge in mid-traffic. The deliberate fault ``tests/faults/reset_gating_async.patch`` restores the asynchronous gating and must fail the bench. Sign-off timing of the gating paths at the top.
+     - ``+test=reset`` passed on the RTL in run 008, and the bench failed with the fault planted.

@@ -41,7 +41,7 @@ Clock
 Reset
 -----
 
-``rst_n`` is active low and may be asserted at any time, with no timing relation to ``clk``. It is released inside through a two-stage synchronizer, and its rising edge needs no timing relation either. All flip-flops except the synchronizer's are reset synchronously, so ``clk`` must run while the reset takes effect. A low pulse of at least one ``clk`` period, followed by three rising edges of ``clk``, resets the whole engine. ``rst_n`` must be held high in scan shift.
+``rst_n`` is active low and may change at any time, with no timing relation to ``clk``. Both of its edges pass a two-stage synchronizer inside, and all flip-flops except the synchronizer's are reset synchronously, so ``clk`` must run while the reset takes effect. ``rst_n`` held low across two rising edges of ``clk`` always resets the whole engine. The engine runs on for three edges after it sees ``rst_n`` low, and its stream handshakes change only after clock edges, so a router or memory port that is not reset at the same time sees ordinary AXI4-Stream signalling up to the reset, and no transfer completes while the engine is cleared. The interface manual gives the exact edges. ``rst_n`` must be held high in scan shift.
 
 Scan
 ----

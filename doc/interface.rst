@@ -12,7 +12,7 @@ Top-level ports
 Port               Dir    Width  Edge   Function
 =================  =====  =====  =====  ============================================================
 ``clk``            in     1      south  Core clock, 800 MHz in mode ``func``, 100 MHz in mode ``shift``
-``rst_n``          in     1      south  Reset, asserted low asynchronously, released synchronously inside
+``rst_n``          in     1      south  Reset, active low, asynchronous, synchronized inside at both edges
 ``scan_en``        in     1      south  Scan shift enable and clock-gate test enable
 ``scan_in``        in     12     south  Scan chain inputs
 ``scan_out``       out    12     south  Scan chain outputs
@@ -156,7 +156,21 @@ Reset
 
 The engine has one clock domain. ``rst_n`` low resets all of it at once: every queue and buffer is emptied, open rows are dropped, a drain in progress is abandoned, the collected flags are cleared, every row of the result block reads +0, and the current slice, row count and row-block base take their values after reset. The vector slices are undefined after a reset and must be loaded again.
 
-While ``rst_n`` is low, and at the first three rising edges of ``clk`` after it rises, ``s_val_tready``, ``s_desc_tready`` and ``m_res_tvalid`` are low. At the fourth and fifth edges they may be either. From the sixth rising edge on, both ``tready`` outputs are high while the engine has room. They fall as soon as ``rst_n`` falls, through a path of bounded delay that is shorter than a period, so no transfer completes at or after the edge where the reset takes effect, even when ``rst_n`` falls between edges. A transfer offered in the first cycle after ``rst_n`` rises completes once ``tready`` rises.
+The reset is synchronous to ``clk``, so ``clk`` must run while it acts. In the table, edge L1 is the first rising edge of ``clk`` at which ``rst_n`` is low, and edge H1 the first rising edge after it at which ``rst_n`` is high again. L2, L3 and H2 to H6 count on from there. An edge that falls inside the setup window of a change of ``rst_n`` may take either level, so ``rst_n`` must stay low across two rising edges to be sure of a reset. One edge low is a full reset.
+
+=====================================  ==========================================================================
+Edges                                  Behaviour
+=====================================  ==========================================================================
+L1, L2 and L3                          The engine runs on. Transfers at these edges complete as usual. The
+                                       descriptors and value beats taken are lost with the reset, and the
+                                       result beats sent are valid.
+From L4 to H3 (at least one edge)      The engine is cleared at each edge. ``s_val_tready``, ``s_desc_tready``
+                                       and ``m_res_tvalid`` are low, so no transfer completes.
+H4 and H5                              The engine runs. Both ``tready`` outputs may be either level.
+H6 on                                  Both ``tready`` outputs are high while the engine has room.
+=====================================  ==========================================================================
+
+The three handshake outputs change only after a rising edge of ``clk``, never with ``rst_n`` itself. When ``rst_n`` is low at L1 alone, the engine is cleared at the single edge L4, which is then also H3. A transfer offered in the first cycle after ``rst_n`` rises completes once ``tready`` rises.
 
 Partition boundaries
 --------------------

@@ -351,7 +351,7 @@ Each partition builds its tree from its clock pin, and sign-off holds the regist
 
 Sign-off allows 62.5 ps of port skew in ``func`` and 60 ps of clock slew. The lane carries 3,224 clock pins and the reduce 5,185.
 
-``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the west strip. Its flip-flops have an asynchronous clear and stay out of the scan chains. Its output is registered once more, in the top and inside each partition, and the other flip-flops use that registered reset synchronously, because the ASAP7 scan flip-flops have no asynchronous reset. The logic behind the ports is therefore reset at the second rising edge after ``rst_n`` falls, at the earliest. Both ``tready`` outputs and ``m_res_tvalid`` are gated by the synchronizer's output directly, so they are low at the ports before that edge. The bound on this path is given in `Timing budgets`_.
+``rst_n`` passes a two-stage synchronizer in the west strip at both edges, so that a reset takes effect and ends only at clock edges. Its two flip-flops have no reset and stay out of the scan chains. Its output is registered once more, in the top and inside each partition, and every other flip-flop uses that registered reset synchronously, because the ASAP7 scan flip-flops have no asynchronous reset. Both ``tready`` outputs and ``m_res_tvalid`` are gated by the top's copy of that register. Counted from the first rising edge that samples ``rst_n`` low, they are low after the third edge, and the logic behind them is cleared from the fourth edge on, so no transfer completes at an edge that resets the logic behind its port. The release follows the same count. The gating paths are ordinary paths of ``clk`` with the port budgets of `Timing budgets`_, so the handshakes change only after a clock edge, and a neighbour that is not reset sees no change of ``tvalid`` or ``tready`` inside its setup window.
 
 Scan is full scan with SDFH flip-flops, inserted after the floorplan and stitched by location after global placement. There are twelve chains, two in each partition and two in the top's own logic, assigned to ports as :doc:`interface` states. Chains within a level are balanced in length. The clock gates are ICG cells whose test enable is ``scan_en``, so all gates are open while shifting. They gate the element FIFO entries, the pipeline stages behind valid bits, the SRAM interface registers and the command and beat bus registers.
 
@@ -394,7 +394,7 @@ The top's port budgets are the requirements'. Inputs are taken as driven by a ``
 
 In ``func`` the scan ports keep the stream budget, so that no path is left untimed.
 
-All paths from ``rst_n`` have a maximum delay of one period less the setup uncertainty, 1,215 ps, and no hold check. At the three gated ports the output budget counts inside that bound, which leaves 715 ps from ``rst_n`` to ``s_val_tready`` and ``s_desc_tready`` and 655 ps to ``m_res_tvalid``. A ``tready`` output is thus low at the source before the second edge after ``rst_n`` falls, which is the first edge at which the logic behind it can be reset. The longest of these paths runs from the synchronizer in the west strip along the south margin to the east strip, about 300 um with repeaters, against 655 ps.
+``rst_n`` reaches only the synchronizer's first stage. That path has a maximum delay of one period less the setup uncertainty, 1,215 ps, and no hold check, which keeps the input buffer and its wire short without giving the asynchronous input a clock relation. The reset register that gates the three handshake outputs is timed like any other register: 1,250 - 35 - 500 = 715 ps to ``s_val_tready`` and ``s_desc_tready``, and 1,250 - 35 - 560 = 655 ps to ``m_res_tvalid``. The longest of these paths runs from the west strip along the south margin to the east strip, about 300 um with repeaters.
 
 Partition ports
 ~~~~~~~~~~~~~~~

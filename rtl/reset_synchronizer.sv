@@ -7,14 +7,11 @@ module reset_synchronizer (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_n_async) begin
-    if (!rst_n_async) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // both edges of the outside reset pass two stages, so that everything behind
+  // them, the port handshakes included, changes only at a clock edge
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n_async;
+    stage2 <= stage1;
   end
 
   assign rst_n_sync = stage2;

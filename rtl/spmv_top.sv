@@ -125,11 +125,12 @@ module spmv_top
     reset_n <= partition_reset_n;
   end
 
-  // the synchronizer output is cleared asynchronously, so the ready and valid
-  // outputs drop with rst_n and no transfer completes at the edge that resets
-  assign s_desc_tready = descriptor_ready & partition_reset_n;
-  assign s_val_tready  = value_ready & partition_reset_n;
-  assign m_res_tvalid  = result_valid & partition_reset_n;
+  // The handshakes are gated by the register that resets the logic behind them,
+  // here and in the reduce, so that they fall one edge before the first edge at
+  // which that logic is cleared and rise only once it runs.
+  assign s_desc_tready = descriptor_ready & reset_n;
+  assign s_val_tready  = value_ready & reset_n;
+  assign m_res_tvalid  = result_valid & reset_n;
 
   // the top's own chains are stitched by the flow
   assign scan_out[1:0] = 2'b00;

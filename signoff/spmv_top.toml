@@ -79,13 +79,13 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the outside reset is asserted asynchronously and released through the two-stage synchronizer"
+reason = "the outside reset passes the two-stage synchronizer at both edges, and only its output resets the engine"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "the synchronizer stays out of the scan chains, so shifting leaves the reset path as in func"
@@ -100,6 +100,10 @@ reason = "the drain state is only ever loaded with one of its five named codes, 
 # to 88.966 (goals cannot be named here, since a goal is not a check)
 [[fault]]
 patch = "tests/faults/row_end_bubble.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reset_gating_async.patch"
 fails = "bench"
 
 # the supply bumps of each rail stand on every second M9 strap of that rail, 43.2 um apart in x

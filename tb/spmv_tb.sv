@@ -88,6 +88,10 @@ module spmv_tb;
   real          event_at;
   bit           event_level;
   bit           fall_needs_value;
+  bit [2:0]     reset_stages;
+  bit           traffic_cut;
+  spmv_stimulus traffic_after_reset;
+  realtime      last_rise;
   int           errors;
   int           idle_cycles;
   bit           held_valid;
@@ -286,12 +290,9 @@ module spmv_tb;
       fail($sformatf("unknown handshake output: s_val_tready %b s_desc_tready %b m_res_tvalid %b",
                      s_val_tready, s_desc_tready, m_res_tvalid));
 
-    if (!rst_n && (s_val_tready || s_desc_tready || m_res_tvalid))
-      fail($sformatf("s_val_tready %b s_desc_tready %b m_res_tvalid %b while rst_n is low",
+    if (!reset_stages[2] && (s_val_tready || s_desc_tready || m_res_tvalid))
+      fail($sformatf("s_val_tready %b s_desc_tready %b m_res_tvalid %b ahead of an edge that clears the engine",
                      s_val_tready, s_desc_tready, m_res_tvalid));
-    if (rst_n && edges_since_rise < 3 && (s_val_tready || s_desc_tready || m_res_tvalid))
-      fail($sformatf("s_val_tready %b s_desc_tready %b m_res_tvalid %b at rising edge %0d after reset",
-                     s_val_tready, s_desc_tready, m_res_tvalid, edges_since_rise + 1));
 
     if (release_check && rst_n && edges_since_rise == 5) begin
       if (s_val_tready !== 1'b1 || s_desc_tready !== 1'b1)
@@ -307,7 +308,7 @@ module spmv_tb;
     if (judging)
       check_reset_levels();
 
-    if (judging && rst_n) begin
+    if (judging && reset_stages[2]) begin
       // inputs
       if (s_desc_tvalid && !s_desc_tready)
         waiting_descriptors++;
@@ -414,6 +415,21 @@ module spmv_tb;
       edges_since_rise++;
     else
       edges_since_rise = 0;
+
+    // the engine's own reset count: rst_n passes two stages and a register, and
+    // each edge that sees that register low clears the engine
+    if (!reset_stages[2] && !traffic_cut) begin
+      cut_traffic();
+      traffic_cut = 1;
+      if (traffic_after_reset != null) begin
+        queue_traffic(traffic_after_reset);
+        expect_first_transfer();
+        traffic_after_reset = null;
+      end
+    end
+    reset_stages = {reset_stages[1:0], rst_n};
+    if (reset_stages[2])
+      traffic_cut = 0;
     #(0.25 * period_ns);
   endtask
 
@@ -451,13 +467,15 @@ module spmv_tb;
 
   // reset
 
-  always @(negedge rst_n) begin
-    if (judging) begin
-      #0.001;
-      if (s_val_tready !== 1'b0 || s_desc_tready !== 1'b0 || m_res_tvalid !== 1'b0)
-        fail($sformatf("1 ps after rst_n fell: s_val_tready %b s_desc_tready %b m_res_tvalid %b",
-                       s_val_tready, s_desc_tready, m_res_tvalid));
-    end
+  // The handshakes change only in the first fifth of a cycle, as outputs of
+  // registers. A change at the time step of an edge reads one period from the last.
+  always @(posedge clk)
+    last_rise = $realtime;
+
+  always @(s_val_tready or s_desc_tready or m_res_tvalid) begin
+    if (judging && $realtime - last_rise > 0.2 * period_ns && $realtime - last_rise < 0.999 * period_ns)
+      fail($sformatf("handshake changed %0.3f ns after a rising edge: s_val_tready %b s_desc_tready %b m_res_tvalid %b",
+                     $realtime - last_rise, s_val_tready, s_desc_tready, m_res_tvalid));
   end
 
   function automatic void expect_first_transfer();
@@ -466,23 +484,21 @@ module spmv_tb;
     release_values = values_taken;
   endfunction
 
-  // rst_n falls in the cycle already driven and rises low_cycles edges later,
-  // with the next traffic queued before it rises
+  // rst_n falls in the cycle already driven and is low at low_cycles edges.
+  // Traffic goes on until the first edge that clears the engine, and the next
+  // traffic is queued right after that edge.
   task automatic reset_driven(real fall_at, int low_cycles, real rise_at, spmv_stimulus next);
+    traffic_after_reset = next;
     event_at = fall_at;
     event_level = 0;
     finish_cycle();
-    cut_traffic();
-    if (offer_in_reset)
-      queue_traffic(next);
     run_cycles(low_cycles - 1);
-    if (!offer_in_reset)
-      queue_traffic(next);
     event_at = rise_at;
     event_level = 1;
     release_check = 1;
-    expect_first_transfer();
     step();
+    while (traffic_after_reset != null)
+      step();
   endtask
 
   task automatic reset_engine(real fall_at, int low_cycles, real rise_at, spmv_stimulus next);
@@ -803,6 +819,10 @@ module spmv_tb;
     event_at = 0.0;
     event_level = 0;
     fall_needs_value = 0;
+    reset_stages = '0;
+    traffic_cut = 0;
+    traffic_after_reset = null;
+    last_rise = 0;
     errors = 0;
     idle_cycles = 0;
     held_valid = 0;

@@ -35,16 +35,9 @@ set results [get_ports {m_res_tdata m_res_tvalid m_res_tlast}]
 set_output_delay {*}$outside -max 560 $results
 set_output_delay {*}$outside -min 0 $results
 
-# asynchronous reset
-# the timer skips asynchronous clear arcs unless told, and the bound below must reach through the synchronizer's clear.
-# synthesis has no such switch and does not need one.
-if {[info commands sta::set_preset_clr_arcs_enabled] ne ""} {
-  sta::set_preset_clr_arcs_enabled 1
-}
-
-# rst_n is bounded rather than cut. within one period less the setup uncertainty it must clear the synchronizer and,
-# through its cleared output, drop both tready outputs and m_res_tvalid inside their output budgets, so that no transfer
-# completes at the edge where the reset takes effect.
+# asynchronous reset input
+# rst_n reaches only the first stage of its synchronizer and has no clock relation. it is bounded rather than cut, to
+# one period less the setup uncertainty, so that its buffer and wire stay short.
 set_max_delay 1215 -ignore_clock_latency -from [get_ports rst_n]
-# an input that changes at any time has no hold or removal requirement of its own
+# an input that changes at any time has no hold requirement of its own
 set_false_path -hold -from [get_ports rst_n]
