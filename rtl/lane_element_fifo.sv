@@ -78,9 +78,16 @@ module lane_element_fifo #(
     end
   end
 
-  // the checks also wait for rst_n, because at the first edge the reset
-  // register still holds its power-up value
-  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) !(push && !pop && count == COUNT_BITS'(DEPTH)));
-  no_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) !(pop && count == '0));
+  // the checks start after the first reset, because the power-up state is
+  // random and the reset reaches a partition only some edges after rst_n
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1 || !checks_armed) !(push && !pop && count == COUNT_BITS'(DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1 || !checks_armed) !(pop && count == '0));
 
 endmodule

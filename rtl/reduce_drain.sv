@@ -137,9 +137,16 @@ module reduce_drain (
   assign beat_last = data_status;
   assign clear = data_valid & data_status;
 
-  // the top holds groups and flushes until drain_done. the check also waits for
-  // rst_n, because at the first edge the reset register still holds its
-  // power-up value
-  hold_until_done: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) !(state != IDLE && (group_valid || flush)));
+  // the checks start after the first reset, because the power-up state is
+  // random and the reset reaches a partition only some edges after rst_n
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  // the top holds groups and flushes until drain_done
+  hold_until_done: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1 || !checks_armed) !(state != IDLE && (group_valid || flush)));
 
 endmodule

@@ -118,9 +118,16 @@ module reduce_output_buffer (
     m_res_tdata <= entry_data[read_pointer];
   end
 
-  // the checks also wait for rst_n, because at the first edge the reset
-  // register still holds its power-up value
-  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) !(beat_valid && entry_valid[write_pointer]));
-  reserved_in_range: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) reserved <= 3'(ENTRIES));
+  // the checks start after the first reset, because the power-up state is
+  // random and the reset reaches a partition only some edges after rst_n
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1 || !checks_armed) !(beat_valid && entry_valid[write_pointer]));
+  reserved_in_range: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1 || !checks_armed) reserved <= 3'(ENTRIES));
 
 endmodule

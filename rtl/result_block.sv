@@ -82,11 +82,18 @@ module result_block (
     );
   end
 
-  // the checks also wait for rst_n, because at the first edge the reset
-  // register still holds its power-up value
-  drain_apart_from_update: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) !(drain_read_valid && update_read_valid));
+  // the checks start after the first reset, because the power-up state is
+  // random and the reset reaches a partition only some edges after rst_n
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  drain_apart_from_update: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1 || !checks_armed) !(drain_read_valid && update_read_valid));
 
   // a drain starts only after the last write
-  drain_after_writes: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) !((&read_enable) && (|write_enable)));
+  drain_after_writes: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1 || !checks_armed) !((&read_enable) && (|write_enable)));
 
 endmodule

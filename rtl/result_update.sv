@@ -184,12 +184,19 @@ module result_update (
 
   assign busy = (|stage_valid) | write_valid;
 
-  // closes of one row at least three cycles apart. the checks also wait for
-  // rst_n, because at the first edge the reset register still holds its
-  // power-up value
-  close_spacing: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) !(sum_valid && ((stage_valid[1] && stage_row[1] == sum_row) || (stage_valid[2] && stage_row[2] == sum_row))));
+  // the checks start after the first reset, because the power-up state is
+  // random and the reset reaches a partition only some edges after rst_n
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  // closes of one row at least three cycles apart
+  close_spacing: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1 || !checks_armed) !(sum_valid && ((stage_valid[1] && stage_row[1] == sum_row) || (stage_valid[2] && stage_row[2] == sum_row))));
 
   // a word read at the edge of its own write is never used
-  collision_forwarded: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) !(compare_valid && read_collision && !(match_pipeline || match_adder || match_output || match_write)));
+  collision_forwarded: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1 || !checks_armed) !(compare_valid && read_collision && !(match_pipeline || match_adder || match_output || match_write)));
 
 endmodule

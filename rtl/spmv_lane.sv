@@ -313,9 +313,17 @@ module spmv_lane #(
     prod_fwd_flags <= prod_in_flags;
   end
 
-  // slot rules of the command bus. the checks also wait for rst_n, because at
-  // the first edge the reset register still holds its power-up value
-  one_slot: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) !(cmd_out_read && cmd_out_write) && !(cmd_out_flush && (cmd_out_read || cmd_out_write)));
-  push_apart_from_write: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) !(cmd_out_push && cmd_out_write));
+  // the checks start after the first reset, because the power-up state is
+  // random and the reset reaches a partition only some edges after rst_n
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  // slot rules of the command bus
+  one_slot: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1 || !checks_armed) !(cmd_out_read && cmd_out_write) && !(cmd_out_flush && (cmd_out_read || cmd_out_write)));
+  push_apart_from_write: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1 || !checks_armed) !(cmd_out_push && cmd_out_write));
 
 endmodule

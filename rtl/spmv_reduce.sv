@@ -290,8 +290,15 @@ module spmv_reduce (
     .drain_done   (drain_done)
   );
 
-  // the checks also wait for rst_n, because at the first edge the reset
-  // register still holds its power-up value
-  group_apart_from_flush: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) !(input_valid && input_flush));
+  // the checks start after the first reset, because the power-up state is
+  // random and the reset reaches a partition only some edges after rst_n
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  group_apart_from_flush: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1 || !checks_armed) !(input_valid && input_flush));
 
 endmodule

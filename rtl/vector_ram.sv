@@ -58,8 +58,16 @@ module vector_ram (
     .rd_out  (read_data)
   );
 
-  // single port. the check also waits for rst_n, because at the first edge the
-  // reset register still holds its power-up value
-  read_write_apart: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) !(read && write));
+  // the checks start after the first reset, because the power-up state is
+  // random and the reset reaches a partition only some edges after rst_n
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  // single port
+  read_write_apart: assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1 || !checks_armed) !(read && write));
 
 endmodule
