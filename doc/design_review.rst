@@ -83,3 +83,21 @@ The last column states what has been run and its result, with the run recorded i
      - Both edges of ``rst_n`` pass the two-stage synchronizer, which has no asynchronous clear. The three handshake outputs are gated by the top's registered reset, which is cleared at the same edge as the reset registers of the partitions, so they change only after a clock edge and are timed as ordinary paths with the port budgets. The engine runs on for three edges after it samples ``rst_n`` low, and the interface manual gives the exact edges.
      - Testbench ``+test=reset``: no handshake output may change later than a fifth of a period after a rising edge, and all three must be low ahead of each edge that clears the engine, with ``rst_n`` falling 0.25 and 0.37 of a period after an edge in mid-traffic. The deliberate fault ``tests/faults/reset_gating_async.patch`` restores the asynchronous gating and must fail the bench. Sign-off timing of the gating paths at the top.
      - ``+test=reset`` passed on the RTL in run 008, and the bench failed with the fault planted.
+   * - DR-12
+     - A BLOCK on slice 0, a RUN of 6 elements, a VLOAD of one beat to slice 1, then a RUN of 2 elements in the same block. If the packing of a block went on across the VLOAD, the last two elements would share a beat with the first run and the vector beat would follow. The realigner drops the unused elements of the partial beat at a VLOAD, so the value stream would need four beats in one reading and three in the other, and every later group would take the wrong values.
+     - minor
+     - None in the design, the model or the testbench, which all end the packing at a VLOAD. The interface manual now states that the RUNs between one BLOCK or VLOAD and the next form one packed sequence, that the runs after a VLOAD start on a new beat, and gives this case as an example.
+     - Testbench ``+test=vload_order``: the case above, the same with a RUN of 8 that fills its last beat, and the same with the row left open across the VLOAD, all against the reference model.
+     - ``+test=vload_order`` with these cases passed on the RTL in the sign-off bench group. Not yet run on the netlists.
+   * - DR-13
+     - Row-block N of 512 rows ends with FLUSH, and the sink holds ``m_res_tready`` low, so the drain of 129 result beats is slow. A descriptor of unknown kind and a RUN past column 511 come right after the FLUSH. Both pass the issue stage during the drain, while the status beat of N still waits to be sent, so flags collected into the register that the drain reads would appear in the status beat of N instead of N + 1.
+     - minor
+     - None in the design. The flags are collected in issue order, copied for the reduce by the FLUSH slot and cleared there, so the flags of later descriptors never reach the status beat of a drain in progress. The interface manual now states that a flag goes to the first FLUSH after its descriptor in descriptor order, whatever the drain or ``m_res_tready`` do. The model works in descriptor order.
+     - Testbench ``+test=flush``: the case above with ``m_res_tready`` held low for 150 cycles after the FLUSH, then the same two descriptors behind a RUN that waits for the end of the next drain. N has no flag, and N + 1 and N + 2 have bad_kind and run_range.
+     - ``+test=flush`` with this case passed on the RTL in the sign-off bench group. A copy of the RTL that let run_range reach the held flags during a drain failed it at the status beat of N. Not yet run on the netlists.
+   * - DR-14
+     - 0x3FEFFFFFFFFFFFFF x 0x0010000000000000 is exactly (1 - 2^-53) x 2^-1022, with 53 significant bits. Rounded with an unbounded exponent it stays below 2^-1022 and must give +0, but IEEE 754 arithmetic with subnormal results gives 0x0010000000000000, and so would a model that uses it. A flush decided before rounding fails the other way, on products that round up to 2^-1022 (0x3FE5555555555555 x 0x0018000000000000, a tie).
+     - minor
+     - None in the multiplier or the model, which both test the rounded result. The interface manual adds a sentence on the order of rounding and flush, and a table of four products at the boundary.
+     - Unit test of the multiplier: six products at the boundary, both signs, with the results written out and checked against the multiplier and the unit test's reference in both operand orders. Testbench ``+test=fp_special``: the same pairs through the engine against the reference model.
+     - The multiplier unit test passed (seed 1, 12 known products and 298,265 random products). ``+test=fp_special`` with these pairs passed on the RTL in the sign-off bench group. Not yet run on the netlists.

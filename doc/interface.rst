@@ -61,9 +61,11 @@ After reset the current slice is 0, the row count is 512 and the row-block base 
 Value stream
 ------------
 
-Element k (0 to 3) of a value beat is ``s_val_tdata[64k+63:64k]``, and element 0 comes first. The value stream carries, in descriptor order, the elements of every RUN and the beats of every VLOAD. The values of the RUNs between one BLOCK or VLOAD and the next are packed densely: a run's first element follows the previous run's last element in the same beat where there is room. A BLOCK and each VLOAD start on a new beat, and the unused elements of the last beat before one are ignored. FLUSH, ROWBLOCK and descriptors of unknown kind do not start a new beat. There is no other padding.
+Element k (0 to 3) of a value beat is ``s_val_tdata[64k+63:64k]``, and element 0 comes first. The value stream carries, in descriptor order, the elements of every RUN and the beats of every VLOAD. The RUNs between one BLOCK or VLOAD and the next BLOCK or VLOAD form one sequence, whose values are packed densely: a run's first element follows the previous run's last element in the same beat where there is room. Every sequence starts on a new beat, and so does every VLOAD. The unused elements of the last beat of a sequence are ignored. A VLOAD ends a sequence also when it falls between two RUNs of one block or of one open row. FLUSH, ROWBLOCK and descriptors of unknown kind do not start a new beat. There is no other padding.
 
 Example, runs of 1, 3 and 5 elements after a BLOCK: beat 0 holds a | b c d, beat 1 holds e f g h, beat 2 holds i and three ignored elements. The first run is a, the second b c d, the third e to i.
+
+Example, a BLOCK, a run of 6 elements, a VLOAD of one beat and a run of 2 elements: beat 0 holds a b c d, beat 1 holds e f and two ignored elements, beat 2 is the vector beat, and beat 3 holds g h and two ignored elements. Four beats are sent. With a run of 8 elements before the VLOAD, beats 0 and 1 are full and no element is ignored before the vector beat.
 
 A VLOAD beat holds x[4j+k] in element k.
 
@@ -79,10 +81,23 @@ All arithmetic is binary64 with these rules, which apply to every multiply and a
 
 - Round to nearest, ties to even.
 - A subnormal input is taken as a zero of the same sign.
-- The result is rounded to 53 bits as if the exponent range were unbounded. A rounded result below the smallest normal magnitude (2^-1022) becomes a zero with the sign of the exact result.
+- The result is rounded to 53 bits as if the exponent range were unbounded. A rounded result below the smallest normal magnitude (2^-1022) becomes a zero with the sign of the exact result. The test is made after rounding, so an exact result below 2^-1022 that rounds up to 2^-1022 is kept.
 - A rounded result whose magnitude reaches 2^1024 becomes an infinity of its sign and sets the overflow flag.
 - Every NaN result is the quiet NaN 0x7FF8000000000000. Infinity minus infinity, zero times infinity, and any signaling NaN operand set the invalid flag. A quiet NaN operand sets no flag.
 - An exact zero sum is +0 unless both operands are -0. A zero product has the exclusive OR of the operands' signs.
+
+Products at the boundary:
+
+=======================================  ===========================================  ==================
+Operands                                 Exact product                                Result
+=======================================  ===========================================  ==================
+0x3FEFFFFFFFFFFFFF x 0x0010000000000000  (1 - 2^-53) x 2^-1022, exact in 53 bits      0x0000000000000000
+0x3FEFFFFFFFFFFFFE x 0x0010000000000001  (1 - 2^-104) x 2^-1022, rounded up           0x0010000000000000
+0x3FE5555555555555 x 0x0018000000000000  (1 - 2^-54) x 2^-1022, a tie, rounded up     0x0010000000000000
+0xBFE5555555555555 x 0x0018000000000000  -(1 - 2^-54) x 2^-1022, a tie, rounded up    0x8010000000000000
+=======================================  ===========================================  ==================
+
+IEEE 754 arithmetic with subnormal results gives 0x0010000000000000 for the first product, so a model that uses the host's arithmetic differs from the engine there.
 
 The order of every operation is fixed, so results are exact to the bit:
 
@@ -92,7 +107,7 @@ The order of every operation is fixed, so results are exact to the bit:
 - Row sum = (q_0 + q_1) + q_2, where a partial sum without groups is +0.
 - New result value = stored result value + row sum, where a row that has not been written since the last drain reads as +0.
 
-The invalid and overflow flags of every operation above are collected until the next status beat.
+The invalid and overflow flags of every operation above are collected for the status beat of the first FLUSH that follows the RUN in descriptor order.
 
 Rows
 ~~~~
@@ -129,7 +144,7 @@ Every code of every field has a defined beat count, so a malformed descriptor ne
 - A RUN for another row while a row is open first closes the open row (row_change), then proceeds. So does a FLUSH or a ROWBLOCK while a row is open. The close is an empty group, with all four lanes masked, issued for the open row, so that its group sum +0 takes its place in the order above.
 - A descriptor of unknown kind carries no values and is otherwise ignored (bad_kind).
 
-Each error flag is set in the status beat of the row-block in which the descriptor is processed: that of the next FLUSH, or of the FLUSH itself when a FLUSH closes an open row. A RUN that breaks both rules sets both flags.
+Each error flag is set in the status beat of the first FLUSH that follows the descriptor in descriptor order. The row_change of a FLUSH that closes an open row is set in the status beat of that FLUSH itself. The assignment does not depend on when a descriptor is taken, on the progress of a drain or on ``m_res_tready``. A descriptor of unknown kind or a malformed RUN that comes right after a FLUSH is reported with the next FLUSH, even when it is taken while the first FLUSH is still draining. A RUN that breaks both rules sets both flags.
 
 Ordering where requests meet
 -----------------------------
@@ -139,7 +154,7 @@ Case                                                      Outcome
 ========================================================  ==================================================================
 VLOAD to the slice that runs are reading                  Reads and writes take effect in descriptor order. Groups before the VLOAD read the old entries, groups after it the new ones.
 VLOAD while a drain is in progress                        Allowed. The slice is written during the drain.
-RUN, ROWBLOCK or FLUSH while a drain is in progress       Held until the drain ends. BLOCK and VLOAD go on.
+RUN, ROWBLOCK or FLUSH while a drain is in progress       Held until the drain ends. BLOCK, VLOAD, a malformed RUN and a descriptor of unknown kind go on, since they issue no group to the lanes.
 A row closed twice, three or more cycles apart            The second row sum is added to the first result.
 A row closed twice, one or two cycles apart               The second close is held for up to two cycles, then as above. This costs up to two cycles of throughput.
 Value stream ahead of the descriptor stream               Value beats are taken while the ingress buffers have room (at least two beats), then ``s_val_tready`` stays low.
@@ -170,7 +185,7 @@ H4 and H5                              The engine runs. Both ``tready`` outputs 
 H6 on                                  Both ``tready`` outputs are high while the engine has room.
 =====================================  ==========================================================================
 
-The three handshake outputs change only after a rising edge of ``clk``, never with ``rst_n`` itself. When ``rst_n`` is low at L1 alone, the engine is cleared at the single edge L4, which is then also H3. A transfer offered in the first cycle after ``rst_n`` rises completes once ``tready`` rises.
+At power-up every output is undefined until edge L4 of the first reset. The three handshake outputs change only after a rising edge of ``clk``, never with ``rst_n`` itself. When ``rst_n`` is low at L1 alone, the engine is cleared at the single edge L4, which is then also H3. A transfer offered in the first cycle after ``rst_n`` rises completes once ``tready`` rises.
 
 Partition boundaries
 --------------------

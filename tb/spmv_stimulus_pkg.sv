@@ -497,6 +497,24 @@ package spmv_stimulus_pkg;
       row++;
     end
 
+    // A VLOAD between two runs of one block ends the packing, so the last
+    // beat before it is partly ignored and the next run starts a new beat.
+    s.block(0);
+    s.run(row, 40, 6, 1);
+    s.vload(1, 1);
+    s.run(row + 1, 40, 2, 1);
+
+    s.block(0);
+    s.run(row + 2, 60, 8, 1);
+    s.vload(1, 1);
+    s.run(row + 3, 60, 2, 1);
+
+    s.block(0);
+    s.run(row + 4, 80, 6, 0);
+    s.vload(1, 1);
+    s.run(row + 4, 86, 2, 1);
+    row += 5;
+
     s.block(0);
     s.run(row, 0, 8, 0);
     s.vload(0, 2);
@@ -558,6 +576,24 @@ package spmv_stimulus_pkg;
     s.unknown(9);
     for (int row = 0; row < 8; row++)
       s.run(row, 2 * row, 4, 1);
+    s.flush();
+
+    // Error flags go to the next FLUSH in descriptor order. The first unknown
+    // kind and bad RUN come during a drain of 129 beats held by the sink, the
+    // second pair after the next drain, behind a RUN that waits for its end.
+    s.rowblock(511, 32'h0000_7400);
+    s.block(0);
+    for (int row = 0; row < 8; row++)
+      s.run_anywhere(64 * row, s.random.range(1, 12), 1);
+    s.holds.push_back(s.next_index());
+    s.flush();
+    s.unknown(12);
+    s.run(7, 500, 20, 1);
+    s.run_anywhere(9, 5, 1);
+    s.flush();
+    s.run_anywhere(11, 5, 1);
+    s.unknown(14);
+    s.run(13, 500, 20, 1);
     s.flush();
 
     // no padding at a FLUSH or ROWBLOCK
@@ -855,6 +891,11 @@ package spmv_stimulus_pkg;
     s.run_values(8, 24, 1, '{64'h0018000000000000});
     s.run_values(8, 24, 1, '{64'h8020000000000000});
     s.run_values(8, 24, 1, '{64'h8000000000000000, 64'h8000000000000000, 64'h8000000000000000, 64'h8000000000000000});
+    s.run_values(9, 10, 1, '{64'h3FEFFFFFFFFFFFFF});
+    s.run_values(10, 10, 1, '{64'hBFEFFFFFFFFFFFFF});
+    s.run_values(11, 12, 1, '{64'hBFEFFFFFFFFFFFFE});
+    s.run_values(12, 22, 1, '{64'h3FE5555555555555});
+    s.run_values(13, 22, 1, '{64'hBFE5555555555555});
     s.flush();
 
     // random mixes through every stage

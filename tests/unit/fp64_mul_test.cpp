@@ -94,11 +94,70 @@ static void make_case(random_source& random, uint64_t& a, uint64_t& b) {
 
 static uint64_t read_product(Vfp64_mul& dut) { return dut.product; }
 
+struct known_product {
+  uint64_t a;
+  uint64_t b;
+  uint64_t product;
+};
+
+// Exact products just below 2**-1022. The first two have 53 significant bits
+// and are flushed. The others round up to 2**-1022 and are kept, the last two
+// at a tie.
+static const known_product known_products[] = {
+    {0x3FEFFFFFFFFFFFFFull, 0x0010000000000000ull, 0x0000000000000000ull},
+    {0xBFEFFFFFFFFFFFFFull, 0x0010000000000000ull, 0x8000000000000000ull},
+    {0x3FEFFFFFFFFFFFFEull, 0x0010000000000001ull, 0x0010000000000000ull},
+    {0xBFEFFFFFFFFFFFFEull, 0x0010000000000001ull, 0x8010000000000000ull},
+    {0x3FE5555555555555ull, 0x0018000000000000ull, 0x0010000000000000ull},
+    {0xBFE5555555555555ull, 0x0018000000000000ull, 0x8010000000000000ull},
+};
+
+static uint64_t product_of(Vfp64_mul& dut, uint64_t a, uint64_t b) {
+  dut.operand_a = a;
+  dut.operand_b = b;
+  dut.stage_enable = 0x1F;
+  for (int stage = 0; stage < 5; stage++) {
+    dut.clk = 0;
+    dut.eval();
+    dut.clk = 1;
+    dut.eval();
+  }
+  return dut.product;
+}
+
+// both the multiplier and the reference must give the written answer
+static int check_known_products(Vfp64_mul& dut) {
+  int checked = 0;
+  int failed = 0;
+  for (const known_product& known : known_products) {
+    fp_result want = {known.product, false, false};
+    for (int order = 0; order < 2; order++) {
+      uint64_t a = order ? known.b : known.a;
+      uint64_t b = order ? known.a : known.b;
+      fp_result reference = reference_mul(a, b);
+      if (reference.bits != want.bits || reference.invalid || reference.overflow) {
+        print_case("reference_mul", a, b, reference.bits, reference.invalid, reference.overflow, want);
+        failed++;
+      }
+      uint64_t got = product_of(dut, a, b);
+      if (got != want.bits || dut.invalid || dut.overflow) {
+        print_case("fp64_mul", a, b, got, dut.invalid, dut.overflow, want);
+        failed++;
+      }
+      checked++;
+    }
+  }
+  std::printf("fp64_mul: %d known products, %d failed\n", checked, failed);
+  return failed;
+}
+
 int main(int argc, char** argv) {
   uint64_t seed = argc > 1 ? std::strtoull(argv[1], nullptr, 0) : 1;
   long random_cases = argc > 2 ? std::strtol(argv[2], nullptr, 0) : 250000;
   random_source random(seed);
   Vfp64_mul dut;
+  int known_failed = check_known_products(dut);
   pipeline_checker<Vfp64_mul> checker(dut, "fp64_mul", 5, reference_mul, read_product);
-  return run_unit(checker, "fp64_mul", 5, random, random_cases, make_case);
+  int status = run_unit(checker, "fp64_mul", 5, random, random_cases, make_case);
+  return known_failed > 0 ? 1 : status;
 }
