@@ -15,7 +15,7 @@ Port               Dir    Width  Edge   Function
 ``rst_n``          in     1      south  Reset, active low, asynchronous, synchronized inside at both edges
 ``scan_en``        in     1      south  Scan shift enable and clock-gate test enable
 ``scan_in``        in     12     south  Scan chain inputs
-``scan_out``       out    12     south  Scan chain outputs
+``scan_out``       out    12     south  Scan chain outputs, low while ``scan_en`` is low
 ``s_val_tdata``    in     256    west   Matrix values and vector slices, four binary64 values a beat
 ``s_val_tvalid``   in     1      west
 ``s_val_tready``   out    1      west
