@@ -353,7 +353,7 @@ Sign-off allows 62.5 ps of port skew in ``func`` and 60 ps of clock slew. The la
 
 ``rst_n`` passes a two-stage synchronizer in the west strip at both edges, so that a reset takes effect and ends only at clock edges. Its two flip-flops have no reset and stay out of the scan chains. Its output is registered once more, in the top and inside each partition, and every other flip-flop uses that registered reset synchronously, because the ASAP7 scan flip-flops have no asynchronous reset. Both ``tready`` outputs and ``m_res_tvalid`` are gated by the top's copy of that register. Counted from the first rising edge that samples ``rst_n`` low, they are low after the third edge, and the logic behind them is cleared from the fourth edge on, so no transfer completes at an edge that resets the logic behind its port. The release follows the same count. The gating paths are ordinary paths of ``clk`` with the port budgets of `Timing budgets`_, so the handshakes change only after a clock edge, and a neighbour that is not reset sees no change of ``tvalid`` or ``tready`` inside its setup window.
 
-Scan is full scan with SDFH flip-flops, inserted after the floorplan and stitched by location after global placement. There are twelve chains, two in each partition and two in the top's own logic, assigned to ports as :doc:`interface` states. Chains within a level are balanced in length. Each chain reaches its ``scan_out`` port through an AND with ``scan_en``, so the scan outputs read 0 outside shift and are known from the first reset on. The clock gates are ICG cells whose test enable is ``scan_en``, so all gates are open while shifting. They gate the element FIFO entries, the pipeline stages behind valid bits, the SRAM interface registers and the command and beat bus registers.
+Scan is full scan with SDFH flip-flops, inserted after the floorplan and stitched by location after global placement. There are twelve chains, two in each partition and two in the top's own logic, assigned to ports as :doc:`interface` states. Chains within a level are balanced in length. At the top, each ``scan_out`` port is driven through an AND with ``scan_en``, so the scan outputs read 0 outside shift and are known from the first reset on. The partitions' chain ends are plain, so that their timing views keep the arcs of the chains for the top's shift mode. The clock gates are ICG cells whose test enable is ``scan_en``, so all gates are open while shifting. They gate the element FIFO entries, the pipeline stages behind valid bits, the SRAM interface registers and the command and beat bus registers.
 
 Timing budgets
 --------------

@@ -52,6 +52,7 @@ export TIE_LOW := TIELOx1_ASAP7_75t_L/L
 export PLACE_DENSITY := 0.60
 export PLACE_ROUTABILITY := 0
 export KEEP_PORT_BUFFERS := 0
+export GATE_SCAN_OUTPUTS := 0
 export CHANNEL := 6.48
 
 # clock tree

@@ -103,16 +103,7 @@ foreach members $halves {
     set iterm
   }] 0]
   set tie_net [$input getNet]
-
-  # scan_out reads 0 outside shift, so that the port is known from the first reset on,
-  # whatever the last flop of the chain holds
-  set suffix [lindex [regexp -inline {_ASAP7_75t_.*$} [[$buffer getMaster] getName]] 0]
-  set gate [odb::dbInst_create $block [$db findMaster AND2x2$suffix] "scan_out_gate_$chain"]
-  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
-  [$gate findITerm A] connect $previous
-  [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect $gated
-  $input connect $gated
+  $input connect $previous
   puts $record "$chain end scan_out\[$chain\] [expr {$position % 2}]"
   puts "scan: chain $chain from scan_in\[$chain\] through $position flops to scan_out\[$chain\]"
 
@@ -132,6 +123,31 @@ foreach members $halves {
   incr chain
 }
 close $record
+
+# At the top every scan output passes an AND with scan_en, so that the ports read 0 outside
+# shift and are known from the first reset on. A partition leaves its chain ends plain, so
+# that its timing views keep the arcs of its chains for the top's shift mode.
+if {$::env(GATE_SCAN_OUTPUTS)} {
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index]} continue
+    set port_net [$bterm getNet]
+    set driver [lindex [lmap iterm [$port_net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set iterm
+    }] 0]
+    if {$driver eq ""} {
+      error "scan_out\[$index\] has no driver"
+    }
+    set chain_net [odb::dbNet_create $block "scan_out_chain_$index"]
+    $driver disconnect
+    $driver connect $chain_net
+    set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$index"]
+    [$gate findITerm A] connect $chain_net
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $port_net
+    puts "scan: scan_out\[$index\] gated by scan_en"
+  }
+}
 
 write_db $::env(RESULTS_DIR)/4_scan.odb
 write_def $::env(RESULTS_DIR)/4_scan.def

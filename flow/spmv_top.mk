@@ -19,6 +19,9 @@ export PLACE_ROUTABILITY := 1
 # the repair after the tree took out the buffer of rst_n, which sign-off wants at every port
 export KEEP_PORT_BUFFERS := 1
 
+# the scan outputs read 0 outside shift, so that they are known after reset
+export GATE_SCAN_OUTPUTS := 1
+
 # sign-off reads hold at the descriptor stream inputs 3 ps worse than the router, 1 ps more
 # than the margin allows for
 export HOLD_MARGIN := 8

@@ -90,13 +90,6 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "the synchronizer stays out of the scan chains, so shifting leaves the reset path as in func"
 
-[[crossing]]
-scheme = "static"
-from = ["u_lane*.scan_out", "u_reduce.scan_out"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "outside shift each partition holds its scan_out at 0 by an AND with scan_en, so its func timing view has no arc to the pin"
-
 [[coverage.exclude]]
 module = "reduce_drain"
 text = ["default: begin"]
