@@ -24,4 +24,5 @@ EQCHECK := eqcheck
 export HOOK_TRACKS := tools/hooks/tracks.tcl
 export HOOK_ROUTED_REPAIR := tools/hooks/routed_repair.tcl
 export HOOK_PORT_BUFFERS := tools/hooks/port_buffers.tcl
+export HOOK_HOLD_REPAIR := tools/hooks/hold_repair.tcl
 include tools/eqcheck.mk
