@@ -22,7 +22,7 @@ if {[worst_slack -max] < $::env(SETUP_MARGIN)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 }
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+source $::env(HOOK_HOLD_REPAIR)
 set_dont_use $::env(HOLD_CELLS)
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
