@@ -162,12 +162,13 @@ final-all:
 	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) final &&) true
 
 # every level from scratch to GDS, then sign-off one level at a time, partitions first,
-# and the project's own checks
+# the project's own checks, and the b stepping's ECO and sign-off on the a databases
 signoff: final-all
 	status=0; for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) signoff-b || status=1; \
 	exit $$status
 
 # the main partition through placement, with its checks
@@ -181,3 +182,7 @@ FORCE:
 
 include flow/ci.mk
 -include scripts/checks.mk
+include eco/eco.mk
+
+# the count of the b stepping's changes is a check of the project's own too
+check-cases: eco-cases

@@ -1,31 +1,23 @@
-# the routed database of the a stepping, with its parasitics
-set start_dir $::env(START_DIR)
-set eco_dir $::env(ECO_DIR)
-set eco_reports $eco_dir/reports
-file mkdir $eco_reports
-
-read_db $start_dir/6_final.odb
+# the routed a stepping with its parasitics, timed by the b constraints
+set checkpoint $::env(A_DIR)/6_final.odb
 set corners {slow fast}
-define_corners {*}$corners
-foreach corner $corners {
-  set name [string toupper $corner]
-  foreach lib [concat $::env(${name}_LIBS) $::env(MACRO_${name}_LIBS)] {
-    read_liberty -corner $corner $lib
-  }
-}
-foreach corner $corners {
-  read_spef -corner $corner $start_dir/6_final.spef
-}
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE)
-set block [ord::get_db_block]
+source flow/open.tcl
+foreach corner $corners {
+  read_spef -corner $corner $::env(A_DIR)/6_final.spef
+}
+set results $::env(ECO_DIR)
+set reports $results/reports
+file mkdir $reports
 set dbu [$block getDbUnitsPerMicron]
 
-proc is_fill {inst} {
+proc quoted {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc is_fill {master} {
   foreach pattern $::env(FILL_CELLS) {
-    if {[string match $pattern [[$inst getMaster] getName]]} {
+    if {[string match $pattern [$master getName]]} {
       return 1
     }
   }
@@ -36,26 +28,26 @@ proc figure {name value} {
   puts $::summary [format "%-28s %s" $name $value]
 }
 
-# figures against the b targets, written before and after the repair
+# figures against the b targets, before and after the repair. the shift mode is timed by
+# holding scan_en high under the functional clock, which leaves hold as in that mode.
 proc report_stage {stage} {
-  global block dbu eco_reports corners
-  set ::summary [open $eco_reports/${stage}_summary.txt w]
+  global block dbu reports corners
+  set ::summary [open $reports/${stage}_summary.txt w]
 
-  report_checks -path_delay min -group_path_count 10 -corner fast -digits 1 > $eco_reports/${stage}_hold_paths.txt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_reports/${stage}_rules.txt
+  report_checks -path_delay max -group_path_count 10 -corner slow -digits 1 > $reports/${stage}_paths.txt
+  report_checks -path_delay min -group_path_count 10 -corner fast -digits 1 > $reports/${stage}_hold_paths.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_rules.txt
   figure setup_wns [format "%.1f ps" [worst_slack -max -corner slow]]
   figure setup_tns [format "%.1f ps" [total_negative_slack -max -corner slow]]
   foreach corner $corners {
     figure hold_wns_$corner [format "%.1f ps" [worst_slack -min -corner $corner]]
   }
   figure hold_violations [sta::endpoint_violation_count min]
-
-  # scan shift paths, timed with the enable held high instead
   set_case_analysis 1 [get_ports scan_en]
   foreach corner $corners {
-    figure hold_wns_${corner}_scan_en [format "%.1f ps" [worst_slack -min -corner $corner]]
+    figure hold_wns_${corner}_shift [format "%.1f ps" [worst_slack -min -corner $corner]]
   }
-  figure hold_violations_scan_en [sta::endpoint_violation_count min]
+  figure hold_violations_shift [sta::endpoint_violation_count min]
   set_case_analysis 0 [get_ports scan_en]
 
   # worst transition on signal and clock nets
@@ -64,8 +56,7 @@ proc report_stage {stage} {
   foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     foreach iterm [$net getITerms] {
-      set name [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      set pin [get_pins -quiet [quoted [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]]
       if {$pin eq ""} continue
       set slew [get_property $pin slew_max]
       if {$slew eq "" || $slew eq "INF"} continue
@@ -83,30 +74,24 @@ proc report_stage {stage} {
 
   # cells, hold buffers and threshold voltages; taps, fill and macros apart
   set cells 0
-  set macros 0
   set cell_area 0.0
   set holds 0
   set hold_area 0.0
   set slvt 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
-      incr macros
-      continue
-    }
-    if {[$master getType] eq "CORE_WELLTAP" || [is_fill $inst]} continue
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [is_fill $master]} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     incr cells
     set cell_area [expr {$cell_area + $area}]
     if {[string match *_SL [$master getName]]} {
       incr slvt
     }
-    if {[string match hold* [$inst getName]]} {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
       incr holds
       set hold_area [expr {$hold_area + $area}]
     }
   }
-  figure instances [expr {$cells + $macros}]
   figure cells $cells
   figure cell_area [format "%.1f um2" $cell_area]
   figure slvt_share [format "%.1f %% (%d cells)" [expr {100.0 * $slvt / $cells}] $slvt]
@@ -116,34 +101,35 @@ proc report_stage {stage} {
 
 report_stage start
 
-# frozen: macros, flip-flops and the clock tree keep their cells and places
-set frozen [dict create]
+# frozen: macros, registers and the clock tree keep their cells and places
+set frozen {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    dict set frozen [$inst getName] [$inst getPlacementStatus]
+    lappend frozen $inst
   }
 }
 foreach cell [all_registers -cells] {
-  set inst [$block findInst [get_full_name $cell]]
-  dict set frozen [$inst getName] [$inst getPlacementStatus]
+  lappend frozen [$block findInst [get_full_name $cell]]
 }
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set_dont_touch [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]
+  set_dont_touch [get_nets -quiet [quoted [$net getName]]]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      dict set frozen [$inst getName] [$inst getPlacementStatus]
+      lappend frozen [$iterm getInst]
     }
   }
 }
-dict for {name status} $frozen {
-  set_dont_touch [get_cells [string map {[ \\[ ] \\]} $name]]
-  if {$status eq "PLACED"} {
-    [$block findInst $name] setPlacementStatus FIRM
+set frozen [lsort -unique $frozen]
+set frozen_status {}
+foreach inst $frozen {
+  set_dont_touch [get_cells [quoted [$inst getName]]]
+  lappend frozen_status [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
   }
 }
-puts "b_stepping: [dict size $frozen] frozen instances"
+puts "b_stepping: [llength $frozen] frozen instances"
 
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
@@ -156,8 +142,8 @@ proc cell_state {inst} {
 remove_fillers
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
 
-# rounds of repair, placement, routing and extraction, until the extracted layout meets
-# the b targets. a repair that lands just under a limit can read over it once routed.
+# rounds of repair, placement, routing and extraction, until the extracted layout meets the
+# b targets. a repair that lands just under a limit can read over it once routed.
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set before_cells [dict create]
   foreach inst [$block getInsts] {
@@ -168,22 +154,40 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     dict set before_nets [$net getName] [net_pins $net]
   }
 
-  # repair with the scan enable free, as in the flow
   global_route -start_incremental
+
+  # an input whose own wire is long gets a buffer beside its pin. from outside, the pin would
+  # carry that wire's load, and the view would give it the limit less what the wire adds.
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
+    set port [get_ports -quiet [quoted [$bterm getName]]]
+    if {$port eq "" || [get_property $port slew_max] <= $::env(ECO_PORT_SLEW)} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets [quoted [$net getName]]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name port_eco -net_name port_eco
+  }
+
+  # repair with the scan enable free, as in the flow. the router's hold repair also pads ends
+  # that meet the margin narrowly, so it runs only where an end misses the margin.
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-  unset_dont_use $::env(HOLD_CELLS)
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves
-  set_dont_use $::env(HOLD_CELLS)
+  if {[worst_slack -max -corner slow] < 0} {
+    repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+  }
+  if {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
+    unset_dont_use $::env(HOLD_CELLS)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    set_dont_use $::env(HOLD_CELLS)
+  }
   set_case_analysis 0 [get_ports scan_en]
 
-  # legal places for new and resized cells only
+  # legal places for new, resized and moved cells only
   set unchanged {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before_cells $name]} continue
-    if {[lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_cells $name]} continue
+    if {[dict get $before_cells $name] ne [cell_state $inst]} continue
     $inst setPlacementStatus LOCKED
     lappend unchanged $inst
   }
@@ -218,26 +222,26 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
   }
   puts "b_stepping: round $round, [dict size $changed] cells new, resized or moved, $touched nets routed again"
-  global_route -end_incremental -congestion_report_file $eco_reports/congestion_$round.rpt
-  detailed_route -output_drc $eco_reports/route_drc_$round.rpt -bottom_routing_layer $::env(MIN_LAYER) \
+  global_route -end_incremental -congestion_report_file $reports/congestion_$round.rpt
+  detailed_route -output_drc $reports/route_drc_$round.rpt -bottom_routing_layer $::env(MIN_LAYER) \
     -top_routing_layer $::env(MAX_LAYER) -verbose 1
 
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $eco_dir/6_final.spef
+  write_spef $results/6_final.spef
   foreach corner $corners {
-    read_spef -corner $corner $eco_dir/6_final.spef
+    read_spef -corner $corner $results/6_final.spef
   }
   unset_case_analysis [get_ports scan_en]
   set hold_slack [worst_slack -min]
   set slews [sta::max_slew_violation_count]
   set_case_analysis 0 [get_ports scan_en]
   puts "b_stepping: round $round ends with hold slack [format %.1f $hold_slack] ps and $slews slew violations"
-  if {$hold_slack >= 0 && $slews == 0} break
+  if {$touched == 0 || ($hold_slack >= $::env(ECO_HOLD_MARGIN) && $slews == 0)} break
 }
 
 # frozen cells back to their own placement status
-dict for {name status} $frozen {
-  [$block findInst $name] setPlacementStatus $status
+foreach inst $frozen status $frozen_status {
+  $inst setPlacementStatus $status
 }
 
 # fill, the layout and its checks
@@ -245,10 +249,42 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-write_db $eco_dir/6_final.odb
-write_def $eco_dir/6_final.def
-write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $eco_dir/6_final.v
-
-drt::check_drc -output_file $eco_reports/drc.rpt
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $results/6_final.v
+write_sdc $results/6_final.sdc
 
 report_stage eco
+
+# the b targets by the router's own timing, and its checker on the finished layout
+set faults {}
+drt::check_drc -output_file $reports/drc.rpt
+set report [open $reports/drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $report]]
+close $report
+if {$markers > 0} {
+  lappend faults "$markers markers of the router's checker in drc.rpt"
+}
+set antennas [check_antennas]
+if {$antennas > 0} {
+  lappend faults "$antennas antenna violations"
+}
+if {[worst_slack -max -corner slow] < 0} {
+  lappend faults "setup slack [format %.1f [worst_slack -max -corner slow]] ps at the slow corner"
+}
+unset_case_analysis [get_ports scan_en]
+foreach corner $corners {
+  if {[worst_slack -min -corner $corner] < 0} {
+    lappend faults "hold slack [format %.1f [worst_slack -min -corner $corner]] ps at the $corner corner"
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  lappend faults "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+foreach fault $faults {
+  puts "b_stepping: $fault"
+}
+if {[llength $faults] > 0} {
+  exit 1
+}

@@ -1,28 +1,154 @@
-include Makefile
-.DEFAULT_GOAL := trial
+# read once, whether the Makefile includes this file or make is given both
+ifndef eco_mk
+eco_mk := 1
 
-ECO_DIR ?= build/eco-trial/$(LEVEL)
+# the b stepping of a level is an ECO on its routed a database, which it only reads.
+# with several levels in one call, point the roots elsewhere, since A_DIR and ECO_DIR
+# given on the command line would hold for every level.
+A_ROOT ?= build
+A_DIR ?= $(A_ROOT)/$(LEVEL)
+ECO_ROOT ?= build
+ECO_DIR ?= $(ECO_ROOT)/$(LEVEL)_b
+ECO_MAKE = $(MAKE) --no-print-directory -f Makefile -f eco/eco.mk
 
-# hold is repaired 2 ps past the b uncertainty, as much as the flow takes sign-off to read
-# hold worse than the router.
-# slews are repaired to the limit itself, on extracted wires.
-export ECO_HOLD_MARGIN ?= 2
+ECO_SDC := eco/constraints/$(LEVEL)/b_stepping.sdc
+ECO_SHIFT_SDC := eco/constraints/$(LEVEL)/b_stepping_shift.sdc
+
+# hold is repaired past the b uncertainty by about as much as sign-off read hold worse than the
+# router, 1.4 to 1.7 ps at the partitions and 2.4 ps at the top. slews are repaired to the limit
+# itself, on extracted wires.
+export ECO_HOLD_MARGIN ?= $(if $(filter $(LEVEL),$(PARTITIONS)),2,3)
 export ECO_SLEW_MARGIN ?= 0
 export ECO_ROUNDS ?= 3
+export ECO_SLEW_BUFFER := BUFx4_ASAP7_75t_L
 
-.PHONY: trial trial-all
+# an input port whose slew from the BUFx2 that the constraints assume is over half the limit
+# gets a buffer at its pin. two lane inputs were such, and their view limits of 72 and 81 ps lay
+# under the 99.5 and 91 ps with which the neighbouring lane drives them at the top.
+export ECO_PORT_SLEW := 50
 
-# the b stepping repair on a copy of a routed level, and its count of changed cells. the
-# routed level is read as it stands and never rebuilt from here, since the a stepping owns it.
-trial:
-	test -f $(B)/6_final.odb -a -f $(B)/6_final.spef
-	mkdir -p $(ECO_DIR)/logs
-	START_DIR=$(B) ECO_DIR=$(ECO_DIR) ECO_SDC=eco/constraints/$(LEVEL)/b_stepping.sdc \
-	  $(PNR_RUN) -log $(ECO_DIR)/logs/b_stepping.log eco/b_stepping.tcl > /dev/null \
-	  || { tail -20 $(ECO_DIR)/logs/b_stepping.log; exit 1; }
-	python3 eco/count_changes.py $(B)/6_final.def $(ECO_DIR)/6_final.def > $(ECO_DIR)/reports/changes.txt
+# the specification allows the ECO to add, resize or swap 4% of the instances of a level
+ECO_CHANGES_MAX := 4
+
+# at the top the partitions are the b views of their own ECOs
+ifneq ($(filter $(LEVEL),$(PARTITIONS)),)
+ECO_MACRO_LEFS := $(MACRO_LEFS)
+ECO_MACRO_LIBS := $(MACRO_LIBS)
+ECO_MACRO_GDS := $(MACRO_GDS)
+ECO_MACRO_ENV :=
+else
+ECO_PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(ECO_ROOT)/$(level)_b/views/$(level))
+ECO_MACRO_LEFS := $(addsuffix .lef,$(ECO_PARTITION_VIEWS))
+ECO_MACRO_LIBS := $(foreach corner,slow fast typical,$(addsuffix _$(corner).lib,$(ECO_PARTITION_VIEWS)))
+ECO_MACRO_GDS := $(addsuffix .gds,$(ECO_PARTITION_VIEWS))
+ECO_MACRO_ENV := MACRO_LEFS="$(ECO_MACRO_LEFS)" \
+  MACRO_LIBS="$(addsuffix _slow.lib,$(ECO_PARTITION_VIEWS))" \
+  MACRO_SLOW_LIBS="$(addsuffix _slow.lib,$(ECO_PARTITION_VIEWS))" \
+  MACRO_FAST_LIBS="$(addsuffix _fast.lib,$(ECO_PARTITION_VIEWS))" \
+  MACRO_TYPICAL_LIBS="$(addsuffix _typical.lib,$(ECO_PARTITION_VIEWS))"
+
+$(ECO_MACRO_LEFS) $(ECO_MACRO_LIBS) $(ECO_MACRO_GDS): eco-partition-views ;
+endif
+
+ECO_COMMON := flow/open.tcl $(FLOW_MAKE) eco/eco.mk $(ECO_MACRO_LEFS) $(ECO_MACRO_LIBS)
+ECO_RUN = $(ECO_MACRO_ENV) $(PNR_RUN)
+
+eco_timed = mkdir -p $(ECO_DIR)/logs && \
+  start=$$(date +%s) && $(2) && echo "$(1) $$(( $$(date +%s) - start ))" >> $(ECO_DIR)/logs/times.txt
+
+.PHONY: eco eco-views eco-all eco-partition-views eco-cases signoff-b
+
+# repair, placement and routing on the a database
+$(ECO_DIR)/stamps/eco: $(A_DIR)/6_final.odb $(A_DIR)/6_final.spef $(ECO_MACRO_LIBS) FORCE
+	$(call stamp,$(A_DIR)/6_final.odb $(A_DIR)/6_final.spef $(ECO_SDC) $(ECO_SHIFT_SDC) \
+	  $(wildcard constraints/$(LEVEL)/*.sdc) eco/b_stepping.tcl $(ECO_COMMON))
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/stamps/eco
+	$(call eco_timed,b_stepping,A_DIR=$(A_DIR) ECO_DIR=$(ECO_DIR) FUNC_SDC=$(ECO_SDC) \
+	  $(ECO_RUN) -log $(ECO_DIR)/logs/b_stepping.log eco/b_stepping.tcl > /dev/null) \
+	  || { grep "^b_stepping:" $(ECO_DIR)/logs/b_stepping.log; tail -5 $(ECO_DIR)/logs/b_stepping.log; exit 1; }
+	grep "^b_stepping: round" $(ECO_DIR)/logs/b_stepping.log
 	paste $(ECO_DIR)/reports/start_summary.txt $(ECO_DIR)/reports/eco_summary.txt
-	sed -n 1,8p $(ECO_DIR)/reports/changes.txt
 
-trial-all:
-	$(foreach level,$(LEVELS),$(MAKE) -f eco/eco.mk LEVEL=$(level) trial &&) true
+$(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef $(ECO_DIR)/6_final.sdc: $(ECO_DIR)/6_final.odb ;
+
+# cells added, resized and swapped, and the targets that sign-off does not measure. a report that
+# fails stays beside its target for reading.
+$(ECO_DIR)/stamps/changes: $(ECO_DIR)/6_final.odb FORCE
+	$(call stamp,$(A_DIR)/6_final.def $(ECO_DIR)/6_final.def eco/count_changes.py $(CELL_LEFS) $(ECO_COMMON))
+$(ECO_DIR)/reports/changes.txt: $(ECO_DIR)/stamps/changes
+	$(PYTHON) eco/count_changes.py $(A_DIR)/6_final.def $(ECO_DIR)/6_final.def --lef $(CELL_LEFS) $(ECO_MACRO_LEFS) \
+	  --changes-max $(ECO_CHANGES_MAX) --slvt-max $(SLVT_SHARE_MAX) --hold-max $(HOLD_BUFFER_SHARE_MAX) > $@.new; \
+	  status=$$?; sed -n '1,/^count_changes:/p' $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
+# the layout with the kit's cells and, at the top, the partitions' b layouts
+$(ECO_DIR)/stamps/gds: $(ECO_DIR)/6_final.odb $(ECO_MACRO_GDS) FORCE
+	$(call stamp,$(ECO_DIR)/6_final.def $(ECO_MACRO_GDS) flow/gds.py $(FLOW_MAKE))
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/stamps/gds
+	$(call eco_timed,6_final_gds,$(STREAM_RUN) -rd tech=$(STREAM_TECH) -rd design=$(ECO_DIR)/6_final.def \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(ECO_MACRO_LEFS))" -rd layouts="$(CELL_GDS) $(ECO_MACRO_GDS)" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd output=$@ -r flow/gds.py > $(ECO_DIR)/logs/6_final_gds.log) \
+	  || { cat $(ECO_DIR)/logs/6_final_gds.log; exit 1; }
+
+$(ECO_DIR)/stamps/image: $(ECO_DIR)/6_final.odb FORCE
+	$(call stamp,$(ECO_DIR)/6_final.def flow/image.tcl)
+$(ECO_DIR)/reports/$(LEVEL)_b_final.png: $(ECO_DIR)/stamps/image
+	IMAGE_DEF=$(ECO_DIR)/6_final.def IMAGE_FILE=$@ IMAGE_SIZE=800 IMAGE_WIRES=1 MACRO_LEFS="$(ECO_MACRO_LEFS)" \
+	  $(VIEWER_RUN) -log $(ECO_DIR)/logs/final_image.log flow/image.tcl > /dev/null
+
+# a partition's views for the top's b stepping, one corner a session, as for the a stepping.
+# the b constraints source the copies without the input driving cell beside them.
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+
+$(ECO_DIR)/stamps/views: $(ECO_DIR)/6_final.odb FORCE
+	$(call stamp,$< $(ECO_DIR)/6_final.spef $(wildcard constraints/$(LEVEL)/*.sdc) $(ECO_SDC) \
+	  flow/views.tcl $(ECO_COMMON))
+$(ECO_VIEWS_DIR)/$(LEVEL).lef: $(ECO_DIR)/stamps/views
+	mkdir -p $(ECO_VIEWS_DIR)/sdc
+	for file in constraints/$(LEVEL)/*.sdc eco/constraints/$(LEVEL)/*.sdc; do \
+	  sed -e '/^set_driving_cell/d' -e 's|\.\./\.\./\.\./constraints/$(LEVEL)/||' $$file \
+	    > $(ECO_VIEWS_DIR)/sdc/$$(basename $$file); \
+	done
+	export RESULTS_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_SDC=$(ECO_VIEWS_DIR)/sdc/$(notdir $(ECO_SDC)); \
+	for corner in $(VIEW_CORNERS); do \
+	  export VIEW_CORNER=$$corner; \
+	  $(call eco_timed,views_$$corner,$(PNR_RUN) -log $(ECO_DIR)/logs/views_$$corner.log flow/views.tcl > /dev/null) || exit 1; \
+	done
+$(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(LEVEL)_$(corner).lib): $(ECO_VIEWS_DIR)/$(LEVEL).lef ;
+$(ECO_VIEWS_DIR)/$(LEVEL).gds: $(ECO_DIR)/6_final.gds
+	cp $< $@
+
+eco-views: $(ECO_VIEWS_DIR)/$(LEVEL).lef $(ECO_VIEWS_DIR)/$(LEVEL).gds
+
+# a level's b database, and a partition's views
+eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/changes.txt $(ECO_DIR)/reports/$(LEVEL)_b_final.png \
+  $(if $(filter $(LEVEL),$(PARTITIONS)),eco-views)
+
+eco-partition-views:
+	$(foreach level,$(PARTITIONS),$(ECO_MAKE) LEVEL=$(level) eco-views &&) true
+
+# all levels, partitions first
+eco-all:
+	$(foreach level,$(LEVELS),$(ECO_MAKE) LEVEL=$(level) eco &&) true
+
+# sign-off of the b stepping, one level at a time, partitions first
+signoff-b: eco-all
+	status=0; for level in $(LEVELS); do \
+	  signoff run signoff/$${level}_b.toml -j $(THREADS) -D a_root=$(A_ROOT) -D b_root=$(ECO_ROOT) \
+	    --out build/signoff/$${level}_b || status=1; \
+	done; \
+	exit $$status
+
+# the count must fail a layout that moved a flop and an SRAM and resized too many cells
+ECO_CASES_DIR := build/checks/cases/eco
+
+eco-cases:
+	@mkdir -p $(ECO_CASES_DIR)
+	@if $(PYTHON) eco/count_changes.py tests/cases/eco/start.def tests/cases/eco/moved.def \
+	  --lef $(CELL_LEFS) $(LEF_DIR)/fakeram_256x64.lef --changes-max $(ECO_CHANGES_MAX) \
+	  --slvt-max $(SLVT_SHARE_MAX) --hold-max $(HOLD_BUFFER_SHARE_MAX) > $(ECO_CASES_DIR)/moved.log; then \
+	  cat $(ECO_CASES_DIR)/moved.log; echo "moved: the count passed a bad layout"; exit 1; \
+	fi
+	@grep "^count_changes: FAIL, .*frozen instances moved" $(ECO_CASES_DIR)/moved.log \
+	  || { cat $(ECO_CASES_DIR)/moved.log; echo "moved: no failure for the moved flop"; exit 1; }
+
+endif
