@@ -21,4 +21,7 @@ Run  Commit       Level            Stage      Setup WNS  Setup TNS  Hold WNS  Ov
 006  ``46bea82``  ``spmv_reduce``  sign-off   +78.7 ps   0          +5.7 ps   0         0          4,112 um2  :doc:`006-partitions-signed-off`
 006  ``aef95af``  ``spmv_top``     sign-off   met        0          met       0         n/a        1,964 um2  :doc:`006-partitions-signed-off`
 007  ``b004e81``  ``spmv_top``     route      +201.6 ps  0          +8.1 ps   0         0          n/a        :doc:`007-top-balanced`
+008  ``13b7428``  ``spmv_lane``    sign-off   +89.2 ps   0          +5.9 ps   0         0          2,682 um2  :doc:`008-reset-at-clock-edges`
+008  ``13b7428``  ``spmv_reduce``  sign-off   +109.3 ps  0          +4.2 ps   0         0          4,070 um2  :doc:`008-reset-at-clock-edges`
+008  ``6e7bebe``  ``spmv_top``     sign-off   +82.2 ps   0          +6.9 ps   0         0          1,958 um2  :doc:`008-reset-at-clock-edges`
 ===  ===========  ===============  =========  =========  =========  ========  ========  =========  =========  =========================================
