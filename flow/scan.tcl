@@ -141,10 +141,17 @@ if {$::env(GATE_SCAN_OUTPUTS)} {
     set chain_net [odb::dbNet_create $block "scan_out_chain_$index"]
     $driver disconnect
     $driver connect $chain_net
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
     set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$index"]
     [$gate findITerm A] connect $chain_net
     [$gate findITerm B] connect $scan_enable
-    [$gate findITerm Y] connect $port_net
+    [$gate findITerm Y] connect $gated_net
+
+    # the port gets its buffer here, since the port buffering skips an output that is
+    # constant in func, and sign-off wants a buffer at every port that switches
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $port_net
     puts "scan: scan_out\[$index\] gated by scan_en"
   }
 }
