@@ -15,6 +15,19 @@ proc quoted {name} {
   string map {[ \\[ ] \\]} $name
 }
 
+# Sign-off reads hold at the top's stream inputs worse than the router does, so the registers
+# that those inputs feed are repaired here with more hold uncertainty than the b stepping's 10 ps.
+# The setting is taken off again before the constraints are written.
+set input_clock_pins {}
+if {$::env(ECO_INPUT_HOLD_PORTS) ne ""} {
+  set input_ends [get_fanout -from [get_ports [split $::env(ECO_INPUT_HOLD_PORTS)]] -endpoints_only]
+  foreach cell [get_cells -of_objects $input_ends] {
+    lappend input_clock_pins {*}[get_pins [quoted [get_full_name $cell]]/CLK]
+  }
+  set_clock_uncertainty -hold [expr {10 + $::env(ECO_INPUT_HOLD_EXTRA)}] $input_clock_pins
+  puts "b_stepping: [llength $input_clock_pins] registers behind the inputs take $::env(ECO_INPUT_HOLD_EXTRA) ps more hold uncertainty"
+}
+
 proc is_fill {master} {
   foreach pattern $::env(FILL_CELLS) {
     if {[string match $pattern [$master getName]]} {
@@ -168,8 +181,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name port_eco -net_name port_eco
   }
 
-  # repair with the scan enable free, as in the flow. the router's hold repair also pads ends
-  # that meet the margin narrowly, so it runs only where an end misses the margin.
+  # repair with the scan enable free, as in the flow. the plain hold repair also pads ends that
+  # meet the margin narrowly, so it runs only where an end misses the margin, and then through
+  # the tools hook, which repairs the missing ends alone.
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   if {[worst_slack -max -corner slow] < 0} {
@@ -177,7 +191,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   if {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
     unset_dont_use $::env(HOLD_CELLS)
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    set ::env(HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
+    source $::env(HOOK_HOLD_REPAIR)
     set_dont_use $::env(HOLD_CELLS)
   }
   set_case_analysis 0 [get_ports scan_en]
@@ -252,6 +267,9 @@ check_placement -verbose
 write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $results/6_final.v
+if {[llength $input_clock_pins] > 0} {
+  unset_clock_uncertainty -hold $input_clock_pins
+}
 write_sdc $results/6_final.sdc
 
 report_stage eco

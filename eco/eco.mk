@@ -15,9 +15,14 @@ ECO_SDC := eco/constraints/$(LEVEL)/b_stepping.sdc
 ECO_SHIFT_SDC := eco/constraints/$(LEVEL)/b_stepping_shift.sdc
 
 # hold is repaired past the b uncertainty by about as much as sign-off read hold worse than the
-# router, 1.4 to 1.7 ps at the partitions and 2.4 ps at the top. slews are repaired to the limit
-# itself, on extracted wires.
-export ECO_HOLD_MARGIN ?= $(if $(filter $(LEVEL),$(PARTITIONS)),2,3)
+# router, 1.4 to 1.7 ps at the partitions. at the top's stream inputs sign-off read 4.4 ps worse
+# (s_desc_tdata[44] at -1.3 ps after a margin of 3 ps), so the registers that the inputs feed get
+# 5 ps more. a margin of 7 ps for every end took 2,450 cells at the top, over the 4% allowed.
+# both are set for each level in its own make, never exported, so that one level's figure
+# never reaches another's.
+ECO_HOLD_MARGIN = $(if $(filter $(LEVEL),$(PARTITIONS)),2,3)
+ECO_INPUT_HOLD_PORTS = $(if $(filter $(LEVEL),$(PARTITIONS)),,s_desc_*)
+ECO_INPUT_HOLD_EXTRA = 3
 export ECO_SLEW_MARGIN ?= 0
 export ECO_ROUNDS ?= 3
 export ECO_SLEW_BUFFER := BUFx4_ASAP7_75t_L
@@ -64,6 +69,7 @@ $(ECO_DIR)/stamps/eco: $(A_DIR)/6_final.odb $(A_DIR)/6_final.spef $(ECO_MACRO_LI
 	  $(wildcard constraints/$(LEVEL)/*.sdc) eco/b_stepping.tcl $(ECO_COMMON))
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/stamps/eco
 	$(call eco_timed,b_stepping,A_DIR=$(A_DIR) ECO_DIR=$(ECO_DIR) FUNC_SDC=$(ECO_SDC) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INPUT_HOLD_EXTRA=$(ECO_INPUT_HOLD_EXTRA) ECO_INPUT_HOLD_PORTS="$(ECO_INPUT_HOLD_PORTS)" \
 	  $(ECO_RUN) -log $(ECO_DIR)/logs/b_stepping.log eco/b_stepping.tcl > /dev/null) \
 	  || { grep "^b_stepping:" $(ECO_DIR)/logs/b_stepping.log; tail -5 $(ECO_DIR)/logs/b_stepping.log; exit 1; }
 	grep "^b_stepping: round" $(ECO_DIR)/logs/b_stepping.log
