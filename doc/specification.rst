@@ -550,7 +550,7 @@ The engine synthesizes to about 77,000 cells against the estimate of 118,000. Ru
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ``d2d810b``, on which the whole sign-off of run 005 ran. From then on an RTL change needs a reason from a report, a review or a failing test, and the reason is given with the change. The B-stepping ECO leaves the RTL and the A scripts as they are.
+The RTL is frozen as of commit ``d2d810b``, on which the whole sign-off of run 005 ran. From then on an RTL change needs a reason from a report, a review or a failing test, and the reason is given with the change. The B-stepping ECO leaves the RTL and the A scripts as they are. One such change followed: the reset synchronizer and the gating of the stream handshakes, for DR-11 of the second plan review (commit ``6e7bebe``), with the partitions' assertions started after the first reset (commit ``2505c95``), which left their netlists unchanged.
 
 At freeze each level has the outline that the 56% utilization gave, as derived in `Region sizes`_. The dies are those of the final DEFs of run 004, and the partition figures are those of the sign-off placement check in run 005. The top's core is that of its floorplan in run 004.
 
@@ -624,6 +624,8 @@ The A stepping is therefore closed with margins at those places.
 The B ECO then covers the internal paths whose hold slack lies between 0 and 5 ps in A and the internal nets between 100 and 150 ps. The trial of run 010 applied it to the first routed databases with the router's timing. The margins hold at the lane and the reduce. At the top, sign-off reads the hold of the stream inputs up to 7 ps worse than the router, against the 2 ps that the flow allows, so the top's margin there must be met as sign-off measures it before the B stepping is signed off.
 
 After routing, hold buffers take 3.2% of the cell area of the lane, 1.6% of the reduce and 5.0% of the top (run 004). After the trial ECO they take 3.4%, 1.6% and 5.0% (run 010), against the limit of 8%.
+
+The delivered ECO is ``eco/b_stepping.tcl``, run by ``make eco-all`` on each level's routed A database, which it only reads, into ``build/<level>_b``. Macros, flip-flops and the clock tree are set dont_touch and keep their places. Each round repairs slew to 100 ps, puts a buffer at an input pin whose slew from the assumed driver is over 50 ps, and repairs hold against 10 ps of uncertainty with a margin of 2 ps in the partitions and 3 ps at the top, only at the ends that miss it. The registers behind ``s_desc_*`` take 3 ps more uncertainty in the ECO, because sign-off reads those input paths about 4.4 ps worse than the router (run 011). New and resized cells alone are legalized, and the touched nets are routed again and extracted. The partitions' B timing views, one corner a session, are what the top's ECO and B sign-off use. ``signoff/<level>_b.toml`` holds the same locked limits, the B constraints in ``eco/constraints``, the A final netlist as the reference of the equivalence check, and a ``[frozen]`` table that keeps ports, pins, pin order, outline, clock tree and logic. ``eco/count_changes.py`` counts the cells added, resized and swapped against 4% and checks that no flip-flop, clock gate or macro moved, and the hold-buffer and SLVT shares. The counts are in runs 009 and 011.
 
 Throughput
 ----------

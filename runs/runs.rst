@@ -24,4 +24,10 @@ Run  Commit       Level            Stage      Setup WNS  Setup TNS  Hold WNS  Ov
 008  ``13b7428``  ``spmv_lane``    sign-off   +89.2 ps   0          +5.9 ps   0         0          2,682 um2  :doc:`008-reset-at-clock-edges`
 008  ``13b7428``  ``spmv_reduce``  sign-off   +109.3 ps  0          +4.2 ps   0         0          4,070 um2  :doc:`008-reset-at-clock-edges`
 008  ``6e7bebe``  ``spmv_top``     sign-off   +82.2 ps   0          +6.9 ps   0         0          1,958 um2  :doc:`008-reset-at-clock-edges`
+009  ``fad0d24``  ``spmv_lane``    sign-off   +75.9 ps   0          +5.4 ps   0         0          2,696 um2  :doc:`009-plain-chain-ends-and-b-stepping`
+009  ``fad0d24``  ``spmv_reduce``  sign-off   +78.7 ps   0          +5.7 ps   0         0          4,112 um2  :doc:`009-plain-chain-ends-and-b-stepping`
+009  ``10fbaa4``  ``spmv_top``     sign-off   +90.1 ps   0          +6.5 ps   0         0          1,927 um2  :doc:`009-plain-chain-ends-and-b-stepping`
+009  ``6af2500``  lane B           sign-off   +75.9 ps   0          +0.4 ps   0         0          n/a        :doc:`009-plain-chain-ends-and-b-stepping`
+009  ``6af2500``  reduce B         sign-off   +78.7 ps   0          +0.7 ps   0         0          n/a        :doc:`009-plain-chain-ends-and-b-stepping`
+011  ``3e7b8bf``  ``spmv_top``     sign-off   +77.9 ps   0          +3.7 ps   0         0          1,994 um2  :doc:`011-top-and-b-stepping`
 ===  ===========  ===============  =========  =========  =========  ========  ========  =========  =========  =========================================

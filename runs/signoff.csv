@@ -1,29 +1,72 @@
 name,figure,value
 spmv_lane,bench_cycles,6802
 spmv_lane,bench_run_throughput_pct,100
-spmv_lane,cell_area_um2,2681.85
+spmv_lane,cell_area_um2,2695.83
 spmv_lane,core_area_um2,9523.42
 spmv_lane,die_area_um2,9950.79
 spmv_lane,excepted_endpoints,0
 spmv_lane,exceptions,2
-spmv_lane,hold_slack_ns,0.005909
+spmv_lane,hold_slack_ns,0.005413
 spmv_lane,period_ns,1.25
-spmv_lane,power_mw,29.1133
-spmv_lane,setup_slack_ns,0.089195
+spmv_lane,power_mw,29.1405
+spmv_lane,setup_slack_ns,0.075944
 spmv_lane,synth_cells,11741
-spmv_lane,timed_endpoints,14430
-spmv_lane,wire_length_um,133535
+spmv_lane,timed_endpoints,14432
+spmv_lane,wire_length_um,132575
+spmv_lane_b,bench_cycles,6802
+spmv_lane_b,bench_run_throughput_pct,100
+spmv_lane_b,cell_area_um2,2696.03
+spmv_lane_b,core_area_um2,9523.42
+spmv_lane_b,die_area_um2,9950.79
+spmv_lane_b,excepted_endpoints,0
+spmv_lane_b,exceptions,2
+spmv_lane_b,hold_slack_ns,0.000413
+spmv_lane_b,period_ns,1.25
+spmv_lane_b,power_mw,29.1405
+spmv_lane_b,setup_slack_ns,0.075944
+spmv_lane_b,synth_cells,17447
+spmv_lane_b,timed_endpoints,14432
+spmv_lane_b,wire_length_um,132575
 spmv_reduce,bench_cycles,6802
 spmv_reduce,bench_run_throughput_pct,100
-spmv_reduce,cell_area_um2,4070.14
+spmv_reduce,cell_area_um2,4111.5
 spmv_reduce,core_area_um2,9443.17
 spmv_reduce,die_area_um2,9965.72
 spmv_reduce,excepted_endpoints,0
 spmv_reduce,exceptions,2
-spmv_reduce,hold_slack_ns,0.004225
+spmv_reduce,hold_slack_ns,0.005658
 spmv_reduce,period_ns,1.25
-spmv_reduce,power_mw,37.4592
-spmv_reduce,setup_slack_ns,0.109295
+spmv_reduce,power_mw,37.9271
+spmv_reduce,setup_slack_ns,0.078653
 spmv_reduce,synth_cells,22950
-spmv_reduce,timed_endpoints,21972
-spmv_reduce,wire_length_um,161360
+spmv_reduce,timed_endpoints,21974
+spmv_reduce,wire_length_um,162354
+spmv_reduce_b,bench_cycles,6802
+spmv_reduce_b,bench_run_throughput_pct,100
+spmv_reduce_b,cell_area_um2,4111.5
+spmv_reduce_b,core_area_um2,9443.17
+spmv_reduce_b,die_area_um2,9965.72
+spmv_reduce_b,excepted_endpoints,0
+spmv_reduce_b,exceptions,2
+spmv_reduce_b,hold_slack_ns,0.000658
+spmv_reduce_b,period_ns,1.25
+spmv_reduce_b,power_mw,37.9271
+spmv_reduce_b,setup_slack_ns,0.078653
+spmv_reduce_b,synth_cells,27338
+spmv_reduce_b,timed_endpoints,21974
+spmv_reduce_b,wire_length_um,162354
+spmv_top,bench_cycles,6802
+spmv_top,bench_run_throughput_pct,100
+spmv_top,cell_area_um2,1993.87
+spmv_top,core_area_um2,61925.6
+spmv_top,die_area_um2,63027.6
+spmv_top,excepted_endpoints,4
+spmv_top,exceptions,4
+spmv_top,hold_slack_ns,0.003674
+spmv_top,max_delays_ns,1.215
+spmv_top,period_ns,1.25
+spmv_top,power_mw,160.419
+spmv_top,setup_slack_ns,0.077938
+spmv_top,synth_cells,6938
+spmv_top,timed_endpoints,14964
+spmv_top,wire_length_um,172242
