@@ -70,7 +70,7 @@ The last column states what has been run and its result, with the run recorded i
      - serious
      - The A closure keeps margins on hold and signal transition at those places, and placement room near the SRAM and partition pins, so that the B ECO stays within 4%. A trial ECO on the first routed databases counts the changes.
      - Trial B-stepping ECO count for each level in ``runs/``, then sign-off of the B stepping.
-     - The trial ECO of run 010 changed 136 instances of the lane (0.79%) and none of the reduce or the top, with the router's timing. The delivered B-stepping ECO (runs 009 and 011) changed 2 instances of the lane (0.01%), none of the reduce and 1 of the top (0.01%), and the B sign-off passed at the lane and the reduce in run 009.
+     - The trial ECO of run 010 changed 136 instances of the lane (0.79%) and none of the reduce or the top, with the router's timing. The delivered B-stepping ECO (runs 009 and 011) changed 2 instances of the lane (0.01%), none of the reduce and 5 of the top (0.04%), and the B sign-off passed at every level in run 011.
    * - DR-10
      - ``rst_n`` falls between edges while ``s_val_tvalid`` and ``s_val_tready`` are high. With a synchronous reset the transfer completes at the next edge, which is the edge that resets the ingress, so the beat is lost.
      - minor

@@ -30,4 +30,5 @@ Run  Commit       Level            Stage      Setup WNS  Setup TNS  Hold WNS  Ov
 009  ``6af2500``  lane B           sign-off   +75.9 ps   0          +0.4 ps   0         0          n/a        :doc:`009-plain-chain-ends-and-b-stepping`
 009  ``6af2500``  reduce B         sign-off   +78.7 ps   0          +0.7 ps   0         0          n/a        :doc:`009-plain-chain-ends-and-b-stepping`
 011  ``3e7b8bf``  ``spmv_top``     sign-off   +77.9 ps   0          +3.7 ps   0         0          1,994 um2  :doc:`011-top-and-b-stepping`
+011  ``ad28de8``  top B            sign-off   +77.9 ps   0          +0.6 ps   0         0          1,994 um2  :doc:`011-top-and-b-stepping`
 ===  ===========  ===============  =========  =========  =========  ========  ========  =========  =========  =========================================

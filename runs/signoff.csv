@@ -70,3 +70,18 @@ spmv_top,setup_slack_ns,0.077938
 spmv_top,synth_cells,6938
 spmv_top,timed_endpoints,14964
 spmv_top,wire_length_um,172242
+spmv_top_b,bench_cycles,6802
+spmv_top_b,bench_run_throughput_pct,100
+spmv_top_b,cell_area_um2,1994.06
+spmv_top_b,core_area_um2,61925.6
+spmv_top_b,die_area_um2,63027.6
+spmv_top_b,excepted_endpoints,4
+spmv_top_b,exceptions,4
+spmv_top_b,hold_slack_ns,0.000592
+spmv_top_b,max_delays_ns,1.215
+spmv_top_b,period_ns,1.25
+spmv_top_b,power_mw,160.419
+spmv_top_b,setup_slack_ns,0.077938
+spmv_top_b,synth_cells,13236
+spmv_top_b,timed_endpoints,14964
+spmv_top_b,wire_length_um,172245
