@@ -6,6 +6,9 @@ source flow/open.tcl
 foreach corner $corners {
   read_spef -corner $corner $::env(A_DIR)/6_final.spef
 }
+
+# the port budgets from the register nearest the mean clock arrival on these wires, as in sign-off
+read_sdc $::env(FUNC_SDC)
 set results $::env(ECO_DIR)
 set reports $results/reports
 file mkdir $reports

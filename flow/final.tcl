@@ -25,6 +25,11 @@ write_spef $results/6_final.spef
 foreach corner $corners {
   read_spef -corner $corner $results/6_final.spef
 }
+
+# the port budgets from the register nearest the mean clock arrival on these wires, as in
+# sign-off. the constraints set variables of their own, results among them.
+read_sdc $::env(FUNC_SDC)
+set results $::env(RESULTS_DIR)
 write_sdc $results/6_final.sdc
 
 set stage final

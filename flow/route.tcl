@@ -11,6 +11,12 @@ set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(R
 # global route
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# the port budgets count from the register whose clock arrival is nearest the mean, and
+# sign-off picks it with the wires in place. the constraints were read before any wire was
+# known, which chose another register and read the port paths up to 3 ps better than
+# sign-off, so they are read again on each new set of wires.
+read_sdc $::env(FUNC_SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -31,6 +37,14 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $::env(MIN_LAYER) \
   -top_routing_layer $::env(MAX_LAYER) -verbose 1
+
+# the constraints again, on the extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/6_2_route_detailed.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_2_route_detailed.spef
+}
+read_sdc $::env(FUNC_SDC)
 
 # repair on the extracted wires, with the scan enable free as before. signal slews are held
 # to the limit of the B stepping here, since the hold cells that came after the slew repair

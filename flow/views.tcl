@@ -6,10 +6,10 @@ foreach lib [concat $::env(${name}_LIBS) $::env(MACRO_${name}_LIBS)] {
   read_liberty $lib
 }
 
-# the routed wires, with the clock as built
+# the routed wires, with the clock as built, and the constraints on them as in sign-off
+read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
 
 write_timing_model -library_name $::env(TOP)_$corner $::env(VIEWS_DIR)/$::env(TOP)_$corner.lib
 if {$corner eq "slow"} {
