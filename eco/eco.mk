@@ -14,14 +14,15 @@ ECO_MAKE = $(MAKE) --no-print-directory -f Makefile -f eco/eco.mk
 ECO_SDC := eco/constraints/$(LEVEL)/b_stepping.sdc
 ECO_SHIFT_SDC := eco/constraints/$(LEVEL)/b_stepping_shift.sdc
 
-# hold is repaired past the b uncertainty by about as much as sign-off read hold worse than the
-# router, 1.4 to 1.7 ps at the partitions. at the top's stream inputs sign-off read 4.4 ps worse
-# (s_desc_tdata[44] at -1.3 ps after a margin of 3 ps), so the registers that the inputs feed get
-# 5 ps more. a margin of 7 ps for every end took 2,450 cells at the top, over the 4% allowed.
-# both are set for each level in its own make, never exported, so that one level's figure
-# never reaches another's.
-ECO_HOLD_MARGIN = $(if $(filter $(LEVEL),$(PARTITIONS)),2,3)
-ECO_INPUT_HOLD_PORTS = $(if $(filter $(LEVEL),$(PARTITIONS)),,s_desc_*)
+# hold is repaired past the b uncertainty by about as much as sign-off reads hold worse than the
+# ECO: 1.4 ps on every path, since the layout tool's extraction leaves out the resistance of the
+# vias, which sign-off's adds (run 012), and about 1 ps more at the inputs, whose budgets the ECO
+# takes from one register for both corners where sign-off takes one for each. so the margin is
+# 3 ps, and at the top the registers behind the stream inputs get 3 ps more uncertainty. a margin
+# of 7 ps for every end took 2,450 cells at the top, over the 4% allowed (run 011). both are set
+# for each level in its own make, never exported, so that one level's figure never reaches another's.
+ECO_HOLD_MARGIN = 3
+ECO_INPUT_HOLD_PORTS = $(if $(filter $(LEVEL),$(PARTITIONS)),,s_val_* s_desc_*)
 ECO_INPUT_HOLD_EXTRA = 3
 export ECO_SLEW_MARGIN ?= 0
 export ECO_ROUNDS ?= 3
