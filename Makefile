@@ -162,10 +162,14 @@ final-all:
 	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) final &&) true
 
 # every level from scratch to GDS, then sign-off one level at a time, partitions first,
-# the project's own checks, and the b stepping's ECO and sign-off on the a databases
+# the project's own checks, and the b stepping's ECO and sign-off on the a databases.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves its figures.
+SIGNOFF_FLAGS ?=
+export SIGNOFF_FLAGS
+
 signoff: final-all
 	status=0; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) signoff-b || status=1; \

@@ -140,7 +140,7 @@ eco-all:
 # sign-off of the b stepping, one level at a time, partitions first
 signoff-b: eco-all
 	status=0; for level in $(LEVELS); do \
-	  signoff run signoff/$${level}_b.toml -j $(THREADS) -D a_root=$(A_ROOT) -D b_root=$(ECO_ROOT) \
+	  signoff run signoff/$${level}_b.toml -j $(THREADS) $(SIGNOFF_FLAGS) -D a_root=$(A_ROOT) -D b_root=$(ECO_ROOT) \
 	    --out build/signoff/$${level}_b || status=1; \
 	done; \
 	exit $$status
