@@ -64,40 +64,40 @@ The last column states what has been run and its result, with the run recorded i
      - serious
      - Each partition port has a minimum delay as well as a maximum. Hold is fixed inside the capturing partition next to its pins, where placement room is kept.
      - Flat timing across the hierarchy at FF, and sign-off at each level, in both steppings.
-     - Sign-off hold passed at every level in runs 009 and 011 (A: +5.4 ps and +5.7 ps at FF in the lane and the reduce; B, with 10 ps of uncertainty: +0.4 ps and +0.7 ps). ``make check-flat-timing`` passed on the layouts of runs 009 and 011 in both modes, with setup at SS and hold at SS and FF across the top and its partitions.
+     - Sign-off hold passed at every level in runs 009, 011 and 012 (run 012, A: +5.4 ps and +6.5 ps at FF in the lane and the reduce; B, with 10 ps of uncertainty: +1.3 ps and +1.6 ps). ``make check-flat-timing`` passed on the layouts of runs 009, 011 and 012 in both modes, with setup at SS and hold at SS and FF across the top and its partitions (run 012: worst hold +7.0 ps at FF across a boundary).
    * - DR-9
      - SRAM inputs padded to just meet hold in A, the lane's boundary inputs, and the copy bus across each lane at about 137 ps all need changes in B. That is about 820 of 22,000 cells a lane (3.7%), against the 4% ECO limit.
      - serious
      - The A closure keeps margins on hold and signal transition at those places, and placement room near the SRAM and partition pins, so that the B ECO stays within 4%. A trial ECO on the first routed databases counts the changes.
      - Trial B-stepping ECO count for each level in ``runs/``, then sign-off of the B stepping.
-     - The trial ECO of run 010 changed 136 instances of the lane (0.79%) and none of the reduce or the top, with the router's timing. The delivered B-stepping ECO (runs 009 and 011) changed 2 instances of the lane (0.01%), none of the reduce and 5 of the top (0.04%), and the B sign-off passed at every level in run 011.
+     - The trial ECO of run 010 changed 136 instances of the lane (0.79%) and none of the reduce or the top, with the router's timing. The delivered B-stepping ECO changed 2 instances of the lane (0.01%), none of the reduce and 5 of the top (0.04%) in runs 009 and 011, and, with its margin raised to 3 ps on the layouts of run 012, 65 (0.37%), 83 (0.30%) and 47 (0.36%). The B sign-off passed at every level in runs 011 and 012.
    * - DR-10
      - ``rst_n`` falls between edges while ``s_val_tvalid`` and ``s_val_tready`` are high. With a synchronous reset the transfer completes at the next edge, which is the edge that resets the ingress, so the beat is lost.
      - minor
      - Both ``tready`` outputs and ``m_res_tvalid`` are gated by a reset register, one edge before the logic behind them is cleared (the fix of DR-11, which replaced the first fix, an asynchronously cleared gate).
      - Testbench ``+test=reset`` (``rst_n`` asserted between edges in mid-traffic, checking that no handshake is high ahead of an edge that clears the engine).
-     - ``+test=reset`` passed with the first fix in run 005 and with the present one in runs 008, 009 and 011, on the RTL and the netlists.
+     - ``+test=reset`` passed with the first fix in run 005 and with the present one in runs 008, 009, 011 and 012, on the RTL and the netlists.
    * - DR-11
      - Result beats stream to a router that is not being reset, with ``m_res_tready`` high, and ``rst_n`` falls at an arbitrary time. The asynchronously cleared synchronizer drops ``m_res_tvalid`` at any point of the cycle, up to just before an edge, so some of the router's flip-flops see the beat and others do not. Both ``tready`` outputs expose the memory fabric the same way. RTL simulation and timing sign-off both pass, because a maximum delay bounds the path but not the phase of ``rst_n``.
      - serious
      - Both edges of ``rst_n`` pass the two-stage synchronizer, which has no asynchronous clear. The three handshake outputs are gated by the top's registered reset, which is cleared at the same edge as the reset registers of the partitions, so they change only after a clock edge and are timed as ordinary paths with the port budgets. The engine runs on for three edges after it samples ``rst_n`` low, and the interface manual gives the exact edges.
      - Testbench ``+test=reset``: no handshake output may change later than a fifth of a period after a rising edge, and all three must be low ahead of each edge that clears the engine, with ``rst_n`` falling 0.25 and 0.37 of a period after an edge in mid-traffic. The deliberate fault ``tests/faults/reset_gating_async.patch`` restores the asynchronous gating and must fail the bench. Sign-off timing of the gating paths at the top.
-     - ``+test=reset`` passed on the RTL in run 008 and on the RTL and netlists of every level in runs 009 and 011. The bench failed with the fault planted (run 008). The gating paths passed the top's sign-off timing in run 011.
+     - ``+test=reset`` passed on the RTL in run 008 and on the RTL and netlists of every level in runs 009, 011 and 012. The bench failed with the fault planted (run 008). The gating paths passed the top's sign-off timing in runs 011 and 012.
    * - DR-12
      - A BLOCK on slice 0, a RUN of 6 elements, a VLOAD of one beat to slice 1, then a RUN of 2 elements in the same block. If the packing of a block went on across the VLOAD, the last two elements would share a beat with the first run and the vector beat would follow. The realigner drops the unused elements of the partial beat at a VLOAD, so the value stream would need four beats in one reading and three in the other, and every later group would take the wrong values.
      - minor
      - None in the design, the model or the testbench, which all end the packing at a VLOAD. The interface manual now states that the RUNs between one BLOCK or VLOAD and the next form one packed sequence, that the runs after a VLOAD start on a new beat, and gives this case as an example.
      - Testbench ``+test=vload_order``: the case above, the same with a RUN of 8 that fills its last beat, and the same with the row left open across the VLOAD, all against the reference model.
-     - ``+test=vload_order`` with these cases passed on the RTL and on the netlists of every level in runs 009 and 011.
+     - ``+test=vload_order`` with these cases passed on the RTL and on the netlists of every level in runs 009, 011 and 012.
    * - DR-13
      - Row-block N of 512 rows ends with FLUSH, and the sink holds ``m_res_tready`` low, so the drain of 129 result beats is slow. A descriptor of unknown kind and a RUN past column 511 come right after the FLUSH. Both pass the issue stage during the drain, while the status beat of N still waits to be sent, so flags collected into the register that the drain reads would appear in the status beat of N instead of N + 1.
      - minor
      - None in the design. The flags are collected in issue order, copied for the reduce by the FLUSH slot and cleared there, so the flags of later descriptors never reach the status beat of a drain in progress. The interface manual now states that a flag goes to the first FLUSH after its descriptor in descriptor order, whatever the drain or ``m_res_tready`` do. The model works in descriptor order.
      - Testbench ``+test=flush``: the case above with ``m_res_tready`` held low for 150 cycles after the FLUSH, then the same two descriptors behind a RUN that waits for the end of the next drain. N has no flag, and N + 1 and N + 2 have bad_kind and run_range.
-     - ``+test=flush`` with this case passed on the RTL in the sign-off bench group. A copy of the RTL that let run_range reach the held flags during a drain failed it at the status beat of N. The case passed on the netlists of every level in runs 009 and 011.
+     - ``+test=flush`` with this case passed on the RTL in the sign-off bench group. A copy of the RTL that let run_range reach the held flags during a drain failed it at the status beat of N. The case passed on the netlists of every level in runs 009, 011 and 012.
    * - DR-14
      - 0x3FEFFFFFFFFFFFFF x 0x0010000000000000 is exactly (1 - 2^-53) x 2^-1022, with 53 significant bits. Rounded with an unbounded exponent it stays below 2^-1022 and must give +0, but IEEE 754 arithmetic with subnormal results gives 0x0010000000000000, and so would a model that uses it. A flush decided before rounding fails the other way, on products that round up to 2^-1022 (0x3FE5555555555555 x 0x0018000000000000, a tie).
      - minor
      - None in the multiplier or the model, which both test the rounded result. The interface manual adds a sentence on the order of rounding and flush, and a table of four products at the boundary.
      - Unit test of the multiplier: six products at the boundary, both signs, with the results written out and checked against the multiplier and the unit test's reference in both operand orders. Testbench ``+test=fp_special``: the same pairs through the engine against the reference model.
-     - The multiplier unit test passed (seed 1, 12 known products and 298,265 random products). ``+test=fp_special`` with these pairs passed on the RTL and on the netlists of every level in runs 009 and 011.
+     - The multiplier unit test passed (seed 1, 12 known products and 298,265 random products). ``+test=fp_special`` with these pairs passed on the RTL and on the netlists of every level in runs 009, 011 and 012.

@@ -621,11 +621,11 @@ The A stepping is therefore closed with margins at those places.
 - Signal transition is repaired to 100 ps on the command copy bus, on all nets to or from partition ports and on all top-level nets, where A allows 150 ps.
 - The 3 um bands at 35% density along the SRAM pin edges and the input pins keep room for the ECO's cells next to the flip-flops and macros, which it cannot move.
 
-The B ECO then covers the internal paths whose hold slack lies between 0 and 5 ps in A and the internal nets between 100 and 150 ps. The trial of run 010 applied it to the first routed databases with the router's timing. The margins hold at the lane and the reduce. At the top, sign-off reads the hold of the stream inputs up to 7 ps worse than the router, against the 2 ps that the flow allows, so the top's margin there must be met as sign-off measures it before the B stepping is signed off.
+The B ECO then covers the internal paths whose hold slack lies between 0 and 5 ps in A and the internal nets between 100 and 150 ps. The trial of run 010 applied it to the first routed databases with the router's timing. The margins hold at the lane and the reduce. At the top, sign-off reads the hold of the stream inputs up to 7 ps worse than the router, against the 2 ps that the flow allows, so the top's margin there must be met as sign-off measures it before the B stepping is signed off. Run 012 found most of the cause: the port budgets count from the register nearest the mean clock arrival, which the flow chose before any wire was known and sign-off chooses on extracted wires. The flow now reads its constraints again on each new set of wires, and the rest of the gap is about 1.4 ps on every path, from vias that the layout tool's extraction leaves out, and about 1 ps more at inputs.
 
 After routing, hold buffers take 3.2% of the cell area of the lane, 1.6% of the reduce and 5.0% of the top (run 004). After the trial ECO they take 3.4%, 1.6% and 5.0% (run 010), against the limit of 8%.
 
-The delivered ECO is ``eco/b_stepping.tcl``, run by ``make eco-all`` on each level's routed A database, which it only reads, into ``build/<level>_b``. Macros, flip-flops and the clock tree are set dont_touch and keep their places. Each round repairs slew to 100 ps, puts a buffer at an input pin whose slew from the assumed driver is over 50 ps, and repairs hold against 10 ps of uncertainty with a margin of 2 ps in the partitions and 3 ps at the top, only at the ends that miss it. The registers behind ``s_desc_*`` take 3 ps more uncertainty in the ECO, because sign-off reads those input paths about 4.4 ps worse than the router (run 011). New and resized cells alone are legalized, and the touched nets are routed again and extracted. The partitions' B timing views, one corner a session, are what the top's ECO and B sign-off use. ``signoff/<level>_b.toml`` holds the same locked limits, the B constraints in ``eco/constraints``, the A final netlist as the reference of the equivalence check, and a ``[frozen]`` table that keeps ports, pins, pin order, outline, clock tree and logic. ``eco/count_changes.py`` counts the cells added, resized and swapped against 4% and checks that no flip-flop, clock gate or macro moved, and the hold-buffer and SLVT shares. The counts are in runs 009 and 011.
+The delivered ECO is ``eco/b_stepping.tcl``, run by ``make eco-all`` on each level's routed A database, which it only reads, into ``build/<level>_b``. Macros, flip-flops and the clock tree are set dont_touch and keep their places. Each round repairs slew to 100 ps, puts a buffer at an input pin whose slew from the assumed driver is over 50 ps, and repairs hold against 10 ps of uncertainty with a margin of 3 ps at every level, only at the ends that miss it. The registers behind ``s_val_*`` and ``s_desc_*`` take 3 ps more uncertainty in the ECO, because sign-off reads those input paths about 2.5 ps worse than the ECO, and every other path about 1.4 ps worse (run 012). New and resized cells alone are legalized, and the touched nets are routed again and extracted. The partitions' B timing views, one corner a session, are what the top's ECO and B sign-off use. ``signoff/<level>_b.toml`` holds the same limits of the specification, the B constraints in ``eco/constraints``, the A final netlist as the reference of the equivalence check, and a ``[frozen]`` table that keeps ports, pins, pin order, outline, clock tree and logic. ``eco/count_changes.py`` counts the cells added, resized and swapped against 4% and checks that no flip-flop, clock gate or macro moved, and the hold-buffer and SLVT shares. The counts are in runs 009, 011 and 012.
 
 Throughput
 ----------

@@ -14,4 +14,4 @@ Engine (4 lanes)   118,000           76,970
 
 The gap of about 41,000 cells is in the lanes. The FP64 multiplier synthesizes to about 7,400 cells (radix-4 Booth rows and a carry-save tree built of full adders, which the kit has as single cells), where the estimate assumed it would be most of 22,000. Each FIFO entry costs about 95 cells, so the allowed range of 8 to 24 moves the engine by about 6,100 cells. The parameter cannot close the gap, and no logic is added to reach a size.
 
-The locked planned sizes (``cells`` in the limits files: 44,000, 40,000 and 20,000) allow 1.5 times those figures, so the size check has ample room at every level.
+The planned sizes of the specification (``cells`` in the limits files: 44,000, 40,000 and 20,000) allow 1.5 times those figures, so the size check has ample room at every level.

@@ -31,4 +31,10 @@ Run  Commit       Level            Stage      Setup WNS  Setup TNS  Hold WNS  Ov
 009  ``6af2500``  reduce B         sign-off   +78.7 ps   0          +0.7 ps   0         0          n/a        :doc:`009-plain-chain-ends-and-b-stepping`
 011  ``3e7b8bf``  ``spmv_top``     sign-off   +77.9 ps   0          +3.7 ps   0         0          1,994 um2  :doc:`011-top-and-b-stepping`
 011  ``ad28de8``  top B            sign-off   +77.9 ps   0          +0.6 ps   0         0          1,994 um2  :doc:`011-top-and-b-stepping`
+012  ``b42323d``  ``spmv_lane``    sign-off   +75.9 ps   0          +5.4 ps   0         0          2,696 um2  :doc:`012-constraints-on-wires-and-whole-run`
+012  ``b42323d``  ``spmv_reduce``  sign-off   +78.7 ps   0          +6.5 ps   0         0          4,111 um2  :doc:`012-constraints-on-wires-and-whole-run`
+012  ``b42323d``  ``spmv_top``     sign-off   +169.0 ps  0          +5.6 ps   0         0          1,973 um2  :doc:`012-constraints-on-wires-and-whole-run`
+012  ``b42323d``  lane B           sign-off   +75.9 ps   0          +1.3 ps   0         0          2,700 um2  :doc:`012-constraints-on-wires-and-whole-run`
+012  ``b42323d``  reduce B         sign-off   +78.7 ps   0          +1.6 ps   0         0          4,116 um2  :doc:`012-constraints-on-wires-and-whole-run`
+012  ``b42323d``  top B            sign-off   +169.1 ps  0          +1.3 ps   0         0          1,975 um2  :doc:`012-constraints-on-wires-and-whole-run`
 ===  ===========  ===============  =========  =========  =========  ========  ========  =========  =========  =========================================

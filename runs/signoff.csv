@@ -1,87 +1,87 @@
 name,figure,value
 spmv_lane,bench_cycles,6802
 spmv_lane,bench_run_throughput_pct,100
-spmv_lane,cell_area_um2,2695.83
+spmv_lane,cell_area_um2,2695.89
 spmv_lane,core_area_um2,9523.42
 spmv_lane,die_area_um2,9950.79
 spmv_lane,excepted_endpoints,0
 spmv_lane,exceptions,2
 spmv_lane,hold_slack_ns,0.005413
 spmv_lane,period_ns,1.25
-spmv_lane,power_mw,29.1405
+spmv_lane,power_mw,29.1407
 spmv_lane,setup_slack_ns,0.075944
 spmv_lane,synth_cells,11741
 spmv_lane,timed_endpoints,14432
-spmv_lane,wire_length_um,132575
+spmv_lane,wire_length_um,132577
 spmv_lane_b,bench_cycles,6802
 spmv_lane_b,bench_run_throughput_pct,100
-spmv_lane_b,cell_area_um2,2696.03
+spmv_lane_b,cell_area_um2,2699.76
 spmv_lane_b,core_area_um2,9523.42
 spmv_lane_b,die_area_um2,9950.79
 spmv_lane_b,excepted_endpoints,0
 spmv_lane_b,exceptions,2
-spmv_lane_b,hold_slack_ns,0.000413
+spmv_lane_b,hold_slack_ns,0.001298
 spmv_lane_b,period_ns,1.25
-spmv_lane_b,power_mw,29.1405
-spmv_lane_b,setup_slack_ns,0.075944
-spmv_lane_b,synth_cells,17447
+spmv_lane_b,power_mw,29.143
+spmv_lane_b,setup_slack_ns,0.075941
+spmv_lane_b,synth_cells,17448
 spmv_lane_b,timed_endpoints,14432
-spmv_lane_b,wire_length_um,132575
+spmv_lane_b,wire_length_um,132605
 spmv_reduce,bench_cycles,6802
 spmv_reduce,bench_run_throughput_pct,100
-spmv_reduce,cell_area_um2,4111.5
+spmv_reduce,cell_area_um2,4111.3
 spmv_reduce,core_area_um2,9443.17
 spmv_reduce,die_area_um2,9965.72
 spmv_reduce,excepted_endpoints,0
 spmv_reduce,exceptions,2
-spmv_reduce,hold_slack_ns,0.005658
+spmv_reduce,hold_slack_ns,0.006539
 spmv_reduce,period_ns,1.25
-spmv_reduce,power_mw,37.9271
-spmv_reduce,setup_slack_ns,0.078653
+spmv_reduce,power_mw,37.9272
+spmv_reduce,setup_slack_ns,0.078732
 spmv_reduce,synth_cells,22950
 spmv_reduce,timed_endpoints,21974
-spmv_reduce,wire_length_um,162354
+spmv_reduce,wire_length_um,162416
 spmv_reduce_b,bench_cycles,6802
 spmv_reduce_b,bench_run_throughput_pct,100
-spmv_reduce_b,cell_area_um2,4111.5
+spmv_reduce_b,cell_area_um2,4116.14
 spmv_reduce_b,core_area_um2,9443.17
 spmv_reduce_b,die_area_um2,9965.72
 spmv_reduce_b,excepted_endpoints,0
 spmv_reduce_b,exceptions,2
-spmv_reduce_b,hold_slack_ns,0.000658
+spmv_reduce_b,hold_slack_ns,0.001623
 spmv_reduce_b,period_ns,1.25
-spmv_reduce_b,power_mw,37.9271
-spmv_reduce_b,setup_slack_ns,0.078653
-spmv_reduce_b,synth_cells,27338
+spmv_reduce_b,power_mw,37.9287
+spmv_reduce_b,setup_slack_ns,0.07873
+spmv_reduce_b,synth_cells,27335
 spmv_reduce_b,timed_endpoints,21974
-spmv_reduce_b,wire_length_um,162354
+spmv_reduce_b,wire_length_um,162456
 spmv_top,bench_cycles,6802
 spmv_top,bench_run_throughput_pct,100
-spmv_top,cell_area_um2,1993.87
+spmv_top,cell_area_um2,1973.08
 spmv_top,core_area_um2,61925.6
 spmv_top,die_area_um2,63027.6
 spmv_top,excepted_endpoints,4
 spmv_top,exceptions,4
-spmv_top,hold_slack_ns,0.003674
+spmv_top,hold_slack_ns,0.005624
 spmv_top,max_delays_ns,1.215
 spmv_top,period_ns,1.25
-spmv_top,power_mw,160.419
-spmv_top,setup_slack_ns,0.077938
-spmv_top,synth_cells,6938
+spmv_top,power_mw,160.287
+spmv_top,setup_slack_ns,0.169038
+spmv_top,synth_cells,6936
 spmv_top,timed_endpoints,14964
-spmv_top,wire_length_um,172242
+spmv_top,wire_length_um,171682
 spmv_top_b,bench_cycles,6802
 spmv_top_b,bench_run_throughput_pct,100
-spmv_top_b,cell_area_um2,1994.06
+spmv_top_b,cell_area_um2,1975.21
 spmv_top_b,core_area_um2,61925.6
 spmv_top_b,die_area_um2,63027.6
 spmv_top_b,excepted_endpoints,4
 spmv_top_b,exceptions,4
-spmv_top_b,hold_slack_ns,0.000592
+spmv_top_b,hold_slack_ns,0.001325
 spmv_top_b,max_delays_ns,1.215
 spmv_top_b,period_ns,1.25
-spmv_top_b,power_mw,160.419
-spmv_top_b,setup_slack_ns,0.077938
-spmv_top_b,synth_cells,13236
+spmv_top_b,power_mw,160.3
+spmv_top_b,setup_slack_ns,0.16906
+spmv_top_b,synth_cells,13107
 spmv_top_b,timed_endpoints,14964
-spmv_top_b,wire_length_um,172245
+spmv_top_b,wire_length_um,171714
