@@ -95,4 +95,16 @@ Other runs of this session
 
 - The session began with a rebuild of ``87e992c`` (the machine had no build folder) and its whole ``make signoff`` in a fresh clone. The lane and the reduce gave SIGNOFF PASS, each with its ``record`` check comparing 16 of 16 figures with those of run 009 and passing; the run was stopped in the top's sign-off once the cause above was found, since its layouts were to be replaced.
 - A second ``make signoff`` on ``9c303d8`` was stopped after the lane passed, to add ``SIGNOFF_FLAGS`` so that the whole run could record its figures.
-- CI (``.ci/run`` with an empty HOME, in a fresh clone of ``b42323d``) passed in 8 minutes 58 seconds.
+- CI (``.ci/run`` with an empty HOME, in a fresh clone) passed in 8 minutes 58 seconds on ``b42323d`` and in 9 minutes 23 seconds on ``65b22aa``.
+- ``make final-all`` in another fresh clone of ``65b22aa`` gave the same DEF and GDS files as the whole run, byte for byte, at every level (GDS SHA-256 ``128b7592...`` lane, ``5ad4aba0...`` reduce, ``e7e013f3...`` top). The whole A sign-off of each level on that rebuild, without ``--record``, compared its figures with ``runs/signoff.csv`` and passed (53 minutes, the partitions side by side):
+
+::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS spmv_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS spmv_reduce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spmv_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+  The B levels were not signed off again on that rebuild.

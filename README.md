@@ -32,7 +32,7 @@ Every figure below comes from run 012: one `make signoff SIGNOFF_FLAGS=--record`
 
 ## Status
 
-Signed off in both steppings, each level by SIGNOFF PASS in a whole run of the sign-off command, all in run 012: one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `b42323d` with an empty build folder. The A stepping: `spmv_lane`, `spmv_reduce` and `spmv_top`. The B stepping, an ECO on those frozen databases: `spmv_lane_b`, `spmv_reduce_b` and `spmv_top_b` (configurations `signoff/<level>_b.toml`), with the equivalence of each B netlist to the frozen A netlist proved and the frozen parts checked. The project's own checks (`make checks`: scan shift through all twelve chains, the four-state reset simulation, flat timing across the hierarchy, and the targets) passed in the same run, on the same layouts. `signoff/pending` is empty. The run wrote its figures to `runs/signoff.csv` (`--record`), so its `record` check wrote rather than compared; no later run has compared them yet. The commits after `b42323d` change documents and run records only.
+Signed off in both steppings, each level by SIGNOFF PASS in a whole run of the sign-off command, all in run 012: one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `b42323d` with an empty build folder. The A stepping: `spmv_lane`, `spmv_reduce` and `spmv_top`. The B stepping, an ECO on those frozen databases: `spmv_lane_b`, `spmv_reduce_b` and `spmv_top_b` (configurations `signoff/<level>_b.toml`), with the equivalence of each B netlist to the frozen A netlist proved and the frozen parts checked. The project's own checks (`make checks`: scan shift through all twelve chains, the four-state reset simulation, flat timing across the hierarchy, and the targets) passed in the same run, on the same layouts. `signoff/pending` is empty. The run wrote its figures to `runs/signoff.csv` (`--record`), so its `record` check wrote rather than compared. A rebuild of `65b22aa` in another fresh clone gave the same DEF and GDS files at every level, and its whole A sign-off of each level compared the figures and gave SIGNOFF PASS again (run 012); the B levels were not run again on that rebuild. The commits after `b42323d` change documents and run records only.
 
 Run 012 also changed the flow (`bdf7ac8`): the constraints are read again once wires are known, as sign-off reads them, which explained most of the gap between the router's and sign-off's hold at the top's inputs and gave new layouts at every level (`runs/012-constraints-on-wires-and-whole-run.rst`).
 
