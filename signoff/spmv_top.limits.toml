@@ -62,3 +62,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_run_throughput_pct"
 min = 100
+
+[[goal]]
+figure = "die_area_um2"
+max = 63028
