@@ -63,10 +63,6 @@ export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW := 25
 export CTS_MAX_SLEW := 60
 export CTS_MEMORY_LEAD := 40
-
-# the clock lead of the registers that capture these input ports, at the slow corner (none by default)
-export CTS_INPUT_LEAD := 0
-export CTS_INPUT_PORTS :=
 export CTS_BRANCH_BUFFER := BUFx24_ASAP7_75t_L
 export CTS_WIRE_LAYER := M5
 

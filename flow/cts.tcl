@@ -74,25 +74,6 @@ proc timing_pin {iterm} {
   get_pins [string map {[ \\[ ] \\]} [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
 }
 
-# the registers that a clock net reaches through the buffers of the tree
-proc registers_below {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set outputs [lmap term [$inst getITerms] {
-      if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
-      set term
-    }]
-    if {[[$inst getMaster] isSequential] || [llength $outputs] != 1} {
-      lappend found $inst
-    } else {
-      lappend found {*}[registers_below [[lindex $outputs 0] getNet]]
-    }
-  }
-  return $found
-}
-
 # each SRAM gets a clock buffer of its own beside its clock pin, because that pin loads a net
 # like 50 registers do. the buffer is fed from the nearby net of the tree at which it clocks
 # the SRAM a lead ahead of the earliest register that drives the SRAM. the 50 ps hold time of
@@ -208,70 +189,6 @@ proc partition_arrival {inst} {
     return [expr {[slow_arrival $pin] + $insertion}]
   }
   error "no slow view of $master"
-}
-
-# the registers that capture the named input ports take their clock a lead ahead of the rest.
-# an input's hold budget counts from the early clock arrival at the budget's reference register,
-# and its capture register is judged at its late arrival, so the derate on the clock path that
-# the two do not share (about 170 ps at the top) adds some 20 ps to the hold time of every input
-# bit, which hold buffers otherwise pay for (run 013). each clock gate that clocks such registers,
-# and no register that does not capture one of the ports, takes its clock from the net within
-# reach that arrives nearest the lead ahead of its present one. setup on these inputs has about
-# 700 ps to spare.
-if {$::env(CTS_INPUT_LEAD) > 0} {
-  estimate_parasitics -placement
-  set capture_gates {}
-  set captures {}
-  foreach end [get_fanout -from [get_ports $::env(CTS_INPUT_PORTS)] -endpoints_only -flat] {
-    if {[get_property $end is_port]} continue
-    set inst [$block findInst [get_full_name [get_cells -of_objects $end]]]
-    set clock [$inst findITerm CLK]
-    if {[[$inst getMaster] isBlock] || $clock eq "NULL" || [$clock getNet] eq "NULL"} continue
-    dict set captures [$inst getName] 1
-    set gate [gate_above [$clock getNet]]
-    if {$gate eq "NULL" || [$gate getName] eq [$inst getName]} continue
-    dict set capture_gates [$gate getName] $gate
-  }
-  dict for {name gate} $capture_gates {
-    # a gate that also clocks a register that captures none of the ports keeps its clock
-    set registers [registers_below [[$gate findITerm GCLK] getNet]]
-    set others [lmap register $registers {
-      if {[dict exists $captures [$register getName]]} continue
-      set register
-    }]
-    if {[llength $others] > 0} {
-      puts "cts: $name keeps its clock, since [llength $others] of its [llength $registers] registers capture no port"
-      continue
-    }
-    set input [$gate findITerm CLK]
-    set present [get_property [timing_pin $input] arrival_max_rise]
-    set aim [expr {$present - $::env(CTS_INPUT_LEAD)}]
-    lassign [$input getAvgXY] - pin_x pin_y
-    set best ""
-    set miss 1e30
-    foreach net $free_nets {
-      if {[$net getFirstOutput] eq "NULL"} continue
-      set gap 1e30
-      foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] - x y
-        set gap [expr {min($gap, abs($x - $pin_x) + abs($y - $pin_y))}]
-      }
-      if {double($gap) / $dbu > $reach} continue
-      set arrival [get_property [timing_pin [$net getFirstOutput]] arrival_max_rise]
-      if {abs($arrival - $aim) < $miss} {
-        set best $net
-        set miss [expr {abs($arrival - $aim)}]
-      }
-    }
-    if {$best eq ""} {
-      error "no net of the tree within $reach um of $name"
-    }
-    $input disconnect
-    $input connect $best
-    estimate_parasitics -placement
-    puts [format "cts: %s from %s, %.1f ps earlier than from the tree builder's net" $name [$best getName] \
-      [expr {$present - [get_property [timing_pin $input] arrival_max_rise]}]]
-  }
 }
 
 # balanced by the tree builder alone, the registers of this level came out 45 ps after those

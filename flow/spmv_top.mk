@@ -26,11 +26,6 @@ export GATE_SCAN_OUTPUTS := 1
 # than the margin allows for
 export HOLD_MARGIN := 8
 
-# the registers behind the stream inputs are clocked ahead of the rest by about the derate on the
-# clock path that they do not share with the budget's reference register (run 013)
-export CTS_INPUT_LEAD := 40
-export CTS_INPUT_PORTS := s_val_t* s_desc_t*
-
 export CTS_WIRE_LAYER := M6
 export MIN_CLOCK_LAYER := M6
 export FLOORPLAN_INPUTS := build/spmv_reduce/2_floorplan.pins
