@@ -18,7 +18,7 @@ def run_script(script, environment, folder, name, timeout):
     figures = {}
     for line in results.read_text().splitlines():
         fields = line.split()
-        if fields and fields[0] == "clock":
+        if fields and fields[0] in ("clock", "strip"):
             figures[" ".join(fields[:2])] = fields[2:]
         elif fields:
             figures[fields[0]] = fields[1:]
@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--hold-max", type=float, required=True)
     parser.add_argument("--skew-max", type=float, required=True)
     parser.add_argument("--offset-max", type=float, help="between the levels' mean arrivals, flat")
+    parser.add_argument("--strips", nargs="+", help="at a level with partitions, the strips of its own rows")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
@@ -75,6 +76,18 @@ def main():
         else:
             line += ", no target at this level"
         print(f"  {line}")
+
+        # at a level with partitions, the density of its own rows in each strip (a report, with no bar)
+        strip_line = []
+        if args.strips:
+            for strip in args.strips:
+                try:
+                    density, used, rows = map(float, figures[f"strip {strip}"])
+                except (KeyError, ValueError):
+                    raise CheckError(f"no density of the {strip} strip in {folder / 'level.txt'}")
+                label = "south margin" if strip == "south" else f"{strip} strip"
+                print(f"  {label}: {density:.1f}% of its rows ({used:.1f} of {rows:.1f} um2, cells and taps)")
+                strip_line.append(f"{strip} {density:.1f}%")
 
         # threshold voltages and hold buffers
         print(f"  SLVT {slvt_share:.1f}% of cells ({slvt} of {cells}), at most {args.slvt_max:g}%")
@@ -125,7 +138,8 @@ def main():
         elapsed = time.time() - start
         if faults:
             raise CheckError(f"{'; '.join(faults)} ({elapsed:.0f} s)")
-        print(f"{name}: PASS, utilization {utilization:.1f}%, SLVT {slvt_share:.1f}%, hold buffers "
+        strips = f" (strips {', '.join(strip_line)})" if strip_line else ""
+        print(f"{name}: PASS, utilization {utilization:.1f}%{strips}, SLVT {slvt_share:.1f}%, hold buffers "
               f"{hold_share:.1f}%, clock skew {skew:.1f} ps ({elapsed:.0f} s)")
         return 0
     except CheckError as error:

@@ -12,7 +12,7 @@ CHECK_TIMES ?= $(CHECKS_DIR)/times.txt
 check_timed = start=$$(date +%s); $(2); status=$$?; \
   echo "$(1) $$(( $$(date +%s) - start ))" >> $(CHECK_TIMES); exit $$status
 
-.PHONY: checks check-scan check-scan-all check-reset check-flat-timing check-targets check-targets-all parasitics
+.PHONY: hold-groups checks check-scan check-scan-all check-reset check-flat-timing check-targets check-targets-all parasitics
 
 # cell models, from the slow Liberty files
 # Liberty gives the clock gate as a state table, which the reader skips, so its model comes from tb/cells.
@@ -122,7 +122,7 @@ TARGETS_OUT = $(CHECKS_DIR)/$(LEVEL)/targets
 TARGETS_LEVELS = $(if $(filter spmv_top,$(LEVEL)),$(LEVELS),$(LEVEL))
 TARGETS_OPTIONS = $(if $(filter $(PARTITIONS),$(LEVEL)),\
   --utilization $(UTILIZATION) $(UTILIZATION_BELOW) $(UTILIZATION_ABOVE),\
-  --offset-max $(CLOCK_OFFSET_MAX))
+  --offset-max $(CLOCK_OFFSET_MAX) --strips west east south)
 
 check-targets:
 	@mkdir -p $(CHECKS_DIR)
@@ -199,3 +199,16 @@ check-case-targets:
 	  TARGETS_LAYOUT=$(CASES_DIR)/hold_upsized.def TARGETS_OUT=$(CASES_DIR)/hold_upsized,FAIL$(comma) .*hold buffers)
 
 check-cases: check-case-scan check-case-reset check-case-flat-timing check-case-targets
+
+# hold cells of a level by the group of the path that each serves, with the clock arrival at the registers
+# behind the stream inputs against the budget's reference register (a report, not a check), for the a
+# database or, with STEPPING=b, the b database
+STEPPING ?= a
+HOLD_GROUPS_LAYOUT = build/$(LEVEL)$(if $(filter b,$(STEPPING)),_b)
+hold-groups:
+	@test -f $(HOLD_GROUPS_LAYOUT)/6_final.odb || { echo "missing $(HOLD_GROUPS_LAYOUT)/6_final.odb"; exit 1; }
+	@mkdir -p $(HOLD_GROUPS_LAYOUT)/reports $(HOLD_GROUPS_LAYOUT)/logs
+	HOLD_GROUPS_CORNER=fast HOLD_GROUPS_DB=$(HOLD_GROUPS_LAYOUT)/6_final.odb \
+	  HOLD_GROUPS_SPEF=$(HOLD_GROUPS_LAYOUT)/6_final.spef HOLD_GROUPS_OUT=$(HOLD_GROUPS_LAYOUT)/reports/hold_groups.txt \
+	  $(PNR_RUN) -log $(HOLD_GROUPS_LAYOUT)/logs/hold_groups.log scripts/hold_groups.tcl > /dev/null
+	@cat $(HOLD_GROUPS_LAYOUT)/reports/hold_groups.txt

@@ -55,6 +55,50 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
 # the constraints read below set variables of their own, so the figures wait in a list
 set figures {}
+
+# at a level with partitions, the placement density of its own rows in each strip: the west strip
+# left of the partitions, the east strip right of them and the south margin below them, each over
+# the full core height or width that it spans. cells and taps count by their centre, as above.
+set blocks [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst getBBox
+}]
+if {[llength $blocks] > 0} {
+  set part_lx [tcl::mathfunc::min {*}[lmap box $blocks {$box xMin}]]
+  set part_ux [tcl::mathfunc::max {*}[lmap box $blocks {$box xMax}]]
+  set part_ly [tcl::mathfunc::min {*}[lmap box $blocks {$box yMin}]]
+  set core [$block getCoreArea]
+  set strips [dict create \
+    west [list [$core xMin] [$core yMin] $part_lx [$core yMax]] \
+    east [list $part_ux [$core yMin] [$core xMax] [$core yMax]] \
+    south [list $part_lx [$core yMin] $part_ux $part_ly]]
+  dict for {strip box} $strips {
+    lassign $box lx ly ux uy
+    set rows 0.0
+    foreach row [$block getRows] {
+      set rbox [$row getBBox]
+      set dx [expr {min([$rbox xMax], $ux) - max([$rbox xMin], $lx)}]
+      set dy [expr {min([$rbox yMax], $uy) - max([$rbox yMin], $ly)}]
+      if {$dx > 0 && $dy > 0} {
+        set rows [expr {$rows + double($dx) * $dy / $dbu / $dbu}]
+      }
+    }
+    set used 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
+      set ibox [$inst getBBox]
+      set x [expr {([$ibox xMin] + [$ibox xMax]) / 2}]
+      set y [expr {([$ibox yMin] + [$ibox yMax]) / 2}]
+      if {$x < $lx || $x >= $ux || $y < $ly || $y >= $uy} continue
+      set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    if {$rows <= 0} {
+      error "no rows in the $strip strip"
+    }
+    lappend figures [format "strip %s %.2f %.1f %.1f" $strip [expr {100.0 * $used / $rows}] $used $rows]
+  }
+}
 lappend figures [format "utilization %.2f %.1f %.1f %.1f %.1f" \
   [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}] $cell_area $tap_area $macro_area $core_area]
 lappend figures [format "slvt %.2f %d %d" [expr {100.0 * $slvt / $cells}] $slvt $cells]
