@@ -53,6 +53,9 @@ export PLACE_DENSITY := 0.60
 export PLACE_ROUTABILITY := 0
 export KEEP_PORT_BUFFERS := 0
 export GATE_SCAN_OUTPUTS := 0
+
+# chains in stripe order alone, or each clock gate's flops in a row (SCAN_BY_CLOCK_GATE = 1)
+export SCAN_BY_CLOCK_GATE := 0
 export CHANNEL := 6.48
 
 # clock tree

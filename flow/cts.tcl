@@ -192,8 +192,11 @@ proc partition_arrival {inst} {
 }
 
 # balanced by the tree builder alone, the registers of this level came out 45 ps after those
-# of the partitions in flat timing. each branch gets buffers ahead of it, one at a time, while
-# they bring the middle arrivals closer.
+# of the partitions in flat timing. each branch gets buffers ahead of it, one at a time, until
+# its registers are no longer early. each buffer moves them by about 20 ps, so each branch
+# then has two choices, its last buffer or not. balanced one at a time to the nearest, two
+# partitions came out 20 ps apart in the estimate and 31 ps in flat timing (run 013), so the
+# choices are made together, for the least spread of the middle arrivals of all levels.
 if {[llength $partitions] > 0} {
   estimate_parasitics -placement
   set sum 0.0
@@ -204,6 +207,7 @@ if {[llength $partitions] > 0} {
     incr count
   }
   set level_arrival [expr {$sum / $count}]
+  set choices {}
   foreach {inst buffer} $partitions {
     set input [lindex [lmap term [$buffer getITerms] {
       if {![$term isInputSignal]} continue
@@ -213,27 +217,75 @@ if {[llength $partitions] > 0} {
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     unset_dont_touch [get_cells [$buffer getName]]
     set added 0
-    while {[set early [expr {$level_arrival - [partition_arrival $inst]}]] > 0} {
+    set last {}
+    set offsets [list [expr {[partition_arrival $inst] - $level_arrival}]]
+    while {[lindex $offsets end] < 0} {
       set feed [$input getNet]
       set delay [insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -load_pins [timing_pin $input] \
         -location $location -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay]
       estimate_parasitics -placement
-      if {abs($level_arrival - [partition_arrival $inst]) < $early} {
-        incr added
-        continue
-      }
+      incr added
+      set last [list [$block findInst [get_full_name $delay]] $feed]
+      set offsets [lrange [concat $offsets [expr {[partition_arrival $inst] - $level_arrival}]] end-1 end]
+    }
+    set_dont_touch [get_cells [$buffer getName]]
+    lappend choices [list $inst $input $added $last $offsets]
+  }
 
-      # the last buffer overshoots and goes again
-      set delay [$block findInst [get_full_name $delay]]
+  # the choice of each branch, for the least spread, then the least largest offset
+  set best ""
+  for {set pick 0} {$pick < (1 << [llength $choices])} {incr pick} {
+    set values {0.0}
+    set index 0
+    set usable 1
+    foreach choice $choices {
+      set offsets [lindex $choice 4]
+      set drop [expr {($pick >> $index) & 1}]
+      if {$drop && [llength $offsets] < 2} {
+        set usable 0
+      }
+      lappend values [lindex $offsets [expr {$drop ? 0 : "end"}]]
+      incr index
+    }
+    if {!$usable} continue
+    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    set largest [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value)}}]]
+    if {$best eq "" || $spread < [lindex $best 1] - 1e-9 || \
+        (abs($spread - [lindex $best 1]) < 1e-9 && $largest < [lindex $best 2])} {
+      set best [list $pick $spread $largest]
+    }
+  }
+  set index 0
+  foreach choice $choices {
+    lassign $choice inst input added last offsets
+    if {([lindex $best 0] >> $index) & 1} {
+      # the last buffer goes again
+      lassign $last delay feed
+      set buffer [[$input getInst] getName]
+      unset_dont_touch [get_cells $buffer]
       set net [$input getNet]
       $input disconnect
       $input connect $feed
       odb::dbInst_destroy $delay
       odb::dbNet_destroy $net
-      estimate_parasitics -placement
-      break
+      set_dont_touch [get_cells $buffer]
+      incr added -1
     }
-    set_dont_touch [get_cells [$buffer getName]]
+    incr index
+  }
+  estimate_parasitics -placement
+  foreach choice $choices {
+    lassign $choice inst input
+    set added 0
+    set net [$input getNet]
+    while {[string match *_clock_delay* [$net getName]]} {
+      incr added
+      set driver [[$net getFirstOutput] getInst]
+      set net [[lindex [lmap term [$driver getITerms] {
+        if {![$term isInputSignal]} continue
+        set term
+      }] 0] getNet]
+    }
     puts [format "cts: %s, %d buffers ahead of its branch, its registers %.1f ps from those of this level" \
       [$inst getName] $added [expr {[partition_arrival $inst] - $level_arrival}]]
   }

@@ -44,16 +44,54 @@ global_placement -density $::env(PLACE_DENSITY)
 # alternating direction over its half and ends at the south edge, near its pins.
 set stripe_width 6.0
 set dbu [$block getDbUnitsPerMicron]
-set by_x [lsort -integer -index 1 [lmap flop $flops {list $flop [lindex [$flop getLocation] 0]}]]
-set half [expr {[llength $by_x] / 2}]
-set halves [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]]
+
+# with SCAN_BY_CLOCK_GATE, the flops of one clock gate follow each other in a chain, so that
+# each shift step but the one between two gates runs between registers of one gated branch of
+# the tree, whose common clock path takes out most of the derate. the flops of every other
+# clock net stand alone. the groups split into halves by their mean x, and a chain takes its
+# groups in the order of their median place on the stripes, each group's flops in stripe order.
+proc clock_group {flop} {
+  if {!$::env(SCAN_BY_CLOCK_GATE)} {
+    return [$flop getName]
+  }
+  set net [[$flop findITerm CLK] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm GCLK] eq "NULL"} {
+    return [$flop getName]
+  }
+  return [[$driver getInst] getName]
+}
+set groups [dict create]
+foreach flop $flops {
+  dict lappend groups [clock_group $flop] $flop
+}
+set by_x [lsort -real -index 1 [lmap {group members} $groups {
+  set sum 0.0
+  foreach flop $members {
+    set sum [expr {$sum + [lindex [$flop getLocation] 0]}]
+  }
+  list $members [expr {$sum / [llength $members]}]
+}]]
+set west {}
+set east {}
+foreach item $by_x {
+  foreach flop [lindex $item 0] {
+    if {[llength $west] < [llength $flops] / 2} {
+      lappend west [list $flop [lindex [$flop getLocation] 0]]
+    } else {
+      lappend east [list $flop [lindex [$flop getLocation] 0]]
+    }
+  }
+}
+set halves [list $west $east]
+puts "scan: [dict size $groups] groups of flops by clock"
 
 set record [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $record "# chain position instance inverted"
 puts $record "# inverted: the flop holds the scan_in bit inverted, since every SDFH passes QN on"
 set chain 0
 foreach members $halves {
-  set left [lindex $members 0 1]
+  set left [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
   set stripes [dict create]
   foreach member $members {
     lassign $member flop x
@@ -75,6 +113,28 @@ foreach members $halves {
     }
     incr index
   }
+
+  # each group at the median place of its flops in the stripe order
+  set places [dict create]
+  set position 0
+  foreach flop $order {
+    dict lappend places [clock_group $flop] $position
+    incr position
+  }
+  set keyed [lmap {group positions} $places {
+    list $group [lindex [lsort -integer $positions] [expr {[llength $positions] / 2}]]
+  }]
+  set rank [dict create]
+  foreach item [lsort -integer -index 1 [lsort -index 0 $keyed]] {
+    dict set rank [lindex $item 0] [dict size $rank]
+  }
+  set position 0
+  set keyed [lmap flop $order {
+    set item [list $flop [dict get $rank [clock_group $flop]] $position]
+    incr position
+    set item
+  }]
+  set order [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $item 0}]
 
   # scan_in to the first SI, each QN to the next SI, the last QN to the scan_out buffer
   set previous [$block findNet "scan_in\[$chain\]"]

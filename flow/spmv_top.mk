@@ -22,6 +22,10 @@ export KEEP_PORT_BUFFERS := 1
 # the scan outputs read 0 outside shift, so that they are known after reset
 export GATE_SCAN_OUTPUTS := 1
 
+# stitched in stripe order alone, a chain stepped between gated branches of the tree at most
+# flops, and took 1,002 hold cells, 3.15% of the cell area, for its shift paths (run 013)
+export SCAN_BY_CLOCK_GATE := 1
+
 # sign-off reads hold at the descriptor stream inputs 3 ps worse than the router, 1 ps more
 # than the margin allows for
 export HOLD_MARGIN := 8
