@@ -1,24 +1,11 @@
-include = "signoff/spmv_lane.limits.toml"
+# the b stepping's bars first, so that they bind, then the level's locked limits
+include = ["signoff/b_stepping.limits.toml", "signoff/spmv_lane.limits.toml"]
 design = "designs/spmv_lane.json"
 
 # the a stepping's database and the b stepping's, each under its own root
 [vars]
 a_root = "build"
 b_root = "build"
-
-# the b stepping's own hold uncertainty and transition limit on signal nets
-[timing]
-max_slew_ns = 0.1
-
-[[timing.clock]]
-name = "clk"
-modes = ["func"]
-uncertainty_ns = [0.01, 0.035]
-
-[[timing.clock]]
-name = "clk"
-modes = ["shift"]
-uncertainty_ns = [0.01, 0.035]
 
 # the b netlist is proved against the frozen a netlist
 [files]
@@ -90,3 +77,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "synthesis"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# the b stepping's own bars must bind: constraints that keep the a stepping's
+# hold uncertainty or transition limit must fail
+[[fault]]
+patch = "tests/faults/b_stepping_hold_5ps.patch"
+fails = "sdc"
+
+[[fault]]
+patch = "tests/faults/b_stepping_slew_150ps.patch"
+fails = "sdc"

@@ -1,24 +1,11 @@
-include = "signoff/spmv_reduce.limits.toml"
+# the b stepping's bars first, so that they bind, then the level's locked limits
+include = ["signoff/b_stepping.limits.toml", "signoff/spmv_reduce.limits.toml"]
 design = "designs/spmv_reduce.json"
 
 # the a stepping's database and the b stepping's, each under its own root
 [vars]
 a_root = "build"
 b_root = "build"
-
-# the b stepping's own hold uncertainty and transition limit on signal nets
-[timing]
-max_slew_ns = 0.1
-
-[[timing.clock]]
-name = "clk"
-modes = ["func"]
-uncertainty_ns = [0.01, 0.035]
-
-[[timing.clock]]
-name = "clk"
-modes = ["shift"]
-uncertainty_ns = [0.01, 0.035]
 
 # the b netlist is proved against the frozen a netlist
 [files]

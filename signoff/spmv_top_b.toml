@@ -1,4 +1,5 @@
-include = "signoff/spmv_top.limits.toml"
+# the b stepping's bars first, so that they bind, then the level's locked limits
+include = ["signoff/b_stepping.limits.toml", "signoff/spmv_top.limits.toml"]
 design = "designs/spmv_top.json"
 
 # the a stepping's database, the b stepping's with the partitions' b views, and the partitions'
@@ -7,20 +8,6 @@ design = "designs/spmv_top.json"
 a_root = "build"
 b_root = "build"
 signoff_root = "build/signoff"
-
-# the b stepping's own hold uncertainty and transition limit on signal nets
-[timing]
-max_slew_ns = 0.1
-
-[[timing.clock]]
-name = "clk"
-modes = ["func"]
-uncertainty_ns = [0.01, 0.035]
-
-[[timing.clock]]
-name = "clk"
-modes = ["shift"]
-uncertainty_ns = [0.01, 0.035]
 
 # the b netlist is proved against the frozen a netlist
 [files]
