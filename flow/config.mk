@@ -67,6 +67,9 @@ export CTS_MAX_SKEW := 25
 export CTS_MAX_SLEW := 60
 export CTS_MEMORY_LEAD := 40
 export CTS_BRANCH_BUFFER := BUFx24_ASAP7_75t_L
+
+# a buffer for each group of loads of a clock net over the slew target (CTS_SPLIT_CLOCK_NETS = 1)
+export CTS_SPLIT_CLOCK_NETS := 0
 export CTS_WIRE_LAYER := M5
 
 # repair

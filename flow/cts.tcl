@@ -74,6 +74,59 @@ proc timing_pin {iterm} {
   get_pins [string map {[ \\[ ] \\]} [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
 }
 
+# the tree builder can leave a long net unbuffered: at the top, a gate whose registers stand in
+# two places, the west strip and the south margin, got a net of 240 um whose far ends reached 84 ps
+# at the slow corner once routed, against the 80 ps limit on clock pins. a larger driver made it
+# worse, since the wire's resistance sets that slew, and the platform's repair of long clock wires
+# also cut the partitions' branches (run 013). with CTS_SPLIT_CLOCK_NETS, the loads of a net of this
+# level's tree that the estimate puts over the tree's slew target go in groups of loads near each
+# other, and each group gets a buffer halfway between the driver and the group's centre.
+if {$::env(CTS_SPLIT_CLOCK_NETS)} {
+  estimate_parasitics -placement
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL" || [$net getName] in $branches} continue
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getInst] isDoNotTouch]} continue
+      set pin [timing_pin $iterm]
+      if {[get_property $pin slew_max] > $::env(CTS_MAX_SLEW)} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] == 0} continue
+    set groups {}
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] - x y
+      set placed 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] gx gy members
+        if {abs($gx - $x) + abs($gy - $y) <= 30.0 * $dbu} {
+          lappend members $iterm
+          set count [llength $members]
+          lset groups $i [list [expr {($gx * ($count - 1) + $x) / $count}] [expr {($gy * ($count - 1) + $y) / $count}] $members]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $x $y [list $iterm]]
+      }
+    }
+    lassign [$driver getAvgXY] - dx dy
+    foreach group $groups {
+      lassign $group gx gy members
+      set location [list [expr {($dx + $gx) / 2.0 / $dbu}] [expr {($dy + $gy) / 2.0 / $dbu}]]
+      insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) end] -load_pins [lmap iterm $members {timing_pin $iterm}] \
+        -location $location -buffer_name clock_split -net_name clock_split
+      incr split
+    }
+    puts [format "cts: %s, %d loads over %s ps in %d groups, each behind a buffer of its own" [$net getName] \
+      [llength $far] $::env(CTS_MAX_SLEW) [llength $groups]]
+  }
+  estimate_parasitics -placement
+}
+
 # each SRAM gets a clock buffer of its own beside its clock pin, because that pin loads a net
 # like 50 registers do. the buffer is fed from the nearby net of the tree at which it clocks
 # the SRAM a lead ahead of the earliest register that drives the SRAM. the 50 ps hold time of

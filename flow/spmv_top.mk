@@ -30,6 +30,9 @@ export SCAN_BY_CLOCK_GATE := 1
 # than the margin allows for
 export HOLD_MARGIN := 8
 
+# a gated branch whose registers stand in two strips needs buffers on its long wire (run 013)
+export CTS_SPLIT_CLOCK_NETS := 1
+
 export CTS_WIRE_LAYER := M6
 export MIN_CLOCK_LAYER := M6
 export FLOORPLAN_INPUTS := build/spmv_reduce/2_floorplan.pins

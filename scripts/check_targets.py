@@ -50,7 +50,8 @@ def main():
         for path in (args.layout, args.spef):
             if not Path(path).is_file():
                 raise CheckError(f"missing input {path}")
-        figures = run_script("scripts/targets.tcl", {"TARGETS_LAYOUT": args.layout, "TARGETS_SPEF": args.spef},
+        figures = run_script("scripts/targets.tcl", {"TARGETS_LAYOUT": args.layout, "TARGETS_SPEF": args.spef,
+                              "TARGETS_STRIPS": "1" if args.strips else "0"},
                              folder, "level", args.timeout)
         try:
             utilization, cell_area, tap_area, macro_area, core_area = map(float, figures["utilization"])

@@ -56,14 +56,17 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 # the constraints read below set variables of their own, so the figures wait in a list
 set figures {}
 
-# at a level with partitions, the placement density of its own rows in each strip: the west strip
+# at a level with partitions (TARGETS_STRIPS = 1), the placement density of its own rows in each strip: the west strip
 # left of the partitions, the east strip right of them and the south margin below them, each over
 # the full core height or width that it spans. cells and taps count by their centre, as above.
 set blocks [lmap inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   $inst getBBox
 }]
-if {[llength $blocks] > 0} {
+if {[info exists ::env(TARGETS_STRIPS)] && $::env(TARGETS_STRIPS)} {
+  if {[llength $blocks] == 0} {
+    error "no partitions beside which to find the strips"
+  }
   set part_lx [tcl::mathfunc::min {*}[lmap box $blocks {$box xMin}]]
   set part_ux [tcl::mathfunc::max {*}[lmap box $blocks {$box xMax}]]
   set part_ly [tcl::mathfunc::min {*}[lmap box $blocks {$box yMin}]]
