@@ -83,6 +83,8 @@ export SLEW_LIMIT := 100
 export HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # routing
+# nets routed at double spacing, by name pattern (none by default)
+export ROUTE_SPACED_NETS :=
 export MIN_CLOCK_LAYER := M4
 export ROUTING_ADJUSTMENT := 0.25
 # fill follows the threshold voltage of its neighbours, so each flavour has its own

@@ -33,6 +33,9 @@ export HOLD_MARGIN := 8
 # a gated branch whose registers stand in two strips needs buffers on its long wire (run 013)
 export CTS_SPLIT_CLOCK_NETS := 1
 
+# the partitions' chain ends cross about 100 um of channel to the nearest rows (run 013)
+export ROUTE_SPACED_NETS := scan_out_chain_*
+
 export CTS_WIRE_LAYER := M6
 export MIN_CLOCK_LAYER := M6
 export FLOORPLAN_INPUTS := build/spmv_reduce/2_floorplan.pins
