@@ -19,7 +19,7 @@ include flow/config.mk
 include flow/$(LEVEL).mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan place cts route final image check views place-all final-all signoff ci-flow clean FORCE
+.PHONY: synth floorplan pdn scan place cts route final image check views place-all final-all signoff handoff ci-flow clean FORCE
 
 # a stage is redone when the content of its inputs changes. each stage has a stamp
 # with the hash of its inputs, rewritten only when that hash changes, so dates of a
@@ -161,19 +161,38 @@ place-all:
 final-all:
 	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) final &&) true
 
-# every level from scratch to GDS, then sign-off one level at a time, partitions first,
-# the project's own checks, and the b stepping's ECO and sign-off on the a databases.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves its figures.
+# every level from scratch to GDS, then the whole sign-off of each level: the partitions side by
+# side, each into a log of its own that is shown when it ends, and then the top, whose levels check
+# reads their runs. then the project's own checks, the b stepping's ECO and sign-off on the a
+# databases, and the hand-off views. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change
+# that moves its figures, and SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 export SIGNOFF_FLAGS
 
-signoff: final-all
-	status=0; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
+# $(call signoff_levels,CONFIGURATIONS,EXTRA FLAGS): the sign-off runs side by side, with their status
+signoff_levels = pids=""; for config in $(1); do \
+	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) $(2) --out build/signoff/$$config \
+	    > build/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(1); do cat build/signoff/$$config.log; done
+
+signoff: final-all
+	mkdir -p build/signoff
+	status=0; \
+	$(call signoff_levels,$(PARTITIONS)); \
+	$(call signoff_levels,spmv_top); \
 	$(MAKE) checks || status=1; \
 	$(MAKE) signoff-b || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
+
+# the hand-off views of every level in both steppings (scripts/handoff.py), into build/handoff/<configuration>:
+# layout, abstract, timing models at three corners, netlist, and sign-off's parasitics and constraints.
+# it takes the last two from the whole sign-off runs under build/signoff, and fails without them.
+handoff:
+	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) views && $(ECO_MAKE) LEVEL=$(level) eco-views &&) true
+	$(PYTHON) scripts/handoff.py --levels $(LEVELS) --out build/handoff
 
 # the main partition through placement, with its checks
 ci-flow:

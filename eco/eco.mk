@@ -118,7 +118,7 @@ $(ECO_VIEWS_DIR)/$(LEVEL).lef: $(ECO_DIR)/stamps/views
 	export RESULTS_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_SDC=$(ECO_VIEWS_DIR)/sdc/$(notdir $(ECO_SDC)); \
 	for corner in $(VIEW_CORNERS); do \
 	  export VIEW_CORNER=$$corner; \
-	  $(call eco_timed,views_$$corner,$(PNR_RUN) -log $(ECO_DIR)/logs/views_$$corner.log flow/views.tcl > /dev/null) || exit 1; \
+	  $(call eco_timed,views_$$corner,$(ECO_RUN) -log $(ECO_DIR)/logs/views_$$corner.log flow/views.tcl > /dev/null) || exit 1; \
 	done
 $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(LEVEL)_$(corner).lib): $(ECO_VIEWS_DIR)/$(LEVEL).lef ;
 $(ECO_VIEWS_DIR)/$(LEVEL).gds: $(ECO_DIR)/6_final.gds
@@ -137,12 +137,12 @@ eco-partition-views:
 eco-all:
 	$(foreach level,$(LEVELS),$(ECO_MAKE) LEVEL=$(level) eco &&) true
 
-# sign-off of the b stepping, one level at a time, partitions first
+# sign-off of the b stepping: the partitions side by side, then the top
 signoff-b: eco-all
-	status=0; for level in $(LEVELS); do \
-	  signoff run signoff/$${level}_b.toml -j $(THREADS) $(SIGNOFF_FLAGS) -D a_root=$(A_ROOT) -D b_root=$(ECO_ROOT) \
-	    --out build/signoff/$${level}_b || status=1; \
-	done; \
+	mkdir -p build/signoff
+	status=0; \
+	$(call signoff_levels,$(addsuffix _b,$(PARTITIONS)),-D a_root=$(A_ROOT) -D b_root=$(ECO_ROOT)); \
+	$(call signoff_levels,spmv_top_b,-D a_root=$(A_ROOT) -D b_root=$(ECO_ROOT)); \
 	exit $$status
 
 # the count must fail a layout that moved a flop and an SRAM and resized too many cells

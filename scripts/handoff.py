@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+"""Collects the hand-off views of each level and stepping into one folder each.
+
+For a level and a stepping it takes, from the layout of that stepping and from the whole sign-off
+run of that configuration (build/signoff/<configuration>):
+  <level>.gds                    the merged layout
+  <level>.lef                    the abstract
+  <level>_<corner>.lib           timing models at the slow, typical and fast corners, each written
+                                 in a session of its own, from constraints without the input driving cell
+  <level>.v                      the final netlist
+  <level>_<corner>.spef          the parasitics that sign-off timed, one file for each of its corners, or
+  <level>.spef                   one file where sign-off's corners have the same extraction
+  <level>_<mode>_<corner>.sdc    the constraints of each mode as sign-off read them, with the port
+                                 budgets' reference register resolved at each corner
+and writes MANIFEST.txt with the source and the SHA-256 of each file. A missing input is an error,
+and the folder is then left without its manifest.
+"""
+import argparse
+import hashlib
+import shutil
+import sys
+from pathlib import Path
+
+VIEW_CORNERS = ("slow", "typical", "fast")
+SIGNOFF_CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def collect(level, stepping, build, out):
+    configuration = level if stepping == "a" else f"{level}_b"
+    layout = build / configuration
+    signoff = build / "signoff" / configuration
+    folder = out / configuration
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+
+    files = [(f"{level}.gds", layout / "6_final.gds"),
+             (f"{level}.lef", layout / "views" / f"{level}.lef")]
+    files += [(f"{level}_{corner}.lib", layout / "views" / f"{level}_{corner}.lib") for corner in VIEW_CORNERS]
+    files.append((f"{level}.v", layout / "6_final.v"))
+
+    spefs = [signoff / "parasitics" / f"{corner}.spef" for corner in SIGNOFF_CORNERS]
+    for path in spefs:
+        if not path.is_file():
+            raise FileNotFoundError(f"{path}: no parasitics of a whole sign-off run of {configuration}")
+    spef_note = ""
+    if len({digest(path) for path in spefs}) == 1:
+        files.append((f"{level}.spef", spefs[0]))
+        spef_note = f"{level}.spef: sign-off's {', '.join(SIGNOFF_CORNERS)} parasitics are one and the same file"
+    else:
+        files += [(f"{level}_{corner}.spef", path) for corner, path in zip(SIGNOFF_CORNERS, spefs)]
+
+    for mode in MODES:
+        for corner in SIGNOFF_CORNERS:
+            files.append((f"{level}_{mode}_{corner}.sdc", signoff / "timing" / mode / corner / "effective.sdc"))
+
+    for name, source in files:
+        if not source.is_file():
+            raise FileNotFoundError(f"{source}: missing for {configuration}/{name}")
+    lines = [f"# hand-off views of {configuration}, collected by scripts/handoff.py", "# file sha256 source"]
+    for name, source in files:
+        shutil.copyfile(source, folder / name)
+        lines.append(f"{name} {digest(folder / name)} {source}")
+    if spef_note:
+        lines.append(f"# {spef_note}")
+    (folder / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
+    return len(files)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    build, out = Path(args.build), Path(args.out)
+    failed = False
+    for level in args.levels:
+        for stepping in ("a", "b"):
+            name = level if stepping == "a" else f"{level}_b"
+            try:
+                count = collect(level, stepping, build, out)
+                print(f"handoff {name}: {count} files in {out / name}")
+            except (FileNotFoundError, OSError) as error:
+                print(f"handoff {name}: FAIL, {error}")
+                failed = True
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
