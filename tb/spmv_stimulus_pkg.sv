@@ -812,6 +812,7 @@ package spmv_stimulus_pkg;
       ones.push_back(64'h3FF0000000000000);
     foreach (SPECIAL_VALUES[i])
       ones[i] = SPECIAL_VALUES[i];
+    ones[511] = 64'h3FFA53BDF4C9D1A9;
     s.vload_values(0, ones);
     s.special_percent = 30;
     s.vload(1, 128);
@@ -896,6 +897,11 @@ package spmv_stimulus_pkg;
     s.run_values(11, 12, 1, '{64'hBFEFFFFFFFFFFFFE});
     s.run_values(12, 22, 1, '{64'h3FE5555555555555});
     s.run_values(13, 22, 1, '{64'hBFE5555555555555});
+    s.flush();
+
+    // a product that rounds right only with the carry out of column 34 of the last reduction stage
+    s.rowblock(15, 32'h2000_6100);
+    s.run_values(0, 511, 1, '{64'h3FFD90E9E5609795});
     s.flush();
 
     // random mixes through every stage
