@@ -101,3 +101,45 @@ The last column states what has been run and its result, with the run recorded i
      - None in the multiplier or the model, which both test the rounded result. The interface manual adds a sentence on the order of rounding and flush, and a table of four products at the boundary.
      - Unit test of the multiplier: six products at the boundary, both signs, with the results written out and checked against the multiplier and the unit test's reference in both operand orders. Testbench ``+test=fp_special``: the same pairs through the engine against the reference model.
      - The multiplier unit test passed (seed 1, 12 known products and 298,265 random products). ``+test=fp_special`` with these pairs passed on the RTL and on the netlists of every level in runs 009, 011 and 012.
+   * - DR-15
+     - A later change moves a level's outline, for example a top whose cell area grows takes a wider west strip. The chip's floorplan holds 32 macros of the freeze's outline, and nothing failed on a larger die.
+     - serious
+     - The locked limits of every level carry a goal on ``die_area_um2`` at the freeze's die (9,951, 9,966 and 63,028 um2). The floorplan keeps the freeze's outline.
+     - Sign-off ``goals`` check at every level, A and B.
+     - ``goals`` passed at every level in the whole run of run 013 (9,950.8, 9,965.7 and 63,027.6 um2).
+   * - DR-16
+     - The top's hold cells took 7.7% (A) and 7.79% (B) of its cell area against under 8%, which left 0.2 points for any late change. Counted by path, 1,002 of the 2,048 served scan shift paths, because chains stitched in stripe order step between gated branches of the tree at most flops, and 918 served the stream inputs, whose budgets count from the reference register's early clock arrival while the capture register is taken at its late arrival over about 170 ps of unshared tree.
+     - serious
+     - The top's chains keep each clock gate's flops together (``SCAN_BY_CLOCK_GATE``), which took the shift group from 1,002 cells to 12. Clocking the stream-input capture registers about 28 ps ahead moved the cells to the paths behind them and was reverted.
+     - ``make hold-groups LEVEL=spmv_top`` (A) and ``STEPPING=b``; the targets check and ``eco/count_changes.py``; sign-off hold at FF.
+     - Run 013: 904 hold cells (3.8%) in A and 924 (3.8%) in B at the top.
+   * - DR-17
+     - The B configurations included the locked A limits first, and sign-off binds the first clock entry that matches, so the B sign-off held hold uncertainty to 5 ps. B constraints that kept 5 ps passed.
+     - serious
+     - ``signoff/b_stepping.limits.toml`` states the B bars (10 ps of hold uncertainty, 100 ps of signal transition), and every B configuration includes it ahead of its level's locked limits.
+     - Faults of ``spmv_lane_b``: ``tests/faults/b_stepping_hold_5ps.patch`` and ``tests/faults/b_stepping_slew_150ps.patch`` must fail the ``sdc`` check.
+     - Run 013: before the change the 5 ps fault passed the ``sdc`` check; after it both faults failed it (``sdc:uncertainty/func`` and ``sdc:limits/func``).
+   * - DR-18
+     - The top's utilization of 83.7% counts the partitions as macros, so the 56% starting figure could not be read for the top's own rows.
+     - minor
+     - The targets check reports the density of the top's rows in the west strip, the east strip and the south margin.
+     - ``make check-targets LEVEL=spmv_top``.
+     - Run 013: west strip 35.4%, east strip 10.0%, south margin 37.1%.
+   * - DR-19
+     - The B ECO's changes were given as one count of cells added or resized, where the requirements ask for the cells added and resized at each level.
+     - minor
+     - ``eco/count_changes.py`` counts cells added, resized and Vt-swapped apart, and the specification and the README give each kind per level.
+     - ``eco/count_changes.py`` in ``make eco-all``; its spoilt case in ``make check-cases``.
+     - Run 013: added 65, 83 and 22, resized 0, 0 and 2, Vt-swapped 0 at each level.
+   * - DR-20
+     - With the chains stitched by clock gate, the tree builder drove the gate of the descriptor stream's output registers, which stand in the west strip and in the south margin, from one buffer over 240 um of wire. The routed clock slew reached 84 ps at SS against 80 ps, and a larger driver made it 103 ps. In the same layout two partition branches, each balanced to its nearest buffer, came out 31 ps apart in flat timing against 30 ps.
+     - serious
+     - At the top, the loads of a clock net that the estimate puts over the tree's slew target get a buffer for each group of near loads, and the partition branches choose their last delay buffer together, for the least spread.
+     - Flow reports (``final_rules.txt``), sign-off ``electrical`` and ``clocks`` at the top, and the targets check (flat clock offsets).
+     - Run 013: clock slew 57.3 ps at SS in the router's report, partition offsets 21 ps apart in flat timing.
+   * - DR-21
+     - The lanes' chain-end pins face the middle channel, about 100 um from the nearest rows, and their own drivers reached 78 to 111 ps at SS on those nets as routing gave them 16 or 22 fF. The B ECO cannot buffer them, since no row lies near the pins, and the B limit is 100 ps.
+     - serious
+     - The top routes the partitions' chain-end nets at double spacing.
+     - Router's slew report, the B ECO's slew repair, and sign-off ``electrical`` of ``spmv_top_b``.
+     - Run 013: 82 ps worst on those nets in the router's report; the B ECO ended with no slew violation.

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``spmv_top`` is delivered as one hard macro of 307.152 x 205.2 um (run 004). The accelerator places one for each HBM pseudo-channel pair, 32 in all. The memory fabric feeds it from the west and the NoC router takes its results on the east. Its ports and everything seen at them are defined in :doc:`interface`, and its port budgets in :ref:`top-port-budgets`. This page lists what the chip needs beyond those.
+``spmv_top`` is delivered as one hard macro of 307.152 x 205.2 um. The accelerator places one for each HBM pseudo-channel pair, 32 in all. The memory fabric feeds it from the west and the NoC router takes its results on the east. Its ports and everything seen at them are defined in :doc:`interface`, and its port budgets in :ref:`top-port-budgets`. It comes in two steppings with the same outline, pins and function: A, and B, a hold and transition ECO on the frozen A databases. This page lists what the chip needs beyond the interface, from the whole sign-off of run 013 (commit ``400c370``), whose figures the release sign-off of run 014 compared, unless a figure names another run.
 
 Edges and pins
 --------------
@@ -36,29 +36,56 @@ The engine routes signals on M2 to M7 and its power on M8 and M9, so no chip-lev
 Clock
 -----
 
-``clk`` is the only clock. It runs at 800 MHz in functional mode and at up to 100 MHz in scan shift, and the constraints take a 50% duty cycle. No clock is generated inside the macro apart from the outputs of its clock gates. The Liberty views carry the macro's clock insertion delay, against which the chip balances its own tree. The port budgets count from the mean clock arrival at the engine's registers.
+``clk`` is the only clock. It runs at 800 MHz in functional mode and at up to 100 MHz in scan shift, and the constraints take a 50% duty cycle. No clock is generated inside the macro apart from the outputs of its clock gates.
+
+The port budgets count from the mean clock arrival at the engine's own registers (the register nearest that mean is the reference of every budget). The chip must launch each input no earlier than that arrival and no later than 500 ps after it (560 ps for ``m_res_tready``), and capture each output with the same figures, as :ref:`top-port-budgets` lists them. The Liberty views carry this as the insertion delay of ``clk``, from the pin to the registers, which the chip's tree balances against:
+
+.. list-table:: Clock insertion at the ``clk`` pin, rising edge, at the smallest input slew of the views (A stepping)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - Earliest register (ps)
+     - Latest register (ps)
+     - View
+   * - slow (SS, 0.63 V, 100 C)
+     - 279
+     - 346
+     - ``spmv_top_slow.lib``
+   * - typical (TT, 0.7 V, 25 C)
+     - 213
+     - 263
+     - ``spmv_top_typical.lib``
+   * - fast (FF, 0.77 V, 0 C)
+     - 175
+     - 217
+     - ``spmv_top_fast.lib``
+
+The spread between earliest and latest includes the derate of 5% on each side of the tree, as the views are written with the constraints of ``func``. The B views differ from these by the few cells of the B ECO, none of them on the clock tree.
 
 Reset
 -----
 
-``rst_n`` is active low and may change at any time, with no timing relation to ``clk``. Both of its edges pass a two-stage synchronizer inside, and all flip-flops except the synchronizer's are reset synchronously, so ``clk`` must run while the reset takes effect. ``rst_n`` held low across two rising edges of ``clk`` always resets the whole engine. The engine runs on for three edges after it sees ``rst_n`` low, and its stream handshakes change only after clock edges, so a router or memory port that is not reset at the same time sees ordinary AXI4-Stream signalling up to the reset, and no transfer completes while the engine is cleared. The interface manual gives the exact edges. ``rst_n`` must be held high in scan shift.
+``rst_n`` is active low and may change at any time, with no timing relation to ``clk``. Both of its edges pass a two-stage synchronizer inside, and all flip-flops except the synchronizer's are reset synchronously, so ``clk`` must run while the reset takes effect. ``rst_n`` held low across two rising edges of ``clk`` always resets the whole engine. The engine runs on for three edges after it sees ``rst_n`` low, and its stream handshakes change only after clock edges, so a router or memory port that is not reset at the same time sees ordinary AXI4-Stream signalling up to the reset, and no transfer completes while the engine is cleared. The interface manual gives the exact edges. ``rst_n`` must be held high in scan shift. The project's four-state reset simulation of the routed netlists finds all 47 control outputs known from the first edge after the release of ``rst_n``.
 
 Scan
 ----
 
-The engine has full scan in twelve chains, from ``scan_in[i]`` to ``scan_out[i]``, assigned to levels as :doc:`interface` states. To shift, ``scan_en`` is held high and ``clk`` runs at up to 100 MHz. All flip-flops then take their scan inputs and all clock gates are open. The scan ports have 2.0 ns of budget on each side in shift mode. Capture uses the functional mode with ``scan_en`` low. The two synchronizer flip-flops are on no chain. After scan insertion and stitching (run 004) each lane's two chains hold 1,611 flip-flops each, the reduce's 2,591 and 2,592, and the top's own 1,391 each. The longest chain at the top's pins is therefore 2,592 flip-flops.
+The engine has full scan in twelve chains, from ``scan_in[i]`` to ``scan_out[i]``, assigned to levels as :doc:`interface` states. To shift, ``scan_en`` is held high and ``clk`` runs at up to 100 MHz. All flip-flops then take their scan inputs and all clock gates are open. Capture uses the functional mode with ``scan_en`` low. The two synchronizer flip-flops are on no chain. ``scan_out`` reads 0 outside shift. The chains hold 20,841 flip-flops: 1,610 in each of a lane's two chains, 2,590 and 2,591 in the reduce's, and 1,390 in each of the top's own, so the longest chain at the engine's pins is 2,591 flip-flops. Each SDFH flip-flop passes its inverted output on, so a bit arrives at ``scan_out`` inverted or not by the parity of the chain's length, as ``build/<level>/reports/scan_chains.txt`` records it. The project's scan check shifts every chain of the routed netlists with these lengths and inversions. At the top each chain takes the flip-flops of one clock gate in a row (run 013).
 
 Power
 -----
 
 The engine has one supply, with ``VDD`` and ``VSS`` pins on its M9 straps over the whole macro. It has no power domains and no level shifters.
 
-The specification's static IR-drop limit of 3% per rail is used up inside the engine, as 2.2% from its M9 pins to the partitions and 0.8% inside each partition. The drop is judged from the M9 pins at the power of the workload run at the typical corner (TT, 0.7 V). The chip grid's own drop to those pins is therefore outside the engine's budget. In the workload run of run 005 each lane draws 29.14 mW and the reduce 37.93 mW, of which the SRAMs take 21.16 mW and 29.75 mW as their typical view gives it. These figures are estimates. The power of the whole engine is not stated here, because the top has no passing sign-off run yet.
+In the workload run (``+test=workload``) at the typical corner (TT, 0.7 V), with that run's activity and the extracted parasitics, the engine draws 160.3 mW: each lane 29.14 mW and the reduce 37.93 mW, of which the SRAMs take 21.16 mW and 29.75 mW as their typical view gives it, and the top's own cells 5.8 mW. Glitch power is left out, since the activity comes from a simulation without cell delays.
+
+The specification's static IR-drop limit of 3% per rail is shared between the engine and the chip. The engine's drop is judged at that power from the supply bumps, taken as a pad of about 16 um on every second M9 strap of each rail, 43.2 um apart in x and 51 um apart in y. The top's grid drops 2.03% on ``VDD`` and 1.91% on ``VSS`` down to the partitions' pins (limit 2.2%), and each partition's own grid 0.55% (lane) and 0.61% (reduce) on ``VDD`` below its pins (limit 0.8%). The engine therefore uses at most 2.65% of the 3%, and 0.35% is left to the chip's grid and bumps at that bump pattern.
 
 Hand-off views
 --------------
 
-``make final LEVEL=<level>`` builds a level from its RTL to its merged GDS in ``build/<level>/``, and for a partition also the views that the top reads, in ``build/<level>/views/``. ``make views LEVEL=spmv_top`` writes the same views of the top from its routed database. ``make final-all`` builds the three levels in turn, partitions first, and ``make signoff`` runs ``final-all``, the sign-off of each level and the project's own checks.
+``make handoff`` collects the views of every level in both steppings into ``build/handoff/<configuration>/`` (``spmv_lane``, ``spmv_reduce``, ``spmv_top`` and ``spmv_lane_b``, ``spmv_reduce_b``, ``spmv_top_b``), each with a ``MANIFEST.txt`` that gives every file's source and SHA-256. ``make signoff`` ends with it, since the parasitics and the constraints come from the whole sign-off run of each configuration.
 
 .. list-table::
    :header-rows: 1
@@ -70,29 +97,29 @@ Hand-off views
      - Corners or modes
    * - GDS
      - merged layout of the level, with the partitions' own layouts at the top
-     - ``6_final.gds``, ``views/<level>.gds``
+     - ``<level>.gds``
      -
    * - LEF
      - abstract with pins, obstructions and supply pins
-     - ``views/<level>.lef``
+     - ``<level>.lef``
      -
    * - Liberty
-     - timing model of the ports, from the routed layout and its parasitics
-     - ``views/<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model of the ports from the routed layout and its parasitics, written one corner a session from the constraints of ``func`` without the input driving cell, which the level above supplies
+     - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V, 25 C), fast (FF, 0.77 V, 0 C)
    * - Netlist
      - Verilog of the routed design, without taps and fill
-     - ``6_final.v``
+     - ``<level>.v``
      -
    * - SPEF
-     - extracted parasitics
-     - ``6_final.spef``
-     - one set, as the PDK has one RC corner
+     - the parasitics that sign-off extracted and timed
+     - ``<level>.spef``
+     - one set: sign-off's slow, typical and fast parasitics are the same file, since the PDK has one set of RC rules
    * - SDC
-     - clocks and port budgets as the flow timed them
-     - ``6_final.sdc``
-     - ``func``
+     - the constraints of each mode as sign-off read them, with the budgets' reference register resolved at each corner
+     - ``<level>_func_SS.sdc`` to ``<level>_shift_FF.sdc``
+     - ``func`` and ``shift``, at SS, TT and FF
 
-The Liberty views are timed with the ``func`` constraints of ``constraints/<level>/``. The constraints of both modes are copied to ``views/sdc/`` without the input driving cell, which the level above supplies.
+The B configurations differ from A in their constraints and in the cells of the ECO. The B constraints (``eco/constraints/<level>/``) add 10 ps of hold uncertainty, against 5 ps in A, and a signal transition limit of 100 ps, against 150 ps. The ECO added 65, 83 and 22 cells to the lane, the reduce and the top, resized 2 at the top and swapped none to another Vt (:doc:`specification`, B-stepping ECO). The B sign-off's worst hold slack at FF is +1.3, +1.6 and +1.2 ps (lane, reduce, top).
 
-The two SRAM macros of the PDK, ``fakeram_256x64`` and ``fakeregfile_128x64``, are abstract models. They have a LEF and a typical Liberty view only, and the GDS holds no layout for them. Timing inside the engine through an SRAM at the slow and fast corners, the hold closure at their inputs, and all power figures rest on that typical view and are estimates. The port arcs of the engine's own Liberty views do not pass through an SRAM.
+The two SRAM macros of the PDK, ``fakeram_256x64`` and ``fakeregfile_128x64``, are abstract models. They have a LEF and a typical Liberty view only, and the GDS holds no layout for them. Timing inside the engine through an SRAM at the slow and fast corners, the hold closure at their inputs, and all power and IR-drop figures rest on that typical view and are estimates. The port arcs of the engine's own Liberty views do not pass through an SRAM.

@@ -231,7 +231,7 @@ The reduce stands beside both lane rows and the channel between them, so its die
 
 The top's own cells (1,406.1 um2 after synthesis) need about 2,510 um2 of rows at 56%. The south margin and the east strip of 8.64 um each already hold more than that, so the west strip takes its least width, 14 um for rows with taps plus the 1.08 um halo, which rounds to 15.12 um. The top's core is 15.12 + 1.08 + 2 x 107.136 + 2 x 6.48 + 51.84 + 1.08 + 8.64 = 304.992 um wide. Its height of 203.04 um holds the south margin (8.64 um), the reduce (192.24 um) and 2.16 um of rounding above it.
 
-The placement starts at 56.8% in the lane and 54.2% in the reduce (run 004). The clock tree, the hold buffers and the slew repair then raise the lane to 58.4% and the reduce to 56.0% after routing. The top's utilization of 83.6% counts the five partitions as macros, and the 56% applies to its strips.
+The placement starts at 56.8% in the lane and 54.2% in the reduce (run 004). The clock tree, the hold buffers and the slew repair then raise the lane to 58.4% and the reduce to 56.0% after routing. The top's utilization of 83.7% counts the five partitions as macros. Its own rows, cells and taps over row area, are filled to 35.4% in the west strip, 10.0% in the east strip and 37.1% in the south margin after routing (run 013). The strips are as narrow as rows with taps and the halo allow, so the top's few cells leave them well under 56%.
 
 The lane was first made square (98 x 97 um in run 002), which gave the top 1.33:1. It was then reshaped to 107.136 x 92.88 um, which gives the top 307.152 x 205.2 um, or 1.497:1.
 
@@ -623,9 +623,44 @@ The A stepping is therefore closed with margins at those places.
 
 The B ECO then covers the internal paths whose hold slack lies between 0 and 5 ps in A and the internal nets between 100 and 150 ps. The trial of run 010 applied it to the first routed databases with the router's timing. The margins hold at the lane and the reduce. At the top, sign-off reads the hold of the stream inputs up to 7 ps worse than the router, against the 2 ps that the flow allows, so the top's margin there must be met as sign-off measures it before the B stepping is signed off. Run 012 found most of the cause: the port budgets count from the register nearest the mean clock arrival, which the flow chose before any wire was known and sign-off chooses on extracted wires. The flow now reads its constraints again on each new set of wires, and the rest of the gap is about 1.4 ps on every path, from vias that the layout tool's extraction leaves out, and about 1 ps more at inputs.
 
-After routing, hold buffers take 3.2% of the cell area of the lane, 1.6% of the reduce and 5.0% of the top (run 004). After the trial ECO they take 3.4%, 1.6% and 5.0% (run 010), against the limit of 8%.
+After routing, hold buffers take 3.6% of the cell area of the lane, 1.6% of the reduce and 3.8% of the top, and after the B ECO 3.71%, 1.73% and 3.83%, against the limit of 8% (run 013). The top's share had reached 7.7% in run 012, when its chains were stitched in stripe order across gated branches of the tree and their shift paths took 1,002 hold cells. Each chain at the top now takes the flops of one clock gate in a row. Most of the top's remaining hold cells (841 of 904) sit behind the stream inputs, whose budgets count from the early clock arrival at the reference register while each capture register is judged at its late arrival, about 170 ps down a tree that the two do not share.
 
-The delivered ECO is ``eco/b_stepping.tcl``, run by ``make eco-all`` on each level's routed A database, which it only reads, into ``build/<level>_b``. Macros, flip-flops and the clock tree are set dont_touch and keep their places. Each round repairs slew to 100 ps, puts a buffer at an input pin whose slew from the assumed driver is over 50 ps, and repairs hold against 10 ps of uncertainty with a margin of 3 ps at every level, only at the ends that miss it. The registers behind ``s_val_*`` and ``s_desc_*`` take 3 ps more uncertainty in the ECO, because sign-off reads those input paths about 2.5 ps worse than the ECO, and every other path about 1.4 ps worse (run 012). New and resized cells alone are legalized, and the touched nets are routed again and extracted. The partitions' B timing views, one corner a session, are what the top's ECO and B sign-off use. ``signoff/<level>_b.toml`` holds the same limits of the specification, the B constraints in ``eco/constraints``, the A final netlist as the reference of the equivalence check, and a ``[frozen]`` table that keeps ports, pins, pin order, outline, clock tree and logic. ``eco/count_changes.py`` counts the cells added, resized and swapped against 4% and checks that no flip-flop, clock gate or macro moved, and the hold-buffer and SLVT shares. The counts are in runs 009, 011 and 012.
+The delivered ECO is ``eco/b_stepping.tcl``, run by ``make eco-all`` on each level's routed A database, which it only reads, into ``build/<level>_b``. Macros, flip-flops and the clock tree are set dont_touch and keep their places. Each round repairs slew to 100 ps, puts a buffer at an input pin whose slew from the assumed driver is over 50 ps, and repairs hold against 10 ps of uncertainty with a margin of 3 ps at every level, only at the ends that miss it. The registers behind ``s_val_*`` and ``s_desc_*`` take 3 ps more uncertainty in the ECO, because sign-off reads those input paths about 2.5 ps worse than the ECO, and every other path about 1.4 ps worse (run 012). New and resized cells alone are legalized, and the touched nets are routed again and extracted. The partitions' B timing views, one corner a session, are what the top's ECO and B sign-off use. ``signoff/<level>_b.toml`` holds the same limits of the specification, the B constraints in ``eco/constraints``, the A final netlist as the reference of the equivalence check, and a ``[frozen]`` table that keeps ports, pins, pin order, outline, clock tree and logic. ``eco/count_changes.py`` counts the cells added, resized and swapped against 4% and checks that no flip-flop, clock gate or macro moved, and the hold-buffer and SLVT shares. The counts of the delivered ECO (run 013) are as follows.
+
+.. list-table:: B-stepping changes (run 013)
+   :header-rows: 1
+   :widths: 20 16 12 12 14 14 12
+
+   * - Level
+     - Instances in A
+     - Added
+     - Resized
+     - Vt-swapped
+     - Share (limit 4%)
+     - Hold cells
+   * - ``spmv_lane``
+     - 17,452
+     - 65
+     - 0
+     - 0
+     - 0.37%
+     - 3.71%
+   * - ``spmv_reduce``
+     - 27,339
+     - 83
+     - 0
+     - 0
+     - 0.30%
+     - 1.73%
+   * - ``spmv_top``
+     - 12,508
+     - 22
+     - 2
+     - 0
+     - 0.19%
+     - 3.83%
+
+The added cells are hold buffers, apart from two input-port buffers in the lane and one slew buffer and one input-port buffer at the top. The two resized cells at the top are repair buffers made smaller. No cell was removed or replaced, and no other cell moved.
 
 Throughput
 ----------

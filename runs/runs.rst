@@ -37,4 +37,12 @@ Run  Commit       Level            Stage      Setup WNS  Setup TNS  Hold WNS  Ov
 012  ``b42323d``  lane B           sign-off   +75.9 ps   0          +1.3 ps   0         0          2,700 um2  :doc:`012-constraints-on-wires-and-whole-run`
 012  ``b42323d``  reduce B         sign-off   +78.7 ps   0          +1.6 ps   0         0          4,116 um2  :doc:`012-constraints-on-wires-and-whole-run`
 012  ``b42323d``  top B            sign-off   +169.1 ps  0          +1.3 ps   0         0          1,975 um2  :doc:`012-constraints-on-wires-and-whole-run`
+013  ``b800094``  ``spmv_top``     route      +173.5 ps  0          +8.1 ps   0         0          1,996 um2  :doc:`013-top-hold-cells-and-b-bars`
+013  ``8b69403``  ``spmv_top``     route      +182.1 ps  0          +8.4 ps   0         0          1,951 um2  :doc:`013-top-hold-cells-and-b-bars`
+013  ``400c370``  ``spmv_lane``    sign-off   +75.9 ps   0          +5.4 ps   0         0          2,696 um2  :doc:`013-top-hold-cells-and-b-bars`
+013  ``400c370``  ``spmv_reduce``  sign-off   +78.7 ps   0          +6.5 ps   0         0          4,111 um2  :doc:`013-top-hold-cells-and-b-bars`
+013  ``400c370``  ``spmv_top``     sign-off   +181.7 ps  0          +4.6 ps   0         0          1,961 um2  :doc:`013-top-hold-cells-and-b-bars`
+013  ``400c370``  lane B           sign-off   +75.9 ps   0          +1.3 ps   0         0          2,700 um2  :doc:`013-top-hold-cells-and-b-bars`
+013  ``400c370``  reduce B         sign-off   +78.7 ps   0          +1.6 ps   0         0          4,116 um2  :doc:`013-top-hold-cells-and-b-bars`
+013  ``400c370``  top B            sign-off   +182.5 ps  0          +1.2 ps   0         0          1,962 um2  :doc:`013-top-hold-cells-and-b-bars`
 ===  ===========  ===============  =========  =========  =========  ========  ========  =========  =========  =========================================

@@ -57,31 +57,31 @@ spmv_reduce_b,timed_endpoints,21974
 spmv_reduce_b,wire_length_um,162456
 spmv_top,bench_cycles,6802
 spmv_top,bench_run_throughput_pct,100
-spmv_top,cell_area_um2,1973.08
+spmv_top,cell_area_um2,1961.43
 spmv_top,core_area_um2,61925.6
 spmv_top,die_area_um2,63027.6
 spmv_top,excepted_endpoints,4
 spmv_top,exceptions,4
-spmv_top,hold_slack_ns,0.005624
+spmv_top,hold_slack_ns,0.004643
 spmv_top,max_delays_ns,1.215
 spmv_top,period_ns,1.25
-spmv_top,power_mw,160.287
-spmv_top,setup_slack_ns,0.169038
+spmv_top,power_mw,160.272
+spmv_top,setup_slack_ns,0.181668
 spmv_top,synth_cells,6936
 spmv_top,timed_endpoints,14964
-spmv_top,wire_length_um,171682
+spmv_top,wire_length_um,174487
 spmv_top_b,bench_cycles,6802
 spmv_top_b,bench_run_throughput_pct,100
-spmv_top_b,cell_area_um2,1975.21
+spmv_top_b,cell_area_um2,1962.4
 spmv_top_b,core_area_um2,61925.6
 spmv_top_b,die_area_um2,63027.6
 spmv_top_b,excepted_endpoints,4
 spmv_top_b,exceptions,4
-spmv_top_b,hold_slack_ns,0.001325
+spmv_top_b,hold_slack_ns,0.001244
 spmv_top_b,max_delays_ns,1.215
 spmv_top_b,period_ns,1.25
-spmv_top_b,power_mw,160.3
-spmv_top_b,setup_slack_ns,0.16906
-spmv_top_b,synth_cells,13107
+spmv_top_b,power_mw,160.283
+spmv_top_b,setup_slack_ns,0.182465
+spmv_top_b,synth_cells,12503
 spmv_top_b,timed_endpoints,14964
-spmv_top_b,wire_length_um,171714
+spmv_top_b,wire_length_um,174489
