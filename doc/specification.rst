@@ -625,7 +625,7 @@ The B ECO then covers the internal paths whose hold slack lies between 0 and 5 p
 
 After routing, hold buffers take 3.6% of the cell area of the lane, 1.6% of the reduce and 3.8% of the top, and after the B ECO 3.71%, 1.73% and 3.83%, against the limit of 8% (run 013). The top's share had reached 7.7% in run 012, when its chains were stitched in stripe order across gated branches of the tree and their shift paths took 1,002 hold cells. Each chain at the top now takes the flops of one clock gate in a row. Most of the top's remaining hold cells (841 of 904) sit behind the stream inputs, whose budgets count from the early clock arrival at the reference register while each capture register is judged at its late arrival, about 170 ps down a tree that the two do not share.
 
-The delivered ECO is ``eco/b_stepping.tcl``, run by ``make eco-all`` on each level's routed A database, which it only reads, into ``build/<level>_b``. Macros, flip-flops and the clock tree are set dont_touch and keep their places. Each round repairs slew to 100 ps, puts a buffer at an input pin whose slew from the assumed driver is over 50 ps, and repairs hold against 10 ps of uncertainty with a margin of 3 ps at every level, only at the ends that miss it. The registers behind ``s_val_*`` and ``s_desc_*`` take 3 ps more uncertainty in the ECO, because sign-off reads those input paths about 2.5 ps worse than the ECO, and every other path about 1.4 ps worse (run 012). New and resized cells alone are legalized, and the touched nets are routed again and extracted. The partitions' B timing views, one corner a session, are what the top's ECO and B sign-off use. ``signoff/<level>_b.toml`` holds the same limits of the specification, the B constraints in ``eco/constraints``, the A final netlist as the reference of the equivalence check, and a ``[frozen]`` table that keeps ports, pins, pin order, outline, clock tree and logic. ``eco/count_changes.py`` counts the cells added, resized and swapped against 4% and checks that no flip-flop, clock gate or macro moved, and the hold-buffer and SLVT shares. The counts of the delivered ECO (run 013) are as follows.
+The delivered ECO is ``eco/b_stepping.tcl``, run by ``make eco-all`` on each level's routed A database, which it only reads, into ``build/<level>_b``. Macros, flip-flops and the clock tree are set dont_touch and keep their places. Each round repairs slew to 100 ps, puts a buffer at an input pin whose slew from the assumed driver is over 50 ps, and repairs hold against 10 ps of uncertainty with a margin of 3 ps at every level, only at the ends that miss it. The registers behind ``s_val_*`` and ``s_desc_*`` take 3 ps more uncertainty in the ECO, because sign-off reads those input paths about 2.5 ps worse than the ECO, and every other path about 1.4 ps worse (run 012). New and resized cells alone are legalized, and the touched nets are routed again and extracted. The partitions' B timing views, one corner a session, are what the top's ECO and B sign-off use. ``signoff/<level>_b.toml`` includes the B stepping's bars (``signoff/b_stepping.limits.toml``: 10 ps of hold uncertainty and 100 ps of signal transition) ahead of the level's locked limits, so that sign-off binds them first, and holds the B constraints in ``eco/constraints``, the A final netlist as the reference of the equivalence check, and a ``[frozen]`` table that keeps ports, pins, pin order, outline, clock tree and logic. ``eco/count_changes.py`` counts the cells added, resized and swapped against 4% and checks that no flip-flop, clock gate or macro moved, and the hold-buffer and SLVT shares. The counts of the delivered ECO (run 013) are as follows.
 
 .. list-table:: B-stepping changes (run 013)
    :header-rows: 1

@@ -45,4 +45,5 @@ Run  Commit       Level            Stage      Setup WNS  Setup TNS  Hold WNS  Ov
 013  ``400c370``  lane B           sign-off   +75.9 ps   0          +1.3 ps   0         0          2,700 um2  :doc:`013-top-hold-cells-and-b-bars`
 013  ``400c370``  reduce B         sign-off   +78.7 ps   0          +1.6 ps   0         0          4,116 um2  :doc:`013-top-hold-cells-and-b-bars`
 013  ``400c370``  top B            sign-off   +182.5 ps  0          +1.2 ps   0         0          1,962 um2  :doc:`013-top-hold-cells-and-b-bars`
+014  ``aea4c0e``  all six         release    as 013     0          as 013    0         0          as 013     :doc:`014-release-1.0`
 ===  ===========  ===============  =========  =========  =========  ========  ========  =========  =========  =========================================

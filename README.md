@@ -8,7 +8,7 @@ The picture shows the routed `spmv_top` of run 013 (commit `400c370`): the west 
 
 ## Release 1.0
 
-Release 1.0 is both steppings of every level, A and B, signed off by the release run 014: one `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder, which builds every level to GDS, runs the whole A sign-off of each level with the release bars, the project's own checks (`make checks`), the B-stepping ECO (`make eco-all`) and the whole B sign-off of each level, and collects the hand-off views (`make handoff`). The release run is recorded in `runs/014-release-1.0.rst` once it has ended; until then this commit is the release candidate, signed off by run 013.
+Release 1.0 is both steppings of every level, A and B, signed off by the release run 014: one `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder, which builds every level to GDS, runs the whole A sign-off of each level with the release bars, the project's own checks (`make checks`), the B-stepping ECO (`make eco-all`) and the whole B sign-off of each level, and collects the hand-off views (`make handoff`). Run 014 ran on commit `aea4c0e` in a fresh clone with an empty build folder, in 111 minutes, and gave SIGNOFF PASS at `spmv_lane`, `spmv_reduce`, `spmv_top`, `spmv_lane_b`, `spmv_reduce_b` and `spmv_top_b`, with the project's own checks passing, the `record` check comparing each level's figures with those of run 013 and passing, and the hand-off views of all six configurations collected (`runs/014-release-1.0.rst`). The commit that carries this README adds only that run's record and documents to `aea4c0e`, on which CI passed. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ Every figure below comes from run 013: one `make signoff SIGNOFF_FLAGS=--record`
 | B ECO changes | at most 4% of instances | added 65, 83, 22; resized 0, 0, 2; Vt-swapped 0, 0, 0 (0.37%, 0.30%, 0.19%) | 013 |
 | Power, workload at TT | SRAMs 3 mW each, as specified | 29.14, 37.93 mW; the engine 160.3 mW | 013 |
 | Coverage | 90% of lines and branches | 100% at every level | 013 |
-| Mutants | 85% of 30, 70% of 20 in control | 100% / 100% (lane), 96.7% / 100% (reduce), 100% / 100% (top) | 013 |
+| Mutants | 85% of 30, 70% of 20 in control | 100% / 100% (lane, with its own testbench), 96.7% / 100% (reduce), 100% / 100% (top); at the release, with the top-level testbench alone, 96.7% / 85.0% (lane) | 013, 014 |
 | DRC, LVS, router violations | none | none at every level | 013 |
 
 The B-stepping ECO's changes at each level, from `eco/count_changes.py` in run 013, against 4% of the level's instances in A:
