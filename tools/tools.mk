@@ -4,6 +4,9 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 export SYNTH_EFFORT ?= medium
 
+# the synthesis log's lines on size, estimated timing and the proof of each step
+SYNTH_SUMMARY = grep -E "FLOW-040|PROOF-001"
+
 # layout
 PNR := laypnr
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
