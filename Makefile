@@ -57,7 +57,7 @@ $(B)/1_synth.v: $(B)/stamps/synth
 	mkdir -p $(LOGS_DIR) $(REPORTS_DIR) $(EQUIVALENCE_DIR)
 	$(call timed,1_synth,$(SYNTH) $(SYNTH_SCRIPT) > $(LOGS_DIR)/1_synth.log 2>&1) \
 	  || { tail -20 $(LOGS_DIR)/1_synth.log; exit 1; }
-	grep -E "FLOW-040|PROOF-001" $(LOGS_DIR)/1_synth.log
+	$(SYNTH_SUMMARY) $(LOGS_DIR)/1_synth.log
 
 $(B)/stamps/floorplan: $(B)/1_synth.v $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$< $(FLOORPLAN_INPUTS) $(FUNC_SDC) flow/floorplan.tcl flow/pins.tcl flow/$(LEVEL).tcl $(LAYOUT_COMMON))
