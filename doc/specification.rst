@@ -545,7 +545,7 @@ The synthesized counts are those of the sign-off size check in run 005, and the 
 
 The engine synthesizes to about 77,000 cells against the estimate of 118,000. Run 001 traced the gap to the lane's multiplier, which synthesizes to about 7,400 cells where the estimate took it as most of 22,000. No logic is added to reach a size.
 
-``ELEMENT_FIFO_DEPTH`` is 24. The requirements accept 8 to 24 after trial synthesis and ask for the depth that brings the engine nearest the estimate. An entry costs about 95 cells in each lane (run 001), so the whole range moves the engine by about 6,100 cells, and the deepest FIFO comes nearest. Peak rate does not depend on the depth.
+``ELEMENT_FIFO_DEPTH`` is 24. The requirements plan 16 entries and accept 8 to 24 after trial synthesis. This specification takes the depth that brings the engine nearest its size estimate. An entry costs about 95 cells in each lane (run 001), so the whole range moves the engine by about 6,100 cells, and the deepest FIFO comes nearest. Peak rate does not depend on the depth.
 
 RTL freeze
 ----------
@@ -615,10 +615,10 @@ At the planned size, and without margins in A, the B stepping would touch three 
      - up to 386
      - 0
 
-The A stepping is therefore closed with margins at those places.
+The A stepping is therefore closed with margins on every path.
 
-- Hold is repaired against 10 ps of uncertainty at the SRAM inputs, the flop-captured partition inputs and the top's input ports, where A requires 5 ps.
-- Signal transition is repaired to 100 ps on the command copy bus, on all nets to or from partition ports and on all top-level nets, where A allows 150 ps.
+- Hold is repaired at every endpoint that misses the 5 ps uncertainty plus a margin of 7 ps (``HOLD_MARGIN``, 8 ps at the top), after the clock tree, at global route and on the extracted wires. The margin covers the 5 ps that the B stepping adds and the 2 ps (3 ps at the top's stream inputs) by which sign-off reads hold worse than the router.
+- Signal transition is repaired with a margin of 40% under the 150 ps limit after the clock tree and at global route, and to 100 ps on every net on the extracted wires.
 - The 3 um bands at 35% density along the SRAM pin edges and the input pins keep room for the ECO's cells next to the flip-flops and macros, which it cannot move.
 
 The B ECO then covers the internal paths whose hold slack lies between 0 and 5 ps in A and the internal nets between 100 and 150 ps. The trial of run 010 applied it to the first routed databases with the router's timing. The margins hold at the lane and the reduce. At the top, sign-off reads the hold of the stream inputs up to 7 ps worse than the router, against the 2 ps that the flow allows, so the top's margin there must be met as sign-off measures it before the B stepping is signed off. Run 012 found most of the cause: the port budgets count from the register nearest the mean clock arrival, which the flow chose before any wire was known and sign-off chooses on extracted wires. The flow now reads its constraints again on each new set of wires, and the rest of the gap is about 1.4 ps on every path, from vias that the layout tool's extraction leaves out, and about 1 ps more at inputs.

@@ -14,13 +14,10 @@ ECO_MAKE = $(MAKE) --no-print-directory -f Makefile -f eco/eco.mk
 ECO_SDC := eco/constraints/$(LEVEL)/b_stepping.sdc
 ECO_SHIFT_SDC := eco/constraints/$(LEVEL)/b_stepping_shift.sdc
 
-# hold is repaired past the b uncertainty by about as much as sign-off reads hold worse than the
-# ECO: 1.4 ps on every path, since the layout tool's extraction leaves out the resistance of the
-# vias, which sign-off's adds (run 012), and about 1 ps more at the inputs, whose budgets the ECO
-# takes from one register for both corners where sign-off takes one for each. so the margin is
-# 3 ps, and at the top the registers behind the stream inputs get 3 ps more uncertainty. a margin
-# of 7 ps for every end took 2,450 cells at the top, over the 4% allowed (run 011). both are set
-# for each level in its own make, never exported, so that one level's figure never reaches another's.
+# hold is repaired past the b uncertainty by as much as sign-off reads hold worse than the ECO,
+# because the layout tool's extraction leaves out the resistance of the vias, and by 3 ps more at
+# the top's stream inputs, whose budgets the ECO takes from one register for both corners. both
+# are set for each level in its own make and never exported, so no level takes another's figure.
 ECO_HOLD_MARGIN = 3
 ECO_INPUT_HOLD_PORTS = $(if $(filter $(LEVEL),$(PARTITIONS)),,s_val_* s_desc_*)
 ECO_INPUT_HOLD_EXTRA = 3
@@ -137,12 +134,14 @@ eco-partition-views:
 eco-all:
 	$(foreach level,$(LEVELS),$(ECO_MAKE) LEVEL=$(level) eco &&) true
 
-# sign-off of the b stepping: the partitions side by side, then the top
+# sign-off of the b stepping alone: the partitions side by side, then the top
 signoff-b: eco-all
 	mkdir -p build/signoff
-	status=0; \
-	$(call signoff_levels,$(addsuffix _b,$(PARTITIONS)),-D a_root=$(A_ROOT) -D b_root=$(ECO_ROOT)); \
-	$(call signoff_levels,spmv_top_b,-D a_root=$(A_ROOT) -D b_root=$(ECO_ROOT)); \
+	status=0; failed=""; \
+	$(call signoff_start,spmv_lane_b,$(B_SIGNOFF_FLAGS)); $(call signoff_start,spmv_reduce_b,$(B_SIGNOFF_FLAGS)); \
+	$(call signoff_wait,spmv_lane_b); $(call signoff_wait,spmv_reduce_b); \
+	$(call signoff_start,spmv_top_b,$(B_SIGNOFF_FLAGS)); $(call signoff_wait,spmv_top_b); \
+	for config in spmv_lane_b spmv_reduce_b spmv_top_b; do cat build/signoff/$$config.log; done; \
 	exit $$status
 
 # the count must fail a layout that moved a flop and an SRAM and resized too many cells

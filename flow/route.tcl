@@ -8,10 +8,8 @@ set reports $::env(REPORTS_DIR)
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTING_ADJUSTMENT)
 
-# nets named in ROUTE_SPACED_NETS are routed at double spacing. at the top, the partitions'
-# chain ends run about 100 um from their pins in the middle channel to the nearest rows, and the
-# lanes' drivers reached 78 to 111 ps at the slow corner over them, as the router's layers and
-# neighbours gave 16 or 22 fF (run 013), against the 100 ps of the b stepping.
+# nets named in ROUTE_SPACED_NETS are routed at double spacing, for long nets whose drivers
+# sit inside a partition and cannot be resized by this level
 if {$::env(ROUTE_SPACED_NETS) ne ""} {
   create_ndr -name spaced -spacing *2
   set spaced 0

@@ -22,18 +22,17 @@ export KEEP_PORT_BUFFERS := 1
 # the scan outputs read 0 outside shift, so that they are known after reset
 export GATE_SCAN_OUTPUTS := 1
 
-# stitched in stripe order alone, a chain stepped between gated branches of the tree at most
-# flops, and took 1,002 hold cells, 3.15% of the cell area, for its shift paths (run 013)
+# each clock gate's flops in a row, so that most shift steps stay within one gated branch
 export SCAN_BY_CLOCK_GATE := 1
 
 # sign-off reads hold at the descriptor stream inputs 3 ps worse than the router, 1 ps more
 # than the margin allows for
 export HOLD_MARGIN := 8
 
-# a gated branch whose registers stand in two strips needs buffers on its long wire (run 013)
+# buffers on a gated branch whose registers stand in two strips
 export CTS_SPLIT_CLOCK_NETS := 1
 
-# the partitions' chain ends cross about 100 um of channel to the nearest rows (run 013)
+# the partitions' chain ends cross about 100 um of channel to the nearest rows
 export ROUTE_SPACED_NETS := scan_out_chain_*
 
 export CTS_WIRE_LAYER := M6
