@@ -19,7 +19,7 @@ include flow/config.mk
 include flow/$(LEVEL).mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan place cts route final image check views place-all final-all signoff handoff ci-flow clean FORCE
+.PHONY: synth floorplan pdn scan place cts route final image check views place-all final-all signoff handoff clock-slew ci-flow clean FORCE
 
 # a stage is redone when the content of its inputs changes. each stage has a stamp
 # with the hash of its inputs, rewritten only when that hash changes, so dates of a
@@ -161,30 +161,40 @@ place-all:
 final-all:
 	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) final &&) true
 
-# every level from scratch to GDS, then the whole sign-off of each level: the partitions side by
-# side, each into a log of its own that is shown when it ends, and then the top, whose levels check
-# reads their runs. then the project's own checks, the b stepping's ECO and sign-off on the a
-# databases, and the hand-off views. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change
-# that moves its figures, and SIGNOFF_FLAGS=--release applies the release bars.
+# every level to GDS, then the whole sign-off of each level in both steppings, the own checks of
+# each stepping and the hand-off views. a run starts once what it reads is there (the top's levels
+# check reads the partitions' runs), and every log is shown when all have ended.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 export SIGNOFF_FLAGS
+B_SIGNOFF_FLAGS = -D a_root=$(A_ROOT) -D b_root=$(ECO_ROOT)
 
-# $(call signoff_levels,CONFIGURATIONS,EXTRA FLAGS): the sign-off runs side by side, with their status
-signoff_levels = pids=""; for config in $(1); do \
-	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) $(2) --out build/signoff/$$config \
-	    > build/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in $(1); do cat build/signoff/$$config.log; done
+# $(call signoff_start,CONFIGURATION,EXTRA FLAGS) starts a run in the background
+signoff_start = signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) $(2) --out build/signoff/$(1) \
+	  > build/signoff/$(1).log 2>&1 & run_$(1)=$$!
+# $(call signoff_wait,CONFIGURATION) waits for it and keeps its status
+signoff_wait = wait $$run_$(1) || { status=1; failed="$$failed $(1)"; }
 
 signoff: final-all
 	mkdir -p build/signoff
-	status=0; \
-	$(call signoff_levels,$(PARTITIONS)); \
-	$(call signoff_levels,spmv_top); \
-	$(MAKE) checks || status=1; \
-	$(MAKE) signoff-b || status=1; \
-	$(MAKE) handoff || status=1; \
+	status=0; failed=""; \
+	$(call signoff_start,spmv_lane); $(call signoff_start,spmv_reduce); \
+	$(ECO_MAKE) eco-all > build/signoff/eco.log 2>&1 || { status=1; failed="$$failed eco"; }; \
+	$(call signoff_start,spmv_lane_b,$(B_SIGNOFF_FLAGS)); $(call signoff_start,spmv_reduce_b,$(B_SIGNOFF_FLAGS)); \
+	$(call signoff_wait,spmv_lane); $(call signoff_wait,spmv_reduce); \
+	$(call signoff_start,spmv_top); \
+	$(call signoff_wait,spmv_lane_b); $(call signoff_wait,spmv_reduce_b); \
+	$(call signoff_start,spmv_top_b,$(B_SIGNOFF_FLAGS)); \
+	$(call signoff_wait,spmv_top); \
+	$(MAKE) checks > build/signoff/checks.log 2>&1 || { status=1; failed="$$failed checks"; }; \
+	$(call signoff_wait,spmv_top_b); \
+	$(MAKE) checks-b > build/signoff/checks-b.log 2>&1 || { status=1; failed="$$failed checks-b"; }; \
+	$(MAKE) handoff > build/signoff/handoff.log 2>&1 || { status=1; failed="$$failed handoff"; }; \
+	$(MAKE) clock-slew > build/signoff/clock-slew.log 2>&1 || { status=1; failed="$$failed clock-slew"; }; \
+	for log in eco spmv_lane spmv_reduce spmv_top spmv_lane_b spmv_reduce_b spmv_top_b checks checks-b handoff clock-slew; do \
+	  echo "== $$log"; cat build/signoff/$$log.log; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL,$$failed"; else echo "signoff: PASS"; fi; \
 	exit $$status
 
 # the hand-off views of every level in both steppings (scripts/handoff.py), into build/handoff/<configuration>:
@@ -193,6 +203,12 @@ signoff: final-all
 handoff:
 	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) views && $(ECO_MAKE) LEVEL=$(level) eco-views &&) true
 	$(PYTHON) scripts/handoff.py --levels $(LEVELS) --out build/handoff
+
+# the worst clock pin slew of each configuration at each corner, as its sign-off run read it
+clock-slew:
+	$(PYTHON) scripts/clock_slew.py --runs build/signoff --limit 80 \
+	  --configurations $(LEVELS) $(addsuffix _b,$(LEVELS)) > build/signoff/clock_slew.txt; \
+	  status=$$?; cat build/signoff/clock_slew.txt; exit $$status
 
 # the main partition through placement, with its checks
 ci-flow:
