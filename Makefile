@@ -126,10 +126,12 @@ $(B)/stamps/final_image: $(B)/6_final.odb FORCE
 $(REPORTS_DIR)/$(LEVEL)_final.png: $(B)/stamps/final_image
 	IMAGE_DEF=$(B)/6_final.def IMAGE_FILE=$@ IMAGE_SIZE=800 IMAGE_WIRES=1 $(VIEWER_RUN) -log $(LOGS_DIR)/final_image.log flow/image.tcl > /dev/null
 
-# views of a partition for the top, written from its routed layout, one corner a session,
-# with constraints that leave out the input driving cell
+# views of a level, written from its routed layout, one corner a session, with constraints that
+# leave out the input driving cell. the func views keep the plain names that the top reads, and
+# the shift views (<level>_shift_<corner>.lib) come from shift_view.sdc, with scan_en free.
 export VIEWS_DIR := $(B)/views
 VIEW_CORNERS := slow fast typical
+SHIFT_VIEW_SDC := constraints/$(LEVEL)/shift_view.sdc
 views: $(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL).gds
 
 $(B)/stamps/views: $(B)/6_final.odb FORCE
@@ -139,9 +141,13 @@ $(VIEWS_DIR)/$(LEVEL).lef: $(B)/stamps/views
 	for file in constraints/$(LEVEL)/*.sdc; do \
 	  grep -v '^set_driving_cell' $$file > $(VIEWS_DIR)/sdc/$$(basename $$file); \
 	done
-	export VIEW_SDC=$(VIEWS_DIR)/sdc/$(notdir $(FUNC_SDC)); for corner in $(VIEW_CORNERS); do \
-	  export VIEW_CORNER=$$corner; \
+	export VIEW_MODE=func VIEW_SDC=$(VIEWS_DIR)/sdc/$(notdir $(FUNC_SDC)); for corner in $(VIEW_CORNERS); do \
+	  export VIEW_CORNER=$$corner VIEW_NAME=$(LEVEL)_$$corner; \
 	  $(call timed,views_$$corner,$(PNR_RUN) -log $(LOGS_DIR)/views_$$corner.log flow/views.tcl > /dev/null) || exit 1; \
+	done
+	export VIEW_MODE=shift VIEW_SDC=$(VIEWS_DIR)/sdc/$(notdir $(SHIFT_VIEW_SDC)); for corner in $(VIEW_CORNERS); do \
+	  export VIEW_CORNER=$$corner VIEW_NAME=$(LEVEL)_shift_$$corner; \
+	  $(call timed,views_shift_$$corner,$(PNR_RUN) -log $(LOGS_DIR)/views_shift_$$corner.log flow/views.tcl > /dev/null) || exit 1; \
 	done
 $(VIEWS_DIR)/$(LEVEL).gds: $(B)/6_final.gds
 	mkdir -p $(VIEWS_DIR)
@@ -188,7 +194,7 @@ signoff: final-all
 	exit $$status
 
 # the hand-off views of every level in both steppings (scripts/handoff.py), into build/handoff/<configuration>:
-# layout, abstract, timing models at three corners, netlist, and sign-off's parasitics and constraints.
+# layout, abstract, timing models of both modes at three corners, netlist, and sign-off's parasitics and constraints.
 # it takes the last two from the whole sign-off runs under build/signoff, and fails without them.
 handoff:
 	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) views && $(ECO_MAKE) LEVEL=$(level) eco-views &&) true

@@ -102,23 +102,29 @@ $(ECO_DIR)/reports/$(LEVEL)_b_final.png: $(ECO_DIR)/stamps/image
 	IMAGE_DEF=$(ECO_DIR)/6_final.def IMAGE_FILE=$@ IMAGE_SIZE=800 IMAGE_WIRES=1 MACRO_LEFS="$(ECO_MACRO_LEFS)" \
 	  $(VIEWER_RUN) -log $(ECO_DIR)/logs/final_image.log flow/image.tcl > /dev/null
 
-# a partition's views for the top's b stepping, one corner a session, as for the a stepping.
+# a level's views for the b stepping, both modes one corner a session, as for the a stepping.
 # the b constraints source the copies without the input driving cell beside them.
 ECO_VIEWS_DIR := $(ECO_DIR)/views
+ECO_SHIFT_VIEW_SDC := eco/constraints/$(LEVEL)/b_stepping_shift_view.sdc
 
 $(ECO_DIR)/stamps/views: $(ECO_DIR)/6_final.odb FORCE
-	$(call stamp,$< $(ECO_DIR)/6_final.spef $(wildcard constraints/$(LEVEL)/*.sdc) $(ECO_SDC) \
-	  flow/views.tcl $(ECO_COMMON))
+	$(call stamp,$< $(ECO_DIR)/6_final.spef $(wildcard constraints/$(LEVEL)/*.sdc) \
+	  $(wildcard eco/constraints/$(LEVEL)/*.sdc) flow/views.tcl $(ECO_COMMON))
 $(ECO_VIEWS_DIR)/$(LEVEL).lef: $(ECO_DIR)/stamps/views
 	mkdir -p $(ECO_VIEWS_DIR)/sdc
 	for file in constraints/$(LEVEL)/*.sdc eco/constraints/$(LEVEL)/*.sdc; do \
 	  sed -e '/^set_driving_cell/d' -e 's|\.\./\.\./\.\./constraints/$(LEVEL)/||' $$file \
 	    > $(ECO_VIEWS_DIR)/sdc/$$(basename $$file); \
 	done
-	export RESULTS_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_SDC=$(ECO_VIEWS_DIR)/sdc/$(notdir $(ECO_SDC)); \
+	export RESULTS_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_MODE=func VIEW_SDC=$(ECO_VIEWS_DIR)/sdc/$(notdir $(ECO_SDC)); \
 	for corner in $(VIEW_CORNERS); do \
-	  export VIEW_CORNER=$$corner; \
+	  export VIEW_CORNER=$$corner VIEW_NAME=$(LEVEL)_$$corner; \
 	  $(call eco_timed,views_$$corner,$(ECO_RUN) -log $(ECO_DIR)/logs/views_$$corner.log flow/views.tcl > /dev/null) || exit 1; \
+	done
+	export RESULTS_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_MODE=shift VIEW_SDC=$(ECO_VIEWS_DIR)/sdc/$(notdir $(ECO_SHIFT_VIEW_SDC)); \
+	for corner in $(VIEW_CORNERS); do \
+	  export VIEW_CORNER=$$corner VIEW_NAME=$(LEVEL)_shift_$$corner; \
+	  $(call eco_timed,views_shift_$$corner,$(ECO_RUN) -log $(ECO_DIR)/logs/views_shift_$$corner.log flow/views.tcl > /dev/null) || exit 1; \
 	done
 $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(LEVEL)_$(corner).lib): $(ECO_VIEWS_DIR)/$(LEVEL).lef ;
 $(ECO_VIEWS_DIR)/$(LEVEL).gds: $(ECO_DIR)/6_final.gds

@@ -11,7 +11,7 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
-write_timing_model -library_name $::env(TOP)_$corner $::env(VIEWS_DIR)/$::env(TOP)_$corner.lib
-if {$corner eq "slow"} {
+write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEWS_DIR)/$::env(VIEW_NAME).lib
+if {$corner eq "slow" && $::env(VIEW_MODE) eq "func"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(TOP).lef
 }
