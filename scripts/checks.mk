@@ -165,7 +165,7 @@ define expect_failure
 	@grep -E "$(3)" $(CASES_DIR)/$(1).log || { cat $(CASES_DIR)/$(1).log; echo "$(1): no line like $(3)"; exit 1; }
 endef
 
-.PHONY: check-cases check-case-scan check-case-reset check-case-flat-timing check-case-targets
+.PHONY: check-cases check-case-scan check-case-reset check-case-flat-timing check-case-targets check-case-shift-view
 
 check-case-scan:
 	@mkdir -p $(CASES_DIR)
@@ -198,7 +198,13 @@ check-case-targets:
 	$(call expect_failure,hold_upsized,$(CASE_MAKE) LEVEL=spmv_lane check-targets \
 	  TARGETS_LAYOUT=$(CASES_DIR)/hold_upsized.def TARGETS_OUT=$(CASES_DIR)/hold_upsized,FAIL$(comma) .*hold buffers)
 
-check-cases: check-case-scan check-case-reset check-case-flat-timing check-case-targets
+# the func view of the top, with scan_en held low, stands in for a shift view written with the case analysis
+check-case-shift-view:
+	@mkdir -p $(CASES_DIR)
+	$(call expect_failure,shift_view_held,$(PYTHON) scripts/shift_view.py build/spmv_top/views/spmv_top_slow.lib,\
+	  FAIL$(comma) .*scan_en: no setup_rising)
+
+check-cases: check-case-scan check-case-reset check-case-flat-timing check-case-targets check-case-shift-view
 
 # hold cells of a level by the group of the path that each serves, with the clock arrival at the registers
 # behind the stream inputs against the budget's reference register (a report, not a check), for the a

@@ -5,21 +5,25 @@ For a level and a stepping it takes, from the layout of that stepping and from t
 run of that configuration (build/signoff/<configuration>):
   <level>.gds                    the merged layout
   <level>.lef                    the abstract
-  <level>_<corner>.lib           timing models at the slow, typical and fast corners, each written
-                                 in a session of its own, from constraints without the input driving cell
+  <level>_<mode>_<corner>.lib    timing models of func and shift at the slow, typical and fast corners,
+                                 each written in a session of its own, from constraints without the
+                                 input driving cell, the shift ones with scan_en free (scripts/shift_view.py
+                                 must find its checks there)
   <level>.v                      the final netlist
   <level>_<corner>.spef          the parasitics that sign-off timed, one file for each of its corners, or
   <level>.spef                   one file where sign-off's corners have the same extraction
   <level>_<mode>_<corner>.sdc    the constraints of each mode as sign-off read them, with the port
                                  budgets' reference register resolved at each corner
-and writes MANIFEST.txt with the source and the SHA-256 of each file. A missing input is an error,
-and the folder is then left without its manifest.
+and writes MANIFEST.txt with the source and the SHA-256 of each file. A missing input or a shift view
+without the scan checks is an error, and the folder is then left without its manifest.
 """
 import argparse
 import hashlib
 import shutil
 import sys
 from pathlib import Path
+
+import shift_view
 
 VIEW_CORNERS = ("slow", "typical", "fast")
 SIGNOFF_CORNERS = ("SS", "TT", "FF")
@@ -45,7 +49,10 @@ def collect(level, stepping, build, out):
 
     files = [(f"{level}.gds", layout / "6_final.gds"),
              (f"{level}.lef", layout / "views" / f"{level}.lef")]
-    files += [(f"{level}_{corner}.lib", layout / "views" / f"{level}_{corner}.lib") for corner in VIEW_CORNERS]
+    # the func views keep the plain names in the build, since the top reads them there
+    files += [(f"{level}_func_{corner}.lib", layout / "views" / f"{level}_{corner}.lib") for corner in VIEW_CORNERS]
+    files += [(f"{level}_shift_{corner}.lib", layout / "views" / f"{level}_shift_{corner}.lib")
+              for corner in VIEW_CORNERS]
     files.append((f"{level}.v", layout / "6_final.v"))
 
     spefs = [signoff / "parasitics" / f"{corner}.spef" for corner in SIGNOFF_CORNERS]
@@ -66,6 +73,11 @@ def collect(level, stepping, build, out):
     for name, source in files:
         if not source.is_file():
             raise FileNotFoundError(f"{source}: missing for {configuration}/{name}")
+    for corner in VIEW_CORNERS:
+        source = layout / "views" / f"{level}_shift_{corner}.lib"
+        found = shift_view.problems(shift_view.read(str(source)))
+        if found:
+            raise ValueError(f"{source}: {len(found)} scan checks or arcs missing, first {found[0]}")
     lines = [f"# hand-off views of {configuration}, collected by scripts/handoff.py", "# file sha256 source"]
     for name, source in files:
         shutil.copyfile(source, folder / name)
@@ -90,7 +102,7 @@ def main():
             try:
                 count = collect(level, stepping, build, out)
                 print(f"handoff {name}: {count} files in {out / name}")
-            except (FileNotFoundError, OSError) as error:
+            except (OSError, ValueError) as error:
                 print(f"handoff {name}: FAIL, {error}")
                 failed = True
     return 1 if failed else 0
