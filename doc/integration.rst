@@ -51,15 +51,15 @@ The port budgets count from the mean clock arrival at the engine's own registers
    * - slow (SS, 0.63 V, 100 C)
      - 279
      - 346
-     - ``spmv_top_slow.lib``
+     - ``spmv_top_func_slow.lib``
    * - typical (TT, 0.7 V, 25 C)
      - 213
      - 263
-     - ``spmv_top_typical.lib``
+     - ``spmv_top_func_typical.lib``
    * - fast (FF, 0.77 V, 0 C)
      - 175
      - 217
-     - ``spmv_top_fast.lib``
+     - ``spmv_top_func_fast.lib``
 
 The spread between earliest and latest includes the derate of 5% on each side of the tree, as the views are written with the constraints of ``func``. The B views differ from these by the few cells of the B ECO, none of them on the clock tree.
 
@@ -104,9 +104,9 @@ Hand-off views
      - ``<level>.lef``
      -
    * - Liberty
-     - timing model of the ports from the routed layout and its parasitics, written one corner a session from the constraints of ``func`` without the input driving cell, which the level above supplies
-     - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V, 25 C), fast (FF, 0.77 V, 0 C)
+     - timing model of the ports from the routed layout and its parasitics, one for each mode and corner as listed below
+     - ``<level>_<mode>_<corner>.lib``
+     - ``func`` and ``shift``, at slow, typical and fast
    * - Netlist
      - Verilog of the routed design, without taps and fill
      - ``<level>.v``
@@ -119,6 +119,27 @@ Hand-off views
      - the constraints of each mode as sign-off read them, with the budgets' reference register resolved at each corner
      - ``<level>_func_SS.sdc`` to ``<level>_shift_FF.sdc``
      - ``func`` and ``shift``, at SS, TT and FF
+
+Each Liberty view is written in a session of its own, from the routed layout and the constraints of its mode without the input driving cell, which the level above supplies. The ``func`` views hold ``scan_en`` low, so they have no checks on ``scan_en`` and, at the top, no arcs to ``scan_out``. The ``shift`` views are written from the shift constraints with ``scan_en`` left free (``constraints/<level>/shift_view.sdc``, and ``eco/constraints/<level>/b_stepping_shift_view.sdc`` for B), where ``scan_en`` takes the budget of ``scan_in`` (2000 ps at the top, 2500 ps at a partition). The view then carries the setup and hold of ``scan_en`` at the flip-flops' SE pins and the clock gates' test enable, as well as the checks on ``scan_in`` and the clock-to-output arcs of ``scan_out``. At the top, ``scan_out`` also has an arc from ``scan_en`` through its AND. The chip times scan shift and the switch between shift and capture with the ``shift`` views, and everything else with the ``func`` views.
+
+.. list-table:: Liberty views of each level and configuration
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Mode
+     - slow (SS, 0.63 V, 100 C)
+     - typical (TT, 0.7 V, 25 C)
+     - fast (FF, 0.77 V, 0 C)
+   * - ``func``
+     - ``<level>_func_slow.lib``
+     - ``<level>_func_typical.lib``
+     - ``<level>_func_fast.lib``
+   * - ``shift``
+     - ``<level>_shift_slow.lib``
+     - ``<level>_shift_typical.lib``
+     - ``<level>_shift_fast.lib``
+
+Note that no constraint of either mode gives ``scan_en`` an input delay, so neither the layout's repair nor sign-off has timed its paths from the pin. Timed with the ``scan_in`` budget as the ``shift`` views are written (not a sign-off run), its hold at the flip-flops' SE pins misses by up to 54.2 ps at slow and 28.1 ps at fast at 34 flip-flops of the A top, and by 20.3 ps and 13.8 ps at one flip-flop of the B top, while setup and the clock gates pass. Each partition misses by about as much at its own pins, 55.2 ps (lane) and 50.9 ps (reduce) at slow in A (``runs/excerpts/shift_views.txt``). The chip must therefore hold ``scan_en`` after ``clk`` for as long as the hold checks of the ``shift`` views require.
 
 The B configurations differ from A in their constraints and in the cells of the ECO. The B constraints (``eco/constraints/<level>/``) add 10 ps of hold uncertainty, against 5 ps in A, and a signal transition limit of 100 ps, against 150 ps. The ECO added 65, 83 and 22 cells to the lane, the reduce and the top, resized 2 at the top and swapped none to another Vt (:doc:`specification`, B-stepping ECO). The B sign-off's worst hold slack at FF is +1.3, +1.6 and +1.2 ps (lane, reduce, top).
 
