@@ -40,6 +40,8 @@ export RTL_FILES
 
 # constraints
 export FUNC_SDC := constraints/$(LEVEL)/func.sdc
+# with the file that it sources, for the stamps
+FUNC_SDCS := $(FUNC_SDC) constraints/$(LEVEL)/common.sdc
 export SHIFT_SDC := constraints/$(LEVEL)/shift.sdc
 export SDC_HELPER_DIR := /opt/signoff
 
