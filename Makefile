@@ -52,7 +52,7 @@ image: $(REPORTS_DIR)/$(LEVEL)_place.png
 check: $(REPORTS_DIR)/checks.txt
 
 $(B)/stamps/synth: $(MACRO_LIBS) $(MACRO_LEFS) FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(FLOW_MAKE) $(MACRO_LIBS))
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(FLOW_MAKE) $(MACRO_LIBS))
 $(B)/1_synth.v: $(B)/stamps/synth
 	mkdir -p $(LOGS_DIR) $(REPORTS_DIR) $(EQUIVALENCE_DIR)
 	$(call timed,1_synth,$(SYNTH) $(SYNTH_SCRIPT) > $(LOGS_DIR)/1_synth.log 2>&1) \
@@ -60,7 +60,7 @@ $(B)/1_synth.v: $(B)/stamps/synth
 	grep -E "FLOW-040|PROOF-001" $(LOGS_DIR)/1_synth.log
 
 $(B)/stamps/floorplan: $(B)/1_synth.v $(FLOORPLAN_INPUTS) FORCE
-	$(call stamp,$< $(FLOORPLAN_INPUTS) $(FUNC_SDC) flow/floorplan.tcl flow/pins.tcl flow/$(LEVEL).tcl $(LAYOUT_COMMON))
+	$(call stamp,$< $(FLOORPLAN_INPUTS) $(SDC_FILES) flow/floorplan.tcl flow/pins.tcl flow/$(LEVEL).tcl $(LAYOUT_COMMON))
 $(B)/2_floorplan.odb: $(B)/stamps/floorplan
 	$(call run_layout,2_floorplan,floorplan)
 
@@ -70,12 +70,12 @@ $(B)/3_pdn.odb: $(B)/stamps/pdn
 	$(call run_layout,3_pdn,pdn)
 
 $(B)/stamps/scan: $(B)/3_pdn.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) flow/scan.tcl $(LAYOUT_COMMON))
+	$(call stamp,$< $(SDC_FILES) flow/scan.tcl $(LAYOUT_COMMON))
 $(B)/4_scan.odb: $(B)/stamps/scan
 	$(call run_layout,4_scan,scan)
 
 $(B)/stamps/place: $(B)/4_scan.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) flow/place.tcl flow/report.tcl $(LAYOUT_COMMON))
+	$(call stamp,$< $(SDC_FILES) flow/place.tcl flow/report.tcl $(LAYOUT_COMMON))
 $(B)/5_place.odb: $(B)/stamps/place
 	$(call run_layout,5_place,place)
 	cat $(REPORTS_DIR)/place_summary.txt
@@ -83,18 +83,18 @@ $(B)/5_place.odb: $(B)/stamps/place
 $(B)/5_place.v: $(B)/5_place.odb ;
 
 $(B)/stamps/cts: $(B)/5_place.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) flow/cts.tcl flow/report.tcl $(LAYOUT_COMMON))
+	$(call stamp,$< $(SDC_FILES) flow/cts.tcl flow/report.tcl $(LAYOUT_COMMON))
 $(B)/6_1_cts.odb: $(B)/stamps/cts
 	$(call run_layout,6_1_cts,cts)
 	cat $(REPORTS_DIR)/cts_summary.txt
 
 $(B)/stamps/route: $(B)/6_1_cts.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) flow/route.tcl $(LAYOUT_COMMON))
+	$(call stamp,$< $(SDC_FILES) flow/route.tcl $(LAYOUT_COMMON))
 $(B)/6_2_route.odb: $(B)/stamps/route
 	$(call run_layout,6_2_route,route)
 
 $(B)/stamps/final: $(B)/6_2_route.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) flow/final.tcl flow/report.tcl $(LAYOUT_COMMON))
+	$(call stamp,$< $(SDC_FILES) flow/final.tcl flow/report.tcl $(LAYOUT_COMMON))
 $(B)/6_final.odb: $(B)/stamps/final
 	$(call run_layout,6_final,final)
 	cat $(REPORTS_DIR)/final_summary.txt
@@ -102,7 +102,7 @@ $(B)/6_final.odb: $(B)/stamps/final
 $(B)/6_final.def $(B)/6_final.v $(B)/6_final.spef $(B)/6_final.sdc: $(B)/6_final.odb ;
 
 $(B)/stamps/check: $(B)/5_place.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) $(SHIFT_SDC) flow/check.tcl $(LAYOUT_COMMON))
+	$(call stamp,$< $(SDC_FILES) flow/check.tcl $(LAYOUT_COMMON))
 $(REPORTS_DIR)/checks.txt: $(B)/stamps/check
 	$(call run_layout,check,check) || { cat $@; exit 1; }
 	cat $@

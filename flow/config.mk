@@ -41,6 +41,8 @@ export RTL_FILES
 # constraints
 export FUNC_SDC := constraints/$(LEVEL)/func.sdc
 export SHIFT_SDC := constraints/$(LEVEL)/shift.sdc
+# the stamps hash every file of the level's constraints, since both modes source common.sdc
+SDC_FILES := $(wildcard constraints/$(LEVEL)/*.sdc)
 export SDC_HELPER_DIR := /opt/signoff
 
 # floorplan
