@@ -52,9 +52,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-# the SRAMs in the partitions have a typical view only, so their delays take 10%, as the partitions' own
-# constraints give them
+# the SRAMs in the partitions have a typical view only, so their delays and their setup and hold times
+# take 10%, as the partitions' own constraints give them
 foreach memory {fakeram_256x64 fakeregfile_128x64} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$memory]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$memory]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */$memory]
+  set_timing_derate -late 1.10 -cell_check [get_lib_cells */$memory]
 }

@@ -7,9 +7,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the vector SRAMs have a typical view only, so their delays take 10%
+# the vector SRAMs have a typical view only, so their delays and their own setup and hold
+# times take 10%. a check takes the late derate for setup and the early one for hold, so both
+# senses are 1.10 to make the requirements larger.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # design rules
 set_max_transition 150 [current_design]
