@@ -12,7 +12,7 @@ CHECK_TIMES ?= $(CHECKS_DIR)/times.txt
 check_timed = start=$$(date +%s); $(2); status=$$?; \
   echo "$(1) $$(( $$(date +%s) - start ))" >> $(CHECK_TIMES); exit $$status
 
-.PHONY: hold-groups checks check-scan check-scan-all check-reset check-flat-timing check-targets check-targets-all parasitics
+.PHONY: hold-groups sram-timing checks check-scan check-scan-all check-reset check-flat-timing check-targets check-targets-all parasitics
 
 # cell models, from the slow Liberty files
 # Liberty gives the clock gate as a state table, which the reader skips, so its model comes from tb/cells.
@@ -165,7 +165,7 @@ define expect_failure
 	@grep -E "$(3)" $(CASES_DIR)/$(1).log || { cat $(CASES_DIR)/$(1).log; echo "$(1): no line like $(3)"; exit 1; }
 endef
 
-.PHONY: check-cases check-case-scan check-case-reset check-case-flat-timing check-case-targets
+.PHONY: check-cases check-case-scan check-case-reset check-case-flat-timing check-case-targets check-case-sram-timing
 
 check-case-scan:
 	@mkdir -p $(CASES_DIR)
@@ -198,7 +198,13 @@ check-case-targets:
 	$(call expect_failure,hold_upsized,$(CASE_MAKE) LEVEL=spmv_lane check-targets \
 	  TARGETS_LAYOUT=$(CASES_DIR)/hold_upsized.def TARGETS_OUT=$(CASES_DIR)/hold_upsized,FAIL$(comma) .*hold buffers)
 
-check-cases: check-case-scan check-case-reset check-case-flat-timing check-case-targets
+# the top holds no SRAM of its own
+check-case-sram-timing:
+	@mkdir -p $(CASES_DIR)
+	$(call expect_failure,sram_none,$(CASE_MAKE) LEVEL=spmv_top sram-timing SRAM_REPORTS=$(CASES_DIR)/sram_none,\
+	  FAIL$(comma) no SRAM pin)
+
+check-cases: check-case-scan check-case-reset check-case-flat-timing check-case-targets check-case-sram-timing
 
 # hold cells of a level by the group of the path that each serves, with the clock arrival at the registers
 # behind the stream inputs against the budget's reference register (a report, not a check), for the a
@@ -212,3 +218,19 @@ hold-groups:
 	  HOLD_GROUPS_SPEF=$(HOLD_GROUPS_LAYOUT)/6_final.spef HOLD_GROUPS_OUT=$(HOLD_GROUPS_LAYOUT)/reports/hold_groups.txt \
 	  $(PNR_RUN) -log $(HOLD_GROUPS_LAYOUT)/logs/hold_groups.log scripts/hold_groups.tcl > /dev/null
 	@cat $(HOLD_GROUPS_LAYOUT)/reports/hold_groups.txt
+
+# worst setup and hold into the SRAM pins and out of them, at each corner, for the a database or, with
+# STEPPING=b, the b database with its own constraints (a report, not a check). the figures rest on the
+# SRAMs' typical views and are estimates. it fails at a level without SRAMs and on an untimed SRAM path.
+SRAM_LAYOUT = build/$(LEVEL)$(if $(filter b,$(STEPPING)),_b)
+SRAM_SDC = $(if $(filter b,$(STEPPING)),eco/constraints/$(LEVEL)/b_stepping.sdc,$(FUNC_SDC))
+SRAM_REPORTS = $(SRAM_LAYOUT)/reports
+sram-timing:
+	@test -f $(SRAM_LAYOUT)/6_final.odb || { echo "sram timing: FAIL, missing $(SRAM_LAYOUT)/6_final.odb"; exit 1; }
+	@mkdir -p $(SRAM_REPORTS)
+	@rm -f $(SRAM_REPORTS)/sram_timing.txt $(SRAM_REPORTS)/sram_paths.txt
+	@SRAM_DB=$(SRAM_LAYOUT)/6_final.odb SRAM_SPEF=$(SRAM_LAYOUT)/6_final.spef SRAM_SDC=$(SRAM_SDC) \
+	  SRAM_OUT=$(SRAM_REPORTS)/sram_timing.txt SRAM_PATHS=$(SRAM_REPORTS)/sram_paths.txt \
+	  $(PNR_RUN) -log $(SRAM_REPORTS)/sram_timing.log scripts/sram_timing.tcl > /dev/null; status=$$?; \
+	  cat $(SRAM_REPORTS)/sram_timing.txt 2>/dev/null || echo "sram timing: FAIL, no report, see $(SRAM_REPORTS)/sram_timing.log"; \
+	  exit $$status
