@@ -213,7 +213,7 @@ Each lane holds two 512-entry vector slices in its four SRAMs. A read slot uses 
 
 The reduce holds the 512-row result block in its four two-port SRAMs, with the write mask tied to all ones. A closed row is read, added to its row sum and written back within the five cycles of the result update. A 512-bit register records which rows have been written since the last drain. An unwritten row reads as +0 in the update and in the drain, so no clearing pass is needed after a reset or a drain. The update does not rely on the macro's behaviour when one address is read and written in the same cycle, because a second close of a row is either held or served by the forward path. A drain reads row 4b + k from bank k at address b in all four banks at once, which is one 256-bit result beat a cycle, and ends with the status beat. The drain and the update do not read in the same cycle, since no read slot is issued during a drain.
 
-Both macros have only a typical Liberty view. Sign-off derates their delays by 10% instead of 5%. The view gives 218 ps from clock to read data and 50 ps of setup and hold on all inputs, the same at all corners, before derating. Timing and power that rest on these figures are estimates.
+Both macros have only a typical Liberty view. The view gives 218 ps from clock to read data and 50 ps of setup and hold on all inputs, the same at all corners. The partitions' constraints therefore derate the macros' delays by 10% instead of 5%, and make their setup and hold times 10% longer (55 ps), at both corners and in both steppings. The flat timing of the top does the same. Timing and power that rest on these figures are estimates.
 
 Each macro, clock gate and synchronizer stands behind a wrapper module.
 
@@ -461,7 +461,50 @@ Inside the reduce, ``m_res_tready`` reaches about 260 output-register enables an
 SRAM paths
 ~~~~~~~~~~
 
-With 10% derate the SRAM's clock-to-output becomes 240 ps, which leaves 1,250 - 35 - 240 = 975 ps for the bank select and the setup of the next register. Its hold requirement of 50 ps is the largest in the design. A register at FF changes its output about 30 ps after the clock (28 ps with early derate). Each SRAM address, data and enable input therefore needs about 27 ps of added delay in the A stepping and 32 ps in the B stepping. That is one or two hold cells, since ``HB4xp67_ASAP7_75t_L`` gives about 30 ps at FF. These figures rest on the typical-only view and are estimates.
+Every SRAM is clocked ahead of the registers that drive it. The clock tree stage gives each macro a buffer of its own beside its clock pin and feeds it from the net of the register tree, within 30 um of the pin, whose arrival comes nearest to ``CTS_MEMORY_LEAD`` (40 ps) ahead of the earliest register in the macro's input cone. The lead L is the difference of those two late arrivals at SS. The write paths run from the interface registers to the address, data and enable pins, and the read paths from the read data to the operand registers of the multiplier (lane) or to the result update and the output buffer (reduce).
+
+.. list-table:: SRAM path figures (ps), routed layouts of run 015, macros with the 10% margin
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Figure
+     - ``spmv_lane``
+     - ``spmv_reduce``
+   * - Clock to read data at SS, late (218 + 10%)
+     - 240
+     - 240
+   * - Clock to read data at FF, early (218 - 10%)
+     - 196
+     - 196
+   * - Setup and hold time of the macro (50 + 10%)
+     - 55
+     - 55
+   * - Longest write path at SS, from the register's clock pin
+     - 162
+     - 365
+   * - Shortest write path at FF without hold cells, from the register's clock pin
+     - 42
+     - 43
+   * - Routed lead L at SS, four macros
+     - 24 to 33
+     - 7 to 28
+   * - Effective lead for hold at FF on the worst hold path
+     - 10
+     - 1
+   * - Worst read setup slack at SS
+     - 843
+     - 845
+   * - Worst read hold slack at FF
+     - 182
+     - 164
+
+The hold check at FF compares the early arrival at the launching register with the late arrival at the macro, and gives back only the shared part of the tree. The effective lead at FF is therefore about half of L, less 4 to 7 ps for the 5% derate on the two unshared branches.
+
+A write must reach the macro pin its hold time, the hold uncertainty and the repair margin after the macro's clock edge. The margin is ``HOLD_MARGIN`` (7 ps) in the flow and ``ECO_HOLD_MARGIN`` (3 ps) in the B-stepping ECO, so the data must arrive 55 + 5 + 7 = 67 ps after the edge in the A stepping and 55 + 10 + 3 = 68 ps in the B stepping. With the shortest write path of 42 ps and the effective leads of the table, each address, data and enable pin needs 15 to 24 ps of added delay, which is one or two hold cells (a ``BUFx2`` gives about 15 ps at FF). Without a lead the effective lead is about -5 ps and each pin needs about 30 ps.
+
+The write setup check at SS takes the lead from the period, so L <= 1,250 - 35 - 55 - 365 = 795 ps in the reduce and 998 ps in the lane. The read paths gain the lead at SS and lose about half of it at FF. Their slacks bound L from below at about -800 ps (read setup at SS) and from above at about 350 ps (read hold at FF).
+
+Leads from about -800 to 350 ps therefore close all four checks. The tree reaches only 0 to about 100 ps, since the earliest net is the root buffer's output (48 to 57 ps at SS) and the macro's own buffer adds 33 to 41 ps, against registers that are clocked from 187 ps on. Within that reach the lead sets only the count of hold cells at the macro inputs. The 40 ps aim lies well inside the range and stays. The hold cells would go away at an effective lead of about 25 ps at FF, which needs L of about 60 ps. Raising the aim alone would not give that, because the routed leads already fall 7 to 33 ps short of 40 ps. The buffer can only tap tree nets within 30 um of the pin, and the placement estimate by which it picks the net runs ahead of the routed wires. These figures rest on the typical-only view and are estimates.
 
 Power and IR drop
 -----------------
