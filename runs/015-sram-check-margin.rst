@@ -74,4 +74,8 @@ Configuration       slack   electrical  sdc   Setup slack        Hold slack
 ``spmv_reduce_b``   PASS    PASS        PASS  +63.1 ps           +1.6 ps
 ==================  ======  ==========  ====  =================  ================
 
-Run 013 gave +75.9 and +78.7 ps of setup slack and +5.4, +6.5, +1.3 and +1.6 ps of hold slack. The whole sign-off, the top on the new partitions and the project's own checks were not run, and ``runs/signoff.csv`` was not renewed.
+Run 013 gave +75.9 and +78.7 ps of setup slack and +5.4, +6.5, +1.3 and +1.6 ps of hold slack. Because the reduce's clock spread grew from 13.7 to 28.7 ps, ``--only clocks,constrained`` was also run at both A configurations, and passed.
+
+``make check-flat-timing`` passed with the new partitions inside the top of run 014, whose layout was not rebuilt on their new views (setup +56.6 ps at SS, hold +12.1 ps at SS and +7.0 ps at FF in ``func``). Its worst hold path at a lane SRAM shows the 55 ps hold time and +7.3 ps of slack.
+
+The whole sign-off, the top's layout and B ECO on the new partition views, the other checks of ``make checks`` and ``make check-cases`` were not run, and ``runs/signoff.csv`` was not renewed. Only ``check-case-sram-timing`` was run, and ``make sram-timing`` failed at the top as it must (``sram timing: FAIL, no SRAM pin in build/spmv_top/6_final.odb``).
