@@ -45,7 +45,7 @@ Run  Commit       Level            Stage      Setup WNS  Setup TNS  Hold WNS  Ov
 013  ``400c370``  lane B           sign-off   +75.9 ps   0          +1.3 ps   0         0          2,700 um2  :doc:`013-top-hold-cells-and-b-bars`
 013  ``400c370``  reduce B         sign-off   +78.7 ps   0          +1.6 ps   0         0          4,116 um2  :doc:`013-top-hold-cells-and-b-bars`
 013  ``400c370``  top B            sign-off   +182.5 ps  0          +1.2 ps   0         0          1,962 um2  :doc:`013-top-hold-cells-and-b-bars`
-014  ``aea4c0e``  all six         release    as 013     0          as 013    0         0          as 013     :doc:`014-release-1.0`
+014  ``aea4c0e``  all six          release    as 013     0          as 013    0         0          as 013     :doc:`014-release-1.0`
 015  ``e2b5beb``  ``spmv_lane``    timing     +70.1 ps   0          +5.1 ps   1 trk     0          2,681 um2  :doc:`015-sram-check-margin`
 015  ``e2b5beb``  ``spmv_reduce``  timing     +63.1 ps   0          +5.8 ps   0         0          4,075 um2  :doc:`015-sram-check-margin`
 015  ``e2b5beb``  lane B           timing     +70.1 ps   0          +1.8 ps   n/a       n/a        2,686 um2  :doc:`015-sram-check-margin`
