@@ -49,10 +49,13 @@ ci-floorplan:
 ci-floorplan-cases:
 	$(CI_MAKE) check-floorplan-cases LEVEL=spmv_lane
 
-# floorplan and scan targets of one placed level
+# floorplan and scan targets of one placed level, or of another layout of it
+FLOORPLAN_DEF ?= $(B)/5_place.def
+FLOORPLAN_LEFS ?= $(MACRO_LEFS)
+
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(B)/5_place.def \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(FLOORPLAN_DEF) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(FLOORPLAN_LEFS) \
 	  --utilization $(UTILIZATION) --min-layer $(MIN_LAYER) --max-layer $(MAX_LAYER) \
 	  --chains $(REPORTS_DIR)/scan_chains.txt
 

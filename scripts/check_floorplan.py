@@ -49,6 +49,8 @@ LEVELS = {
         ],
         "partitions": ("spmv_lane", "spmv_reduce"),
         "partition_orient": {"u_lane0": "N", "u_lane1": "N", "u_lane2": "FS", "u_lane3": "FS"},
+        "partition_slots": {"u_lane0": (0, 1), "u_lane1": (1, 1), "u_lane2": (0, 0), "u_lane3": (1, 0),
+                            "u_reduce": (2, 0)},
         "channel_max_um": 10.0,
     },
 }
@@ -61,6 +63,10 @@ UTILIZATION_ABOVE = 0.06
 
 # a gap between partitions up to this width counts as a channel
 CHANNEL_SEARCH_UM = 30.0
+
+# partitions of one row or column line up within this, which allows the 0.024 um that lifts the mirrored row
+# back onto the tracks
+SLOT_TOLERANCE_UM = 0.05
 
 # DEF orientations applied to a direction
 ORIENT_TRANSFORM = {
@@ -376,6 +382,7 @@ def check_partitions(report, design, macros, target):
             report.item("channels", False, f"no LEF for {component['master']}")
             return
         boxes[component["name"]] = placed_box(component, macro)
+    check_slots(report, design, boxes, target["partition_slots"])
 
     hard = [b["rect"] for b in design["blockages"] if b["hard"]]
     channels = []
@@ -396,13 +403,72 @@ def check_partitions(report, design, macros, target):
             elif gap <= 0:
                 report.item(f"channels/{first}/{second}", False, "the partitions overlap")
 
+    # cells of the level itself, which must stay out of every channel
+    cells = []
+    for component in design["components"]:
+        macro = macros.get(component["master"])
+        if component["placed"] and macro is not None and component["master"] not in target["partitions"]:
+            cells.append((component["name"], placed_box(component, macro)))
+
     report.item("channels/found", bool(channels), f"{len(channels)} channels between partitions")
     for label, gap, rect in channels:
         covered = sum(area(overlap(rect, block)) for block in hard)
         share = covered / area(rect) if area(rect) > 0 else 0.0
-        report.item(f"channels/{label}", gap <= target["channel_max_um"] and share >= 0.999,
+        inside = [name for name, box in cells if area(overlap(rect, box)) > 0]
+        report.item(f"channels/{label}", gap <= target["channel_max_um"] and share >= 0.999 and not inside,
                     f"{gap:.2f} um wide (at most {target['channel_max_um']:.0f}), "
-                    f"{100 * min(share, 1.0):.0f}% under a hard placement blockage")
+                    f"{100 * min(share, 1.0):.0f}% under a hard placement blockage, {len(inside)} cells in it"
+                    + (f", such as {inside[0]}" if inside else ""))
+
+
+def check_slots(report, design, boxes, slots):
+    missing = sorted(set(slots) - set(boxes))
+    if missing:
+        report.item("partitions/slots", False, f"{', '.join(missing)} not placed")
+        return
+
+    # the plan's columns run west to east and its rows south to north. partitions of a column share their west
+    # edge and those of a row their south edge, and a partition that spans rows covers the rows to its west.
+    faults = []
+    columns = sorted({column for column, _ in slots.values()})
+    rows = sorted({row for _, row in slots.values()})
+    for index, column in enumerate(columns):
+        members = [name for name, (where, _) in slots.items() if where == column]
+        west = [boxes[name][0] for name in members]
+        if max(west) - min(west) > SLOT_TOLERANCE_UM:
+            faults.append(f"column {column} ({', '.join(members)}) does not line up")
+        if index:
+            before = [name for name, (where, _) in slots.items() if where == columns[index - 1]]
+            if min(west) <= max(boxes[name][2] for name in before):
+                faults.append(f"column {column} is not east of column {columns[index - 1]}")
+    for index, row in enumerate(rows):
+        members = [name for name, (_, where) in slots.items() if where == row]
+        south = [boxes[name][1] for name in members]
+        if max(south) - min(south) > SLOT_TOLERANCE_UM:
+            faults.append(f"row {row} ({', '.join(members)}) does not line up")
+        if index:
+            before = [name for name, (_, where) in slots.items() if where == rows[index - 1]]
+            if min(south) <= min(boxes[name][1] for name in before):
+                faults.append(f"row {row} is not north of row {rows[index - 1]}")
+    south = min(box[1] for box in boxes.values())
+    north = max(box[3] for box in boxes.values())
+    for column in columns:
+        members = [name for name, (where, _) in slots.items() if where == column]
+        box = boxes[members[0]]
+        if len(members) == 1 and len(rows) > 1 and (box[1] > south + SLOT_TOLERANCE_UM
+                                                    or box[3] < north - SLOT_TOLERANCE_UM):
+            faults.append(f"{members[0]} does not span the rows")
+
+    # the top's own logic stands in a strip west of the partitions, wider than the one east of them
+    xl, _, xh, _ = design["die"]
+    west_strip = min(box[0] for box in boxes.values()) - xl
+    east_strip = xh - max(box[2] for box in boxes.values())
+    if west_strip <= east_strip:
+        faults.append(f"the west strip ({west_strip:.1f} um) is no wider than the east one ({east_strip:.1f} um)")
+    report.item("partitions/slots", not faults,
+                f"{len(slots)} partitions in {len(columns)} columns and {len(rows)} rows, west strip "
+                f"{west_strip:.1f} um, east strip {east_strip:.1f} um"
+                + (f", but {'; '.join(faults)}" if faults else ""))
 
 
 def check_layers(report, design, layers, target, setting):
