@@ -2,17 +2,23 @@ CHECKS_DIR := build/checks
 export SIM_RUN := tools/checks/simulate.sh
 export PNR_RUN
 
+# the a stepping, or with STEPPING=b the b stepping's ECO of every level, whose results go to build/checks/b
+STEPPING ?= a
+STEP := $(if $(filter b,$(STEPPING)),_b)
+CHECKS_OUT := $(CHECKS_DIR)$(if $(STEP),/b)
+
 # the routed netlists and databases, or the placed ones with CHECK_STAGE=5_place
 CHECK_STAGE ?= 6_final
-checked = build/$(1)/$(CHECK_STAGE).$(2)
+checked = build/$(1)$(STEP)/$(CHECK_STAGE).$(2)
 comma := ,
 
 # run time of each check, in seconds
-CHECK_TIMES ?= $(CHECKS_DIR)/times.txt
+CHECK_TIMES ?= $(CHECKS_OUT)/times.txt
 check_timed = start=$$(date +%s); $(2); status=$$?; \
   echo "$(1) $$(( $$(date +%s) - start ))" >> $(CHECK_TIMES); exit $$status
 
-.PHONY: hold-groups checks check-scan check-scan-all check-reset check-flat-timing check-targets check-targets-all parasitics
+.PHONY: hold-groups checks checks-b check-scan check-scan-all check-reset check-flat-timing check-targets check-targets-all \
+  check-floorplan-routed parasitics
 
 # cell models, from the slow Liberty files
 # Liberty gives the clock gate as a state table, which the reader skips, so its model comes from tb/cells.
@@ -28,20 +34,21 @@ $(CELL_MODELS): $(SLOW_LIBS) $(CELL_LEFS)
 	mv $@.new $@
 
 # scan shift
-# the top's chains 2 to 11 run through the partition copies in this order, two chains each
+# the top's chains 2 to 11 run through the partition copies in this order, two chains each.
+# the b stepping shifts through the a stepping's chains, since the ECO keeps every flop.
 SCAN_NETLIST = $(call checked,$(LEVEL),v)
 SCAN_CHAINS = $(REPORTS_DIR)/scan_chains.txt
-SCAN_OUT = $(CHECKS_DIR)/$(LEVEL)/scan
+SCAN_OUT = $(CHECKS_OUT)/$(LEVEL)/scan
 scan_partition = --partition $(1) $(call checked,$(2),v) build/$(2)/reports/scan_chains.txt
 SCAN_PARTITIONS_spmv_top = \
   $(call scan_partition,u_lane0$(comma)u_lane1$(comma)u_lane2$(comma)u_lane3,spmv_lane) \
   $(call scan_partition,u_reduce,spmv_reduce)
 
 check-scan: $(CELL_MODELS)
-	@mkdir -p $(CHECKS_DIR)
+	@mkdir -p $(CHECKS_OUT)
 	@$(call check_timed,check-scan-$(LEVEL),$(PYTHON) scripts/check_scan.py --level $(LEVEL) \
 	  --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) $(SCAN_PARTITIONS_$(LEVEL)) \
-	  --models $(SIM_MODELS) --testbench scripts/scan_shift_tb.sv --out $(SCAN_OUT))
+	  --models $(SIM_MODELS) --testbench scripts/scan_shift_tb.sv --stepping $(STEPPING) --out $(SCAN_OUT))
 
 check-scan-all:
 	@failed=0; \
@@ -55,26 +62,26 @@ RESET_DESIGN ?= netlist
 RESET_FILES_netlist = $(SIM_MODELS) $(foreach level,$(LEVELS),$(call checked,$(level),v))
 RESET_FILES_rtl = $(filter-out $(CELL_MODELS),$(SIM_MODELS)) $(RTL_FILES)
 RESET_OPTIONS_rtl = --no-assertions
-RESET_OUT = $(CHECKS_DIR)/spmv_top/reset_$(RESET_DESIGN)
+RESET_OUT = $(CHECKS_OUT)/spmv_top/reset_$(RESET_DESIGN)
 
 check-reset: $(CELL_MODELS)
-	@mkdir -p $(CHECKS_DIR)
-	@$(call check_timed,check-reset,$(PYTHON) scripts/check_reset.py --design $(RESET_DESIGN) \
+	@mkdir -p $(CHECKS_OUT)
+	@$(call check_timed,check-reset,$(PYTHON) scripts/check_reset.py --design "$(RESET_DESIGN)$(if $(STEP),$(comma) b stepping)" \
 	  $(RESET_OPTIONS_$(RESET_DESIGN)) --files $(RESET_FILES_$(RESET_DESIGN)) scripts/reset_tb.sv \
 	  --out $(RESET_OUT))
 
 # parasitics of a level, extracted from its routed layout, or estimated from a placed one for trials.
 # the layout is no prerequisite, since its rule would run the flow, and a check only reads it.
 PARASITICS = $(if $(filter 6_final,$(CHECK_STAGE)),extracted,estimated)
-LEVEL_SPEF = $(CHECKS_DIR)/$(1)/$(CHECK_STAGE).spef
+LEVEL_SPEF = $(CHECKS_OUT)/$(1)/$(CHECK_STAGE).spef
 
 parasitics:
 	@test -f $(call checked,$(LEVEL),odb) || { echo "missing $(call checked,$(LEVEL),odb)"; exit 1; }
-	@mkdir -p $(CHECKS_DIR)/$(LEVEL)
+	@mkdir -p $(CHECKS_OUT)/$(LEVEL)
 	@if [ $(call checked,$(LEVEL),odb) -nt $(call LEVEL_SPEF,$(LEVEL)) ]; then \
 	  PARASITICS_DB=$(call checked,$(LEVEL),odb) PARASITICS_LIBS="$(MACRO_LIBS)" PARASITICS=$(PARASITICS) \
 	  PARASITICS_SPEF=$(call LEVEL_SPEF,$(LEVEL)).new \
-	  $(PNR_RUN) -log $(CHECKS_DIR)/$(LEVEL)/parasitics.log scripts/parasitics.tcl > /dev/null && \
+	  $(PNR_RUN) -log $(CHECKS_OUT)/$(LEVEL)/parasitics.log scripts/parasitics.tcl > /dev/null && \
 	  mv $(call LEVEL_SPEF,$(LEVEL)).new $(call LEVEL_SPEF,$(LEVEL)); \
 	fi
 
@@ -82,24 +89,43 @@ level_parasitics = for level in $(1); do \
   $(MAKE) --no-print-directory LEVEL=$$level parasitics || { echo "$(2): FAIL$(comma) no parasitics of $$level"; exit 1; }; \
   done
 
-# flat timing of the top, with each partition's netlist and parasitics under its instances
-FLAT_MODES = --mode func constraints/spmv_top/func.sdc --mode shift constraints/spmv_top/shift.sdc
-FLAT_OUT = $(CHECKS_DIR)/flat_timing
-FLAT_PARTITIONS := u_lane0:spmv_lane u_lane1:spmv_lane u_lane2:spmv_lane u_lane3:spmv_lane u_reduce:spmv_reduce
-flat_spef = $(word 1,$(subst :, ,$(1))) $(call LEVEL_SPEF,$(word 2,$(subst :, ,$(1))))
+# flat timing of the top, with each partition's netlist and parasitics under its instances, in the
+# stepping's own constraints. the routed levels take the parasitics of their sign-off runs, which the
+# hand-off delivers, each corner's file with that corner. the check times no typical corner, so the
+# TT file is only required. the placed levels of a trial take the estimate of their placement.
+FLAT_SDC_a := constraints/spmv_top/func.sdc constraints/spmv_top/shift.sdc
+FLAT_SDC_b := eco/constraints/spmv_top/b_stepping.sdc eco/constraints/spmv_top/b_stepping_shift.sdc
+FLAT_MODES = --mode func $(word 1,$(FLAT_SDC_$(STEPPING))) --mode shift $(word 2,$(FLAT_SDC_$(STEPPING)))
+FLAT_OUT = $(CHECKS_OUT)/flat_timing
+FLAT_BOUNDARY_PATHS := 20
+FLAT_PARTITIONS := -:spmv_top u_lane0:spmv_lane u_lane1:spmv_lane u_lane2:spmv_lane u_lane3:spmv_lane \
+  u_reduce:spmv_reduce
+flat_instance = $(word 1,$(subst :, ,$(1)))
+flat_level = $(word 2,$(subst :, ,$(1)))
+
+SIGNOFF_CORNERS := slow:SS fast:FF typical:TT
+SIGNOFF_ROOT ?= build/signoff
+signoff_spef = $(SIGNOFF_ROOT)/$(1)$(STEP)/parasitics/$(2).spef
+FLAT_SPEF_SIGNOFF = $(foreach partition,$(FLAT_PARTITIONS),$(foreach corner,$(SIGNOFF_CORNERS),\
+  $(call flat_instance,$(partition)) $(word 1,$(subst :, ,$(corner))) \
+  $(call signoff_spef,$(call flat_level,$(partition)),$(word 2,$(subst :, ,$(corner))))))
+FLAT_SPEF_OWN = $(foreach partition,$(FLAT_PARTITIONS),\
+  $(call flat_instance,$(partition)) - $(call LEVEL_SPEF,$(call flat_level,$(partition))))
+FLAT_SIGNOFF := $(filter 6_final,$(CHECK_STAGE))
 
 export FLAT_TOP := spmv_top
 export FLAT_NETLISTS = $(foreach level,$(LEVELS),$(call checked,$(level),v))
-export FLAT_PARASITICS = - $(call LEVEL_SPEF,spmv_top) $(foreach partition,$(FLAT_PARTITIONS),$(call flat_spef,$(partition)))
+export FLAT_PARASITICS = $(if $(FLAT_SIGNOFF),$(FLAT_SPEF_SIGNOFF),$(FLAT_SPEF_OWN))
 export FLAT_MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
 export FLAT_MACRO_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeregfile_128x64.lef
 
 check-flat-timing:
-	@mkdir -p $(CHECKS_DIR)
-	@$(call check_timed,check-flat-timing-parasitics,$(call level_parasitics,$(LEVELS),check-flat-timing))
+	@mkdir -p $(CHECKS_OUT)
+	@$(if $(FLAT_SIGNOFF),,$(call check_timed,check-flat-timing-parasitics,$(call level_parasitics,$(LEVELS),check-flat-timing)))
 	@$(call check_timed,check-flat-timing,$(PYTHON) scripts/check_flat_timing.py $(FLAT_MODES) \
-	  --inputs $(FLAT_NETLISTS) $(foreach level,$(LEVELS),$(call LEVEL_SPEF,$(level))) \
-	  --parasitics $(PARASITICS) --out $(FLAT_OUT))
+	  --inputs $(FLAT_NETLISTS) $(filter %.spef,$(FLAT_PARASITICS)) \
+	  --parasitics $(if $(FLAT_SIGNOFF),sign-off,$(PARASITICS)) --boundary-paths $(FLAT_BOUNDARY_PATHS) \
+	  --offset-max $(CLOCK_OFFSET_MAX) --stepping $(STEPPING) --out $(FLAT_OUT))
 
 # targets of the specification that sign-off does not measure
 # a partition's core is sized for the target utilization of the cells expected after placement. the tree,
@@ -118,16 +144,18 @@ CLOCK_SKEW_MAX := 60
 CLOCK_OFFSET_MAX := 30
 
 TARGETS_LAYOUT = $(call checked,$(LEVEL),odb)
-TARGETS_OUT = $(CHECKS_DIR)/$(LEVEL)/targets
+TARGETS_OUT = $(CHECKS_OUT)/$(LEVEL)/targets
 TARGETS_LEVELS = $(if $(filter spmv_top,$(LEVEL)),$(LEVELS),$(LEVEL))
 TARGETS_OPTIONS = $(if $(filter $(PARTITIONS),$(LEVEL)),\
   --utilization $(UTILIZATION) $(UTILIZATION_BELOW) $(UTILIZATION_ABOVE),\
   --offset-max $(CLOCK_OFFSET_MAX) --strips west east south)
 
+# the flat clock figures keep the project's own extraction
 check-targets:
-	@mkdir -p $(CHECKS_DIR)
+	@mkdir -p $(CHECKS_OUT)
 	@$(call check_timed,check-targets-parasitics,$(call level_parasitics,$(TARGETS_LEVELS),check-targets $(LEVEL)))
-	@$(call check_timed,check-targets-$(LEVEL),$(PYTHON) scripts/check_targets.py --level $(LEVEL) \
+	@$(call check_timed,check-targets-$(LEVEL),FLAT_PARASITICS="$(FLAT_SPEF_OWN)" \
+	  $(PYTHON) scripts/check_targets.py --level $(LEVEL) \
 	  --layout $(TARGETS_LAYOUT) --spef $(call LEVEL_SPEF,$(LEVEL)) $(TARGETS_OPTIONS) \
 	  --slvt-max $(SLVT_SHARE_MAX) --hold-max $(HOLD_BUFFER_SHARE_MAX) --skew-max $(CLOCK_SKEW_MAX) \
 	  --out $(TARGETS_OUT))
@@ -137,9 +165,20 @@ check-targets-all:
 	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level check-targets || failed=1; done; \
 	exit $$failed
 
-# all checks at every level, each run even where an earlier one fails
+# the floorplan and scan targets of the routed top, with the partitions' views of the same stepping
 CHECK_MAKE = $(MAKE) --no-print-directory
+FLOORPLAN_ROUTED_LEFS = $(foreach level,$(PARTITIONS),build/$(level)$(STEP)/views/$(level).lef)
+FLOORPLAN_ROUTED_REPORT = $(CHECKS_OUT)/spmv_top/floorplan.txt
 
+check-floorplan-routed:
+	@mkdir -p $(CHECKS_OUT)/spmv_top
+	@$(call check_timed,check-floorplan-spmv_top,($(CHECK_MAKE) LEVEL=spmv_top check-floorplan \
+	  FLOORPLAN_DEF=$(call checked,spmv_top,def) FLOORPLAN_LEFS="$(FLOORPLAN_ROUTED_LEFS)" \
+	  > $(FLOORPLAN_ROUTED_REPORT) 2>&1; status=$$?; grep "^FAIL" $(FLOORPLAN_ROUTED_REPORT); \
+	  echo "check-floorplan spmv_top$(STEP): $$(tail -1 $(FLOORPLAN_ROUTED_REPORT)) ($(FLOORPLAN_ROUTED_REPORT))"; \
+	  exit $$status))
+
+# all checks at every level, each run even where an earlier one fails
 checks:
 	@failed=""; \
 	for level in $(LEVELS); do \
@@ -147,11 +186,25 @@ checks:
 	done; \
 	$(CHECK_MAKE) LEVEL=spmv_top check-reset || failed="$$failed check-reset"; \
 	$(CHECK_MAKE) LEVEL=spmv_top check-flat-timing || failed="$$failed check-flat-timing"; \
+	$(CHECK_MAKE) check-floorplan-routed || failed="$$failed check-floorplan-spmv_top"; \
 	for level in $(LEVELS); do \
 	  $(CHECK_MAKE) LEVEL=$$level check-targets || failed="$$failed check-targets-$$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL,$$failed"; exit 1; fi; \
 	echo "checks: PASS"
+
+# the same on the b stepping's netlists and layout, after its sign-off runs, whose parasitics the flat
+# timing reads. the ECO's own count holds the b stepping's targets.
+checks-b:
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  $(CHECK_MAKE) LEVEL=$$level STEPPING=b check-scan || failed="$$failed check-scan-$${level}_b"; \
+	done; \
+	$(CHECK_MAKE) LEVEL=spmv_top STEPPING=b check-reset || failed="$$failed check-reset-b"; \
+	$(CHECK_MAKE) LEVEL=spmv_top STEPPING=b check-flat-timing || failed="$$failed check-flat-timing-b"; \
+	$(CHECK_MAKE) STEPPING=b check-floorplan-routed || failed="$$failed check-floorplan-spmv_top_b"; \
+	if [ -n "$$failed" ]; then echo "checks-b: FAIL,$$failed"; exit 1; fi; \
+	echo "checks-b: PASS"
 
 # bad inputs
 # each case spoils a good input, and its check must fail with a line that matches the pattern given
@@ -165,7 +218,8 @@ define expect_failure
 	@grep -E "$(3)" $(CASES_DIR)/$(1).log || { cat $(CASES_DIR)/$(1).log; echo "$(1): no line like $(3)"; exit 1; }
 endef
 
-.PHONY: check-cases check-case-scan check-case-reset check-case-flat-timing check-case-targets
+.PHONY: check-cases check-case-scan check-case-scan-b check-case-reset check-case-flat-timing check-case-flat-timing-b \
+  check-case-targets check-case-floorplan-routed
 
 check-case-scan:
 	@mkdir -p $(CASES_DIR)
@@ -174,6 +228,14 @@ check-case-scan:
 	$(call expect_failure,scan_swapped_inputs,$(CASE_MAKE) LEVEL=spmv_lane check-scan \
 	  SCAN_NETLIST=$(CASES_DIR)/scan_swapped_inputs.v SCAN_OUT=$(CASES_DIR)/scan_swapped_inputs,\
 	  FAIL$(comma) 1 of 2 chains do not shift)
+
+check-case-scan-b:
+	@mkdir -p $(CASES_DIR)
+	$(PYTHON) tests/cases/checks/scan_swapped_inputs.py build/spmv_lane_b/6_final.v \
+	  build/spmv_lane/reports/scan_chains.txt $(CASES_DIR)/scan_swapped_inputs_b.v
+	$(call expect_failure,scan_swapped_inputs_b,$(CASE_MAKE) LEVEL=spmv_lane STEPPING=b check-scan \
+	  SCAN_NETLIST=$(CASES_DIR)/scan_swapped_inputs_b.v \
+	  SCAN_OUT=$(CASES_DIR)/scan_swapped_inputs_b,spmv_lane_b: FAIL$(comma) 1 of 2 chains do not shift)
 
 check-case-reset:
 	@mkdir -p $(CASES_DIR)/reset_removed
@@ -189,6 +251,38 @@ check-case-flat-timing:
 	$(call expect_failure,period_cut,$(CASE_MAKE) LEVEL=spmv_top check-flat-timing \
 	  FLAT_MODES="--mode func $(CASES_DIR)/period_cut.sdc" FLAT_OUT=$(CASES_DIR)/period_cut,FAIL$(comma) func slow setup: WNS)
 
+# the b stepping's constraints with more hold uncertainty, and sign-off's parasitics without one file
+SIGNOFF_CONFIGURATIONS = $(foreach level,$(LEVELS),$(level) $(level)_b)
+
+check-case-flat-timing-b:
+	@mkdir -p $(CASES_DIR)
+	sed -f tests/cases/checks/hold_uncertainty_raised.sed eco/constraints/spmv_top/b_stepping.sdc \
+	  > $(CASES_DIR)/hold_uncertainty_raised.sdc
+	$(call expect_failure,hold_uncertainty_raised,$(CASE_MAKE) LEVEL=spmv_top STEPPING=b check-flat-timing \
+	  FLAT_MODES="--mode func $(CASES_DIR)/hold_uncertainty_raised.sdc" \
+	  FLAT_OUT=$(CASES_DIR)/hold_uncertainty_raised,FAIL$(comma) .*func fast hold: WNS -)
+	rm -rf $(CASES_DIR)/spef_missing
+	for config in $(SIGNOFF_CONFIGURATIONS); do \
+	  mkdir -p $(CASES_DIR)/spef_missing/$$config/parasitics && \
+	  ln -s $(abspath build/signoff)/$$config/parasitics/*.spef $(CASES_DIR)/spef_missing/$$config/parasitics/ || exit 1; \
+	done
+	rm $(CASES_DIR)/spef_missing/spmv_lane_b/parasitics/FF.spef
+	$(call expect_failure,spef_missing,$(CASE_MAKE) LEVEL=spmv_top STEPPING=b check-flat-timing \
+	  SIGNOFF_ROOT=$(CASES_DIR)/spef_missing \
+	  FLAT_OUT=$(CASES_DIR)/spef_missing/flat_timing,FAIL$(comma) missing input .*spmv_lane_b/parasitics/FF.spef)
+
+# the routed top with a cell in a channel, and with two lanes in each other's place
+check-case-floorplan-routed:
+	@mkdir -p $(CASES_DIR)
+	sed -f tests/cases/floorplan/top_cell_in_channel.sed $(call checked,spmv_top,def) > $(CASES_DIR)/top_cell_in_channel.def
+	$(call expect_failure,top_cell_in_channel,$(CASE_MAKE) LEVEL=spmv_top check-floorplan \
+	  FLOORPLAN_DEF=$(CASES_DIR)/top_cell_in_channel.def \
+	  FLOORPLAN_LEFS="$(FLOORPLAN_ROUTED_LEFS)",^FAIL  channels/u_lane0/u_lane1: .* 1 cells in it)
+	sed -f tests/cases/floorplan/top_lanes_swapped.sed $(call checked,spmv_top,def) > $(CASES_DIR)/top_lanes_swapped.def
+	$(call expect_failure,top_lanes_swapped,$(CASE_MAKE) LEVEL=spmv_top check-floorplan \
+	  FLOORPLAN_DEF=$(CASES_DIR)/top_lanes_swapped.def \
+	  FLOORPLAN_LEFS="$(FLOORPLAN_ROUTED_LEFS)",^FAIL  partitions/slots: .*column 0)
+
 check-case-targets:
 	@mkdir -p $(CASES_DIR)
 	sed -f tests/cases/checks/slvt_half.sed $(call checked,spmv_lane,def) > $(CASES_DIR)/slvt_half.def
@@ -198,13 +292,13 @@ check-case-targets:
 	$(call expect_failure,hold_upsized,$(CASE_MAKE) LEVEL=spmv_lane check-targets \
 	  TARGETS_LAYOUT=$(CASES_DIR)/hold_upsized.def TARGETS_OUT=$(CASES_DIR)/hold_upsized,FAIL$(comma) .*hold buffers)
 
-check-cases: check-case-scan check-case-reset check-case-flat-timing check-case-targets
+check-cases: check-case-scan check-case-scan-b check-case-reset check-case-flat-timing check-case-flat-timing-b \
+  check-case-targets check-case-floorplan-routed
 
 # hold cells of a level by the group of the path that each serves, with the clock arrival at the registers
 # behind the stream inputs against the budget's reference register (a report, not a check), for the a
 # database or, with STEPPING=b, the b database
-STEPPING ?= a
-HOLD_GROUPS_LAYOUT = build/$(LEVEL)$(if $(filter b,$(STEPPING)),_b)
+HOLD_GROUPS_LAYOUT = build/$(LEVEL)$(STEP)
 hold-groups:
 	@test -f $(HOLD_GROUPS_LAYOUT)/6_final.odb || { echo "missing $(HOLD_GROUPS_LAYOUT)/6_final.odb"; exit 1; }
 	@mkdir -p $(HOLD_GROUPS_LAYOUT)/reports $(HOLD_GROUPS_LAYOUT)/logs

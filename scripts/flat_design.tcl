@@ -16,15 +16,19 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design -hier $::env(FLAT_TOP)
 
-# parasitics of each level, a partition's under each of its instances
+# parasitics of each level, a partition's under each of its instances. a file given for one corner
+# is read with that corner alone, and skipped where the session does not time it; "-" reads it for all.
 set flat_partitions {}
-foreach {instance spef} $::env(FLAT_PARASITICS) {
-  if {$instance eq "-"} {
-    read_spef $spef
-  } else {
-    read_spef -path $instance $spef
+foreach {instance corner spef} $::env(FLAT_PARASITICS) {
+  if {$instance ne "-" && $instance ni $flat_partitions} {
     lappend flat_partitions $instance
   }
+  if {$corner ne "-" && $corner ni $::env(FLAT_CORNERS)} continue
+  set options [expr {$corner eq "-" ? {} : [list -corner $corner]}]
+  if {$instance ne "-"} {
+    lappend options -path $instance
+  }
+  read_spef {*}$options $spef
 }
 
 # every driver must have parasitics, but unread ports, open outputs and tie cells, whose nets never switch
@@ -57,4 +61,32 @@ set_propagated_clock [all_clocks]
 foreach memory {fakeram_256x64 fakeregfile_128x64} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$memory]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$memory]
+}
+
+# clock arrival at the registers of the top and of each partition copy, halfway between early and late,
+# in a session of one corner. registers behind a clock gate that the constraints hold off have no arrival.
+proc level_arrivals {} {
+  set arrivals {}
+  set stopped 0
+  foreach pin [all_registers -clock_pins] {
+    if {[[[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]] isBlock]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] ||
+        abs($early) > 1e20 || abs($late) > 1e20} {
+      incr stopped
+      continue
+    }
+    dict lappend arrivals [level_of [get_full_name $pin]] [expr {($early + $late) / 2.0}]
+  }
+  list $arrivals $stopped
+}
+
+proc level_of {name} {
+  foreach partition $::flat_partitions {
+    if {[string match $partition/* $name]} {
+      return $partition
+    }
+  }
+  return top
 }

@@ -69,6 +69,6 @@ The tools the project needs are the `signoff` command (the project's sign-off) a
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at every level, the lane through global placement, equivalence of that netlist with the RTL, `signoff run --early` at every level, and the project's floorplan check with its spoilt cases.
 
-Other targets: `make final-all` builds every level to GDS and views, `make final LEVEL=spmv_lane` one level, and `make eco-all` the B-stepping ECO of every level on its A database (`eco/`, into `build/<level>_b`). `make signoff` rebuilds everything, runs the whole A sign-off at every level (the partitions side by side, then the top), the project's own checks (`make checks`: scan shift, reset, flat timing and targets), the B stepping with its sign-off (`make signoff-b`, configurations `signoff/<level>_b.toml`) and `make handoff`, which collects the hand-off views of every level in both steppings into `build/handoff/` (`doc/integration.rst`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars. `make hold-groups LEVEL=spmv_top` counts a level's hold cells by path group. `make check-cases` shows each of the project's own checks failing on a spoilt input. `build/` holds every output and is not part of the repository.
+Other targets: `make final-all` builds every level to GDS and views, `make final LEVEL=spmv_lane` one level, and `make eco-all` the B-stepping ECO of every level on its A database (`eco/`, into `build/<level>_b`). `make signoff` rebuilds everything, runs the whole A sign-off at every level (the partitions side by side, then the top), the project's own checks (`make checks`: scan shift, reset, flat timing, the floorplan of the routed top and targets), the B stepping with its sign-off (`make signoff-b`, configurations `signoff/<level>_b.toml`) and `make handoff`, which collects the hand-off views of every level in both steppings into `build/handoff/` (`doc/integration.rst`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars. `make checks-b` runs scan shift, reset, flat timing and the floorplan check on the B stepping's netlists and top (into `build/checks/b`), after its sign-off. Flat timing reads the parasitics of the sign-off runs (`build/signoff/<configuration>/parasitics`, each corner's file with that corner) and writes the worst 20 paths through a partition pin at each corner, with the levels' mean clock arrivals, to `boundary_<mode>.txt`. `make hold-groups LEVEL=spmv_top` counts a level's hold cells by path group. `make check-cases` shows each of the project's own checks failing on a spoilt input. `build/` holds every output and is not part of the repository.
 
 The documents are in `doc/`: the specification, the interface manual (ports, descriptors, arithmetic and ordering rules), the design review table and the integration notes. `runs/` keeps the table of runs, a record of each run that decided something, and `signoff.csv`, the figures that the sign-off command's record check compares.
