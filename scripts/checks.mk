@@ -17,7 +17,7 @@ CHECK_TIMES ?= $(CHECKS_OUT)/times.txt
 check_timed = start=$$(date +%s); $(2); status=$$?; \
   echo "$(1) $$(( $$(date +%s) - start ))" >> $(CHECK_TIMES); exit $$status
 
-.PHONY: hold-groups sram-timing checks checks-b check-scan check-scan-all check-reset check-flat-timing check-targets \
+.PHONY: hold-groups sram-timing sram-timing-all checks checks-b check-scan check-scan-all check-reset check-flat-timing check-targets \
   check-targets-all check-floorplan-routed parasitics
 
 # cell models, from the slow Liberty files
@@ -219,7 +219,7 @@ define expect_failure
 endef
 
 .PHONY: check-cases check-case-scan check-case-scan-b check-case-reset check-case-flat-timing check-case-flat-timing-b \
-  check-case-targets check-case-floorplan-routed check-case-shift-view check-case-sram-timing
+  check-case-targets check-case-floorplan-routed check-case-shift-view check-case-sram-timing check-case-clock-slew
 
 check-case-scan:
 	@mkdir -p $(CASES_DIR)
@@ -264,7 +264,7 @@ check-case-flat-timing-b:
 	rm -rf $(CASES_DIR)/spef_missing
 	for config in $(SIGNOFF_CONFIGURATIONS); do \
 	  mkdir -p $(CASES_DIR)/spef_missing/$$config/parasitics && \
-	  ln -s $(abspath build/signoff)/$$config/parasitics/*.spef $(CASES_DIR)/spef_missing/$$config/parasitics/ || exit 1; \
+	  ln -s $(abspath $(SIGNOFF_ROOT))/$$config/parasitics/*.spef $(CASES_DIR)/spef_missing/$$config/parasitics/ || exit 1; \
 	done
 	rm $(CASES_DIR)/spef_missing/spmv_lane_b/parasitics/FF.spef
 	$(call expect_failure,spef_missing,$(CASE_MAKE) LEVEL=spmv_top STEPPING=b check-flat-timing \
@@ -292,10 +292,10 @@ check-case-targets:
 	$(call expect_failure,hold_upsized,$(CASE_MAKE) LEVEL=spmv_lane check-targets \
 	  TARGETS_LAYOUT=$(CASES_DIR)/hold_upsized.def TARGETS_OUT=$(CASES_DIR)/hold_upsized,FAIL$(comma) .*hold buffers)
 
-# the func view of the top, with scan_en held low, stands in for a shift view written with the case analysis
+# the lane's func view, with scan_en held low, stands in for a shift view written with the case analysis
 check-case-shift-view:
 	@mkdir -p $(CASES_DIR)
-	$(call expect_failure,shift_view_held,$(PYTHON) scripts/shift_view.py build/spmv_top/views/spmv_top_slow.lib,\
+	$(call expect_failure,shift_view_held,$(PYTHON) scripts/shift_view.py build/spmv_lane/views/spmv_lane_slow.lib,\
 	  FAIL$(comma) .*scan_en: no setup_rising)
 
 # the top holds no SRAM of its own
@@ -304,8 +304,18 @@ check-case-sram-timing:
 	$(call expect_failure,sram_none,$(CASE_MAKE) LEVEL=spmv_top sram-timing SRAM_REPORTS=$(CASES_DIR)/sram_none,\
 	  FAIL$(comma) no SRAM pin)
 
+# a sign-off run whose clock pins are over the limit, and one without its timing tables
+check-case-clock-slew:
+	@mkdir -p $(CASES_DIR)/clock_slew/spmv_lane/timing/func/SS
+	awk -F'\t' -v OFS='\t' '$$1 == "register" && !done { $$7 = "0.095"; done = 1 } { print }' \
+	  $(SIGNOFF_ROOT)/spmv_lane/timing/func/SS/sta.tsv > $(CASES_DIR)/clock_slew/spmv_lane/timing/func/SS/sta.tsv
+	$(call expect_failure,clock_slew_over,$(PYTHON) scripts/clock_slew.py --runs $(CASES_DIR)/clock_slew \
+	  --configurations spmv_lane --corners SS --limit 80,FAIL$(comma) spmv_lane SS: 95.0 ps)
+	$(call expect_failure,clock_slew_missing,$(PYTHON) scripts/clock_slew.py --runs $(CASES_DIR)/clock_slew \
+	  --configurations spmv_lane --corners FF --limit 80,FAIL$(comma) no timing table)
+
 check-cases: check-case-scan check-case-scan-b check-case-reset check-case-flat-timing check-case-flat-timing-b \
-  check-case-targets check-case-floorplan-routed check-case-shift-view check-case-sram-timing
+  check-case-targets check-case-floorplan-routed check-case-shift-view check-case-sram-timing check-case-clock-slew
 
 # hold cells of a level by the group of the path that each serves, with the clock arrival at the registers
 # behind the stream inputs against the budget's reference register (a report, not a check), for the a
@@ -320,17 +330,29 @@ hold-groups:
 	@cat $(HOLD_GROUPS_LAYOUT)/reports/hold_groups.txt
 
 # worst setup and hold into the SRAM pins and out of them, at each corner, for the a database or, with
-# STEPPING=b, the b database with its own constraints (a report, not a check). the figures rest on the
-# SRAMs' typical views and are estimates. it fails at a level without SRAMs and on an untimed SRAM path.
+# STEPPING=b, the b database with its own constraints (a report, not a check), on sign-off's parasitics
+# where its run is there and the router's otherwise. the figures rest on the SRAMs' typical views and are
+# estimates. it fails at a level without SRAMs and on an untimed SRAM path.
 SRAM_LAYOUT = build/$(LEVEL)$(if $(filter b,$(STEPPING)),_b)
+SRAM_SIGNOFF_SPEF = $(SIGNOFF_ROOT)/$(LEVEL)$(if $(filter b,$(STEPPING)),_b)/parasitics/SS.spef
+SRAM_SPEF = $(if $(wildcard $(SRAM_SIGNOFF_SPEF)),$(SRAM_SIGNOFF_SPEF),$(SRAM_LAYOUT)/6_final.spef)
 SRAM_SDC = $(if $(filter b,$(STEPPING)),eco/constraints/$(LEVEL)/b_stepping.sdc,$(FUNC_SDC))
 SRAM_REPORTS = $(SRAM_LAYOUT)/reports
 sram-timing:
 	@test -f $(SRAM_LAYOUT)/6_final.odb || { echo "sram timing: FAIL, missing $(SRAM_LAYOUT)/6_final.odb"; exit 1; }
 	@mkdir -p $(SRAM_REPORTS)
 	@rm -f $(SRAM_REPORTS)/sram_timing.txt $(SRAM_REPORTS)/sram_paths.txt
-	@SRAM_DB=$(SRAM_LAYOUT)/6_final.odb SRAM_SPEF=$(SRAM_LAYOUT)/6_final.spef SRAM_SDC=$(SRAM_SDC) \
+	@echo "sram timing $(LEVEL)$(if $(filter b,$(STEPPING)),_b): parasitics $(SRAM_SPEF)"
+	@SRAM_DB=$(SRAM_LAYOUT)/6_final.odb SRAM_SPEF=$(SRAM_SPEF) SRAM_SDC=$(SRAM_SDC) \
 	  SRAM_OUT=$(SRAM_REPORTS)/sram_timing.txt SRAM_PATHS=$(SRAM_REPORTS)/sram_paths.txt \
 	  $(PNR_RUN) -log $(SRAM_REPORTS)/sram_timing.log scripts/sram_timing.tcl > /dev/null; status=$$?; \
 	  cat $(SRAM_REPORTS)/sram_timing.txt 2>/dev/null || echo "sram timing: FAIL, no report, see $(SRAM_REPORTS)/sram_timing.log"; \
 	  exit $$status
+
+# the report of both partitions in both steppings
+sram-timing-all:
+	@failed=0; \
+	for level in $(PARTITIONS); do for stepping in a b; do \
+	  $(MAKE) --no-print-directory LEVEL=$$level STEPPING=$$stepping sram-timing || failed=1; \
+	done; done; \
+	exit $$failed
