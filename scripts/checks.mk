@@ -17,7 +17,7 @@ CHECK_TIMES ?= $(CHECKS_OUT)/times.txt
 check_timed = start=$$(date +%s); $(2); status=$$?; \
   echo "$(1) $$(( $$(date +%s) - start ))" >> $(CHECK_TIMES); exit $$status
 
-.PHONY: hold-groups sram-timing sram-timing-all checks checks-b check-scan check-scan-all check-reset check-flat-timing check-targets \
+.PHONY: hold-groups sram-timing sram-timing-all check-scan-enable checks checks-b check-scan check-scan-all check-reset check-flat-timing check-targets \
   check-targets-all check-floorplan-routed parasitics
 
 # cell models, from the slow Liberty files
@@ -188,6 +188,9 @@ checks:
 	$(CHECK_MAKE) LEVEL=spmv_top check-flat-timing || failed="$$failed check-flat-timing"; \
 	$(CHECK_MAKE) check-floorplan-routed || failed="$$failed check-floorplan-spmv_top"; \
 	for level in $(LEVELS); do \
+	  $(CHECK_MAKE) LEVEL=$$level check-scan-enable || failed="$$failed check-scan-enable-$$level"; \
+	done; \
+	for level in $(LEVELS); do \
 	  $(CHECK_MAKE) LEVEL=$$level check-targets || failed="$$failed check-targets-$$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL,$$failed"; exit 1; fi; \
@@ -203,6 +206,9 @@ checks-b:
 	$(CHECK_MAKE) LEVEL=spmv_top STEPPING=b check-reset || failed="$$failed check-reset-b"; \
 	$(CHECK_MAKE) LEVEL=spmv_top STEPPING=b check-flat-timing || failed="$$failed check-flat-timing-b"; \
 	$(CHECK_MAKE) STEPPING=b check-floorplan-routed || failed="$$failed check-floorplan-spmv_top_b"; \
+	for level in $(LEVELS); do \
+	  $(CHECK_MAKE) LEVEL=$$level STEPPING=b check-scan-enable || failed="$$failed check-scan-enable-$${level}_b"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "checks-b: FAIL,$$failed"; exit 1; fi; \
 	echo "checks-b: PASS"
 
@@ -219,7 +225,8 @@ define expect_failure
 endef
 
 .PHONY: check-cases check-case-scan check-case-scan-b check-case-reset check-case-flat-timing check-case-flat-timing-b \
-  check-case-targets check-case-floorplan-routed check-case-shift-view check-case-sram-timing check-case-clock-slew
+  check-case-targets check-case-floorplan-routed check-case-shift-view check-case-sram-timing check-case-clock-slew \
+  check-case-scan-enable
 
 check-case-scan:
 	@mkdir -p $(CASES_DIR)
@@ -314,8 +321,17 @@ check-case-clock-slew:
 	$(call expect_failure,clock_slew_missing,$(PYTHON) scripts/clock_slew.py --runs $(CASES_DIR)/clock_slew \
 	  --configurations spmv_lane --corners FF --limit 80,FAIL$(comma) no timing table)
 
+# the lane's shift view constraints with scan_en changing 100 ps before the clock at its earliest
+check-case-scan-enable:
+	@mkdir -p $(CASES_DIR)
+	sed -f tests/cases/checks/scan_enable_early.sed constraints/spmv_lane/shift_view.sdc > $(CASES_DIR)/scan_enable_early.sdc
+	$(call expect_failure,scan_enable_early,$(CASE_MAKE) LEVEL=spmv_lane check-scan-enable \
+	  SCAN_ENABLE_SDC=$(CASES_DIR)/scan_enable_early.sdc SCAN_ENABLE_OUT=$(CASES_DIR)/scan_enable_early.txt,\
+	  FAIL$(comma) see)
+
 check-cases: check-case-scan check-case-scan-b check-case-reset check-case-flat-timing check-case-flat-timing-b \
-  check-case-targets check-case-floorplan-routed check-case-shift-view check-case-sram-timing check-case-clock-slew
+  check-case-targets check-case-floorplan-routed check-case-shift-view check-case-sram-timing check-case-clock-slew \
+  check-case-scan-enable
 
 # hold cells of a level by the group of the path that each serves, with the clock arrival at the registers
 # behind the stream inputs against the budget's reference register (a report, not a check), for the a
@@ -356,3 +372,26 @@ sram-timing-all:
 	  $(MAKE) --no-print-directory LEVEL=$$level STEPPING=$$stepping sram-timing || failed=1; \
 	done; done; \
 	exit $$failed
+
+# setup and hold of scan_en at the flops' SE pins and the clock gates' test enables, with the budget of the
+# shift views' constraints, for the a database or, with STEPPING=b, the b database. sign-off's modes hold
+# scan_en constant, so this is the only timing of its paths.
+SCAN_ENABLE_LAYOUT = build/$(LEVEL)$(STEP)
+SCAN_ENABLE_SDC = $(if $(filter b,$(STEPPING)),eco/constraints/$(LEVEL)/b_stepping_shift_view.sdc,constraints/$(LEVEL)/shift_view.sdc)
+SCAN_ENABLE_SPEF = $(SIGNOFF_ROOT)/$(LEVEL)$(STEP)/parasitics/SS.spef
+SCAN_ENABLE_OUT = $(CHECKS_OUT)/$(LEVEL)/scan_enable.txt
+scan_enable_macros = $(if $(filter $(LEVEL),$(PARTITIONS)),$(MACRO_LIBS),\
+  $(foreach level,$(PARTITIONS),build/$(level)$(STEP)/views/$(level)_$(1).lib))
+
+check-scan-enable:
+	@mkdir -p $(dir $(SCAN_ENABLE_OUT))
+	@rm -f $(SCAN_ENABLE_OUT)
+	@test -f $(SCAN_ENABLE_SPEF) || { echo "check-scan-enable $(LEVEL)$(STEP): FAIL, missing input $(SCAN_ENABLE_SPEF)"; exit 1; }
+	@SCAN_ENABLE_DB=$(SCAN_ENABLE_LAYOUT)/6_final.odb SCAN_ENABLE_SPEF=$(SCAN_ENABLE_SPEF) \
+	  SCAN_ENABLE_SDC=$(SCAN_ENABLE_SDC) SCAN_ENABLE_OUT=$(SCAN_ENABLE_OUT) \
+	  SCAN_ENABLE_SLOW_MACRO_LIBS="$(call scan_enable_macros,slow)" SCAN_ENABLE_FAST_MACRO_LIBS="$(call scan_enable_macros,fast)" \
+	  $(PNR_RUN) -log $(CHECKS_OUT)/$(LEVEL)/scan_enable.log scripts/scan_enable_timing.tcl > /dev/null; status=$$?; \
+	  cat $(SCAN_ENABLE_OUT) 2>/dev/null; \
+	  if [ $$status -eq 0 ]; then echo "check-scan-enable $(LEVEL)$(STEP): PASS"; \
+	  else echo "check-scan-enable $(LEVEL)$(STEP): FAIL, see $(SCAN_ENABLE_OUT)"; fi; \
+	  exit $$status
