@@ -143,3 +143,63 @@ The last column states what has been run and its result, with the run recorded i
      - The top routes the partitions' chain-end nets at double spacing.
      - Router's slew report, the B ECO's slew repair, and sign-off ``electrical`` of ``spmv_top_b``.
      - Run 013: 82 ps worst on those nets in the router's report; the B ECO ended with no slew violation.
+   * - DR-22
+     - The B netlists were judged level by level only. The flat timing, the scan shift and the reset simulation ran on the A netlists with the A constraints, on the router's extraction, which reads hold about 1.4 ps better than sign-off's. B adds 5 ps of hold uncertainty to boundary paths whose flat slack in A was about +7 ps, so a B top could pass its own sign-off and fail flat.
+     - serious
+     - ``make checks-b`` runs flat timing (``func`` and ``shift``, setup at SS, hold at SS and FF) with the B constraints, scan shift through all twelve chains and the four-state reset on the B netlists. Flat timing of both steppings reads the parasitics of each level's sign-off run, each corner's file with its corner, and fails on a missing file. ``make signoff`` runs it after the B sign-off runs and fails with it.
+     - ``make checks-b`` in ``make signoff``. Spoilt cases in ``make check-cases``: B constraints with 30 ps of hold uncertainty, a sign-off SPEF removed, swapped scan inputs in the B lane.
+     - Run 016: PASS in both steppings. Flat hold at FF +4.9 ps (A) and +0.7 ps (B), worst boundary path +15.7 ps and +10.7 ps.
+   * - DR-23
+     - The partition boundary minimum budgets (20 ps in, -15 ps out) allow 5 ps of variation on the launching tree, while the targets check allows 30 ps between the mean clock arrivals of the top and each partition, and run 013 measured 21 ps.
+     - serious
+     - Flat timing writes the worst 20 paths through a partition pin for hold at FF and SS and setup at SS, with the mean clock arrival of each level and an estimate of each slack at an offset of 30 ps (``boundary_func.txt``, ``boundary_shift.txt``). Boundary hold is judged there, at the measured offsets, in both steppings. The budgets stay, and the offset limit of the targets check stays a limit on the tree, not a proof of boundary hold.
+     - ``make checks`` and ``make checks-b``.
+     - Run 016: the levels' mean arrivals lie 9.9 ps apart at FF. The worst boundary hold at FF is +15.7 ps (A) and +10.7 ps (B). At an offset of 30 ps the estimate falls to -10.0 ps in B, so a tree that used the whole 30 ps would fail the flat check.
+   * - DR-24
+     - Every Liberty view was written from the ``func`` constraints, with ``scan_en`` held at 0. The top's ``scan_out`` is gated by ``scan_en``, so the views had no arcs on the scan outputs and no checks on ``scan_in`` or ``scan_en``, and the chip could not time scan shift between the engines.
+     - serious
+     - ``shift`` views at slow, typical and fast for every level in both steppings, from the shift constraints with ``scan_en`` free, named by mode in the hand-off. ``scripts/shift_view.py`` fails a shift view without setup and hold on ``scan_en`` and each ``scan_in`` bit or without a clock arc to each ``scan_out`` bit, and ``make handoff`` fails with it.
+     - ``make handoff`` in ``make signoff``; the spoilt case ``check-case-shift-view`` (a ``func`` view).
+     - Run 016: all 18 shift views of the six configurations pass. ``runs/excerpts/shift_views.txt`` shows the arcs and checks of ``spmv_top`` and ``spmv_top_b``.
+   * - DR-25
+     - No constraint gave ``scan_en`` an input delay, so neither the flow's repair nor sign-off, whose modes hold it constant, timed its paths. With the budget of ``scan_in`` (0 ps at the earliest), its hold at the flip-flops' SE pins missed by up to 54.2 ps at the top, 55.2 ps in the lane and 50.9 ps in the reduce at SS.
+     - serious
+     - ``scan_en`` takes the budget of the scan inputs in both modes' constraints. The flow's repair frees ``scan_en`` and so meets its hold, and the shift views only lift the case analysis. ``make check-scan-enable`` times its setup and hold at the SE pins and the clock gates' test enables with the shift views' constraints, in both steppings.
+     - ``check-scan-enable`` in ``make checks`` and ``make checks-b``; the spoilt case ``check-case-scan-enable`` (``scan_en`` allowed to change 100 ps before the clock).
+     - Run 016: worst ``scan_en`` hold at FF +28.9 ps at the top, +11.6 ps in the lane and +14.0 ps in the reduce, and +23.9, +6.6 and +9.0 ps in B (the check, committed after run 016 had started, was run on its layouts and sign-off parasitics). Run 017 runs it in ``make signoff``..
+   * - DR-26
+     - ``flow/cts.tcl`` clocks each SRAM 40 ps ahead of its earliest driving register, and no document derived the lead. The 10% derate for the SRAMs' typical-only views covered their delays but not their own setup and hold times, which were used unchanged at SS and FF. With that margin the B databases of run 014 missed hold at SRAM data pins by up to 1.8 ps.
+     - serious
+     - The specification derives the lead for the read and write paths (SRAM path figures). The SRAM setup and hold times take 10% (``set_timing_derate -cell_check``) in every constraint set that times an SRAM and in flat timing. ``make sram-timing`` reports the worst setup and hold into and out of the SRAM pins, as estimates.
+     - ``make sram-timing-all`` in ``make signoff``; sign-off ``slack`` of both partitions in both steppings; the spoilt case ``check-case-sram-timing``.
+     - Run 015 found the B misses and closed them on new layouts. Run 016: worst hold at an SRAM input at FF +5.8 ps (lane) and +7.0 ps (reduce) in A, +1.5 ps and +2.2 ps in B, on sign-off's parasitics. Sign-off ``slack`` passed at both partitions in both steppings..
+   * - DR-27
+     - The Makefile's stamps hashed ``func.sdc`` but not the ``common.sdc`` that it sources, so an edit of ``common.sdc`` re-ran no layout stage.
+     - serious
+     - The stamps of every stage hash ``common.sdc`` too.
+     - Every rebuild from a fresh clone.
+     - Run 015 and run 016 rebuilt the layouts on the changed constraints.
+   * - DR-28
+     - The floorplan check ran on the placed lane in CI and at the top only on a hand-made case, so the routed top was never held to its plan.
+     - minor
+     - ``check-floorplan-routed`` runs the floorplan check on the routed top in both steppings: partitions in the plan's slots, channels at most 10 um and free of cells, pins on their edges.
+     - ``make checks`` and ``make checks-b``; spoilt cases with a tie cell in a channel and two lanes swapped.
+     - Run 016: 25 of 25 items passed in both steppings.
+   * - DR-29
+     - ``flow/cts.tcl`` edited the database directly (unplugged pins, hand-split nets, Liberty text parsed with table interpolation, a search over combinations of delay buffers), and ``flow/scan.tcl`` destroyed and recreated every flip-flop with database calls.
+     - minor
+     - Both are labelled steps of tool commands (``insert_buffer``, ``connect_pin``, ``disconnect_pin``, ``make_instance``, ``delete_instance``), and the search is a direct choice with the same result. The partitions' insertion delay is still read from their slow views, since the timer gives no figure for it per instance.
+     - Equal DEF hashes of every stage at every level before and after the rewrite.
+     - The rewrite gave the same 4_scan, 5_place, 6_1_cts and 6_final DEF at all three levels as the layouts of run 014. Run 016 rebuilt them with the later constraint changes.
+   * - DR-30
+     - The Makefile named message codes of the synthesis tool.
+     - minor
+     - The line moved to the tools include (``SYNTH_SUMMARY``), and no other file outside ``tools/`` names the four tools' commands or messages.
+     - A search of the repository for the tools' names, commands and message codes.
+     - No match outside ``tools/``.
+   * - DR-31
+     - The README gave the clock transition at TT against a target at SS. The specification said hold margins were applied at some endpoints only, while the flow applies ``HOLD_MARGIN`` at every endpoint, and it said that the requirements ask for the FIFO depth nearest the size estimate.
+     - minor
+     - The README gives sign-off's worst clock pin slew at SS against 80 ps (``make clock-slew``, read from each sign-off run), and the specification states the margins and the FIFO depth as the flow and the specification choose them.
+     - ``make clock-slew`` in ``make signoff``, with its spoilt case.
+     - Run 016: sign-off's worst clock pin slew at SS is 47.8 ps (lane), 56.0 ps (reduce) and 57.4 ps (top, at a partition clock pin), the same in B, against 80 ps..

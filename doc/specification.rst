@@ -231,7 +231,7 @@ The reduce stands beside both lane rows and the channel between them, so its die
 
 The top's own cells (1,406.1 um2 after synthesis) need about 2,510 um2 of rows at 56%. The south margin and the east strip of 8.64 um each already hold more than that, so the west strip takes its least width, 14 um for rows with taps plus the 1.08 um halo, which rounds to 15.12 um. The top's core is 15.12 + 1.08 + 2 x 107.136 + 2 x 6.48 + 51.84 + 1.08 + 8.64 = 304.992 um wide. Its height of 203.04 um holds the south margin (8.64 um), the reduce (192.24 um) and 2.16 um of rounding above it.
 
-The placement starts at 56.8% in the lane and 54.2% in the reduce (run 004). The clock tree, the hold buffers and the slew repair then raise the lane to 58.4% and the reduce to 56.0% after routing. The top's utilization of 83.7% counts the five partitions as macros. Its own rows, cells and taps over row area, are filled to 35.4% in the west strip, 10.0% in the east strip and 37.1% in the south margin after routing (run 013). The strips are as narrow as rows with taps and the halo allow, so the top's few cells leave them well under 56%.
+The placement starts at 56.8% in the lane and 54.2% in the reduce (run 004). The clock tree, the hold buffers and the slew repair then raise the lane to 58.3% and the reduce to 55.6% after routing. The top's utilization of 83.7% counts the five partitions as macros. Its own rows, cells and taps over row area, are filled to 35.7% in the west strip, 10.2% in the east strip and 36.2% in the south margin after routing (run 016). The strips are as narrow as rows with taps and the halo allow, so the top's few cells leave them well under 56%.
 
 The lane was first made square (98 x 97 um in run 002), which gave the top 1.33:1. It was then reshaped to 107.136 x 92.88 um, which gives the top 307.152 x 205.2 um, or 1.497:1.
 
@@ -386,13 +386,13 @@ The top's port budgets are the requirements'. Inputs are taken as driven by a ``
      - 560
      - 0
      - 1,250 - 560 - 35 = 655 ps, split with ``u_reduce``
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_en``, ``scan_out``
      - ``shift``
      - 2,000
      - 0
      - 10,000 - 2,000 - 35 = 7,965 ps
 
-In ``func`` the scan ports keep the stream budget, so that no path is left untimed.
+In ``func`` the scan ports keep the stream budget, so that no path is left untimed. ``scan_en`` is held constant in both sign-off modes (0 in ``func``, 1 in ``shift``), and its budget serves the flow's repair, which frees it, and the ``shift`` views, in which it switches between shift and capture. Its setup and hold at the flip-flops' SE pins and the clock gates' test enables are checked by ``make check-scan-enable`` with the constraints of the ``shift`` views.
 
 ``rst_n`` reaches only the synchronizer's first stage. That path has a maximum delay of one period less the setup uncertainty, 1,215 ps, and no hold check, which keeps the input buffer and its wire short without giving the asynchronous input a clock relation. The reset register that gates the three handshake outputs is timed like any other register: 1,250 - 35 - 500 = 715 ps to ``s_val_tready`` and ``s_desc_tready``, and 1,250 - 35 - 560 = 655 ps to ``m_res_tvalid``. The longest of these paths runs from the west strip along the south margin to the east strip, about 300 um with repeaters.
 
@@ -425,7 +425,7 @@ Every partition port is driven by a flip-flop and captured by a flip-flop, excep
      - 0
      -
      -
-   * - ``scan_in``, ``scan_out`` in ``shift``
+   * - ``scan_in``, ``scan_en``, ``scan_out`` in ``shift``
      - 2,500
      - 0
      - 2,500
@@ -434,6 +434,8 @@ Every partition port is driven by a flip-flop and captured by a flip-flop, excep
 The maximum delays follow from the period. A 625 ps budget leaves 1,250 - 35 - 625 = 590 ps inside each partition. On a boundary both sides then use at most 590 + 590 = 1,180 ps of the 1,215 ps that flat timing allows, and the remaining 35 ps covers the wire across the 6.48 um channel and the offset between the two partitions' port registers.
 
 The minimum delays follow from the earliest change at a partition output. The earliest clock-to-output of a port flip-flop and its buffer at FF is about 34 ps. Less 5% derate (2 ps), 5 ps of variation on the launching tree and 5 ps of hold uncertainty, that leaves about 20 ps. An input may assume that its data changes no earlier than 20 ps after the mean clock arrival, and each output must keep that. The output minimum of -15 ps, with the launching partition's own 5 ps of hold uncertainty, makes its timing check prove the 20 ps wherever its port registers stand in its tree. Hold at the capturing register is fixed inside the capturing partition, next to its pins, where the placement bands are kept. About 1,600 bits cross a partition boundary flop to flop (4 x 284 command bits, 2 x 67 lane products, 276 product bits into the reduce, 45 flush bits, ``drain_done`` and five resets), and flat timing across the hierarchy at FF checks all of them with the actual clock arrivals.
+
+The 5 ps of variation covers the spread of the launching tree, not an offset between the mean clock arrivals of two levels. Flat timing of both steppings, on the parasitics of each level's sign-off run, times every boundary path with its actual clock arrivals and lists the worst 20 with the mean arrival of each level. In run 016 the means lie 3.9 ps apart at SS and 9.9 ps at FF. The worst boundary hold at FF is +15.7 ps in A and +10.7 ps in B, on the flush bits from the top into the reduce, whose capture registers are clocked 50 ps after their launch registers. An offset of 30 ps, which the targets check allows as a limit on the trees, would take that path to about -10 ps in B. Boundary hold therefore rests on the flat check, which fails ``make signoff``, and not on the offset limit.
 
 In ``func`` the scan ports of a partition take the 500 ps that the top gives its scan pins. In ``shift`` they take the top's 2,000 ps and 500 ps more for the top's buffers on the way to the south pins.
 
@@ -666,11 +668,11 @@ The A stepping is therefore closed with margins on every path.
 
 The B ECO then covers the internal paths whose hold slack lies between 0 and 5 ps in A and the internal nets between 100 and 150 ps. The trial of run 010 applied it to the first routed databases with the router's timing. The margins hold at the lane and the reduce. At the top, sign-off reads the hold of the stream inputs up to 7 ps worse than the router, against the 2 ps that the flow allows, so the top's margin there must be met as sign-off measures it before the B stepping is signed off. Run 012 found most of the cause: the port budgets count from the register nearest the mean clock arrival, which the flow chose before any wire was known and sign-off chooses on extracted wires. The flow now reads its constraints again on each new set of wires, and the rest of the gap is about 1.4 ps on every path, from vias that the layout tool's extraction leaves out, and about 1 ps more at inputs.
 
-After routing, hold buffers take 3.6% of the cell area of the lane, 1.6% of the reduce and 3.8% of the top, and after the B ECO 3.71%, 1.73% and 3.83%, against the limit of 8% (run 013). The top's share had reached 7.7% in run 012, when its chains were stitched in stripe order across gated branches of the tree and their shift paths took 1,002 hold cells. Each chain at the top now takes the flops of one clock gate in a row. Most of the top's remaining hold cells (841 of 904) sit behind the stream inputs, whose budgets count from the early clock arrival at the reference register while each capture register is judged at its late arrival, about 170 ps down a tree that the two do not share.
+After routing, hold buffers take 3.1% of the cell area of the lane, 2.0% of the reduce and 4.3% of the top, and after the B ECO 3.26%, 2.11% and 4.37%, against the limit of 8% (run 016). The top's share had reached 7.7% in run 012, when its chains were stitched in stripe order across gated branches of the tree and their shift paths took 1,002 hold cells. Each chain at the top now takes the flops of one clock gate in a row, and its shift paths take 17 hold cells. Most of the top's remaining hold cells (988 of 1,021) sit behind the stream inputs, whose budgets count from the early clock arrival at the reference register while each capture register is judged at its late arrival, about 170 ps down a tree that the two do not share.
 
-The delivered ECO is ``eco/b_stepping.tcl``, run by ``make eco-all`` on each level's routed A database, which it only reads, into ``build/<level>_b``. Macros, flip-flops and the clock tree are set dont_touch and keep their places. Each round repairs slew to 100 ps, puts a buffer at an input pin whose slew from the assumed driver is over 50 ps, and repairs hold against 10 ps of uncertainty with a margin of 3 ps at every level, only at the ends that miss it. The registers behind ``s_val_*`` and ``s_desc_*`` take 3 ps more uncertainty in the ECO, because sign-off reads those input paths about 2.5 ps worse than the ECO, and every other path about 1.4 ps worse (run 012). New and resized cells alone are legalized, and the touched nets are routed again and extracted. The partitions' B timing views, one corner a session, are what the top's ECO and B sign-off use. ``signoff/<level>_b.toml`` includes the B stepping's bars (``signoff/b_stepping.limits.toml``: 10 ps of hold uncertainty and 100 ps of signal transition) ahead of the level's locked limits, so that sign-off binds them first, and holds the B constraints in ``eco/constraints``, the A final netlist as the reference of the equivalence check, and a ``[frozen]`` table that keeps ports, pins, pin order, outline, clock tree and logic. ``eco/count_changes.py`` counts the cells added, resized and swapped against 4% and checks that no flip-flop, clock gate or macro moved, and the hold-buffer and SLVT shares. The counts of the delivered ECO (run 013) are as follows.
+The delivered ECO is ``eco/b_stepping.tcl``, run by ``make eco-all`` on each level's routed A database, which it only reads, into ``build/<level>_b``. Macros, flip-flops and the clock tree are set dont_touch and keep their places. Each round repairs slew to 100 ps, puts a buffer at an input pin whose slew from the assumed driver is over 50 ps, and repairs hold against 10 ps of uncertainty with a margin of 3 ps at every level, only at the ends that miss it. The registers behind ``s_val_*`` and ``s_desc_*`` take 3 ps more uncertainty in the ECO, because sign-off reads those input paths about 2.5 ps worse than the ECO, and every other path about 1.4 ps worse (run 012). New and resized cells alone are legalized, and the touched nets are routed again and extracted. The partitions' B timing views, one corner a session, are what the top's ECO and B sign-off use. ``signoff/<level>_b.toml`` includes the B stepping's bars (``signoff/b_stepping.limits.toml``: 10 ps of hold uncertainty and 100 ps of signal transition) ahead of the level's locked limits, so that sign-off binds them first, and holds the B constraints in ``eco/constraints``, the A final netlist as the reference of the equivalence check, and a ``[frozen]`` table that keeps ports, pins, pin order, outline, clock tree and logic. ``eco/count_changes.py`` counts the cells added, resized and swapped against 4% and checks that no flip-flop, clock gate or macro moved, and the hold-buffer and SLVT shares. The counts of the delivered ECO (run 016) are as follows.
 
-.. list-table:: B-stepping changes (run 013)
+.. list-table:: B-stepping changes (run 016)
    :header-rows: 1
    :widths: 20 16 12 12 14 14 12
 
@@ -682,28 +684,28 @@ The delivered ECO is ``eco/b_stepping.tcl``, run by ``make eco-all`` on each lev
      - Share (limit 4%)
      - Hold cells
    * - ``spmv_lane``
-     - 17,452
-     - 65
+     - 17,228
+     - 79
+     - 4
      - 0
-     - 0
-     - 0.37%
-     - 3.71%
+     - 0.48%
+     - 3.26%
    * - ``spmv_reduce``
-     - 27,339
-     - 83
+     - 27,375
+     - 63
+     - 1
      - 0
-     - 0
-     - 0.30%
-     - 1.73%
+     - 0.23%
+     - 2.11%
    * - ``spmv_top``
-     - 12,508
-     - 22
-     - 2
+     - 12,124
+     - 29
+     - 3
      - 0
-     - 0.19%
-     - 3.83%
+     - 0.26%
+     - 4.37%
 
-The added cells are hold buffers, apart from two input-port buffers in the lane and one slew buffer and one input-port buffer at the top. The two resized cells at the top are repair buffers made smaller. No cell was removed or replaced, and no other cell moved.
+The added cells are hold buffers, apart from three input-port buffers in the lane and one slew buffer and two wire-length buffers at the top. Of the resized cells, four are hold buffers turned into delay cells (three in the lane, one in the reduce), three are repair buffers made smaller (one in the lane, two at the top), and one is a repair buffer at the top turned into a delay cell. No cell was removed or replaced, and no other cell moved.
 
 Throughput
 ----------

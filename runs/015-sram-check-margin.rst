@@ -13,7 +13,7 @@ The timer applies the check derate as expected. On the routed lane of run 014 th
 
 Sign-off's effective SDC keeps the two lines, and its hold reports show 55 ps at the SRAM pins.
 
-The Makefile's stamps hashed ``func.sdc`` but not the ``common.sdc`` that it sources, so an edit of ``common.sdc`` re-ran no stage. The stamps now hash every constraint file of the level. Both partitions were then rebuilt with ``make LEVEL=<level> final`` from the build of run 014. Synthesis gave the same netlists, and the timing-driven placement changed, so the layouts differ from run 014 from placement on. The B-stepping ECO ran on the new A databases (``make -f Makefile -f eco/eco.mk LEVEL=<level> eco``).
+The Makefile's stamps hashed ``func.sdc`` but not the ``common.sdc`` that it sources, so an edit of ``common.sdc`` re-ran no stage. The stamps now hash it too. Both partitions were then rebuilt with ``make LEVEL=<level> final`` from the build of run 014. Synthesis gave the same netlists, and the timing-driven placement changed, so the layouts differ from run 014 from placement on. The B-stepping ECO ran on the new A databases (``make -f Makefile -f eco/eco.mk LEVEL=<level> eco``).
 
 SRAM pins
 ---------

@@ -50,4 +50,11 @@ Run  Commit       Level            Stage      Setup WNS  Setup TNS  Hold WNS  Ov
 015  ``e2b5beb``  ``spmv_reduce``  timing     +63.1 ps   0          +5.8 ps   0         0          4,075 um2  :doc:`015-sram-check-margin`
 015  ``e2b5beb``  lane B           timing     +70.1 ps   0          +1.8 ps   n/a       n/a        2,686 um2  :doc:`015-sram-check-margin`
 015  ``e2b5beb``  reduce B         timing     +63.1 ps   0          +1.6 ps   n/a       n/a        4,079 um2  :doc:`015-sram-check-margin`
+016  ``51bc673``  ``spmv_lane``    sign-off   +72.0 ps   0          +5.8 ps   0         0          2,684 um2  :doc:`016-b-flat-shift-views-and-sram-margin`
+016  ``51bc673``  ``spmv_reduce``  sign-off   +63.5 ps   0          +4.9 ps   0         0          4,075 um2  :doc:`016-b-flat-shift-views-and-sram-margin`
+016  ``51bc673``  ``spmv_top``     sign-off   +195.7 ps  0          +7.0 ps   0         0          1,956 um2  :doc:`016-b-flat-shift-views-and-sram-margin`
+016  ``51bc673``  lane B           sign-off   +72.0 ps   0          +1.5 ps   0         0          2,689 um2  :doc:`016-b-flat-shift-views-and-sram-margin`
+016  ``51bc673``  reduce B         sign-off   +63.5 ps   0          +0.7 ps   0         0          4,079 um2  :doc:`016-b-flat-shift-views-and-sram-margin`
+016  ``51bc673``  top B            sign-off   +195.6 ps  0          +3.6 ps   0         0          1,957 um2  :doc:`016-b-flat-shift-views-and-sram-margin`
+017  ``f3ba0ef``  all six          release    as 016     0          as 016    0         0          as 016     :doc:`017-release-1.0.1`
 ===  ===========  ===============  =========  =========  =========  ========  ========  =========  =========  =========================================

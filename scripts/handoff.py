@@ -1,22 +1,4 @@
 #!/usr/bin/env python3
-"""Collects the hand-off views of each level and stepping into one folder each.
-
-For a level and a stepping it takes, from the layout of that stepping and from the whole sign-off
-run of that configuration (build/signoff/<configuration>):
-  <level>.gds                    the merged layout
-  <level>.lef                    the abstract
-  <level>_<mode>_<corner>.lib    timing models of func and shift at the slow, typical and fast corners,
-                                 each written in a session of its own, from constraints without the
-                                 input driving cell, the shift ones with scan_en free (scripts/shift_view.py
-                                 must find its checks there)
-  <level>.v                      the final netlist
-  <level>_<corner>.spef          the parasitics that sign-off timed, one file for each of its corners, or
-  <level>.spef                   one file where sign-off's corners have the same extraction
-  <level>_<mode>_<corner>.sdc    the constraints of each mode as sign-off read them, with the port
-                                 budgets' reference register resolved at each corner
-and writes MANIFEST.txt with the source and the SHA-256 of each file. A missing input or a shift view
-without the scan checks is an error, and the folder is then left without its manifest.
-"""
 import argparse
 import hashlib
 import shutil
