@@ -57,4 +57,10 @@ Run  Commit       Level            Stage      Setup WNS  Setup TNS  Hold WNS  Ov
 016  ``51bc673``  reduce B         sign-off   +63.5 ps   0          +0.7 ps   0         0          4,079 um2  :doc:`016-b-flat-shift-views-and-sram-margin`
 016  ``51bc673``  top B            sign-off   +195.6 ps  0          +3.6 ps   0         0          1,957 um2  :doc:`016-b-flat-shift-views-and-sram-margin`
 017  ``f3ba0ef``  all six          release    as 016     0          as 016    0         0          as 016     :doc:`017-release-1.0.1`
+018  trial 1      ``spmv_lane``    route      +89.3 ps   0          +7.1 ps   0         0          2,660 um2  :doc:`018-trial-floorplans-at-70`
+018  trial 1      ``spmv_top``     route      +47.7 ps   0          +8.3 ps   0         0          2,019 um2  :doc:`018-trial-floorplans-at-70`
+018  trial 2      ``spmv_lane``    route      +73.4 ps   0          +7.1 ps   0         0          2,693 um2  :doc:`018-trial-floorplans-at-70`
+018  trial 2      ``spmv_top``     route      +153.1 ps  0          +8.7 ps   0         0          1,906 um2  :doc:`018-trial-floorplans-at-70`
+018  trial 3      ``spmv_lane``    route      +67.1 ps   0          +7.1 ps   0         0          2,673 um2  :doc:`018-trial-floorplans-at-70`
+018  trial 3      ``spmv_top``     route      +160.2 ps  0          +8.6 ps   0         0          1,937 um2  :doc:`018-trial-floorplans-at-70`
 ===  ===========  ===============  =========  =========  =========  ========  ========  =========  =========  =========================================
