@@ -1,29 +1,29 @@
 Run 018: trial floorplans with the partitions at 70% utilization
 ================================================================
 
-Release 1.0.1 fills the lane to 58.3% and the reduce to 55.6% after routing, and its top is 63,028 um2. These trials size both partitions for 70% and shape the lane for a top of about 1.5:1. They ran from the build of run 017 with ``make LEVEL=<level> final`` at each level, partitions first, in a clone of ``c65421e`` with the changes in ``runs/excerpts/018-trial-floorplans.diff`` (``git apply`` takes it). They are layout trials with the router's own timing: no sign-off, no B stepping and no own check ran on them, the top's supply bumps in ``signoff/spmv_top.toml`` were not moved to the new outlines, and the flow on ``main`` is still that of release 1.0.1.
+Release 1.0.1 fills the lane to 58.3% and the reduce to 55.6% after routing, and its top is 63,028 um2. These trials size both partitions for 70% and shape the lane for a top of about 1.5:1. They ran one after another from the build of run 017 with ``make LEVEL=<level> final`` at each level, partitions first, in a clone of ``c65421e`` with the changes of attempt 4 in ``runs/excerpts/018-trial-floorplans.diff`` (``git apply`` takes it), and those of the earlier attempts as the text below gives them. They are layout trials with the router's own timing: no sign-off, no B stepping and no own check ran on them, the top's supply bumps in ``signoff/spmv_top.toml`` were not moved to the new outlines, and the flow on ``main`` is still that of release 1.0.1.
 
 At 70% the lane's core is about 7,900 um2. Two stacked ``fakeram_256x64`` (2 x 42.0 um) need a core at least 84.6 um tall, and a top of 1.5:1 with lanes that tall is about 1.44:1 at best, so every trial puts the four SRAMs in one row along the lane's north edge. The outer two stand flush with the core's west and east edges and the inner two back to back in the middle, so that each pair faces a channel of rows with its pins (west to east: SRAM pins east, channel, pins west, back to back, pins east, channel, pins west). The logic takes the full width below them, and the reduce keeps its stack of four register files, which fits its shorter core.
 
 Attempts
 --------
 
-==================================  =====================  =====================  =====================
-Figure (router, after routing)      Attempt 1              Attempt 2              Attempt 3
-==================================  =====================  =====================  =====================
-Lane core (um)                      99.36 x 79.92          99.36 x 86.40          90.72 x 86.40
-Lane utilization                    69.3%                  64.5%                  70.4%
-Lane setup WNS at SS                +89.3 ps               +73.4 ps               +67.1 ps
-Reduce core (um)                    44.50 x 168.48         41.47 x 181.44         41.47 x 181.44
-Reduce utilization                  70.3%                  70.4%                  70.4%
-Top die (um)                        290.736 x 183.600      287.712 x 196.560      270.432 x 196.560
-Top area, against 63,028 um2        53,380 um2 (-15.3%)    56,553 um2 (-10.3%)    53,156 um2 (-15.7%)
-Top aspect                          1.58                   1.46                   1.38
-Top setup WNS at SS                 +47.7 ps               +153.1 ps              +160.2 ps
-Top hold WNS at FF                  +8.3 ps                +8.7 ps                +8.6 ps
-Top worst signal transition         107.3 ps               90.5 ps                198.8 ps
-Router violations, every level      0                      0                      0
-==================================  =====================  =====================  =====================
+==================================  ===================  ===================  ===================  ===================
+Figure (router, after routing)      Attempt 1            Attempt 2            Attempt 3            Attempt 4
+==================================  ===================  ===================  ===================  ===================
+Lane core (um)                      99.36 x 79.92        99.36 x 86.40        90.72 x 86.40        92.88 x 82.08
+Lane utilization                    69.3%                64.5%                70.4%                72.6%
+Lane setup WNS at SS                +89.3 ps             +73.4 ps             +67.1 ps             +66.6 ps
+Reduce core (um)                    44.50 x 168.48       41.47 x 181.44       41.47 x 181.44       43.63 x 172.80
+Reduce utilization                  70.3%                70.4%                70.4%                69.3%
+Top die (um)                        290.736 x 183.600    287.712 x 196.560    270.432 x 196.560    276.912 x 187.920
+Top area, against 63,028 um2        53,380 (-15.3%)      56,553 (-10.3%)      53,156 (-15.7%)      52,037 (-17.4%)
+Top aspect                          1.58                 1.46                 1.38                 1.47
+Top setup WNS at SS                 +47.7 ps             +153.1 ps            +160.2 ps            not routed
+Top hold WNS at FF                  +8.3 ps              +8.7 ps              +8.6 ps              not routed
+Top worst signal transition         107.3 ps             90.5 ps              198.8 ps             not routed
+Router violations, every level      0                    0                    0                    lane and reduce 0
+==================================  ===================  ===================  ===================  ===================
 
 Attempt 1 spreads the lane's 429 edge pins on each side over the whole core height, as release 1.0.1 does, so that about half of them stand beside an outer SRAM. The lane and the reduce routed clean at 69.3% and 70.3%. At the top, the paths between lanes lost 130 ps: the worst runs from ``u_lane2/cmd_out_data[80]`` to ``u_lane3/cmd_in_data[80]``, whose pin sees 106 ps of transition with 18.9 fF, and the top's repair put a chain of 25 buffers on it, out of the wires-only channel to a strip and back, so that the 6.48 um hop took 812 ps. The transition of 107.3 ps is over the B stepping's 100 ps. The cause seen is the pins beside the outer SRAMs, whose wires reach the lane's logic only over the SRAM on M5 and M6.
 
@@ -31,9 +31,11 @@ Attempt 2 puts every edge pin below the SRAM row at two M4 tracks (0.096 um), wh
 
 Attempt 3 narrows the channels to rows of 9.72 um. Every row segment there got its tap (316 of 316 segments checked in the floorplan's DEF), so the 14 um once needed for taps beside a macro does not bind here. The lane reached 70.4%, but the top became 1.38:1, and the product paths between neighbouring lanes reached 190 to 199 ps of transition at SS on nets of 13 um (``u_lane2/prod_out_data[17]`` to ``u_lane3/prod_in_data[17]``), over the A limit of 150 ps. The lane's timing view gives those ``prod_in_data`` pins 7.3 to 8.4 fF, against 1.0 to 2.5 fF in release 1.0.1, so the lane's own input wiring behind them has grown. That was not followed further.
 
+Attempt 4 takes the 9.72 um channels of attempt 3 and a lane of 82.08 um, and puts the edge pins below the SRAM row on two layers: M4 at every third track (0.144 um) and M6 at every third track (0.192 um), clear of the lane's M6 supply straps, 483 pins on M4 and 297 on M6. The reduce places each product input on the layer of the lane pin that drives it. The lane (72.6%) and the reduce (69.3%) routed clean, and the top's floorplan came out 276.912 x 187.920 um, 1.47:1 and 52,037 um2 (-17.4%). The top's detailed routing stopped at once (``No access point`` for 750 lane pins, in both lane orientations). The lanes stand on the 0.048 um grid at the top, whose M6 tracks are 0.064 um apart, and the mirrored row's offset of 0.024 um was chosen for M4 alone, so the pins are likely off the top's tracks. That was not confirmed.
+
 What the trials leave for the next attempt
 ------------------------------------------
 
-- At 70%, the pins below the SRAM row and a top of 1.5:1 pull against each other: the pins want a lane at least 84.3 um tall, and 1.5:1 wants about 82 um at that area. Two ways remain to be tried: edge pins on two layers below the SRAM row (M4 and M6, whose straps at a 5.4 um pitch they must avoid), which would allow the 79.92 um lane of attempt 1, or the 86.40 um lane of attempt 3 with a top that is wider than its partitions need.
-- The lane's ``prod_in_data`` inputs need their buffer at the pin in the narrower lane of attempt 3.
+- At 70%, the pins below the SRAM row and a top of 1.5:1 pull against each other: on M4 alone the pins want a lane at least 84.3 um tall, and 1.5:1 wants about 82 um at that area. Attempt 4 meets both on paper and fails on pin access at the top: the lanes' positions and the mirrored row's offset must put every pin on a track of its layer (a lane origin on the 0.192 um grid, and a lane height that is a whole number of M6 tracks).
+- The lane's ``prod_in_data`` inputs need their buffer at the pin in the narrower lanes of attempts 3 and 4.
 - The top's bump pattern, the partitions' grids and the pin plan must follow the chosen outlines before any sign-off run.
