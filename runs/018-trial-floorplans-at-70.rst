@@ -31,11 +31,11 @@ Attempt 2 puts every edge pin below the SRAM row at two M4 tracks (0.096 um), wh
 
 Attempt 3 narrows the channels to rows of 9.72 um. Every row segment there got its tap (316 of 316 segments checked in the floorplan's DEF), so the 14 um once needed for taps beside a macro does not bind here. The lane reached 70.4%, but the top became 1.38:1, and the product paths between neighbouring lanes reached 190 to 199 ps of transition at SS on nets of 13 um (``u_lane2/prod_out_data[17]`` to ``u_lane3/prod_in_data[17]``), over the A limit of 150 ps. The lane's timing view gives those ``prod_in_data`` pins 7.3 to 8.4 fF, against 1.0 to 2.5 fF in release 1.0.1, so the lane's own input wiring behind them has grown. That was not followed further.
 
-Attempt 4 takes the 9.72 um channels of attempt 3 and a lane of 82.08 um, and puts the edge pins below the SRAM row on two layers: M4 at every third track (0.144 um) and M6 at every third track (0.192 um), clear of the lane's M6 supply straps, 483 pins on M4 and 297 on M6. The reduce places each product input on the layer of the lane pin that drives it. The lane (72.6%) and the reduce (69.3%) routed clean, and the top's floorplan came out 276.912 x 187.920 um, 1.47:1 and 52,037 um2 (-17.4%). The top's detailed routing stopped at once (``No access point`` for 750 lane pins, in both lane orientations). The lanes stand on the 0.048 um grid at the top, whose M6 tracks are 0.064 um apart, and the mirrored row's offset of 0.024 um was chosen for M4 alone, so the pins are likely off the top's tracks. That was not confirmed.
+Attempt 4 takes the 9.72 um channels of attempt 3 and a lane of 82.08 um, and puts the edge pins below the SRAM row on two layers: M4 at every third track (0.144 um) and M6 at every third track (0.192 um), clear of the lane's M6 supply straps, 483 pins on M4 and 297 on M6. The reduce places each product input on the layer of the lane pin that drives it. The lane (72.6%) and the reduce (69.3%) routed clean, and the top's floorplan came out 276.912 x 187.920 um, 1.47:1 and 52,037 um2 (-17.4%). The top's detailed routing stopped at once (``No access point`` for 750 lane pins, in both lane orientations). The top's DEF shows why. M4 tracks lie at 0.012 + 0.048k um and M6 tracks at 0.016 + 0.064k um in the lane and at the top alike. The north lanes stand at y = 100.464 um, so an M6 pin at 18.576 um in the lane lands at 119.040 um, off the top's M6 tracks. A lane in R0 needs an origin on a 0.192 um grid for both layers. A mirrored lane (FS) of height H puts an M4 pin on track only at an origin of 0.024 - H modulo 0.048 um, and an M6 pin only at 0.032 - H modulo 0.064 um. In steps of 0.008 um these ask for an origin of 3 - h modulo 6 and 4 - h modulo 8, which differ in parity for every h, so no origin puts the mirrored lanes' pins on both layers' tracks.
 
 What the trials leave for the next attempt
 ------------------------------------------
 
-- At 70%, the pins below the SRAM row and a top of 1.5:1 pull against each other: on M4 alone the pins want a lane at least 84.3 um tall, and 1.5:1 wants about 82 um at that area. Attempt 4 meets both on paper and fails on pin access at the top: the lanes' positions and the mirrored row's offset must put every pin on a track of its layer (a lane origin on the 0.192 um grid, and a lane height that is a whole number of M6 tracks).
+- At 70%, the pins below the SRAM row and a top of 1.5:1 pull against each other: on M4 alone the pins want a lane at least 84.3 um tall, and 1.5:1 wants about 82 um at that area. Attempt 4 meets both on paper and fails on pin access at the top, since mirrored lanes cannot have M4 and M6 pins on track together. Two ways remain: the south row of lanes in R0 on a 0.192 um grid, with its clock, reset and scan pins then facing the south margin, where the clock's root buffers stand, or M4 pins alone with a lane of 86.40 um and a top a little under 1.5:1.
 - The lane's ``prod_in_data`` inputs need their buffer at the pin in the narrower lanes of attempts 3 and 4.
 - The top's bump pattern, the partitions' grids and the pin plan must follow the chosen outlines before any sign-off run.
