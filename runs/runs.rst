@@ -65,4 +65,7 @@ Run  Commit       Level            Stage      Setup WNS  Setup TNS  Hold WNS  Ov
 018  trial 3      ``spmv_top``     route      +160.2 ps  0          +8.6 ps   0         0          1,937 um2  :doc:`018-trial-floorplans-at-70`
 018  trial 4      ``spmv_lane``    route      +66.6 ps   0          +7.1 ps   0         0          2,694 um2  :doc:`018-trial-floorplans-at-70`
 018  trial 4      ``spmv_top``     cts        +110.9 ps  0          +8.5 ps   0         n/a        1,854 um2  :doc:`018-trial-floorplans-at-70`
+018  trial 5      ``spmv_lane``    route      +66.6 ps   0          +7.1 ps   0         0          2,694 um2  :doc:`018-trial-floorplans-at-70`
+018  trial 5      ``spmv_reduce``  route      +63.6 ps   0          +7.1 ps   0         0          4,078 um2  :doc:`018-trial-floorplans-at-70`
+018  trial 5      ``spmv_top``     route      +161.8 ps  0          +8.8 ps   0         0          1,935 um2  :doc:`018-trial-floorplans-at-70`
 ===  ===========  ===============  =========  =========  =========  ========  ========  =========  =========  =========================================

@@ -78,7 +78,7 @@ Left open, and where it is written down:
 - At a release only the top-level testbench counts, and four mutants of the lane survive on it: `cmd_out_row[7]` and `cmd_out_last` inverted, whose inversion is undone by the next lane in the chain, `prod_fwd_valid` inverted, which no instance's output drives, and the slot clock gate's enable stuck at 1, since every use of the copied fields is qualified by a slot bit. No input at the engine's ports can tell any of them from the design; the lane's own testbench (`tb/spmv_lane_tb.sv`) catches all four outside a release, and the bars are met either way.
 - Most of the top's hold cells (988 of 1,021) sit behind the stream inputs, whose budgets count from the early clock arrival at the reference register while the capture registers are judged at their late arrival (run 013).
 - The partitions' insertion delay, which the top's tree balances against, is read from their slow Liberty views by the clock-tree script, since the timer gives no figure for it per instance.
-- The partitions fill 58.3% and 55.6% of their cores. Run 018 tried four floorplans at 70%, with the lane's SRAMs in one row (`runs/018-trial-floorplans-at-70.rst`): none yet gives 70%, a top of about 1.5:1 and clean boundary paths together, and none went through sign-off. The flow of this commit is still that of release 1.0.1.
+- The partitions fill 58.3% and 55.6% of their cores. Run 018 tried five floorplans at 70%, with the lane's SRAMs in one row (`runs/018-trial-floorplans-at-70.rst`). The fifth gives a lane at 72.6%, a reduce at 69.6% and a top of 52,037 um2 (17.4% smaller) at 1.47:1, and passed sign-off's timing, electrical and clock checks, but no whole sign-off. The flow of this commit is still that of release 1.0.1.
 - The engine is about 108,400 placed cells against the estimate of 118,000, with `ELEMENT_FIFO_DEPTH` at its maximum of 24 (runs 001 and 016). The specification's planned cell counts (44,000, 40,000 and 20,000) are ceilings that nothing approaches.
 - The SRAM macros have typical-only timing views, so the figures on paths through them, and their power (3 mW each, as specified), are estimates.
 - One mutant of the reduce survives (the reset value of `read_enable[0]`, which no input can reach); the bars are met.
