@@ -66,7 +66,7 @@ LANE_CHECK = $(PYTHON) scripts/check_floorplan.py --level spmv_lane --lef $(TECH
   --utilization $(UTILIZATION) --min-layer $(MIN_LAYER) --max-layer $(MAX_LAYER) \
   --chains build/spmv_lane/reports/scan_chains.txt --def
 TOP_CHECK = $(PYTHON) scripts/check_floorplan.py --level spmv_top --lef $(TECH_LEF) tests/cases/floorplan/top_partitions.lef \
-  --utilization 0.56 --min-layer M2 --max-layer M7 --chains $(CASE_DIR)/no_chains.txt --def
+  --utilization $(UTILIZATION) --min-layer M2 --max-layer M7 --chains $(CASE_DIR)/no_chains.txt --def
 
 define floorplan_case
 	@sed -f tests/cases/floorplan/$(2).sed $(1) > $(CASE_DIR)/$(2).def
@@ -83,4 +83,4 @@ check-floorplan-cases:
 	$(call floorplan_case,build/spmv_lane/5_place.def,pin_moved,$(LANE_CHECK),pins/cmd_in_*)
 	$(call floorplan_case,tests/cases/floorplan/top_plan.def,top_open_channel,$(TOP_CHECK),channels/u_lane0/u_lane2)
 	$(call floorplan_case,tests/cases/floorplan/top_plan.def,top_wide_channel,$(TOP_CHECK),channels/u_lane1/u_reduce)
-	$(call floorplan_case,tests/cases/floorplan/top_plan.def,top_lane_unmirrored,$(TOP_CHECK),partitions/u_lane2)
+	$(call floorplan_case,tests/cases/floorplan/top_plan.def,top_lane_mirrored,$(TOP_CHECK),partitions/u_lane2)

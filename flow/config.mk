@@ -46,7 +46,7 @@ export SHIFT_SDC := constraints/$(LEVEL)/shift.sdc
 export SDC_HELPER_DIR := /opt/signoff
 
 # floorplan
-export UTILIZATION := 0.56
+export UTILIZATION := 0.70
 export TAP_CELL := TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE := 25
 export SITE := asap7sc7p5t
@@ -59,6 +59,8 @@ export GATE_SCAN_OUTPUTS := 0
 # chains in stripe order alone, or each clock gate's flops in a row (SCAN_BY_CLOCK_GATE = 1)
 export SCAN_BY_CLOCK_GATE := 0
 export CHANNEL := 6.48
+# the channel between the lane rows, a whole number of 0.192 um steps with the lane's height
+export ROW_CHANNEL := 6.576
 
 # clock tree
 # sign-off holds clock pins to 60 ps at the typical corner and port registers to 5% of the

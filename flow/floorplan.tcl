@@ -40,9 +40,11 @@ proc snap_down {value grid} {
   expr {floor($value / $grid + 1e-9) * $grid}
 }
 
-# placement adds port buffers and repair buffers, 7 to 13% of the synthesized area in the
-# partitions, so a core is sized for the cells as they stand after placement.
-set placement_growth 1.10
+# placement adds port buffers and repair buffers to the synthesized area, so a core is sized
+# for the cells as they stand after placement. at 70% placement added 14% in the lane and 7% in
+# the reduce (run 019). the lane's width is set by its row of SRAMs, which its cells then fill to
+# 70.7% at placement with the 10% that it is sized for; the reduce is sized with what it adds.
+set placement_growth [expr {$::env(LEVEL) eq "spmv_reduce" ? 1.07 : 1.10}]
 
 proc core_width_for {height} {
   global cell_area macro_area tap_area utilization row_height grid_x placement_growth

@@ -1,4 +1,4 @@
-# four vector SRAMs in two columns, pins facing a logic channel
+# four vector SRAMs in a row along the north edge
 set rams [lsort [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
   $inst getName
@@ -10,21 +10,20 @@ set ram_master [[$block findInst [lindex $rams 0]] getMaster]
 set ram_width [expr {double([$ram_master getWidth]) / $dbu}]
 set ram_height [expr {double([$ram_master getHeight]) / $dbu}]
 
-# the columns stand on a south strip for the clock, reset and scan logic. the west
-# strip takes the input registers, the channel the FIFO and SRAM interface; both are
-# wider than 14 um plus the halo, so that their rows get taps.
+# the four SRAMs stand in one row along the north edge, the outer two flush with the core's
+# west and east edges and the inner two back to back in the middle, so that each pair faces a
+# channel of rows with their pins. the logic takes the full width below them.
 set halo_x 1.08
 set halo_y 0.54
-set west_strip 15.12
-set channel 18.144
 
 # size
-# the top is about 2.2 lane heights tall (two rows, the row channel and the south margin) and 2.9
-# lane widths wide (two lanes, the reduce, the strips and channels), so a lane of 1.15:1 gives it 1.5:1.
-# at the lane's area of about 9,900 um2 that is a core height of 90.72 um, which keeps both SRAM
-# columns at their full 84 um above a south strip of 6.72 um.
-set core_height 90.72
-set core_width [core_width_for $core_height]
+# the top is about 2.2 lane heights tall and 2.9 lane widths wide, so the lane is as low as the
+# SRAM row and rows below it allow. the row of four SRAMs and two channels of tapped rows sets its
+# least width, since a row segment under 14 um beside a macro gets no tap.
+set core_height 82.08
+set channel_rows 9.72
+set ram_row_width [expr {4 * $ram_width + 2 * ($channel_rows + 2 * $halo_x)}]
+set core_width [expr {max([core_width_for $core_height], [snap $ram_row_width $grid_x])}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set die_lx 0.0
@@ -37,35 +36,32 @@ initialize_floorplan -site $::env(SITE) \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 source $::env(HOOK_TRACKS)
 
-# macros: the west column mirrored so that its pins face east. the SRAMs of a column stand
-# 12 M4 tracks apart, because the lowest pin of the upper one lies 48 nm above its edge, and
-# a wire into it breaks the M4 spacing to the obstruction of the lower one.
-set ram_gap 0.576
-set ram_y [snap_down [expr {$margin + $core_height - 2 * $ram_height - $ram_gap}] $grid_y]
-set upper_y [expr {$ram_y + $ram_height + $ram_gap}]
-set west_x [expr {$margin + $west_strip}]
-set east_x [snap [expr {$west_x + $ram_width + $channel}] 0.108]
-foreach ram $rams x [list $west_x $west_x $east_x $east_x] y [list $ram_y $upper_y $ram_y $upper_y] \
-  orientation {MY MY R0 R0} {
-  place_macro -macro_name $ram -location [list $x $y] -orientation $orientation -exact
+# macros: the outer ones mirrored or not so that all pins face a channel
+set ram_y [snap_down [expr {$margin + $core_height - $ram_height}] $grid_y]
+set middle [snap [expr {$margin + $core_width / 2}] 0.108]
+set west_x $margin
+set east_x [expr {$margin + $core_width - $ram_width}]
+foreach ram $rams x [list $west_x [expr {$middle - $ram_width}] $middle $east_x] orientation {MY R0 MY R0} {
+  place_macro -macro_name $ram -location [list $x $ram_y] -orientation $orientation -exact
   [$block findInst $ram] setPlacementStatus FIRM
 }
 
-# room for hold buffers at the SRAM inputs and at the input pins. global placement
-# keeps these bands at the density below. the bands start clear of the row ends,
-# since the placement check fails an endcap under a blockage.
+# room for hold buffers at the SRAM inputs, on both sides of each channel, and at the input
+# pins. global placement keeps these bands at the density below. the bands start clear of the
+# row ends, since the placement check fails an endcap under a blockage.
 set band 3.0
 set clear 0.324
 set keep_density 35
-set west_band [expr {$west_x + $ram_width + $halo_x + $clear}]
-set east_band [expr {$east_x - $halo_x - $clear}]
-set top [expr {$upper_y + $ram_height}]
-foreach region [list \
-  [list $west_band $ram_y [expr {$west_band + $band}] $top] \
-  [list [expr {$east_band - $band}] $ram_y $east_band $top] \
-  [list [expr {$margin + $clear}] $margin [expr {$margin + $clear + $band}] [expr {$margin + $core_height}]]] {
-  create_blockage -region $region -max_density $keep_density
+set top [expr {$margin + $core_height}]
+set pin_edges [list [expr {$west_x + $ram_width + $halo_x + $clear}] \
+  [expr {$middle - $ram_width - $halo_x - $clear - $band}] \
+  [expr {$middle + $ram_width + $halo_x + $clear}] \
+  [expr {$east_x - $halo_x - $clear - $band}]]
+foreach left $pin_edges {
+  create_blockage -region [list $left $ram_y [expr {$left + $band}] $top] -max_density $keep_density
 }
+create_blockage -region [list [expr {$margin + $clear}] $margin [expr {$margin + $clear + $band}] \
+  [expr {$ram_y - $halo_y}]] -max_density $keep_density
 
 # commands and products cross the lane from west to east, so every input and its
 # registered copy share a slot height. slots count from the south.
@@ -79,15 +75,43 @@ set product_in [port_bits $product_in]
 set product_forward [port_bits $product_forward]
 set product_out [port_bits $product_out]
 
+# the edge pins stand below the SRAM row, alternately on M4 (every third track) and on M6
+# (every third track, clear of the M6 supply straps), so that no pin needs a wire over an SRAM
+set pin_top [expr {$ram_y - $halo_y - 0.192}]
+set candidates {}
+for {set y [expr {$margin + 0.144}]} {$y < $pin_top} {set y [expr {$y + 0.144}]} {
+  lappend candidates [list [snap $y 0.048] M4]
+}
+for {set y [expr {$margin + 0.192}]} {$y < $pin_top} {set y [expr {$y + 0.192}]} {
+  set strap [expr {fmod($y - $margin - 0.513, 5.4)}]
+  if {($strap > -0.3 && $strap < 0.588) || $strap > 5.1} continue
+  lappend candidates [list [snap $y 0.064] M6]
+}
+set candidates [lsort -real -index 0 $candidates]
 set slots [expr {[llength $product_forward] + [llength $product_out] + [llength $command_out]}]
-set slot_pitch [snap_down [expr {$core_height / $slots}] 0.048]
-set first_slot [expr {$margin + ($core_height - $slots * $slot_pitch) / 2}]
-set command_slot [expr {$first_slot + ([llength $product_forward] + [llength $product_out]) * $slot_pitch}]
-place_edge_pins west M4 $product_in $first_slot $slot_pitch
-place_edge_pins east M4 $product_forward $first_slot $slot_pitch
-place_edge_pins east M4 $product_out [expr {$first_slot + [llength $product_forward] * $slot_pitch}] $slot_pitch
-place_edge_pins west M4 $command_in $command_slot $slot_pitch
-place_edge_pins east M4 $command_out $command_slot $slot_pitch
+if {[llength $candidates] < $slots} {
+  error "[llength $candidates] pin positions below the SRAM row for $slots slots"
+}
+set first [expr {([llength $candidates] - $slots) / 2}]
+set positions [lrange $candidates $first [expr {$first + $slots - 1}]]
+
+proc place_slot_pins {side bits positions} {
+  global die_lx die_ux
+  set x [expr {$side eq "west" ? $die_lx : $die_ux}]
+  foreach bit $bits position $positions {
+    if {$bit eq ""} break
+    lassign $position y layer
+    place_pin -pin_name $bit -layer $layer -location [list $x $y] -force_to_die_boundary
+  }
+}
+
+set product_slots [llength $product_forward]
+set command_first [expr {[llength $product_forward] + [llength $product_out]}]
+place_slot_pins west $product_in $positions
+place_slot_pins east $product_forward $positions
+place_slot_pins east $product_out [lrange $positions $product_slots end]
+place_slot_pins west $command_in [lrange $positions $command_first end]
+place_slot_pins east $command_out [lrange $positions $command_first end]
 
 # clock, reset, scan and lane number in the middle of the south edge
 set south [port_bits {clk rst_n scan_en scan_in scan_out lane_id}]

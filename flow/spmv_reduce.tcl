@@ -19,10 +19,10 @@ set table [open build/spmv_lane/2_floorplan.pins]
 lassign [gets $table] - lane_width lane_height
 while {[gets $table line] >= 0} {
   lassign $line name layer x y
-  dict set lane_pins $name $y
+  dict set lane_pins $name [list $y $layer]
 }
 close $table
-set channel $::env(CHANNEL)
+set channel $::env(ROW_CHANNEL)
 set die_height [expr {2 * $lane_height + $channel}]
 set core_height [expr {$die_height - 2 * $margin}]
 set core_width [core_width_for $core_height]
@@ -62,11 +62,9 @@ foreach region [list \
   create_blockage -region $region -max_density $keep_density
 }
 
-# products come from u_lane1 (north row, R0) and u_lane3 (south row, mirrored), so
-# each input pin faces the lane pin that drives it across the channel. the mirrored
-# lane stands 0.024 um higher at the top, so that its pins fall on the M4 tracks.
+# products come from u_lane1 (north row) and u_lane3 (south row), both in R0, so each
+# input pin faces the lane pin that drives it across the channel, on that pin's layer.
 set north [expr {$lane_height + $channel}]
-set mirror_offset 0.024
 foreach {lane first} {1 0 3 2} {
   foreach {source field} {prod_fwd 0 prod_out 1} {
     set index [expr {$first + $field}]
@@ -83,13 +81,11 @@ for {set bit 0} {$bit < 9} {incr bit} {
   lappend products "prod_in_row\[$bit\]" 1 "prod_out_row\[$bit\]"
 }
 foreach {port lane source} $products {
-  set y [dict get $lane_pins $source]
+  lassign [dict get $lane_pins $source] y layer
   if {$lane == 1} {
     set y [expr {$north + $y}]
-  } else {
-    set y [expr {$mirror_offset + $lane_height - $y}]
   }
-  place_pin -pin_name $port -layer M4 -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name $port -layer $layer -location [list 0 $y] -force_to_die_boundary
 }
 
 # the flush values and drain_done go to the top's own logic, which may stand in the
@@ -101,14 +97,18 @@ place_edge_pins west M4 $flush [expr {$margin + 0.192}] 0.192
 # result stream on the east edge, half below and half above the SRAMs
 set results [port_bits {m_res_tvalid m_res_tready m_res_tlast m_res_tdata}]
 set half [expr {[llength $results] / 2}]
-set result_pitch 0.192
+set room [expr {min($ram_y - $halo_y - $margin, $margin + $core_height - $stack_top - $halo_y) - 0.192}]
+set result_pitch [expr {min(0.192, [snap_down [expr {$room / ($half + 1)}] 0.048])}]
+if {$result_pitch < 0.096} {
+  error "the result pins do not fit beside the SRAM stack at two M4 tracks each"
+}
 set below [lrange $results 0 [expr {$half - 1}]]
 set above [lrange $results $half end]
 place_edge_pins east M4 $below [expr {$ram_y - $halo_y - [llength $below] * $result_pitch}] $result_pitch
 place_edge_pins east M4 $above [expr {$stack_top + $halo_y + $result_pitch}] $result_pitch
 
-# the clock pin faces the channel between the lane rows, as the lanes' clock pins
-# do, so that one trunk reaches all five partitions at about the same delay.
+# the clock pin faces the channel between the lane rows, which the north lanes' clock
+# pins face too, near the middle of the tree that reaches all five partitions.
 place_pin -pin_name clk -layer M4 -location [list 0 [expr {$lane_height + $channel / 2}]] -force_to_die_boundary
 
 # reset and scan in the middle of the south edge

@@ -23,13 +23,18 @@ set reduce_height [expr {double([$reduce_master getHeight]) / $dbu}]
 set channel $::env(CHANNEL)
 set halo_x 1.08
 set halo_y 1.08
+# the east strip holds only the result ports' buffers, since the reduce's own registers drive
+# the result pins. the west strip carries the command bus north and south to the input pins of
+# both lane rows, below their SRAMs, beside the stream pins. narrower than 14 um and the halo it
+# overflowed in global routing (10.8 um) or detoured the bus (12.96 um, 173 ps of transition at
+# u_lane2's inputs), though its rows would get taps (run 019).
 set south_margin [snap 8.0 $grid_y]
-set east_strip [snap 8.0 $grid_y]
+set east_strip [snap 4.0 $grid_y]
 set least_strip [expr {14.0 + $halo_x}]
 
 # the west strip takes what the south margin and the east strip leave of the area
-# that the top's cells need, and is at least wide enough for rows with taps.
-set south_y [snap [expr {$margin + $south_margin}] 0.048]
+# that the top's cells need, and is at least as wide as its routing needs.
+set south_y [snap [expr {$margin + $south_margin}] 0.192]
 set core_height [snap [expr {$south_y - $margin + $reduce_height}] $grid_y]
 set rest [expr {$halo_x + 2 * $lane_width + 2 * $channel + $reduce_width + $halo_x + $east_strip}]
 set needed [expr {$cell_area / $utilization}]
@@ -49,18 +54,14 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 source $::env(HOOK_TRACKS)
 puts [format "floorplan: west strip %.3f um, aspect %.2f" $west_strip [expr {$die_width / $die_height}]]
 
-# lanes in two rows of two. the south row is mirrored so that the clock, reset and
-# scan pins of all four lanes face the channel between the rows. the partitions
-# stand on whole M4 tracks, and the mirrored row 0.024 um higher, which puts its
-# mirrored pins back on the tracks.
+# lanes in two rows of two, all in R0, on a grid of 0.192 um, which puts their M4 and M6
+# pins on the top's tracks. the south row's clock, reset and scan pins face the south margin.
 set west_x [expr {$margin + $west_strip + $halo_x}]
 set east_x [expr {$west_x + $lane_width + $channel}]
-set north_y [expr {$south_y + $lane_height + $channel}]
-set mirror_offset 0.024
-foreach lane $lanes x [list $west_x $east_x $west_x $east_x] \
-  y [list $north_y $north_y [expr {$south_y + $mirror_offset}] [expr {$south_y + $mirror_offset}]] \
-  orientation {R0 R0 MX MX} {
-  place_macro -macro_name $lane -location [list $x $y] -orientation $orientation -exact
+set row_channel $::env(ROW_CHANNEL)
+set north_y [expr {$south_y + $lane_height + $row_channel}]
+foreach lane $lanes x [list $west_x $east_x $west_x $east_x] y [list $north_y $north_y $south_y $south_y] {
+  place_macro -macro_name $lane -location [list $x $y] -orientation R0 -exact
   [$block findInst $lane] setPlacementStatus FIRM
 }
 set reduce_x [expr {$east_x + $lane_width + $channel}]
@@ -72,7 +73,7 @@ place_macro -macro_name $reduce -location [list $reduce_x $south_y] -orientation
 set channels [list \
   [list [expr {$west_x + $lane_width}] $south_y $east_x [expr {$south_y + $reduce_height}]] \
   [list [expr {$east_x + $lane_width}] $south_y $reduce_x [expr {$south_y + $reduce_height}]] \
-  [list $west_x [expr {$north_y - $channel}] $reduce_x $north_y]]
+  [list $west_x [expr {$north_y - $row_channel}] $reduce_x $north_y]]
 
 # the core ends on a whole number of rows, which leaves a strip of about 2 um over the
 # partitions. it is closed like the channels, since cells there stand far from the rest.

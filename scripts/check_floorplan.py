@@ -48,14 +48,17 @@ LEVELS = {
             ("scan_*", "S"),
         ],
         "partitions": ("spmv_lane", "spmv_reduce"),
-        "partition_orient": {"u_lane0": "N", "u_lane1": "N", "u_lane2": "FS", "u_lane3": "FS"},
+        "partition_orient": {"u_lane0": "N", "u_lane1": "N", "u_lane2": "N", "u_lane3": "N"},
         "partition_slots": {"u_lane0": (0, 1), "u_lane1": (1, 1), "u_lane2": (0, 0), "u_lane3": (1, 0),
                             "u_reduce": (2, 0)},
         "channel_max_um": 10.0,
     },
 }
 
-TARGET_UTILIZATION = 0.56
+TARGET_UTILIZATION = 0.70
+
+# a channel of rows between SRAMs that face each other holds their interface logic and hold buffers
+SRAM_CHANNEL_MIN_UM = 9.0
 
 # the placed figure may lie 2 points under the floorplan's and 6 over it, for the scan flops and the buffers of placement
 UTILIZATION_BELOW = 0.02
@@ -64,8 +67,7 @@ UTILIZATION_ABOVE = 0.06
 # a gap between partitions up to this width counts as a channel
 CHANNEL_SEARCH_UM = 30.0
 
-# partitions of one row or column line up within this, which allows the 0.024 um that lifts the mirrored row
-# back onto the tracks
+# partitions of one row or column line up within this
 SLOT_TOLERANCE_UM = 0.05
 
 # DEF orientations applied to a direction
@@ -340,21 +342,11 @@ def check_srams(report, design, macros, target):
         report.item("macros/orientation", False, f"no LEF pins for {target['sram']}")
         return
 
-    wanted = {}
     if target["sram_pins_face"] == "channel":
-        centres = sorted((placed_box(c, macro)[0] + placed_box(c, macro)[2]) / 2 for c in srams)
-        gaps = [(centres[i + 1] - centres[i], i) for i in range(len(centres) - 1)]
-        widest = max(gaps)[1] if gaps else 0
-        split = (centres[widest] + centres[widest + 1]) / 2 if gaps else centres[0]
-        for component in srams:
-            box = placed_box(component, macro)
-            wanted[component["name"]] = "E" if (box[0] + box[2]) / 2 < split else "W"
-        west = sum(1 for side in wanted.values() if side == "E")
-        report.item("macros/columns", west == len(srams) - west,
-                    f"{west} SRAMs west and {len(srams) - west} east of the logic channel")
-    else:
-        wanted = {c["name"]: target["sram_pins_face"] for c in srams}
+        check_sram_channels(report, srams, macro)
+        return
 
+    wanted = {c["name"]: target["sram_pins_face"] for c in srams}
     wrong = []
     for component in srams:
         side = macro_pin_side(component, macro)
@@ -362,6 +354,48 @@ def check_srams(report, design, macros, target):
             wrong.append(f"{component['name']} faces {side} ({component['orient']})")
     report.item("macros/orientation", not wrong,
                 f"{len(srams) - len(wrong)} of {len(srams)} SRAMs have their pins toward the logic"
+                + (f", not {'; '.join(wrong[:2])}" if wrong else ""))
+
+
+def check_sram_channels(report, srams, macro):
+    # the plan puts the SRAMs in pairs that face each other across a channel of rows, where the logic that
+    # uses their pins stands: each SRAM's pins face the nearest SRAM on that side, whose pins face back,
+    # and the rows between them are at least SRAM_CHANNEL_MIN_UM wide.
+    boxes = {c["name"]: placed_box(c, macro) for c in srams}
+    sides = {c["name"]: macro_pin_side(c, macro) for c in srams}
+    opposite = {"E": "W", "W": "E", "N": "S", "S": "N"}
+    wrong = []
+    gaps = []
+    for name, box in boxes.items():
+        side = sides[name]
+        across = []
+        for other, other_box in boxes.items():
+            if other == name:
+                continue
+            if side in ("E", "W"):
+                if min(box[3], other_box[3]) <= max(box[1], other_box[1]):
+                    continue
+                gap = other_box[0] - box[2] if side == "E" else box[0] - other_box[2]
+            else:
+                if min(box[2], other_box[2]) <= max(box[0], other_box[0]):
+                    continue
+                gap = other_box[1] - box[3] if side == "N" else box[1] - other_box[3]
+            if gap >= 0:
+                across.append((gap, other))
+        if not across:
+            wrong.append(f"{name} faces {side} with no SRAM across")
+            continue
+        gap, other = min(across)
+        if sides[other] != opposite[side]:
+            wrong.append(f"{name} faces {side} toward {other}, which faces {sides[other]}")
+        elif gap < SRAM_CHANNEL_MIN_UM:
+            wrong.append(f"{name} faces {other} across {gap:.2f} um")
+        else:
+            gaps.append(gap)
+    report.item("macros/orientation", not wrong,
+                f"{len(srams) - len(wrong)} of {len(srams)} SRAMs have their pins toward a channel of rows and "
+                f"an SRAM that faces back"
+                + (f" ({min(gaps):.2f} to {max(gaps):.2f} um)" if gaps else "")
                 + (f", not {'; '.join(wrong[:2])}" if wrong else ""))
 
 

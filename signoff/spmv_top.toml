@@ -106,69 +106,61 @@ fails = "bench"
 patch = "tests/faults/reset_gating_async.patch"
 fails = "bench"
 
-# the supply bumps of each rail stand on every second M9 strap of that rail, 43.2 um apart in x
-# and 51 um apart in y, beside those of the other rail. each bump is a pad of about 16 um, so its
-# current enters at five points 4 um apart along the strap under it.
+# written by scripts/bump_pattern.py --die 268.272 187.92: the supply bumps of each rail stand on
+# every fourth M9 strap of that rail, 43.2 um apart in x, in 4 rows 51 um apart in y centred on the die.
+# each bump is a pad of about 16 um, so its current enters at five points 4 um apart along the strap under it.
 [power]
 sources.VDD = [
-  ["M9", 7.28, 17.5], ["M9", 7.28, 21.5], ["M9", 7.28, 25.5], ["M9", 7.28, 29.5], ["M9", 7.28, 33.5],
-  ["M9", 7.28, 68.5], ["M9", 7.28, 72.5], ["M9", 7.28, 76.5], ["M9", 7.28, 80.5], ["M9", 7.28, 84.5],
-  ["M9", 7.28, 119.5], ["M9", 7.28, 123.5], ["M9", 7.28, 127.5], ["M9", 7.28, 131.5], ["M9", 7.28, 135.5],
-  ["M9", 7.28, 170.5], ["M9", 7.28, 174.5], ["M9", 7.28, 178.5], ["M9", 7.28, 182.5], ["M9", 7.28, 186.5],
-  ["M9", 50.48, 17.5], ["M9", 50.48, 21.5], ["M9", 50.48, 25.5], ["M9", 50.48, 29.5], ["M9", 50.48, 33.5],
-  ["M9", 50.48, 68.5], ["M9", 50.48, 72.5], ["M9", 50.48, 76.5], ["M9", 50.48, 80.5], ["M9", 50.48, 84.5],
-  ["M9", 50.48, 119.5], ["M9", 50.48, 123.5], ["M9", 50.48, 127.5], ["M9", 50.48, 131.5], ["M9", 50.48, 135.5],
-  ["M9", 50.48, 170.5], ["M9", 50.48, 174.5], ["M9", 50.48, 178.5], ["M9", 50.48, 182.5], ["M9", 50.48, 186.5],
-  ["M9", 93.68, 17.5], ["M9", 93.68, 21.5], ["M9", 93.68, 25.5], ["M9", 93.68, 29.5], ["M9", 93.68, 33.5],
-  ["M9", 93.68, 68.5], ["M9", 93.68, 72.5], ["M9", 93.68, 76.5], ["M9", 93.68, 80.5], ["M9", 93.68, 84.5],
-  ["M9", 93.68, 119.5], ["M9", 93.68, 123.5], ["M9", 93.68, 127.5], ["M9", 93.68, 131.5], ["M9", 93.68, 135.5],
-  ["M9", 93.68, 170.5], ["M9", 93.68, 174.5], ["M9", 93.68, 178.5], ["M9", 93.68, 182.5], ["M9", 93.68, 186.5],
-  ["M9", 136.88, 17.5], ["M9", 136.88, 21.5], ["M9", 136.88, 25.5], ["M9", 136.88, 29.5], ["M9", 136.88, 33.5],
-  ["M9", 136.88, 68.5], ["M9", 136.88, 72.5], ["M9", 136.88, 76.5], ["M9", 136.88, 80.5], ["M9", 136.88, 84.5],
-  ["M9", 136.88, 119.5], ["M9", 136.88, 123.5], ["M9", 136.88, 127.5], ["M9", 136.88, 131.5], ["M9", 136.88, 135.5],
-  ["M9", 136.88, 170.5], ["M9", 136.88, 174.5], ["M9", 136.88, 178.5], ["M9", 136.88, 182.5], ["M9", 136.88, 186.5],
-  ["M9", 180.08, 17.5], ["M9", 180.08, 21.5], ["M9", 180.08, 25.5], ["M9", 180.08, 29.5], ["M9", 180.08, 33.5],
-  ["M9", 180.08, 68.5], ["M9", 180.08, 72.5], ["M9", 180.08, 76.5], ["M9", 180.08, 80.5], ["M9", 180.08, 84.5],
-  ["M9", 180.08, 119.5], ["M9", 180.08, 123.5], ["M9", 180.08, 127.5], ["M9", 180.08, 131.5], ["M9", 180.08, 135.5],
-  ["M9", 180.08, 170.5], ["M9", 180.08, 174.5], ["M9", 180.08, 178.5], ["M9", 180.08, 182.5], ["M9", 180.08, 186.5],
-  ["M9", 223.28, 17.5], ["M9", 223.28, 21.5], ["M9", 223.28, 25.5], ["M9", 223.28, 29.5], ["M9", 223.28, 33.5],
-  ["M9", 223.28, 68.5], ["M9", 223.28, 72.5], ["M9", 223.28, 76.5], ["M9", 223.28, 80.5], ["M9", 223.28, 84.5],
-  ["M9", 223.28, 119.5], ["M9", 223.28, 123.5], ["M9", 223.28, 127.5], ["M9", 223.28, 131.5], ["M9", 223.28, 135.5],
-  ["M9", 223.28, 170.5], ["M9", 223.28, 174.5], ["M9", 223.28, 178.5], ["M9", 223.28, 182.5], ["M9", 223.28, 186.5],
-  ["M9", 266.48, 17.5], ["M9", 266.48, 21.5], ["M9", 266.48, 25.5], ["M9", 266.48, 29.5], ["M9", 266.48, 33.5],
-  ["M9", 266.48, 68.5], ["M9", 266.48, 72.5], ["M9", 266.48, 76.5], ["M9", 266.48, 80.5], ["M9", 266.48, 84.5],
-  ["M9", 266.48, 119.5], ["M9", 266.48, 123.5], ["M9", 266.48, 127.5], ["M9", 266.48, 131.5], ["M9", 266.48, 135.5],
-  ["M9", 266.48, 170.5], ["M9", 266.48, 174.5], ["M9", 266.48, 178.5], ["M9", 266.48, 182.5], ["M9", 266.48, 186.5],
+  ["M9", 7.28, 9.5], ["M9", 7.28, 13.5], ["M9", 7.28, 17.5], ["M9", 7.28, 21.5], ["M9", 7.28, 25.5],
+  ["M9", 7.28, 60.5], ["M9", 7.28, 64.5], ["M9", 7.28, 68.5], ["M9", 7.28, 72.5], ["M9", 7.28, 76.5],
+  ["M9", 7.28, 111.5], ["M9", 7.28, 115.5], ["M9", 7.28, 119.5], ["M9", 7.28, 123.5], ["M9", 7.28, 127.5],
+  ["M9", 7.28, 162.5], ["M9", 7.28, 166.5], ["M9", 7.28, 170.5], ["M9", 7.28, 174.5], ["M9", 7.28, 178.5],
+  ["M9", 50.48, 9.5], ["M9", 50.48, 13.5], ["M9", 50.48, 17.5], ["M9", 50.48, 21.5], ["M9", 50.48, 25.5],
+  ["M9", 50.48, 60.5], ["M9", 50.48, 64.5], ["M9", 50.48, 68.5], ["M9", 50.48, 72.5], ["M9", 50.48, 76.5],
+  ["M9", 50.48, 111.5], ["M9", 50.48, 115.5], ["M9", 50.48, 119.5], ["M9", 50.48, 123.5], ["M9", 50.48, 127.5],
+  ["M9", 50.48, 162.5], ["M9", 50.48, 166.5], ["M9", 50.48, 170.5], ["M9", 50.48, 174.5], ["M9", 50.48, 178.5],
+  ["M9", 93.68, 9.5], ["M9", 93.68, 13.5], ["M9", 93.68, 17.5], ["M9", 93.68, 21.5], ["M9", 93.68, 25.5],
+  ["M9", 93.68, 60.5], ["M9", 93.68, 64.5], ["M9", 93.68, 68.5], ["M9", 93.68, 72.5], ["M9", 93.68, 76.5],
+  ["M9", 93.68, 111.5], ["M9", 93.68, 115.5], ["M9", 93.68, 119.5], ["M9", 93.68, 123.5], ["M9", 93.68, 127.5],
+  ["M9", 93.68, 162.5], ["M9", 93.68, 166.5], ["M9", 93.68, 170.5], ["M9", 93.68, 174.5], ["M9", 93.68, 178.5],
+  ["M9", 136.88, 9.5], ["M9", 136.88, 13.5], ["M9", 136.88, 17.5], ["M9", 136.88, 21.5], ["M9", 136.88, 25.5],
+  ["M9", 136.88, 60.5], ["M9", 136.88, 64.5], ["M9", 136.88, 68.5], ["M9", 136.88, 72.5], ["M9", 136.88, 76.5],
+  ["M9", 136.88, 111.5], ["M9", 136.88, 115.5], ["M9", 136.88, 119.5], ["M9", 136.88, 123.5], ["M9", 136.88, 127.5],
+  ["M9", 136.88, 162.5], ["M9", 136.88, 166.5], ["M9", 136.88, 170.5], ["M9", 136.88, 174.5], ["M9", 136.88, 178.5],
+  ["M9", 180.08, 9.5], ["M9", 180.08, 13.5], ["M9", 180.08, 17.5], ["M9", 180.08, 21.5], ["M9", 180.08, 25.5],
+  ["M9", 180.08, 60.5], ["M9", 180.08, 64.5], ["M9", 180.08, 68.5], ["M9", 180.08, 72.5], ["M9", 180.08, 76.5],
+  ["M9", 180.08, 111.5], ["M9", 180.08, 115.5], ["M9", 180.08, 119.5], ["M9", 180.08, 123.5], ["M9", 180.08, 127.5],
+  ["M9", 180.08, 162.5], ["M9", 180.08, 166.5], ["M9", 180.08, 170.5], ["M9", 180.08, 174.5], ["M9", 180.08, 178.5],
+  ["M9", 223.28, 9.5], ["M9", 223.28, 13.5], ["M9", 223.28, 17.5], ["M9", 223.28, 21.5], ["M9", 223.28, 25.5],
+  ["M9", 223.28, 60.5], ["M9", 223.28, 64.5], ["M9", 223.28, 68.5], ["M9", 223.28, 72.5], ["M9", 223.28, 76.5],
+  ["M9", 223.28, 111.5], ["M9", 223.28, 115.5], ["M9", 223.28, 119.5], ["M9", 223.28, 123.5], ["M9", 223.28, 127.5],
+  ["M9", 223.28, 162.5], ["M9", 223.28, 166.5], ["M9", 223.28, 170.5], ["M9", 223.28, 174.5], ["M9", 223.28, 178.5],
 ]
 sources.VSS = [
-  ["M9", 25.68, 17.5], ["M9", 25.68, 21.5], ["M9", 25.68, 25.5], ["M9", 25.68, 29.5], ["M9", 25.68, 33.5],
-  ["M9", 25.68, 68.5], ["M9", 25.68, 72.5], ["M9", 25.68, 76.5], ["M9", 25.68, 80.5], ["M9", 25.68, 84.5],
-  ["M9", 25.68, 119.5], ["M9", 25.68, 123.5], ["M9", 25.68, 127.5], ["M9", 25.68, 131.5], ["M9", 25.68, 135.5],
-  ["M9", 25.68, 170.5], ["M9", 25.68, 174.5], ["M9", 25.68, 178.5], ["M9", 25.68, 182.5], ["M9", 25.68, 186.5],
-  ["M9", 68.88, 17.5], ["M9", 68.88, 21.5], ["M9", 68.88, 25.5], ["M9", 68.88, 29.5], ["M9", 68.88, 33.5],
-  ["M9", 68.88, 68.5], ["M9", 68.88, 72.5], ["M9", 68.88, 76.5], ["M9", 68.88, 80.5], ["M9", 68.88, 84.5],
-  ["M9", 68.88, 119.5], ["M9", 68.88, 123.5], ["M9", 68.88, 127.5], ["M9", 68.88, 131.5], ["M9", 68.88, 135.5],
-  ["M9", 68.88, 170.5], ["M9", 68.88, 174.5], ["M9", 68.88, 178.5], ["M9", 68.88, 182.5], ["M9", 68.88, 186.5],
-  ["M9", 112.08, 17.5], ["M9", 112.08, 21.5], ["M9", 112.08, 25.5], ["M9", 112.08, 29.5], ["M9", 112.08, 33.5],
-  ["M9", 112.08, 68.5], ["M9", 112.08, 72.5], ["M9", 112.08, 76.5], ["M9", 112.08, 80.5], ["M9", 112.08, 84.5],
-  ["M9", 112.08, 119.5], ["M9", 112.08, 123.5], ["M9", 112.08, 127.5], ["M9", 112.08, 131.5], ["M9", 112.08, 135.5],
-  ["M9", 112.08, 170.5], ["M9", 112.08, 174.5], ["M9", 112.08, 178.5], ["M9", 112.08, 182.5], ["M9", 112.08, 186.5],
-  ["M9", 155.28, 17.5], ["M9", 155.28, 21.5], ["M9", 155.28, 25.5], ["M9", 155.28, 29.5], ["M9", 155.28, 33.5],
-  ["M9", 155.28, 68.5], ["M9", 155.28, 72.5], ["M9", 155.28, 76.5], ["M9", 155.28, 80.5], ["M9", 155.28, 84.5],
-  ["M9", 155.28, 119.5], ["M9", 155.28, 123.5], ["M9", 155.28, 127.5], ["M9", 155.28, 131.5], ["M9", 155.28, 135.5],
-  ["M9", 155.28, 170.5], ["M9", 155.28, 174.5], ["M9", 155.28, 178.5], ["M9", 155.28, 182.5], ["M9", 155.28, 186.5],
-  ["M9", 198.48, 17.5], ["M9", 198.48, 21.5], ["M9", 198.48, 25.5], ["M9", 198.48, 29.5], ["M9", 198.48, 33.5],
-  ["M9", 198.48, 68.5], ["M9", 198.48, 72.5], ["M9", 198.48, 76.5], ["M9", 198.48, 80.5], ["M9", 198.48, 84.5],
-  ["M9", 198.48, 119.5], ["M9", 198.48, 123.5], ["M9", 198.48, 127.5], ["M9", 198.48, 131.5], ["M9", 198.48, 135.5],
-  ["M9", 198.48, 170.5], ["M9", 198.48, 174.5], ["M9", 198.48, 178.5], ["M9", 198.48, 182.5], ["M9", 198.48, 186.5],
-  ["M9", 241.68, 17.5], ["M9", 241.68, 21.5], ["M9", 241.68, 25.5], ["M9", 241.68, 29.5], ["M9", 241.68, 33.5],
-  ["M9", 241.68, 68.5], ["M9", 241.68, 72.5], ["M9", 241.68, 76.5], ["M9", 241.68, 80.5], ["M9", 241.68, 84.5],
-  ["M9", 241.68, 119.5], ["M9", 241.68, 123.5], ["M9", 241.68, 127.5], ["M9", 241.68, 131.5], ["M9", 241.68, 135.5],
-  ["M9", 241.68, 170.5], ["M9", 241.68, 174.5], ["M9", 241.68, 178.5], ["M9", 241.68, 182.5], ["M9", 241.68, 186.5],
-  ["M9", 284.88, 17.5], ["M9", 284.88, 21.5], ["M9", 284.88, 25.5], ["M9", 284.88, 29.5], ["M9", 284.88, 33.5],
-  ["M9", 284.88, 68.5], ["M9", 284.88, 72.5], ["M9", 284.88, 76.5], ["M9", 284.88, 80.5], ["M9", 284.88, 84.5],
-  ["M9", 284.88, 119.5], ["M9", 284.88, 123.5], ["M9", 284.88, 127.5], ["M9", 284.88, 131.5], ["M9", 284.88, 135.5],
-  ["M9", 284.88, 170.5], ["M9", 284.88, 174.5], ["M9", 284.88, 178.5], ["M9", 284.88, 182.5], ["M9", 284.88, 186.5],
+  ["M9", 25.68, 9.5], ["M9", 25.68, 13.5], ["M9", 25.68, 17.5], ["M9", 25.68, 21.5], ["M9", 25.68, 25.5],
+  ["M9", 25.68, 60.5], ["M9", 25.68, 64.5], ["M9", 25.68, 68.5], ["M9", 25.68, 72.5], ["M9", 25.68, 76.5],
+  ["M9", 25.68, 111.5], ["M9", 25.68, 115.5], ["M9", 25.68, 119.5], ["M9", 25.68, 123.5], ["M9", 25.68, 127.5],
+  ["M9", 25.68, 162.5], ["M9", 25.68, 166.5], ["M9", 25.68, 170.5], ["M9", 25.68, 174.5], ["M9", 25.68, 178.5],
+  ["M9", 68.88, 9.5], ["M9", 68.88, 13.5], ["M9", 68.88, 17.5], ["M9", 68.88, 21.5], ["M9", 68.88, 25.5],
+  ["M9", 68.88, 60.5], ["M9", 68.88, 64.5], ["M9", 68.88, 68.5], ["M9", 68.88, 72.5], ["M9", 68.88, 76.5],
+  ["M9", 68.88, 111.5], ["M9", 68.88, 115.5], ["M9", 68.88, 119.5], ["M9", 68.88, 123.5], ["M9", 68.88, 127.5],
+  ["M9", 68.88, 162.5], ["M9", 68.88, 166.5], ["M9", 68.88, 170.5], ["M9", 68.88, 174.5], ["M9", 68.88, 178.5],
+  ["M9", 112.08, 9.5], ["M9", 112.08, 13.5], ["M9", 112.08, 17.5], ["M9", 112.08, 21.5], ["M9", 112.08, 25.5],
+  ["M9", 112.08, 60.5], ["M9", 112.08, 64.5], ["M9", 112.08, 68.5], ["M9", 112.08, 72.5], ["M9", 112.08, 76.5],
+  ["M9", 112.08, 111.5], ["M9", 112.08, 115.5], ["M9", 112.08, 119.5], ["M9", 112.08, 123.5], ["M9", 112.08, 127.5],
+  ["M9", 112.08, 162.5], ["M9", 112.08, 166.5], ["M9", 112.08, 170.5], ["M9", 112.08, 174.5], ["M9", 112.08, 178.5],
+  ["M9", 155.28, 9.5], ["M9", 155.28, 13.5], ["M9", 155.28, 17.5], ["M9", 155.28, 21.5], ["M9", 155.28, 25.5],
+  ["M9", 155.28, 60.5], ["M9", 155.28, 64.5], ["M9", 155.28, 68.5], ["M9", 155.28, 72.5], ["M9", 155.28, 76.5],
+  ["M9", 155.28, 111.5], ["M9", 155.28, 115.5], ["M9", 155.28, 119.5], ["M9", 155.28, 123.5], ["M9", 155.28, 127.5],
+  ["M9", 155.28, 162.5], ["M9", 155.28, 166.5], ["M9", 155.28, 170.5], ["M9", 155.28, 174.5], ["M9", 155.28, 178.5],
+  ["M9", 198.48, 9.5], ["M9", 198.48, 13.5], ["M9", 198.48, 17.5], ["M9", 198.48, 21.5], ["M9", 198.48, 25.5],
+  ["M9", 198.48, 60.5], ["M9", 198.48, 64.5], ["M9", 198.48, 68.5], ["M9", 198.48, 72.5], ["M9", 198.48, 76.5],
+  ["M9", 198.48, 111.5], ["M9", 198.48, 115.5], ["M9", 198.48, 119.5], ["M9", 198.48, 123.5], ["M9", 198.48, 127.5],
+  ["M9", 198.48, 162.5], ["M9", 198.48, 166.5], ["M9", 198.48, 170.5], ["M9", 198.48, 174.5], ["M9", 198.48, 178.5],
+  ["M9", 241.68, 9.5], ["M9", 241.68, 13.5], ["M9", 241.68, 17.5], ["M9", 241.68, 21.5], ["M9", 241.68, 25.5],
+  ["M9", 241.68, 60.5], ["M9", 241.68, 64.5], ["M9", 241.68, 68.5], ["M9", 241.68, 72.5], ["M9", 241.68, 76.5],
+  ["M9", 241.68, 111.5], ["M9", 241.68, 115.5], ["M9", 241.68, 119.5], ["M9", 241.68, 123.5], ["M9", 241.68, 127.5],
+  ["M9", 241.68, 162.5], ["M9", 241.68, 166.5], ["M9", 241.68, 170.5], ["M9", 241.68, 174.5], ["M9", 241.68, 178.5],
 ]
 
 # descriptor bits 127 to 64 are named by no descriptor kind, and the interface ignores them

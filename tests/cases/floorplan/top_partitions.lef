@@ -5,14 +5,14 @@ DIVIDERCHAR "/" ;
 MACRO spmv_lane
   CLASS BLOCK ;
   ORIGIN 0 0 ;
-  SIZE 116.000 BY 94.000 ;
+  SIZE 95.000 BY 84.000 ;
   SYMMETRY X Y ;
 END spmv_lane
 
 MACRO spmv_reduce
   CLASS BLOCK ;
   ORIGIN 0 0 ;
-  SIZE 38.000 BY 193.000 ;
+  SIZE 46.000 BY 175.000 ;
   SYMMETRY X Y ;
 END spmv_reduce
 

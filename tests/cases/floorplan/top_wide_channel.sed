@@ -1,1 +1,1 @@
-/- u_reduce spmv_reduce/s/( 256000 8000 )/( 263000 8000 )/
+/- u_reduce spmv_reduce/s/( 219000 10000 )/( 226000 10000 )/

@@ -1,0 +1,1 @@
+/- u_lane2 spmv_lane/s/) N ;/) FS ;/

@@ -1,1 +1,0 @@
-/- u_lane2 spmv_lane/s/) FS ;/) N ;/
