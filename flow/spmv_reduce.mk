@@ -5,4 +5,6 @@ export SYNTH_BLACKBOXES :=
 export MIN_LAYER := M2
 export MAX_LAYER := M6
 export PDN_GRID := flow/grid_partition.tcl
+# three M5 straps of each net over each register file, whose 8.36 um the core's 5.4 um pitch may cross once (run 019)
+export MACRO_STRAP_PITCH := 2.7
 export FLOORPLAN_INPUTS := build/spmv_lane/2_floorplan.pins
