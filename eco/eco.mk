@@ -15,10 +15,13 @@ ECO_SDC := eco/constraints/$(LEVEL)/b_stepping.sdc
 ECO_SHIFT_SDC := eco/constraints/$(LEVEL)/b_stepping_shift.sdc
 
 # hold is repaired past the b uncertainty by as much as sign-off reads hold worse than the ECO,
-# because the layout tool's extraction leaves out the resistance of the vias, and by 3 ps more at
-# the top's stream inputs, whose budgets the ECO takes from one register for both corners. both
-# are set for each level in its own make and never exported, so no level takes another's figure.
-ECO_HOLD_MARGIN = 3
+# because the layout tool's extraction leaves out the resistance of the vias: 1.4 ps on most paths,
+# so 3 ps, and in the reduce of release 1.1 3.6 ps on a scan path between two gated clock branches,
+# which missed by 0.5 ps at sign-off, so 5 ps there (run 019; 5 ps at the lane would take 4.15% of
+# its instances). the top's stream inputs take 3 ps more, since the ECO takes their budgets from
+# one register for both corners. both are set for each level in its own make and never exported,
+# so no level takes another's figure.
+ECO_HOLD_MARGIN = $(if $(filter spmv_reduce,$(LEVEL)),5,3)
 ECO_INPUT_HOLD_PORTS = $(if $(filter $(LEVEL),$(PARTITIONS)),,s_val_* s_desc_*)
 ECO_INPUT_HOLD_EXTRA = 3
 export ECO_SLEW_MARGIN ?= 0
