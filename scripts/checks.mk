@@ -18,7 +18,7 @@ check_timed = start=$$(date +%s); $(2); status=$$?; \
   echo "$(1) $$(( $$(date +%s) - start ))" >> $(CHECK_TIMES); exit $$status
 
 .PHONY: hold-groups sram-timing sram-timing-all check-scan-enable checks checks-b check-scan check-scan-all check-reset check-flat-timing check-targets \
-  check-targets-all check-floorplan-routed parasitics
+  check-targets-all check-floorplan-routed check-bump-pattern parasitics
 
 # cell models, from the slow Liberty files
 # Liberty gives the clock gate as a state table, which the reader skips, so its model comes from tb/cells.
@@ -178,6 +178,13 @@ check-floorplan-routed:
 	  echo "check-floorplan spmv_top$(STEP): $$(tail -1 $(FLOORPLAN_ROUTED_REPORT)) ($(FLOORPLAN_ROUTED_REPORT))"; \
 	  exit $$status))
 
+# the top's supply bumps in its sign-off configuration follow its routed die (scripts/bump_pattern.py)
+BUMP_CONFIG = signoff/spmv_top$(STEP).toml
+
+check-bump-pattern:
+	@$(call check_timed,check-bump-pattern$(STEP),$(PYTHON) scripts/bump_pattern.py --check $(BUMP_CONFIG) \
+	  --def $(call checked,spmv_top,def))
+
 # all checks at every level, each run even where an earlier one fails
 checks:
 	@failed=""; \
@@ -187,6 +194,7 @@ checks:
 	$(CHECK_MAKE) LEVEL=spmv_top check-reset || failed="$$failed check-reset"; \
 	$(CHECK_MAKE) LEVEL=spmv_top check-flat-timing || failed="$$failed check-flat-timing"; \
 	$(CHECK_MAKE) check-floorplan-routed || failed="$$failed check-floorplan-spmv_top"; \
+	$(CHECK_MAKE) check-bump-pattern || failed="$$failed check-bump-pattern"; \
 	for level in $(LEVELS); do \
 	  $(CHECK_MAKE) LEVEL=$$level check-scan-enable || failed="$$failed check-scan-enable-$$level"; \
 	done; \
@@ -206,6 +214,7 @@ checks-b:
 	$(CHECK_MAKE) LEVEL=spmv_top STEPPING=b check-reset || failed="$$failed check-reset-b"; \
 	$(CHECK_MAKE) LEVEL=spmv_top STEPPING=b check-flat-timing || failed="$$failed check-flat-timing-b"; \
 	$(CHECK_MAKE) STEPPING=b check-floorplan-routed || failed="$$failed check-floorplan-spmv_top_b"; \
+	$(CHECK_MAKE) STEPPING=b check-bump-pattern || failed="$$failed check-bump-pattern-b"; \
 	for level in $(LEVELS); do \
 	  $(CHECK_MAKE) LEVEL=$$level STEPPING=b check-scan-enable || failed="$$failed check-scan-enable-$${level}_b"; \
 	done; \
@@ -226,7 +235,7 @@ endef
 
 .PHONY: check-cases check-case-scan check-case-scan-b check-case-reset check-case-flat-timing check-case-flat-timing-b \
   check-case-targets check-case-floorplan-routed check-case-shift-view check-case-sram-timing check-case-clock-slew \
-  check-case-scan-enable
+  check-case-scan-enable check-case-bump-pattern
 
 check-case-scan:
 	@mkdir -p $(CASES_DIR)
@@ -328,6 +337,13 @@ check-case-scan-enable:
 	$(call expect_failure,scan_enable_early,$(CASE_MAKE) LEVEL=spmv_lane check-scan-enable \
 	  SCAN_ENABLE_SDC=$(CASES_DIR)/scan_enable_early.sdc SCAN_ENABLE_OUT=$(CASES_DIR)/scan_enable_early.txt,\
 	  FAIL$(comma) see)
+
+# the top's configuration with a bump column missing
+check-case-bump-pattern:
+	@mkdir -p $(CASES_DIR)
+	sed -f tests/cases/checks/bump_column_missing.sed signoff/spmv_top.toml > $(CASES_DIR)/bump_column_missing.toml
+	$(call expect_failure,bump_column_missing,$(CASE_MAKE) check-bump-pattern \
+	  BUMP_CONFIG=$(CASES_DIR)/bump_column_missing.toml,^bump_pattern: FAIL$(comma) the .power. table)
 
 check-cases: check-case-scan check-case-scan-b check-case-reset check-case-flat-timing check-case-flat-timing-b \
   check-case-targets check-case-floorplan-routed check-case-shift-view check-case-sram-timing check-case-clock-slew \

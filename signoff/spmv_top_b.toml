@@ -123,7 +123,7 @@ fails = "bench"
 patch = "tests/faults/reset_gating_async.patch"
 fails = "bench"
 
-# written by scripts/bump_pattern.py --die 268.272 187.92: the supply bumps of each rail stand on
+# written by scripts/bump_pattern.py --die 271.728 187.92: the supply bumps of each rail stand on
 # every fourth M9 strap of that rail, 43.2 um apart in x, in 4 rows 51 um apart in y centred on the die.
 # each bump is a pad of about 16 um, so its current enters at five points 4 um apart along the strap under it.
 [power]
@@ -152,6 +152,10 @@ sources.VDD = [
   ["M9", 223.28, 60.5], ["M9", 223.28, 64.5], ["M9", 223.28, 68.5], ["M9", 223.28, 72.5], ["M9", 223.28, 76.5],
   ["M9", 223.28, 111.5], ["M9", 223.28, 115.5], ["M9", 223.28, 119.5], ["M9", 223.28, 123.5], ["M9", 223.28, 127.5],
   ["M9", 223.28, 162.5], ["M9", 223.28, 166.5], ["M9", 223.28, 170.5], ["M9", 223.28, 174.5], ["M9", 223.28, 178.5],
+  ["M9", 266.48, 9.5], ["M9", 266.48, 13.5], ["M9", 266.48, 17.5], ["M9", 266.48, 21.5], ["M9", 266.48, 25.5],
+  ["M9", 266.48, 60.5], ["M9", 266.48, 64.5], ["M9", 266.48, 68.5], ["M9", 266.48, 72.5], ["M9", 266.48, 76.5],
+  ["M9", 266.48, 111.5], ["M9", 266.48, 115.5], ["M9", 266.48, 119.5], ["M9", 266.48, 123.5], ["M9", 266.48, 127.5],
+  ["M9", 266.48, 162.5], ["M9", 266.48, 166.5], ["M9", 266.48, 170.5], ["M9", 266.48, 174.5], ["M9", 266.48, 178.5],
 ]
 sources.VSS = [
   ["M9", 25.68, 9.5], ["M9", 25.68, 13.5], ["M9", 25.68, 17.5], ["M9", 25.68, 21.5], ["M9", 25.68, 25.5],

@@ -1,0 +1,2 @@
+# the top's configuration without its easternmost VDD bump column, as if written for a narrower die
+/\["M9", 266\.48, /d
