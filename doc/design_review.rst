@@ -203,3 +203,9 @@ The last column states what has been run and its result, with the run recorded i
      - The README gives sign-off's worst clock pin slew at SS against 80 ps (``make clock-slew``, read from each sign-off run), and the specification states the margins and the FIFO depth as the flow and the specification choose them.
      - ``make clock-slew`` in ``make signoff``, with its spoilt case.
      - Run 016: sign-off's worst clock pin slew at SS is 47.8 ps (lane), 56.0 ps (reduce) and 57.4 ps (top, at a partition clock pin), the same in B, against 80 ps..
+   * - DR-32
+     - Release 1.1 shrinks both partitions to 70% and the top with them, and at that area two stacked SRAM columns (84 um) no longer fit a lane that gives the top about 1.5:1. The new floorplan takes four risks. SRAM pin access: the lane's four SRAMs stand in one row along its north edge, each pair facing a channel of rows 9.72 um wide, and pins beside an SRAM cost the top's boundary paths 130 ps in a trial. Hold room: the hold cells at the SRAM pins and at the input pins compete for those channels and for the rows below the SRAMs. IR density: each partition draws the same power over about 20% less area with the same grid. Top aspect: the lanes' edge pins below the SRAM row set the lane's height, and the top comes to 1.446:1.
+     - serious
+     - The plan in the specification (Region sizes, Top floorplan, Partition floorplans): SRAM pairs facing channels of tapped rows, the lane's edge pins below the SRAM row on M4 and M6, all lanes in R0 on a 0.192 um grid with a row channel of 6.576 um, 3 um bands at 35% density on both sides of each SRAM channel and along the input pins, the reduce sized with its own placement growth, M5 straps every 2.7 um over the reduce's register files, and the top's bumps on the new die. The top's west strip stays 15.12 um, since narrower strips overflowed or detoured the command bus.
+     - The floorplan check (70%, lanes in R0, SRAM pairs facing a channel) on the placed lane in CI and on the routed top in ``make checks`` and ``make checks-b``, with spoilt cases; sign-off's ``ir`` at every level with the bump pattern of ``scripts/bump_pattern.py``; the targets check (utilization band 68% to 78%, hold-cell share); sign-off's ``slack`` and ``electrical`` for the boundary paths; five trial floorplans (run 018) and the strip and grid attempts of run 019.
+     - DR32_STATUS

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``spmv_top`` is delivered as one hard macro of 307.152 x 205.2 um. The accelerator places one for each HBM pseudo-channel pair, 32 in all. The memory fabric feeds it from the west and the NoC router takes its results on the east. Its ports and everything seen at them are defined in :doc:`interface`, and its port budgets in :ref:`top-port-budgets`. It comes in two steppings with the same outline, pins and function: A, and B, a hold and transition ECO on the frozen A databases. This page lists what the chip needs beyond the interface, from the whole sign-off of run 016 (commit ``51bc673``), whose figures the release sign-off of run 017 compared, unless a figure names another run.
+``spmv_top`` is delivered as one hard macro of 271.728 x 187.92 um (51,063 um2; release 1.0.1 was 307.152 x 205.2 um). The accelerator places one for each HBM pseudo-channel pair, 32 in all. The memory fabric feeds it from the west and the NoC router takes its results on the east. Its ports and everything seen at them are defined in :doc:`interface`, and its port budgets in :ref:`top-port-budgets`. It comes in two steppings with the same outline, pins and function: A, and B, a hold and transition ECO on the frozen A databases. This page lists what the chip needs beyond the interface, from the whole sign-off of run 016 (commit ``51bc673``), whose figures the release sign-off of run 017 compared, unless a figure names another run.
 
 Edges and pins
 --------------

@@ -31,7 +31,7 @@ The following targets apply at each level unless the table names one. The B step
    * - Maximum transition, clock nets
      - 80 ps in both steppings
    * - Utilization
-     - 56% starting figure in every partition
+     - 70% in every partition (56% in release 1.0.1): the core is sized for 70% after placement, and the routed figure is held from 68% to 78%
    * - Channels between partitions
      - at most 10 um wide
    * - Routing layers
@@ -223,49 +223,49 @@ Partitions and floorplan
 Region sizes
 ~~~~~~~~~~~~
 
-A partition's core is sized so that its standard cells and macros fill 56% of it. The floorplan script takes the synthesized cell area with the scan flip-flops in place, adds 10% for the port and repair buffers that placement inserts, adds the macros and the taps, and divides by 0.56 and by the core height. Sizes are rounded to 2.16 um in y (eight rows and 45 M4 tracks) and to 0.432 um in x. Each die is its core plus 1.08 um on each side. The outlines that result are listed in `RTL freeze`_.
+A partition's core is sized so that its standard cells and macros fill 70% of it after placement. Release 1.1 took this figure for both partitions (release 1.0.1 used 56%; its outlines are listed in `RTL freeze`_). The floorplan script takes the synthesized cell area with the scan flip-flops in place, adds what placement adds for the port and repair buffers, adds the macros and the taps, and divides by 0.70 and by the core height. Placement added 14% in the lane and 7% in the reduce (run 019), and the script counts 10% in the lane, whose width its row of SRAMs sets as well, and 7% in the reduce. Sizes are rounded to 2.16 um in y (eight rows and 45 M4 tracks) and to 0.432 um in x. Each die is its core plus 1.08 um on each side.
 
-The lane's core height is chosen for the outline of the top. The top is about 2.2 lane heights tall and 2.9 lane widths wide, so a lane of about 1.15:1 makes it 1.5:1. At the lane's area that is a core height of 90.72 um, which keeps both SRAM columns (two ``fakeram_256x64`` of 16.72 x 42.0 um each) at their full 84 um above a south strip of 6.72 um. With 2,229.6 um2 of synthesized cells and 2,809.0 um2 of macros, the lane's core width is (2,229.6 x 1.10 + 2,809.0) / 0.56 / 90.72 = 103.6 um before taps and 104.976 um with them.
+The lane's shape is chosen for the outline of the top. The top is about 2.2 lane heights tall and 2.9 lane widths wide, so a lane of about 1.15:1 makes it 1.5:1. At 70% the lane's core is about 7,600 um2. Two stacked ``fakeram_256x64`` (16.72 x 42.0 um each) need a core at least 84.6 um tall, and lanes that tall give the top about 1.44:1 at best, so the four SRAMs stand in one row along the lane's north edge (`Partition floorplans`_). The lane's height is then set by its edge pins. All 429 pins of its east edge stand below the SRAM row, since pins beside an SRAM cost the top's boundary paths 130 ps in run 018 (attempt 1). They alternate between M4 at every third track (0.144 um) and M6 at every third track (0.192 um) clear of the lane's M6 straps, and 82.08 um is the least core height whose 39.1 um below the SRAM row holds 429 of them. With 2,229.6 um2 of synthesized cells and 2,809.0 um2 of macros, the lane's core width is (2,229.6 x 1.10 + 2,809.0) / 0.70 / 82.08 = 91.6 um before taps and 92.88 um with them. That also holds the SRAM row: four SRAMs and two channels of 9.72 um rows with their halos take 90.64 um.
 
-The reduce stands beside both lane rows and the channel between them, so its die is 2 x 92.88 + 6.48 = 192.24 um tall and its core 190.08 um. With 3,672.7 um2 of cells and 1,123.6 um2 of macros its core width is (3,672.7 x 1.10 + 1,123.6) / 0.56 / 190.08 = 48.5 um before taps and 49.68 um with them.
+The reduce stands beside both lane rows and the row channel between them, so its die is 2 x 84.24 + 6.576 = 175.056 um tall and its core 172.896 um. The row channel is 6.576 um, a whole number of 0.192 um steps with the lane's height, so that both lane rows stand on the 0.192 um grid that puts the lanes' M4 and M6 pins on the top's tracks (run 018, attempt 5). With 3,672.7 um2 of cells and 1,123.6 um2 of macros the reduce's core width is (3,672.7 x 1.07 + 1,123.6) / 0.70 / 172.896 = 41.8 um before taps and 42.768 um with them.
 
-The top's own cells (1,406.1 um2 after synthesis) need about 2,510 um2 of rows at 56%. The south margin and the east strip of 8.64 um each already hold more than that, so the west strip takes its least width, 14 um for rows with taps plus the 1.08 um halo, which rounds to 15.12 um. The top's core is 15.12 + 1.08 + 2 x 107.136 + 2 x 6.48 + 51.84 + 1.08 + 8.64 = 304.992 um wide. Its height of 203.04 um holds the south margin (8.64 um), the reduce (192.24 um) and 2.16 um of rounding above it.
+The top's own cells (1,405.6 um2 after synthesis) need about 2,010 um2 of rows at 70%, which the south margin alone holds, so each strip takes the least width that its routing and pins allow. The east strip holds only the buffers of the result ports, since the reduce's own registers drive the result pins, and is 4.32 um wide. The west strip carries the command bus north and south to the input pins of both lane rows beside the 388 stream pins. At 10.8 um it overflowed in global routing and at 12.96 um the bus detoured to 173 ps of transition (run 019), so it keeps 14 um and the 1.08 um halo, 15.12 um. The top's core is 15.12 + 1.08 + 2 x 95.04 + 2 x 6.48 + 44.928 + 1.08 + 4.32 = 269.568 um wide. Its height of 185.76 um holds the south margin (8.712 um, to the 0.192 um grid), the reduce (175.056 um) and 1.992 um of rounding above it. The die is 271.728 x 187.92 um, 51,063 um2 and 1.446:1, 19.0% under release 1.0.1's 63,028 um2, or about 0.38 mm2 less over the 32 engines.
 
-The placement starts at 56.8% in the lane and 54.2% in the reduce (run 004). The clock tree, the hold buffers and the slew repair then raise the lane to 58.3% and the reduce to 55.6% after routing. The top's utilization of 83.7% counts the five partitions as macros. Its own rows, cells and taps over row area, are filled to 35.7% in the west strip, 10.2% in the east strip and 36.2% in the south margin after routing (run 016). The strips are as narrow as rows with taps and the halo allow, so the top's few cells leave them well under 56%.
+The placement starts at 70.7% in the lane and 68.8% in the reduce (run 019). The clock tree, the hold buffers and the slew repair then raise the lane to 72.6% and the reduce to 71.2% after routing. The top's utilization of 83.6% counts the five partitions as macros. Its own rows, cells and taps over row area, are filled to 38.0% in the west strip, 8.4% in the east strip and 45.1% in the south margin after routing (run 020). The east strip holds its port buffers at 8.4%, and was not narrowed below 4.32 um.
 
-The lane was first made square (98 x 97 um in run 002), which gave the top 1.33:1. It was then reshaped to 107.136 x 92.88 um, which gives the top 307.152 x 205.2 um, or 1.497:1.
+The lane was first made square (98 x 97 um in run 002), which gave the top 1.33:1. At 56% it was then reshaped to 107.136 x 92.88 um (top 307.152 x 205.2 um, 1.497:1). Run 018 tried five floorplans at 70%, and release 1.1 takes the fifth with the strips of run 019.
 
 Top floorplan
 ~~~~~~~~~~~~~
 
-The lanes form two rows of two, with the reduce as a column on the east side. North is up in the sketch, which is not to scale. Coordinates are in um, from the floorplan of run 004.
+The lanes form two rows of two, with the reduce as a column on the east side. North is up in the sketch, which is not to scale. Coordinates are in um, from the floorplan of run 019.
 
 ::
 
-   205.2 +--------------------------------------------------+
-   201.9 +----+--+-----------+--+-----------+--+------+-----+
-         |    |  |  u_lane0  |  |  u_lane1  |  |      |     |
-         |    |  |   (R0)    |  |   (R0)    |  |      |     |
-   109.1 |    |  +-----------+  +-----------+  |u_re- |     |
-         |west|      row channel               |duce  |east |
-   102.6 |    |  +-----------+  +-----------+  |      |     |
-         |    |  |  u_lane2  |  |  u_lane3  |  |      |     |
-         |    |  |   (MX)    |  |   (MX)    |  |      |     |
-     9.7 +----+--+-----------+--+-----------+--+------+-----+
-         |                  south margin                    |
+   187.9 +--------------------------------------------------+
+   184.8 +----+--+-----------+--+-----------+--+------+--+
+         |    |  |  u_lane0  |  |  u_lane1  |  |      |  |
+         |    |  |   (R0)    |  |   (R0)    |  |      |  |
+   100.6 |    |  +-----------+  +-----------+  |u_re- |  |
+         |west|      row channel               |duce  |ea|
+    94.0 |    |  +-----------+  +-----------+  |      |st|
+         |    |  |  u_lane2  |  |  u_lane3  |  |      |  |
+         |    |  |   (R0)    |  |   (R0)    |  |      |  |
+     9.8 +----+--+-----------+--+-----------+--+------+--+
+         |                  south margin                 |
      0.0 +--------------------------------------------------+
-         0  16.2 17.3    124.4 130.9     238.0 244.5  296.4  307.2
+         0  16.2 17.3    112.3 118.8     213.8 220.3  265.2  271.7
 
-The south lanes are mirrored about the x axis (MX), so the clock, reset and scan pins of all four lanes face the row channel. The top routes over a partition only on M7, which runs north and south. All other top-level wires run in a channel, in a strip or in the south margin.
+All four lanes stand in R0 on a grid of 0.192 um, which puts their M4 pins (tracks at 0.012 + 0.048k um) and their M6 pins (0.016 + 0.064k um) on the top's tracks. A lane mirrored about the x axis cannot have both on track at any origin (run 018, attempt 4), so the south row is not mirrored, and its clock, reset and scan pins face the south margin while the north row's face the row channel. The top routes over a partition only on M7, which runs north and south. All other top-level wires run in a channel, in a strip or in the south margin.
 
-Channels carry wires only. A hard placement blockage covers each of them, because rows that short beside a macro get no taps. They are 6.48 um wide, against the limit of 10 um. The widest need is the center channel, which carries the lane clock branch and the 32 reset, scan and lane-number wires of the four lanes. At the M5 pitch of 0.048 um, 32 wires take about 1.5 um, and the double-width clock wire and the keep-out at the partition edges take the rest. All top-level cells, clock buffers included, are placed in the west strip, the east strip or the south margin. Each row segment there gets a tap, which keeps all cells within 30 um of one.
+Channels carry wires only. A hard placement blockage covers each of them, because cells there would stand far from the rest of the top's logic. The channels between the columns are 6.48 um wide and the row channel 6.576 um, against the limit of 10 um. The north lanes' clock, reset, scan and lane-number pins face the row channel, and the south lanes' the south margin. All top-level cells, clock buffers included, are placed in the west strip, the east strip or the south margin. Each row segment there gets a tap, which keeps all cells within 30 um of one.
 
 No top-level signal runs unbuffered for more than about 160 um. At the PDK's resistance and capacitance for M6 (11.9 ohm and 0.176 fF an um) and M7 (12.5 ohm and 0.147 fF an um), 160 um is about 1.9 kohm and 25 fF, an Elmore delay of about 30 ps and a wire transition of about 70 ps, which meets the 100 ps of the B stepping. Signals between the west strip and the reduce (``flush_*``, ``drain_done``, and the reduce's reset and scan) therefore run along the south margin, where repeaters can stand, and enter the reduce on its south edge. The synchronized reset that gates ``m_res_tvalid`` reaches the east strip the same way.
 
 Pin sides
 ~~~~~~~~~
 
-The top's pins are listed with their edges in :doc:`interface`. East and west pins are on M4, south pins on M5. Partition pins face the neighbour they connect to, at the same heights, and each boundary wire crosses its channel straight.
+The top's pins are listed with their edges in :doc:`interface`. East and west pins are on M4, south pins on M5. Partition pins face the neighbour they connect to, at the same heights and on the same layer, and each boundary wire crosses its channel straight.
 
 .. list-table::
    :header-rows: 1
@@ -276,12 +276,12 @@ The top's pins are listed with their edges in :doc:`interface`. East and west pi
      - Layer
      - Ports
    * - ``spmv_lane``
-     - west
-     - M4
+     - west, below the SRAM row
+     - M4, M6
      - ``cmd_in_*``, ``prod_in_*``
    * - ``spmv_lane``
-     - east
-     - M4
+     - east, below the SRAM row
+     - M4, M6
      - ``cmd_out_*`` and ``prod_fwd_*`` at the heights of their inputs, ``prod_out_*``
    * - ``spmv_lane``
      - south, middle
@@ -289,8 +289,8 @@ The top's pins are listed with their edges in :doc:`interface`. East and west pi
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``lane_id``
    * - ``spmv_reduce``
      - west
-     - M4
-     - ``prod_in_*`` at the heights of ``u_lane1`` and ``u_lane3`` products, ``clk`` at the height of the row channel
+     - M4, M6
+     - ``prod_in_*`` at the heights and on the layers of ``u_lane1`` and ``u_lane3`` products, ``clk`` at the height of the row channel
    * - ``spmv_reduce``
      - south
      - M3
@@ -300,16 +300,16 @@ The top's pins are listed with their edges in :doc:`interface`. East and west pi
      - M4
      - ``m_res_*``, above and below the SRAM stack
 
-A lane has 351 signal pins on its west edge and 429 on its east edge. At four M4 tracks a pin (0.192 um), 429 pins take 82 um of the 90.72 um core height.
+A lane has 351 signal pins on its west edge and 429 on its east edge. Below the SRAM row they take 429 slots, each an M4 track (every third, 0.144 um apart) or an M6 track (every third, 0.192 um apart, none within 0.3 um below or 0.588 um above an M6 strap), in the middle of the 39.1 um there. An input and its registered copy share a slot, and so its height and layer.
 
 Partition floorplans
 ~~~~~~~~~~~~~~~~~~~~
 
-In the lane, a west strip of 15.12 um holds the input registers next to the input pins. The four SRAMs stand in two columns of two east of it. The west column is mirrored (MY) so that the pin edges of both columns face a logic channel of 18.14 um, which holds the element FIFO and the SRAM interface. The columns stand on a south strip of 6.72 um for the clock, reset and scan logic. The FP64 multiplier and the output registers fill the east half. The west strip and the channel are wider than 14 um plus the macro halo (1.08 um), so their rows get taps. The command bus is registered in the west strip and repeated across the lane to the copy registers at the east edge.
+In the lane, the four SRAMs stand in one row along the north edge. The outer two stand flush with the core's west and east edges and the inner two back to back in the middle, so that each pair faces a channel of rows 9.72 um wide with its pins (west to east: pins east, channel, pins west, back to back, pins east, channel, pins west). Those channels hold the SRAM interface registers, and their rows get taps (run 018, attempt 3). The logic takes the full width below the SRAM row, where the placer arranges it; the floorplan fixes only the SRAMs, the pins and the bands for hold buffers below.
 
 In the reduce, the four SRAMs stand in one stack in the middle of the east side, with their pins facing west. The adder tree adds the north pair of products (``u_lane1``) and the south pair (``u_lane3``) near their pins and makes the final add in the middle. The accumulator, the merge and the result update stand west of the SRAM pins, and the drain and output buffer at the east edge above and below the stack.
 
-Hold buffers are needed at the SRAM inputs and at the partition input pins. A band of 3 um along each SRAM pin edge and along the input pins of the lane is kept at a placement density of at most 35%, for the hold buffers of the A stepping and for the B-stepping ECO. The reduce keeps the same band west of its SRAM stack and along its west and south pins.
+Hold buffers are needed at the SRAM inputs and at the partition input pins. In the lane, a band of 3 um on each side of each SRAM channel and one along the input pins below the SRAM row are kept at a placement density of at most 35%, for the hold buffers of the A stepping and for the B-stepping ECO. The reduce keeps the same band west of its SRAM stack and along its west and south pins. Of the lane's 1,404 hold buffers after routing in run 019, 661 stand within 10 um of an SRAM pin edge.
 
 Power grid
 ~~~~~~~~~~
@@ -319,7 +319,7 @@ The partitions have rails on M1 and M2 and straps on M5 and M6, and their M6 str
 Clocking, reset and test
 ------------------------
 
-``clk`` enters on the south edge. Its root buffers stand in the south margin. Each partition clock pin gets a separate branch, which the top balances against that partition's insertion delay. The branch to the lanes runs north in the center channel to the row channel, then west and east along it to the pins of ``u_lane0`` and ``u_lane2`` and of ``u_lane1`` and ``u_lane3``, which face each other across the channel. The branch to the reduce runs north in the channel west of the reduce to its clock pin at the height of the row channel. A lane branch is about 160 um without a buffer, 1.9 kohm and 29 fF with two clock pins at minimum width, and about 75 ps of wire transition. These wires therefore use double width and double spacing, which halves the resistance for about 20% more capacitance and brings the transition to about 60 ps with the driver, under the 80 ps limit for clock nets. The top's own tree serves the west strip from the south margin.
+``clk`` enters on the south edge. Its root buffers stand in the south margin. Each partition clock pin gets a separate branch, which the top balances against that partition's insertion delay. The clock pins of the north lanes face the row channel, those of the south lanes the south margin where the root buffers stand, and the reduce's faces the row channel. A branch of about 160 um without a buffer is 1.9 kohm and 29 fF with two clock pins at minimum width, and about 75 ps of wire transition. These wires therefore use double width and double spacing, which halves the resistance for about 20% more capacitance and brings the transition to about 60 ps with the driver, under the 80 ps limit for clock nets. The top's own tree serves the west strip from the south margin.
 
 Each partition builds its tree from its clock pin, and sign-off holds the registers on its port paths near its mean clock arrival. The trees that run 005 measured are listed below. Insertion delay is the mean arrival at the level's registers from its clock pin, skew is the spread of all arrivals, port skew is the largest offset of a port register from the mean, and slew is the worst clock transition at TT.
 
@@ -502,7 +502,7 @@ Every SRAM is clocked ahead of the registers that drive it. The clock tree stage
 
 The hold check at FF compares the early arrival at the launching register with the late arrival at the macro, and gives back only the shared part of the tree. The effective lead at FF is therefore about half of L, less 4 to 7 ps for the 5% derate on the two unshared branches.
 
-A write must reach the macro pin its hold time, the hold uncertainty and the repair margin after the macro's clock edge. The margin is ``HOLD_MARGIN`` (7 ps) in the flow and ``ECO_HOLD_MARGIN`` (3 ps) in the B-stepping ECO, so the data must arrive 55 + 5 + 7 = 67 ps after the edge in the A stepping and 55 + 10 + 3 = 68 ps in the B stepping. With the shortest write path of 42 ps and the effective leads of the table, each address, data and enable pin needs 15 to 24 ps of added delay, which is one or two hold cells (a ``BUFx2`` gives about 15 ps at FF). Without a lead the effective lead is about -5 ps and each pin needs about 30 ps.
+A write must reach the macro pin its hold time, the hold uncertainty and the repair margin after the macro's clock edge. The margin is ``HOLD_MARGIN`` (7 ps) in the flow and ``ECO_HOLD_MARGIN`` (3 ps in the lane, 5 ps in the reduce since release 1.1) in the B-stepping ECO, so the data must arrive 55 + 5 + 7 = 67 ps after the edge in the A stepping and 55 + 10 + 3 = 68 ps (lane) or 70 ps (reduce) in the B stepping. With the shortest write path of 42 ps and the effective leads of the table, each address, data and enable pin needs 15 to 24 ps of added delay, which is one or two hold cells (a ``BUFx2`` gives about 15 ps at FF). Without a lead the effective lead is about -5 ps and each pin needs about 30 ps.
 
 The write setup check at SS takes the lead from the period, so L <= 1,250 - 35 - 55 - 365 = 795 ps in the reduce and 998 ps in the lane. The read paths gain the lead at SS and lose about half of it at FF. Their slacks bound L from below at about -800 ps (read setup at SS) and from above at about 350 ps (read hold at FF).
 
@@ -628,6 +628,37 @@ At freeze each level has the outline that the 56% utilization gave, as derived i
      - 61,925.6
      - 1.497:1
 
+Release 1.1 keeps the RTL and shrinks the outlines to the 70% of `Region sizes`_. Its dies are those of the floorplans of run 019. The locked limits still hold each die to at most the freeze's area.
+
+.. list-table:: Outlines of release 1.1
+   :header-rows: 1
+   :widths: 18 20 20 14 14 14
+
+   * - Level
+     - Die, width x height (um)
+     - Core, width x height (um)
+     - Die area (um2)
+     - Core area (um2)
+     - Aspect ratio
+   * - ``spmv_lane``
+     - 95.040 x 84.240
+     - 92.880 x 82.080
+     - 8,006.2
+     - 7,623.6
+     - 1.13:1
+   * - ``spmv_reduce``
+     - 44.928 x 175.056
+     - 42.768 x 172.896
+     - 7,864.9
+     - 7,394.4
+     - 1:3.90
+   * - ``spmv_top``
+     - 271.728 x 187.920
+     - 269.568 x 185.760
+     - 51,063.1
+     - 50,075.0
+     - 1.446:1
+
 B-stepping ECO
 --------------
 
@@ -670,7 +701,7 @@ The B ECO then covers the internal paths whose hold slack lies between 0 and 5 p
 
 After routing, hold buffers take 3.1% of the cell area of the lane, 2.0% of the reduce and 4.3% of the top, and after the B ECO 3.26%, 2.11% and 4.37%, against the limit of 8% (run 016). The top's share had reached 7.7% in run 012, when its chains were stitched in stripe order across gated branches of the tree and their shift paths took 1,002 hold cells. Each chain at the top now takes the flops of one clock gate in a row, and its shift paths take 17 hold cells. Most of the top's remaining hold cells (988 of 1,021) sit behind the stream inputs, whose budgets count from the early clock arrival at the reference register while each capture register is judged at its late arrival, about 170 ps down a tree that the two do not share.
 
-The delivered ECO is ``eco/b_stepping.tcl``, run by ``make eco-all`` on each level's routed A database, which it only reads, into ``build/<level>_b``. Macros, flip-flops and the clock tree are set dont_touch and keep their places. Each round repairs slew to 100 ps, puts a buffer at an input pin whose slew from the assumed driver is over 50 ps, and repairs hold against 10 ps of uncertainty with a margin of 3 ps at every level, only at the ends that miss it. The registers behind ``s_val_*`` and ``s_desc_*`` take 3 ps more uncertainty in the ECO, because sign-off reads those input paths about 2.5 ps worse than the ECO, and every other path about 1.4 ps worse (run 012). New and resized cells alone are legalized, and the touched nets are routed again and extracted. The partitions' B timing views, one corner a session, are what the top's ECO and B sign-off use. ``signoff/<level>_b.toml`` includes the B stepping's bars (``signoff/b_stepping.limits.toml``: 10 ps of hold uncertainty and 100 ps of signal transition) ahead of the level's locked limits, so that sign-off binds them first, and holds the B constraints in ``eco/constraints``, the A final netlist as the reference of the equivalence check, and a ``[frozen]`` table that keeps ports, pins, pin order, outline, clock tree and logic. ``eco/count_changes.py`` counts the cells added, resized and swapped against 4% and checks that no flip-flop, clock gate or macro moved, and the hold-buffer and SLVT shares. The counts of the delivered ECO (run 016) are as follows.
+The delivered ECO is ``eco/b_stepping.tcl``, run by ``make eco-all`` on each level's routed A database, which it only reads, into ``build/<level>_b``. Macros, flip-flops and the clock tree are set dont_touch and keep their places. Each round repairs slew to 100 ps, puts a buffer at an input pin whose slew from the assumed driver is over 50 ps, and repairs hold against 10 ps of uncertainty with a margin of 3 ps, only at the ends that miss it. The reduce takes 5 ps since release 1.1, whose sign-off read a scan path between two gated clock branches of the reduce 3.6 ps worse than the ECO, a miss of 0.5 ps with 3 ps (run 019). At the lane 5 ps would have changed 4.15% of its instances, over the 4% allowed, and the lane passed with 3 ps. The registers behind ``s_val_*`` and ``s_desc_*`` take 3 ps more uncertainty in the ECO, because sign-off reads those input paths about 2.5 ps worse than the ECO, and every other path about 1.4 ps worse (run 012). New and resized cells alone are legalized, and the touched nets are routed again and extracted. The partitions' B timing views, one corner a session, are what the top's ECO and B sign-off use. ``signoff/<level>_b.toml`` includes the B stepping's bars (``signoff/b_stepping.limits.toml``: 10 ps of hold uncertainty and 100 ps of signal transition) ahead of the level's locked limits, so that sign-off binds them first, and holds the B constraints in ``eco/constraints``, the A final netlist as the reference of the equivalence check, and a ``[frozen]`` table that keeps ports, pins, pin order, outline, clock tree and logic. ``eco/count_changes.py`` counts the cells added, resized and swapped against 4% and checks that no flip-flop, clock gate or macro moved, and the hold-buffer and SLVT shares. The counts of the delivered ECO (run 016) are as follows.
 
 .. list-table:: B-stepping changes (run 016)
    :header-rows: 1

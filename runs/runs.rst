@@ -68,4 +68,10 @@ Run  Commit       Level            Stage      Setup WNS  Setup TNS  Hold WNS  Ov
 018  trial 5      ``spmv_lane``    route      +66.6 ps   0          +7.1 ps   0         0          2,694 um2  :doc:`018-trial-floorplans-at-70`
 018  trial 5      ``spmv_reduce``  route      +63.6 ps   0          +7.1 ps   0         0          4,078 um2  :doc:`018-trial-floorplans-at-70`
 018  trial 5      ``spmv_top``     route      +161.8 ps  0          +8.8 ps   0         0          1,935 um2  :doc:`018-trial-floorplans-at-70`
+019  trial 6      ``spmv_top``     route      +132.2 ps  0          +8.2 ps   0         0          1,997 um2  :doc:`019-floorplan-1.1`
+019  trial 7      ``spmv_top``     groute     n/a        n/a        n/a       2,361     n/a        n/a        :doc:`019-floorplan-1.1`
+019  trial 8      ``spmv_top``     route      +160.2 ps  0          +8.2 ps   0         0          1,944 um2  :doc:`019-floorplan-1.1`
+019  ``8cb3166``  ``spmv_lane``    route      +66.6 ps   0          +7.1 ps   0         0          2,694 um2  :doc:`019-floorplan-1.1`
+019  ``ff81a47``  ``spmv_reduce``  route      +88.4 ps   0          +7.1 ps   0         0          4,094 um2  :doc:`019-floorplan-1.1`
+019  ``ff81a47``  ``spmv_top``     route      +187.3 ps  0          +8.1 ps   0         0          1,906 um2  :doc:`019-floorplan-1.1`
 ===  ===========  ===============  =========  =========  =========  ========  ========  =========  =========  =========================================
