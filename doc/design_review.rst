@@ -208,4 +208,4 @@ The last column states what has been run and its result, with the run recorded i
      - serious
      - The plan in the specification (Region sizes, Top floorplan, Partition floorplans): SRAM pairs facing channels of tapped rows, the lane's edge pins below the SRAM row on M4 and M6, all lanes in R0 on a 0.192 um grid with a row channel of 6.576 um, 3 um bands at 35% density on both sides of each SRAM channel and along the input pins, the reduce sized with its own placement growth, M5 straps every 2.7 um over the reduce's register files, and the top's bumps on the new die. The top's west strip stays 15.12 um, since narrower strips overflowed or detoured the command bus.
      - The floorplan check (70%, lanes in R0, SRAM pairs facing a channel) on the placed lane in CI and on the routed top in ``make checks`` and ``make checks-b``, with spoilt cases; sign-off's ``ir`` at every level with the bump pattern of ``scripts/bump_pattern.py``; the targets check (utilization band 68% to 78%, hold-cell share); sign-off's ``slack`` and ``electrical`` for the boundary paths; five trial floorplans (run 018) and the strip and grid attempts of run 019.
-     - DR32_STATUS
+     - Runs 018 and 019: five trial floorplans and the strip, grid and ECO-margin attempts, each recorded with its cause. Run 020 (record, commit ``c4bd803``): SIGNOFF PASS at all six configurations; SRAM pin access: every level routed with 0 violations, the boundary paths at the top +197.9 ps of setup and 89.6 ps of worst transition; hold room: hold cells 3.2%, 2.0% and 4.5% of cell area (B 3.44%, 2.36%, 4.51%), 661 of the lane's 1,404 within 10 um of an SRAM pin edge (run 019); IR: 0.38% (lane), 0.43% (reduce, after its register files got straps of their own) and 2.09% (top); aspect: 1.446:1. Run 021 (release) compared these figures.

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``spmv_top`` is delivered as one hard macro of 271.728 x 187.92 um (51,063 um2; release 1.0.1 was 307.152 x 205.2 um). The accelerator places one for each HBM pseudo-channel pair, 32 in all. The memory fabric feeds it from the west and the NoC router takes its results on the east. Its ports and everything seen at them are defined in :doc:`interface`, and its port budgets in :ref:`top-port-budgets`. It comes in two steppings with the same outline, pins and function: A, and B, a hold and transition ECO on the frozen A databases. This page lists what the chip needs beyond the interface, from the whole sign-off of run 016 (commit ``51bc673``), whose figures the release sign-off of run 017 compared, unless a figure names another run.
+``spmv_top`` is delivered as one hard macro of 271.728 x 187.92 um (51,063 um2; release 1.0.1 was 307.152 x 205.2 um). The accelerator places one for each HBM pseudo-channel pair, 32 in all. The memory fabric feeds it from the west and the NoC router takes its results on the east. Its ports and everything seen at them are defined in :doc:`interface`, and its port budgets in :ref:`top-port-budgets`. It comes in two steppings with the same outline, pins and function: A, and B, a hold and transition ECO on the frozen A databases. This page lists what the chip needs beyond the interface for release 1.1, from the whole sign-off of run 020 (commit ``c4bd803``), whose figures the release sign-off of run 021 compared, unless a figure names another run.
 
 Edges and pins
 --------------
@@ -49,16 +49,16 @@ The port budgets count from the mean clock arrival at the engine's own registers
      - Latest register (ps)
      - View
    * - slow (SS, 0.63 V, 100 C)
-     - 269
-     - 335
+     - 260
+     - 327
      - ``spmv_top_func_slow.lib``
    * - typical (TT, 0.7 V, 25 C)
-     - 208
-     - 255
+     - 195
+     - 250
      - ``spmv_top_func_typical.lib``
    * - fast (FF, 0.77 V, 0 C)
-     - 169
-     - 210
+     - 158
+     - 206
      - ``spmv_top_func_fast.lib``
 
 The spread between earliest and latest includes the derate of 5% on each side of the tree, as the views are written with the constraints of ``func``. The B views differ from these by the few cells of the B ECO, none of them on the clock tree.
@@ -78,9 +78,9 @@ Power
 
 The engine has one supply, with ``VDD`` and ``VSS`` pins on its M9 straps over the whole macro. It has no power domains and no level shifters.
 
-In the workload run (``+test=workload``) at the typical corner (TT, 0.7 V), with that run's activity and the extracted parasitics, the engine draws 159.8 mW: each lane 29.14 mW and the reduce 37.37 mW, of which the SRAMs take 21.16 mW and 29.75 mW as their typical view gives it, and the top's own cells 5.9 mW. Glitch power is left out, since the activity comes from a simulation without cell delays.
+In the workload run (``+test=workload``) at the typical corner (TT, 0.7 V), with that run's activity and the extracted parasitics, the engine draws 160.3 mW: each lane 29.31 mW and the reduce 37.68 mW, of which the SRAMs take 21.16 mW and 29.75 mW as their typical view gives it, and the top's own cells 5.3 mW. Glitch power is left out, since the activity comes from a simulation without cell delays.
 
-The specification's static IR-drop limit of 3% per rail is shared between the engine and the chip. The engine's drop is judged at that power from the supply bumps, taken as a pad of about 16 um on every second M9 strap of each rail, 43.2 um apart in x and 51 um apart in y. The top's grid drops 2.03% on ``VDD`` and 1.91% on ``VSS`` down to the partitions' pins (limit 2.2%), and each partition's own grid 0.43% (lane) and 0.61% (reduce) below its pins (limit 0.8%). The engine therefore uses at most 2.65% of the 3%, and 0.35% is left to the chip's grid and bumps at that bump pattern.
+The specification's static IR-drop limit of 3% per rail is shared between the engine and the chip. The engine's drop is judged at that power from the supply bumps, taken as a pad of about 16 um on every fourth M9 strap of each rail, 43.2 um apart in x, in four rows 51 um apart in y centred on the macro: seven VDD columns from x = 7.28 um and six VSS columns from x = 25.68 um (``scripts/bump_pattern.py``). The top's grid drops 2.09% on ``VDD`` and 2.03% on ``VSS`` down to the partitions' pins (limit 2.2%), and each partition's own grid 0.38% (lane) and 0.43% (reduce) below its pins (limit 0.8%). The engine therefore uses at most 2.52% of the 3%, and 0.48% is left to the chip's grid and bumps at that bump pattern. The smaller macro of release 1.1 draws the same power as release 1.0.1 through 13 bump columns instead of 14, and its top's drop rose from 2.03% to 2.09%.
 
 Hand-off views
 --------------
@@ -139,8 +139,8 @@ Each Liberty view is written in a session of its own, from the routed layout and
      - ``<level>_shift_typical.lib``
      - ``<level>_shift_fast.lib``
 
-``scan_en`` has the budget of ``scan_in`` in both modes: 0 ps at the earliest from the mean clock arrival at the engine's registers, and 2000 ps at the latest in shift (500 ps in ``func``). Sign-off's modes hold ``scan_en`` constant, so the project's own check times it with the constraints of the ``shift`` views, and the worst hold at the flip-flops' SE pins is +28.9 ps at FF at the top and +11.6 ps (lane) and +14.0 ps (reduce) inside the partitions, and +23.9, +6.6 and +9.0 ps in B (run 016, ``runs/excerpts/shift_views.txt``).
+``scan_en`` has the budget of ``scan_in`` in both modes: 0 ps at the earliest from the mean clock arrival at the engine's registers, and 2000 ps at the latest in shift (500 ps in ``func``). Sign-off's modes hold ``scan_en`` constant, so the project's own check times it with the constraints of the ``shift`` views, and the worst hold at the flip-flops' SE pins is +23.8 ps at FF at the top and +9.6 ps (lane) and +14.0 ps (reduce) inside the partitions, and +18.8, +4.6 and +9.0 ps in B (run 020).
 
-The B configurations differ from A in their constraints and in the cells of the ECO. The B constraints (``eco/constraints/<level>/``) add 10 ps of hold uncertainty, against 5 ps in A, and a signal transition limit of 100 ps, against 150 ps. The ECO added 79, 63 and 29 cells to the lane, the reduce and the top, resized 4, 1 and 3 and swapped none to another Vt (:doc:`specification`, B-stepping ECO). The B sign-off's worst hold slack at FF is +1.5, +0.7 and +3.6 ps (lane, reduce, top).
+The B configurations differ from A in their constraints and in the cells of the ECO. The B constraints (``eco/constraints/<level>/``) add 10 ps of hold uncertainty, against 5 ps in A, and a signal transition limit of 100 ps, against 150 ps. The ECO added 146, 288 and 0 cells to the lane, the reduce and the top, resized 1, 1 and 0 and swapped none to another Vt (:doc:`specification`, B-stepping ECO). The B sign-off's worst hold slack at FF is +1.3, +2.1 and +1.2 ps (lane, reduce, top).
 
 The two SRAM macros of the PDK, ``fakeram_256x64`` and ``fakeregfile_128x64``, are abstract models. They have a LEF and a typical Liberty view only, and the GDS holds no layout for them. Timing inside the engine through an SRAM at the slow and fast corners, the hold closure at their inputs, and all power and IR-drop figures rest on that typical view and are estimates. The port arcs of the engine's own Liberty views do not pass through an SRAM.

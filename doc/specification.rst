@@ -435,7 +435,7 @@ The maximum delays follow from the period. A 625 ps budget leaves 1,250 - 35 - 6
 
 The minimum delays follow from the earliest change at a partition output. The earliest clock-to-output of a port flip-flop and its buffer at FF is about 34 ps. Less 5% derate (2 ps), 5 ps of variation on the launching tree and 5 ps of hold uncertainty, that leaves about 20 ps. An input may assume that its data changes no earlier than 20 ps after the mean clock arrival, and each output must keep that. The output minimum of -15 ps, with the launching partition's own 5 ps of hold uncertainty, makes its timing check prove the 20 ps wherever its port registers stand in its tree. Hold at the capturing register is fixed inside the capturing partition, next to its pins, where the placement bands are kept. About 1,600 bits cross a partition boundary flop to flop (4 x 284 command bits, 2 x 67 lane products, 276 product bits into the reduce, 45 flush bits, ``drain_done`` and five resets), and flat timing across the hierarchy at FF checks all of them with the actual clock arrivals.
 
-The 5 ps of variation covers the spread of the launching tree, not an offset between the mean clock arrivals of two levels. Flat timing of both steppings, on the parasitics of each level's sign-off run, times every boundary path with its actual clock arrivals and lists the worst 20 with the mean arrival of each level. In run 016 the means lie 3.9 ps apart at SS and 9.9 ps at FF. The worst boundary hold at FF is +15.7 ps in A and +10.7 ps in B, on the flush bits from the top into the reduce, whose capture registers are clocked 50 ps after their launch registers. An offset of 30 ps, which the targets check allows as a limit on the trees, would take that path to about -10 ps in B. Boundary hold therefore rests on the flat check, which fails ``make signoff``, and not on the offset limit.
+The 5 ps of variation covers the spread of the launching tree, not an offset between the mean clock arrivals of two levels. Flat timing of both steppings, on the parasitics of each level's sign-off run, times every boundary path with its actual clock arrivals and lists the worst 20 with the mean arrival of each level. In run 016 (release 1.0.1) the means lay 3.9 ps apart at SS and 9.9 ps at FF, and in run 020 (release 1.1) 10.3 ps and 17.3 ps, with the reduce's registers latest. The worst boundary hold at FF is +16.4 ps in A and +11.4 ps in B in run 020 (+15.7 and +10.7 ps in run 016), now on the products from ``u_lane1`` into the reduce, whose capture registers are clocked about 45 ps after their launch registers. An offset of 30 ps, which the targets check allows as a limit on the trees, would take that path to about -5 ps in B. Boundary hold therefore rests on the flat check, which fails ``make signoff``, and not on the offset limit.
 
 In ``func`` the scan ports of a partition take the 500 ps that the top gives its scan pins. In ``shift`` they take the top's 2,000 ps and 500 ps more for the top's buffers on the way to the south pins.
 
@@ -542,6 +542,8 @@ Run 005 measured the power of the workload run (``+test=workload``) at TT in ``f
      - 0.614% (4.30 mV)
 
 The drop is static, with the partition's M6 pin shapes taken as ideal supplies, against the 0.8% share of each partition. The lane's worst point is a clock leaf buffer (``clkbuf_leaf_7_clk``) and the reduce's is the SRAM of bank 3. The typical view gives each lane SRAM about 5.3 mW in the workload run, more than the 3 mW that the drop limit assumes, and the drop still meets its share.
+
+Release 1.1 draws the same power over smaller outlines (run 020): each lane 29.31 mW with a drop of 0.38%, the reduce 37.68 mW with 0.43% (0.82% before its register files had straps of their own, run 019), and the top's grid 2.09% on ``VDD`` and 2.03% on ``VSS`` for the engine's 160.3 mW, from the bumps that ``scripts/bump_pattern.py`` writes for its die.
 
 Size
 ----
@@ -699,11 +701,11 @@ The A stepping is therefore closed with margins on every path.
 
 The B ECO then covers the internal paths whose hold slack lies between 0 and 5 ps in A and the internal nets between 100 and 150 ps. The trial of run 010 applied it to the first routed databases with the router's timing. The margins hold at the lane and the reduce. At the top, sign-off reads the hold of the stream inputs up to 7 ps worse than the router, against the 2 ps that the flow allows, so the top's margin there must be met as sign-off measures it before the B stepping is signed off. Run 012 found most of the cause: the port budgets count from the register nearest the mean clock arrival, which the flow chose before any wire was known and sign-off chooses on extracted wires. The flow now reads its constraints again on each new set of wires, and the rest of the gap is about 1.4 ps on every path, from vias that the layout tool's extraction leaves out, and about 1 ps more at inputs.
 
-After routing, hold buffers take 3.1% of the cell area of the lane, 2.0% of the reduce and 4.3% of the top, and after the B ECO 3.26%, 2.11% and 4.37%, against the limit of 8% (run 016). The top's share had reached 7.7% in run 012, when its chains were stitched in stripe order across gated branches of the tree and their shift paths took 1,002 hold cells. Each chain at the top now takes the flops of one clock gate in a row, and its shift paths take 17 hold cells. Most of the top's remaining hold cells (988 of 1,021) sit behind the stream inputs, whose budgets count from the early clock arrival at the reference register while each capture register is judged at its late arrival, about 170 ps down a tree that the two do not share.
+After routing, hold buffers take 3.2% of the cell area of the lane, 2.0% of the reduce and 4.5% of the top, and after the B ECO 3.44%, 2.36% and 4.51%, against the limit of 8% (run 020; release 1.0.1: 3.1%, 2.0% and 4.3%, and 3.26%, 2.11% and 4.37%, run 016). The top's share had reached 7.7% in run 012, when its chains were stitched in stripe order across gated branches of the tree and their shift paths took 1,002 hold cells. Each chain at the top now takes the flops of one clock gate in a row, and its shift paths take 17 hold cells. Most of the top's remaining hold cells (939 of 965 in run 020) sit behind the stream inputs, whose budgets count from the early clock arrival at the reference register while each capture register is judged at its late arrival, about 170 ps down a tree that the two do not share.
 
-The delivered ECO is ``eco/b_stepping.tcl``, run by ``make eco-all`` on each level's routed A database, which it only reads, into ``build/<level>_b``. Macros, flip-flops and the clock tree are set dont_touch and keep their places. Each round repairs slew to 100 ps, puts a buffer at an input pin whose slew from the assumed driver is over 50 ps, and repairs hold against 10 ps of uncertainty with a margin of 3 ps, only at the ends that miss it. The reduce takes 5 ps since release 1.1, whose sign-off read a scan path between two gated clock branches of the reduce 3.6 ps worse than the ECO, a miss of 0.5 ps with 3 ps (run 019). At the lane 5 ps would have changed 4.15% of its instances, over the 4% allowed, and the lane passed with 3 ps. The registers behind ``s_val_*`` and ``s_desc_*`` take 3 ps more uncertainty in the ECO, because sign-off reads those input paths about 2.5 ps worse than the ECO, and every other path about 1.4 ps worse (run 012). New and resized cells alone are legalized, and the touched nets are routed again and extracted. The partitions' B timing views, one corner a session, are what the top's ECO and B sign-off use. ``signoff/<level>_b.toml`` includes the B stepping's bars (``signoff/b_stepping.limits.toml``: 10 ps of hold uncertainty and 100 ps of signal transition) ahead of the level's locked limits, so that sign-off binds them first, and holds the B constraints in ``eco/constraints``, the A final netlist as the reference of the equivalence check, and a ``[frozen]`` table that keeps ports, pins, pin order, outline, clock tree and logic. ``eco/count_changes.py`` counts the cells added, resized and swapped against 4% and checks that no flip-flop, clock gate or macro moved, and the hold-buffer and SLVT shares. The counts of the delivered ECO (run 016) are as follows.
+The delivered ECO is ``eco/b_stepping.tcl``, run by ``make eco-all`` on each level's routed A database, which it only reads, into ``build/<level>_b``. Macros, flip-flops and the clock tree are set dont_touch and keep their places. Each round repairs slew to 100 ps, puts a buffer at an input pin whose slew from the assumed driver is over 50 ps, and repairs hold against 10 ps of uncertainty with a margin of 3 ps, only at the ends that miss it. The reduce takes 5 ps since release 1.1, whose sign-off read a scan path between two gated clock branches of the reduce 3.6 ps worse than the ECO, a miss of 0.5 ps with 3 ps (run 019). At the lane 5 ps would have changed 4.15% of its instances, over the 4% allowed, and the lane passed with 3 ps. The registers behind ``s_val_*`` and ``s_desc_*`` take 3 ps more uncertainty in the ECO, because sign-off reads those input paths about 2.5 ps worse than the ECO, and every other path about 1.4 ps worse (run 012). New and resized cells alone are legalized, and the touched nets are routed again and extracted. The partitions' B timing views, one corner a session, are what the top's ECO and B sign-off use. ``signoff/<level>_b.toml`` includes the B stepping's bars (``signoff/b_stepping.limits.toml``: 10 ps of hold uncertainty and 100 ps of signal transition) ahead of the level's locked limits, so that sign-off binds them first, and holds the B constraints in ``eco/constraints``, the A final netlist as the reference of the equivalence check, and a ``[frozen]`` table that keeps ports, pins, pin order, outline, clock tree and logic. ``eco/count_changes.py`` counts the cells added, resized and swapped against 4% and checks that no flip-flop, clock gate or macro moved, and the hold-buffer and SLVT shares. The counts of the delivered ECO (run 020) are as follows.
 
-.. list-table:: B-stepping changes (run 016)
+.. list-table:: B-stepping changes (run 020, release 1.1)
    :header-rows: 1
    :widths: 20 16 12 12 14 14 12
 
@@ -715,28 +717,28 @@ The delivered ECO is ``eco/b_stepping.tcl``, run by ``make eco-all`` on each lev
      - Share (limit 4%)
      - Hold cells
    * - ``spmv_lane``
-     - 17,228
-     - 79
-     - 4
-     - 0
-     - 0.48%
-     - 3.26%
-   * - ``spmv_reduce``
-     - 27,375
-     - 63
+     - 17,633
+     - 146
      - 1
      - 0
-     - 0.23%
-     - 2.11%
-   * - ``spmv_top``
-     - 12,124
-     - 29
-     - 3
+     - 0.83%
+     - 3.44%
+   * - ``spmv_reduce``
+     - 27,261
+     - 288
+     - 1
      - 0
-     - 0.26%
-     - 4.37%
+     - 1.06%
+     - 2.36%
+   * - ``spmv_top``
+     - 12,253
+     - 0
+     - 0
+     - 0
+     - 0%
+     - 4.51%
 
-The added cells are hold buffers, apart from three input-port buffers in the lane and one slew buffer and two wire-length buffers at the top. Of the resized cells, four are hold buffers turned into delay cells (three in the lane, one in the reduce), three are repair buffers made smaller (one in the lane, two at the top), and one is a repair buffer at the top turned into a delay cell. No cell was removed or replaced, and no other cell moved.
+The added cells are hold buffers (128 in the lane, 288 in the reduce) and 18 buffers at the lane's input pins, and the resized cells two input-port buffers turned into delay cells (``input320`` in the lane and ``input21`` in the reduce), as ``build/<level>_b/reports/changes.txt`` lists them. The reduce's margin of 5 ps takes most of its 289 changes. The top's ECO changed nothing, since its worst hold in B (+3.1 ps in the ECO's own timing) met its margin of 3 ps; sign-off read it at +1.2 ps. No cell was removed or replaced, and no other cell moved. Release 1.0.1 (run 016) added 79, 63 and 29 cells and resized 4, 1 and 3 (0.48%, 0.23% and 0.26%).
 
 Throughput
 ----------

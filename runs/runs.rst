@@ -74,4 +74,11 @@ Run  Commit       Level            Stage      Setup WNS  Setup TNS  Hold WNS  Ov
 019  ``8cb3166``  ``spmv_lane``    route      +66.6 ps   0          +7.1 ps   0         0          2,694 um2  :doc:`019-floorplan-1.1`
 019  ``ff81a47``  ``spmv_reduce``  route      +88.4 ps   0          +7.1 ps   0         0          4,094 um2  :doc:`019-floorplan-1.1`
 019  ``ff81a47``  ``spmv_top``     route      +187.3 ps  0          +8.1 ps   0         0          1,906 um2  :doc:`019-floorplan-1.1`
+020  ``c4bd803``  ``spmv_lane``    sign-off   +79.2 ps   0          +4.9 ps   0         0          2,694 um2  :doc:`020-record-1.1`
+020  ``c4bd803``  ``spmv_reduce``  sign-off   +101.8 ps  0          +3.7 ps   0         0          4,094 um2  :doc:`020-record-1.1`
+020  ``c4bd803``  ``spmv_top``     sign-off   +197.9 ps  0          +6.2 ps   0         0          1,906 um2  :doc:`020-record-1.1`
+020  ``c4bd803``  lane B           sign-off   +79.2 ps   0          +1.3 ps   0         0          2,703 um2  :doc:`020-record-1.1`
+020  ``c4bd803``  reduce B         sign-off   +101.7 ps  0          +2.1 ps   0         0          4,111 um2  :doc:`020-record-1.1`
+020  ``c4bd803``  top B            sign-off   +197.9 ps  0          +1.2 ps   0         0          1,906 um2  :doc:`020-record-1.1`
+021  ``432a34f``  all six          release    as 020     0          as 020    0         0          as 020     :doc:`021-release-1.1`
 ===  ===========  ===============  =========  =========  =========  ========  ========  =========  =========  =========================================
