@@ -223,9 +223,9 @@ Partitions and floorplan
 Region sizes
 ~~~~~~~~~~~~
 
-A partition's core is sized so that its standard cells and macros fill 70% of it after placement. Release 1.1 took this figure for both partitions (release 1.0.1 used 56%; its outlines are listed in `RTL freeze`_). The floorplan script takes the synthesized cell area with the scan flip-flops in place, adds what placement adds for the port and repair buffers, adds the macros and the taps, and divides by 0.70 and by the core height. Placement added 14% in the lane and 7% in the reduce (run 019), and the script counts 10% in the lane, whose width its row of SRAMs sets as well, and 7% in the reduce. Sizes are rounded to 2.16 um in y (eight rows and 45 M4 tracks) and to 0.432 um in x. Each die is its core plus 1.08 um on each side.
+A partition's core is sized so that its standard cells and macros fill 70% of it after placement. Release 1.1 took this figure for both partitions (release 1.0.1 used 56%; its outlines are listed in `RTL freeze`_). The floorplan script takes the synthesized cell area with the scan flip-flops in place, adds what placement adds for the port and repair buffers, adds the macros and the taps, and divides by 0.70 and by the core height. Placement added 14% in the lane and 7% in the reduce (run 019), and the script counts 10% in the lane, which fills its core to 70.7% at placement, and 7% in the reduce. Sizes are rounded to 2.16 um in y (eight rows and 45 M4 tracks) and to 0.432 um in x. Each die is its core plus 1.08 um on each side.
 
-The lane's shape is chosen for the outline of the top. The top is about 2.2 lane heights tall and 2.9 lane widths wide, so a lane of about 1.15:1 makes it 1.5:1. At 70% the lane's core is about 7,600 um2. Two stacked ``fakeram_256x64`` (16.72 x 42.0 um each) need a core at least 84.6 um tall, and lanes that tall give the top about 1.44:1 at best, so the four SRAMs stand in one row along the lane's north edge (`Partition floorplans`_). The lane's height is then set by its edge pins. All 429 pins of its east edge stand below the SRAM row, since pins beside an SRAM cost the top's boundary paths 130 ps in run 018 (attempt 1). They alternate between M4 at every third track (0.144 um) and M6 at every third track (0.192 um) clear of the lane's M6 straps, and 82.08 um is the least core height whose 39.1 um below the SRAM row holds 429 of them. With 2,229.6 um2 of synthesized cells and 2,809.0 um2 of macros, the lane's core width is (2,229.6 x 1.10 + 2,809.0) / 0.70 / 82.08 = 91.6 um before taps and 92.88 um with them. That also holds the SRAM row: four SRAMs and two channels of 9.72 um rows with their halos take 90.64 um.
+The lane's shape is chosen for the outline of the top. The top is about 2.2 lane heights tall and 2.9 lane widths wide, so a lane of about 1.15:1 makes it 1.5:1. At 70% the lane's core is about 7,600 um2. Two stacked ``fakeram_256x64`` (16.72 x 42.0 um each) need a core at least 84.6 um tall, and lanes that tall give the top about 1.44:1 at best, so the four SRAMs stand in one row along the lane's north edge (`Partition floorplans`_). The lane's height is then set by its edge pins. All 429 pins of its east edge stand below the SRAM row, since pins beside an SRAM cost the top's boundary paths 130 ps in run 018 (attempt 1). They alternate between M4 at every third track (0.144 um) and M6 at every third track (0.192 um) clear of the lane's M6 straps, and 82.08 um is the least core height whose 39.1 um below the SRAM row holds 429 of them. With 2,229.6 um2 of synthesized cells and 2,809.0 um2 of macros, the lane's core width is (2,229.6 x 1.10 + 2,809.0) / 0.70 / 82.08 = 91.6 um before taps and 92.88 um with them. That also holds the SRAM row, which sets the least width: four SRAMs and two channels of 9.72 um rows with their halos take 90.64 um.
 
 The reduce stands beside both lane rows and the row channel between them, so its die is 2 x 84.24 + 6.576 = 175.056 um tall and its core 172.896 um. The row channel is 6.576 um, a whole number of 0.192 um steps with the lane's height, so that both lane rows stand on the 0.192 um grid that puts the lanes' M4 and M6 pins on the top's tracks (run 018, attempt 5). With 3,672.7 um2 of cells and 1,123.6 um2 of macros the reduce's core width is (3,672.7 x 1.07 + 1,123.6) / 0.70 / 172.896 = 41.8 um before taps and 42.768 um with them.
 
@@ -243,16 +243,16 @@ The lanes form two rows of two, with the reduce as a column on the east side. No
 ::
 
    187.9 +--------------------------------------------------+
-   184.8 +----+--+-----------+--+-----------+--+------+--+
-         |    |  |  u_lane0  |  |  u_lane1  |  |      |  |
-         |    |  |   (R0)    |  |   (R0)    |  |      |  |
-   100.6 |    |  +-----------+  +-----------+  |u_re- |  |
-         |west|      row channel               |duce  |ea|
-    94.0 |    |  +-----------+  +-----------+  |      |st|
-         |    |  |  u_lane2  |  |  u_lane3  |  |      |  |
-         |    |  |   (R0)    |  |   (R0)    |  |      |  |
-     9.8 +----+--+-----------+--+-----------+--+------+--+
-         |                  south margin                 |
+   184.8 +----+--+-----------+--+-----------+--+------+-----+
+         |    |  |  u_lane0  |  |  u_lane1  |  |      |     |
+         |    |  |   (R0)    |  |   (R0)    |  |      |     |
+   100.6 |    |  +-----------+  +-----------+  |u_re- |     |
+         |west|      row channel               |duce  |east |
+    94.0 |    |  +-----------+  +-----------+  |      |     |
+         |    |  |  u_lane2  |  |  u_lane3  |  |      |     |
+         |    |  |   (R0)    |  |   (R0)    |  |      |     |
+     9.8 +----+--+-----------+--+-----------+--+------+-----+
+         |                  south margin                    |
      0.0 +--------------------------------------------------+
          0  16.2 17.3    112.3 118.8     213.8 220.3  265.2  271.7
 

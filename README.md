@@ -93,7 +93,7 @@ The RTL changed after the freeze of `d2d810b` for one case of the second plan re
 
 Left open, and where it is written down:
 
-- The partitions are at 72.6% (lane) and 71.2% (reduce) after routing and 70.7% and 68.8% after placement, for the target of 70%. The lane's width is set both by its cells at 70% and by its row of four SRAMs with two channels of rows, and its height by the 780 edge pins below that row. The top is 1.446:1, against about 1.5:1, because the lanes are 1.13:1 (`doc/specification.rst`, Region sizes).
+- The partitions are at 72.6% (lane) and 71.2% (reduce) after routing and 70.7% and 68.8% after placement, for the target of 70%. The lane's width is set by its cells at 70% (its row of four SRAMs with two channels of rows needs 90.64 of its 92.88 um), and its height by the 780 edge pins below that row. The top is 1.446:1, against about 1.5:1, because the lanes are 1.13:1 (`doc/specification.rst`, Region sizes).
 - The top's west strip stays 15.12 um: at 10.8 um global routing overflowed beside `u_lane2` and at 12.96 um the command bus detoured to 173 ps of transition (run 019). Widths between, or another order of the stream pins, were not tried. The east strip of 4.32 um is 8.4% full and was not narrowed further.
 - The top's static drop is 2.09% of its 2.2% share at the bump pattern that `scripts/bump_pattern.py` writes (13 bump columns on the smaller die, against 14 before), so the chip keeps 0.48% of the 3% for its own grid.
 - Hold slack is small: +3.7 ps in the reduce in A, and +1.3, +2.1 and +1.2 ps in B (lane, reduce, top), and flat B hold at FF is +1.2 ps. The B ECO repairs against its own extraction: the reduce needed a margin of 5 ps there, since sign-off read a scan path between two gated clock branches 3.6 ps worse (run 019), while the lane and the top keep 3 ps. Reading sign-off's parasitics in the ECO would close that gap at its cause and was not done.
