@@ -26,4 +26,4 @@ macro_mw.fakeram_256x64 = 3.0
 
 [[goal]]
 figure = "die_area_um2"
-max = 9951
+max = 8007

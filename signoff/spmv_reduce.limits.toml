@@ -26,4 +26,4 @@ macro_mw.fakeregfile_128x64 = 3.0
 
 [[goal]]
 figure = "die_area_um2"
-max = 9966
+max = 7865

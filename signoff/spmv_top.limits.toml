@@ -65,4 +65,4 @@ min = 100
 
 [[goal]]
 figure = "die_area_um2"
-max = 63028
+max = 51064
