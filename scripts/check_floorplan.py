@@ -20,6 +20,7 @@ LEVELS = {
             ("scan_*", "S"),
         ],
         "same_heights": ("cmd_in_", "cmd_out_"),
+        "pins_below_srams": ("W", "E"),
         "sram": "fakeram_256x64",
         "sram_pins_face": "channel",
     },
@@ -167,14 +168,18 @@ def read_def(path):
             continue
         place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
         layers = re.findall(r"\+\s*LAYER\s+(\S+)", statement)
+        shape = re.search(r"\+\s*LAYER\s+\S+\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
         use = re.search(r"\+\s*USE\s+(\w+)", statement)
+        direction = re.search(r"\+\s*DIRECTION\s+(\w+)", statement)
         pins.append({
             "name": match.group(1).replace("\\", ""),
             "placed": bool(place),
             "x": float(place.group(2)) / units if place else 0.0,
             "y": float(place.group(3)) / units if place else 0.0,
+            "reach": max(abs(float(shape.group(2))), abs(float(shape.group(4)))) / units if shape else 0.0,
             "layers": layers,
             "use": use.group(1) if use else "SIGNAL",
+            "direction": direction.group(1) if direction else "INPUT",
         })
 
     blockages = []
@@ -355,6 +360,37 @@ def check_srams(report, design, macros, target):
     report.item("macros/orientation", not wrong,
                 f"{len(srams) - len(wrong)} of {len(srams)} SRAMs have their pins toward the logic"
                 + (f", not {'; '.join(wrong[:2])}" if wrong else ""))
+
+
+def check_pins_below_srams(report, design, macros, target):
+    # a west or east pin beside an SRAM is reached from the logic only over the SRAM, on M5 and M6, and such
+    # pins cost the top's boundary paths 130 ps in run 018. every edge pin must stay below the SRAM row.
+    name = "pins/below_sram_row"
+    srams = [c for c in design["components"] if c["master"] == target["sram"]]
+    macro = macros.get(target["sram"])
+    if not srams or macro is None:
+        report.item(name, False, f"no placed {target['sram']} with a LEF to measure the SRAM row from")
+        return
+    row_bottom = min(placed_box(c, macro)[1] for c in srams)
+
+    xl, yl, xh, yh = design["die"]
+    edge_pins = []
+    for pin in design["pins"]:
+        if pin["use"] in ("POWER", "GROUND") or not pin["placed"]:
+            continue
+        distances = {"W": pin["x"] - xl, "E": xh - pin["x"], "S": pin["y"] - yl, "N": yh - pin["y"]}
+        if min(distances, key=distances.get) in target["pins_below_srams"]:
+            edge_pins.append(pin)
+    if not edge_pins:
+        report.item(name, False, "no placed pin on the west or east edge")
+        return
+
+    above = [f"{p['name']} at {p['y']:.3f} um" for p in edge_pins if p["y"] + p["reach"] > row_bottom]
+    highest = max(p["y"] + p["reach"] for p in edge_pins)
+    report.item(name, not above,
+                f"{len(edge_pins) - len(above)} of {len(edge_pins)} west and east pins below the SRAM row at "
+                f"{row_bottom:.3f} um, the highest reaching {highest:.3f} um"
+                + (f", not {', '.join(above[:3])}" if above else ""))
 
 
 def check_sram_channels(report, srams, macro):
@@ -558,6 +594,8 @@ def main():
     check_pins(report, design, target)
     if "sram" in target:
         check_srams(report, design, macros, target)
+    if "pins_below_srams" in target:
+        check_pins_below_srams(report, design, macros, target)
     if "partitions" in target:
         check_partitions(report, design, macros, target)
     check_layers(report, design, layers, target, (args.min_layer, args.max_layer))
