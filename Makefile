@@ -198,8 +198,9 @@ signoff: final-all
 	$(MAKE) handoff > build/signoff/handoff.log 2>&1 || { status=1; failed="$$failed handoff"; }; \
 	$(MAKE) clock-slew > build/signoff/clock-slew.log 2>&1 || { status=1; failed="$$failed clock-slew"; }; \
 	$(MAKE) sram-timing-all > build/signoff/sram-timing.log 2>&1 || { status=1; failed="$$failed sram-timing"; }; \
+	$(MAKE) check-cases > build/signoff/check-cases.log 2>&1 || { status=1; failed="$$failed check-cases"; }; \
 	for log in eco spmv_lane spmv_reduce spmv_top spmv_lane_b spmv_reduce_b spmv_top_b checks checks-b handoff clock-slew \
-	  sram-timing; do \
+	  sram-timing check-cases; do \
 	  echo "== $$log"; cat build/signoff/$$log.log; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL,$$failed"; else echo "signoff: PASS"; fi; \

@@ -18,7 +18,7 @@ check_timed = start=$$(date +%s); $(2); status=$$?; \
   echo "$(1) $$(( $$(date +%s) - start ))" >> $(CHECK_TIMES); exit $$status
 
 .PHONY: hold-groups sram-timing sram-timing-all check-scan-enable checks checks-b check-scan check-scan-all check-reset check-flat-timing check-targets \
-  check-targets-all check-floorplan-routed check-bump-pattern parasitics
+  check-targets-all check-floorplan-routed check-bump-pattern parasitics hold-near-pins hold-near-pins-level
 
 # cell models, from the slow Liberty files
 # Liberty gives the clock gate as a state table, which the reader skips, so its model comes from tb/cells.
@@ -235,7 +235,7 @@ endef
 
 .PHONY: check-cases check-case-scan check-case-scan-b check-case-reset check-case-flat-timing check-case-flat-timing-b \
   check-case-targets check-case-floorplan-routed check-case-shift-view check-case-sram-timing check-case-clock-slew \
-  check-case-scan-enable check-case-bump-pattern
+  check-case-scan-enable check-case-bump-pattern check-case-floorplan check-case-hold-near-pins
 
 check-case-scan:
 	@mkdir -p $(CASES_DIR)
@@ -345,9 +345,20 @@ check-case-bump-pattern:
 	$(call expect_failure,bump_column_missing,$(CASE_MAKE) check-bump-pattern \
 	  BUMP_CONFIG=$(CASES_DIR)/bump_column_missing.toml,^bump_pattern: FAIL$(comma) the .power. table)
 
+# the lane's report on the top's layout, which holds no SRAM
+check-case-hold-near-pins:
+	@mkdir -p $(CASES_DIR)
+	$(call expect_failure,hold_near_no_sram,$(CASE_MAKE) LEVEL=spmv_lane hold-near-pins-level \
+	  HOLD_NEAR_DEF=$(call checked,spmv_top,def) HOLD_NEAR_OUT=$(CASES_DIR)/hold_near_no_sram.txt,\
+	  FAIL$(comma) no placed fakeram_256x64)
+
+# the floorplan check's own cases, which CI also runs, on the placed lane and a plan of the top
+check-case-floorplan:
+	$(CASE_MAKE) LEVEL=spmv_lane check-floorplan-cases
+
 check-cases: check-case-scan check-case-scan-b check-case-reset check-case-flat-timing check-case-flat-timing-b \
-  check-case-targets check-case-floorplan-routed check-case-shift-view check-case-sram-timing check-case-clock-slew \
-  check-case-scan-enable
+  check-case-targets check-case-floorplan check-case-floorplan-routed check-case-shift-view check-case-sram-timing \
+  check-case-clock-slew check-case-scan-enable check-case-bump-pattern check-case-hold-near-pins
 
 # hold cells of a level by the group of the path that each serves, with the clock arrival at the registers
 # behind the stream inputs against the budget's reference register (a report, not a check), for the a
@@ -387,6 +398,26 @@ sram-timing-all:
 	for level in $(PARTITIONS); do for stepping in a b; do \
 	  $(MAKE) --no-print-directory LEVEL=$$level STEPPING=$$stepping sram-timing || failed=1; \
 	done; done; \
+	exit $$failed
+
+# hold cells of each partition within 10 um of an SRAM signal pin or of an input pin, measured from the
+# cell's centre on the routed layout, for the a database or, with STEPPING=b, the b database (a report,
+# not a check). it fails on a layout without the level's SRAMs or hold cells.
+HOLD_NEAR_DISTANCE := 10
+HOLD_NEAR_DEF = $(call checked,$(LEVEL),def)
+HOLD_NEAR_OUT = $(CHECKS_OUT)/$(LEVEL)/hold_near_pins.txt
+
+hold-near-pins-level:
+	@mkdir -p $(dir $(HOLD_NEAR_OUT))
+	@$(PYTHON) scripts/hold_near_pins.py --def $(HOLD_NEAR_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --sram $(basename $(notdir $(MACRO_LEFS))) --distance $(HOLD_NEAR_DISTANCE) --name $(LEVEL)$(STEP) \
+	  > $(HOLD_NEAR_OUT); status=$$?; cat $(HOLD_NEAR_OUT); exit $$status
+
+hold-near-pins:
+	@failed=0; \
+	for level in $(PARTITIONS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level hold-near-pins-level || failed=1; \
+	done; \
 	exit $$failed
 
 # setup and hold of scan_en at the flops' SE pins and the clock gates' test enables, with the budget of the
