@@ -62,6 +62,11 @@ export CHANNEL := 6.48
 # the channel between the lane rows, a whole number of 0.192 um steps with the lane's height
 export ROW_CHANNEL := 6.576
 
+# power grid
+# the partitions' M5 and M6 straps, which the lane's M6 edge pins keep clear of
+export STRAP_PITCH := 5.4
+export M6_STRAP_OFFSET := 0.513
+
 # clock tree
 # sign-off holds clock pins to 60 ps at the typical corner and port registers to 5% of the
 # period around the mean arrival, and the tree is built to both at the slow corner.

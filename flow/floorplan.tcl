@@ -41,9 +41,10 @@ proc snap_down {value grid} {
 }
 
 # placement adds port buffers and repair buffers to the synthesized area, so a core is sized
-# for the cells as they stand after placement. at 70% placement added 14% in the lane and 7% in
-# the reduce (run 019). the lane's width is set by its row of SRAMs, which its cells then fill to
-# 70.7% at placement with the 10% that it is sized for; the reduce is sized with what it adds.
+# for the cells as they stand after placement. both partitions were first sized with 10%, and a
+# level keeps that unless its placement then leaves the floorplan check's band of 68% to 76%.
+# the reduce filled 67.5% with it, so it takes the 7% that its placement adds. the lane's placement
+# adds 14% but fills 70.7% with 10%, and its measured figure would widen it from 92.88 to 94.176 um.
 set placement_growth [expr {$::env(LEVEL) eq "spmv_reduce" ? 1.07 : 1.10}]
 
 proc core_width_for {height} {

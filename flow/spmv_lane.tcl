@@ -18,8 +18,8 @@ set halo_y 0.54
 
 # size
 # the top is about 2.2 lane heights tall and 2.9 lane widths wide, so the lane is as low as the
-# SRAM row and rows below it allow. the row of four SRAMs and two channels of tapped rows sets its
-# least width, since a row segment under 14 um beside a macro gets no tap.
+# SRAM row and the edge pins below it allow. its cells set the width (92.88 um). the row of four
+# SRAMs and two channels of 9.72 um rows only sets the least width (90.64 um).
 set core_height 82.08
 set channel_rows 9.72
 set ram_row_width [expr {4 * $ram_width + 2 * ($channel_rows + 2 * $halo_x)}]
@@ -82,9 +82,10 @@ set candidates {}
 for {set y [expr {$margin + 0.144}]} {$y < $pin_top} {set y [expr {$y + 0.144}]} {
   lappend candidates [list [snap $y 0.048] M4]
 }
+set strap_pitch $::env(STRAP_PITCH)
 for {set y [expr {$margin + 0.192}]} {$y < $pin_top} {set y [expr {$y + 0.192}]} {
-  set strap [expr {fmod($y - $margin - 0.513, 5.4)}]
-  if {($strap > -0.3 && $strap < 0.588) || $strap > 5.1} continue
+  set strap [expr {fmod($y - $margin - $::env(M6_STRAP_OFFSET), $strap_pitch)}]
+  if {($strap > -0.3 && $strap < 0.588) || $strap > $strap_pitch - 0.3} continue
   lappend candidates [list [snap $y 0.064] M6]
 }
 set candidates [lsort -real -index 0 $candidates]
