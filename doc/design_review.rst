@@ -204,8 +204,25 @@ The last column states what has been run and its result, with the run recorded i
      - ``make clock-slew`` in ``make signoff``, with its spoilt case.
      - Run 016: sign-off's worst clock pin slew at SS is 47.8 ps (lane), 56.0 ps (reduce) and 57.4 ps (top, at a partition clock pin), the same in B, against 80 ps..
    * - DR-32
-     - Release 1.1 shrinks both partitions to 70% and the top with them, and at that area two stacked SRAM columns (84 um) no longer fit a lane that gives the top about 1.5:1. The new floorplan takes four risks. SRAM pin access: the lane's four SRAMs stand in one row along its north edge, each pair facing a channel of rows 9.72 um wide, and pins beside an SRAM cost the top's boundary paths 130 ps in a trial. Hold room: the hold cells at the SRAM pins and at the input pins compete for those channels and for the rows below the SRAMs. IR density: each partition draws the same power over about 20% less area with the same grid. Top aspect: the lanes' edge pins below the SRAM row set the lane's height, and the top comes to 1.446:1.
+     - Release 1.1 shrinks both partitions to 70% and the top with them, and at that area two stacked SRAM columns (84 um) no longer fit a lane that gives the top about 1.5:1. The new floorplan takes four risks, each with the case that shows it.
+
+       - SRAM pin access. The lane's four SRAMs stand in one row along its north edge, each pair facing a channel of rows 9.72 um wide. Edge pins beside the outer SRAMs are reached only over an SRAM, and in run 018 (attempt 1) they cost the top's boundary paths 130 ps (``u_lane2/cmd_out_data[80]`` to ``u_lane3/cmd_in_data[80]``, 812 ps through 25 buffers).
+       - Hold room. The hold cells at the SRAM pins and at the input pins compete for those channels and for the rows below the SRAMs, against the limit of 8% of cell area and the B ECO's 4% of instances.
+       - IR density. Each partition draws the same power over about 20% less area with the same grid. In run 019 the reduce's register files read 0.823% on ``VSS`` against its 0.8%, with one M5 strap of each net crossing each of them.
+       - Top aspect. The lanes' edge pins below the SRAM row set the lane's height, and the top comes to 1.446:1.
      - serious
      - The plan in the specification (Region sizes, Top floorplan, Partition floorplans): SRAM pairs facing channels of tapped rows, the lane's edge pins below the SRAM row on M4 and M6, all lanes in R0 on a 0.192 um grid with a row channel of 6.576 um, 3 um bands at 35% density on both sides of each SRAM channel and along the input pins, the reduce sized with its own placement growth, M5 straps every 2.7 um over the reduce's register files, and the top's bumps on the new die. The top's west strip stays 15.12 um, since narrower strips overflowed or detoured the command bus.
-     - The floorplan check (70%, lanes in R0, SRAM pairs facing a channel) on the placed lane in CI and on the routed top in ``make checks`` and ``make checks-b``, with spoilt cases; sign-off's ``ir`` at every level with the bump pattern of ``scripts/bump_pattern.py``; the targets check (utilization band 68% to 78%, hold-cell share); sign-off's ``slack`` and ``electrical`` for the boundary paths; five trial floorplans (run 018) and the strip and grid attempts of run 019.
-     - Runs 018 and 019: five trial floorplans and the strip, grid and ECO-margin attempts, each recorded with its cause. Run 020 (record, commit ``c4bd803``): SIGNOFF PASS at all six configurations; SRAM pin access: every level routed with 0 violations, the boundary paths at the top +197.9 ps of setup and 89.6 ps of worst transition; hold room: hold cells 3.2%, 2.0% and 4.5% of cell area (B 3.44%, 2.36%, 4.51%), 661 of the lane's 1,404 within 10 um of an SRAM pin edge (run 019); IR: 0.38% (lane), 0.43% (reduce, after its register files got straps of their own) and 2.09% (top); aspect: 1.446:1. Run 021 (release) compared these figures.
+     - - SRAM pin access: the floorplan check (``scripts/check_floorplan.py``) items ``macros/orientation`` and ``pins/below_sram_row`` on the placed lane in CI, with the spoilt cases ``tests/cases/floorplan/sram_turned.sed`` and ``pin_beside_sram.sed``; sign-off's ``slack`` and ``electrical`` at the top for the boundary paths.
+       - Hold room: the targets check (``scripts/check_targets.py``, hold-cell share), with the spoilt case ``tests/cases/checks/hold_upsized.sed``; the ECO's count (``eco/count_changes.py``), with ``tests/cases/eco/moved.def``; ``make hold-near-pins`` reports the hold cells near the SRAM and input pins.
+       - IR density: sign-off's ``ir`` at every level, with the top's bumps held to its die by ``make check-bump-pattern`` and its spoilt case ``tests/cases/checks/bump_column_missing.sed``.
+       - Top aspect: sign-off's ``goals`` on ``die_area_um2`` at every level, and the floorplan check on the routed top (``check-floorplan-routed``) and on the top's plan in CI, with the spoilt cases ``top_cell_in_channel``, ``top_lanes_swapped``, ``top_open_channel``, ``top_wide_channel`` and ``top_lane_mirrored`` under ``tests/cases/floorplan/``. No check holds the ratio itself.
+     - - SRAM pin access: run 020 (record, commit ``c4bd803``) routed every level with 0 violations, and the top's boundary paths had +197.9 ps of setup and 89.6 ps of worst transition. The lane's pins of run 021 pass ``pins/below_sram_row`` (DR-37).
+       - Hold room: run 020 read hold cells at 3.2%, 2.0% and 4.5% of cell area (B 3.44%, 2.36% and 4.51%). On the layouts of run 021, 751 of the lane's 1,404 hold cells lie within 10 um of an SRAM pin and 78 within 10 um of an input pin (``make hold-near-pins``).
+       - IR density: run 019 found the reduce's register files at 0.823% and gave them straps of their own, after which run 020 read 0.38% (lane), 0.43% (reduce) and 2.09% (top).
+       - Top aspect: runs 018 and 019 laid out five trial floorplans and three west strips, and run 020 signed off the top at 271.728 x 187.92 um (1.446:1). Run 021 (release) compared these figures.
+   * - DR-37
+     - ``make check-cases`` did not run the bump-pattern case or the floorplan check's own cases, although the README and run 019 said that it did, and neither whole run of release 1.1 ran ``make check-cases``. The floorplan check had no item for the lane's main rule, its edge pins below the SRAM row. The count of hold cells near the lane's SRAM pins in run 019 came from a script outside the repository.
+     - serious
+     - ``make check-cases`` runs every spoilt case under ``tests/cases/``, with ``check-case-bump-pattern`` and ``check-case-floorplan`` (the floorplan check's cases of CI) among its prerequisites, and ``make signoff`` runs it and fails with it. The floorplan check fails a lane whose west or east pin reaches above the lower edge of its SRAM row. ``make hold-near-pins`` counts each partition's hold cells within 10 um of an SRAM signal pin or an input pin, and the figures of the specification and of run 019 come from it.
+     - ``make check-cases`` in ``make signoff``; the spoilt cases ``tests/cases/floorplan/pin_beside_sram.sed`` (``prod_out_data[0]`` moved up beside an SRAM) and ``hold_near_no_sram`` (the lane's report on the top's layout).
+     - ``make check-cases`` passed on the layouts of run 021, with every spoilt case failing its check. The placed and the routed lane of run 021 pass ``pins/below_sram_row`` (780 of 780 pins, the highest reaching 39.864 um against the SRAM row at 41.040 um), and ``pin_beside_sram`` fails it. No whole ``make signoff`` has run with ``make check-cases`` yet.

@@ -223,9 +223,9 @@ Partitions and floorplan
 Region sizes
 ~~~~~~~~~~~~
 
-A partition's core is sized so that its standard cells and macros fill 70% of it after placement. Release 1.1 took this figure for both partitions (release 1.0.1 used 56%; its outlines are listed in `RTL freeze`_). The floorplan script takes the synthesized cell area with the scan flip-flops in place, adds what placement adds for the port and repair buffers, adds the macros and the taps, and divides by 0.70 and by the core height. Placement added 14% in the lane and 7% in the reduce (run 019), and the script counts 10% in the lane, which fills its core to 70.7% at placement, and 7% in the reduce. Sizes are rounded to 2.16 um in y (eight rows and 45 M4 tracks) and to 0.432 um in x. Each die is its core plus 1.08 um on each side.
+A partition's core is sized so that its standard cells and macros fill 70% of it after placement. Release 1.1 took this figure for both partitions (release 1.0.1 used 56%; its outlines are listed in `RTL freeze`_). The floorplan script takes the synthesized cell area with the scan flip-flops in place, adds what placement adds for the port and repair buffers, adds the macros and the taps, and divides by 0.70 and by the core height. Both partitions were first sized with 10% (run 018), and a partition keeps that figure unless its placement then fills its core outside the floorplan check's band of 68% to 76%. The reduce filled 67.5% with 10%, so it is sized with the 7% that its placement adds (run 019). The lane's placement adds 14%, but with 10% it fills 70.7%, inside the band, so the lane keeps 10%. Sized with 14%, its core would be 94.176 um wide and its die 8,115 um2 instead of 8,006 um2. Sizes are rounded to 2.16 um in y (eight rows and 45 M4 tracks) and to 0.432 um in x. Each die is its core plus 1.08 um on each side.
 
-The lane's shape is chosen for the outline of the top. The top is about 2.2 lane heights tall and 2.9 lane widths wide, so a lane of about 1.15:1 makes it 1.5:1. At 70% the lane's core is about 7,600 um2. Two stacked ``fakeram_256x64`` (16.72 x 42.0 um each) need a core at least 84.6 um tall, and lanes that tall give the top about 1.44:1 at best, so the four SRAMs stand in one row along the lane's north edge (`Partition floorplans`_). The lane's height is then set by its edge pins. All 429 pins of its east edge stand below the SRAM row, since pins beside an SRAM cost the top's boundary paths 130 ps in run 018 (attempt 1). They alternate between M4 at every third track (0.144 um) and M6 at every third track (0.192 um) clear of the lane's M6 straps, and 82.08 um is the least core height whose 39.1 um below the SRAM row holds 429 of them. With 2,229.6 um2 of synthesized cells and 2,809.0 um2 of macros, the lane's core width is (2,229.6 x 1.10 + 2,809.0) / 0.70 / 82.08 = 91.6 um before taps and 92.88 um with them. That also holds the SRAM row, which sets the least width: four SRAMs and two channels of 9.72 um rows with their halos take 90.64 um.
+The lane's shape is chosen for the outline of the top. The top is about 2.2 lane heights tall and 2.9 lane widths wide, so a lane of about 1.15:1 makes it 1.5:1. At 70% the lane's core is about 7,600 um2. Two stacked ``fakeram_256x64`` (16.72 x 42.0 um each) need a core at least 84.6 um tall, and lanes that tall give the top about 1.44:1 at best, so the four SRAMs stand in one row along the lane's north edge (`Partition floorplans`_). The lane's height is then set by its edge pins. All 780 pins of its west and east edges stand below the SRAM row, since a pin beside an SRAM is reached from the logic only over the SRAM, and such pins cost the top's boundary paths 130 ps in run 018 (attempt 1). The floorplan check fails a lane whose west or east pin reaches above the lower edge of the SRAM row (item ``pins/below_sram_row``). They alternate between M4 at every third track (0.144 um) and M6 at every third track (0.192 um) clear of the lane's M6 straps, and 82.08 um is the least core height whose 39.1 um below the SRAM row holds 429 of them. With 2,229.6 um2 of synthesized cells and 2,809.0 um2 of macros, the lane's core width is (2,229.6 x 1.10 + 2,809.0) / 0.70 / 82.08 = 91.6 um before taps and 92.88 um with them. The cells therefore set the width. The SRAM row sets only the least width, since four SRAMs and two channels of 9.72 um rows with their halos take 90.64 um (90.72 um on the 0.432 um grid).
 
 The reduce stands beside both lane rows and the row channel between them, so its die is 2 x 84.24 + 6.576 = 175.056 um tall and its core 172.896 um. The row channel is 6.576 um, a whole number of 0.192 um steps with the lane's height, so that both lane rows stand on the 0.192 um grid that puts the lanes' M4 and M6 pins on the top's tracks (run 018, attempt 5). With 3,672.7 um2 of cells and 1,123.6 um2 of macros the reduce's core width is (3,672.7 x 1.07 + 1,123.6) / 0.70 / 172.896 = 41.8 um before taps and 42.768 um with them.
 
@@ -309,12 +309,49 @@ In the lane, the four SRAMs stand in one row along the north edge. The outer two
 
 In the reduce, the four SRAMs stand in one stack in the middle of the east side, with their pins facing west. The adder tree adds the north pair of products (``u_lane1``) and the south pair (``u_lane3``) near their pins and makes the final add in the middle. The accumulator, the merge and the result update stand west of the SRAM pins, and the drain and output buffer at the east edge above and below the stack.
 
-Hold buffers are needed at the SRAM inputs and at the partition input pins. In the lane, a band of 3 um on each side of each SRAM channel and one along the input pins below the SRAM row are kept at a placement density of at most 35%, for the hold buffers of the A stepping and for the B-stepping ECO. The reduce keeps the same band west of its SRAM stack and along its west and south pins. Of the lane's 1,404 hold buffers after routing in run 019, 661 stand within 10 um of an SRAM pin edge.
+Hold buffers are needed at the SRAM inputs and at the partition input pins. In the lane, a band of 3 um on each side of each SRAM channel and one along the input pins below the SRAM row are kept at a placement density of at most 35%, for the hold buffers of the A stepping and for the B-stepping ECO. The reduce keeps the same band west of its SRAM stack and along its west and south pins.
+
+``make hold-near-pins`` counts the hold buffers of each partition whose centre lies within 10 um of an SRAM signal pin or of an input pin of the routed layout (``STEPPING=b`` for the B databases). The layouts of release 1.1 (run 021) give the following counts.
+
+.. list-table:: Hold buffers within 10 um of a pin, release 1.1
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Pins near the buffer
+     - ``spmv_lane``
+     - ``spmv_reduce``
+     - ``spmv_lane_b``
+     - ``spmv_reduce_b``
+   * - SRAM pin only
+     - 751
+     - 522
+     - 793
+     - 616
+   * - Input pin only
+     - 78
+     - 364
+     - 88
+     - 386
+   * - Both
+     - 0
+     - 27
+     - 0
+     - 29
+   * - Neither
+     - 575
+     - 427
+     - 651
+     - 597
+   * - All hold buffers
+     - 1,404
+     - 1,340
+     - 1,532
+     - 1,628
 
 Power grid
 ~~~~~~~~~~
 
-The partitions have rails on M1 and M2 and straps on M5 and M6, and their M6 straps are their supply pins. M5 straps cross each SRAM to reach its supply rails on M4. The top carries power on M8 and M9 over the whole die, connects down through M7 to the partitions' M6 pins, and feeds the rails of its strips and margin the same way. The strap pitch is set by the IR-drop budget in `Power and IR drop`_.
+The partitions have rails on M1 and M2 and straps on M5 and M6, and their M6 straps are their supply pins. The straps of both layers have a pitch of 5.4 um, and the M6 straps start 0.513 um above the core's lower edge. Both figures are set once in the flow's settings, which the grid and the lane's pin plan read. M5 straps cross each SRAM to reach its supply rails on M4. The top carries power on M8 and M9 over the whole die, connects down through M7 to the partitions' M6 pins, and feeds the rails of its strips and margin the same way. The strap pitch is set by the IR-drop budget in `Power and IR drop`_.
 
 Clocking, reset and test
 ------------------------

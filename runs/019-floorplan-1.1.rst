@@ -1,15 +1,15 @@
 Run 019: the floorplan of release 1.1
 =====================================
 
-Run 018 left a candidate floorplan at 70% (its attempt 5) with three things to settle before a whole sign-off: the top's strips, which the issue asks to be as narrow as their cells, taps and pin access allow, the supply bumps of the top's IR run on the new die, and the plan's checks. This run took attempt 5 onto ``main`` and settled them in the development build, with ``make final-all`` and ``make eco-all`` at 4 threads, partitions first. The figures are the router's unless a line names sign-off. The flow that came out of it is commit ``8cb3166``, whose layouts the whole runs 020 and 021 build again.
+Run 018 left a candidate floorplan at 70% (its attempt 5) with three things to settle before a whole sign-off: the width of the top's strips, which were to be no wider than their cells, taps and pin access need, the supply bumps of the top's IR run on the new die, and the plan's checks. This run took attempt 5 onto ``main`` and settled them in the development build, with ``make final-all`` and ``make eco-all`` at 4 threads, partitions first. The figures are the router's unless a line names sign-off. The flow that came out of it is commit ``8cb3166``, whose layouts the whole runs 020 and 021 build again.
 
 What changed against attempt 5
 ------------------------------
 
 - The top's east strip went from 8.64 um to 4.32 um. It holds only the buffers of the result ports and the gate of ``m_res_tvalid``: the reduce's own registers drive the result pins, and release 1.0.1 filled the strip to 10.2%.
-- The reduce's core is sized with what its placement adds, 7% (3,672.7 um2 synthesized, 3,916.7 um2 placed in attempt 5), in place of the 10% taken for both partitions. Its placement had filled 67.5% of its core, under the 68% that the floorplan check allows below 70%. The lane keeps 10%: its width is set by its row of SRAMs as well, and its placement fills 70.7%. The reduce's core went from 43.632 to 42.768 um wide.
+- The reduce's core is sized with what its placement adds, 7% (3,672.7 um2 synthesized, 3,916.7 um2 placed in attempt 5), in place of the 10% taken for both partitions. Its placement had filled 67.5% of its core, under the 68% that the floorplan check allows below 70%. The lane keeps 10%, since its placement fills 70.7%, inside the band. Its cells set its width (92.88 um, against 90.64 um for the SRAM row), and its measured 14% would have widened it to 94.176 um. The reduce's core went from 43.632 to 42.768 um wide.
 - The top's supply bumps are written by ``scripts/bump_pattern.py`` for the new die (``[power]`` of ``signoff/spmv_top.toml`` and ``spmv_top_b.toml``): 13 bump columns on the same M9 straps as before, VDD from x = 7.28 um and VSS from x = 25.68 um, 43.2 um apart, in four rows 51 um apart centred on the die (release 1.0.1 had 14 columns on its die of 307.152 x 205.2 um; its rows, kept as they were, would have put the northern bump 1.4 um from the new die's edge). The old comment said every second strap; the straps of a rail are 10.8 um apart, so it is every fourth.
-- The floorplan check (``scripts/check_floorplan.py``) holds the plan of 1.1: 70%, all four lanes in R0, and SRAMs in pairs whose pins face each other across a channel of rows at least 9 um wide. Its cases follow the new plan: a mirrored south lane (``top_lane_mirrored``) in place of an unmirrored one, and new coordinates for the others. Each fails its item (``make check-floorplan-cases`` in CI, ``make check-cases``).
+- The floorplan check (``scripts/check_floorplan.py``) holds the plan of 1.1: 70%, all four lanes in R0, and SRAMs in pairs whose pins face each other across a channel of rows at least 9 um wide. Its cases follow the new plan: a mirrored south lane (``top_lane_mirrored``) in place of an unmirrored one, and new coordinates for the others. Each fails its item in ``make check-floorplan-cases``, which CI runs. ``make check-cases`` did not run these cases until DR-37 of the design review.
 
 The west strip
 --------------
@@ -51,7 +51,7 @@ SLVT share                         2.9%                 3.1%                 4.2
 Router violations                  0                    0                    0
 =================================  ===================  ===================  ===================
 
-Of the lane's 1,404 hold cells, 661 stand within 10 um of the pin edge of an SRAM, level with the SRAM row. That count was taken from ``build/spmv_lane/6_final.def`` by a one-off script (instances named ``hold*`` whose origin lies within 10 um in x of an SRAM's pin edge and between 2 um below the SRAM row and its top), which is not in the repository.
+The count of the lane's hold cells near its SRAM pins that this record first gave came from a script outside the repository and is withdrawn. ``make hold-near-pins`` now counts them on the routed layout, by the distance from each hold cell's centre to the nearest SRAM signal pin and input pin. On the layouts of run 021, which this flow builds, 751 of the lane's 1,404 hold cells lie within 10 um of an SRAM pin and 78 within 10 um of an input pin (the specification's Partition floorplans).
 
 The B ECO (``make eco-all``) with the reduce's first grid changed 147 instances of the lane (146 added, 1 resized, 0.83%), 69 of the reduce (0.25%) and 42 of the top (0.34%), against 4%.
 
@@ -86,7 +86,7 @@ On those runs' parasitics (``SIGNOFF_ROOT`` pointing at them), ``make checks`` a
 The top's bumps
 ---------------
 
-The ``[power]`` table of the top's configurations had been written by ``scripts/bump_pattern.py`` for the die of trial 6 (268.272 um wide), which has six VDD columns, and the top was then widened to 271.728 um, whose die takes a seventh at x = 266.48 um. The partial runs above and the first start of the record run 020 read six. The table is now written for the routed die, and ``scripts/bump_pattern.py --check`` (``make check-bump-pattern``, in ``make checks`` and ``make checks-b``) fails unless the configuration holds the table for the die of the routed DEF; its spoilt case, a column deleted, fails it in ``make check-cases``. The first start of run 020 was stopped for the fix.
+The ``[power]`` table of the top's configurations had been written by ``scripts/bump_pattern.py`` for the die of trial 6 (268.272 um wide), which has six VDD columns, and the top was then widened to 271.728 um, whose die takes a seventh at x = 266.48 um. The partial runs above and the first start of the record run 020 read six. The table is now written for the routed die, and ``scripts/bump_pattern.py --check`` (``make check-bump-pattern``, in ``make checks`` and ``make checks-b``) fails unless the configuration holds the table for the die of the routed DEF; its spoilt case, a column deleted, fails it in ``make check-case-bump-pattern``. That case was not a prerequisite of ``make check-cases`` until DR-37, so it ran alone. The first start of run 020 was stopped for the fix.
 
 Not run or not judged here
 --------------------------
@@ -94,4 +94,4 @@ Not run or not judged here
 - No whole sign-off ran on this run's layouts: runs 020 and 021 are the whole runs.
 - The west strip was not tried between 12.96 and 15.12 um, nor with another order of the stream pins.
 - The east strip was not tried under 4.32 um; its rows are 8.4% full.
-- The 661 hold cells near the SRAM pins were counted by a script that is not in the repository.
+- ``make check-cases`` ran without the bump-pattern case and the floorplan check's own cases, which were not among its prerequisites.
