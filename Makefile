@@ -40,6 +40,11 @@ timed = start=$$(date +%s) && $(2) && echo "$(1) $$(( $$(date +%s) - start ))" >
 run_layout = mkdir -p $(LOGS_DIR) $(REPORTS_DIR) && \
   $(call timed,$(1),$(PNR_RUN) -log $(LOGS_DIR)/$(1).log flow/$(2).tcl > /dev/null)
 
+# the distance of each port cell of a partition from its pin, after placement and after routing
+port_cells = $(if $(filter $(LEVEL),$(PARTITIONS)),$(PYTHON) scripts/check_port_cells.py --def $(1) \
+  --cells $(REPORTS_DIR)/port_cells.txt --lef $(CELL_LEFS) --limit $(PORT_CELL_DISTANCE) \
+  > $(REPORTS_DIR)/port_cells_$(2).txt; status=$$?; cat $(REPORTS_DIR)/port_cells_$(2).txt; exit $$status)
+
 # stages
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -75,10 +80,11 @@ $(B)/4_scan.odb: $(B)/stamps/scan
 	$(call run_layout,4_scan,scan)
 
 $(B)/stamps/place: $(B)/4_scan.odb FORCE
-	$(call stamp,$< $(FUNC_SDCS) flow/place.tcl flow/report.tcl $(LAYOUT_COMMON))
+	$(call stamp,$< $(FUNC_SDCS) flow/place.tcl flow/port_cells.tcl flow/report.tcl $(LAYOUT_COMMON))
 $(B)/5_place.odb: $(B)/stamps/place
 	$(call run_layout,5_place,place)
 	cat $(REPORTS_DIR)/place_summary.txt
+	$(call port_cells,$(B)/5_place.def,place)
 
 $(B)/5_place.v: $(B)/5_place.odb ;
 
@@ -98,6 +104,7 @@ $(B)/stamps/final: $(B)/6_2_route.odb FORCE
 $(B)/6_final.odb: $(B)/stamps/final
 	$(call run_layout,6_final,final)
 	cat $(REPORTS_DIR)/final_summary.txt
+	$(call port_cells,$(B)/6_final.def,final)
 
 $(B)/6_final.def $(B)/6_final.v $(B)/6_final.spef $(B)/6_final.sdc: $(B)/6_final.odb ;
 

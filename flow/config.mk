@@ -54,6 +54,10 @@ export TIE_LOW := TIELOx1_ASAP7_75t_L/L
 export PLACE_DENSITY := 0.60
 export PLACE_ROUTABILITY := 0
 export KEEP_PORT_BUFFERS := 0
+# a partition's port buffers and port registers stand within this distance of their pins (um),
+# packed to this density; 0 leaves them to the placer
+export PORT_CELL_DISTANCE := 16
+export PORT_CELL_DENSITY := 0.7
 export GATE_SCAN_OUTPUTS := 0
 
 # chains in stripe order alone, or each clock gate's flops in a row (SCAN_BY_CLOCK_GATE = 1)

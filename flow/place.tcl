@@ -6,6 +6,11 @@ if {$::env(KEEP_PORT_BUFFERS)} {
   source $::env(HOOK_PORT_BUFFERS)
 }
 
+# partitions: port cells beside their pins, fixed through global placement
+if {$::env(PORT_CELL_DISTANCE) > 0} {
+  source flow/port_cells.tcl
+}
+
 set options {}
 if {$::env(PLACE_ROUTABILITY)} {
   lappend options -routability_driven
@@ -19,6 +24,13 @@ foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
     $blockage setMaxDensity 0
     $blockage setSoft
+  }
+}
+
+# the port cells stay where they stand, and the legalizer may now shift them
+if {$::env(PORT_CELL_DISTANCE) > 0} {
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
   }
 }
 

@@ -18,6 +18,7 @@ export PLACE_ROUTABILITY := 1
 
 # the repair after the tree took out the buffer of rst_n, which sign-off wants at every port
 export KEEP_PORT_BUFFERS := 1
+export PORT_CELL_DISTANCE := 0
 
 # the scan outputs read 0 outside shift, so that they are known after reset
 export GATE_SCAN_OUTPUTS := 1

@@ -18,7 +18,7 @@ check_timed = start=$$(date +%s); $(2); status=$$?; \
   echo "$(1) $$(( $$(date +%s) - start ))" >> $(CHECK_TIMES); exit $$status
 
 .PHONY: hold-groups sram-timing sram-timing-all check-scan-enable checks checks-b check-scan check-scan-all check-reset check-flat-timing check-targets \
-  check-targets-all check-floorplan-routed check-bump-pattern parasitics
+  check-targets-all check-floorplan-routed check-bump-pattern parasitics check-port-loads check-port-cells
 
 # cell models, from the slow Liberty files
 # Liberty gives the clock gate as a state table, which the reader skips, so its model comes from tb/cells.
@@ -185,6 +185,28 @@ check-bump-pattern:
 	@$(call check_timed,check-bump-pattern$(STEP),$(PYTHON) scripts/bump_pattern.py --check $(BUMP_CONFIG) \
 	  --def $(call checked,spmv_top,def))
 
+# the partitions' input pins in their func views at every corner, against the largest load and the least
+# transition limit that the specification derives for the driver on the other side
+PORT_LOAD_CAPACITANCE_MAX := 3.6
+PORT_LOAD_TRANSITION_MIN_a := 145
+PORT_LOAD_TRANSITION_MIN_b := 95
+PORT_LOAD_VIEWS = $(foreach corner,slow fast typical,build/$(LEVEL)$(STEP)/views/$(LEVEL)_$(corner).lib)
+
+check-port-loads:
+	@mkdir -p $(CHECKS_OUT)
+	@$(call check_timed,check-port-loads-$(LEVEL)$(STEP),$(PYTHON) scripts/check_port_loads.py \
+	  --views $(PORT_LOAD_VIEWS) --capacitance-max $(PORT_LOAD_CAPACITANCE_MAX) \
+	  --transition-min $(PORT_LOAD_TRANSITION_MIN_$(STEPPING)))
+
+# the partitions' port cells against their distance from their pins, on the routed layout of the stepping
+PORT_CELLS_DEF = $(call checked,$(LEVEL),def)
+
+check-port-cells:
+	@mkdir -p $(CHECKS_OUT)
+	@$(call check_timed,check-port-cells-$(LEVEL)$(STEP),$(PYTHON) scripts/check_port_cells.py \
+	  --def $(PORT_CELLS_DEF) --cells build/$(LEVEL)/reports/port_cells.txt --lef $(CELL_LEFS) \
+	  --limit $(PORT_CELL_DISTANCE))
+
 # all checks at every level, each run even where an earlier one fails
 checks:
 	@failed=""; \
@@ -200,6 +222,10 @@ checks:
 	done; \
 	for level in $(LEVELS); do \
 	  $(CHECK_MAKE) LEVEL=$$level check-targets || failed="$$failed check-targets-$$level"; \
+	done; \
+	for level in $(PARTITIONS); do \
+	  $(CHECK_MAKE) LEVEL=$$level check-port-loads || failed="$$failed check-port-loads-$$level"; \
+	  $(CHECK_MAKE) LEVEL=$$level check-port-cells || failed="$$failed check-port-cells-$$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL,$$failed"; exit 1; fi; \
 	echo "checks: PASS"
@@ -218,6 +244,10 @@ checks-b:
 	for level in $(LEVELS); do \
 	  $(CHECK_MAKE) LEVEL=$$level STEPPING=b check-scan-enable || failed="$$failed check-scan-enable-$${level}_b"; \
 	done; \
+	for level in $(PARTITIONS); do \
+	  $(CHECK_MAKE) LEVEL=$$level STEPPING=b check-port-loads || failed="$$failed check-port-loads-$${level}_b"; \
+	  $(CHECK_MAKE) LEVEL=$$level STEPPING=b check-port-cells || failed="$$failed check-port-cells-$${level}_b"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "checks-b: FAIL,$$failed"; exit 1; fi; \
 	echo "checks-b: PASS"
 
@@ -235,7 +265,7 @@ endef
 
 .PHONY: check-cases check-case-scan check-case-scan-b check-case-reset check-case-flat-timing check-case-flat-timing-b \
   check-case-targets check-case-floorplan-routed check-case-shift-view check-case-sram-timing check-case-clock-slew \
-  check-case-scan-enable check-case-bump-pattern
+  check-case-scan-enable check-case-bump-pattern check-case-port-loads check-case-port-cells
 
 check-case-scan:
 	@mkdir -p $(CASES_DIR)
@@ -338,6 +368,24 @@ check-case-scan-enable:
 	  SCAN_ENABLE_SDC=$(CASES_DIR)/scan_enable_early.sdc SCAN_ENABLE_OUT=$(CASES_DIR)/scan_enable_early.txt,\
 	  FAIL$(comma) see)
 
+# the lane's slow view with one input's load raised, and with one input's transition limit lowered, and the
+# routed lane with one port buffer moved away from its pin
+check-case-port-loads:
+	@mkdir -p $(CASES_DIR)
+	sed -f tests/cases/checks/pin_load_raised.sed build/spmv_lane/views/spmv_lane_slow.lib > $(CASES_DIR)/pin_load_raised.lib
+	$(call expect_failure,pin_load_raised,$(CASE_MAKE) LEVEL=spmv_lane check-port-loads \
+	  PORT_LOAD_VIEWS=$(CASES_DIR)/pin_load_raised.lib,cmd_in_push presents 8.00 fF)
+	sed -f tests/cases/checks/pin_transition_lowered.sed build/spmv_lane/views/spmv_lane_slow.lib \
+	  > $(CASES_DIR)/pin_transition_lowered.lib
+	$(call expect_failure,pin_transition_lowered,$(CASE_MAKE) LEVEL=spmv_lane check-port-loads \
+	  PORT_LOAD_VIEWS=$(CASES_DIR)/pin_transition_lowered.lib,cmd_in_push allows 80.0 ps)
+
+check-case-port-cells:
+	@mkdir -p $(CASES_DIR)
+	sed -f tests/cases/checks/port_buffer_moved.sed $(call checked,spmv_lane,def) > $(CASES_DIR)/port_buffer_moved.def
+	$(call expect_failure,port_buffer_moved,$(CASE_MAKE) LEVEL=spmv_lane check-port-cells \
+	  PORT_CELLS_DEF=$(CASES_DIR)/port_buffer_moved.def,FAIL$(comma) 1 port cells more than)
+
 # the top's configuration with a bump column missing
 check-case-bump-pattern:
 	@mkdir -p $(CASES_DIR)
@@ -347,7 +395,7 @@ check-case-bump-pattern:
 
 check-cases: check-case-scan check-case-scan-b check-case-reset check-case-flat-timing check-case-flat-timing-b \
   check-case-targets check-case-floorplan-routed check-case-shift-view check-case-sram-timing check-case-clock-slew \
-  check-case-scan-enable
+  check-case-scan-enable check-case-port-loads check-case-port-cells
 
 # hold cells of a level by the group of the path that each serves, with the clock arrival at the registers
 # behind the stream inputs against the budget's reference register (a report, not a check), for the a
