@@ -209,3 +209,9 @@ The last column states what has been run and its result, with the run recorded i
      - The plan in the specification (Region sizes, Top floorplan, Partition floorplans): SRAM pairs facing channels of tapped rows, the lane's edge pins below the SRAM row on M4 and M6, all lanes in R0 on a 0.192 um grid with a row channel of 6.576 um, 3 um bands at 35% density on both sides of each SRAM channel and along the input pins, the reduce sized with its own placement growth, M5 straps every 2.7 um over the reduce's register files, and the top's bumps on the new die. The top's west strip stays 15.12 um, since narrower strips overflowed or detoured the command bus.
      - The floorplan check (70%, lanes in R0, SRAM pairs facing a channel) on the placed lane in CI and on the routed top in ``make checks`` and ``make checks-b``, with spoilt cases; sign-off's ``ir`` at every level with the bump pattern of ``scripts/bump_pattern.py``; the targets check (utilization band 68% to 78%, hold-cell share); sign-off's ``slack`` and ``electrical`` for the boundary paths; five trial floorplans (run 018) and the strip and grid attempts of run 019.
      - Runs 018 and 019: five trial floorplans and the strip, grid and ECO-margin attempts, each recorded with its cause. Run 020 (record, commit ``c4bd803``): SIGNOFF PASS at all six configurations; SRAM pin access: every level routed with 0 violations, the boundary paths at the top +197.9 ps of setup and 89.6 ps of worst transition; hold room: hold cells 3.2%, 2.0% and 4.5% of cell area (B 3.44%, 2.36%, 4.51%), 661 of the lane's 1,404 within 10 um of an SRAM pin edge (run 019); IR: 0.38% (lane), 0.43% (reduce, after its register files got straps of their own) and 2.09% (top); aspect: 1.446:1. Run 021 (release) compared these figures.
+   * - DR-35
+     - The partitions' port cells stood wherever the placer put them. In release 1.1, 395 of the lane's port cells lay more than 16 um from their pins (the farthest 92.6 um), its input loads reached 8.6 fF against 1.0 to 2.5 fF in release 1.0.1, and the B ECO added buffers at 18 lane input pins, since the ``BUFx2`` that the constraints assume drove them over 50 ps.
+     - serious
+     - Every port buffer and port register of the lane and the reduce is found by query and placed within 16 um of its pin before global placement (Port cells in the specification). The largest load and the least transition limit of a partition input are derived from the assumed driver, the channel wire and the transition limits (3.6 fF, 145 ps in A and 95 ps in B).
+     - ``make check-port-loads`` on the func views of both partitions in ``make checks`` and ``make checks-b``, with the spoilt cases ``pin_load_raised`` and ``pin_transition_lowered``; ``scripts/check_port_cells.py`` after placement and after routing and ``make check-port-cells`` in both steppings, with the spoilt case ``port_buffer_moved``; all three in ``make check-cases``.
+     - The lane and the reduce laid out again with the step from the netlists of release 1.1: largest input load 2.00 fF in the lane (8.61 fF in run 021) and 2.24 fF in the reduce (6.03 fF), farthest port cell 14.21 and 13.48 um after routing, and the lane's B ECO added no port buffer (78 hold buffers, 0.45% of its instances, where run 020 added 146 cells, 18 of them port buffers). Sign-off's ``slack`` and ``electrical`` passed on both new layouts (setup +90.0 and +67.9 ps at SS, hold +5.9 and +5.4 ps at FF, worst slew 92.3 and 89.5 ps). The three spoilt cases fail as they should. No whole sign-off run has covered the change yet.

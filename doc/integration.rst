@@ -120,7 +120,7 @@ Hand-off views
      - ``<level>_func_SS.sdc`` to ``<level>_shift_FF.sdc``
      - ``func`` and ``shift``, at SS, TT and FF
 
-Each Liberty view is written in a session of its own, from the routed layout and the constraints of its mode without the input driving cell, which the level above supplies. The ``func`` views hold ``scan_en`` low, so they have no checks on ``scan_en`` and, at the top, no arcs to ``scan_out``. The ``shift`` views are written from the shift constraints with ``scan_en`` left free (``constraints/<level>/shift_view.sdc``, and ``eco/constraints/<level>/b_stepping_shift_view.sdc`` for B), where ``scan_en`` takes the budget of ``scan_in`` (2000 ps at the top, 2500 ps at a partition). The view then carries the setup and hold of ``scan_en`` at the flip-flops' SE pins and the clock gates' test enable, as well as the checks on ``scan_in`` and the clock-to-output arcs of ``scan_out``. At the top, ``scan_out`` also has an arc from ``scan_en`` through its AND. The chip times scan shift and the switch between shift and capture with the ``shift`` views, and everything else with the ``func`` views.
+Each Liberty view is written in a session of its own, from the routed layout and the constraints of its mode without the input driving cell, which the level above supplies. The ``func`` views hold ``scan_en`` low, so they have no checks on ``scan_en`` and, at the top, no arcs to ``scan_out``. The ``shift`` views are written from the shift constraints with ``scan_en`` left free (``constraints/<level>/shift_view.sdc``, and ``eco/constraints/<level>/b_stepping_shift_view.sdc`` for B), where ``scan_en`` takes the budget of ``scan_in`` (2000 ps at the top, 2500 ps at a partition). The view then carries the setup and hold of ``scan_en`` at the flip-flops' SE pins and the clock gates' test enable, as well as the checks on ``scan_in`` and the clock-to-output arcs of ``scan_out``. At the top, ``scan_out`` also has an arc from ``scan_en`` through its AND. The chip times scan shift and the switch between shift and capture with the ``shift`` views, and everything else with the ``func`` views. In the partitions' ``func`` views every signal input presents at most 3.6 fF and allows a transition of at least 145 ps (95 ps in B) at every corner, which ``make check-port-loads`` checks in both steppings.
 
 .. list-table:: Liberty views of each level and configuration
    :header-rows: 1

@@ -305,11 +305,38 @@ A lane has 351 signal pins on its west edge and 429 on its east edge. Below the 
 Partition floorplans
 ~~~~~~~~~~~~~~~~~~~~
 
-In the lane, the four SRAMs stand in one row along the north edge. The outer two stand flush with the core's west and east edges and the inner two back to back in the middle, so that each pair faces a channel of rows 9.72 um wide with its pins (west to east: pins east, channel, pins west, back to back, pins east, channel, pins west). Those channels hold the SRAM interface registers, and their rows get taps (run 018, attempt 3). The logic takes the full width below the SRAM row, where the placer arranges it; the floorplan fixes only the SRAMs, the pins and the bands for hold buffers below.
+In the lane, the four SRAMs stand in one row along the north edge. The outer two stand flush with the core's west and east edges and the inner two back to back in the middle, so that each pair faces a channel of rows 9.72 um wide with its pins (west to east: pins east, channel, pins west, back to back, pins east, channel, pins west). Those channels hold the SRAM interface registers, and their rows get taps (run 018, attempt 3). The logic takes the full width below the SRAM row, where the placer arranges it, except for the port cells.
 
 In the reduce, the four SRAMs stand in one stack in the middle of the east side, with their pins facing west. The adder tree adds the north pair of products (``u_lane1``) and the south pair (``u_lane3``) near their pins and makes the final add in the middle. The accumulator, the merge and the result update stand west of the SRAM pins, and the drain and output buffer at the east edge above and below the stack.
 
 Hold buffers are needed at the SRAM inputs and at the partition input pins. In the lane, a band of 3 um on each side of each SRAM channel and one along the input pins below the SRAM row are kept at a placement density of at most 35%, for the hold buffers of the A stepping and for the B-stepping ECO. The reduce keeps the same band west of its SRAM stack and along its west and south pins. Of the lane's 1,404 hold buffers after routing in run 019, 661 stand within 10 um of an SRAM pin edge.
+
+Port cells
+~~~~~~~~~~
+
+In both partitions the port cells stand in a strip along the pin edges before the rest is placed (``flow/port_cells.tcl``). The port cells of a port are the buffer on its net and the registers whose data pin that buffer drives or whose output drives it. A register between an input and an output, such as a command bit that a lane registers and passes on, belongs to the input. ``clk`` and ``scan_en`` have no port cells. The step finds them by query, places every buffer first and then every register at the free row position nearest its pin by wire length, keeps a density of 70% in the strip, and leaves the input bands for hold buffers free. The cells are fixed through global placement and then released, so that the legalizer and later repairs may shift them.
+
+A port cell must stand within 16 um of its pin, measured from the pin to the cell's centre in x plus y. The lane's west edge sets this figure, because it carries 351 inputs with 697 cells (156.8 um2) over about 38 um of pins. At 70% that strip is 156.8 / 0.7 / 38 = 5.9 um deep, and it starts beyond the margin, the clearance and the input band (1.08 + 0.324 + 3.0 um), so its far side lies 10.3 um from the pins. A cell whose rows are full moves along the edge, which where the pins are densest adds about half of that depth, and the limit is 1.5 x 10.3 um, rounded up to 16 um. The buffers come first and stand within about 7.5 um. ``scripts/check_port_cells.py`` measures every listed cell after placement and after routing, and fails beyond the limit.
+
+.. list-table:: Port cells after routing
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Partition
+     - Port cells
+     - Ports
+     - Farthest cell (um)
+     - Farthest buffer (um)
+   * - ``spmv_lane``
+     - 1,135
+     - 787
+     - 14.21
+     - 7.30
+   * - ``spmv_reduce``
+     - 906
+     - 586
+     - 13.48
+     - 7.43
 
 Power grid
 ~~~~~~~~~~
@@ -436,6 +463,58 @@ The maximum delays follow from the period. A 625 ps budget leaves 1,250 - 35 - 6
 The minimum delays follow from the earliest change at a partition output. The earliest clock-to-output of a port flip-flop and its buffer at FF is about 34 ps. Less 5% derate (2 ps), 5 ps of variation on the launching tree and 5 ps of hold uncertainty, that leaves about 20 ps. An input may assume that its data changes no earlier than 20 ps after the mean clock arrival, and each output must keep that. The output minimum of -15 ps, with the launching partition's own 5 ps of hold uncertainty, makes its timing check prove the 20 ps wherever its port registers stand in its tree. Hold at the capturing register is fixed inside the capturing partition, next to its pins, where the placement bands are kept. About 1,600 bits cross a partition boundary flop to flop (4 x 284 command bits, 2 x 67 lane products, 276 product bits into the reduce, 45 flush bits, ``drain_done`` and five resets), and flat timing across the hierarchy at FF checks all of them with the actual clock arrivals.
 
 The 5 ps of variation covers the spread of the launching tree, not an offset between the mean clock arrivals of two levels. Flat timing of both steppings, on the parasitics of each level's sign-off run, times every boundary path with its actual clock arrivals and lists the worst 20 with the mean arrival of each level. In run 016 (release 1.0.1) the means lay 3.9 ps apart at SS and 9.9 ps at FF, and in run 020 (release 1.1) 10.3 ps and 17.3 ps, with the reduce's registers latest. The worst boundary hold at FF is +16.4 ps in A and +11.4 ps in B in run 020 (+15.7 and +10.7 ps in run 016), now on the products from ``u_lane1`` into the reduce, whose capture registers are clocked about 45 ps after their launch registers. An offset of 30 ps, which the targets check allows as a limit on the trees, would take that path to about -5 ps in B. Boundary hold therefore rests on the flat check, which fails ``make signoff``, and not on the offset limit.
+
+Every partition input is taken as driven by a ``BUFx2_ASAP7_75t_L`` (``set_driving_cell``), which stands for the port buffer of the level on the other side. That buffer drives the channel wire and the input's own load, which the partition's timing view gives as the pin's capacitance. The B-stepping ECO adds a buffer at an input pin whose transition from the assumed driver exceeds 50 ps, half of the B stepping's limit, so a pin must keep the driver under 50 ps together with the channel wire.
+
+At SS, with the driver's input at the table's first transition (5 ps), a ``BUFx2_ASAP7_75t_L`` reaches a rising transition of 37.8 ps at 5.76 fF and 70.6 ps at 11.52 fF, so 50 ps at 7.9 fF. The channel wire is at most the 6.48 um channel and the 16 um from the driving buffer to its pin (`Port cells`_), 22.5 um at 0.189 fF an um on M4, which is 4.25 fF. That leaves 3.6 fF for the input pin.
+
+A pin's transition limit in the view is the stepping's limit less what its own net adds on the way to the port buffer. That net is at most 16 um, about 325 ohm, and with 3.6 fF it adds 2.2 RC = 2.6 ps. A pin must therefore allow at least the limit less 5 ps, 145 ps in A and 95 ps in B, and a view that asks for less has cells of the input that stand away from its pin.
+
+.. list-table:: Limits at each partition input, every corner of the func views
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - A stepping
+     - B stepping
+   * - Pin capacitance, at most
+     - 3.6 fF
+     - 3.6 fF
+   * - Transition limit of the pin, at least
+     - 145 ps
+     - 95 ps
+
+``make check-port-loads`` holds the func views of both partitions to these limits at every corner, in ``make checks`` and, on the B views, in ``make checks-b``. The table below gives the views of release 1.1 (run 021) and those of the partitions laid out again from the same netlists with their port cells at the pins. With the port cells there, the B ECO added no port buffer in either partition (78 cells in the lane and 278 in the reduce, all hold buffers), where release 1.1 added 18 at the lane's inputs.
+
+.. list-table:: Largest input load and least transition limit of the views at SS
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - View
+     - Release 1.1, load
+     - Release 1.1, limit
+     - Port cells, load
+     - Port cells, limit
+   * - ``spmv_lane`` A
+     - 8.61 fF
+     - 138.0 ps
+     - 2.00 fF
+     - 149.2 ps
+   * - ``spmv_lane`` B
+     - 7.45 fF
+     - 89.6 ps
+     - 2.00 fF
+     - 99.2 ps
+   * - ``spmv_reduce`` A
+     - 6.03 fF
+     - 144.2 ps
+     - 2.24 fF
+     - 149.1 ps
+   * - ``spmv_reduce`` B
+     - 6.03 fF
+     - 94.2 ps
+     - 2.24 fF
+     - 99.1 ps
 
 In ``func`` the scan ports of a partition take the 500 ps that the top gives its scan pins. In ``shift`` they take the top's 2,000 ps and 500 ps more for the top's buffers on the way to the south pins.
 
