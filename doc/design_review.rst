@@ -220,6 +220,12 @@ The last column states what has been run and its result, with the run recorded i
        - Hold room: run 020 read hold cells at 3.2%, 2.0% and 4.5% of cell area (B 3.44%, 2.36% and 4.51%). On the layouts of run 021, 751 of the lane's 1,404 hold cells lie within 10 um of an SRAM pin and 78 within 10 um of an input pin (``make hold-near-pins``).
        - IR density: run 019 found the reduce's register files at 0.823% and gave them straps of their own, after which run 020 read 0.38% (lane), 0.43% (reduce) and 2.09% (top).
        - Top aspect: runs 018 and 019 laid out five trial floorplans and three west strips, and run 020 signed off the top at 271.728 x 187.92 um (1.446:1). Run 021 (release) compared these figures.
+   * - DR-35
+     - The partitions' port cells stood wherever the placer put them. In release 1.1, 395 of the lane's port cells lay more than 16 um from their pins (the farthest 92.6 um), its input loads reached 8.6 fF against 1.0 to 2.5 fF in release 1.0.1, and the B ECO added buffers at 18 lane input pins, since the ``BUFx2`` that the constraints assume drove them over 50 ps.
+     - serious
+     - Every port buffer and port register of the lane and the reduce is found by query and placed within 16 um of its pin before global placement (Port cells in the specification). The largest load and the least transition limit of a partition input are derived from the assumed driver, the channel wire and the transition limits (3.6 fF, 145 ps in A and 95 ps in B).
+     - ``make check-port-loads`` on the func views of both partitions in ``make checks`` and ``make checks-b``, with the spoilt cases ``pin_load_raised`` and ``pin_transition_lowered``; ``scripts/check_port_cells.py`` after placement and after routing and ``make check-port-cells`` in both steppings, with the spoilt case ``port_buffer_moved``; all three in ``make check-cases``.
+     - The lane and the reduce laid out again with the step from the netlists of release 1.1: largest input load 2.00 fF in the lane (8.61 fF in run 021) and 2.24 fF in the reduce (6.03 fF), farthest port cell 14.21 and 13.48 um after routing, and the lane's B ECO added no port buffer (78 hold buffers, 0.45% of its instances, where run 020 added 146 cells, 18 of them port buffers). Sign-off's ``slack`` and ``electrical`` passed on both new layouts (setup +90.0 and +67.9 ps at SS, hold +5.9 and +5.4 ps at FF, worst slew 92.3 and 89.5 ps). The three spoilt cases fail as they should. No whole sign-off run has covered the change yet.
    * - DR-37
      - ``make check-cases`` did not run the bump-pattern case or the floorplan check's own cases, although the README and run 019 said that it did, and neither whole run of release 1.1 ran ``make check-cases``. The floorplan check had no item for the lane's main rule, its edge pins below the SRAM row. The count of hold cells near the lane's SRAM pins in run 019 came from a script outside the repository.
      - serious
