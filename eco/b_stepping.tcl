@@ -1,10 +1,11 @@
-# the routed a stepping with its parasitics, timed by the b constraints
+# the routed a stepping with the parasitics of its sign-off run, timed by the b constraints
 set checkpoint $::env(A_DIR)/6_final.odb
 set corners {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl
+set signoff_spef [dict create slow SS fast FF typical TT]
 foreach corner $corners {
-  read_spef -corner $corner $::env(A_DIR)/6_final.spef
+  read_spef -corner $corner $::env(ECO_PARASITICS)/[dict get $signoff_spef $corner].spef
 }
 
 # the port budgets from the register nearest the mean clock arrival on these wires, as in sign-off
@@ -147,6 +148,19 @@ foreach inst $frozen {
 }
 puts "b_stepping: [llength $frozen] frozen instances"
 
+proc net_list {file names} {
+  set channel [open $file w]
+  puts $channel [join $names \n]
+  close $channel
+}
+
+proc rerouted_nets {} {
+  lmap name [dict keys $::rerouted] {
+    if {[$::block findNet $name] eq "NULL"} continue
+    set name
+  }
+}
+
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
 }
@@ -155,6 +169,7 @@ proc cell_state {inst} {
   list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
 
+set rerouted [dict create]
 remove_fillers
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
 
@@ -234,6 +249,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
     if {!$dirty} continue
     incr touched
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set rerouted $name 1
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -244,10 +262,17 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   detailed_route -output_drc $reports/route_drc_$round.rpt -bottom_routing_layer $::env(MIN_LAYER) \
     -top_routing_layer $::env(MAX_LAYER) -verbose 1
 
+  # sign-off's parasitics again, with the extraction on the nets routed again so far. read_spef
+  # replaces the nets that a file names and keeps the others (tests/cases/eco/spef_replace.tcl).
+  # sign-off's file is read again because the repair's own estimates may have replaced nets.
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $results/6_final.spef
+  net_list $reports/rerouted_$round.txt [rerouted_nets]
+  puts [exec $::env(PYTHON) eco/spef_nets.py subset $results/6_final.spef --nets $reports/rerouted_$round.txt \
+    --out $results/rerouted.spef]
   foreach corner $corners {
-    read_spef -corner $corner $results/6_final.spef
+    read_spef -corner $corner $::env(ECO_PARASITICS)/[dict get $signoff_spef $corner].spef
+    read_spef -corner $corner $results/rerouted.spef
   }
   unset_case_analysis [get_ports scan_en]
   set hold_slack [worst_slack -min]
@@ -266,6 +291,14 @@ foreach inst $frozen status $frozen_status {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# sign-off's parasitics of each corner with the nets routed again, for the views
+net_list $reports/rerouted.txt [rerouted_nets]
+file mkdir $results/parasitics
+dict for {corner name} $signoff_spef {
+  puts [exec $::env(PYTHON) eco/spef_nets.py merge $::env(ECO_PARASITICS)/$name.spef $results/6_final.spef \
+    --nets $reports/rerouted.txt --out $results/parasitics/$name.spef]
+}
 
 write_db $results/6_final.odb
 write_def $results/6_final.def

@@ -14,14 +14,18 @@ ECO_MAKE = $(MAKE) --no-print-directory -f Makefile -f eco/eco.mk
 ECO_SDC := eco/constraints/$(LEVEL)/b_stepping.sdc
 ECO_SHIFT_SDC := eco/constraints/$(LEVEL)/b_stepping_shift.sdc
 
-# hold is repaired past the b uncertainty by as much as sign-off reads hold worse than the ECO,
-# because the layout tool's extraction leaves out the resistance of the vias: 1.4 ps on most paths,
-# so 3 ps, and in the reduce of release 1.1 3.6 ps on a scan path between two gated clock branches,
-# which missed by 0.5 ps at sign-off, so 5 ps there (run 019; 5 ps at the lane would take 4.15% of
-# its instances). the top's stream inputs take 3 ps more, since the ECO takes their budgets from
-# one register for both corners. both are set for each level in its own make and never exported,
-# so no level takes another's figure.
-ECO_HOLD_MARGIN = $(if $(filter spmv_reduce,$(LEVEL)),5,3)
+# the ECO starts from the parasitics of the level's a sign-off run, each corner's file with its corner
+SIGNOFF_ROOT ?= build/signoff
+ECO_PARASITICS ?= $(SIGNOFF_ROOT)/$(LEVEL)/parasitics
+ECO_SIGNOFF_SPEFS := $(foreach corner,SS FF TT,$(ECO_PARASITICS)/$(corner).spef)
+ECO_SPEFS := $(foreach corner,SS FF TT,$(ECO_DIR)/parasitics/$(corner).spef)
+
+# hold is repaired past the b uncertainty by 2 ps at every level. sign-off read the ECO's layouts at
+# most 0.4 ps worse than the ECO, and a path whose nets are all routed again lacks up to 1.4 ps of via
+# resistance in the ECO's extraction. the top's stream inputs take 3 ps more, since the ECO takes
+# their budgets from one register for both corners. the extra is set for the top in its own make and
+# never exported, so no partition takes it.
+ECO_HOLD_MARGIN = 2
 ECO_INPUT_HOLD_PORTS = $(if $(filter $(LEVEL),$(PARTITIONS)),,s_val_* s_desc_*)
 ECO_INPUT_HOLD_EXTRA = 3
 export ECO_SLEW_MARGIN ?= 0
@@ -62,21 +66,22 @@ ECO_RUN = $(ECO_MACRO_ENV) $(PNR_RUN)
 eco_timed = mkdir -p $(ECO_DIR)/logs && \
   start=$$(date +%s) && $(2) && echo "$(1) $$(( $$(date +%s) - start ))" >> $(ECO_DIR)/logs/times.txt
 
-.PHONY: eco eco-views eco-all eco-partition-views eco-cases signoff-b
+.PHONY: eco eco-views eco-all eco-partition-views eco-cases eco-spef-cases signoff-b
 
 # repair, placement and routing on the a database
-$(ECO_DIR)/stamps/eco: $(A_DIR)/6_final.odb $(A_DIR)/6_final.spef $(ECO_MACRO_LIBS) FORCE
-	$(call stamp,$(A_DIR)/6_final.odb $(A_DIR)/6_final.spef $(ECO_SDC) $(ECO_SHIFT_SDC) \
-	  $(wildcard constraints/$(LEVEL)/*.sdc) eco/b_stepping.tcl $(ECO_COMMON))
+$(ECO_DIR)/stamps/eco: $(A_DIR)/6_final.odb $(ECO_SIGNOFF_SPEFS) $(ECO_MACRO_LIBS) FORCE
+	$(call stamp,$(A_DIR)/6_final.odb $(ECO_SIGNOFF_SPEFS) $(ECO_SDC) $(ECO_SHIFT_SDC) \
+	  $(wildcard constraints/$(LEVEL)/*.sdc) eco/b_stepping.tcl eco/spef_nets.py $(ECO_COMMON))
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/stamps/eco
 	$(call eco_timed,b_stepping,A_DIR=$(A_DIR) ECO_DIR=$(ECO_DIR) FUNC_SDC=$(ECO_SDC) \
+	  ECO_PARASITICS=$(ECO_PARASITICS) PYTHON=$(PYTHON) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INPUT_HOLD_EXTRA=$(ECO_INPUT_HOLD_EXTRA) ECO_INPUT_HOLD_PORTS="$(ECO_INPUT_HOLD_PORTS)" \
 	  $(ECO_RUN) -log $(ECO_DIR)/logs/b_stepping.log eco/b_stepping.tcl > /dev/null) \
 	  || { grep "^b_stepping:" $(ECO_DIR)/logs/b_stepping.log; tail -5 $(ECO_DIR)/logs/b_stepping.log; exit 1; }
 	grep "^b_stepping: round" $(ECO_DIR)/logs/b_stepping.log
 	paste $(ECO_DIR)/reports/start_summary.txt $(ECO_DIR)/reports/eco_summary.txt
 
-$(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef $(ECO_DIR)/6_final.sdc: $(ECO_DIR)/6_final.odb ;
+$(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef $(ECO_DIR)/6_final.sdc $(ECO_SPEFS): $(ECO_DIR)/6_final.odb ;
 
 # cells added, resized and swapped, and the targets that sign-off does not measure. a report that
 # fails stays beside its target for reading.
@@ -102,13 +107,14 @@ $(ECO_DIR)/reports/$(LEVEL)_b_final.png: $(ECO_DIR)/stamps/image
 	IMAGE_DEF=$(ECO_DIR)/6_final.def IMAGE_FILE=$@ IMAGE_SIZE=800 IMAGE_WIRES=1 MACRO_LEFS="$(ECO_MACRO_LEFS)" \
 	  $(VIEWER_RUN) -log $(ECO_DIR)/logs/final_image.log flow/image.tcl > /dev/null
 
-# a level's views for the b stepping, both modes one corner a session, as for the a stepping.
-# the b constraints source the copies without the input driving cell beside them.
+# a level's views for the b stepping, both modes one corner a session, as for the a stepping, on
+# sign-off's parasitics of the corner with the ECO's nets. the b constraints source the copies
+# without the input driving cell beside them.
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 ECO_SHIFT_VIEW_SDC := eco/constraints/$(LEVEL)/b_stepping_shift_view.sdc
 
 $(ECO_DIR)/stamps/views: $(ECO_DIR)/6_final.odb FORCE
-	$(call stamp,$< $(ECO_DIR)/6_final.spef $(wildcard constraints/$(LEVEL)/*.sdc) \
+	$(call stamp,$< $(ECO_SPEFS) $(wildcard constraints/$(LEVEL)/*.sdc) \
 	  $(wildcard eco/constraints/$(LEVEL)/*.sdc) flow/views.tcl $(ECO_COMMON))
 $(ECO_VIEWS_DIR)/$(LEVEL).lef: $(ECO_DIR)/stamps/views
 	mkdir -p $(ECO_VIEWS_DIR)/sdc
@@ -116,12 +122,12 @@ $(ECO_VIEWS_DIR)/$(LEVEL).lef: $(ECO_DIR)/stamps/views
 	  sed -e '/^set_driving_cell/d' -e 's|\.\./\.\./\.\./constraints/$(LEVEL)/||' $$file \
 	    > $(ECO_VIEWS_DIR)/sdc/$$(basename $$file); \
 	done
-	export RESULTS_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_MODE=func VIEW_SDC=$(ECO_VIEWS_DIR)/sdc/$(notdir $(ECO_SDC)); \
+	export RESULTS_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_PARASITICS=$(ECO_DIR)/parasitics VIEW_MODE=func VIEW_SDC=$(ECO_VIEWS_DIR)/sdc/$(notdir $(ECO_SDC)); \
 	for corner in $(VIEW_CORNERS); do \
 	  export VIEW_CORNER=$$corner VIEW_NAME=$(LEVEL)_$$corner; \
 	  $(call eco_timed,views_$$corner,$(ECO_RUN) -log $(ECO_DIR)/logs/views_$$corner.log flow/views.tcl > /dev/null) || exit 1; \
 	done
-	export RESULTS_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_MODE=shift VIEW_SDC=$(ECO_VIEWS_DIR)/sdc/$(notdir $(ECO_SHIFT_VIEW_SDC)); \
+	export RESULTS_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_PARASITICS=$(ECO_DIR)/parasitics VIEW_MODE=shift VIEW_SDC=$(ECO_VIEWS_DIR)/sdc/$(notdir $(ECO_SHIFT_VIEW_SDC)); \
 	for corner in $(VIEW_CORNERS); do \
 	  export VIEW_CORNER=$$corner VIEW_NAME=$(LEVEL)_shift_$$corner; \
 	  $(call eco_timed,views_shift_$$corner,$(ECO_RUN) -log $(ECO_DIR)/logs/views_shift_$$corner.log flow/views.tcl > /dev/null) || exit 1; \
@@ -143,14 +149,15 @@ eco-partition-views:
 eco-all:
 	$(foreach level,$(LEVELS),$(ECO_MAKE) LEVEL=$(level) eco &&) true
 
-# sign-off of the b stepping alone: the partitions side by side, then the top
+# sign-off of the b stepping alone, after the a runs whose parasitics the ECOs read: the partitions
+# side by side, then the top
 signoff-b: eco-all
-	mkdir -p build/signoff
-	status=0; failed=""; \
-	$(call signoff_start,spmv_lane_b,$(B_SIGNOFF_FLAGS)); $(call signoff_start,spmv_reduce_b,$(B_SIGNOFF_FLAGS)); \
-	$(call signoff_wait,spmv_lane_b); $(call signoff_wait,spmv_reduce_b); \
-	$(call signoff_start,spmv_top_b,$(B_SIGNOFF_FLAGS)); $(call signoff_wait,spmv_top_b); \
-	for config in spmv_lane_b spmv_reduce_b spmv_top_b; do cat build/signoff/$$config.log; done; \
+	mkdir -p $(SIGNOFF_STATUS)
+	{ $(call signoff_run,spmv_lane_b,$(B_SIGNOFF_FLAGS)); } & { $(call signoff_run,spmv_reduce_b,$(B_SIGNOFF_FLAGS)); } & wait; \
+	$(call signoff_run,spmv_top_b,$(B_SIGNOFF_FLAGS)); \
+	status=0; for config in spmv_lane_b spmv_reduce_b spmv_top_b; do \
+	  cat build/signoff/$$config.log; [ "$$(cat $(SIGNOFF_STATUS)/$$config)" = 0 ] || status=1; \
+	done; \
 	exit $$status
 
 # the count must fail a layout that moved a flop and an SRAM and resized too many cells
@@ -165,5 +172,25 @@ eco-cases:
 	fi
 	@grep "^count_changes: FAIL, .*frozen instances moved" $(ECO_CASES_DIR)/moved.log \
 	  || { cat $(ECO_CASES_DIR)/moved.log; echo "moved: no failure for the moved flop"; exit 1; }
+
+# a second read_spef replaces the nets that it names alone, and the merge gives the same. the spoilt
+# case puts a net into the second file that should keep sign-off's value, and the subset must fail
+# on a net that the extraction lacks.
+SPEF_CASE = SPEF_CASE_DIR=$(ECO_CASES_DIR)/$(1) SPEF_CASE_NETS="$(2)" SPEF_CASE_EXPECT=b PYTHON=$(PYTHON) \
+  $(PNR_RUN) -log $(ECO_CASES_DIR)/$(1).log tests/cases/eco/spef_replace.tcl > /dev/null
+
+eco-cases: eco-spef-cases
+eco-spef-cases:
+	@mkdir -p $(ECO_CASES_DIR)
+	@$(call SPEF_CASE,spef_replace,b) || { grep "^spef_replace:" $(ECO_CASES_DIR)/spef_replace.log; exit 1; }
+	@grep "^spef_replace: PASS" $(ECO_CASES_DIR)/spef_replace.log
+	@if $(call SPEF_CASE,spef_spoilt,a b); then echo "spef_spoilt: the case passed a net that lost sign-off's value"; exit 1; fi
+	@grep "^spef_replace: FAIL, a reads" $(ECO_CASES_DIR)/spef_spoilt.log \
+	  || { tail -5 $(ECO_CASES_DIR)/spef_spoilt.log; echo "spef_spoilt: no failure for net a"; exit 1; }
+	@echo absent > $(ECO_CASES_DIR)/absent.txt
+	@if $(PYTHON) eco/spef_nets.py subset tests/cases/eco/spef/extraction.spef --nets $(ECO_CASES_DIR)/absent.txt \
+	  --out $(ECO_CASES_DIR)/absent.spef > $(ECO_CASES_DIR)/absent.log 2>&1; then \
+	  echo "absent: the subset passed a net that the extraction lacks"; exit 1; fi
+	@grep "^spef_nets: FAIL, 1 listed nets are not in" $(ECO_CASES_DIR)/absent.log
 
 endif

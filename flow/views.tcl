@@ -6,8 +6,13 @@ foreach lib [concat $::env(${name}_LIBS) $::env(MACRO_${name}_LIBS)] {
   read_liberty $lib
 }
 
-# the routed wires, with the clock as built, and the constraints on them as in sign-off
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# the routed wires, with the clock as built, and the constraints on them as in sign-off. the b
+# stepping gives each corner its own file, named as sign-off names them.
+if {[info exists ::env(VIEW_PARASITICS)]} {
+  read_spef $::env(VIEW_PARASITICS)/[dict get {slow SS fast FF typical TT} $corner].spef
+} else {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
