@@ -19,7 +19,7 @@ include flow/config.mk
 include flow/$(LEVEL).mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan place cts route final image check views place-all final-all signoff handoff clock-slew ci-flow clean FORCE
+.PHONY: synth floorplan pdn scan place cts route final image check views place-all final-all signoff signoff-steps handoff clock-slew ci-flow clean FORCE
 
 # a stage is redone when the content of its inputs changes. each stage has a stamp
 # with the hash of its inputs, rewritten only when that hash changes, so dates of a
@@ -168,38 +168,54 @@ final-all:
 	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) final &&) true
 
 # every level to GDS, then the whole sign-off of each level in both steppings, the own checks of
-# each stepping and the hand-off views. a run starts once what it reads is there (the top's levels
-# check reads the partitions' runs), and every log is shown when all have ended.
+# each stepping and the hand-off views. a step starts once what it reads is there: a level's b ECO
+# reads the parasitics of its a run, the top's ECO the partitions' b views, a b run its ECO, and the
+# top's runs the partitions' runs of the same stepping (their levels check). each step leaves its
+# exit status under build/signoff/status, and every log is shown when all have ended.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 export SIGNOFF_FLAGS
 B_SIGNOFF_FLAGS = -D a_root=$(A_ROOT) -D b_root=$(ECO_ROOT)
+SIGNOFF_STATUS := build/signoff/status
+SIGNOFF_STEPS := eco_spmv_lane eco_spmv_reduce eco_spmv_top spmv_lane spmv_reduce spmv_top \
+  spmv_lane_b spmv_reduce_b spmv_top_b checks checks-b
 
-# $(call signoff_start,CONFIGURATION,EXTRA FLAGS) starts a run in the background
-signoff_start = signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) $(2) --out build/signoff/$(1) \
-	  > build/signoff/$(1).log 2>&1 & run_$(1)=$$!
-# $(call signoff_wait,CONFIGURATION) waits for it and keeps its status
-signoff_wait = wait $$run_$(1) || { status=1; failed="$$failed $(1)"; }
+# $(call signoff_step,STEP,COMMAND) runs a step with its log and keeps its status
+signoff_step = $(2) > build/signoff/$(1).log 2>&1; echo $$? > $(SIGNOFF_STATUS)/$(1)
+# $(call signoff_run,CONFIGURATION,EXTRA FLAGS) runs a whole sign-off
+signoff_run = $(call signoff_step,$(1),signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) $(2) \
+  --out build/signoff/$(1))
+
+$(SIGNOFF_STATUS)/spmv_lane $(SIGNOFF_STATUS)/spmv_reduce:
+	$(call signoff_run,$(@F))
+$(SIGNOFF_STATUS)/spmv_top: $(SIGNOFF_STATUS)/spmv_lane $(SIGNOFF_STATUS)/spmv_reduce
+	$(call signoff_run,$(@F))
+$(SIGNOFF_STATUS)/eco_%: $(SIGNOFF_STATUS)/%
+	$(call signoff_step,$(@F),$(ECO_MAKE) -j1 LEVEL=$* eco)
+$(SIGNOFF_STATUS)/eco_spmv_top: $(SIGNOFF_STATUS)/eco_spmv_lane $(SIGNOFF_STATUS)/eco_spmv_reduce
+$(SIGNOFF_STATUS)/%_b: $(SIGNOFF_STATUS)/eco_%
+	if [ "$$(cat $<)" = 0 ]; then $(call signoff_run,$(@F),$(B_SIGNOFF_FLAGS)); \
+	else echo "not run, the ECO of $* failed" > build/signoff/$(@F).log; echo 1 > $@; fi
+$(SIGNOFF_STATUS)/spmv_top_b: $(SIGNOFF_STATUS)/spmv_lane_b $(SIGNOFF_STATUS)/spmv_reduce_b
+$(SIGNOFF_STATUS)/checks: $(SIGNOFF_STATUS)/spmv_top
+	$(call signoff_step,$(@F),$(MAKE) -j1 checks)
+$(SIGNOFF_STATUS)/checks-b: $(SIGNOFF_STATUS)/spmv_top_b
+	$(call signoff_step,$(@F),$(MAKE) -j1 checks-b)
+
+signoff-steps: $(SIGNOFF_STATUS)/checks $(SIGNOFF_STATUS)/checks-b
 
 signoff: final-all
-	mkdir -p build/signoff
+	rm -rf $(SIGNOFF_STATUS)
+	mkdir -p $(SIGNOFF_STATUS)
 	status=0; failed=""; \
-	$(call signoff_start,spmv_lane); $(call signoff_start,spmv_reduce); \
-	$(ECO_MAKE) eco-all > build/signoff/eco.log 2>&1 || { status=1; failed="$$failed eco"; }; \
-	$(call signoff_start,spmv_lane_b,$(B_SIGNOFF_FLAGS)); $(call signoff_start,spmv_reduce_b,$(B_SIGNOFF_FLAGS)); \
-	$(call signoff_wait,spmv_lane); $(call signoff_wait,spmv_reduce); \
-	$(call signoff_start,spmv_top); \
-	$(call signoff_wait,spmv_lane_b); $(call signoff_wait,spmv_reduce_b); \
-	$(call signoff_start,spmv_top_b,$(B_SIGNOFF_FLAGS)); \
-	$(call signoff_wait,spmv_top); \
-	$(MAKE) checks > build/signoff/checks.log 2>&1 || { status=1; failed="$$failed checks"; }; \
-	$(call signoff_wait,spmv_top_b); \
-	$(MAKE) checks-b > build/signoff/checks-b.log 2>&1 || { status=1; failed="$$failed checks-b"; }; \
+	$(MAKE) --no-print-directory -j 4 signoff-steps; \
+	for step in $(SIGNOFF_STEPS); do \
+	  [ "$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null)" = 0 ] || { status=1; failed="$$failed $$step"; }; \
+	done; \
 	$(MAKE) handoff > build/signoff/handoff.log 2>&1 || { status=1; failed="$$failed handoff"; }; \
 	$(MAKE) clock-slew > build/signoff/clock-slew.log 2>&1 || { status=1; failed="$$failed clock-slew"; }; \
 	$(MAKE) sram-timing-all > build/signoff/sram-timing.log 2>&1 || { status=1; failed="$$failed sram-timing"; }; \
-	for log in eco spmv_lane spmv_reduce spmv_top spmv_lane_b spmv_reduce_b spmv_top_b checks checks-b handoff clock-slew \
-	  sram-timing; do \
+	for log in $(SIGNOFF_STEPS) handoff clock-slew sram-timing; do \
 	  echo "== $$log"; cat build/signoff/$$log.log; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL,$$failed"; else echo "signoff: PASS"; fi; \
