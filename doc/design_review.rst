@@ -209,3 +209,9 @@ The last column states what has been run and its result, with the run recorded i
      - The plan in the specification (Region sizes, Top floorplan, Partition floorplans): SRAM pairs facing channels of tapped rows, the lane's edge pins below the SRAM row on M4 and M6, all lanes in R0 on a 0.192 um grid with a row channel of 6.576 um, 3 um bands at 35% density on both sides of each SRAM channel and along the input pins, the reduce sized with its own placement growth, M5 straps every 2.7 um over the reduce's register files, and the top's bumps on the new die. The top's west strip stays 15.12 um, since narrower strips overflowed or detoured the command bus.
      - The floorplan check (70%, lanes in R0, SRAM pairs facing a channel) on the placed lane in CI and on the routed top in ``make checks`` and ``make checks-b``, with spoilt cases; sign-off's ``ir`` at every level with the bump pattern of ``scripts/bump_pattern.py``; the targets check (utilization band 68% to 78%, hold-cell share); sign-off's ``slack`` and ``electrical`` for the boundary paths; five trial floorplans (run 018) and the strip and grid attempts of run 019.
      - Runs 018 and 019: five trial floorplans and the strip, grid and ECO-margin attempts, each recorded with its cause. Run 020 (record, commit ``c4bd803``): SIGNOFF PASS at all six configurations; SRAM pin access: every level routed with 0 violations, the boundary paths at the top +197.9 ps of setup and 89.6 ps of worst transition; hold room: hold cells 3.2%, 2.0% and 4.5% of cell area (B 3.44%, 2.36%, 4.51%), 661 of the lane's 1,404 within 10 um of an SRAM pin edge (run 019); IR: 0.38% (lane), 0.43% (reduce, after its register files got straps of their own) and 2.09% (top); aspect: 1.446:1. Run 021 (release) compared these figures.
+   * - DR-33
+     - The B ECO timed hold on the layout tool's own extraction of the A layout, which leaves out the resistance of the vias, so sign-off read B hold 1.8 to 3.0 ps worse than the ECO (runs 020 and 021). The margins of 3 ps and 5 ps were set for each level by that gap and, at the lane, by the 4% change limit, and the top passed at +1.2 ps with no change made.
+     - serious
+     - The ECO starts from the parasitics of the level's A sign-off run, SS at the slow corner and FF at the fast corner, and after each round replaces them with the layout tool's extraction on the nets that it routed again only. The B views are written from sign-off's files with those nets replaced. One margin of 2 ps holds at every level, derived in the specification from the gap left on the same layouts. ``make signoff`` starts each level's ECO when its A run has ended.
+     - ``make eco-spef-cases`` (in ``make check-cases``): a second ``read_spef`` replaces the nets that it names and keeps the others, and a spoilt case that replaces one net too many fails, as does a subset that names a net the extraction lacks. Sign-off's ``slack`` on the B layouts of all three levels.
+     - On the A layouts of run 021, with the margin of 2 ps: ECO and sign-off read B hold at FF of +2.1 and +1.7 ps (lane), +2.1 and +2.0 ps (reduce) and +2.2 and +2.2 ps (top), a gap of at most 0.4 ps, against 1.8, 3.0 and 1.9 ps in run 021. The ECO changed 0.28%, 0.21% and 0.05% of the instances. No whole sign-off run and no ``make signoff`` has been run with this change yet.

@@ -502,7 +502,7 @@ Every SRAM is clocked ahead of the registers that drive it. The clock tree stage
 
 The hold check at FF compares the early arrival at the launching register with the late arrival at the macro, and gives back only the shared part of the tree. The effective lead at FF is therefore about half of L, less 4 to 7 ps for the 5% derate on the two unshared branches.
 
-A write must reach the macro pin its hold time, the hold uncertainty and the repair margin after the macro's clock edge. The margin is ``HOLD_MARGIN`` (7 ps) in the flow and ``ECO_HOLD_MARGIN`` (3 ps in the lane, 5 ps in the reduce since release 1.1) in the B-stepping ECO, so the data must arrive 55 + 5 + 7 = 67 ps after the edge in the A stepping and 55 + 10 + 3 = 68 ps (lane) or 70 ps (reduce) in the B stepping. With the shortest write path of 42 ps and the effective leads of the table, each address, data and enable pin needs 15 to 24 ps of added delay, which is one or two hold cells (a ``BUFx2`` gives about 15 ps at FF). Without a lead the effective lead is about -5 ps and each pin needs about 30 ps.
+A write must reach the macro pin its hold time, the hold uncertainty and the repair margin after the macro's clock edge. The margin is ``HOLD_MARGIN`` (7 ps) in the flow and ``ECO_HOLD_MARGIN`` (2 ps) in the B-stepping ECO, so the data must arrive 55 + 5 + 7 = 67 ps after the edge in the A stepping and 55 + 10 + 2 = 67 ps in the B stepping. With the shortest write path of 42 ps and the effective leads of the table, each address, data and enable pin needs 15 to 24 ps of added delay, which is one or two hold cells (a ``BUFx2`` gives about 15 ps at FF). Without a lead the effective lead is about -5 ps and each pin needs about 30 ps.
 
 The write setup check at SS takes the lead from the period, so L <= 1,250 - 35 - 55 - 365 = 795 ps in the reduce and 998 ps in the lane. The read paths gain the lead at SS and lose about half of it at FF. Their slacks bound L from below at about -800 ps (read setup at SS) and from above at about 350 ps (read hold at FF).
 
@@ -703,9 +703,57 @@ The B ECO then covers the internal paths whose hold slack lies between 0 and 5 p
 
 After routing, hold buffers take 3.2% of the cell area of the lane, 2.0% of the reduce and 4.5% of the top, and after the B ECO 3.44%, 2.36% and 4.51%, against the limit of 8% (run 020; release 1.0.1: 3.1%, 2.0% and 4.3%, and 3.26%, 2.11% and 4.37%, run 016). The top's share had reached 7.7% in run 012, when its chains were stitched in stripe order across gated branches of the tree and their shift paths took 1,002 hold cells. Each chain at the top now takes the flops of one clock gate in a row, and its shift paths take 17 hold cells. Most of the top's remaining hold cells (939 of 965 in run 020) sit behind the stream inputs, whose budgets count from the early clock arrival at the reference register while each capture register is judged at its late arrival, about 170 ps down a tree that the two do not share.
 
-The delivered ECO is ``eco/b_stepping.tcl``, run by ``make eco-all`` on each level's routed A database, which it only reads, into ``build/<level>_b``. Macros, flip-flops and the clock tree are set dont_touch and keep their places. Each round repairs slew to 100 ps, puts a buffer at an input pin whose slew from the assumed driver is over 50 ps, and repairs hold against 10 ps of uncertainty with a margin of 3 ps, only at the ends that miss it. The reduce takes 5 ps since release 1.1, whose sign-off read a scan path between two gated clock branches of the reduce 3.6 ps worse than the ECO, a miss of 0.5 ps with 3 ps (run 019). At the lane 5 ps would have changed 4.15% of its instances, over the 4% allowed, and the lane passed with 3 ps. The registers behind ``s_val_*`` and ``s_desc_*`` take 3 ps more uncertainty in the ECO, because sign-off reads those input paths about 2.5 ps worse than the ECO, and every other path about 1.4 ps worse (run 012). New and resized cells alone are legalized, and the touched nets are routed again and extracted. The partitions' B timing views, one corner a session, are what the top's ECO and B sign-off use. ``signoff/<level>_b.toml`` includes the B stepping's bars (``signoff/b_stepping.limits.toml``: 10 ps of hold uncertainty and 100 ps of signal transition) ahead of the level's locked limits, so that sign-off binds them first, and holds the B constraints in ``eco/constraints``, the A final netlist as the reference of the equivalence check, and a ``[frozen]`` table that keeps ports, pins, pin order, outline, clock tree and logic. ``eco/count_changes.py`` counts the cells added, resized and swapped against 4% and checks that no flip-flop, clock gate or macro moved, and the hold-buffer and SLVT shares. The counts of the delivered ECO (run 020) are as follows.
+The delivered ECO is ``eco/b_stepping.tcl``, which ``make eco LEVEL=<level>`` runs on the level's routed A database, which it only reads, into ``build/<level>_b``. It times the A layout on the parasitics of the level's A sign-off run (``build/signoff/<level>/parasitics``), with ``SS.spef`` at the slow corner and ``FF.spef`` at the fast corner. Macros, flip-flops and the clock tree are set dont_touch and keep their places. Each round repairs slew to 100 ps, puts a buffer at an input pin whose slew from the assumed driver is over 50 ps, and repairs hold against 10 ps of uncertainty with the margin derived in `ECO hold margin`_, only at the ends that miss it. The registers behind ``s_val_*`` and ``s_desc_*`` take 3 ps more uncertainty in the ECO, because it takes their port budgets from one reference register for both corners. New and resized cells alone are legalized, and the nets whose pins changed or moved are routed again.
 
-.. list-table:: B-stepping changes (run 020, release 1.1)
+After each round the layout tool extracts the layout, and its values replace sign-off's on the nets routed again and on no other net (``eco/spef_nets.py``). A second ``read_spef`` on a corner replaces the nets that its file names and keeps the rest, which ``make eco-spef-cases`` shows on a small case, with a spoilt case that fails. The ECO writes sign-off's three files with those nets replaced to ``build/<level>_b/parasitics``, and the level's B timing views are written from them, one corner a session. The top's ECO and B sign-off use the partitions' B views.
+
+``signoff/<level>_b.toml`` includes the B stepping's bars (``signoff/b_stepping.limits.toml``: 10 ps of hold uncertainty and 100 ps of signal transition) ahead of the level's locked limits, so that sign-off binds them first, and holds the B constraints in ``eco/constraints``, the A final netlist as the reference of the equivalence check, and a ``[frozen]`` table that keeps ports, pins, pin order, outline, clock tree and logic. ``eco/count_changes.py`` counts the cells added, resized and swapped against 4% and checks that no flip-flop, clock gate or macro moved, and the hold-buffer and SLVT shares.
+
+ECO hold margin
+~~~~~~~~~~~~~~~
+
+Sign-off extracts the B layout again as a whole, with the resistance of the vias, which the layout tool's extraction leaves out. Since the ECO now starts from sign-off's parasitics, its timing can differ from sign-off's only on the nets that it routed again and through their coupling to their neighbours. Up to release 1.1 the ECO timed the A layout on the layout tool's own extraction, and sign-off read B hold 1.8 to 3.0 ps worse than the ECO. The margins of 3 ps (5 ps in the reduce) were set to cover that gap, and the lane's margin was held at 3 ps by the 4% change limit.
+
+The gap was measured on the same B layouts, as the worst B hold at FF in the ECO's final report (``build/<level>_b/reports/eco_summary.txt``) and in sign-off's ``slack`` check. The A layouts are those of run 021, which equal those of run 020. The func and shift modes give the same worst hold at FF at every level.
+
+.. list-table:: Worst B hold at FF (ps)
+   :header-rows: 1
+   :widths: 16 14 14 10 14 14 10
+
+   * - Level
+     - ECO, run 021
+     - Sign-off, run 021
+     - Gap
+     - ECO, margin 2 ps
+     - Sign-off
+     - Gap
+   * - ``spmv_lane``
+     - +3.1
+     - +1.3
+     - 1.8
+     - +2.1
+     - +1.7
+     - 0.4
+   * - ``spmv_reduce``
+     - +5.1
+     - +2.1
+     - 3.0
+     - +2.1
+     - +2.0
+     - 0.1
+   * - ``spmv_top``
+     - +3.1
+     - +1.2
+     - 1.9
+     - +2.2
+     - +2.2
+     - 0.0
+
+One margin, ``ECO_HOLD_MARGIN``, holds at every level. It is the largest gap, 0.4 ps at the lane, plus an allowance of 1.4 ps for a hold path whose nets are all routed again by the ECO, which then lacks the whole via resistance of the path (about 1.4 ps, run 012). The sum of 1.8 ps is rounded up to 2 ps. At the start of the ECO, before any change, the top read +1.2 ps at FF on sign-off's parasitics, the figure that its sign-off read in run 021.
+
+With this margin the ECO changed the following (``build/<level>_b/reports/changes.txt``).
+
+.. list-table:: B-stepping changes (margin 2 ps, A layouts of run 021)
    :header-rows: 1
    :widths: 20 16 12 12 14 14 12
 
@@ -718,27 +766,29 @@ The delivered ECO is ``eco/b_stepping.tcl``, run by ``make eco-all`` on each lev
      - Hold cells
    * - ``spmv_lane``
      - 17,633
-     - 146
+     - 48
      - 1
      - 0
-     - 0.83%
-     - 3.44%
+     - 0.28%
+     - 3.24%
    * - ``spmv_reduce``
      - 27,261
-     - 288
-     - 1
+     - 57
      - 0
-     - 1.06%
-     - 2.36%
+     - 0
+     - 0.21%
+     - 2.04%
    * - ``spmv_top``
      - 12,253
+     - 6
      - 0
      - 0
-     - 0
-     - 0%
-     - 4.51%
+     - 0.05%
+     - 4.53%
 
-The added cells are hold buffers (128 in the lane, 288 in the reduce) and 18 buffers at the lane's input pins, and the resized cells two input-port buffers turned into delay cells (``input320`` in the lane and ``input21`` in the reduce), as ``build/<level>_b/reports/changes.txt`` lists them. The reduce's margin of 5 ps takes most of its 289 changes. The top's ECO changed nothing, since its worst hold in B (+3.1 ps in the ECO's own timing) met its margin of 3 ps; sign-off read it at +1.2 ps. No cell was removed or replaced, and no other cell moved. Release 1.0.1 (run 016) added 79, 63 and 29 cells and resized 4, 1 and 3 (0.48%, 0.23% and 0.26%).
+The lane's added cells are 34 hold buffers and 14 buffers at its input pins, and the resized cell is an input-port buffer turned into a delay cell (``input352``). The reduce and the top added hold buffers only. No cell was removed or replaced, and no other cell moved. Run 020 added 146, 288 and 0 cells and resized 1, 1 and 0 (0.83%, 1.06% and 0%), and release 1.0.1 (run 016) added 79, 63 and 29 and resized 4, 1 and 3.
+
+In ``make signoff`` each level's ECO starts when its A sign-off run has ended, and its B run starts when the ECO has ended. The top's ECO also waits for the partitions' ECOs, and the top's B run for the partitions' B runs. The top's B run therefore follows the top's A run, where it ran beside it before. With the step times of run 021 (A runs of 16.7, 18.8 and 30.4 minutes, B runs of 24.9, 19.4 and 31.7 minutes, one to two minutes for each ECO), the part of ``make signoff`` after the layouts grows from 62 minutes to about 84. Nearly all of the 22 minutes is the top's B run, which waits for the top's A run.
 
 Throughput
 ----------
