@@ -220,6 +220,12 @@ The last column states what has been run and its result, with the run recorded i
        - Hold room: run 020 read hold cells at 3.2%, 2.0% and 4.5% of cell area (B 3.44%, 2.36% and 4.51%). On the layouts of run 021, 751 of the lane's 1,404 hold cells lie within 10 um of an SRAM pin and 78 within 10 um of an input pin (``make hold-near-pins``).
        - IR density: run 019 found the reduce's register files at 0.823% and gave them straps of their own, after which run 020 read 0.38% (lane), 0.43% (reduce) and 2.09% (top).
        - Top aspect: runs 018 and 019 laid out five trial floorplans and three west strips, and run 020 signed off the top at 271.728 x 187.92 um (1.446:1). Run 021 (release) compared these figures.
+   * - DR-33
+     - The B ECO timed hold on the layout tool's own extraction of the A layout, which leaves out the resistance of the vias, so sign-off read B hold 1.8 to 3.0 ps worse than the ECO (runs 020 and 021). The margins of 3 ps and 5 ps were set for each level by that gap and, at the lane, by the 4% change limit, and the top passed at +1.2 ps with no change made.
+     - serious
+     - The ECO starts from the parasitics of the level's A sign-off run, SS at the slow corner and FF at the fast corner, and after each round replaces them with the layout tool's extraction on the nets that it routed again only. The B views are written from sign-off's files with those nets replaced. One margin of 2 ps holds at every level, derived in the specification from the gap left on the same layouts. ``make signoff`` starts each level's ECO when its A run has ended.
+     - ``make eco-spef-cases`` (in ``make check-cases``): a second ``read_spef`` replaces the nets that it names and keeps the others, and a spoilt case that replaces one net too many fails, as does a subset that names a net the extraction lacks. Sign-off's ``slack`` on the B layouts of all three levels.
+     - On the A layouts of run 021, with the margin of 2 ps: ECO and sign-off read B hold at FF of +2.1 and +1.7 ps (lane), +2.1 and +2.0 ps (reduce) and +2.2 and +2.2 ps (top), a gap of at most 0.4 ps, against 1.8, 3.0 and 1.9 ps in run 021. The ECO changed 0.28%, 0.21% and 0.05% of the instances. No whole sign-off run and no ``make signoff`` has been run with this change yet.
    * - DR-35
      - The partitions' port cells stood wherever the placer put them. In release 1.1, 395 of the lane's port cells lay more than 16 um from their pins (the farthest 92.6 um), its input loads reached 8.6 fF against 1.0 to 2.5 fF in release 1.0.1, and the B ECO added buffers at 18 lane input pins, since the ``BUFx2`` that the constraints assume drove them over 50 ps.
      - serious
