@@ -185,6 +185,30 @@ check-bump-pattern:
 	@$(call check_timed,check-bump-pattern$(STEP),$(PYTHON) scripts/bump_pattern.py --check $(BUMP_CONFIG) \
 	  --def $(call checked,spmv_top,def))
 
+# sign-off's static drop of the top with the chip's bump grid at other alignments, two runs at a time.
+# each run reads the partitions' power from their whole runs under build/signoff, which must be there.
+IR_SHIFT_nominal := 0 0
+IR_SHIFT_x := 21.6 0
+IR_SHIFT_y := 0 25.5
+IR_SHIFT_xy := 21.6 25.5
+IR_ALIGNMENTS ?= nominal x y
+IR_OUT := build/ir-alignments
+
+.PHONY: ir-alignments $(addprefix ir-alignment-,nominal x y xy)
+
+ir-alignments:
+	@mkdir -p $(IR_OUT)
+	@$(MAKE) --no-print-directory -k -j 2 $(addprefix ir-alignment-,$(IR_ALIGNMENTS)); status=$$?; \
+	  $(PYTHON) scripts/ir_drops.py $(addprefix $(IR_OUT)/,$(IR_ALIGNMENTS)) > $(IR_OUT)/drops.txt || status=1; \
+	  cat $(IR_OUT)/drops.txt; exit $$status
+
+$(addprefix ir-alignment-,nominal x y xy): ir-alignment-%:
+	@test -n "$(IR_SHIFT_$*)" || { echo "ir-alignment: FAIL, no shift for $*"; exit 1; }
+	$(PYTHON) scripts/bump_pattern.py --config signoff/spmv_top.toml --def build/spmv_top/6_final.def \
+	  --shift $(IR_SHIFT_$*) > $(IR_OUT)/spmv_top_$*.toml
+	signoff run $(IR_OUT)/spmv_top_$*.toml --only power,ir -j $(THREADS) --out $(IR_OUT)/$* > $(IR_OUT)/$*.log 2>&1; \
+	  status=$$?; tail -3 $(IR_OUT)/$*.log; exit $$status
+
 # all checks at every level, each run even where an earlier one fails
 checks:
 	@failed=""; \
@@ -338,12 +362,15 @@ check-case-scan-enable:
 	  SCAN_ENABLE_SDC=$(CASES_DIR)/scan_enable_early.sdc SCAN_ENABLE_OUT=$(CASES_DIR)/scan_enable_early.txt,\
 	  FAIL$(comma) see)
 
-# the top's configuration with a bump column missing
+# the top's configuration with a bump left out, and with a shift that its table was not written for
 check-case-bump-pattern:
 	@mkdir -p $(CASES_DIR)
-	sed -f tests/cases/checks/bump_column_missing.sed signoff/spmv_top.toml > $(CASES_DIR)/bump_column_missing.toml
-	$(call expect_failure,bump_column_missing,$(CASE_MAKE) check-bump-pattern \
-	  BUMP_CONFIG=$(CASES_DIR)/bump_column_missing.toml,^bump_pattern: FAIL$(comma) the .power. table)
+	sed -f tests/cases/checks/bump_missing.sed signoff/spmv_top.toml > $(CASES_DIR)/bump_missing.toml
+	$(call expect_failure,bump_missing,$(CASE_MAKE) check-bump-pattern \
+	  BUMP_CONFIG=$(CASES_DIR)/bump_missing.toml,^bump_pattern: FAIL$(comma) the .power. table)
+	sed -f tests/cases/checks/bump_shift_misstated.sed signoff/spmv_top.toml > $(CASES_DIR)/bump_shift_misstated.toml
+	$(call expect_failure,bump_shift_misstated,$(CASE_MAKE) check-bump-pattern \
+	  BUMP_CONFIG=$(CASES_DIR)/bump_shift_misstated.toml,^bump_pattern: FAIL$(comma) .* at the shift it states .10.8$(comma) 0 um.)
 
 check-cases: check-case-scan check-case-scan-b check-case-reset check-case-flat-timing check-case-flat-timing-b \
   check-case-targets check-case-floorplan-routed check-case-shift-view check-case-sram-timing check-case-clock-slew \

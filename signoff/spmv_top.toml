@@ -106,9 +106,9 @@ fails = "bench"
 patch = "tests/faults/reset_gating_async.patch"
 fails = "bench"
 
-# written by scripts/bump_pattern.py --die 271.728 187.92: the supply bumps of each rail stand on
-# every fourth M9 strap of that rail, 43.2 um apart in x, in 4 rows 51 um apart in y centred on the die.
-# each bump is a pad of about 16 um, so its current enters at five points 4 um apart along the strap under it.
+# written by scripts/bump_pattern.py --shift 0 0 for the 271.728 x 187.92 um die: the chip's bump grid,
+# 43.2 um a rail in x and 51 um in y, stands 0 um east and 0 um north of the engine's own. 16 um pads are
+# cut at the die's edge, and each pad's current enters the M9 straps of its rail under it, at points 4 um apart.
 [power]
 sources.VDD = [
   ["M9", 7.28, 9.5], ["M9", 7.28, 13.5], ["M9", 7.28, 17.5], ["M9", 7.28, 21.5], ["M9", 7.28, 25.5],
