@@ -76,6 +76,8 @@ def table(die, shift_x=0.0, shift_y=0.0):
 
 def die_of(path):
     """Width and height of the routed die, and its vertical M9 straps of each rail (x, width, bottom, top)."""
+    if not Path(path).is_file():
+        raise SystemExit(f"bump_pattern: FAIL, missing {path}")
     text = Path(path).read_text()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
