@@ -3,8 +3,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.0
+
+# a bump feeds the M9 straps of its rail under its 16 um pad, and the chip's grid can stand half a
+# bump pitch off the engine's own. at a 10.8 um pitch a pad met one strap, and the current then spread
+# sideways in M8 alone, which read 2.26% against the top's 2.2% share. the mesh is doubled for that.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 
 # pdngen's default cut arrays break the 45 nm spacing of V6 and V7 and the spacing of V8, so

@@ -123,65 +123,127 @@ fails = "bench"
 patch = "tests/faults/reset_gating_async.patch"
 fails = "bench"
 
-# written by scripts/bump_pattern.py --shift 0 0 for the 271.728 x 187.92 um die: the chip's bump grid,
-# 43.2 um a rail in x and 51 um in y, stands 0 um east and 0 um north of the engine's own. 16 um pads are
+# written by scripts/bump_pattern.py --shift 21.6 25.5 for the 271.728 x 187.92 um die: the chip's bump grid,
+# 43.2 um a rail in x and 51 um in y, stands 21.6 um east and 25.5 um north of the engine's own. 16 um pads are
 # cut at the die's edge, and each pad's current enters the M9 straps of its rail under it, at points 4 um apart.
 [power]
 sources.VDD = [
-  ["M9", 7.28, 9.5], ["M9", 7.28, 13.5], ["M9", 7.28, 17.5], ["M9", 7.28, 21.5], ["M9", 7.28, 25.5],
-  ["M9", 7.28, 60.5], ["M9", 7.28, 64.5], ["M9", 7.28, 68.5], ["M9", 7.28, 72.5], ["M9", 7.28, 76.5],
-  ["M9", 7.28, 111.5], ["M9", 7.28, 115.5], ["M9", 7.28, 119.5], ["M9", 7.28, 123.5], ["M9", 7.28, 127.5],
-  ["M9", 7.28, 162.5], ["M9", 7.28, 166.5], ["M9", 7.28, 170.5], ["M9", 7.28, 174.5], ["M9", 7.28, 178.5],
-  ["M9", 50.48, 9.5], ["M9", 50.48, 13.5], ["M9", 50.48, 17.5], ["M9", 50.48, 21.5], ["M9", 50.48, 25.5],
-  ["M9", 50.48, 60.5], ["M9", 50.48, 64.5], ["M9", 50.48, 68.5], ["M9", 50.48, 72.5], ["M9", 50.48, 76.5],
-  ["M9", 50.48, 111.5], ["M9", 50.48, 115.5], ["M9", 50.48, 119.5], ["M9", 50.48, 123.5], ["M9", 50.48, 127.5],
-  ["M9", 50.48, 162.5], ["M9", 50.48, 166.5], ["M9", 50.48, 170.5], ["M9", 50.48, 174.5], ["M9", 50.48, 178.5],
-  ["M9", 93.68, 9.5], ["M9", 93.68, 13.5], ["M9", 93.68, 17.5], ["M9", 93.68, 21.5], ["M9", 93.68, 25.5],
-  ["M9", 93.68, 60.5], ["M9", 93.68, 64.5], ["M9", 93.68, 68.5], ["M9", 93.68, 72.5], ["M9", 93.68, 76.5],
-  ["M9", 93.68, 111.5], ["M9", 93.68, 115.5], ["M9", 93.68, 119.5], ["M9", 93.68, 123.5], ["M9", 93.68, 127.5],
-  ["M9", 93.68, 162.5], ["M9", 93.68, 166.5], ["M9", 93.68, 170.5], ["M9", 93.68, 174.5], ["M9", 93.68, 178.5],
-  ["M9", 136.88, 9.5], ["M9", 136.88, 13.5], ["M9", 136.88, 17.5], ["M9", 136.88, 21.5], ["M9", 136.88, 25.5],
-  ["M9", 136.88, 60.5], ["M9", 136.88, 64.5], ["M9", 136.88, 68.5], ["M9", 136.88, 72.5], ["M9", 136.88, 76.5],
-  ["M9", 136.88, 111.5], ["M9", 136.88, 115.5], ["M9", 136.88, 119.5], ["M9", 136.88, 123.5], ["M9", 136.88, 127.5],
-  ["M9", 136.88, 162.5], ["M9", 136.88, 166.5], ["M9", 136.88, 170.5], ["M9", 136.88, 174.5], ["M9", 136.88, 178.5],
-  ["M9", 180.08, 9.5], ["M9", 180.08, 13.5], ["M9", 180.08, 17.5], ["M9", 180.08, 21.5], ["M9", 180.08, 25.5],
-  ["M9", 180.08, 60.5], ["M9", 180.08, 64.5], ["M9", 180.08, 68.5], ["M9", 180.08, 72.5], ["M9", 180.08, 76.5],
-  ["M9", 180.08, 111.5], ["M9", 180.08, 115.5], ["M9", 180.08, 119.5], ["M9", 180.08, 123.5], ["M9", 180.08, 127.5],
-  ["M9", 180.08, 162.5], ["M9", 180.08, 166.5], ["M9", 180.08, 170.5], ["M9", 180.08, 174.5], ["M9", 180.08, 178.5],
-  ["M9", 223.28, 9.5], ["M9", 223.28, 13.5], ["M9", 223.28, 17.5], ["M9", 223.28, 21.5], ["M9", 223.28, 25.5],
-  ["M9", 223.28, 60.5], ["M9", 223.28, 64.5], ["M9", 223.28, 68.5], ["M9", 223.28, 72.5], ["M9", 223.28, 76.5],
-  ["M9", 223.28, 111.5], ["M9", 223.28, 115.5], ["M9", 223.28, 119.5], ["M9", 223.28, 123.5], ["M9", 223.28, 127.5],
-  ["M9", 223.28, 162.5], ["M9", 223.28, 166.5], ["M9", 223.28, 170.5], ["M9", 223.28, 174.5], ["M9", 223.28, 178.5],
-  ["M9", 266.48, 9.5], ["M9", 266.48, 13.5], ["M9", 266.48, 17.5], ["M9", 266.48, 21.5], ["M9", 266.48, 25.5],
-  ["M9", 266.48, 60.5], ["M9", 266.48, 64.5], ["M9", 266.48, 68.5], ["M9", 266.48, 72.5], ["M9", 266.48, 76.5],
-  ["M9", 266.48, 111.5], ["M9", 266.48, 115.5], ["M9", 266.48, 119.5], ["M9", 266.48, 123.5], ["M9", 266.48, 127.5],
-  ["M9", 266.48, 162.5], ["M9", 266.48, 166.5], ["M9", 266.48, 170.5], ["M9", 266.48, 174.5], ["M9", 266.48, 178.5],
+  ["M9", 22.98, 35], ["M9", 22.98, 39], ["M9", 22.98, 43], ["M9", 22.98, 47], ["M9", 22.98, 51],
+  ["M9", 22.98, 86], ["M9", 22.98, 90], ["M9", 22.98, 94], ["M9", 22.98, 98], ["M9", 22.98, 102],
+  ["M9", 22.98, 137], ["M9", 22.98, 141], ["M9", 22.98, 145], ["M9", 22.98, 149], ["M9", 22.98, 153],
+  ["M9", 28.38, 35], ["M9", 28.38, 39], ["M9", 28.38, 43], ["M9", 28.38, 47], ["M9", 28.38, 51],
+  ["M9", 28.38, 86], ["M9", 28.38, 90], ["M9", 28.38, 94], ["M9", 28.38, 98], ["M9", 28.38, 102],
+  ["M9", 28.38, 137], ["M9", 28.38, 141], ["M9", 28.38, 145], ["M9", 28.38, 149], ["M9", 28.38, 153],
+  ["M9", 33.78, 35], ["M9", 33.78, 39], ["M9", 33.78, 43], ["M9", 33.78, 47], ["M9", 33.78, 51],
+  ["M9", 33.78, 86], ["M9", 33.78, 90], ["M9", 33.78, 94], ["M9", 33.78, 98], ["M9", 33.78, 102],
+  ["M9", 33.78, 137], ["M9", 33.78, 141], ["M9", 33.78, 145], ["M9", 33.78, 149], ["M9", 33.78, 153],
+  ["M9", 66.18, 35], ["M9", 66.18, 39], ["M9", 66.18, 43], ["M9", 66.18, 47], ["M9", 66.18, 51],
+  ["M9", 66.18, 86], ["M9", 66.18, 90], ["M9", 66.18, 94], ["M9", 66.18, 98], ["M9", 66.18, 102],
+  ["M9", 66.18, 137], ["M9", 66.18, 141], ["M9", 66.18, 145], ["M9", 66.18, 149], ["M9", 66.18, 153],
+  ["M9", 71.58, 35], ["M9", 71.58, 39], ["M9", 71.58, 43], ["M9", 71.58, 47], ["M9", 71.58, 51],
+  ["M9", 71.58, 86], ["M9", 71.58, 90], ["M9", 71.58, 94], ["M9", 71.58, 98], ["M9", 71.58, 102],
+  ["M9", 71.58, 137], ["M9", 71.58, 141], ["M9", 71.58, 145], ["M9", 71.58, 149], ["M9", 71.58, 153],
+  ["M9", 76.98, 35], ["M9", 76.98, 39], ["M9", 76.98, 43], ["M9", 76.98, 47], ["M9", 76.98, 51],
+  ["M9", 76.98, 86], ["M9", 76.98, 90], ["M9", 76.98, 94], ["M9", 76.98, 98], ["M9", 76.98, 102],
+  ["M9", 76.98, 137], ["M9", 76.98, 141], ["M9", 76.98, 145], ["M9", 76.98, 149], ["M9", 76.98, 153],
+  ["M9", 109.38, 35], ["M9", 109.38, 39], ["M9", 109.38, 43], ["M9", 109.38, 47], ["M9", 109.38, 51],
+  ["M9", 109.38, 86], ["M9", 109.38, 90], ["M9", 109.38, 94], ["M9", 109.38, 98], ["M9", 109.38, 102],
+  ["M9", 109.38, 137], ["M9", 109.38, 141], ["M9", 109.38, 145], ["M9", 109.38, 149], ["M9", 109.38, 153],
+  ["M9", 114.78, 35], ["M9", 114.78, 39], ["M9", 114.78, 43], ["M9", 114.78, 47], ["M9", 114.78, 51],
+  ["M9", 114.78, 86], ["M9", 114.78, 90], ["M9", 114.78, 94], ["M9", 114.78, 98], ["M9", 114.78, 102],
+  ["M9", 114.78, 137], ["M9", 114.78, 141], ["M9", 114.78, 145], ["M9", 114.78, 149], ["M9", 114.78, 153],
+  ["M9", 120.18, 35], ["M9", 120.18, 39], ["M9", 120.18, 43], ["M9", 120.18, 47], ["M9", 120.18, 51],
+  ["M9", 120.18, 86], ["M9", 120.18, 90], ["M9", 120.18, 94], ["M9", 120.18, 98], ["M9", 120.18, 102],
+  ["M9", 120.18, 137], ["M9", 120.18, 141], ["M9", 120.18, 145], ["M9", 120.18, 149], ["M9", 120.18, 153],
+  ["M9", 152.58, 35], ["M9", 152.58, 39], ["M9", 152.58, 43], ["M9", 152.58, 47], ["M9", 152.58, 51],
+  ["M9", 152.58, 86], ["M9", 152.58, 90], ["M9", 152.58, 94], ["M9", 152.58, 98], ["M9", 152.58, 102],
+  ["M9", 152.58, 137], ["M9", 152.58, 141], ["M9", 152.58, 145], ["M9", 152.58, 149], ["M9", 152.58, 153],
+  ["M9", 157.98, 35], ["M9", 157.98, 39], ["M9", 157.98, 43], ["M9", 157.98, 47], ["M9", 157.98, 51],
+  ["M9", 157.98, 86], ["M9", 157.98, 90], ["M9", 157.98, 94], ["M9", 157.98, 98], ["M9", 157.98, 102],
+  ["M9", 157.98, 137], ["M9", 157.98, 141], ["M9", 157.98, 145], ["M9", 157.98, 149], ["M9", 157.98, 153],
+  ["M9", 163.38, 35], ["M9", 163.38, 39], ["M9", 163.38, 43], ["M9", 163.38, 47], ["M9", 163.38, 51],
+  ["M9", 163.38, 86], ["M9", 163.38, 90], ["M9", 163.38, 94], ["M9", 163.38, 98], ["M9", 163.38, 102],
+  ["M9", 163.38, 137], ["M9", 163.38, 141], ["M9", 163.38, 145], ["M9", 163.38, 149], ["M9", 163.38, 153],
+  ["M9", 195.78, 35], ["M9", 195.78, 39], ["M9", 195.78, 43], ["M9", 195.78, 47], ["M9", 195.78, 51],
+  ["M9", 195.78, 86], ["M9", 195.78, 90], ["M9", 195.78, 94], ["M9", 195.78, 98], ["M9", 195.78, 102],
+  ["M9", 195.78, 137], ["M9", 195.78, 141], ["M9", 195.78, 145], ["M9", 195.78, 149], ["M9", 195.78, 153],
+  ["M9", 201.18, 35], ["M9", 201.18, 39], ["M9", 201.18, 43], ["M9", 201.18, 47], ["M9", 201.18, 51],
+  ["M9", 201.18, 86], ["M9", 201.18, 90], ["M9", 201.18, 94], ["M9", 201.18, 98], ["M9", 201.18, 102],
+  ["M9", 201.18, 137], ["M9", 201.18, 141], ["M9", 201.18, 145], ["M9", 201.18, 149], ["M9", 201.18, 153],
+  ["M9", 206.58, 35], ["M9", 206.58, 39], ["M9", 206.58, 43], ["M9", 206.58, 47], ["M9", 206.58, 51],
+  ["M9", 206.58, 86], ["M9", 206.58, 90], ["M9", 206.58, 94], ["M9", 206.58, 98], ["M9", 206.58, 102],
+  ["M9", 206.58, 137], ["M9", 206.58, 141], ["M9", 206.58, 145], ["M9", 206.58, 149], ["M9", 206.58, 153],
+  ["M9", 238.98, 35], ["M9", 238.98, 39], ["M9", 238.98, 43], ["M9", 238.98, 47], ["M9", 238.98, 51],
+  ["M9", 238.98, 86], ["M9", 238.98, 90], ["M9", 238.98, 94], ["M9", 238.98, 98], ["M9", 238.98, 102],
+  ["M9", 238.98, 137], ["M9", 238.98, 141], ["M9", 238.98, 145], ["M9", 238.98, 149], ["M9", 238.98, 153],
+  ["M9", 244.38, 35], ["M9", 244.38, 39], ["M9", 244.38, 43], ["M9", 244.38, 47], ["M9", 244.38, 51],
+  ["M9", 244.38, 86], ["M9", 244.38, 90], ["M9", 244.38, 94], ["M9", 244.38, 98], ["M9", 244.38, 102],
+  ["M9", 244.38, 137], ["M9", 244.38, 141], ["M9", 244.38, 145], ["M9", 244.38, 149], ["M9", 244.38, 153],
+  ["M9", 249.78, 35], ["M9", 249.78, 39], ["M9", 249.78, 43], ["M9", 249.78, 47], ["M9", 249.78, 51],
+  ["M9", 249.78, 86], ["M9", 249.78, 90], ["M9", 249.78, 94], ["M9", 249.78, 98], ["M9", 249.78, 102],
+  ["M9", 249.78, 137], ["M9", 249.78, 141], ["M9", 249.78, 145], ["M9", 249.78, 149], ["M9", 249.78, 153],
 ]
 sources.VSS = [
-  ["M9", 25.68, 9.5], ["M9", 25.68, 13.5], ["M9", 25.68, 17.5], ["M9", 25.68, 21.5], ["M9", 25.68, 25.5],
-  ["M9", 25.68, 60.5], ["M9", 25.68, 64.5], ["M9", 25.68, 68.5], ["M9", 25.68, 72.5], ["M9", 25.68, 76.5],
-  ["M9", 25.68, 111.5], ["M9", 25.68, 115.5], ["M9", 25.68, 119.5], ["M9", 25.68, 123.5], ["M9", 25.68, 127.5],
-  ["M9", 25.68, 162.5], ["M9", 25.68, 166.5], ["M9", 25.68, 170.5], ["M9", 25.68, 174.5], ["M9", 25.68, 178.5],
-  ["M9", 68.88, 9.5], ["M9", 68.88, 13.5], ["M9", 68.88, 17.5], ["M9", 68.88, 21.5], ["M9", 68.88, 25.5],
-  ["M9", 68.88, 60.5], ["M9", 68.88, 64.5], ["M9", 68.88, 68.5], ["M9", 68.88, 72.5], ["M9", 68.88, 76.5],
-  ["M9", 68.88, 111.5], ["M9", 68.88, 115.5], ["M9", 68.88, 119.5], ["M9", 68.88, 123.5], ["M9", 68.88, 127.5],
-  ["M9", 68.88, 162.5], ["M9", 68.88, 166.5], ["M9", 68.88, 170.5], ["M9", 68.88, 174.5], ["M9", 68.88, 178.5],
-  ["M9", 112.08, 9.5], ["M9", 112.08, 13.5], ["M9", 112.08, 17.5], ["M9", 112.08, 21.5], ["M9", 112.08, 25.5],
-  ["M9", 112.08, 60.5], ["M9", 112.08, 64.5], ["M9", 112.08, 68.5], ["M9", 112.08, 72.5], ["M9", 112.08, 76.5],
-  ["M9", 112.08, 111.5], ["M9", 112.08, 115.5], ["M9", 112.08, 119.5], ["M9", 112.08, 123.5], ["M9", 112.08, 127.5],
-  ["M9", 112.08, 162.5], ["M9", 112.08, 166.5], ["M9", 112.08, 170.5], ["M9", 112.08, 174.5], ["M9", 112.08, 178.5],
-  ["M9", 155.28, 9.5], ["M9", 155.28, 13.5], ["M9", 155.28, 17.5], ["M9", 155.28, 21.5], ["M9", 155.28, 25.5],
-  ["M9", 155.28, 60.5], ["M9", 155.28, 64.5], ["M9", 155.28, 68.5], ["M9", 155.28, 72.5], ["M9", 155.28, 76.5],
-  ["M9", 155.28, 111.5], ["M9", 155.28, 115.5], ["M9", 155.28, 119.5], ["M9", 155.28, 123.5], ["M9", 155.28, 127.5],
-  ["M9", 155.28, 162.5], ["M9", 155.28, 166.5], ["M9", 155.28, 170.5], ["M9", 155.28, 174.5], ["M9", 155.28, 178.5],
-  ["M9", 198.48, 9.5], ["M9", 198.48, 13.5], ["M9", 198.48, 17.5], ["M9", 198.48, 21.5], ["M9", 198.48, 25.5],
-  ["M9", 198.48, 60.5], ["M9", 198.48, 64.5], ["M9", 198.48, 68.5], ["M9", 198.48, 72.5], ["M9", 198.48, 76.5],
-  ["M9", 198.48, 111.5], ["M9", 198.48, 115.5], ["M9", 198.48, 119.5], ["M9", 198.48, 123.5], ["M9", 198.48, 127.5],
-  ["M9", 198.48, 162.5], ["M9", 198.48, 166.5], ["M9", 198.48, 170.5], ["M9", 198.48, 174.5], ["M9", 198.48, 178.5],
-  ["M9", 241.68, 9.5], ["M9", 241.68, 13.5], ["M9", 241.68, 17.5], ["M9", 241.68, 21.5], ["M9", 241.68, 25.5],
-  ["M9", 241.68, 60.5], ["M9", 241.68, 64.5], ["M9", 241.68, 68.5], ["M9", 241.68, 72.5], ["M9", 241.68, 76.5],
-  ["M9", 241.68, 111.5], ["M9", 241.68, 115.5], ["M9", 241.68, 119.5], ["M9", 241.68, 123.5], ["M9", 241.68, 127.5],
-  ["M9", 241.68, 162.5], ["M9", 241.68, 166.5], ["M9", 241.68, 170.5], ["M9", 241.68, 174.5], ["M9", 241.68, 178.5],
+  ["M9", 4.08, 35], ["M9", 4.08, 39], ["M9", 4.08, 43], ["M9", 4.08, 47], ["M9", 4.08, 51],
+  ["M9", 4.08, 86], ["M9", 4.08, 90], ["M9", 4.08, 94], ["M9", 4.08, 98], ["M9", 4.08, 102],
+  ["M9", 4.08, 137], ["M9", 4.08, 141], ["M9", 4.08, 145], ["M9", 4.08, 149], ["M9", 4.08, 153],
+  ["M9", 9.48, 35], ["M9", 9.48, 39], ["M9", 9.48, 43], ["M9", 9.48, 47], ["M9", 9.48, 51],
+  ["M9", 9.48, 86], ["M9", 9.48, 90], ["M9", 9.48, 94], ["M9", 9.48, 98], ["M9", 9.48, 102],
+  ["M9", 9.48, 137], ["M9", 9.48, 141], ["M9", 9.48, 145], ["M9", 9.48, 149], ["M9", 9.48, 153],
+  ["M9", 41.88, 35], ["M9", 41.88, 39], ["M9", 41.88, 43], ["M9", 41.88, 47], ["M9", 41.88, 51],
+  ["M9", 41.88, 86], ["M9", 41.88, 90], ["M9", 41.88, 94], ["M9", 41.88, 98], ["M9", 41.88, 102],
+  ["M9", 41.88, 137], ["M9", 41.88, 141], ["M9", 41.88, 145], ["M9", 41.88, 149], ["M9", 41.88, 153],
+  ["M9", 47.28, 35], ["M9", 47.28, 39], ["M9", 47.28, 43], ["M9", 47.28, 47], ["M9", 47.28, 51],
+  ["M9", 47.28, 86], ["M9", 47.28, 90], ["M9", 47.28, 94], ["M9", 47.28, 98], ["M9", 47.28, 102],
+  ["M9", 47.28, 137], ["M9", 47.28, 141], ["M9", 47.28, 145], ["M9", 47.28, 149], ["M9", 47.28, 153],
+  ["M9", 52.68, 35], ["M9", 52.68, 39], ["M9", 52.68, 43], ["M9", 52.68, 47], ["M9", 52.68, 51],
+  ["M9", 52.68, 86], ["M9", 52.68, 90], ["M9", 52.68, 94], ["M9", 52.68, 98], ["M9", 52.68, 102],
+  ["M9", 52.68, 137], ["M9", 52.68, 141], ["M9", 52.68, 145], ["M9", 52.68, 149], ["M9", 52.68, 153],
+  ["M9", 85.08, 35], ["M9", 85.08, 39], ["M9", 85.08, 43], ["M9", 85.08, 47], ["M9", 85.08, 51],
+  ["M9", 85.08, 86], ["M9", 85.08, 90], ["M9", 85.08, 94], ["M9", 85.08, 98], ["M9", 85.08, 102],
+  ["M9", 85.08, 137], ["M9", 85.08, 141], ["M9", 85.08, 145], ["M9", 85.08, 149], ["M9", 85.08, 153],
+  ["M9", 90.48, 35], ["M9", 90.48, 39], ["M9", 90.48, 43], ["M9", 90.48, 47], ["M9", 90.48, 51],
+  ["M9", 90.48, 86], ["M9", 90.48, 90], ["M9", 90.48, 94], ["M9", 90.48, 98], ["M9", 90.48, 102],
+  ["M9", 90.48, 137], ["M9", 90.48, 141], ["M9", 90.48, 145], ["M9", 90.48, 149], ["M9", 90.48, 153],
+  ["M9", 95.88, 35], ["M9", 95.88, 39], ["M9", 95.88, 43], ["M9", 95.88, 47], ["M9", 95.88, 51],
+  ["M9", 95.88, 86], ["M9", 95.88, 90], ["M9", 95.88, 94], ["M9", 95.88, 98], ["M9", 95.88, 102],
+  ["M9", 95.88, 137], ["M9", 95.88, 141], ["M9", 95.88, 145], ["M9", 95.88, 149], ["M9", 95.88, 153],
+  ["M9", 128.28, 35], ["M9", 128.28, 39], ["M9", 128.28, 43], ["M9", 128.28, 47], ["M9", 128.28, 51],
+  ["M9", 128.28, 86], ["M9", 128.28, 90], ["M9", 128.28, 94], ["M9", 128.28, 98], ["M9", 128.28, 102],
+  ["M9", 128.28, 137], ["M9", 128.28, 141], ["M9", 128.28, 145], ["M9", 128.28, 149], ["M9", 128.28, 153],
+  ["M9", 133.68, 35], ["M9", 133.68, 39], ["M9", 133.68, 43], ["M9", 133.68, 47], ["M9", 133.68, 51],
+  ["M9", 133.68, 86], ["M9", 133.68, 90], ["M9", 133.68, 94], ["M9", 133.68, 98], ["M9", 133.68, 102],
+  ["M9", 133.68, 137], ["M9", 133.68, 141], ["M9", 133.68, 145], ["M9", 133.68, 149], ["M9", 133.68, 153],
+  ["M9", 139.08, 35], ["M9", 139.08, 39], ["M9", 139.08, 43], ["M9", 139.08, 47], ["M9", 139.08, 51],
+  ["M9", 139.08, 86], ["M9", 139.08, 90], ["M9", 139.08, 94], ["M9", 139.08, 98], ["M9", 139.08, 102],
+  ["M9", 139.08, 137], ["M9", 139.08, 141], ["M9", 139.08, 145], ["M9", 139.08, 149], ["M9", 139.08, 153],
+  ["M9", 171.48, 35], ["M9", 171.48, 39], ["M9", 171.48, 43], ["M9", 171.48, 47], ["M9", 171.48, 51],
+  ["M9", 171.48, 86], ["M9", 171.48, 90], ["M9", 171.48, 94], ["M9", 171.48, 98], ["M9", 171.48, 102],
+  ["M9", 171.48, 137], ["M9", 171.48, 141], ["M9", 171.48, 145], ["M9", 171.48, 149], ["M9", 171.48, 153],
+  ["M9", 176.88, 35], ["M9", 176.88, 39], ["M9", 176.88, 43], ["M9", 176.88, 47], ["M9", 176.88, 51],
+  ["M9", 176.88, 86], ["M9", 176.88, 90], ["M9", 176.88, 94], ["M9", 176.88, 98], ["M9", 176.88, 102],
+  ["M9", 176.88, 137], ["M9", 176.88, 141], ["M9", 176.88, 145], ["M9", 176.88, 149], ["M9", 176.88, 153],
+  ["M9", 182.28, 35], ["M9", 182.28, 39], ["M9", 182.28, 43], ["M9", 182.28, 47], ["M9", 182.28, 51],
+  ["M9", 182.28, 86], ["M9", 182.28, 90], ["M9", 182.28, 94], ["M9", 182.28, 98], ["M9", 182.28, 102],
+  ["M9", 182.28, 137], ["M9", 182.28, 141], ["M9", 182.28, 145], ["M9", 182.28, 149], ["M9", 182.28, 153],
+  ["M9", 214.68, 35], ["M9", 214.68, 39], ["M9", 214.68, 43], ["M9", 214.68, 47], ["M9", 214.68, 51],
+  ["M9", 214.68, 86], ["M9", 214.68, 90], ["M9", 214.68, 94], ["M9", 214.68, 98], ["M9", 214.68, 102],
+  ["M9", 214.68, 137], ["M9", 214.68, 141], ["M9", 214.68, 145], ["M9", 214.68, 149], ["M9", 214.68, 153],
+  ["M9", 220.08, 35], ["M9", 220.08, 39], ["M9", 220.08, 43], ["M9", 220.08, 47], ["M9", 220.08, 51],
+  ["M9", 220.08, 86], ["M9", 220.08, 90], ["M9", 220.08, 94], ["M9", 220.08, 98], ["M9", 220.08, 102],
+  ["M9", 220.08, 137], ["M9", 220.08, 141], ["M9", 220.08, 145], ["M9", 220.08, 149], ["M9", 220.08, 153],
+  ["M9", 225.48, 35], ["M9", 225.48, 39], ["M9", 225.48, 43], ["M9", 225.48, 47], ["M9", 225.48, 51],
+  ["M9", 225.48, 86], ["M9", 225.48, 90], ["M9", 225.48, 94], ["M9", 225.48, 98], ["M9", 225.48, 102],
+  ["M9", 225.48, 137], ["M9", 225.48, 141], ["M9", 225.48, 145], ["M9", 225.48, 149], ["M9", 225.48, 153],
+  ["M9", 257.88, 35], ["M9", 257.88, 39], ["M9", 257.88, 43], ["M9", 257.88, 47], ["M9", 257.88, 51],
+  ["M9", 257.88, 86], ["M9", 257.88, 90], ["M9", 257.88, 94], ["M9", 257.88, 98], ["M9", 257.88, 102],
+  ["M9", 257.88, 137], ["M9", 257.88, 141], ["M9", 257.88, 145], ["M9", 257.88, 149], ["M9", 257.88, 153],
+  ["M9", 263.28, 35], ["M9", 263.28, 39], ["M9", 263.28, 43], ["M9", 263.28, 47], ["M9", 263.28, 51],
+  ["M9", 263.28, 86], ["M9", 263.28, 90], ["M9", 263.28, 94], ["M9", 263.28, 98], ["M9", 263.28, 102],
+  ["M9", 263.28, 137], ["M9", 263.28, 141], ["M9", 263.28, 145], ["M9", 263.28, 149], ["M9", 263.28, 153],
+  ["M9", 268.68, 35], ["M9", 268.68, 39], ["M9", 268.68, 43], ["M9", 268.68, 47], ["M9", 268.68, 51],
+  ["M9", 268.68, 86], ["M9", 268.68, 90], ["M9", 268.68, 94], ["M9", 268.68, 98], ["M9", 268.68, 102],
+  ["M9", 268.68, 137], ["M9", 268.68, 141], ["M9", 268.68, 145], ["M9", 268.68, 149], ["M9", 268.68, 153],
 ]
 
 # descriptor bits 127 to 64 are named by no descriptor kind, and the interface ignores them
