@@ -185,8 +185,9 @@ check-bump-pattern:
 	@$(call check_timed,check-bump-pattern$(STEP),$(PYTHON) scripts/bump_pattern.py --check $(BUMP_CONFIG) \
 	  --def $(call checked,spmv_top,def))
 
-# sign-off's static drop of the top with the chip's bump grid at other alignments, two runs at a time.
-# each run reads the partitions' power from their whole runs under build/signoff, which must be there.
+# sign-off's static drop of the top at the bump alignments that its configuration does not hold (it holds
+# the worst, xy), two runs at a time. each run takes the partitions' power from their whole runs under
+# build/signoff, and without them counts the partitions at 0 mW, which scripts/ir_drops.py fails.
 IR_SHIFT_nominal := 0 0
 IR_SHIFT_x := 21.6 0
 IR_SHIFT_y := 0 25.5
@@ -203,7 +204,7 @@ ir-alignments:
 	  cat $(IR_OUT)/drops.txt; exit $$status
 
 $(addprefix ir-alignment-,nominal x y xy): ir-alignment-%:
-	@test -n "$(IR_SHIFT_$*)" || { echo "ir-alignment: FAIL, no shift for $*"; exit 1; }
+	rm -rf $(IR_OUT)/$*
 	$(PYTHON) scripts/bump_pattern.py --config signoff/spmv_top.toml --def build/spmv_top/6_final.def \
 	  --shift $(IR_SHIFT_$*) > $(IR_OUT)/spmv_top_$*.toml
 	signoff run $(IR_OUT)/spmv_top_$*.toml --only power,ir -j $(THREADS) --out $(IR_OUT)/$* > $(IR_OUT)/$*.log 2>&1; \
@@ -259,7 +260,7 @@ endef
 
 .PHONY: check-cases check-case-scan check-case-scan-b check-case-reset check-case-flat-timing check-case-flat-timing-b \
   check-case-targets check-case-floorplan-routed check-case-shift-view check-case-sram-timing check-case-clock-slew \
-  check-case-scan-enable check-case-bump-pattern
+  check-case-scan-enable check-case-bump-pattern check-case-ir-alignments
 
 check-case-scan:
 	@mkdir -p $(CASES_DIR)
@@ -371,6 +372,15 @@ check-case-bump-pattern:
 	sed -f tests/cases/checks/bump_shift_misstated.sed signoff/spmv_top.toml > $(CASES_DIR)/bump_shift_misstated.toml
 	$(call expect_failure,bump_shift_misstated,$(CASE_MAKE) check-bump-pattern \
 	  BUMP_CONFIG=$(CASES_DIR)/bump_shift_misstated.toml,^bump_pattern: FAIL$(comma) .* at the shift it states .10.8$(comma) 0 um.)
+
+# a run of the top whose partitions count at 0 mW, and a run with no report
+check-case-ir-alignments:
+	@mkdir -p $(CASES_DIR)/ir_unpowered/xy
+	sed -f tests/cases/checks/partitions_unpowered.sed $(IR_OUT)/xy/report.json > $(CASES_DIR)/ir_unpowered/xy/report.json
+	$(call expect_failure,ir_unpowered,$(PYTHON) scripts/ir_drops.py \
+	  $(CASES_DIR)/ir_unpowered/xy,^xy +FAIL$(comma) the partitions. power is not counted)
+	$(call expect_failure,ir_missing,$(PYTHON) scripts/ir_drops.py \
+	  $(CASES_DIR)/ir_unpowered/nominal,^nominal +FAIL$(comma) no .*report.json)
 
 check-cases: check-case-scan check-case-scan-b check-case-reset check-case-flat-timing check-case-flat-timing-b \
   check-case-targets check-case-floorplan-routed check-case-shift-view check-case-sram-timing check-case-clock-slew \
