@@ -209,3 +209,9 @@ The last column states what has been run and its result, with the run recorded i
      - The plan in the specification (Region sizes, Top floorplan, Partition floorplans): SRAM pairs facing channels of tapped rows, the lane's edge pins below the SRAM row on M4 and M6, all lanes in R0 on a 0.192 um grid with a row channel of 6.576 um, 3 um bands at 35% density on both sides of each SRAM channel and along the input pins, the reduce sized with its own placement growth, M5 straps every 2.7 um over the reduce's register files, and the top's bumps on the new die. The top's west strip stays 15.12 um, since narrower strips overflowed or detoured the command bus.
      - The floorplan check (70%, lanes in R0, SRAM pairs facing a channel) on the placed lane in CI and on the routed top in ``make checks`` and ``make checks-b``, with spoilt cases; sign-off's ``ir`` at every level with the bump pattern of ``scripts/bump_pattern.py``; the targets check (utilization band 68% to 78%, hold-cell share); sign-off's ``slack`` and ``electrical`` for the boundary paths; five trial floorplans (run 018) and the strip and grid attempts of run 019.
      - Runs 018 and 019: five trial floorplans and the strip, grid and ECO-margin attempts, each recorded with its cause. Run 020 (record, commit ``c4bd803``): SIGNOFF PASS at all six configurations; SRAM pin access: every level routed with 0 violations, the boundary paths at the top +197.9 ps of setup and 89.6 ps of worst transition; hold room: hold cells 3.2%, 2.0% and 4.5% of cell area (B 3.44%, 2.36%, 4.51%), 661 of the lane's 1,404 within 10 um of an SRAM pin edge (run 019); IR: 0.38% (lane), 0.43% (reduce, after its register files got straps of their own) and 2.09% (top); aspect: 1.446:1. Run 021 (release) compared these figures.
+   * - DR-34
+     - The chip places its 32 engines under one bump grid, so most engines see it shifted against their own die, while the top's drop was judged only with the bumps centred on the engine. With the grid shifted by half a pitch in x and in y, a 16 um pad met one M9 strap of its rail every 10.8 um, M8 alone spread the current, and the top dropped 2.44% on ``VSS`` against its 2.2%. The drops of runs 019 and 020 also differed (0.53% and 2.03%) because run 019 counted the partitions at 0 mW.
+     - serious
+     - The top's M8 and M9 straps stand every 5.4 um a rail, the densest mesh at a width of 1.6 um, so that a pad meets two or three straps and M8 spreads the current at half the resistance. The top's configurations hold the worst alignment (shifted 21.6 um in x and 25.5 um in y), written by ``scripts/bump_pattern.py`` with pads cut at the die's edge. ``make ir-alignments`` fails a run that counts the partitions at 0 mW.
+     - Sign-off's ``ir`` on the top in every whole run, at the worst alignment; ``make ir-alignments`` for the other three; ``make check-bump-pattern`` in ``make checks`` and ``make checks-b``, with spoilt cases (a bump left out, a shift stated that the table was not written for).
+     - Run 022 (commit ``26eabbf``): 1.38% on ``VSS`` at the worst alignment and 1.26% at the engine's own (2.44% and 2.09% before), the partitions counted at 154.9 mW in every run. No whole run has judged the new top yet.

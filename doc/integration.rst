@@ -80,7 +80,50 @@ The engine has one supply, with ``VDD`` and ``VSS`` pins on its M9 straps over t
 
 In the workload run (``+test=workload``) at the typical corner (TT, 0.7 V), with that run's activity and the extracted parasitics, the engine draws 160.3 mW: each lane 29.31 mW and the reduce 37.68 mW, of which the SRAMs take 21.16 mW and 29.75 mW as their typical view gives it, and the top's own cells 5.3 mW. Glitch power is left out, since the activity comes from a simulation without cell delays.
 
-The specification's static IR-drop limit of 3% per rail is shared between the engine and the chip. The engine's drop is judged at that power from the supply bumps, taken as a pad of about 16 um on every fourth M9 strap of each rail, 43.2 um apart in x, in four rows 51 um apart in y centred on the macro: seven VDD columns from x = 7.28 um and six VSS columns from x = 25.68 um (``scripts/bump_pattern.py``). The top's grid drops 2.09% on ``VDD`` and 2.03% on ``VSS`` down to the partitions' pins (limit 2.2%), and each partition's own grid 0.38% (lane) and 0.43% (reduce) below its pins (limit 0.8%). The engine therefore uses at most 2.52% of the 3%, and 0.48% is left to the chip's grid and bumps at that bump pattern. The smaller macro of release 1.1 draws the same power as release 1.0.1 through 13 bump columns instead of 14, and its top's drop rose from 2.03% to 2.09%.
+The specification's static IR-drop limit of 3% per rail is shared between the engine and the chip. The engine was signed off under the bump grid below, with its own alignment and three others, since the chip's one grid over 32 engines stands shifted against most of them. A pad that a shift moves across the macro's edge is cut there, and a pad feeds the engine's M9 straps of its rail under it. ``scripts/bump_pattern.py`` writes the grid for a given shift.
+
+.. list-table:: Bump grid of the engine's sign-off
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Pad
+     - 16 x 16 um, on the engine's M9 straps (1.6 um wide, every 5.4 um a rail)
+   * - Columns
+     - 43.2 um apart for each rail, VDD and VSS alternating, a VSS column 18.4 um east of each VDD column
+   * - Rows
+     - 51 um apart, each row with both rails
+   * - Engine's own alignment
+     - VDD columns from x = 7.28 um, VSS columns from x = 25.68 um, rows at y = 17.5, 68.5, 119.5 and 170.5 um (7 VDD and 6 VSS columns, 4 rows)
+   * - Alignments covered
+     - the engine's own, shifted by 21.6 um in x, by 25.5 um in y, and by both
+   * - Signed-off alignment
+     - shifted by 21.6 um in x and 25.5 um in y, the worst (6 VDD and 7 VSS columns, 3 rows)
+
+A shift of minus half a pitch gives the same pads as plus half a pitch. Other shifts were not run.
+
+.. list-table:: Static drop of the engine's top grid, from its M9 straps to the partitions' pins (limit 2.2%)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Alignment
+     - VDD
+     - VSS
+   * - Engine's own
+     - 1.26%
+     - 1.19%
+   * - Shifted 21.6 um in x
+     - 1.03%
+     - 1.32%
+   * - Shifted 25.5 um in y
+     - 1.36%
+     - 1.25%
+   * - Shifted in x and y
+     - 1.15%
+     - 1.38%
+
+Each partition's own grid drops 0.38% (lane) and 0.43% (reduce) below its pins (limit 0.8%). The engine therefore uses at most 1.81% of the 3% at any of these alignments, and 1.19% is left to the chip's grid and bumps.
 
 Hand-off views
 --------------

@@ -81,4 +81,5 @@ Run  Commit       Level            Stage      Setup WNS  Setup TNS  Hold WNS  Ov
 020  ``c4bd803``  reduce B         sign-off   +101.7 ps  0          +2.1 ps   0         0          4,111 um2  :doc:`020-record-1.1`
 020  ``c4bd803``  top B            sign-off   +197.9 ps  0          +1.2 ps   0         0          1,906 um2  :doc:`020-record-1.1`
 021  ``432a34f``  all six          release    as 020     0          as 020    0         0          as 020     :doc:`021-release-1.1`
+022  ``26eabbf``  ``spmv_top``     route      +197.6 ps  0          +8.2 ps   0         0          1,883 um2  :doc:`022-ir-bump-alignment`
 ===  ===========  ===============  =========  =========  =========  ========  ========  =========  =========  =========================================
