@@ -214,4 +214,4 @@ The last column states what has been run and its result, with the run recorded i
      - serious
      - The top's M8 and M9 straps stand every 5.4 um a rail, the densest mesh at a width of 1.6 um, so that a pad meets two or three straps and M8 spreads the current at half the resistance. The top's configurations hold the worst alignment (shifted 21.6 um in x and 25.5 um in y), written by ``scripts/bump_pattern.py`` with pads cut at the die's edge. ``make ir-alignments`` fails a run that counts the partitions at 0 mW.
      - Sign-off's ``ir`` on the top in every whole run, at the worst alignment; ``make ir-alignments`` for the other three; ``make check-bump-pattern`` in ``make checks`` and ``make checks-b``, with spoilt cases (a bump left out, a shift stated that the table was not written for).
-     - Run 022 (commit ``26eabbf``): 1.38% on ``VSS`` at the worst alignment and 1.26% at the engine's own (2.44% and 2.09% before), the partitions counted at 154.9 mW in every run. No whole run has judged the new top yet.
+     - Run 022 (commit ``26eabbf``): 1.38% on ``VSS`` at the worst alignment and 1.26% at the engine's own (2.44% and 2.09% before), the partitions counted at 154.9 mW in every run. The new top passed sign-off's layout, timing, power and ``ir`` checks in a partial run. Its B ECO stopped on one slew violation at a lane output pin (101.5 ps at ``u_lane1/scan_out[1]``), which the new placement brought, and no whole run has judged the new top yet.

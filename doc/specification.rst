@@ -545,7 +545,7 @@ The drop is static, with the partition's M6 pin shapes taken as ideal supplies, 
 
 Release 1.1 draws the same power over smaller outlines (run 020): each lane 29.31 mW with a drop of 0.38%, the reduce 37.68 mW with 0.43% (0.82% before its register files had straps of their own, run 019), and the top's grid 2.09% on ``VDD`` and 2.03% on ``VSS`` for the engine's 160.3 mW, with the bumps at the engine's own alignment.
 
-The chip places its 32 engines under one bump grid (16 um pads, 43.2 um a rail in x, rows 51 um apart), so the top's drop is judged at the worst alignment of that grid, not only at the engine's own. A shift of half a pitch in x leaves a lane between two columns of a rail, and a shift of half a pitch in y takes one of the four rows off the die. The top's configurations hold the worst of the four alignments of run 022, the shift in both x and y, written by ``scripts/bump_pattern.py``. A pad feeds every M9 strap of its rail under it, and most straps get their current through M8, so the M8 and M9 pitch sets the top's drop. M8 is at most 2 um wide and a 1.6 um strap needs 1 um to a long neighbour, so a pitch of 5.4 um a rail with 1.1 um between the rails is the densest mesh at that width, and a pad then meets two or three straps of its rail. At 10.8 um the worst alignment read 2.44% on ``VSS``, and at 5.4 um it reads 1.38% (1.26% at the engine's own alignment), within the top's 2.2%.
+The chip places its 32 engines under one bump grid (16 um pads, 43.2 um a rail in x, rows 51 um apart), so the top's drop is judged at the worst alignment of that grid, not only at the engine's own. A shift of half a pitch in x leaves a lane between two columns of a rail, and a shift of half a pitch in y takes one of the four rows off the die. The top's configurations hold the worst of the four alignments of run 022, the shift in both x and y, written by ``scripts/bump_pattern.py``. A pad feeds every M9 strap of its rail under it, and most straps get their current through M8, so the M8 and M9 pitch sets the top's drop. M8 is at most 2 um wide and a 1.6 um strap needs 1 um to a long neighbour, so a pitch of 5.4 um a rail with 1.1 um between the rails is the densest mesh at that width, and a pad then meets two or three straps of its rail. At 10.8 um the worst alignment read 2.44% on ``VSS``, with M9 alone at 5.4 um 1.88%, and with both layers at 5.4 um it reads 1.38% (1.26% at the engine's own alignment), within the top's 2.2%.
 
 Size
 ----

@@ -86,6 +86,8 @@ The fix is in ``flow/grid_top.tcl``. M8 is at most 2 um wide, and a strap of 1.6
      - 1.1496%
      - 1.3757%
 
+A trial with M9 alone at 5.4 um and M8 kept at 10.8 um, laid out the same way, read 1.88% on ``VSS`` shifted in x and y and 1.79% on ``VDD`` shifted in y. That fits the share by less, and confirms M8 as the main cause, so both layers changed.
+
 The 5.4 um grid has 380 and 360 source points at the engine's own alignment and 270 and 300 at the worst. The worst is the shift in both x and y, on ``VSS``, and ``signoff/spmv_top.toml`` and ``spmv_top_b.toml`` now hold it (``--shift 21.6 25.5``), so that every whole run judges it. ``make check-bump-pattern`` holds that table to the routed die at the shift its comment states, and its new spoilt case (a shift stated that the table was not written for) fails it. With the partitions' 0.43% the engine takes at most 1.81% of the 3% per rail, so the split of 2.2% and 0.8% stays.
 
 The layout moved
@@ -122,11 +124,47 @@ A new grid changes the top's layout from its placement on. The router's figures 
      - 0
      - 0
 
-The worst signal transition is under the A stepping's 150 ps and over the B stepping's 100 ps, which the B ECO repairs.
+The worst signal transition is under the A stepping's 150 ps and over the B stepping's 100 ps. It is at the lane pin ``u_lane1/scan_out[1]``, which drives 92.4 um of wire to ``load_slew3901``, now a ``BUFx3`` where release 1.1 placed a ``BUFx2`` at the same place. The B ECO of the top (``make -f Makefile -f eco/eco.mk LEVEL=spmv_top eco``) cannot resize a cell inside the lane and does not resize that load, so it stopped with one slew violation:
+
+::
+
+   b_stepping: round 2 ends with hold slack 3.1 ps and 1 slew violations
+   b_stepping: 1 slew and 0 capacitance violations
+
+The grid does not drive that net, but each new grid gives the top another placement from the first global placement on, since the placer's routing estimate reads the grid. The top of the M9 trial placed that buffer as a ``BUFx2``, reached 93.2 ps, and its B ECO passed with 16 changes (0.13%). The top's B stepping therefore fails on this layout until the load that the top presents to a lane's output pin is bounded in the A layout.
+
+Sign-off on the new top
+-----------------------
+
+``signoff run signoff/spmv_top.toml --only placement,macros,grid,routing,antenna,drc,lvs,parasitics,slack,clocks,electrical,power,ir,levels --out build/signoff-try/spmv_top``, with the worst alignment in the configuration:
+
+::
+
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  power        3 of 3 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+           drop/VDD 1.1496 % (at most 2.2), 8.05 mV at u_lane0 (64.8, 143.085)
+           drop/VSS 1.3757 % (at most 2.2), 9.63 mV at u_lane2 (64.8, 51.885)
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 107 of the die's 532 windows; --seed draws others
+   PASS  levels       2 of 2 items passed
+   figures: ... power_mw=160.18 period_ns=1.25 setup_slack_ns=0.19656 hold_slack_ns=0.005556
+   SIGNOFF PARTIAL spmv_top (not signed off): 13 passed; not applicable: antenna
+
+Setup slack is +196.6 ps and hold slack +5.6 ps at FF (release 1.1: +197.9 and +6.2 ps). Sign-off's worst signal slew is 98.4 ps at ``load_slew3901/A`` at SS, against the A stepping's 150 ps, and its worst clock pin slew 36.5 ps at TT. Sign-off thus reads the lane's ``scan_out[1]`` net under the B stepping's 100 ps, while the B ECO's own timing reads it over its target (the limit less the ECO's margin).
 
 Not run or not judged here
 --------------------------
 
-- No whole sign-off ran on the new top, and the B ECO of the top was not run on it. The top's other figures in ``runs/signoff.csv`` belong to release 1.1 and must be renewed by a recording run.
+- No whole sign-off ran on the new top, and the B stepping of the top was not signed off (its ECO failed, above). The top's figures in ``runs/signoff.csv`` belong to release 1.1 and must be renewed by a recording run.
+- The project's own checks that read sign-off's parasitics (flat timing, targets, ``scan_en`` timing) did not run on the new top.
 - Shifts other than half a pitch were not run. A shift of minus half a pitch gives the same pads as plus half a pitch.
 - The partitions were not laid out again, and their drops (0.38% and 0.43%) are those of run 020.
