@@ -80,7 +80,7 @@ The engine has one supply, with ``VDD`` and ``VSS`` pins on its M9 straps over t
 
 In the workload run (``+test=workload``) at the typical corner (TT, 0.7 V), with that run's activity and the extracted parasitics, the engine draws 160.3 mW: each lane 29.31 mW and the reduce 37.68 mW, of which the SRAMs take 21.16 mW and 29.75 mW as their typical view gives it, and the top's own cells 5.3 mW. Glitch power is left out, since the activity comes from a simulation without cell delays.
 
-The specification's static IR-drop limit of 3% per rail is shared between the engine and the chip. The engine was signed off under the bump grid below, with its own alignment and three others, since the chip's one grid over 32 engines stands shifted against most of them. A pad that a shift moves across the macro's edge is cut there, and a pad feeds the engine's M9 straps of its rail under it. ``scripts/bump_pattern.py`` writes the grid for a given shift.
+The specification's static IR-drop limit of 3% per rail is shared between the engine and the chip. The engine's drop is judged under the bump grid below, at its own alignment and three others (run 022), since the chip's one grid over 32 engines stands shifted against most of them. A pad that a shift moves across the macro's edge is cut there, and a pad feeds the engine's M9 straps of its rail under it. ``scripts/bump_pattern.py`` writes the grid for a given shift.
 
 .. list-table:: Bump grid of the engine's sign-off
    :header-rows: 1
@@ -98,7 +98,7 @@ The specification's static IR-drop limit of 3% per rail is shared between the en
      - VDD columns from x = 7.28 um, VSS columns from x = 25.68 um, rows at y = 17.5, 68.5, 119.5 and 170.5 um (7 VDD and 6 VSS columns, 4 rows)
    * - Alignments covered
      - the engine's own, shifted by 21.6 um in x, by 25.5 um in y, and by both
-   * - Signed-off alignment
+   * - Alignment in the top's sign-off configurations
      - shifted by 21.6 um in x and 25.5 um in y, the worst (6 VDD and 7 VSS columns, 3 rows)
 
 A shift of minus half a pitch gives the same pads as plus half a pitch. Other shifts were not run.

@@ -4,9 +4,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 1.0
 
-# a bump feeds the M9 straps of its rail under its 16 um pad, and the chip's grid can stand half a
-# bump pitch off the engine's own. at a 10.8 um pitch a pad met one strap, and the current then spread
-# sideways in M8 alone, which read 2.26% against the top's 2.2% share. the mesh is doubled for that.
+# a 16 um bump pad feeds the M9 straps of its rail under it, and the chip's bump grid can stand half a
+# pitch off the engine's own. at 10.8 um a pad met one strap, M8 alone spread the current sideways, and
+# the top dropped 2.44% against its 2.2%. 5.4 um is the densest pitch at this width, since M8 is at most
+# 2 um wide and a 1.6 um strap needs 1 um to a long neighbour.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
