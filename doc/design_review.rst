@@ -214,7 +214,7 @@ The last column states what has been run and its result, with the run recorded i
      - The plan in the specification (Region sizes, Top floorplan, Partition floorplans): SRAM pairs facing channels of tapped rows, the lane's edge pins below the SRAM row on M4 and M6, all lanes in R0 on a 0.192 um grid with a row channel of 6.576 um, 3 um bands at 35% density on both sides of each SRAM channel and along the input pins, the reduce sized with its own placement growth, M5 straps every 2.7 um over the reduce's register files, and the top's bumps on the new die. The top's west strip stays 15.12 um, since narrower strips overflowed or detoured the command bus.
      - - SRAM pin access: the floorplan check (``scripts/check_floorplan.py``) items ``macros/orientation`` and ``pins/below_sram_row`` on the placed lane in CI, with the spoilt cases ``tests/cases/floorplan/sram_turned.sed`` and ``pin_beside_sram.sed``; sign-off's ``slack`` and ``electrical`` at the top for the boundary paths.
        - Hold room: the targets check (``scripts/check_targets.py``, hold-cell share), with the spoilt case ``tests/cases/checks/hold_upsized.sed``; the ECO's count (``eco/count_changes.py``), with ``tests/cases/eco/moved.def``; ``make hold-near-pins`` reports the hold cells near the SRAM and input pins.
-       - IR density: sign-off's ``ir`` at every level, with the top's bumps held to its die by ``make check-bump-pattern`` and its spoilt case ``tests/cases/checks/bump_column_missing.sed``.
+       - IR density: sign-off's ``ir`` at every level, with the top's bumps held to its die by ``make check-bump-pattern`` and its spoilt cases ``tests/cases/checks/bump_missing.sed`` and ``bump_shift_misstated.sed``, and the top held at its worst bump alignment (DR-34).
        - Top aspect: sign-off's ``goals`` on ``die_area_um2`` at every level, and the floorplan check on the routed top (``check-floorplan-routed``) and on the top's plan in CI, with the spoilt cases ``top_cell_in_channel``, ``top_lanes_swapped``, ``top_open_channel``, ``top_wide_channel`` and ``top_lane_mirrored`` under ``tests/cases/floorplan/``. No check holds the ratio itself.
      - - SRAM pin access: run 020 (record, commit ``c4bd803``) routed every level with 0 violations, and the top's boundary paths had +197.9 ps of setup and 89.6 ps of worst transition. The lane's pins of run 021 pass ``pins/below_sram_row`` (DR-37).
        - Hold room: run 020 read hold cells at 3.2%, 2.0% and 4.5% of cell area (B 3.44%, 2.36% and 4.51%). On the layouts of run 021, 751 of the lane's 1,404 hold cells lie within 10 um of an SRAM pin and 78 within 10 um of an input pin (``make hold-near-pins``).
@@ -226,6 +226,12 @@ The last column states what has been run and its result, with the run recorded i
      - The ECO starts from the parasitics of the level's A sign-off run, SS at the slow corner and FF at the fast corner, and after each round replaces them with the layout tool's extraction on the nets that it routed again only. The B views are written from sign-off's files with those nets replaced. One margin of 2 ps holds at every level, derived in the specification from the gap left on the same layouts. ``make signoff`` starts each level's ECO when its A run has ended.
      - ``make eco-spef-cases`` (in ``make check-cases``): a second ``read_spef`` replaces the nets that it names and keeps the others, and a spoilt case that replaces one net too many fails, as does a subset that names a net the extraction lacks. Sign-off's ``slack`` on the B layouts of all three levels.
      - On the A layouts of run 021, with the margin of 2 ps: ECO and sign-off read B hold at FF of +2.1 and +1.7 ps (lane), +2.1 and +2.0 ps (reduce) and +2.2 and +2.2 ps (top), a gap of at most 0.4 ps, against 1.8, 3.0 and 1.9 ps in run 021. The ECO changed 0.28%, 0.21% and 0.05% of the instances. No whole sign-off run and no ``make signoff`` has been run with this change yet.
+   * - DR-34
+     - The chip places its 32 engines under one bump grid, so most engines see it shifted against their own die, while the top's drop was judged only with the bumps centred on the engine. With the grid shifted by half a pitch in x and in y, a 16 um pad met one M9 strap of its rail every 10.8 um, M8 alone spread the current, and the top dropped 2.44% on ``VSS`` against its 2.2%. The drops of runs 019 and 020 also differed (0.53% and 2.03%) because run 019 counted the partitions at 0 mW.
+     - serious
+     - The top's M8 and M9 straps stand every 5.4 um a rail, the densest mesh at a width of 1.6 um, so that a pad meets two or three straps and M8 spreads the current at half the resistance. The top's configurations hold the worst alignment (shifted 21.6 um in x and 25.5 um in y), written by ``scripts/bump_pattern.py`` with pads cut at the die's edge. ``make ir-alignments`` fails a run that counts the partitions at 0 mW.
+     - Sign-off's ``ir`` on the top in every whole run, at the worst alignment; ``make ir-alignments`` for the other three; ``make check-bump-pattern`` in ``make checks`` and ``make checks-b``, with spoilt cases (a bump left out, a shift stated that the table was not written for).
+     - Run 022 (commit ``26eabbf``): 1.38% on ``VSS`` at the worst alignment and 1.26% at the engine's own (2.44% and 2.09% before), the partitions counted at 154.9 mW in every run. The new top passed sign-off's layout, timing, power and ``ir`` checks in a partial run. Its B ECO stopped on one slew violation at a lane output pin (101.5 ps at ``u_lane1/scan_out[1]``), which the new placement brought, and no whole run has judged the new top yet.
    * - DR-35
      - The partitions' port cells stood wherever the placer put them. In release 1.1, 395 of the lane's port cells lay more than 16 um from their pins (the farthest 92.6 um), its input loads reached 8.6 fF against 1.0 to 2.5 fF in release 1.0.1, and the B ECO added buffers at 18 lane input pins, since the ``BUFx2`` that the constraints assume drove them over 50 ps.
      - serious

@@ -208,6 +208,31 @@ check-port-cells:
 	  --def $(PORT_CELLS_DEF) --cells build/$(LEVEL)/reports/port_cells.txt --lef $(CELL_LEFS) \
 	  --limit $(PORT_CELL_DISTANCE))
 
+# sign-off's static drop of the top at the bump alignments that its configuration does not hold (it holds
+# the worst, xy), two runs at a time. each run takes the partitions' power from their whole runs under
+# build/signoff, and without them counts the partitions at 0 mW, which scripts/ir_drops.py fails.
+IR_SHIFT_nominal := 0 0
+IR_SHIFT_x := 21.6 0
+IR_SHIFT_y := 0 25.5
+IR_SHIFT_xy := 21.6 25.5
+IR_ALIGNMENTS ?= nominal x y
+IR_OUT := build/ir-alignments
+
+.PHONY: ir-alignments $(addprefix ir-alignment-,nominal x y xy)
+
+ir-alignments:
+	@mkdir -p $(IR_OUT)
+	@$(MAKE) --no-print-directory -k -j 2 $(addprefix ir-alignment-,$(IR_ALIGNMENTS)); status=$$?; \
+	  $(PYTHON) scripts/ir_drops.py $(addprefix $(IR_OUT)/,$(IR_ALIGNMENTS)) > $(IR_OUT)/drops.txt || status=1; \
+	  cat $(IR_OUT)/drops.txt; exit $$status
+
+$(addprefix ir-alignment-,nominal x y xy): ir-alignment-%:
+	rm -rf $(IR_OUT)/$*
+	$(PYTHON) scripts/bump_pattern.py --config signoff/spmv_top.toml --def build/spmv_top/6_final.def \
+	  --shift $(IR_SHIFT_$*) > $(IR_OUT)/spmv_top_$*.toml
+	signoff run $(IR_OUT)/spmv_top_$*.toml --only power,ir -j $(THREADS) --out $(IR_OUT)/$* > $(IR_OUT)/$*.log 2>&1; \
+	  status=$$?; tail -3 $(IR_OUT)/$*.log; exit $$status
+
 # all checks at every level, each run even where an earlier one fails
 checks:
 	@failed=""; \
@@ -267,7 +292,7 @@ endef
 .PHONY: check-cases check-case-scan check-case-scan-b check-case-reset check-case-flat-timing check-case-flat-timing-b \
   check-case-targets check-case-floorplan-routed check-case-shift-view check-case-sram-timing check-case-clock-slew \
   check-case-scan-enable check-case-bump-pattern check-case-floorplan check-case-hold-near-pins \
-  check-case-port-loads check-case-port-cells
+  check-case-port-loads check-case-port-cells check-case-ir-alignments
 
 check-case-scan:
 	@mkdir -p $(CASES_DIR)
@@ -388,12 +413,24 @@ check-case-port-cells:
 	$(call expect_failure,port_buffer_moved,$(CASE_MAKE) LEVEL=spmv_lane check-port-cells \
 	  PORT_CELLS_DEF=$(CASES_DIR)/port_buffer_moved.def,FAIL$(comma) 1 port cells more than)
 
-# the top's configuration with a bump column missing
+# the top's configuration with a bump left out, and with a shift that its table was not written for
 check-case-bump-pattern:
 	@mkdir -p $(CASES_DIR)
-	sed -f tests/cases/checks/bump_column_missing.sed signoff/spmv_top.toml > $(CASES_DIR)/bump_column_missing.toml
-	$(call expect_failure,bump_column_missing,$(CASE_MAKE) check-bump-pattern \
-	  BUMP_CONFIG=$(CASES_DIR)/bump_column_missing.toml,^bump_pattern: FAIL$(comma) the .power. table)
+	sed -f tests/cases/checks/bump_missing.sed signoff/spmv_top.toml > $(CASES_DIR)/bump_missing.toml
+	$(call expect_failure,bump_missing,$(CASE_MAKE) check-bump-pattern \
+	  BUMP_CONFIG=$(CASES_DIR)/bump_missing.toml,^bump_pattern: FAIL$(comma) the .power. table)
+	sed -f tests/cases/checks/bump_shift_misstated.sed signoff/spmv_top.toml > $(CASES_DIR)/bump_shift_misstated.toml
+	$(call expect_failure,bump_shift_misstated,$(CASE_MAKE) check-bump-pattern \
+	  BUMP_CONFIG=$(CASES_DIR)/bump_shift_misstated.toml,^bump_pattern: FAIL$(comma) .* at the shift it states .10.8$(comma) 0 um.)
+
+# a run of the top whose partitions count at 0 mW, and a run with no report
+check-case-ir-alignments:
+	@mkdir -p $(CASES_DIR)/ir_unpowered/xy
+	sed -f tests/cases/checks/partitions_unpowered.sed $(IR_OUT)/xy/report.json > $(CASES_DIR)/ir_unpowered/xy/report.json
+	$(call expect_failure,ir_unpowered,$(PYTHON) scripts/ir_drops.py \
+	  $(CASES_DIR)/ir_unpowered/xy,^xy +FAIL$(comma) the partitions. power is not counted)
+	$(call expect_failure,ir_missing,$(PYTHON) scripts/ir_drops.py \
+	  $(CASES_DIR)/ir_unpowered/nominal,^nominal +FAIL$(comma) no .*report.json)
 
 # the lane's report on the top's layout, which holds no SRAM
 check-case-hold-near-pins:
