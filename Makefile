@@ -185,7 +185,7 @@ export SIGNOFF_FLAGS
 B_SIGNOFF_FLAGS = -D a_root=$(A_ROOT) -D b_root=$(ECO_ROOT)
 SIGNOFF_STATUS := build/signoff/status
 SIGNOFF_STEPS := eco_spmv_lane eco_spmv_reduce eco_spmv_top spmv_lane spmv_reduce spmv_top \
-  spmv_lane_b spmv_reduce_b spmv_top_b checks checks-b
+  spmv_lane_b spmv_reduce_b spmv_top_b checks checks-b ir-alignments
 
 # $(call signoff_step,STEP,COMMAND) runs a step with its log and keeps its status
 signoff_step = $(2) > build/signoff/$(1).log 2>&1; echo $$? > $(SIGNOFF_STATUS)/$(1)
@@ -209,7 +209,11 @@ $(SIGNOFF_STATUS)/checks: $(SIGNOFF_STATUS)/spmv_top
 $(SIGNOFF_STATUS)/checks-b: $(SIGNOFF_STATUS)/spmv_top_b
 	$(call signoff_step,$(@F),$(MAKE) -j1 checks-b)
 
-signoff-steps: $(SIGNOFF_STATUS)/checks $(SIGNOFF_STATUS)/checks-b
+# the top's drop at the bump alignments that its configuration does not hold, against the one it holds
+$(SIGNOFF_STATUS)/ir-alignments: $(SIGNOFF_STATUS)/spmv_top
+	$(call signoff_step,$(@F),$(MAKE) -j1 ir-alignments)
+
+signoff-steps: $(SIGNOFF_STATUS)/checks $(SIGNOFF_STATUS)/checks-b $(SIGNOFF_STATUS)/ir-alignments
 
 signoff: final-all
 	rm -rf $(SIGNOFF_STATUS)

@@ -216,6 +216,7 @@ IR_SHIFT_x := 21.6 0
 IR_SHIFT_y := 0 25.5
 IR_SHIFT_xy := 21.6 25.5
 IR_ALIGNMENTS ?= nominal x y
+IR_HELD := xy
 IR_OUT := build/ir-alignments
 
 .PHONY: ir-alignments $(addprefix ir-alignment-,nominal x y xy)
@@ -223,7 +224,8 @@ IR_OUT := build/ir-alignments
 ir-alignments:
 	@mkdir -p $(IR_OUT)
 	@$(MAKE) --no-print-directory -k -j 2 $(addprefix ir-alignment-,$(IR_ALIGNMENTS)); status=$$?; \
-	  $(PYTHON) scripts/ir_drops.py $(addprefix $(IR_OUT)/,$(IR_ALIGNMENTS)) > $(IR_OUT)/drops.txt || status=1; \
+	  $(PYTHON) scripts/ir_drops.py --held $(IR_HELD)=$(SIGNOFF_ROOT)/spmv_top $(addprefix $(IR_OUT)/,$(IR_ALIGNMENTS)) \
+	    > $(IR_OUT)/drops.txt || status=1; \
 	  cat $(IR_OUT)/drops.txt; exit $$status
 
 $(addprefix ir-alignment-,nominal x y xy): ir-alignment-%:
@@ -425,12 +427,17 @@ check-case-bump-pattern:
 
 # a run of the top whose partitions count at 0 mW, and a run with no report
 check-case-ir-alignments:
-	@mkdir -p $(CASES_DIR)/ir_unpowered/xy
-	sed -f tests/cases/checks/partitions_unpowered.sed $(IR_OUT)/xy/report.json > $(CASES_DIR)/ir_unpowered/xy/report.json
+	@mkdir -p $(CASES_DIR)/ir_unpowered/xy $(CASES_DIR)/ir_higher/nominal
+	sed -f tests/cases/checks/partitions_unpowered.sed $(SIGNOFF_ROOT)/spmv_top/report.json \
+	  > $(CASES_DIR)/ir_unpowered/xy/report.json
 	$(call expect_failure,ir_unpowered,$(PYTHON) scripts/ir_drops.py \
 	  $(CASES_DIR)/ir_unpowered/xy,^xy +FAIL$(comma) the partitions. power is not counted)
 	$(call expect_failure,ir_missing,$(PYTHON) scripts/ir_drops.py \
 	  $(CASES_DIR)/ir_unpowered/nominal,^nominal +FAIL$(comma) no .*report.json)
+	sed -f tests/cases/checks/alignment_higher.sed $(SIGNOFF_ROOT)/spmv_top/report.json \
+	  > $(CASES_DIR)/ir_higher/nominal/report.json
+	$(call expect_failure,ir_higher,$(PYTHON) scripts/ir_drops.py --held $(IR_HELD)=$(SIGNOFF_ROOT)/spmv_top \
+	  $(CASES_DIR)/ir_higher/nominal,^$(IR_HELD) +FAIL$(comma) the configuration holds)
 
 # the lane's report on the top's layout, which holds no SRAM
 check-case-hold-near-pins:
@@ -446,7 +453,7 @@ check-case-floorplan:
 check-cases: check-case-scan check-case-scan-b check-case-reset check-case-flat-timing check-case-flat-timing-b \
   check-case-targets check-case-floorplan check-case-floorplan-routed check-case-shift-view check-case-sram-timing \
   check-case-clock-slew check-case-scan-enable check-case-bump-pattern check-case-hold-near-pins \
-  check-case-port-loads check-case-port-cells
+  check-case-port-loads check-case-port-cells check-case-ir-alignments
 
 # hold cells of a level by the group of the path that each serves, with the clock arrival at the registers
 # behind the stream inputs against the budget's reference register (a report, not a check), for the a

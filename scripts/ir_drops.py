@@ -33,21 +33,36 @@ def drops(run):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", metavar="RUN", help="a sign-off output folder, named after its alignment")
+    parser.add_argument("--held", metavar="ALIGNMENT=RUN",
+                        help="the whole run of the configuration, at the alignment it holds, which must read the worst drop")
     args = parser.parse_args()
+    runs = [(Path(run).name, run) for run in args.runs]
+    if args.held:
+        held_name, _, held_run = args.held.partition("=")
+        if not held_run:
+            parser.error("--held takes ALIGNMENT=RUN")
+        runs.insert(0, (held_name, held_run))
     failed = False
+    worst = {}
     print(f"{'alignment':<12} {'rail':<5} {'drop':>8} {'limit':>7}  worst point")
-    for run in args.runs:
-        name = Path(run).name
+    for name, run in runs:
         result, reason = drops(run)
         if not result:
             print(f"{name:<12} FAIL, {reason}")
             failed = True
             continue
         rails, macro_mw, status, verdict = result
+        worst[name] = max(pct for pct, *_ in rails.values())
         for rail, (pct, limit, where, item_status) in sorted(rails.items()):
             print(f"{name:<12} {rail:<5} {pct:>7.4f}% {limit:>6.2f}%  {where}")
         if status != "pass" or verdict not in ("PASS", "PARTIAL"):
             print(f"{name:<12} FAIL, ir {status}, verdict {verdict}")
+            failed = True
+    if args.held and held_name in worst:
+        higher = [name for name, pct in worst.items() if pct > worst[held_name]]
+        if higher:
+            print(f"{held_name:<12} FAIL, the configuration holds {held_name} ({worst[held_name]:.4f}%), "
+                  f"but {', '.join(higher)} read{'s' if len(higher) == 1 else ''} more")
             failed = True
     print("ir alignments: FAIL" if failed else "ir alignments: PASS")
     sys.exit(1 if failed else 0)
