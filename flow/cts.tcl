@@ -196,9 +196,9 @@ foreach memory $memories pins $memory_clocks {
   incr index
 }
 
-# middle of the early and late clock arrival at a pin, at the slow corner
-proc slow_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene [lindex $::corners 0] -digits 3 $pin]
+# middle of the early and late clock arrival at a pin, at one corner
+proc corner_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
   expr {($early + $late) / 2}
 }
@@ -211,112 +211,236 @@ proc table_value {index row at} {
   expr {[lindex $row [expr {$i - 1}]] + $share * ([lindex $row $i] - [lindex $row [expr {$i - 1}]])}
 }
 
-# middle clock arrival at the registers of a partition
+# mean clock arrival at the registers of a partition, at one corner
 # the timer adds a block's own clock tree delay only to the clock's extremes
-# (report_clock_latency -include_internal_latency), so the middle of the shortest and longest
-# path at the slew on the clock pin is read from the partition's slow view
-proc partition_arrival {partition} {
+# (report_clock_latency -include_internal_latency). the view's shortest and longest path give
+# the change with the slew on the clock pin, and the mean at an ideal clock edge comes with the
+# view (<view>_clock.txt).
+proc partition_arrival {partition corner} {
   set clock_pin [pin $partition clk]
   set master [get_property $partition ref_name]
-  foreach file $::env(MACRO_SLOW_LIBS) {
+  foreach file $::env(MACRO_[string toupper $corner]_LIBS) {
     set handle [open $file]
     set text [read $handle]
     close $handle
     set cell [string first "cell (\"$master\")" $text]
     if {$cell < 0} continue
     set clock [string first {pin("clk")} $text $cell]
-    set insertion 0.0
+    set slew [corner_slew $clock_pin $corner]
+    set change 0.0
     foreach kind {min_clock_tree_path max_clock_tree_path} {
       set at [string first "timing_type : $kind" $text $clock]
       regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template row
       regexp [string cat {lu_table_template\(} $template {\)[^\}]*index_1\("([^"]*)"\)}] $text -> index
-      set time [table_value [split $index ,] [split $row ,] [get_property $clock_pin slew_max]]
-      set insertion [expr {$insertion + $time / 2}]
+      set index [split $index ,]
+      set row [split $row ,]
+      set change [expr {$change + ([table_value $index $row $slew] - [table_value $index $row 0.0]) / 2}]
     }
-    return [expr {[slow_arrival $clock_pin] + $insertion}]
+    set handle [open [file rootname $file]_clock.txt]
+    set mean [lindex [read $handle] 1]
+    close $handle
+    return [expr {[corner_arrival $clock_pin $corner] + $mean + $change}]
   }
-  error "no slow view of $master"
+  error "no $corner view of $master"
+}
+
+proc corner_slew {pin corner} {
+  with_output_to_variable text [list report_slews -scene $corner $pin]
+  regexp {\^ [-0-9.]+:([-0-9.]+)} $text -> slew
+  return $slew
+}
+
+# offsets of a partition's registers from those of this level, at each corner
+proc partition_offsets {partition level_arrivals} {
+  lmap corner $::corners level_arrival $level_arrivals {
+    expr {[partition_arrival $partition $corner] - $level_arrival}
+  }
+}
+
+# a delay buffer ahead of a branch, and its removal
+proc add_delay {partition input location cell index} {
+  set name [get_full_name $partition]_clock_delay_$index
+  set feed [get_nets -of_objects $input]
+  set delay [insert_buffer -buffer_cell $cell -load_pins $input -location $location \
+    -buffer_name $name -net_name $name]
+  estimate_parasitics -placement
+  list $delay $feed
+}
+
+proc drop_delay {input item} {
+  lassign $item delay feed
+  set net [get_nets -of_objects $input]
+  disconnect_pin $net $input
+  connect_pin $feed $input
+  delete_instance $delay
+  delete_net $net
+  estimate_parasitics -placement
+}
+
+# the cell of a delay buffer
+proc delay_cell {item cell} {
+  replace_cell [lindex $item 0] [get_lib_cells */$cell]
+  estimate_parasitics -placement
+}
+
+# mean arrival at the registers of this level, at each corner
+proc level_means {} {
+  lmap corner $::corners {
+    set sum 0.0
+    set count 0
+    foreach clock_pin [all_registers -edge_triggered -clock_pins] {
+      if {[get_property [get_cells -of_objects $clock_pin] is_macro]} continue
+      set sum [expr {$sum + [corner_arrival $clock_pin $corner]}]
+      incr count
+    }
+    expr {$sum / $count}
+  }
+}
+
+# delay of the wire from a branch buffer to the partition's clock pin, at each corner
+proc branch_delays {partition buffer} {
+  set output [get_pins -of_objects $buffer -filter "direction == output"]
+  lmap corner $::corners {
+    expr {[corner_arrival [pin $partition clk] $corner] - [corner_arrival $output $corner]}
+  }
+}
+
+# every combination of candidates, for the least spread at the worse corner, then the smaller
+# largest offset
+proc choose_delays {branches corrections} {
+  set combinations {{}}
+  foreach branch $branches {
+    set size [llength [lindex $branch 5]]
+    set combinations [concat {*}[lmap combination $combinations {
+      set extended {}
+      for {set i 0} {$i < $size} {incr i} {
+        lappend extended [concat $combination $i]
+      }
+      set extended
+    }]]
+  }
+  set best ""
+  foreach combination $combinations {
+    set worst 0.0
+    set largest 0.0
+    for {set index 0} {$index < [llength $::corners]} {incr index} {
+      set values {0.0}
+      for {set branch 0} {$branch < [llength $branches]} {incr branch} {
+        set value [lindex $branches $branch 5 [lindex $combination $branch] 2 $index]
+        if {[llength $corrections] > 0} {
+          set value [expr {$value + [lindex $corrections $branch $index]}]
+        }
+        lappend values $value
+      }
+      set worst [expr {max($worst, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
+      foreach value $values {
+        set largest [expr {max($largest, abs($value))}]
+      }
+    }
+    if {$best eq "" || $worst < [lindex $best 1] - 1e-9 || \
+        (abs($worst - [lindex $best 1]) < 1e-9 && $largest < [lindex $best 2] - 1e-9)} {
+      set best [list $combination $worst $largest]
+    }
+  }
+  return $best
+}
+
+# the chains of the picked candidates. each branch keeps its chain in the list, updated here.
+proc build_delays {branches picks} {
+  upvar branches_chosen chosen
+  set updated {}
+  foreach branch $branches pick $picks {
+    lassign $branch partition buffer input location delays candidates
+    lassign [lindex $candidates $pick] count cell
+    while {[llength $delays] > $count} {
+      drop_delay $input [lindex $delays end]
+      set delays [lrange $delays 0 end-1]
+    }
+    while {[llength $delays] < $count} {
+      lappend delays [add_delay $partition $input $location [lindex $::env(CTS_BUFFERS) 0] [llength $delays]]
+    }
+    if {$count > 0} {
+      delay_cell [lindex $delays end] $cell
+    }
+    lappend updated [lreplace $branch 4 4 $delays]
+  }
+  set chosen $updated
 }
 
 # partition delay buffers
+# the levels' mean arrivals move apart between the corners, because the branches and the
+# partitions' trees hold different shares of wire delay, which does not scale with the cells.
 # each branch gets buffers of about 20 ps ahead of it, one at a time, until its registers are no
-# longer early against those of this level. its last buffer is then kept or dropped for all
-# branches together, for the least spread of the middle arrivals of all levels.
+# longer early against those of this level at either corner. that count, one more and one less,
+# each with its last buffer in any of CTS_DELAY_CELLS, are the candidates, and the candidates of
+# all branches are chosen together for the least spread of the levels' means at the worse corner.
 if {[llength $partitions] > 0} {
   estimate_parasitics -placement
-  set sum 0.0
-  set count 0
-  foreach clock_pin [all_registers -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $clock_pin] is_macro]} continue
-    set sum [expr {$sum + [slow_arrival $clock_pin]}]
-    incr count
-  }
-  set level_arrival [expr {$sum / $count}]
+  set level_arrivals [level_means]
 
-  set choices {}
+  set base_cell [lindex $::env(CTS_BUFFERS) 0]
+  set branches_chosen {}
   foreach {partition buffer} $partitions {
-    set name [get_full_name $partition]
     set input [input_of $buffer]
     lassign [[sta::sta_to_db_inst $buffer] getLocation] x y
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     unset_dont_touch $buffer
-    set added 0
-    set last {}
-    set offsets [list [expr {[partition_arrival $partition] - $level_arrival}]]
-    while {[lindex $offsets end] < 0} {
-      set feed [get_nets -of_objects $input]
-      set delay [insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -load_pins $input \
-        -location $location -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
-      estimate_parasitics -placement
-      incr added
-      set last [list $delay $feed]
-      set offsets [lrange [concat $offsets [expr {[partition_arrival $partition] - $level_arrival}]] end-1 end]
+    set delays {}
+    while {[tcl::mathfunc::min {*}[partition_offsets $partition $level_arrivals]] < 0 && [llength $delays] < 8} {
+      lappend delays [add_delay $partition $input $location $base_cell [llength $delays]]
     }
-    set_dont_touch $buffer
-    lappend choices [list $partition $buffer $input $added $last $offsets]
+
+    # candidates: one buffer more or less than that, each with its last cell, and the offsets
+    # at each corner
+    set candidates {}
+    set most [expr {[llength $delays] + 1}]
+    lappend delays [add_delay $partition $input $location $base_cell [llength $delays]]
+    for {set count $most} {$count >= max(0, $most - 2)} {incr count -1} {
+      while {[llength $delays] > $count} {
+        drop_delay $input [lindex $delays end]
+        set delays [lrange $delays 0 end-1]
+      }
+      if {$count == 0} {
+        lappend candidates [list 0 {} [partition_offsets $partition $level_arrivals]]
+        continue
+      }
+      foreach cell $::env(CTS_DELAY_CELLS) {
+        delay_cell [lindex $delays end] $cell
+        lappend candidates [list $count $cell [partition_offsets $partition $level_arrivals]]
+      }
+    }
+    lappend branches_chosen [list $partition $buffer $input $location $delays $candidates]
   }
 
-  # joint choice of last buffers
-  # a branch drops its last buffer when that leaves it later than a bound. every bound that can
-  # matter is tried, the largest first, and ties keep the buffer.
-  set bounds [lsort -real -decreasing -unique [concat 0.0 [lmap choice $choices {lindex $choice 5 end}]]]
-  set best ""
-  foreach bound $bounds {
-    set values {0.0}
-    set drops {}
-    foreach choice $choices {
-      set offsets [lindex $choice 5]
-      set drop [expr {[llength $offsets] == 2 && [lindex $offsets end] > $bound}]
-      lappend drops $drop
-      lappend values [lindex $offsets [expr {$drop ? 0 : "end"}]]
-    }
-    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-    set largest [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value)}}]]
-    if {$best eq "" || $spread < [lindex $best 1] - 1e-9 || \
-        (abs($spread - [lindex $best 1]) < 1e-9 && $largest < [lindex $best 2])} {
-      set best [list $drops $spread $largest]
-    }
-  }
+  # joint choice, first on the placement's estimate of the wires. that estimate leaves out the
+  # double width of the branch wires, which puts the partitions at the end of the longest
+  # branches (the north lanes) about 10 ps late, so the choice is made again with the delay of
+  # each branch wire taken from a global route.
+  set best [choose_delays $branches_chosen {}]
+  build_delays $branches_chosen [lindex $best 0]
+  set estimated [lmap branch $branches_chosen {branch_delays [lindex $branch 0] [lindex $branch 1]}]
 
-  foreach choice $choices drop [lindex $best 0] {
-    lassign $choice partition buffer input added last
-    if {$drop} {
-      lassign $last delay feed
-      unset_dont_touch $buffer
-      set net [get_nets -of_objects $input]
-      disconnect_pin $net $input
-      connect_pin $feed $input
-      delete_instance $delay
-      delete_net $net
-      set_dont_touch $buffer
-    }
-  }
+  set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
+  set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTING_ADJUSTMENT)
+  global_route
+  estimate_parasitics -global_routing
+  set corrections [lmap branch $branches_chosen placed $estimated {
+    lmap routed [branch_delays [lindex $branch 0] [lindex $branch 1]] value $placed {expr {$routed - $value}}
+  }]
   estimate_parasitics -placement
-  foreach choice $choices drop [lindex $best 0] {
-    lassign $choice partition buffer input added
-    puts [format "cts: %s, %d buffers ahead of its branch, its registers %.1f ps from those of this level" \
-      [get_full_name $partition] [expr {$added - $drop}] [expr {[partition_arrival $partition] - $level_arrival}]]
+
+  set best [choose_delays $branches_chosen $corrections]
+  build_delays $branches_chosen [lindex $best 0]
+  foreach branch $branches_chosen pick [lindex $best 0] correction $corrections {
+    lassign $branch partition buffer
+    lassign [lindex $branch 5 $pick] count cell
+    set_dont_touch $buffer
+    set offsets [lmap value [partition_offsets $partition $level_arrivals] shift $correction {expr {$value + $shift}}]
+    puts [format "cts: %s, %d buffers ahead of its branch%s, its registers %s ps from those of this level" \
+      [get_full_name $partition] $count [expr {$count > 0 ? ", the last $cell" : ""}] \
+      [join [lmap corner $corners offset $offsets {format "%+.1f (%s)" $offset $corner}] ", "]]
   }
+  puts [format "cts: the levels' mean arrivals lie %.1f ps apart at the worse corner" [lindex $best 1]]
 }
 
 estimate_parasitics -placement
