@@ -209,3 +209,9 @@ The last column states what has been run and its result, with the run recorded i
      - The plan in the specification (Region sizes, Top floorplan, Partition floorplans): SRAM pairs facing channels of tapped rows, the lane's edge pins below the SRAM row on M4 and M6, all lanes in R0 on a 0.192 um grid with a row channel of 6.576 um, 3 um bands at 35% density on both sides of each SRAM channel and along the input pins, the reduce sized with its own placement growth, M5 straps every 2.7 um over the reduce's register files, and the top's bumps on the new die. The top's west strip stays 15.12 um, since narrower strips overflowed or detoured the command bus.
      - The floorplan check (70%, lanes in R0, SRAM pairs facing a channel) on the placed lane in CI and on the routed top in ``make checks`` and ``make checks-b``, with spoilt cases; sign-off's ``ir`` at every level with the bump pattern of ``scripts/bump_pattern.py``; the targets check (utilization band 68% to 78%, hold-cell share); sign-off's ``slack`` and ``electrical`` for the boundary paths; five trial floorplans (run 018) and the strip and grid attempts of run 019.
      - Runs 018 and 019: five trial floorplans and the strip, grid and ECO-margin attempts, each recorded with its cause. Run 020 (record, commit ``c4bd803``): SIGNOFF PASS at all six configurations; SRAM pin access: every level routed with 0 violations, the boundary paths at the top +197.9 ps of setup and 89.6 ps of worst transition; hold room: hold cells 3.2%, 2.0% and 4.5% of cell area (B 3.44%, 2.36%, 4.51%), 661 of the lane's 1,404 within 10 um of an SRAM pin edge (run 019); IR: 0.38% (lane), 0.43% (reduce, after its register files got straps of their own) and 2.09% (top); aspect: 1.446:1. Run 021 (release) compared these figures.
+   * - DR-36
+     - The partitions' minimum budgets (20 ps in, -15 ps out) allowed no offset between the levels' mean clock arrivals in A and 5 ps in B, while the top chose its partition delay buffers at SS alone, and run 020 measured the means 10.3 ps apart at SS and 17.3 ps at FF, with the reduce's registers latest. The targets check allowed 30 ps at SS only, at which the worst boundary hold path would miss by about 5 ps in B.
+     - serious
+     - The specification derives the offset that the budgets allow (Clock offset between levels). The outputs between levels keep 15 ps more (-30 ps), which allows 15 ps in A and 20 ps in B. The top chooses its partition delay buffers at SS and FF together, from each partition's mean insertion delay at each corner, and the targets check holds the levels' means within 15 ps at SS and at FF (``CLOCK_OFFSET_MAX``).
+     - The targets check of the top in ``make checks``, with the spoilt case ``reduce_branch_weak`` (the reduce's branch buffer as a ``BUFx2``) in ``make check-cases``. Flat timing in ``make checks`` and ``make checks-b``. Sign-off's ``slack`` at the partitions for the new output budget.
+     - A development build of the top on the partitions of run 021, with sign-off's ``parasitics`` and ``slack`` on the new top: the levels' means 7.3 ps apart at SS and 11.6 ps at FF (10.3 and 17.3 ps before), worst boundary hold at FF +21.4 ps in A (+16.4 ps before), top setup +187.6 ps and hold +5.6 ps. The targets check reads 4.7 and 10.0 ps on the project's own extraction, and the spoilt case fails at 18.8 ps at FF. The partitions have not yet been laid out and signed off with the -30 ps output budget, and the B stepping of the new top was not run.

@@ -319,7 +319,7 @@ The partitions have rails on M1 and M2 and straps on M5 and M6, and their M6 str
 Clocking, reset and test
 ------------------------
 
-``clk`` enters on the south edge. Its root buffers stand in the south margin. Each partition clock pin gets a separate branch, which the top balances against that partition's insertion delay. The clock pins of the north lanes face the row channel, those of the south lanes the south margin where the root buffers stand, and the reduce's faces the row channel. A branch of about 160 um without a buffer is 1.9 kohm and 29 fF with two clock pins at minimum width, and about 75 ps of wire transition. These wires therefore use double width and double spacing, which halves the resistance for about 20% more capacitance and brings the transition to about 60 ps with the driver, under the 80 ps limit for clock nets. The top's own tree serves the west strip from the south margin.
+``clk`` enters on the south edge. Its root buffers stand in the south margin. Each partition clock pin gets a separate branch, which the top balances against that partition's insertion delay. Buffers ahead of each branch set the partition's mean register arrival against the mean of the top's own registers. The flow chooses them at SS and at FF together, for the least spread of the levels' means at the worse corner, with each partition's mean insertion delay at each corner written beside its Liberty views (``<view>_clock.txt``), because the views give only the shortest and longest clock path. The clock pins of the north lanes face the row channel, those of the south lanes the south margin where the root buffers stand, and the reduce's faces the row channel. A branch of about 160 um without a buffer is 1.9 kohm and 29 fF with two clock pins at minimum width, and about 75 ps of wire transition. These wires therefore use double width and double spacing, which halves the resistance for about 20% more capacitance and brings the transition to about 60 ps with the driver, under the 80 ps limit for clock nets. The top's own tree serves the west strip from the south margin.
 
 Each partition builds its tree from its clock pin, and sign-off holds the registers on its port paths near its mean clock arrival. The trees that run 005 measured are listed below. Insertion delay is the mean arrival at the level's registers from its clock pin, skew is the spread of all arrivals, port skew is the largest offset of a port register from the mean, and slew is the worst clock transition at TT.
 
@@ -414,7 +414,7 @@ Every partition port is driven by a flip-flop and captured by a flip-flop, excep
      - 625
      - 20
      - 625
-     - -15
+     - -30
    * - ``m_res_tdata``, ``m_res_tvalid``, ``m_res_tlast`` of ``u_reduce``
      -
      -
@@ -433,9 +433,7 @@ Every partition port is driven by a flip-flop and captured by a flip-flop, excep
 
 The maximum delays follow from the period. A 625 ps budget leaves 1,250 - 35 - 625 = 590 ps inside each partition. On a boundary both sides then use at most 590 + 590 = 1,180 ps of the 1,215 ps that flat timing allows, and the remaining 35 ps covers the wire across the 6.48 um channel and the offset between the two partitions' port registers.
 
-The minimum delays follow from the earliest change at a partition output. The earliest clock-to-output of a port flip-flop and its buffer at FF is about 34 ps. Less 5% derate (2 ps), 5 ps of variation on the launching tree and 5 ps of hold uncertainty, that leaves about 20 ps. An input may assume that its data changes no earlier than 20 ps after the mean clock arrival, and each output must keep that. The output minimum of -15 ps, with the launching partition's own 5 ps of hold uncertainty, makes its timing check prove the 20 ps wherever its port registers stand in its tree. Hold at the capturing register is fixed inside the capturing partition, next to its pins, where the placement bands are kept. About 1,600 bits cross a partition boundary flop to flop (4 x 284 command bits, 2 x 67 lane products, 276 product bits into the reduce, 45 flush bits, ``drain_done`` and five resets), and flat timing across the hierarchy at FF checks all of them with the actual clock arrivals.
-
-The 5 ps of variation covers the spread of the launching tree, not an offset between the mean clock arrivals of two levels. Flat timing of both steppings, on the parasitics of each level's sign-off run, times every boundary path with its actual clock arrivals and lists the worst 20 with the mean arrival of each level. In run 016 (release 1.0.1) the means lay 3.9 ps apart at SS and 9.9 ps at FF, and in run 020 (release 1.1) 10.3 ps and 17.3 ps, with the reduce's registers latest. The worst boundary hold at FF is +16.4 ps in A and +11.4 ps in B in run 020 (+15.7 and +10.7 ps in run 016), now on the products from ``u_lane1`` into the reduce, whose capture registers are clocked about 45 ps after their launch registers. An offset of 30 ps, which the targets check allows as a limit on the trees, would take that path to about -5 ps in B. Boundary hold therefore rests on the flat check, which fails ``make signoff``, and not on the offset limit.
+The minimum delays follow from the earliest change at a partition output. The earliest clock-to-output of a port flip-flop and its buffer at FF is about 34 ps. Less 5% derate (2 ps), 5 ps of variation on the launching tree and 5 ps of hold uncertainty, that leaves about 20 ps. An input may assume that its data changes no earlier than 20 ps after the mean clock arrival of its own level. An output must keep 15 ps more than that, for the offset between the levels' mean arrivals that `Clock offset between levels`_ derives. Its minimum of -30 ps, with the launching partition's own hold uncertainty, makes its timing check prove 35 ps in A and 40 ps in B wherever its port registers stand in its tree. Hold at the capturing register is fixed inside the capturing partition, next to its pins, where the placement bands are kept. About 1,600 bits cross a partition boundary flop to flop (4 x 284 command bits, 2 x 67 lane products, 276 product bits into the reduce, 45 flush bits, ``drain_done`` and five resets), and flat timing across the hierarchy at FF checks all of them with the actual clock arrivals.
 
 In ``func`` the scan ports of a partition take the 500 ps that the top gives its scan pins. In ``shift`` they take the top's 2,000 ps and 500 ps more for the top's buffers on the way to the south pins.
 
@@ -459,6 +457,56 @@ The result stream of the reduce passes the top's port buffers with no flip-flop 
      - 1,250
 
 Inside the reduce, ``m_res_tready`` reaches about 260 output-register enables and the buffer's read pointer. A fanout tree of four levels of about 30 ps, a multiplexer of about 40 ps and a setup of about 25 ps come to about 185 ps at SS (derived), against 515 ps. Because the drain's read request does not depend on ``m_res_tready``, this path ends at the output stage. In the reduce's sign-off (run 005) it is the worst setup path at TT (+243.5 ps) and at FF (+302.5 ps), and not the worst at SS, where the worst path has +78.7 ps.
+
+Clock offset between levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The minimum budgets hold a boundary path only while the receiving level's mean clock arrival stands no later than a bound after the launching level's. Let the launching level's mean be M_L, the receiving level's M_R, the stepping's hold uncertainty U (5 ps in A, 10 ps in B), and let an output's minimum be -(15 + D) ps. Each sign-off run applies U, and flat timing applies it once to the whole path.
+
+- The launching partition's output check proves that its data changes no earlier than M_L + 15 + D + U.
+- The receiving partition's input check proves hold at its registers for data that changes at M_R + 20, with U.
+- A boundary path therefore keeps hold in flat timing while M_R - M_L <= 15 + D + U - 20 = D + U - 5.
+
+With the output minimum of -15 ps of release 1.1 (D = 0) the budgets allowed no offset in A and 5 ps in B. The measured offsets were larger (10.3 ps at SS and 17.3 ps at FF in run 020), and boundary hold rested on the flat check and the partitions' unused output slack.
+
+The offset cannot be balanced away at both corners. The top balances each partition against its own registers with buffers ahead of the partition's branch, and a buffer's delay scales between the corners like the trees' cells do. The reduce's path holds more wire delay than the top's own tree, so that its registers come about 9 ps later against the top's at FF than at SS, and a delay that aligns them at one corner leaves about 7 ps at the other. With the estimates of the wires at the clock tree stage about 5 ps off, a balanced tree lies about 12 ps apart at the worse corner.
+
+The outputs therefore take D = 15 ps (-30 ps), which allows an offset of 15 ps in A and 20 ps in B. The targets check holds the spread of the levels' means (the latest less the earliest, the top's own registers included) within 15 ps at SS and at FF (``CLOCK_OFFSET_MAX``), so any tree that it passes keeps every boundary path within the budgets in both steppings. The spread bounds every pair of levels in both directions, and in the direction that costs setup the 15 ps lies within the 35 ps that the maximum budgets leave for the channel and the offset.
+
+The cost falls on the launching partitions' output paths. In the layouts of release 1.1 (run 021) the worst output hold at FF was +25.2 ps (A) and +20.7 ps (B) at the lane (``prod_out_data``) and +56.5 ps and +51.5 ps at the reduce (``drain_done``) with -15 ps, so +10.2, +5.7, +41.5 and +36.5 ps with -30 ps, and no output needs a hold cell in those layouts.
+
+Flat timing of both steppings, on the parasitics of each level's sign-off run, times every boundary path with its actual clock arrivals and lists the worst 20 with the mean arrival of each level, and the 'at' column of its report estimates each slack at an offset of ``CLOCK_OFFSET_MAX``. The top's tree with the delays chosen at both corners gave these figures, on the partitions' layouts of run 021 and sign-off's parasitics of the new top:
+
+.. list-table:: Levels' mean clock arrivals and boundary hold
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.1 (run 021)
+     - Both corners
+     - Limit
+   * - Spread of the levels' means at SS (ps)
+     - 10.3
+     - 7.3
+     - 15
+   * - Spread of the levels' means at FF (ps)
+     - 17.3, reduce latest
+     - 11.6, reduce latest
+     - 15
+   * - Worst boundary hold at FF, A (ps)
+     - +16.4
+     - +21.4
+     - 0
+   * - Top setup at SS, sign-off (ps)
+     - +197.9
+     - +187.6
+     - 0
+   * - Top hold at FF, sign-off (ps)
+     - +6.2
+     - +5.6
+     - 0
+
+The new top was not put through its B ECO, so its B figures are not given here.
 
 SRAM paths
 ~~~~~~~~~~

@@ -139,9 +139,10 @@ HOLD_BUFFER_SHARE_MAX := 8
 
 # every register of a level within 30 ps of the level's mean clock arrival, which sign-off asks of the port
 # registers only, gives a skew of 60 ps. flat, the mean arrivals of the top and of each partition copy stay
-# within 30 ps of each other, which leaves 5 ps of the 35 ps that the boundary budgets keep for the channel.
+# within 15 ps of each other at SS and at FF, the offset that the partitions' minimum budgets allow in A
+# (20 ps in B), as the specification derives it.
 CLOCK_SKEW_MAX := 60
-CLOCK_OFFSET_MAX := 30
+CLOCK_OFFSET_MAX := 15
 
 TARGETS_LAYOUT = $(call checked,$(LEVEL),odb)
 TARGETS_OUT = $(CHECKS_OUT)/$(LEVEL)/targets
@@ -301,6 +302,10 @@ check-case-floorplan-routed:
 
 check-case-targets:
 	@mkdir -p $(CASES_DIR)
+	sed -f tests/cases/checks/reduce_branch_weak.sed $(call checked,spmv_top,v) > $(CASES_DIR)/reduce_branch_weak.v
+	$(call expect_failure,reduce_branch_weak,$(CASE_MAKE) LEVEL=spmv_top check-targets \
+	  FLAT_NETLISTS="$(foreach level,$(PARTITIONS),$(call checked,$(level),v)) $(CASES_DIR)/reduce_branch_weak.v" \
+	  TARGETS_OUT=$(CASES_DIR)/reduce_branch_weak,FAIL$(comma) .*mean clock arrivals of the levels [0-9.]+ ps apart at fast)
 	sed -f tests/cases/checks/slvt_half.sed $(call checked,spmv_lane,def) > $(CASES_DIR)/slvt_half.def
 	$(call expect_failure,slvt_half,$(CASE_MAKE) LEVEL=spmv_lane check-targets \
 	  TARGETS_LAYOUT=$(CASES_DIR)/slvt_half.def TARGETS_OUT=$(CASES_DIR)/slvt_half,FAIL$(comma) .*SLVT)

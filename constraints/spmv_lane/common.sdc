@@ -31,11 +31,12 @@ set outside [at_mean_arrival clk]
 # uncertainty that both sides keep covers the channel wire and the skew between the partitions' clocks.
 # the earliest clock-to-output of a port flop and its buffer is 34 ps at FF, which less 2 ps of derate, 5 ps of
 # variation on the launching tree and half of the 10 ps hold uncertainty of the B stepping gives the 20 ps that an
-# input may assume and an output must keep (its -15 ps plus its own 5 ps of uncertainty).
+# input may assume. an output keeps 15 ps more than that (its -30 ps plus its own uncertainty), so that the mean
+# clock arrival of the receiving level may stand up to 15 ps after that of the launching level.
 set inputs [get_ports {rst_n lane_id cmd_in_* prod_in_*}]
 set_input_delay {*}$outside -max 625 $inputs
 set_input_delay {*}$outside -min 20 $inputs
 
 set outputs [get_ports {cmd_out_* prod_fwd_* prod_out_*}]
 set_output_delay {*}$outside -max 625 $outputs
-set_output_delay {*}$outside -min -15 $outputs
+set_output_delay {*}$outside -min -30 $outputs
