@@ -214,4 +214,4 @@ The last column states what has been run and its result, with the run recorded i
      - serious
      - The specification derives the offset that the budgets allow (Clock offset between levels). The outputs between levels keep 15 ps more (-30 ps), which allows 15 ps in A and 20 ps in B. The top chooses its partition delay buffers at SS and FF together, from each partition's mean insertion delay at each corner, and the targets check holds the levels' means within 15 ps at SS and at FF (``CLOCK_OFFSET_MAX``).
      - The targets check of the top in ``make checks``, with the spoilt case ``reduce_branch_weak`` (the reduce's branch buffer as a ``BUFx2``) in ``make check-cases``. Flat timing in ``make checks`` and ``make checks-b``. Sign-off's ``slack`` at the partitions for the new output budget.
-     - A development build of the top on the partitions of run 021, with sign-off's ``parasitics`` and ``slack`` on the new top: the levels' means 7.3 ps apart at SS and 11.6 ps at FF (10.3 and 17.3 ps before), worst boundary hold at FF +21.4 ps in A (+16.4 ps before), top setup +187.6 ps and hold +5.6 ps. The targets check reads 4.7 and 10.0 ps on the project's own extraction, and the spoilt case fails at 18.8 ps at FF. The partitions have not yet been laid out and signed off with the -30 ps output budget, and the B stepping of the new top was not run.
+     - A development build of the top on the partitions of run 021, with sign-off's ``parasitics`` and ``slack`` on the new top: the levels' means 7.3 ps apart at SS and 11.6 ps at FF (10.3 and 17.3 ps before), worst boundary hold at FF +21.4 ps in A (+16.4 ps before), top setup +187.6 ps and hold +5.6 ps. The targets check reads 4.7 and 10.0 ps on the project's own extraction, and the spoilt case fails at 18.8 ps at FF. Sign-off's ``parasitics``, ``slack`` and ``sdc`` on the partitions' layouts of run 021 (A and B) with the -30 ps output budget pass, with the worst output hold at FF +10.2 ps (lane A), +5.7 ps (lane B), +41.5 ps and +36.5 ps (reduce). The partitions were not laid out again with the new budget, and the B stepping of the new top was not run.

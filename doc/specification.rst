@@ -473,7 +473,7 @@ The offset cannot be balanced away at both corners. The top balances each partit
 
 The outputs therefore take D = 15 ps (-30 ps), which allows an offset of 15 ps in A and 20 ps in B. The targets check holds the spread of the levels' means (the latest less the earliest, the top's own registers included) within 15 ps at SS and at FF (``CLOCK_OFFSET_MAX``), so any tree that it passes keeps every boundary path within the budgets in both steppings. The spread bounds every pair of levels in both directions, and in the direction that costs setup the 15 ps lies within the 35 ps that the maximum budgets leave for the channel and the offset.
 
-The cost falls on the launching partitions' output paths. In the layouts of release 1.1 (run 021) the worst output hold at FF was +25.2 ps (A) and +20.7 ps (B) at the lane (``prod_out_data``) and +56.5 ps and +51.5 ps at the reduce (``drain_done``) with -15 ps, so +10.2, +5.7, +41.5 and +36.5 ps with -30 ps, and no output needs a hold cell in those layouts.
+The cost falls on the launching partitions' output paths. In the layouts of release 1.1 (run 021) the worst output hold at FF was +25.2 ps (A) and +20.7 ps (B) at the lane (``prod_out_data``) and +56.5 ps and +51.5 ps at the reduce (``drain_done``) with -15 ps, and sign-off's ``slack`` on the same layouts with -30 ps reads +10.2, +5.7, +41.5 and +36.5 ps, so no output needs a hold cell in them.
 
 Flat timing of both steppings, on the parasitics of each level's sign-off run, times every boundary path with its actual clock arrivals and lists the worst 20 with the mean arrival of each level, and the 'at' column of its report estimates each slack at an offset of ``CLOCK_OFFSET_MAX``. The top's tree with the delays chosen at both corners gave these figures, on the partitions' layouts of run 021 and sign-off's parasitics of the new top:
 

@@ -50,7 +50,7 @@ output_ns = [0.0, 0.5]
 [[timing.port]]
 name = "*"
 input_ns = [0.02, 0.625]
-output_ns = [-0.015, 0.625]
+output_ns = [-0.030, 0.625]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3.0
 
