@@ -238,6 +238,12 @@ The last column states what has been run and its result, with the run recorded i
      - Every port buffer and port register of the lane and the reduce is found by query and placed within 16 um of its pin before global placement (Port cells in the specification). The largest load and the least transition limit of a partition input are derived from the assumed driver, the channel wire and the transition limits (3.6 fF, 145 ps in A and 95 ps in B).
      - ``make check-port-loads`` on the func views of both partitions in ``make checks`` and ``make checks-b``, with the spoilt cases ``pin_load_raised`` and ``pin_transition_lowered``; ``scripts/check_port_cells.py`` after placement and after routing and ``make check-port-cells`` in both steppings, with the spoilt case ``port_buffer_moved``; all three in ``make check-cases``.
      - The lane and the reduce laid out again with the step from the netlists of release 1.1: largest input load 2.00 fF in the lane (8.61 fF in run 021) and 2.24 fF in the reduce (6.03 fF), farthest port cell 14.21 and 13.48 um after routing, and the lane's B ECO added no port buffer (78 hold buffers, 0.45% of its instances, where run 020 added 146 cells, 18 of them port buffers). Sign-off's ``slack`` and ``electrical`` passed on both new layouts (setup +90.0 and +67.9 ps at SS, hold +5.9 and +5.4 ps at FF, worst slew 92.3 and 89.5 ps). The three spoilt cases fail as they should. No whole sign-off run has covered the change yet.
+   * - DR-36
+     - The partitions' minimum budgets (20 ps in, -15 ps out) allowed no offset between the levels' mean clock arrivals in A and 5 ps in B, while the top chose its partition delay buffers at SS alone, and run 020 measured the means 10.3 ps apart at SS and 17.3 ps at FF, with the reduce's registers latest. The targets check allowed 30 ps at SS only, at which the worst boundary hold path would miss by about 5 ps in B.
+     - serious
+     - The specification derives the offset that the budgets allow (Clock offset between levels). The outputs between levels keep 15 ps more (-30 ps), which allows 15 ps in A and 20 ps in B. The top chooses its partition delay buffers at SS and FF together, from each partition's mean insertion delay at each corner, and the targets check holds the levels' means within 15 ps at SS and at FF (``CLOCK_OFFSET_MAX``).
+     - The targets check of the top in ``make checks``, with the spoilt case ``reduce_branch_weak`` (the reduce's branch buffer as a ``BUFx2``) in ``make check-cases``. Flat timing in ``make checks`` and ``make checks-b``. Sign-off's ``slack`` at the partitions for the new output budget.
+     - A development build of the top on the partitions of run 021, with sign-off's ``parasitics`` and ``slack`` on the new top: the levels' means 7.3 ps apart at SS and 11.6 ps at FF (10.3 and 17.3 ps before), worst boundary hold at FF +21.4 ps in A (+16.4 ps before), top setup +187.6 ps and hold +5.6 ps. The targets check reads 4.7 and 10.0 ps on the project's own extraction, and the spoilt case fails at 18.8 ps at FF. Sign-off's ``parasitics``, ``slack`` and ``sdc`` on the partitions' layouts of run 021 (A and B) with the -30 ps output budget pass, with the worst output hold at FF +10.2 ps (lane A), +5.7 ps (lane B), +41.5 ps and +36.5 ps (reduce). The partitions were not laid out again with the new budget, and the B stepping of the new top was not run.
    * - DR-37
      - ``make check-cases`` did not run the bump-pattern case or the floorplan check's own cases, although the README and run 019 said that it did, and neither whole run of release 1.1 ran ``make check-cases``. The floorplan check had no item for the lane's main rule, its edge pins below the SRAM row. The count of hold cells near the lane's SRAM pins in run 019 came from a script outside the repository.
      - serious
