@@ -297,17 +297,9 @@ proc level_means {} {
   }
 }
 
-# delay of the wire from a branch buffer to the partition's clock pin, at each corner
-proc branch_delays {partition buffer} {
-  set output [get_pins -of_objects $buffer -filter "direction == output"]
-  lmap corner $::corners {
-    expr {[corner_arrival [pin $partition clk] $corner] - [corner_arrival $output $corner]}
-  }
-}
-
 # every combination of candidates, for the least spread at the worse corner, then the smaller
 # largest offset
-proc choose_delays {branches corrections} {
+proc choose_delays {branches} {
   set combinations {{}}
   foreach branch $branches {
     set size [llength [lindex $branch 5]]
@@ -327,9 +319,6 @@ proc choose_delays {branches corrections} {
       set values {0.0}
       for {set branch 0} {$branch < [llength $branches]} {incr branch} {
         set value [lindex $branches $branch 5 [lindex $combination $branch] 2 $index]
-        if {[llength $corrections] > 0} {
-          set value [expr {$value + [lindex $corrections $branch $index]}]
-        }
         lappend values $value
       }
       set worst [expr {max($worst, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
@@ -412,30 +401,15 @@ if {[llength $partitions] > 0} {
     lappend branches_chosen [list $partition $buffer $input $location $delays $candidates]
   }
 
-  # joint choice, first on the placement's estimate of the wires. that estimate leaves out the
-  # double width of the branch wires, which puts the partitions at the end of the longest
-  # branches (the north lanes) about 10 ps late, so the choice is made again with the delay of
-  # each branch wire taken from a global route.
-  set best [choose_delays $branches_chosen {}]
+  # joint choice on the placement's estimate of the wires. a correction from a global route's
+  # estimate was tried and left the partitions about 20 ps late on the routed top.
+  set best [choose_delays $branches_chosen]
   build_delays $branches_chosen [lindex $best 0]
-  set estimated [lmap branch $branches_chosen {branch_delays [lindex $branch 0] [lindex $branch 1]}]
-
-  set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
-  set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTING_ADJUSTMENT)
-  global_route
-  estimate_parasitics -global_routing
-  set corrections [lmap branch $branches_chosen placed $estimated {
-    lmap routed [branch_delays [lindex $branch 0] [lindex $branch 1]] value $placed {expr {$routed - $value}}
-  }]
-  estimate_parasitics -placement
-
-  set best [choose_delays $branches_chosen $corrections]
-  build_delays $branches_chosen [lindex $best 0]
-  foreach branch $branches_chosen pick [lindex $best 0] correction $corrections {
+  foreach branch $branches_chosen pick [lindex $best 0] {
     lassign $branch partition buffer
     lassign [lindex $branch 5 $pick] count cell
     set_dont_touch $buffer
-    set offsets [lmap value [partition_offsets $partition $level_arrivals] shift $correction {expr {$value + $shift}}]
+    set offsets [partition_offsets $partition $level_arrivals]
     puts [format "cts: %s, %d buffers ahead of its branch%s, its registers %s ps from those of this level" \
       [get_full_name $partition] $count [expr {$count > 0 ? ", the last $cell" : ""}] \
       [join [lmap corner $corners offset $offsets {format "%+.1f (%s)" $offset $corner}] ", "]]
