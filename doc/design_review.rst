@@ -225,28 +225,28 @@ The last column states what has been run and its result, with the run recorded i
      - serious
      - The ECO starts from the parasitics of the level's A sign-off run, SS at the slow corner and FF at the fast corner, and after each round replaces them with the layout tool's extraction on the nets that it routed again only. The B views are written from sign-off's files with those nets replaced. One margin of 2 ps holds at every level, derived in the specification from the gap left on the same layouts. ``make signoff`` starts each level's ECO when its A run has ended.
      - ``make eco-spef-cases`` (in ``make check-cases``): a second ``read_spef`` replaces the nets that it names and keeps the others, and a spoilt case that replaces one net too many fails, as does a subset that names a net the extraction lacks. Sign-off's ``slack`` on the B layouts of all three levels.
-     - On the A layouts of run 021, with the margin of 2 ps: ECO and sign-off read B hold at FF of +2.1 and +1.7 ps (lane), +2.1 and +2.0 ps (reduce) and +2.2 and +2.2 ps (top), a gap of at most 0.4 ps, against 1.8, 3.0 and 1.9 ps in run 021. The ECO changed 0.28%, 0.21% and 0.05% of the instances. No whole sign-off run and no ``make signoff`` has been run with this change yet.
+     - Run 023 (record, commit ``d882aff``), then the release run 024 (commit ``5b8e0b2``): the ECO and sign-off read B hold at FF of +2.1 and +2.1 ps (lane), +2.1 and +1.6 ps (reduce) and +3.8 and +3.8 ps (top), a gap of at most 0.5 ps, against 1.8, 3.0 and 1.9 ps in run 021. The ECO changed 0.23%, 0.10% and 0.65% of the instances. ``make eco-spef-cases`` ran in ``make check-cases`` in both runs. ``make signoff`` took 73 minutes (61 and 66 in runs 020 and 021).
    * - DR-34
      - The chip places its 32 engines under one bump grid, so most engines see it shifted against their own die, while the top's drop was judged only with the bumps centred on the engine. With the grid shifted by half a pitch in x and in y, a 16 um pad met one M9 strap of its rail every 10.8 um, M8 alone spread the current, and the top dropped 2.44% on ``VSS`` against its 2.2%. The drops of runs 019 and 020 also differed (0.53% and 2.03%) because run 019 counted the partitions at 0 mW.
      - serious
      - The top's M8 and M9 straps stand every 5.4 um a rail, the densest mesh at a width of 1.6 um, so that a pad meets two or three straps and M8 spreads the current at half the resistance. The top's configurations hold the worst alignment (shifted 21.6 um in x and 25.5 um in y), written by ``scripts/bump_pattern.py`` with pads cut at the die's edge. ``make ir-alignments`` fails a run that counts the partitions at 0 mW.
      - Sign-off's ``ir`` on the top in every whole run, at the worst alignment; ``make ir-alignments`` for the other three; ``make check-bump-pattern`` in ``make checks`` and ``make checks-b``, with spoilt cases (a bump left out, a shift stated that the table was not written for).
-     - Run 022 (commit ``26eabbf``): 1.38% on ``VSS`` at the worst alignment and 1.26% at the engine's own (2.44% and 2.09% before), the partitions counted at 154.9 mW in every run. The new top passed sign-off's layout, timing, power and ``ir`` checks in a partial run. Its B ECO stopped on one slew violation at a lane output pin (101.5 ps at ``u_lane1/scan_out[1]``), which the new placement brought, and no whole run has judged the new top yet.
+     - Run 022 (commit ``26eabbf``) on the layout of release 1.1: 2.44% before the mesh, 1.38% after it. Run 023: sign-off's ``ir`` at the worst alignment 1.38% on ``VSS``, and ``make ir-alignments`` 1.26% (own alignment), 1.32% (x) and 1.36% (y), with every run counting the partitions at their own runs' power (155.5 mW). The B ECO of the new top passed (80 changes), and the release run 024 compared these figures.
    * - DR-35
      - The partitions' port cells stood wherever the placer put them. In release 1.1, 395 of the lane's port cells lay more than 16 um from their pins (the farthest 92.6 um), its input loads reached 8.6 fF against 1.0 to 2.5 fF in release 1.0.1, and the B ECO added buffers at 18 lane input pins, since the ``BUFx2`` that the constraints assume drove them over 50 ps.
      - serious
      - Every port buffer and port register of the lane and the reduce is found by query and placed within 16 um of its pin before global placement (Port cells in the specification). The largest load and the least transition limit of a partition input are derived from the assumed driver, the channel wire and the transition limits (3.6 fF, 145 ps in A and 95 ps in B).
      - ``make check-port-loads`` on the func views of both partitions in ``make checks`` and ``make checks-b``, with the spoilt cases ``pin_load_raised`` and ``pin_transition_lowered``; ``scripts/check_port_cells.py`` after placement and after routing and ``make check-port-cells`` in both steppings, with the spoilt case ``port_buffer_moved``; all three in ``make check-cases``.
-     - The lane and the reduce laid out again with the step from the netlists of release 1.1: largest input load 2.00 fF in the lane (8.61 fF in run 021) and 2.24 fF in the reduce (6.03 fF), farthest port cell 14.21 and 13.48 um after routing, and the lane's B ECO added no port buffer (78 hold buffers, 0.45% of its instances, where run 020 added 146 cells, 18 of them port buffers). Sign-off's ``slack`` and ``electrical`` passed on both new layouts (setup +90.0 and +67.9 ps at SS, hold +5.9 and +5.4 ps at FF, worst slew 92.3 and 89.5 ps). The three spoilt cases fail as they should. No whole sign-off run has covered the change yet.
+     - Run 023: largest input load 2.06 fF in the lane (8.61 fF in run 021) and 2.24 fF in the reduce (6.03 fF), least transition limit 149.2 ps (A) and 99.2 ps (B), farthest port cell 14.21 and 13.48 um after routing, and no B ECO buffer at an input pin (18 at the lane in run 020). The three spoilt cases failed in ``make check-cases`` of runs 023 and 024.
    * - DR-36
      - The partitions' minimum budgets (20 ps in, -15 ps out) allowed no offset between the levels' mean clock arrivals in A and 5 ps in B, while the top chose its partition delay buffers at SS alone, and run 020 measured the means 10.3 ps apart at SS and 17.3 ps at FF, with the reduce's registers latest. The targets check allowed 30 ps at SS only, at which the worst boundary hold path would miss by about 5 ps in B.
      - serious
      - The specification derives the offset that the budgets allow (Clock offset between levels). The outputs between levels keep 15 ps more (-30 ps), which allows 15 ps in A and 20 ps in B. The top chooses its partition delay buffers at SS and FF together, from each partition's mean insertion delay at each corner, and the targets check holds the levels' means within 15 ps at SS and at FF (``CLOCK_OFFSET_MAX``).
      - The targets check of the top in ``make checks``, with the spoilt case ``reduce_branch_weak`` (the reduce's branch buffer as a ``BUFx2``) in ``make check-cases``. Flat timing in ``make checks`` and ``make checks-b``. Sign-off's ``slack`` at the partitions for the new output budget.
-     - A development build of the top on the partitions of run 021, with sign-off's ``parasitics`` and ``slack`` on the new top: the levels' means 7.3 ps apart at SS and 11.6 ps at FF (10.3 and 17.3 ps before), worst boundary hold at FF +21.4 ps in A (+16.4 ps before), top setup +187.6 ps and hold +5.6 ps. The targets check reads 4.7 and 10.0 ps on the project's own extraction, and the spoilt case fails at 18.8 ps at FF. Sign-off's ``parasitics``, ``slack`` and ``sdc`` on the partitions' layouts of run 021 (A and B) with the -30 ps output budget pass, with the worst output hold at FF +10.2 ps (lane A), +5.7 ps (lane B), +41.5 ps and +36.5 ps (reduce). The partitions were not laid out again with the new budget, and the B stepping of the new top was not run.
+     - Run 023: the levels' means 11.5 ps apart at SS and 8.4 ps at FF in flat timing on sign-off's parasitics (10.3 and 17.3 ps in run 020), 4.8 and 6.5 ps in the targets check, worst flop-to-flop boundary hold at FF +18.6 ps (A) and +13.6 ps (B) (+16.4 and +11.4 ps in run 020). A correction from a global route's estimate in the tree's choice, tried in the development build, left the partitions 13 to 23 ps late and was taken out. ``reduce_branch_weak`` failed in ``make check-cases`` of runs 023 and 024.
    * - DR-37
      - ``make check-cases`` did not run the bump-pattern case or the floorplan check's own cases, although the README and run 019 said that it did, and neither whole run of release 1.1 ran ``make check-cases``. The floorplan check had no item for the lane's main rule, its edge pins below the SRAM row. The count of hold cells near the lane's SRAM pins in run 019 came from a script outside the repository.
      - serious
      - ``make check-cases`` runs every spoilt case under ``tests/cases/``, with ``check-case-bump-pattern`` and ``check-case-floorplan`` (the floorplan check's cases of CI) among its prerequisites, and ``make signoff`` runs it and fails with it. The floorplan check fails a lane whose west or east pin reaches above the lower edge of its SRAM row. ``make hold-near-pins`` counts each partition's hold cells within 10 um of an SRAM signal pin or an input pin, and the figures of the specification and of run 019 come from it.
      - ``make check-cases`` in ``make signoff``; the spoilt cases ``tests/cases/floorplan/pin_beside_sram.sed`` (``prod_out_data[0]`` moved up beside an SRAM) and ``hold_near_no_sram`` (the lane's report on the top's layout).
-     - ``make check-cases`` passed on the layouts of run 021, with every spoilt case failing its check. The placed and the routed lane of run 021 pass ``pins/below_sram_row`` (780 of 780 pins, the highest reaching 39.864 um against the SRAM row at 41.040 um), and ``pin_beside_sram`` fails it. No whole ``make signoff`` has run with ``make check-cases`` yet.
+     - Runs 023 and 024 ran ``make check-cases`` in ``make signoff``, with every spoilt case failing its check. The routed lane passes ``pins/below_sram_row`` (780 of 780 pins), and ``pin_beside_sram`` fails it.

@@ -49,15 +49,15 @@ The port budgets count from the mean clock arrival at the engine's own registers
      - Latest register (ps)
      - View
    * - slow (SS, 0.63 V, 100 C)
-     - 260
-     - 327
+     - 263
+     - 340
      - ``spmv_top_func_slow.lib``
    * - typical (TT, 0.7 V, 25 C)
-     - 195
-     - 250
+     - 200
+     - 255
      - ``spmv_top_func_typical.lib``
    * - fast (FF, 0.77 V, 0 C)
-     - 158
+     - 165
      - 206
      - ``spmv_top_func_fast.lib``
 
@@ -78,7 +78,7 @@ Power
 
 The engine has one supply, with ``VDD`` and ``VSS`` pins on its M9 straps over the whole macro. It has no power domains and no level shifters.
 
-In the workload run (``+test=workload``) at the typical corner (TT, 0.7 V), with that run's activity and the extracted parasitics, the engine draws 160.3 mW: each lane 29.31 mW and the reduce 37.68 mW, of which the SRAMs take 21.16 mW and 29.75 mW as their typical view gives it, and the top's own cells 5.3 mW. Glitch power is left out, since the activity comes from a simulation without cell delays.
+In the workload run (``+test=workload``) at the typical corner (TT, 0.7 V), with that run's activity and the extracted parasitics, the engine draws 161.0 mW: each lane 29.45 mW and the reduce 37.71 mW, of which the SRAMs take 21.16 mW and 29.75 mW as their typical view gives it, and the top's own cells 5.5 mW (run 023). Glitch power is left out, since the activity comes from a simulation without cell delays.
 
 The specification's static IR-drop limit of 3% per rail is shared between the engine and the chip. The engine's drop is judged under the bump grid below, at its own alignment and three others (run 022), since the chip's one grid over 32 engines stands shifted against most of them. A pad that a shift moves across the macro's edge is cut there, and a pad feeds the engine's M9 straps of its rail under it. ``scripts/bump_pattern.py`` writes the grid for a given shift.
 
@@ -103,7 +103,7 @@ The specification's static IR-drop limit of 3% per rail is shared between the en
 
 A shift of minus half a pitch gives the same pads as plus half a pitch. Other shifts were not run.
 
-.. list-table:: Static drop of the engine's top grid, from its M9 straps to the partitions' pins (limit 2.2%)
+.. list-table:: Static drop of the engine's top grid, from its M9 straps to the partitions' pins (limit 2.2%, run 023)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -114,16 +114,16 @@ A shift of minus half a pitch gives the same pads as plus half a pitch. Other sh
      - 1.26%
      - 1.19%
    * - Shifted 21.6 um in x
-     - 1.03%
+     - 1.04%
      - 1.32%
    * - Shifted 25.5 um in y
      - 1.36%
-     - 1.25%
+     - 1.26%
    * - Shifted in x and y
-     - 1.15%
+     - 1.16%
      - 1.38%
 
-Each partition's own grid drops 0.38% (lane) and 0.43% (reduce) below its pins (limit 0.8%). The engine therefore uses at most 1.81% of the 3% at any of these alignments, and 1.19% is left to the chip's grid and bumps.
+Each partition's own grid drops 0.33% (lane) and 0.43% (reduce) below its pins (limit 0.8%). The engine therefore uses at most 1.81% of the 3% at any of these alignments, and 1.19% is left to the chip's grid and bumps.
 
 Hand-off views
 --------------
@@ -182,8 +182,8 @@ Each Liberty view is written in a session of its own, from the routed layout and
      - ``<level>_shift_typical.lib``
      - ``<level>_shift_fast.lib``
 
-``scan_en`` has the budget of ``scan_in`` in both modes: 0 ps at the earliest from the mean clock arrival at the engine's registers, and 2000 ps at the latest in shift (500 ps in ``func``). Sign-off's modes hold ``scan_en`` constant, so the project's own check times it with the constraints of the ``shift`` views, and the worst hold at the flip-flops' SE pins is +23.8 ps at FF at the top and +9.6 ps (lane) and +14.0 ps (reduce) inside the partitions, and +18.8, +4.6 and +9.0 ps in B (run 020).
+``scan_en`` has the budget of ``scan_in`` in both modes: 0 ps at the earliest from the mean clock arrival at the engine's registers, and 2000 ps at the latest in shift (500 ps in ``func``). Sign-off's modes hold ``scan_en`` constant, so the project's own check times it with the constraints of the ``shift`` views, and the worst hold at the flip-flops' SE pins is +21.6 ps at FF at the top and +15.3 ps (lane) and +11.1 ps (reduce) inside the partitions, and +16.6, +10.3 and +6.1 ps in B (run 023).
 
-The B configurations differ from A in their constraints and in the cells of the ECO. The B constraints (``eco/constraints/<level>/``) add 10 ps of hold uncertainty, against 5 ps in A, and a signal transition limit of 100 ps, against 150 ps. The ECO added 146, 288 and 0 cells to the lane, the reduce and the top, resized 1, 1 and 0 and swapped none to another Vt (:doc:`specification`, B-stepping ECO). The B sign-off's worst hold slack at FF is +1.3, +2.1 and +1.2 ps (lane, reduce, top).
+The B configurations differ from A in their constraints and in the cells of the ECO. The B constraints (``eco/constraints/<level>/``) add 10 ps of hold uncertainty, against 5 ps in A, and a signal transition limit of 100 ps, against 150 ps. The ECO times each level on the parasitics of its A sign-off run and repairs hold to 2 ps past the B uncertainty. In release 1.1.1 it added 39, 28 and 70 cells to the lane, the reduce and the top, resized 1, 0 and 10 and swapped none to another Vt (:doc:`specification`, B-stepping ECO). The B sign-off's worst hold slack at FF is +2.1, +1.6 and +3.8 ps (lane, reduce, top, run 023).
 
 The two SRAM macros of the PDK, ``fakeram_256x64`` and ``fakeregfile_128x64``, are abstract models. They have a LEF and a typical Liberty view only, and the GDS holds no layout for them. Timing inside the engine through an SRAM at the slow and fast corners, the hold closure at their inputs, and all power and IR-drop figures rest on that typical view and are estimates. The port arcs of the engine's own Liberty views do not pass through an SRAM.

@@ -311,9 +311,9 @@ In the reduce, the four SRAMs stand in one stack in the middle of the east side,
 
 Hold buffers are needed at the SRAM inputs and at the partition input pins. In the lane, a band of 3 um on each side of each SRAM channel and one along the input pins below the SRAM row are kept at a placement density of at most 35%, for the hold buffers of the A stepping and for the B-stepping ECO. The reduce keeps the same band west of its SRAM stack and along its west and south pins.
 
-``make hold-near-pins`` counts the hold buffers of each partition whose centre lies within 10 um of an SRAM signal pin or of an input pin of the routed layout (``STEPPING=b`` for the B databases). The layouts of release 1.1 (run 021) give the following counts.
+``make hold-near-pins`` counts the hold buffers of each partition whose centre lies within 10 um of an SRAM signal pin or of an input pin of the routed layout (``STEPPING=b`` for the B databases). The layouts of release 1.1 (run 021) and of release 1.1.1 (run 023) give the following counts. With the port registers at their pins (`Port cells`_) the input paths are short, and fewer of them need hold buffers.
 
-.. list-table:: Hold buffers within 10 um of a pin, release 1.1
+.. list-table:: Hold buffers within 10 um of a pin, release 1.1 and release 1.1.1
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -323,30 +323,30 @@ Hold buffers are needed at the SRAM inputs and at the partition input pins. In t
      - ``spmv_lane_b``
      - ``spmv_reduce_b``
    * - SRAM pin only
-     - 751
-     - 522
-     - 793
-     - 616
+     - 751, 687
+     - 522, 436
+     - 793, 716
+     - 616, 451
    * - Input pin only
-     - 78
-     - 364
-     - 88
-     - 386
+     - 78, 26
+     - 364, 114
+     - 88, 29
+     - 386, 117
    * - Both
-     - 0
-     - 27
-     - 0
-     - 29
+     - 0, 0
+     - 27, 19
+     - 0, 0
+     - 29, 20
    * - Neither
-     - 575
-     - 427
-     - 651
-     - 597
+     - 575, 404
+     - 427, 409
+     - 651, 411
+     - 597, 418
    * - All hold buffers
-     - 1,404
-     - 1,340
-     - 1,532
-     - 1,628
+     - 1,404, 1,117
+     - 1,340, 978
+     - 1,532, 1,156
+     - 1,628, 1,006
 
 Port cells
 ~~~~~~~~~~
@@ -519,7 +519,7 @@ A pin's transition limit in the view is the stepping's limit less what its own n
      - 145 ps
      - 95 ps
 
-``make check-port-loads`` holds the func views of both partitions to these limits at every corner, in ``make checks`` and, on the B views, in ``make checks-b``. The table below gives the views of release 1.1 (run 021) and those of the partitions laid out again from the same netlists with their port cells at the pins. With the port cells there, the B ECO added no port buffer in either partition (78 cells in the lane and 278 in the reduce, all hold buffers), where release 1.1 added 18 at the lane's inputs.
+``make check-port-loads`` holds the func views of both partitions to these limits at every corner, in ``make checks`` and, on the B views, in ``make checks-b``. The table below gives the views of release 1.1 (run 021) and of release 1.1.1 (run 023), whose port cells stand at their pins. With the port cells there, the B ECO added no buffer at an input pin in either partition, where release 1.1 added 18 at the lane's inputs.
 
 .. list-table:: Largest input load and least transition limit of the views at SS
    :header-rows: 1
@@ -528,17 +528,17 @@ A pin's transition limit in the view is the stepping's limit less what its own n
    * - View
      - Release 1.1, load
      - Release 1.1, limit
-     - Port cells, load
-     - Port cells, limit
+     - Release 1.1.1, load
+     - Release 1.1.1, limit
    * - ``spmv_lane`` A
      - 8.61 fF
      - 138.0 ps
-     - 2.00 fF
+     - 2.06 fF
      - 149.2 ps
    * - ``spmv_lane`` B
      - 7.45 fF
      - 89.6 ps
-     - 2.00 fF
+     - 1.95 fF
      - 99.2 ps
    * - ``spmv_reduce`` A
      - 6.03 fF
@@ -548,7 +548,7 @@ A pin's transition limit in the view is the stepping's limit less what its own n
    * - ``spmv_reduce`` B
      - 6.03 fF
      - 94.2 ps
-     - 2.24 fF
+     - 2.16 fF
      - 99.1 ps
 
 In ``func`` the scan ports of a partition take the 500 ps that the top gives its scan pins. In ``shift`` they take the top's 2,000 ps and 500 ps more for the top's buffers on the way to the south pins.
@@ -589,40 +589,38 @@ The offset cannot be balanced away at both corners. The top balances each partit
 
 The outputs therefore take D = 15 ps (-30 ps), which allows an offset of 15 ps in A and 20 ps in B. The targets check holds the spread of the levels' means (the latest less the earliest, the top's own registers included) within 15 ps at SS and at FF (``CLOCK_OFFSET_MAX``), so any tree that it passes keeps every boundary path within the budgets in both steppings. The spread bounds every pair of levels in both directions, and in the direction that costs setup the 15 ps lies within the 35 ps that the maximum budgets leave for the channel and the offset.
 
-The cost falls on the launching partitions' output paths. In the layouts of release 1.1 (run 021) the worst output hold at FF was +25.2 ps (A) and +20.7 ps (B) at the lane (``prod_out_data``) and +56.5 ps and +51.5 ps at the reduce (``drain_done``) with -15 ps, and sign-off's ``slack`` on the same layouts with -30 ps reads +10.2, +5.7, +41.5 and +36.5 ps, so no output needs a hold cell in them.
+The cost falls on the launching partitions' output paths. In the layouts of release 1.1 (run 021) the worst output hold at FF was +25.2 ps (A) and +20.7 ps (B) at the lane (``prod_out_data``) and +56.5 ps and +51.5 ps at the reduce (``drain_done``) with -15 ps, and sign-off's ``slack`` on the same layouts with -30 ps reads +10.2, +5.7, +41.5 and +36.5 ps, so no output needs a hold cell in them. With the port registers at their pins (release 1.1.1) the flow repairs the outputs against -30 ps, and the lane's B ECO turned one output buffer into a delay cell (``output622``).
 
-Flat timing of both steppings, on the parasitics of each level's sign-off run, times every boundary path with its actual clock arrivals and lists the worst 20 with the mean arrival of each level, and the 'at' column of its report estimates each slack at an offset of ``CLOCK_OFFSET_MAX``. The top's tree with the delays chosen at both corners gave these figures, on the partitions' layouts of run 021 and sign-off's parasitics of the new top:
+Flat timing of both steppings, on the parasitics of each level's sign-off run, times every boundary path with its actual clock arrivals and lists the worst 20 with the mean arrival of each level, and the 'at' column of its report estimates each slack at an offset of ``CLOCK_OFFSET_MAX``. The targets check reads the same spread on the project's own extraction of each level. The flow chooses the delays on the placement's estimate of the wires. A correction from a global route's estimate was tried in the development build of release 1.1.1 and left the partitions 13 to 23 ps late on the routed top (23.0 ps apart at SS), so it was taken out. Run 023 gave these figures:
 
 .. list-table:: Levels' mean clock arrivals and boundary hold
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Figure
-     - Release 1.1 (run 021)
-     - Both corners
+     - Release 1.1 (run 020)
+     - Release 1.1.1 (run 023)
      - Limit
-   * - Spread of the levels' means at SS (ps)
+   * - Spread of the levels' means at SS, flat on sign-off's parasitics (ps)
      - 10.3
-     - 7.3
+     - 11.5, ``u_lane1`` earliest
      - 15
-   * - Spread of the levels' means at FF (ps)
+   * - Spread of the levels' means at FF, flat on sign-off's parasitics (ps)
      - 17.3, reduce latest
-     - 11.6, reduce latest
+     - 8.4
      - 15
-   * - Worst boundary hold at FF, A (ps)
-     - +16.4
-     - +21.4
+   * - Spread at SS and FF, targets check on the own extraction (ps)
+     - not checked at FF
+     - 4.8 and 6.5
+     - 15
+   * - Worst flop-to-flop boundary hold at FF, A and B (ps)
+     - +16.4 and +11.4
+     - +18.6 and +13.6
      - 0
-   * - Top setup at SS, sign-off (ps)
-     - +197.9
-     - +187.6
+   * - Top setup at SS and hold at FF, sign-off (ps)
+     - +197.9 and +6.2
+     - +208.6 and +6.5
      - 0
-   * - Top hold at FF, sign-off (ps)
-     - +6.2
-     - +5.6
-     - 0
-
-The new top was not put through its B ECO, so its B figures are not given here.
 
 SRAM paths
 ~~~~~~~~~~
@@ -709,7 +707,7 @@ The drop is static, with the partition's M6 pin shapes taken as ideal supplies, 
 
 Release 1.1 draws the same power over smaller outlines (run 020): each lane 29.31 mW with a drop of 0.38%, the reduce 37.68 mW with 0.43% (0.82% before its register files had straps of their own, run 019), and the top's grid 2.09% on ``VDD`` and 2.03% on ``VSS`` for the engine's 160.3 mW, with the bumps at the engine's own alignment.
 
-The chip places its 32 engines under one bump grid (16 um pads, 43.2 um a rail in x, rows 51 um apart), so the top's drop is judged at the worst alignment of that grid, not only at the engine's own. A shift of half a pitch in x leaves a lane between two columns of a rail, and a shift of half a pitch in y takes one of the four rows off the die. The top's configurations hold the worst of the four alignments of run 022, the shift in both x and y, written by ``scripts/bump_pattern.py``. A pad feeds every M9 strap of its rail under it, and most straps get their current through M8, so the M8 and M9 pitch sets the top's drop. M8 is at most 2 um wide and a 1.6 um strap needs 1 um to a long neighbour, so a pitch of 5.4 um a rail with 1.1 um between the rails is the densest mesh at that width, and a pad then meets two or three straps of its rail. At 10.8 um the worst alignment read 2.44% on ``VSS``, with M9 alone at 5.4 um 1.88%, and with both layers at 5.4 um it reads 1.38% (1.26% at the engine's own alignment), within the top's 2.2%.
+The chip places its 32 engines under one bump grid (16 um pads, 43.2 um a rail in x, rows 51 um apart), so the top's drop is judged at the worst alignment of that grid, not only at the engine's own. A shift of half a pitch in x leaves a lane between two columns of a rail, and a shift of half a pitch in y takes one of the four rows off the die. The top's configurations hold the worst of the four alignments of run 022, the shift in both x and y, written by ``scripts/bump_pattern.py``. A pad feeds every M9 strap of its rail under it, and most straps get their current through M8, so the M8 and M9 pitch sets the top's drop. M8 is at most 2 um wide and a 1.6 um strap needs 1 um to a long neighbour, so a pitch of 5.4 um a rail with 1.1 um between the rails is the densest mesh at that width, and a pad then meets two or three straps of its rail. At 10.8 um the worst alignment read 2.44% on ``VSS``, with M9 alone at 5.4 um 1.88%, and with both layers at 5.4 um it reads 1.38% (1.26% at the engine's own alignment), within the top's 2.2%. In release 1.1.1 (run 023) each lane draws 29.45 mW with a drop of 0.33%, the reduce 37.71 mW with 0.43%, and the top 1.38% on ``VSS`` at the worst alignment for the engine's 161.0 mW, and ``make ir-alignments`` read 1.26%, 1.32% and 1.36% at the engine's own alignment and the shifts in x and in y.
 
 Size
 ----
@@ -880,7 +878,7 @@ ECO hold margin
 
 Sign-off extracts the B layout again as a whole, with the resistance of the vias, which the layout tool's extraction leaves out. Since the ECO now starts from sign-off's parasitics, its timing can differ from sign-off's only on the nets that it routed again and through their coupling to their neighbours. Up to release 1.1 the ECO timed the A layout on the layout tool's own extraction, and sign-off read B hold 1.8 to 3.0 ps worse than the ECO. The margins of 3 ps (5 ps in the reduce) were set to cover that gap, and the lane's margin was held at 3 ps by the 4% change limit.
 
-The gap was measured on the same B layouts, as the worst B hold at FF in the ECO's final report (``build/<level>_b/reports/eco_summary.txt``) and in sign-off's ``slack`` check. The A layouts are those of run 021, which equal those of run 020. The func and shift modes give the same worst hold at FF at every level.
+The gap was measured on the same B layouts, as the worst B hold at FF in the ECO's final report (``build/<level>_b/reports/eco_summary.txt``) and in sign-off's ``slack`` check, first on the A layouts of run 021 (which equal those of run 020) in a development build, then in the whole run 023 on the layouts of release 1.1.1. The func and shift modes give the same worst hold at FF at every level.
 
 .. list-table:: Worst B hold at FF (ps)
    :header-rows: 1
@@ -890,36 +888,36 @@ The gap was measured on the same B layouts, as the worst B hold at FF in the ECO
      - ECO, run 021
      - Sign-off, run 021
      - Gap
-     - ECO, margin 2 ps
-     - Sign-off
+     - ECO, run 023
+     - Sign-off, run 023
      - Gap
    * - ``spmv_lane``
      - +3.1
      - +1.3
      - 1.8
      - +2.1
-     - +1.7
-     - 0.4
+     - +2.1
+     - 0.0
    * - ``spmv_reduce``
      - +5.1
      - +2.1
      - 3.0
      - +2.1
-     - +2.0
-     - 0.1
+     - +1.6
+     - 0.5
    * - ``spmv_top``
      - +3.1
      - +1.2
      - 1.9
-     - +2.2
-     - +2.2
+     - +3.8
+     - +3.8
      - 0.0
 
-One margin, ``ECO_HOLD_MARGIN``, holds at every level. It is the largest gap, 0.4 ps at the lane, plus an allowance of 1.4 ps for a hold path whose nets are all routed again by the ECO, which then lacks the whole via resistance of the path (about 1.4 ps, run 012). The sum of 1.8 ps is rounded up to 2 ps. At the start of the ECO, before any change, the top read +1.2 ps at FF on sign-off's parasitics, the figure that its sign-off read in run 021.
+One margin, ``ECO_HOLD_MARGIN``, holds at every level. It is the largest gap found on the layouts of run 021, 0.4 ps at the lane, plus an allowance of 1.4 ps for a hold path whose nets are all routed again by the ECO, which then lacks the whole via resistance of the path (about 1.4 ps, run 012). The sum of 1.8 ps is rounded up to 2 ps. Run 023 found the largest gap at the reduce, 0.5 ps, inside that margin. At the top the stream inputs' 3 ps more set the ECO's worst hold, so it ends at +3.8 ps. At the start of the ECO, before any change, the levels read +0.8, +0.4 and -4.8 ps at FF on sign-off's parasitics in run 023.
 
-With this margin the ECO changed the following (``build/<level>_b/reports/changes.txt``).
+With this margin the ECO changed the following in run 023 (``build/<level>_b/reports/changes.txt``).
 
-.. list-table:: B-stepping changes (margin 2 ps, A layouts of run 021)
+.. list-table:: B-stepping changes (margin 2 ps, run 023)
    :header-rows: 1
    :widths: 20 16 12 12 14 14 12
 
@@ -931,30 +929,30 @@ With this margin the ECO changed the following (``build/<level>_b/reports/change
      - Share (limit 4%)
      - Hold cells
    * - ``spmv_lane``
-     - 17,633
-     - 48
+     - 17,440
+     - 39
      - 1
      - 0
-     - 0.28%
-     - 3.24%
+     - 0.23%
+     - 2.63%
    * - ``spmv_reduce``
-     - 27,261
-     - 57
+     - 26,925
+     - 28
      - 0
      - 0
-     - 0.21%
-     - 2.04%
+     - 0.10%
+     - 1.50%
    * - ``spmv_top``
-     - 12,253
-     - 6
+     - 12,236
+     - 70
+     - 10
      - 0
-     - 0
-     - 0.05%
-     - 4.53%
+     - 0.65%
+     - 4.58%
 
-The lane's added cells are 34 hold buffers and 14 buffers at its input pins, and the resized cell is an input-port buffer turned into a delay cell (``input352``). The reduce and the top added hold buffers only. No cell was removed or replaced, and no other cell moved. Run 020 added 146, 288 and 0 cells and resized 1, 1 and 0 (0.83%, 1.06% and 0%), and release 1.0.1 (run 016) added 79, 63 and 29 and resized 4, 1 and 3.
+No cell was removed or replaced, no other cell moved, and no buffer was added at an input pin, since the port cells stand at their pins (`Port cells`_). Run 020 added 146, 288 and 0 cells and resized 1, 1 and 0 (0.83%, 1.06% and 0%), 18 of the lane's cells at its input pins.
 
-In ``make signoff`` each level's ECO starts when its A sign-off run has ended, and its B run starts when the ECO has ended. The top's ECO also waits for the partitions' ECOs, and the top's B run for the partitions' B runs. The top's B run therefore follows the top's A run, where it ran beside it before. With the step times of run 021 (A runs of 16.7, 18.8 and 30.4 minutes, B runs of 24.9, 19.4 and 31.7 minutes, one to two minutes for each ECO), the part of ``make signoff`` after the layouts grows from 62 minutes to about 84. Nearly all of the 22 minutes is the top's B run, which waits for the top's A run.
+In ``make signoff`` each level's ECO starts when its A sign-off run has ended, and its B run starts when the ECO has ended. The top's ECO also waits for the partitions' ECOs, and the top's B run for the partitions' B runs. The top's B run therefore follows the top's A run, where it ran beside it before. With the step times of run 021 (A runs of 16.7, 18.8 and 30.4 minutes, B runs of 24.9, 19.4 and 31.7 minutes, one to two minutes for each ECO), the part of ``make signoff`` after the layouts grows from 62 minutes to about 84. Nearly all of the 22 minutes is the top's B run, which waits for the top's A run. Run 023 took 73 minutes in all, against 61 and 66 minutes for runs 020 and 021, with the top's drop at three more bump alignments beside the top's B run.
 
 Throughput
 ----------

@@ -82,4 +82,10 @@ Run  Commit       Level            Stage      Setup WNS  Setup TNS  Hold WNS  Ov
 020  ``c4bd803``  top B            sign-off   +197.9 ps  0          +1.2 ps   0         0          1,906 um2  :doc:`020-record-1.1`
 021  ``432a34f``  all six          release    as 020     0          as 020    0         0          as 020     :doc:`021-release-1.1`
 022  ``26eabbf``  ``spmv_top``     route      +197.6 ps  0          +8.2 ps   0         0          1,883 um2  :doc:`022-ir-bump-alignment`
+023  ``d882aff``  ``spmv_lane``    sign-off   +90.3 ps   0          +5.7 ps   0         0          2,703 um2  :doc:`023-record-1.1.1`
+023  ``d882aff``  ``spmv_reduce``  sign-off   +67.9 ps   0          +5.4 ps   0         0          4,079 um2  :doc:`023-record-1.1.1`
+023  ``d882aff``  ``spmv_top``     sign-off   +208.6 ps  0          +6.5 ps   0         0          1,924 um2  :doc:`023-record-1.1.1`
+023  ``d882aff``  lane B           sign-off   +90.3 ps   0          +2.1 ps   0         0          2,705 um2  :doc:`023-record-1.1.1`
+023  ``d882aff``  reduce B         sign-off   +67.9 ps   0          +1.6 ps   0         0          4,081 um2  :doc:`023-record-1.1.1`
+023  ``d882aff``  top B            sign-off   +210.6 ps  0          +3.8 ps   0         0          1,928 um2  :doc:`023-record-1.1.1`
 ===  ===========  ===============  =========  =========  =========  ========  ========  =========  =========  =========================================
