@@ -865,7 +865,7 @@ The A stepping is therefore closed with margins on every path.
 
 The B ECO then covers the internal paths whose hold slack lies between 0 and 5 ps in A and the internal nets between 100 and 150 ps. The trial of run 010 applied it to the first routed databases with the router's timing. The margins hold at the lane and the reduce. At the top, sign-off reads the hold of the stream inputs up to 7 ps worse than the router, against the 2 ps that the flow allows, so the top's margin there must be met as sign-off measures it before the B stepping is signed off. Run 012 found most of the cause: the port budgets count from the register nearest the mean clock arrival, which the flow chose before any wire was known and sign-off chooses on extracted wires. The flow now reads its constraints again on each new set of wires, and the rest of the gap is about 1.4 ps on every path, from vias that the layout tool's extraction leaves out, and about 1 ps more at inputs.
 
-After routing, hold buffers take 3.2% of the cell area of the lane, 2.0% of the reduce and 4.5% of the top, and after the B ECO 3.44%, 2.36% and 4.51%, against the limit of 8% (run 020; release 1.0.1: 3.1%, 2.0% and 4.3%, and 3.26%, 2.11% and 4.37%, run 016). The top's share had reached 7.7% in run 012, when its chains were stitched in stripe order across gated branches of the tree and their shift paths took 1,002 hold cells. Each chain at the top now takes the flops of one clock gate in a row, and its shift paths take 17 hold cells. Most of the top's remaining hold cells (939 of 965 in run 020) sit behind the stream inputs, whose budgets count from the early clock arrival at the reference register while each capture register is judged at its late arrival, about 170 ps down a tree that the two do not share.
+After routing, hold buffers take 2.5% of the cell area of the lane, 1.5% of the reduce and 4.4% of the top, and after the B ECO 2.63%, 1.50% and 4.58%, against the limit of 8% (run 023; release 1.1: 3.2%, 2.0% and 4.5%, and 3.44%, 2.36% and 4.51%, run 020). The partitions' shares fell with their port registers at the pins, whose input paths are short. The top's share had reached 7.7% in run 012, when its chains were stitched in stripe order across gated branches of the tree and their shift paths took 1,002 hold cells. Each chain at the top now takes the flops of one clock gate in a row, and its shift paths take 17 hold cells. Most of the top's remaining hold cells (939 of 965 in run 020, not counted again since) sit behind the stream inputs, whose budgets count from the early clock arrival at the reference register while each capture register is judged at its late arrival, about 170 ps down a tree that the two do not share.
 
 The delivered ECO is ``eco/b_stepping.tcl``, which ``make eco LEVEL=<level>`` runs on the level's routed A database, which it only reads, into ``build/<level>_b``. It times the A layout on the parasitics of the level's A sign-off run (``build/signoff/<level>/parasitics``), with ``SS.spef`` at the slow corner and ``FF.spef`` at the fast corner. Macros, flip-flops and the clock tree are set dont_touch and keep their places. Each round repairs slew to 100 ps, puts a buffer at an input pin whose slew from the assumed driver is over 50 ps, and repairs hold against 10 ps of uncertainty with the margin derived in `ECO hold margin`_, only at the ends that miss it. The registers behind ``s_val_*`` and ``s_desc_*`` take 3 ps more uncertainty in the ECO, because it takes their port budgets from one reference register for both corners. New and resized cells alone are legalized, and the nets whose pins changed or moved are routed again.
 
