@@ -8,7 +8,7 @@ The picture shows the routed `spmv_top` of release 1.1.1 (the release run 024, c
 
 ## Release 1.1.1
 
-Release 1.1.1 is both steppings of every level, A and B, signed off by the release run 024: one `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit `5b8e0b2` with an empty build folder, which builds every level to GDS, runs the whole sign-off of each level in both steppings with the release bars, the project's own checks of both steppings (`make checks`, `make checks-b`), the top's drop at the other bump alignments (`make ir-alignments`), the hand-off views (`make handoff`) and every spoilt case (`make check-cases`). It took RUN024_MINUTES minutes and gave SIGNOFF PASS at `spmv_lane`, `spmv_reduce`, `spmv_top`, `spmv_lane_b`, `spmv_reduce_b` and `spmv_top_b`, with every own check passing, every spoilt case failing its check, the `record` check comparing each level's figures with those of run 023 and passing, and the hand-off views of all six configurations collected (`runs/024-release-1.1.1.rst`). The commits after `5b8e0b2` add only that run's record, documents and pictures. `signoff/pending` is empty. The RTL is that of release 1.0.1, and the outlines are those of release 1.1.
+Release 1.1.1 is both steppings of every level, A and B, signed off by the release run 024: one `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit `5b8e0b2` with an empty build folder, which builds every level to GDS, runs the whole sign-off of each level in both steppings with the release bars, the project's own checks of both steppings (`make checks`, `make checks-b`), the top's drop at the other bump alignments (`make ir-alignments`), the hand-off views (`make handoff`) and every spoilt case (`make check-cases`). It took 79 minutes and gave SIGNOFF PASS at `spmv_lane`, `spmv_reduce`, `spmv_top`, `spmv_lane_b`, `spmv_reduce_b` and `spmv_top_b`, with every own check passing, every spoilt case failing its check, the `record` check comparing each level's figures with those of run 023 and passing, and the hand-off views of all six configurations collected (`runs/024-release-1.1.1.rst`). The commits after `5b8e0b2` add only that run's record, documents and pictures. `signoff/pending` is empty. The RTL is that of release 1.0.1, and the outlines are those of release 1.1.
 
 Release 1.1.1 differs from release 1.1 in the conditions of its hand-off (DR-33 to DR-37 in `doc/design_review.rst`; `runs/022-ir-bump-alignment.rst`, `runs/023-record-1.1.1.rst`):
 
