@@ -57,7 +57,7 @@ def write_boundary(path, mode, sdc, parasitics, means, stopped, spread_max, boun
     for corner in CORNERS:
         values = [mean for _, mean in means[corner].values()]
         out.append(f"  {corner}: the levels' means lie {max(values) - min(values):.1f} ps apart "
-                   f"(check-targets allows {spread_max:g})")
+                   f"(at most {spread_max:g})")
     out += ["",
             "Each path gives the clock arrival at its launch and capture registers on the path itself and their",
             "skew, and the offset between the means of the two levels, both capture less launch. The column",
@@ -92,7 +92,7 @@ def main():
     parser.add_argument("--inputs", nargs="+", required=True)
     parser.add_argument("--parasitics", required=True, help="how the parasitics were made, for the verdict")
     parser.add_argument("--boundary-paths", type=int, default=20)
-    parser.add_argument("--offset-max", type=float, default=30.0, help="between the levels' mean arrivals")
+    parser.add_argument("--offset-max", type=float, required=True, help="between the levels' mean arrivals")
     parser.add_argument("--stepping", choices=("a", "b"), default="a")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=600)
@@ -107,6 +107,7 @@ def main():
                 raise CheckError(f"missing input {path}")
 
         faults = []
+        spreads = {}
         print(f"  {'mode':6} {'corner':6} {'check':6} {'WNS ps':>9} {'TNS ps':>11}  worst path across a boundary")
         for mode, sdc in args.mode:
             lines = run_mode(mode, sdc, folder, args.boundary_paths, args.timeout)
@@ -145,8 +146,14 @@ def main():
                 top = means[corner]["top"][1]
                 offsets = ", ".join(f"{level} {mean - top:+.1f}" for level, (_, mean) in sorted(means[corner].items())
                                     if level != "top")
+                values = [mean for _, mean in means[corner].values()]
+                spread = max(values) - min(values)
+                spreads[(mode, corner)] = spread
                 print(f"  {mode:6} {corner:6} mean clock arrival of the top's registers {top:.1f} ps, "
-                      f"of the partition copies' {offsets}")
+                      f"of the partition copies' {offsets}; the levels' means {spread:.1f} ps apart")
+                if spread > args.offset_max:
+                    faults.append(f"{mode} {corner}: the levels' mean clock arrivals {spread:.1f} ps apart, "
+                                  f"over {args.offset_max:g}")
             report = folder / f"boundary_{mode}.txt"
             stopped = max(int(fields[1]) for fields in lines if fields[0] == "stopped")
             write_boundary(report, mode, sdc, args.parasitics, means, stopped, args.offset_max, boundary,
@@ -156,8 +163,11 @@ def main():
         elapsed = time.time() - start
         if faults:
             raise CheckError(f"{'; '.join(faults)} ({args.parasitics} parasitics, {elapsed:.0f} s)")
+        slow, fast = (max(spread for (_, each), spread in spreads.items() if each == corner) for corner in CORNERS)
         print(f"{name}: PASS, no negative slack in {len(args.mode)} modes, setup at slow and hold at slow and "
-              f"fast, across the top and its partitions ({args.parasitics} parasitics, {elapsed:.0f} s)")
+              f"fast, across the top and its partitions, and the levels' mean clock arrivals {slow:.1f} ps apart "
+              f"at slow and {fast:.1f} ps at fast, at most {args.offset_max:g} ({args.parasitics} parasitics, "
+              f"{elapsed:.0f} s)")
         return 0
     except CheckError as error:
         print(f"{name}: FAIL, {error}")

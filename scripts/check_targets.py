@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import os
 import sys
 import time
 from pathlib import Path
@@ -35,7 +34,6 @@ def main():
     parser.add_argument("--slvt-max", type=float, required=True)
     parser.add_argument("--hold-max", type=float, required=True)
     parser.add_argument("--skew-max", type=float, required=True)
-    parser.add_argument("--offset-max", type=float, help="between the levels' mean arrivals, flat")
     parser.add_argument("--strips", nargs="+", help="at a level with partitions, the strips of its own rows")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=600)
@@ -110,32 +108,6 @@ def main():
             print(f"  {stopped} registers without a clock arrival in mode func")
         if skew > args.skew_max:
             faults.append(f"clock skew {skew:.1f} ps")
-
-        # clock across the hierarchy, flat, at the slow and the fast corner
-        if args.offset_max is not None:
-            for corner in ("slow", "fast"):
-                levels = run_script("scripts/clock_hierarchy.tcl",
-                                    {"FLAT_CORNERS": corner, "FLAT_SDC": os.environ.get("FUNC_SDC", "")},
-                                    folder, f"hierarchy_{corner}", args.timeout)
-                means = {}
-                ranges = []
-                for key, values in levels.items():
-                    if key.startswith("clock "):
-                        count, low, level_mean, high = map(float, values)
-                        means[key[6:]] = level_mean
-                        ranges += [low, high]
-                        print(f"  flat {corner}, clock at {count:.0f} registers of {key[6:]}: {low:.1f} to {high:.1f} ps, "
-                              f"mean {level_mean:.1f}")
-                if "top" not in means or len(means) < 2 or "stopped" not in levels:
-                    raise CheckError(f"no flat clock figures in {folder / f'hierarchy_{corner}.txt'}")
-                if int(levels["stopped"][0]):
-                    print(f"  flat {corner}, {levels['stopped'][0]} registers without a clock arrival in mode func")
-                offset = max(means.values()) - min(means.values())
-                print(f"  flat {corner}, all registers {min(ranges):.1f} to {max(ranges):.1f} ps, skew "
-                      f"{max(ranges) - min(ranges):.1f} ps; mean arrivals of the levels {offset:.1f} ps apart, "
-                      f"at most {args.offset_max:g}")
-                if offset > args.offset_max:
-                    faults.append(f"mean clock arrivals of the levels {offset:.1f} ps apart at {corner}")
 
         elapsed = time.time() - start
         if faults:

@@ -99,6 +99,10 @@ FLAT_SDC_b := eco/constraints/spmv_top/b_stepping.sdc eco/constraints/spmv_top/b
 FLAT_MODES = --mode func $(word 1,$(FLAT_SDC_$(STEPPING))) --mode shift $(word 2,$(FLAT_SDC_$(STEPPING)))
 FLAT_OUT = $(CHECKS_OUT)/flat_timing
 FLAT_BOUNDARY_PATHS := 20
+# the mean arrivals of the top and of each partition copy, on sign-off's parasitics, stay as close at SS
+# and at FF as the partitions' output budgets allow. the own extraction read them up to 6.7 ps closer.
+CLOCK_OFFSET_MAX_a := 15
+CLOCK_OFFSET_MAX_b := 20
 FLAT_PARTITIONS := -:spmv_top u_lane0:spmv_lane u_lane1:spmv_lane u_lane2:spmv_lane u_lane3:spmv_lane \
   u_reduce:spmv_reduce
 flat_instance = $(word 1,$(subst :, ,$(1)))
@@ -126,7 +130,7 @@ check-flat-timing:
 	@$(call check_timed,check-flat-timing,$(PYTHON) scripts/check_flat_timing.py $(FLAT_MODES) \
 	  --inputs $(FLAT_NETLISTS) $(filter %.spef,$(FLAT_PARASITICS)) \
 	  --parasitics $(if $(FLAT_SIGNOFF),sign-off,$(PARASITICS)) --boundary-paths $(FLAT_BOUNDARY_PATHS) \
-	  --offset-max $(CLOCK_OFFSET_MAX) --stepping $(STEPPING) --out $(FLAT_OUT))
+	  --offset-max $(CLOCK_OFFSET_MAX_$(STEPPING)) --stepping $(STEPPING) --out $(FLAT_OUT))
 
 # targets of the specification that sign-off does not measure
 # a partition's core is sized for the target utilization of the cells expected after placement. the tree,
@@ -139,25 +143,18 @@ SLVT_SHARE_MAX := 28
 HOLD_BUFFER_SHARE_MAX := 8
 
 # every register of a level within 30 ps of the level's mean clock arrival, which sign-off asks of the port
-# registers only, gives a skew of 60 ps. flat, the mean arrivals of the top and of each partition copy stay
-# within 15 ps of each other at SS and at FF, the offset that the partitions' minimum budgets allow in A
-# (20 ps in B), as the specification derives it.
+# registers only, gives a skew of 60 ps
 CLOCK_SKEW_MAX := 60
-CLOCK_OFFSET_MAX := 15
 
 TARGETS_LAYOUT = $(call checked,$(LEVEL),odb)
 TARGETS_OUT = $(CHECKS_OUT)/$(LEVEL)/targets
-TARGETS_LEVELS = $(if $(filter spmv_top,$(LEVEL)),$(LEVELS),$(LEVEL))
 TARGETS_OPTIONS = $(if $(filter $(PARTITIONS),$(LEVEL)),\
-  --utilization $(UTILIZATION) $(UTILIZATION_BELOW) $(UTILIZATION_ABOVE),\
-  --offset-max $(CLOCK_OFFSET_MAX) --strips west east south)
+  --utilization $(UTILIZATION) $(UTILIZATION_BELOW) $(UTILIZATION_ABOVE),--strips west east south)
 
-# the flat clock figures keep the project's own extraction
 check-targets:
 	@mkdir -p $(CHECKS_OUT)
-	@$(call check_timed,check-targets-parasitics,$(call level_parasitics,$(TARGETS_LEVELS),check-targets $(LEVEL)))
-	@$(call check_timed,check-targets-$(LEVEL),FLAT_PARASITICS="$(FLAT_SPEF_OWN)" \
-	  $(PYTHON) scripts/check_targets.py --level $(LEVEL) \
+	@$(call check_timed,check-targets-parasitics,$(call level_parasitics,$(LEVEL),check-targets $(LEVEL)))
+	@$(call check_timed,check-targets-$(LEVEL),$(PYTHON) scripts/check_targets.py --level $(LEVEL) \
 	  --layout $(TARGETS_LAYOUT) --spef $(call LEVEL_SPEF,$(LEVEL)) $(TARGETS_OPTIONS) \
 	  --slvt-max $(SLVT_SHARE_MAX) --hold-max $(HOLD_BUFFER_SHARE_MAX) --skew-max $(CLOCK_SKEW_MAX) \
 	  --out $(TARGETS_OUT))
@@ -216,11 +213,13 @@ IR_SHIFT_nominal := 0 0
 IR_SHIFT_x := 21.6 0
 IR_SHIFT_y := 0 25.5
 IR_SHIFT_xy := 21.6 25.5
+IR_SHIFT_quarter-x := 10.8 0
+IR_SHIFT_quarter-y := 0 12.75
 IR_ALIGNMENTS ?= nominal x y
 IR_HELD := xy
 IR_OUT := build/ir-alignments
 
-.PHONY: ir-alignments $(addprefix ir-alignment-,nominal x y xy)
+.PHONY: ir-alignments $(addprefix ir-alignment-,nominal x y xy quarter-x quarter-y)
 
 ir-alignments:
 	@mkdir -p $(IR_OUT)
@@ -229,7 +228,7 @@ ir-alignments:
 	    > $(IR_OUT)/drops.txt || status=1; \
 	  cat $(IR_OUT)/drops.txt; exit $$status
 
-$(addprefix ir-alignment-,nominal x y xy): ir-alignment-%:
+$(addprefix ir-alignment-,nominal x y xy quarter-x quarter-y): ir-alignment-%:
 	rm -rf $(IR_OUT)/$*
 	$(PYTHON) scripts/bump_pattern.py --config signoff/spmv_top.toml --def build/spmv_top/6_final.def \
 	  --shift $(IR_SHIFT_$*) > $(IR_OUT)/spmv_top_$*.toml
@@ -293,7 +292,7 @@ define expect_failure
 endef
 
 .PHONY: check-cases check-case-scan check-case-scan-b check-case-reset check-case-flat-timing check-case-flat-timing-b \
-  check-case-targets check-case-floorplan-routed check-case-shift-view check-case-sram-timing check-case-clock-slew \
+  check-case-clock-offset check-case-targets check-case-floorplan-routed check-case-shift-view check-case-sram-timing check-case-clock-slew \
   check-case-scan-enable check-case-bump-pattern check-case-floorplan check-case-hold-near-pins \
   check-case-port-loads check-case-port-cells check-case-ir-alignments
 
@@ -326,6 +325,20 @@ check-case-flat-timing:
 	sed -f tests/cases/checks/period_cut.sed constraints/spmv_top/func.sdc > $(CASES_DIR)/period_cut.sdc
 	$(call expect_failure,period_cut,$(CASE_MAKE) LEVEL=spmv_top check-flat-timing \
 	  FLAT_MODES="--mode func $(CASES_DIR)/period_cut.sdc" FLAT_OUT=$(CASES_DIR)/period_cut,FAIL$(comma) func slow setup: WNS)
+
+# the top with the reduce's clock a little early, just past the offset that each stepping allows
+check-case-clock-offset:
+	@mkdir -p $(CASES_DIR)
+	sed -f tests/cases/checks/reduce_delay_fast.sed $(call checked,spmv_top,v) > $(CASES_DIR)/reduce_delay_fast.v
+	$(call expect_failure,reduce_delay_fast,$(CASE_MAKE) LEVEL=spmv_top check-flat-timing \
+	  FLAT_MODES="--mode func constraints/spmv_top/func.sdc" FLAT_OUT=$(CASES_DIR)/reduce_delay_fast \
+	  FLAT_NETLISTS="$(foreach level,$(PARTITIONS),$(call checked,$(level),v)) $(CASES_DIR)/reduce_delay_fast.v",\
+	  FAIL$(comma) func slow: the levels' mean clock arrivals 1[5-9].[0-9] ps apart$(comma) over 15)
+	sed -f tests/cases/checks/reduce_delay_slvt.sed build/spmv_top_b/6_final.v > $(CASES_DIR)/reduce_delay_slvt.v
+	$(call expect_failure,reduce_delay_slvt,$(CASE_MAKE) LEVEL=spmv_top STEPPING=b check-flat-timing \
+	  FLAT_MODES="--mode func $(word 1,$(FLAT_SDC_b))" FLAT_OUT=$(CASES_DIR)/reduce_delay_slvt \
+	  FLAT_NETLISTS="$(foreach level,$(PARTITIONS),build/$(level)_b/6_final.v) $(CASES_DIR)/reduce_delay_slvt.v",\
+	  FAIL$(comma) func slow: the levels' mean clock arrivals 2[0-4].[0-9] ps apart$(comma) over 20)
 
 # the b stepping's constraints with more hold uncertainty, and sign-off's parasitics without one file
 SIGNOFF_CONFIGURATIONS = $(foreach level,$(LEVELS),$(level) $(level)_b)
@@ -361,10 +374,6 @@ check-case-floorplan-routed:
 
 check-case-targets:
 	@mkdir -p $(CASES_DIR)
-	sed -f tests/cases/checks/reduce_branch_weak.sed $(call checked,spmv_top,v) > $(CASES_DIR)/reduce_branch_weak.v
-	$(call expect_failure,reduce_branch_weak,$(CASE_MAKE) LEVEL=spmv_top check-targets \
-	  FLAT_NETLISTS="$(foreach level,$(PARTITIONS),$(call checked,$(level),v)) $(CASES_DIR)/reduce_branch_weak.v" \
-	  TARGETS_OUT=$(CASES_DIR)/reduce_branch_weak,FAIL$(comma) .*mean clock arrivals of the levels [0-9.]+ ps apart at fast)
 	sed -f tests/cases/checks/slvt_half.sed $(call checked,spmv_lane,def) > $(CASES_DIR)/slvt_half.def
 	$(call expect_failure,slvt_half,$(CASE_MAKE) LEVEL=spmv_lane check-targets \
 	  TARGETS_LAYOUT=$(CASES_DIR)/slvt_half.def TARGETS_OUT=$(CASES_DIR)/slvt_half,FAIL$(comma) .*SLVT)
@@ -456,7 +465,7 @@ check-case-floorplan:
 	$(CASE_MAKE) LEVEL=spmv_lane check-floorplan-cases
 
 check-cases: check-case-scan check-case-scan-b check-case-reset check-case-flat-timing check-case-flat-timing-b \
-  check-case-targets check-case-floorplan check-case-floorplan-routed check-case-shift-view check-case-sram-timing \
+  check-case-clock-offset check-case-targets check-case-floorplan check-case-floorplan-routed check-case-shift-view check-case-sram-timing \
   check-case-clock-slew check-case-scan-enable check-case-bump-pattern check-case-hold-near-pins \
   check-case-port-loads check-case-port-cells check-case-ir-alignments
 
