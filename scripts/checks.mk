@@ -439,7 +439,8 @@ check-case-bump-pattern:
 	$(call expect_failure,bump_shift_misstated,$(CASE_MAKE) check-bump-pattern \
 	  BUMP_CONFIG=$(CASES_DIR)/bump_shift_misstated.toml,^bump_pattern: FAIL$(comma) .* at the shift it states .10.8$(comma) 0 um.)
 
-# a run of the top whose partitions count at 0 mW, and a run with no report
+# a run of the top whose partitions count at 0 mW, a run with no report, and runs that read more than the
+# held alignment's larger rail, on that rail and on the other
 check-case-ir-alignments:
 	@mkdir -p $(CASES_DIR)/ir_unpowered/xy $(CASES_DIR)/ir_higher/nominal
 	sed -f tests/cases/checks/partitions_unpowered.sed $(SIGNOFF_ROOT)/spmv_top/report.json \
@@ -452,6 +453,10 @@ check-case-ir-alignments:
 	  > $(CASES_DIR)/ir_higher/nominal/report.json
 	$(call expect_failure,ir_higher,$(PYTHON) scripts/ir_drops.py --held $(IR_HELD)=$(SIGNOFF_ROOT)/spmv_top \
 	  $(CASES_DIR)/ir_higher/nominal,^$(IR_HELD) +FAIL$(comma) the configuration holds)
+	@mkdir -p $(CASES_DIR)/ir_rail/y
+	sed -f tests/cases/checks/rail_higher.sed $(SIGNOFF_ROOT)/spmv_top/report.json > $(CASES_DIR)/ir_rail/y/report.json
+	$(call expect_failure,ir_rail_higher,$(PYTHON) scripts/ir_drops.py --held $(IR_HELD)=$(SIGNOFF_ROOT)/spmv_top \
+	  $(CASES_DIR)/ir_rail/y,^$(IR_HELD) +FAIL$(comma) .* but y reads 1.4000% on VDD)
 
 # the lane's report on the top's layout, which holds no SRAM
 check-case-hold-near-pins:

@@ -43,7 +43,7 @@ def main():
             parser.error("--held takes ALIGNMENT=RUN")
         runs.insert(0, (held_name, held_run))
     failed = False
-    worst = {}
+    measured = {}
     print(f"{'alignment':<12} {'rail':<5} {'drop':>8} {'limit':>7}  worst point")
     for name, run in runs:
         result, reason = drops(run)
@@ -52,18 +52,32 @@ def main():
             failed = True
             continue
         rails, macro_mw, status, verdict = result
-        worst[name] = max(pct for pct, *_ in rails.values())
+        measured[name] = rails
         for rail, (pct, limit, where, item_status) in sorted(rails.items()):
             print(f"{name:<12} {rail:<5} {pct:>7.4f}% {limit:>6.2f}%  {where}")
         if status != "pass" or verdict not in ("PASS", "PARTIAL"):
             print(f"{name:<12} FAIL, ir {status}, verdict {verdict}")
             failed = True
-    if args.held and held_name in worst:
-        higher = [name for name, pct in worst.items() if pct > worst[held_name]]
-        if higher:
-            print(f"{held_name:<12} FAIL, the configuration holds {held_name} ({worst[held_name]:.4f}%), "
-                  f"but {', '.join(higher)} read{'s' if len(higher) == 1 else ''} more")
-            failed = True
+
+    # each rail's worst alignment
+    for rail in sorted({rail for rails in measured.values() for rail in rails}):
+        readings = [(rails[rail][0], name) for name, rails in measured.items() if rail in rails]
+        pct, name = max(readings)
+        held_text = ""
+        if args.held and held_name in measured and rail in measured[held_name]:
+            held_text = f", {held_name} (held) {measured[held_name][rail][0]:.4f}%"
+        print(f"{'worst':<12} {rail:<5} {pct:>7.4f}%  at {name}{held_text}")
+
+    # the held alignment's rail nearest its limit must bind every rail of every other alignment. the limit
+    # is the same on both rails, so that rail is the one that reads the larger drop.
+    if args.held and held_name in measured:
+        rail, (pct, limit, *_) = max(measured[held_name].items(), key=lambda item: item[1][0] / item[1][1])
+        for name, rails in measured.items():
+            for other, (other_pct, other_limit, *_) in sorted(rails.items()):
+                if name != held_name and other_pct / other_limit > pct / limit:
+                    print(f"{held_name:<12} FAIL, the configuration holds {held_name} ({pct:.4f}% on {rail}, "
+                          f"limit {limit:g}%), but {name} reads {other_pct:.4f}% on {other} (limit {other_limit:g}%)")
+                    failed = True
     print("ir alignments: FAIL" if failed else "ir alignments: PASS")
     sys.exit(1 if failed else 0)
 
