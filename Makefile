@@ -19,7 +19,7 @@ include flow/config.mk
 include flow/$(LEVEL).mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan place cts route final image check views place-all final-all signoff signoff-steps handoff clock-slew ci-flow clean FORCE
+.PHONY: synth floorplan pdn scan place cts route final image check views signoff-views place-all final-all signoff signoff-steps handoff clock-slew ci-flow clean FORCE
 
 # a stage is redone when the content of its inputs changes. each stage has a stamp
 # with the hash of its inputs, rewritten only when that hash changes, so dates of a
@@ -160,6 +160,42 @@ $(VIEWS_DIR)/$(LEVEL).gds: $(B)/6_final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
+# views of a level in either stepping from the parasitics of its whole sign-off run, as above, for the
+# hand-off and the top's sign-off runs. the top's own layout and ECO keep the views above, which exist
+# before the partitions' runs.
+SIGNOFF_VIEW_CONFIG = $(LEVEL)$(if $(filter b,$(STEPPING)),_b)
+SIGNOFF_VIEWS_DIR = build/$(SIGNOFF_VIEW_CONFIG)/signoff_views
+SIGNOFF_VIEW_PARASITICS = build/signoff/$(SIGNOFF_VIEW_CONFIG)/parasitics
+SIGNOFF_VIEW_SDCS_a := constraints/$(LEVEL)/*.sdc
+SIGNOFF_VIEW_SDCS_b := constraints/$(LEVEL)/*.sdc eco/constraints/$(LEVEL)/*.sdc
+SIGNOFF_VIEW_MODES_a := func:func.sdc shift:shift_view.sdc
+SIGNOFF_VIEW_MODES_b := func:b_stepping.sdc shift:b_stepping_shift_view.sdc
+signoff_view_macros = $(foreach level,$(PARTITIONS),build/$(level)$(if $(filter b,$(STEPPING)),_b)/signoff_views/$(level)_$(1).lib)
+SIGNOFF_VIEW_MACRO_ENV = $(if $(filter $(LEVEL),$(PARTITIONS)),,MACRO_SLOW_LIBS="$(call signoff_view_macros,slow)" \
+  MACRO_FAST_LIBS="$(call signoff_view_macros,fast)" MACRO_TYPICAL_LIBS="$(call signoff_view_macros,typical)")
+
+SIGNOFF_VIEW_INPUTS = build/$(SIGNOFF_VIEW_CONFIG)/6_final.odb $(foreach corner,SS FF TT,$(SIGNOFF_VIEW_PARASITICS)/$(corner).spef) \
+  $(wildcard $(SIGNOFF_VIEW_SDCS_$(STEPPING))) $(if $(filter $(LEVEL),$(PARTITIONS)),,$(foreach corner,$(VIEW_CORNERS),\
+  $(call signoff_view_macros,$(corner)))) flow/views.tcl $(LAYOUT_COMMON)
+signoff-views: $(SIGNOFF_VIEWS_DIR)/$(LEVEL).lef
+
+build/$(SIGNOFF_VIEW_CONFIG)/stamps/signoff_views: FORCE
+	@for file in $(SIGNOFF_VIEW_INPUTS); do test -f $$file \
+	  || { echo "signoff-views $(SIGNOFF_VIEW_CONFIG): FAIL, missing $$file"; exit 1; }; done
+	$(call stamp,$(SIGNOFF_VIEW_INPUTS))
+$(SIGNOFF_VIEWS_DIR)/$(LEVEL).lef: build/$(SIGNOFF_VIEW_CONFIG)/stamps/signoff_views
+	rm -rf $(SIGNOFF_VIEWS_DIR)
+	mkdir -p $(SIGNOFF_VIEWS_DIR)/sdc
+	for file in $(SIGNOFF_VIEW_SDCS_$(STEPPING)); do \
+	  sed -e '/^set_driving_cell/d' -e 's|\.\./\.\./\.\./constraints/$(LEVEL)/||' $$file > $(SIGNOFF_VIEWS_DIR)/sdc/$$(basename $$file); \
+	done
+	for mode in $(SIGNOFF_VIEW_MODES_$(STEPPING)); do for corner in $(VIEW_CORNERS); do \
+	  name=$(LEVEL)_$$corner; [ $${mode%%:*} = func ] || name=$(LEVEL)_shift_$$corner; \
+	  RESULTS_DIR=build/$(SIGNOFF_VIEW_CONFIG) VIEWS_DIR=$(SIGNOFF_VIEWS_DIR) VIEW_PARASITICS=$(SIGNOFF_VIEW_PARASITICS) \
+	  VIEW_MODE=$${mode%%:*} VIEW_SDC=$(SIGNOFF_VIEWS_DIR)/sdc/$${mode#*:} VIEW_CORNER=$$corner VIEW_NAME=$$name \
+	  $(SIGNOFF_VIEW_MACRO_ENV) $(PNR_RUN) -log $(SIGNOFF_VIEWS_DIR)/$$name.log flow/views.tcl > /dev/null || exit 1; \
+	done; done
+
 # a level to its GDS, and a partition to its views
 final: $(B)/6_final.gds $(REPORTS_DIR)/$(LEVEL)_final.png $(if $(filter $(LEVEL),$(PARTITIONS)),views)
 
@@ -184,8 +220,8 @@ SIGNOFF_FLAGS ?=
 export SIGNOFF_FLAGS
 B_SIGNOFF_FLAGS = -D a_root=$(A_ROOT) -D b_root=$(ECO_ROOT)
 SIGNOFF_STATUS := build/signoff/status
-SIGNOFF_STEPS := eco_spmv_lane eco_spmv_reduce eco_spmv_top spmv_lane spmv_reduce spmv_top \
-  spmv_lane_b spmv_reduce_b spmv_top_b checks checks-b ir-alignments
+SIGNOFF_STEPS := eco_spmv_lane eco_spmv_reduce eco_spmv_top spmv_lane spmv_reduce views spmv_top \
+  spmv_lane_b spmv_reduce_b views-b spmv_top_b checks checks-b ir-alignments
 
 # $(call signoff_step,STEP,COMMAND) runs a step with its log and keeps its status
 signoff_step = $(2) > build/signoff/$(1).log 2>&1; echo $$? > $(SIGNOFF_STATUS)/$(1)
@@ -195,15 +231,25 @@ signoff_run = $(call signoff_step,$(1),signoff run signoff/$(1).toml -j $(THREAD
 
 $(SIGNOFF_STATUS)/spmv_lane $(SIGNOFF_STATUS)/spmv_reduce:
 	$(call signoff_run,$(@F))
+
+# the top's runs read the partitions' views written from those partitions' runs
+signoff_views = ($(foreach level,$(PARTITIONS),$(MAKE) --no-print-directory LEVEL=$(level) STEPPING=$(1) signoff-views &&) true)
 $(SIGNOFF_STATUS)/spmv_top: $(SIGNOFF_STATUS)/spmv_lane $(SIGNOFF_STATUS)/spmv_reduce
-	$(call signoff_run,$(@F))
+	$(call signoff_step,views,$(call signoff_views,a))
+	if [ "$$(cat $(SIGNOFF_STATUS)/views)" = 0 ]; then $(call signoff_run,$(@F)); \
+	else echo "not run, the partitions' views failed" > build/signoff/$(@F).log; echo 1 > $@; fi
 $(SIGNOFF_STATUS)/eco_%: $(SIGNOFF_STATUS)/%
 	$(call signoff_step,$(@F),$(ECO_MAKE) -j1 LEVEL=$* eco)
 $(SIGNOFF_STATUS)/eco_spmv_top: $(SIGNOFF_STATUS)/eco_spmv_lane $(SIGNOFF_STATUS)/eco_spmv_reduce
 $(SIGNOFF_STATUS)/%_b: $(SIGNOFF_STATUS)/eco_%
 	if [ "$$(cat $<)" = 0 ]; then $(call signoff_run,$(@F),$(B_SIGNOFF_FLAGS)); \
 	else echo "not run, the ECO of $* failed" > build/signoff/$(@F).log; echo 1 > $@; fi
-$(SIGNOFF_STATUS)/spmv_top_b: $(SIGNOFF_STATUS)/spmv_lane_b $(SIGNOFF_STATUS)/spmv_reduce_b
+$(SIGNOFF_STATUS)/spmv_top_b: $(SIGNOFF_STATUS)/eco_spmv_top $(SIGNOFF_STATUS)/spmv_lane_b $(SIGNOFF_STATUS)/spmv_reduce_b
+	$(call signoff_step,views-b,$(call signoff_views,b))
+	if [ "$$(cat $<)" != 0 ]; then echo "not run, the ECO of spmv_top failed" > build/signoff/$(@F).log; echo 1 > $@; \
+	elif [ "$$(cat $(SIGNOFF_STATUS)/views-b)" != 0 ]; then \
+	  echo "not run, the partitions' b views failed" > build/signoff/$(@F).log; echo 1 > $@; \
+	else $(call signoff_run,$(@F),$(B_SIGNOFF_FLAGS)); fi
 $(SIGNOFF_STATUS)/checks: $(SIGNOFF_STATUS)/spmv_top
 	$(call signoff_step,$(@F),$(MAKE) -j1 checks)
 $(SIGNOFF_STATUS)/checks-b: $(SIGNOFF_STATUS)/spmv_top_b
@@ -235,9 +281,10 @@ signoff: final-all
 
 # the hand-off views of every level in both steppings (scripts/handoff.py), into build/handoff/<configuration>:
 # layout, abstract, timing models of both modes at three corners, netlist, and sign-off's parasitics and constraints.
-# it takes the last two from the whole sign-off runs under build/signoff, and fails without them.
+# the timing models, the parasitics and the constraints come from the whole sign-off runs under build/signoff,
+# and it fails without them.
 handoff:
-	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) views && $(ECO_MAKE) LEVEL=$(level) eco-views &&) true
+	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) signoff-views && $(MAKE) LEVEL=$(level) STEPPING=b signoff-views &&) true
 	$(PYTHON) scripts/handoff.py --levels $(LEVELS) --out build/handoff
 
 # the worst clock pin slew of each configuration at each corner, as its sign-off run read it

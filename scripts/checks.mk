@@ -189,7 +189,7 @@ check-bump-pattern:
 PORT_LOAD_CAPACITANCE_MAX := 3.6
 PORT_LOAD_TRANSITION_MIN_a := 145
 PORT_LOAD_TRANSITION_MIN_b := 95
-PORT_LOAD_VIEWS = $(foreach corner,slow fast typical,build/$(LEVEL)$(STEP)/views/$(LEVEL)_$(corner).lib)
+PORT_LOAD_VIEWS = $(foreach corner,slow fast typical,build/$(LEVEL)$(STEP)/signoff_views/$(LEVEL)_$(corner).lib)
 
 check-port-loads:
 	@mkdir -p $(CHECKS_OUT)
@@ -542,7 +542,7 @@ SCAN_ENABLE_SDC = $(if $(filter b,$(STEPPING)),eco/constraints/$(LEVEL)/b_steppi
 SCAN_ENABLE_SPEF = $(SIGNOFF_ROOT)/$(LEVEL)$(STEP)/parasitics/SS.spef
 SCAN_ENABLE_OUT = $(CHECKS_OUT)/$(LEVEL)/scan_enable.txt
 scan_enable_macros = $(if $(filter $(LEVEL),$(PARTITIONS)),$(MACRO_LIBS),\
-  $(foreach level,$(PARTITIONS),build/$(level)$(STEP)/views/$(level)_$(1).lib))
+  $(foreach level,$(PARTITIONS),build/$(level)$(STEP)/signoff_views/$(level)_$(1).lib))
 
 check-scan-enable:
 	@mkdir -p $(dir $(SCAN_ENABLE_OUT))

@@ -29,12 +29,12 @@ def collect(level, stepping, build, out):
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
 
+    views = layout / "signoff_views"
     files = [(f"{level}.gds", layout / "6_final.gds"),
-             (f"{level}.lef", layout / "views" / f"{level}.lef")]
+             (f"{level}.lef", views / f"{level}.lef")]
     # the func views keep the plain names in the build, since the top reads them there
-    files += [(f"{level}_func_{corner}.lib", layout / "views" / f"{level}_{corner}.lib") for corner in VIEW_CORNERS]
-    files += [(f"{level}_shift_{corner}.lib", layout / "views" / f"{level}_shift_{corner}.lib")
-              for corner in VIEW_CORNERS]
+    files += [(f"{level}_func_{corner}.lib", views / f"{level}_{corner}.lib") for corner in VIEW_CORNERS]
+    files += [(f"{level}_shift_{corner}.lib", views / f"{level}_shift_{corner}.lib") for corner in VIEW_CORNERS]
     files.append((f"{level}.v", layout / "6_final.v"))
 
     spefs = [signoff / "parasitics" / f"{corner}.spef" for corner in SIGNOFF_CORNERS]
@@ -56,7 +56,7 @@ def collect(level, stepping, build, out):
         if not source.is_file():
             raise FileNotFoundError(f"{source}: missing for {configuration}/{name}")
     for corner in VIEW_CORNERS:
-        source = layout / "views" / f"{level}_shift_{corner}.lib"
+        source = views / f"{level}_shift_{corner}.lib"
         found = shift_view.problems(shift_view.read(str(source)))
         if found:
             raise ValueError(f"{source}: {len(found)} scan checks or arcs missing, first {found[0]}")

@@ -52,13 +52,13 @@ load_ff = 3.0
 name = "spmv_lane"
 lef = "build/spmv_lane/views/spmv_lane.lef"
 gds = "build/spmv_lane/views/spmv_lane.gds"
-lib = { slow = "build/spmv_lane/views/spmv_lane_slow.lib", typical = "build/spmv_lane/views/spmv_lane_typical.lib", fast = "build/spmv_lane/views/spmv_lane_fast.lib" }
+lib = { slow = "build/spmv_lane/signoff_views/spmv_lane_slow.lib", typical = "build/spmv_lane/signoff_views/spmv_lane_typical.lib", fast = "build/spmv_lane/signoff_views/spmv_lane_fast.lib" }
 
 [[macro]]
 name = "spmv_reduce"
 lef = "build/spmv_reduce/views/spmv_reduce.lef"
 gds = "build/spmv_reduce/views/spmv_reduce.gds"
-lib = { slow = "build/spmv_reduce/views/spmv_reduce_slow.lib", typical = "build/spmv_reduce/views/spmv_reduce_typical.lib", fast = "build/spmv_reduce/views/spmv_reduce_fast.lib" }
+lib = { slow = "build/spmv_reduce/signoff_views/spmv_reduce_slow.lib", typical = "build/spmv_reduce/signoff_views/spmv_reduce_typical.lib", fast = "build/spmv_reduce/signoff_views/spmv_reduce_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

@@ -66,14 +66,14 @@ load_ff = 3.0
 name = "spmv_lane"
 lef = "$b_root/spmv_lane_b/views/spmv_lane.lef"
 gds = "$b_root/spmv_lane_b/views/spmv_lane.gds"
-lib = { slow = "$b_root/spmv_lane_b/views/spmv_lane_slow.lib", typical = "$b_root/spmv_lane_b/views/spmv_lane_typical.lib", fast = "$b_root/spmv_lane_b/views/spmv_lane_fast.lib" }
+lib = { slow = "$b_root/spmv_lane_b/signoff_views/spmv_lane_slow.lib", typical = "$b_root/spmv_lane_b/signoff_views/spmv_lane_typical.lib", fast = "$b_root/spmv_lane_b/signoff_views/spmv_lane_fast.lib" }
 report = "$signoff_root/spmv_lane_b/report.json"
 
 [[macro]]
 name = "spmv_reduce"
 lef = "$b_root/spmv_reduce_b/views/spmv_reduce.lef"
 gds = "$b_root/spmv_reduce_b/views/spmv_reduce.gds"
-lib = { slow = "$b_root/spmv_reduce_b/views/spmv_reduce_slow.lib", typical = "$b_root/spmv_reduce_b/views/spmv_reduce_typical.lib", fast = "$b_root/spmv_reduce_b/views/spmv_reduce_fast.lib" }
+lib = { slow = "$b_root/spmv_reduce_b/signoff_views/spmv_reduce_slow.lib", typical = "$b_root/spmv_reduce_b/signoff_views/spmv_reduce_typical.lib", fast = "$b_root/spmv_reduce_b/signoff_views/spmv_reduce_fast.lib" }
 report = "$signoff_root/spmv_reduce_b/report.json"
 
 [[macro]]
