@@ -19,9 +19,9 @@ proc quoted {name} {
   string map {[ \\[ ] \\]} $name
 }
 
-# Sign-off reads hold at the top's stream inputs worse than the router does, so the registers
-# that those inputs feed are repaired here with more hold uncertainty than the b stepping's 10 ps.
-# The setting is taken off again before the constraints are written.
+# the top's stream inputs take their budgets here from one reference register for both corners,
+# where sign-off picks it at each corner, so the registers that they feed are repaired with more
+# hold uncertainty than the b stepping's 10 ps. the setting is taken off before the constraints are written.
 set input_clock_pins {}
 if {$::env(ECO_INPUT_HOLD_PORTS) ne ""} {
   set input_ends [get_fanout -from [get_ports [split $::env(ECO_INPUT_HOLD_PORTS)]] -endpoints_only]
@@ -310,7 +310,7 @@ write_sdc $results/6_final.sdc
 
 report_stage eco
 
-# the b targets by the router's own timing, and its checker on the finished layout
+# the b targets on sign-off's parasitics with the nets routed again, and the router's checker on the finished layout
 set faults {}
 drt::check_drc -output_file $reports/drc.rpt
 set report [open $reports/drc.rpt]

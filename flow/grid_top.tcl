@@ -6,8 +6,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offse
 
 # a 16 um bump pad feeds the M9 straps of its rail under it, and the chip's bump grid can stand half a
 # pitch off the engine's own. at 10.8 um a pad met one strap, M8 alone spread the current sideways, and
-# the top dropped 2.44% against its 2.2%. 5.4 um is the densest pitch at this width, since M8 is at most
-# 2 um wide and a 1.6 um strap needs 1 um to a long neighbour.
+# the top dropped 2.44% against its 2.2%. the mesh keeps the pitch of the M7 straps, which is 20 cell rows
+# and an eighth of the bump pitch in x. the rules would allow 5.2 um, with 1 um between 1.6 um straps.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -29,10 +29,10 @@ set outside [at_mean_arrival clk]
 # products, flush and reset
 # every port is flop to flop, so each side of a boundary gets half the period (625 ps), and the 35 ps of setup
 # uncertainty that both sides keep covers the channel wire and the skew between the partitions' clocks.
-# the earliest clock-to-output of a port flop and its buffer is 34 ps at FF, which less 2 ps of derate, 5 ps of
-# variation on the launching tree and half of the 10 ps hold uncertainty of the B stepping gives the 20 ps that an
-# input may assume. an output keeps 15 ps more than that (its -30 ps plus its own uncertainty), so that the mean
-# clock arrival of the receiving level may stand up to 15 ps after that of the launching level.
+# the earliest clock-to-output of a port flop and its buffer is 34 ps at FF. less 2 ps of derate, 5 ps of
+# variation on the launching tree and the 5 ps hold uncertainty of the a stepping, that leaves 22 ps, and an input
+# assumes 20 ps. an output keeps 15 ps more than that (its -30 ps plus its own uncertainty), so that the mean clock
+# arrival of the receiving level may stand up to 15 ps after that of the launching level (20 ps in the b stepping).
 set inputs [get_ports {rst_n prod_in_* flush_base flush_count flush_errors}]
 set_input_delay {*}$outside -max 625 $inputs
 set_input_delay {*}$outside -min 20 $inputs
