@@ -229,7 +229,7 @@ The last column states what has been run and its result, with the run recorded i
    * - DR-34
      - The chip places its 32 engines under one bump grid, so most engines see it shifted against their own die, while the top's drop was judged only with the bumps centred on the engine. With the grid shifted by half a pitch in x and in y, a 16 um pad met one M9 strap of its rail every 10.8 um, M8 alone spread the current, and the top dropped 2.44% on ``VSS`` against its 2.2%. The drops of runs 019 and 020 also differed (0.53% and 2.03%) because run 019 counted the partitions at 0 mW.
      - serious
-     - The top's M8 and M9 straps stand every 5.4 um a rail, the densest mesh at a width of 1.6 um, so that a pad meets two or three straps and M8 spreads the current at half the resistance. The top's configurations hold the worst alignment (shifted 21.6 um in x and 25.5 um in y), written by ``scripts/bump_pattern.py`` with pads cut at the die's edge. ``make ir-alignments`` fails a run that counts the partitions at 0 mW.
+     - The top's M8 and M9 straps stand every 5.4 um a rail (the pitch's reason is in DR-53), so that a pad meets two or three straps and M8 spreads the current at half the resistance. The top's configurations hold the worst alignment (shifted 21.6 um in x and 25.5 um in y), written by ``scripts/bump_pattern.py`` with pads cut at the die's edge. ``make ir-alignments`` fails a run that counts the partitions at 0 mW.
      - Sign-off's ``ir`` on the top in every whole run, at the worst alignment; ``make ir-alignments`` for the other three; ``make check-bump-pattern`` in ``make checks`` and ``make checks-b``, with spoilt cases (a bump left out, a shift stated that the table was not written for).
      - Run 022 (commit ``26eabbf``) on the layout of release 1.1: 2.44% before the mesh, 1.38% after it. Run 023: sign-off's ``ir`` at the worst alignment 1.38% on ``VSS``, and ``make ir-alignments`` 1.26% (own alignment), 1.32% (x) and 1.36% (y), with every run counting the partitions at their own runs' power (155.5 mW). The B ECO of the new top passed (80 changes), and the release run 024 compared these figures.
    * - DR-35
@@ -242,7 +242,7 @@ The last column states what has been run and its result, with the run recorded i
      - The partitions' minimum budgets (20 ps in, -15 ps out) allowed no offset between the levels' mean clock arrivals in A and 5 ps in B, while the top chose its partition delay buffers at SS alone, and run 020 measured the means 10.3 ps apart at SS and 17.3 ps at FF, with the reduce's registers latest. The targets check allowed 30 ps at SS only, at which the worst boundary hold path would miss by about 5 ps in B.
      - serious
      - The specification derives the offset that the budgets allow (Clock offset between levels). The outputs between levels keep 15 ps more (-30 ps), which allows 15 ps in A and 20 ps in B. The top chooses its partition delay buffers at SS and FF together, from each partition's mean insertion delay at each corner, and the targets check holds the levels' means within 15 ps at SS and at FF (``CLOCK_OFFSET_MAX``).
-     - The targets check of the top in ``make checks``, with the spoilt case ``reduce_branch_weak`` (the reduce's branch buffer as a ``BUFx2``) in ``make check-cases``. Flat timing in ``make checks`` and ``make checks-b``. Sign-off's ``slack`` at the partitions for the new output budget.
+     - The targets check of the top in ``make checks``, with the spoilt case ``reduce_branch_weak`` (the reduce's branch buffer as a ``BUFx2``) in ``make check-cases``, until flat timing took the limit over (DR-50). Flat timing in ``make checks`` and ``make checks-b``. Sign-off's ``slack`` at the partitions for the new output budget.
      - Run 023: the levels' means 11.5 ps apart at SS and 8.4 ps at FF in flat timing on sign-off's parasitics (10.3 and 17.3 ps in run 020), 4.8 and 6.5 ps in the targets check, worst flop-to-flop boundary hold at FF +18.6 ps (A) and +13.6 ps (B) (+16.4 and +11.4 ps in run 020). A correction from a global route's estimate in the tree's choice, tried in the development build, left the partitions 13 to 23 ps late and was taken out. ``reduce_branch_weak`` failed in ``make check-cases`` of runs 023 and 024.
    * - DR-37
      - ``make check-cases`` did not run the bump-pattern case or the floorplan check's own cases, although the README and run 019 said that it did, and neither whole run of release 1.1 ran ``make check-cases``. The floorplan check had no item for the lane's main rule, its edge pins below the SRAM row. The count of hold cells near the lane's SRAM pins in run 019 came from a script outside the repository.
@@ -250,3 +250,33 @@ The last column states what has been run and its result, with the run recorded i
      - ``make check-cases`` runs every spoilt case under ``tests/cases/``, with ``check-case-bump-pattern`` and ``check-case-floorplan`` (the floorplan check's cases of CI) among its prerequisites, and ``make signoff`` runs it and fails with it. The floorplan check fails a lane whose west or east pin reaches above the lower edge of its SRAM row. ``make hold-near-pins`` counts each partition's hold cells within 10 um of an SRAM signal pin or an input pin, and the figures of the specification and of run 019 come from it.
      - ``make check-cases`` in ``make signoff``; the spoilt cases ``tests/cases/floorplan/pin_beside_sram.sed`` (``prod_out_data[0]`` moved up beside an SRAM) and ``hold_near_no_sram`` (the lane's report on the top's layout).
      - Runs 023 and 024 ran ``make check-cases`` in ``make signoff``, with every spoilt case failing its check. The routed lane passes ``pins/below_sram_row`` (780 of 780 pins), and ``pin_beside_sram`` fails it.
+   * - DR-50
+     - The targets check held the levels' mean clock arrivals within 15 ps on the layout tool's own extraction, which read run 023's top 4.8 ps apart at SS and 6.5 ps at FF, while sign-off's parasitics read 11.5 and 8.4 ps. The limit is derived for the arrivals as sign-off times them, so a tree that read 14.9 ps could stand about 21 ps apart there, past the 15 ps of A and the 20 ps of B, and flat timing failed only on a negative slack.
+     - serious
+     - Flat timing, which reads each level's sign-off parasitics, holds the spread of the levels' means within 15 ps in A and 20 ps in B at SS and at FF (``CLOCK_OFFSET_MAX_a`` and ``_b``) and gives it in its closing line. The targets check no longer times the hierarchy. The specification's derivation (D + U - 5 with D = 15 ps, an output minimum of -30 ps) was checked and stands.
+     - Flat timing in ``make checks`` and ``make checks-b``, with the spoilt cases ``reduce_delay_fast`` (A, the reduce's delay buffer as a ``BUFx4f``) and ``reduce_delay_slvt`` (B, an SLVT ``BUFx3``) in ``make check-cases``.
+     - Run 028 on run 024's build: 11.5 ps at SS and 8.4 ps at FF in both steppings, and the cases fail at 16.7 ps (A) and 20.6 ps (B). No whole run has been made with the change.
+   * - DR-51
+     - The top's sign-off runs and the hand-off read the partitions' timing views from the layout tool's own extraction in A, and from the ECO's parasitics in B, not from the parasitics that each partition was signed off with. The hand-off's top views came from the own extraction too.
+     - minor
+     - ``make signoff-views`` writes every level's views in both steppings from its own sign-off run's parasitics, one corner a session, into ``build/<configuration>/signoff_views``. The top's sign-off configurations, ``make handoff``, ``make check-port-loads`` and the top's ``make check-scan-enable`` read them, and ``make signoff`` writes the partitions' views between their runs and the top's. The top's layout and ECO keep the earlier views, so that they need not wait for the partitions' sign-off (specification, Partition timing views).
+     - Sign-off's ``slack`` and ``corners`` on the top in both steppings, and ``make handoff``.
+     - Run 028 on run 024's build: the fast views' clock-to-output is the fast one (lane 230.8 ps at FF, 422.9 ps at SS). The top's setup at SS read +210.6 ps with the new views against +208.6 ps, its hold +6.5 ps (A) and +3.8 ps (B) with both, and ``corners`` passed. No whole run has been made with the change.
+   * - DR-52
+     - ``scripts/ir_drops.py`` compared the bump alignments by their larger rail alone, so every whole run judged ``VDD`` at the held alignment's 1.16% while the shift in y read 1.36% on ``VDD`` (run 024), and no document said why the larger rail binds. Shifts other than half a pitch had not been run.
+     - minor
+     - The specification shows that the held alignment's larger rail binds every rail of every alignment, since both rails have the same limit and ``make ir-alignments`` fails when a rail of another alignment reads a larger share of its limit. ``scripts/ir_drops.py`` prints each rail's worst alignment. Quarter-pitch shifts in x and in y were run once.
+     - ``make ir-alignments`` in ``make signoff``, with the spoilt case ``ir_rail_higher`` (another alignment whose ``VDD`` alone reads more) in ``make check-cases``.
+     - Run 027 on run 024's layout: the quarter-pitch shifts read at most 1.28% (``VSS``, x) and 1.26% (``VDD``, y), under the half-pitch shifts (1.38% and 1.36%), and ``ir_rail_higher`` fails.
+   * - DR-53
+     - The grid script, the specification and DR-34 called 5.4 um the densest pitch of the top's 1.6 um M8 and M9 straps, yet two such straps 1 um apart take 5.2 um, which the technology LEF allows.
+     - minor
+     - The grid script and the specification give the real reason: 5.4 um is the M7 straps' pitch and divides the bump pitch in x (43.2 um), and neither the M8 and M9 tracks nor the via arrays set it. The mesh stays at 5.4 um.
+     - The grid script at 5.2 um on the top's floorplan.
+     - Run 027: pdngen built the 5.2 um mesh without a message (71 M8 and 103 M9 straps against 68 and 99). Its drop was not measured.
+   * - DR-54
+     - Documents disagreed with their runs: the partitions' constraints gave 34 less 2, 5 and 5 ps as 20 ps and took half of B's uncertainty where the specification takes A's 5 ps; the specification put the development build's offset at 23.0 ps where run 023's record gives 18.8 ps; the integration notes named release 1.1 and run 020; the README put 11.5 ps 4 ps under the limit of 15 ps; some figures named no run; and the specification and ``eco/b_stepping.tcl`` described the ECO's hold basis from before it read sign-off's parasitics.
+     - minor
+     - The constraints and the specification give 22 ps, of which an input assumes 20 ps, with A's 5 ps. The specification gives 18.8 ps at SS and 16.1 ps at FF (the message of commit ``d882aff`` says 23.0 ps, which no record supports). The integration notes follow release 1.1.1 (run 024 on ``5b8e0b2``, figures of run 023), the README gives 3.5 ps, and the figures name their runs. The ECO's comments and the specification describe its timing on sign-off's parasitics.
+     - Reading against ``runs/023-record-1.1.1.rst``, ``runs/024-release-1.1.1.rst`` and the builds of run 024.
+     - Documents only. ``ECO_HOLD_MARGIN`` and its derivation were left as they are.

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``spmv_top`` is delivered as one hard macro of 271.728 x 187.92 um (51,063 um2; release 1.0.1 was 307.152 x 205.2 um). The accelerator places one for each HBM pseudo-channel pair, 32 in all. The memory fabric feeds it from the west and the NoC router takes its results on the east. Its ports and everything seen at them are defined in :doc:`interface`, and its port budgets in :ref:`top-port-budgets`. It comes in two steppings with the same outline, pins and function: A, and B, a hold and transition ECO on the frozen A databases. This page lists what the chip needs beyond the interface for release 1.1, from the whole sign-off of run 020 (commit ``c4bd803``), whose figures the release sign-off of run 021 compared, unless a figure names another run.
+``spmv_top`` is delivered as one hard macro of 271.728 x 187.92 um (51,063 um2; release 1.0.1 was 307.152 x 205.2 um). The accelerator places one for each HBM pseudo-channel pair, 32 in all. The memory fabric feeds it from the west and the NoC router takes its results on the east. Its ports and everything seen at them are defined in :doc:`interface`, and its port budgets in :ref:`top-port-budgets`. It comes in two steppings with the same outline, pins and function: A, and B, a hold and transition ECO on the frozen A databases. This page lists what the chip needs beyond the interface for release 1.1.1, from the whole sign-off of run 023 (commit ``d882aff``), whose figures the release run 024 (commit ``5b8e0b2``) compared, unless a figure names another run.
 
 Edges and pins
 --------------
@@ -38,7 +38,7 @@ Clock
 
 ``clk`` is the only clock. It runs at 800 MHz in functional mode and at up to 100 MHz in scan shift, and the constraints take a 50% duty cycle. No clock is generated inside the macro apart from the outputs of its clock gates.
 
-The port budgets count from the mean clock arrival at the engine's own registers (the register nearest that mean is the reference of every budget). The chip must launch each input no earlier than that arrival and no later than 500 ps after it (560 ps for ``m_res_tready``), and capture each output with the same figures, as :ref:`top-port-budgets` lists them. The Liberty views carry this as the insertion delay of ``clk``, from the pin to the registers, which the chip's tree balances against:
+The port budgets count from the mean clock arrival at the engine's own registers (the register nearest that mean is the reference of every budget). The chip must launch each input no earlier than that arrival and no later than 500 ps after it (560 ps for ``m_res_tready``), and capture each output with the same figures, as :ref:`top-port-budgets` lists them. The Liberty views carry this as the insertion delay of ``clk``, from the pin to the registers, which the chip's tree balances against (views from sign-off's parasitics of run 024's layout, run 028):
 
 .. list-table:: Clock insertion at the ``clk`` pin, rising edge, at the smallest input slew of the views (A stepping)
    :header-rows: 1
@@ -49,16 +49,16 @@ The port budgets count from the mean clock arrival at the engine's own registers
      - Latest register (ps)
      - View
    * - slow (SS, 0.63 V, 100 C)
-     - 263
-     - 340
+     - 264
+     - 347
      - ``spmv_top_func_slow.lib``
    * - typical (TT, 0.7 V, 25 C)
-     - 200
-     - 255
+     - 201
+     - 260
      - ``spmv_top_func_typical.lib``
    * - fast (FF, 0.77 V, 0 C)
-     - 165
-     - 206
+     - 166
+     - 211
      - ``spmv_top_func_fast.lib``
 
 The spread between earliest and latest includes the derate of 5% on each side of the tree, as the views are written with the constraints of ``func``. The B views differ from these by the few cells of the B ECO, none of them on the clock tree.
@@ -66,12 +66,12 @@ The spread between earliest and latest includes the derate of 5% on each side of
 Reset
 -----
 
-``rst_n`` is active low and may change at any time, with no timing relation to ``clk``. Both of its edges pass a two-stage synchronizer inside, and all flip-flops except the synchronizer's are reset synchronously, so ``clk`` must run while the reset takes effect. ``rst_n`` held low across two rising edges of ``clk`` always resets the whole engine. The engine runs on for three edges after it sees ``rst_n`` low, and its stream handshakes change only after clock edges, so a router or memory port that is not reset at the same time sees ordinary AXI4-Stream signalling up to the reset, and no transfer completes while the engine is cleared. The interface manual gives the exact edges. ``rst_n`` must be held high in scan shift. The project's four-state reset simulation of the routed netlists finds all 47 control outputs known from the first edge after the release of ``rst_n``.
+``rst_n`` is active low and may change at any time, with no timing relation to ``clk``. Both of its edges pass a two-stage synchronizer inside, and all flip-flops except the synchronizer's are reset synchronously, so ``clk`` must run while the reset takes effect. ``rst_n`` held low across two rising edges of ``clk`` always resets the whole engine. The engine runs on for three edges after it sees ``rst_n`` low, and its stream handshakes change only after clock edges, so a router or memory port that is not reset at the same time sees ordinary AXI4-Stream signalling up to the reset, and no transfer completes while the engine is cleared. The interface manual gives the exact edges. ``rst_n`` must be held high in scan shift. The project's four-state reset simulation of the routed netlists finds all 47 control outputs known from the first edge after the release of ``rst_n`` (run 023).
 
 Scan
 ----
 
-The engine has full scan in twelve chains, from ``scan_in[i]`` to ``scan_out[i]``, assigned to levels as :doc:`interface` states. To shift, ``scan_en`` is held high and ``clk`` runs at up to 100 MHz. All flip-flops then take their scan inputs and all clock gates are open. Capture uses the functional mode with ``scan_en`` low. The two synchronizer flip-flops are on no chain. ``scan_out`` reads 0 outside shift. The chains hold 20,841 flip-flops: 1,610 in each of a lane's two chains, 2,590 and 2,591 in the reduce's, and 1,390 in each of the top's own, so the longest chain at the engine's pins is 2,591 flip-flops. Each SDFH flip-flop passes its inverted output on, so a bit arrives at ``scan_out`` inverted or not by the parity of the chain's length, as ``build/<level>/reports/scan_chains.txt`` records it. The project's scan check shifts every chain of the routed netlists with these lengths and inversions. At the top each chain takes the flip-flops of one clock gate in a row.
+The engine has full scan in twelve chains, from ``scan_in[i]`` to ``scan_out[i]``, assigned to levels as :doc:`interface` states. To shift, ``scan_en`` is held high and ``clk`` runs at up to 100 MHz. All flip-flops then take their scan inputs and all clock gates are open. Capture uses the functional mode with ``scan_en`` low. The two synchronizer flip-flops are on no chain. ``scan_out`` reads 0 outside shift. The chains hold 20,841 flip-flops: 1,610 in each of a lane's two chains, 2,590 and 2,591 in the reduce's, and 1,390 in each of the top's own, so the longest chain at the engine's pins is 2,591 flip-flops (run 023). Each SDFH flip-flop passes its inverted output on, so a bit arrives at ``scan_out`` inverted or not by the parity of the chain's length, as ``build/<level>/reports/scan_chains.txt`` records it. The project's scan check shifts every chain of the routed netlists with these lengths and inversions. At the top each chain takes the flip-flops of one clock gate in a row.
 
 Power
 -----
@@ -97,11 +97,11 @@ The specification's static IR-drop limit of 3% per rail is shared between the en
    * - Engine's own alignment
      - VDD columns from x = 7.28 um, VSS columns from x = 25.68 um, rows at y = 17.5, 68.5, 119.5 and 170.5 um (7 VDD and 6 VSS columns, 4 rows)
    * - Alignments covered
-     - the engine's own, shifted by 21.6 um in x, by 25.5 um in y, and by both
+     - the engine's own, shifted by 21.6 um in x, by 25.5 um in y, and by both in every run of ``make signoff``, and by 10.8 um in x and 12.75 um in y once (run 027)
    * - Alignment in the top's sign-off configurations
      - shifted by 21.6 um in x and 25.5 um in y, the worst (6 VDD and 7 VSS columns, 3 rows)
 
-A shift of minus half a pitch gives the same pads as plus half a pitch. Other shifts were not run.
+A shift of minus half a pitch gives the same pads as plus half a pitch. The quarter-pitch shifts read at most 1.28% (run 027), and other shifts were not run. No alignment is the worst on both rails, and the configurations hold the one whose rail reads the most, which binds the other rail too (:doc:`specification`, Power and IR drop).
 
 .. list-table:: Static drop of the engine's top grid, from its M9 straps to the partitions' pins (limit 2.2%, run 023)
    :header-rows: 1
@@ -123,7 +123,7 @@ A shift of minus half a pitch gives the same pads as plus half a pitch. Other sh
      - 1.16%
      - 1.38%
 
-Each partition's own grid drops 0.33% (lane) and 0.43% (reduce) below its pins (limit 0.8%). The engine therefore uses at most 1.81% of the 3% at any of these alignments, and 1.19% is left to the chip's grid and bumps.
+Each partition's own grid drops 0.33% (lane) and 0.43% (reduce) below its pins (limit 0.8%, run 023). The engine therefore uses at most 1.81% of the 3% at any of these alignments, and 1.19% is left to the chip's grid and bumps.
 
 Hand-off views
 --------------
@@ -147,7 +147,7 @@ Hand-off views
      - ``<level>.lef``
      -
    * - Liberty
-     - timing model of the ports from the routed layout and its parasitics, one for each mode and corner as listed below
+     - timing model of the ports from the routed layout and the parasitics of its sign-off run, one for each mode and corner as listed below
      - ``<level>_<mode>_<corner>.lib``
      - ``func`` and ``shift``, at slow, typical and fast
    * - Netlist
@@ -163,7 +163,7 @@ Hand-off views
      - ``<level>_func_SS.sdc`` to ``<level>_shift_FF.sdc``
      - ``func`` and ``shift``, at SS, TT and FF
 
-Each Liberty view is written in a session of its own, from the routed layout and the constraints of its mode without the input driving cell, which the level above supplies. The ``func`` views hold ``scan_en`` low, so they have no checks on ``scan_en`` and, at the top, no arcs to ``scan_out``. The ``shift`` views are written from the shift constraints with ``scan_en`` left free (``constraints/<level>/shift_view.sdc``, and ``eco/constraints/<level>/b_stepping_shift_view.sdc`` for B), where ``scan_en`` takes the budget of ``scan_in`` (2000 ps at the top, 2500 ps at a partition). The view then carries the setup and hold of ``scan_en`` at the flip-flops' SE pins and the clock gates' test enable, as well as the checks on ``scan_in`` and the clock-to-output arcs of ``scan_out``. At the top, ``scan_out`` also has an arc from ``scan_en`` through its AND. The chip times scan shift and the switch between shift and capture with the ``shift`` views, and everything else with the ``func`` views. In the partitions' ``func`` views every signal input presents at most 3.6 fF and allows a transition of at least 145 ps (95 ps in B) at every corner, which ``make check-port-loads`` checks in both steppings.
+Each Liberty view is written in a session of its own, from the routed layout, sign-off's parasitics of its corner and the constraints of its mode without the input driving cell, which the level above supplies. The top's sign-off reads the partitions' views of the same kind. The ``func`` views hold ``scan_en`` low, so they have no checks on ``scan_en`` and, at the top, no arcs to ``scan_out``. The ``shift`` views are written from the shift constraints with ``scan_en`` left free (``constraints/<level>/shift_view.sdc``, and ``eco/constraints/<level>/b_stepping_shift_view.sdc`` for B), where ``scan_en`` takes the budget of ``scan_in`` (2000 ps at the top, 2500 ps at a partition). The view then carries the setup and hold of ``scan_en`` at the flip-flops' SE pins and the clock gates' test enable, as well as the checks on ``scan_in`` and the clock-to-output arcs of ``scan_out``. At the top, ``scan_out`` also has an arc from ``scan_en`` through its AND. The chip times scan shift and the switch between shift and capture with the ``shift`` views, and everything else with the ``func`` views. In the partitions' ``func`` views every signal input presents at most 3.6 fF and allows a transition of at least 145 ps (95 ps in B) at every corner, which ``make check-port-loads`` checks in both steppings.
 
 .. list-table:: Liberty views of each level and configuration
    :header-rows: 1

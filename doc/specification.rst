@@ -497,7 +497,7 @@ Every partition port is driven by a flip-flop and captured by a flip-flop, excep
 
 The maximum delays follow from the period. A 625 ps budget leaves 1,250 - 35 - 625 = 590 ps inside each partition. On a boundary both sides then use at most 590 + 590 = 1,180 ps of the 1,215 ps that flat timing allows, and the remaining 35 ps covers the wire across the 6.48 um channel and the offset between the two partitions' port registers.
 
-The minimum delays follow from the earliest change at a partition output. The earliest clock-to-output of a port flip-flop and its buffer at FF is about 34 ps. Less 5% derate (2 ps), 5 ps of variation on the launching tree and 5 ps of hold uncertainty, that leaves about 20 ps. An input may assume that its data changes no earlier than 20 ps after the mean clock arrival of its own level. An output must keep 15 ps more than that, for the offset between the levels' mean arrivals that `Clock offset between levels`_ derives. Its minimum of -30 ps, with the launching partition's own hold uncertainty, makes its timing check prove 35 ps in A and 40 ps in B wherever its port registers stand in its tree. Hold at the capturing register is fixed inside the capturing partition, next to its pins, where the placement bands are kept. About 1,600 bits cross a partition boundary flop to flop (4 x 284 command bits, 2 x 67 lane products, 276 product bits into the reduce, 45 flush bits, ``drain_done`` and five resets), and flat timing across the hierarchy at FF checks all of them with the actual clock arrivals.
+The minimum delays follow from the earliest change at a partition output. The earliest clock-to-output of a port flip-flop and its buffer at FF is about 34 ps (derived). Less 5% derate (2 ps), 5 ps of variation on the launching tree and the 5 ps of hold uncertainty of the A stepping, that leaves 22 ps. An input may assume that its data changes no earlier than 20 ps after the mean clock arrival of its own level, which keeps 2 ps of that in hand. An output must keep 15 ps more than that, for the offset between the levels' mean arrivals that `Clock offset between levels`_ derives. Its minimum of -30 ps, with the launching partition's own hold uncertainty, makes its timing check prove 35 ps in A and 40 ps in B wherever its port registers stand in its tree. Hold at the capturing register is fixed inside the capturing partition, next to its pins, where the placement bands are kept. About 1,600 bits cross a partition boundary flop to flop (4 x 284 command bits, 2 x 67 lane products, 276 product bits into the reduce, 45 flush bits, ``drain_done`` and five resets), and flat timing across the hierarchy at FF checks all of them with the actual clock arrivals.
 
 Every partition input is taken as driven by a ``BUFx2_ASAP7_75t_L`` (``set_driving_cell``), which stands for the port buffer of the level on the other side. That buffer drives the channel wire and the input's own load, which the partition's timing view gives as the pin's capacitance. The B-stepping ECO adds a buffer at an input pin whose transition from the assumed driver exceeds 50 ps, half of the B stepping's limit, so a pin must keep the driver under 50 ps together with the channel wire.
 
@@ -587,11 +587,13 @@ With the output minimum of -15 ps of release 1.1 (D = 0) the budgets allowed no 
 
 The offset cannot be balanced away at both corners. The top balances each partition against its own registers with buffers ahead of the partition's branch, and a buffer's delay scales between the corners like the trees' cells do. The reduce's path holds more wire delay than the top's own tree, so that its registers come about 9 ps later against the top's at FF than at SS, and a delay that aligns them at one corner leaves about 7 ps at the other. With the estimates of the wires at the clock tree stage about 5 ps off, a balanced tree lies about 12 ps apart at the worse corner.
 
-The outputs therefore take D = 15 ps (-30 ps), which allows an offset of 15 ps in A and 20 ps in B. The targets check holds the spread of the levels' means (the latest less the earliest, the top's own registers included) within 15 ps at SS and at FF (``CLOCK_OFFSET_MAX``), so any tree that it passes keeps every boundary path within the budgets in both steppings. The spread bounds every pair of levels in both directions, and in the direction that costs setup the 15 ps lies within the 35 ps that the maximum budgets leave for the channel and the offset.
+The outputs therefore take D = 15 ps (-30 ps), which allows an offset of D + U - 5 = 15 ps in A and 20 ps in B. The flat timing check holds the spread of the levels' means (the latest less the earliest, the top's own registers included) within those figures at SS and at FF (``CLOCK_OFFSET_MAX_a`` and ``CLOCK_OFFSET_MAX_b`` in ``scripts/checks.mk``), so any tree that it passes keeps every boundary path within the budgets of its stepping. The spread bounds every pair of levels in both directions, and in the direction that costs setup the 20 ps lies within the 35 ps that the maximum budgets leave for the channel and the offset.
+
+The limit is held where the budgets are judged, on the parasitics of each level's sign-off run. Up to release 1.1.1 the targets check held the spread on the layout tool's own extraction, which read the levels of run 023 4.8 ps apart at SS and 6.5 ps at FF, against 11.5 and 8.4 ps on sign-off's parasitics. A tree that passed there at 14.9 ps could have stood about 21 ps apart as sign-off times it, and the flat check failed only on a negative slack. The flat check now fails on the spread itself and gives it in its closing line, and two spoilt cases in ``make check-cases`` move the reduce's clock a little earlier (a ``BUFx4f`` and an SLVT ``BUFx3`` as its delay buffer), which read 16.7 ps at SS in A and 20.6 ps in B (run 028).
 
 The cost falls on the launching partitions' output paths. In the layouts of release 1.1 (run 021) the worst output hold at FF was +25.2 ps (A) and +20.7 ps (B) at the lane (``prod_out_data``) and +56.5 ps and +51.5 ps at the reduce (``drain_done``) with -15 ps, and sign-off's ``slack`` on the same layouts with -30 ps reads +10.2, +5.7, +41.5 and +36.5 ps, so no output needs a hold cell in them. With the port registers at their pins (release 1.1.1) the flow repairs the outputs against -30 ps, and the lane's B ECO turned one output buffer into a delay cell (``output622``).
 
-Flat timing of both steppings, on the parasitics of each level's sign-off run, times every boundary path with its actual clock arrivals and lists the worst 20 with the mean arrival of each level, and the 'at' column of its report estimates each slack at an offset of ``CLOCK_OFFSET_MAX``. The targets check reads the same spread on the project's own extraction of each level. The flow chooses the delays on the placement's estimate of the wires. A correction from a global route's estimate was tried in the development build of release 1.1.1 and left the partitions 13 to 23 ps late on the routed top (23.0 ps apart at SS), so it was taken out. Run 023 gave these figures:
+Flat timing of both steppings also lists the worst 20 boundary paths with the mean arrival of each level, and the 'at' column of its report estimates each slack at the stepping's largest offset. The flow chooses the delays on the placement's estimate of the wires. A correction from a global route's estimate was tried in the development build of release 1.1.1 and left the levels' means 18.8 ps apart at SS and 16.1 ps at FF in the targets check on the own extraction (run 023), so it was taken out. Run 023 gave these figures, and run 024's layouts, which are the same, read the same in both steppings (run 028):
 
 .. list-table:: Levels' mean clock arrivals and boundary hold
    :header-rows: 1
@@ -604,15 +606,15 @@ Flat timing of both steppings, on the parasitics of each level's sign-off run, t
    * - Spread of the levels' means at SS, flat on sign-off's parasitics (ps)
      - 10.3
      - 11.5, ``u_lane1`` earliest
-     - 15
+     - 15 in A, 20 in B
    * - Spread of the levels' means at FF, flat on sign-off's parasitics (ps)
      - 17.3, reduce latest
      - 8.4
-     - 15
-   * - Spread at SS and FF, targets check on the own extraction (ps)
+     - 15 in A, 20 in B
+   * - Spread at SS and FF, targets check on the own extraction (ps), no longer checked
      - not checked at FF
      - 4.8 and 6.5
-     - 15
+     - none
    * - Worst flop-to-flop boundary hold at FF, A and B (ps)
      - +16.4 and +11.4
      - +18.6 and +13.6
@@ -621,6 +623,52 @@ Flat timing of both steppings, on the parasitics of each level's sign-off run, t
      - +197.9 and +6.2
      - +208.6 and +6.5
      - 0
+
+Partition timing views
+~~~~~~~~~~~~~~~~~~~~~~
+
+A level's timing views are written from its routed layout, in both modes and at the three corners, with the constraints of its mode less the input driving cell, which the level above supplies. Each view is written in a session that loads the Liberty of its own corner alone, because with several corners loaded every view gets the slow clock-to-output, and the fast view would hide hold misses at the top.
+
+Two sets are written. The top's layout and its B ECO read views that exist before the partitions' sign-off runs, so that the top's layout need not wait for them: in A from the layout tool's own extraction (``build/<level>/views``), in B from the A sign-off run's parasitics with the ECO's nets (``build/<level>_b/views``). The top's sign-off runs of both steppings, the hand-off, ``make check-port-loads`` and the top's ``make check-scan-enable`` read the views written from the parasitics of the configuration's own whole sign-off run (``make signoff-views``, ``build/<configuration>/signoff_views``). ``make signoff`` writes the partitions' views between their sign-off runs and the top's, which come after them in any case.
+
+The two sets differ by a few ps. On the layouts of run 024 the fast views' clock-to-output is the fast one, under half of the slow one, and the top's timing moved little (run 028):
+
+.. list-table:: Views of run 024's A layouts, from the own extraction and from sign-off's parasitics (ps)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Arc or figure
+     - Own, SS
+     - Sign-off, SS
+     - Own, FF
+     - Sign-off, FF
+   * - Lane, ``clk`` latest register
+     - 189.7
+     - 188.1
+     - 113.2
+     - 112.9
+   * - Lane, slowest clock-to-output (``cmd_out_data[18]``)
+     - 429.6
+     - 422.9
+     - 233.6
+     - 230.8
+   * - Reduce, slowest clock-to-output (``m_res_tdata[89]``)
+     - 413.6
+     - 406.5
+     - 225.6
+     - 222.9
+   * - Top, setup WNS (SS) and hold WNS (FF)
+     - +208.6
+     - +210.6
+     - +6.5
+     - +6.5
+   * - Top, worst hold on a path from a partition output pin
+     - +98.0
+     - +96.2
+     - +37.6
+     - +35.8
+
+The figures are taken at the smallest input transition and load of each table. Over all of the lane's clock-to-output arcs the sign-off views differ by -10.0 to +3.0 ps at SS and -4.7 to +4.3 ps at FF. The B views of the two sets differ by at most 2 ps, and the top's B timing is the same with both (setup +210.6 ps, hold +3.8 ps, run 028). Sign-off's ``corners`` check passed on the top with the new views in both steppings.
 
 SRAM paths
 ~~~~~~~~~~
@@ -707,7 +755,11 @@ The drop is static, with the partition's M6 pin shapes taken as ideal supplies, 
 
 Release 1.1 draws the same power over smaller outlines (run 020): each lane 29.31 mW with a drop of 0.38%, the reduce 37.68 mW with 0.43% (0.82% before its register files had straps of their own, run 019), and the top's grid 2.09% on ``VDD`` and 2.03% on ``VSS`` for the engine's 160.3 mW, with the bumps at the engine's own alignment.
 
-The chip places its 32 engines under one bump grid (16 um pads, 43.2 um a rail in x, rows 51 um apart), so the top's drop is judged at the worst alignment of that grid, not only at the engine's own. A shift of half a pitch in x leaves a lane between two columns of a rail, and a shift of half a pitch in y takes one of the four rows off the die. The top's configurations hold the worst of the four alignments of run 022, the shift in both x and y, written by ``scripts/bump_pattern.py``. A pad feeds every M9 strap of its rail under it, and most straps get their current through M8, so the M8 and M9 pitch sets the top's drop. M8 is at most 2 um wide and a 1.6 um strap needs 1 um to a long neighbour, so a pitch of 5.4 um a rail with 1.1 um between the rails is the densest mesh at that width, and a pad then meets two or three straps of its rail. At 10.8 um the worst alignment read 2.44% on ``VSS``, with M9 alone at 5.4 um 1.88%, and with both layers at 5.4 um it reads 1.38% (1.26% at the engine's own alignment), within the top's 2.2%. In release 1.1.1 (run 023) each lane draws 29.45 mW with a drop of 0.33%, the reduce 37.71 mW with 0.43%, and the top 1.38% on ``VSS`` at the worst alignment for the engine's 161.0 mW, and ``make ir-alignments`` read 1.26%, 1.32% and 1.36% at the engine's own alignment and the shifts in x and in y.
+The chip places its 32 engines under one bump grid (16 um pads, 43.2 um a rail in x, rows 51 um apart), so the top's drop is judged at the worst alignment of that grid, not only at the engine's own. A shift of half a pitch in x leaves a lane between two columns of a rail, and a shift of half a pitch in y takes one of the four rows off the die. The top's configurations hold the worst of the four alignments of run 022, the shift in both x and y, written by ``scripts/bump_pattern.py``. A pad feeds every M9 strap of its rail under it, and most straps get their current through M8, so the M8 and M9 pitch sets the top's drop. The straps are 1.6 um wide and stand every 5.4 um a rail, with 1.1 um between the rails, so a pad meets two or three straps of its rail. That pitch is the M7 straps' pitch (20 cell rows of 0.27 um), and it divides the bump pitch in x (43.2 um = 8 x 5.4 um), so every bump column of a rail meets the straps in the same places. It is not the densest pitch that the kit allows. The technology LEF limits M8 and M9 to 2 um of width and asks 1 um between a strap of 1 um or more and a neighbour that runs beside it for 1.8 um or more, so two 1.6 um straps 1 um apart repeat every 5.2 um. The M8 and M9 tracks (0.08 um) do not bind, since the grid does not snap the straps to them and 5.4 um is not a whole number of tracks. The via arrays do not bind either: the M8 to M9 array (14 x 14 cuts at the 0.114 um cut pitch, 1.52 um) and the M7 to M8 array (7 x 21 cuts at 0.078 um) both lie inside the 1.6 um straps. The grid script at 5.2 um with 1 um between the rails builds its grid on the top's floorplan without a message, with 71 M8 and 103 M9 straps against 68 and 99 (run 027). Its drop was not measured, since that needs the top laid out again. Sign-off's deck does not judge the M8 and M9 spacing rules (stock blocks break them).
+
+At 10.8 um the worst alignment read 2.44% on ``VSS``, with M9 alone at 5.4 um 1.88%, and with both layers at 5.4 um it reads 1.38% (1.26% at the engine's own alignment), within the top's 2.2%. In release 1.1.1 (run 023) each lane draws 29.45 mW with a drop of 0.33%, the reduce 37.71 mW with 0.43%, and the top 1.38% on ``VSS`` at the worst alignment for the engine's 161.0 mW, and ``make ir-alignments`` read 1.26%, 1.32% and 1.36% at the engine's own alignment and the shifts in x and in y. Shifts of a quarter pitch, 10.8 um in x and 12.75 um in y, read at most 1.28% (``VSS``, x) and 1.26% (``VDD``, y) on the layouts of run 024 (run 027), so the half-pitch shifts remain the worst of the six alignments run.
+
+No alignment is the worst on both rails: the shift in x and y reads the most on ``VSS`` (1.38%) and the shift in y the most on ``VDD`` (1.36%, against 1.16% at the held alignment, run 024). The configurations hold the alignment whose rail takes the largest share of its limit, and the other rail then binds nothing. Both rails have the same limit L, and sign-off holds the held alignment's larger rail, D_max, within L. ``make ir-alignments`` fails when any rail of any other alignment reads more than D_max, so every rail at every alignment run stays within D_max and therefore within L. The other alignments' runs also judge both rails against L in sign-off's own ``ir`` check. What the whole run does not give is each rail's own worst figure, which ``scripts/ir_drops.py`` prints for each rail with its alignment.
 
 Size
 ----
@@ -863,20 +915,20 @@ The A stepping is therefore closed with margins on every path.
 - Signal transition is repaired with a margin of 40% under the 150 ps limit after the clock tree and at global route, and to 100 ps on every net on the extracted wires.
 - The 3 um bands at 35% density along the SRAM pin edges and the input pins keep room for the ECO's cells next to the flip-flops and macros, which it cannot move.
 
-The B ECO then covers the internal paths whose hold slack lies between 0 and 5 ps in A and the internal nets between 100 and 150 ps. The trial of run 010 applied it to the first routed databases with the router's timing. The margins hold at the lane and the reduce. At the top, sign-off reads the hold of the stream inputs up to 7 ps worse than the router, against the 2 ps that the flow allows, so the top's margin there must be met as sign-off measures it before the B stepping is signed off. Run 012 found most of the cause: the port budgets count from the register nearest the mean clock arrival, which the flow chose before any wire was known and sign-off chooses on extracted wires. The flow now reads its constraints again on each new set of wires, and the rest of the gap is about 1.4 ps on every path, from vias that the layout tool's extraction leaves out, and about 1 ps more at inputs.
+The B ECO then covers the internal paths whose hold slack lies between 0 and 5 ps in A and the internal nets between 100 and 150 ps. The A flow times its layouts on the layout tool's own extraction, and sign-off reads hold up to 2 ps worse (3 ps at the top's stream inputs, run 012), which ``HOLD_MARGIN`` covers. Run 012 found most of the former gap of up to 7 ps at the top's stream inputs: the port budgets count from the register nearest the mean clock arrival, which the flow chose before any wire was known and sign-off chooses on extracted wires. The flow now reads its constraints again on each new set of wires, and the rest of the gap is about 1.4 ps on every path, from vias that the layout tool's extraction leaves out, and about 1 ps more at inputs. The B ECO no longer sees that gap, because it times each level on the parasitics of the level's A sign-off run, and its own margin covers only the nets that it routes again (`ECO hold margin`_).
 
 After routing, hold buffers take 2.5% of the cell area of the lane, 1.5% of the reduce and 4.4% of the top, and after the B ECO 2.63%, 1.50% and 4.58%, against the limit of 8% (run 023; release 1.1: 3.2%, 2.0% and 4.5%, and 3.44%, 2.36% and 4.51%, run 020). The partitions' shares fell with their port registers at the pins, whose input paths are short. The top's share had reached 7.7% in run 012, when its chains were stitched in stripe order across gated branches of the tree and their shift paths took 1,002 hold cells. Each chain at the top now takes the flops of one clock gate in a row, and its shift paths take 17 hold cells. Most of the top's remaining hold cells (939 of 965 in run 020, not counted again since) sit behind the stream inputs, whose budgets count from the early clock arrival at the reference register while each capture register is judged at its late arrival, about 170 ps down a tree that the two do not share.
 
 The delivered ECO is ``eco/b_stepping.tcl``, which ``make eco LEVEL=<level>`` runs on the level's routed A database, which it only reads, into ``build/<level>_b``. It times the A layout on the parasitics of the level's A sign-off run (``build/signoff/<level>/parasitics``), with ``SS.spef`` at the slow corner and ``FF.spef`` at the fast corner. Macros, flip-flops and the clock tree are set dont_touch and keep their places. Each round repairs slew to 100 ps, puts a buffer at an input pin whose slew from the assumed driver is over 50 ps, and repairs hold against 10 ps of uncertainty with the margin derived in `ECO hold margin`_, only at the ends that miss it. The registers behind ``s_val_*`` and ``s_desc_*`` take 3 ps more uncertainty in the ECO, because it takes their port budgets from one reference register for both corners. New and resized cells alone are legalized, and the nets whose pins changed or moved are routed again.
 
-After each round the layout tool extracts the layout, and its values replace sign-off's on the nets routed again and on no other net (``eco/spef_nets.py``). A second ``read_spef`` on a corner replaces the nets that its file names and keeps the rest, which ``make eco-spef-cases`` shows on a small case, with a spoilt case that fails. The ECO writes sign-off's three files with those nets replaced to ``build/<level>_b/parasitics``, and the level's B timing views are written from them, one corner a session. The top's ECO and B sign-off use the partitions' B views.
+After each round the layout tool extracts the layout, and its values replace sign-off's on the nets routed again and on no other net (``eco/spef_nets.py``). A second ``read_spef`` on a corner replaces the nets that its file names and keeps the rest, which ``make eco-spef-cases`` shows on a small case, with a spoilt case that fails. The ECO writes sign-off's three files with those nets replaced to ``build/<level>_b/parasitics``, and the level's B timing views for the top's ECO are written from them, one corner a session. The top's B sign-off reads the partitions' views from their own B sign-off runs (`Partition timing views`_).
 
 ``signoff/<level>_b.toml`` includes the B stepping's bars (``signoff/b_stepping.limits.toml``: 10 ps of hold uncertainty and 100 ps of signal transition) ahead of the level's locked limits, so that sign-off binds them first, and holds the B constraints in ``eco/constraints``, the A final netlist as the reference of the equivalence check, and a ``[frozen]`` table that keeps ports, pins, pin order, outline, clock tree and logic. ``eco/count_changes.py`` counts the cells added, resized and swapped against 4% and checks that no flip-flop, clock gate or macro moved, and the hold-buffer and SLVT shares.
 
 ECO hold margin
 ~~~~~~~~~~~~~~~
 
-Sign-off extracts the B layout again as a whole, with the resistance of the vias, which the layout tool's extraction leaves out. Since the ECO now starts from sign-off's parasitics, its timing can differ from sign-off's only on the nets that it routed again and through their coupling to their neighbours. Up to release 1.1 the ECO timed the A layout on the layout tool's own extraction, and sign-off read B hold 1.8 to 3.0 ps worse than the ECO. The margins of 3 ps (5 ps in the reduce) were set to cover that gap, and the lane's margin was held at 3 ps by the 4% change limit.
+Sign-off extracts the B layout again as a whole, with the resistance of the vias, which the layout tool's extraction leaves out. Since the ECO now starts from sign-off's parasitics, its timing can differ from sign-off's only on the nets that it routed again and through their coupling to their neighbours. Up to release 1.1 the ECO timed the A layout on the layout tool's own extraction, and sign-off read B hold 1.8 to 3.0 ps worse than the ECO (runs 020 and 021). The margins of 3 ps (5 ps in the reduce) were set to cover that gap, and the lane's margin was held at 3 ps by the 4% change limit.
 
 The gap was measured on the same B layouts, as the worst B hold at FF in the ECO's final report (``build/<level>_b/reports/eco_summary.txt``) and in sign-off's ``slack`` check, first on the A layouts of run 021 (which equal those of run 020) in a development build, then in the whole run 023 on the layouts of release 1.1.1. The func and shift modes give the same worst hold at FF at every level.
 

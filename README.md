@@ -13,9 +13,9 @@ Release 1.1.1 is both steppings of every level, A and B, signed off by the relea
 Release 1.1.1 differs from release 1.1 in the conditions of its hand-off (DR-33 to DR-37 in `doc/design_review.rst`; `runs/022-ir-bump-alignment.rst`, `runs/023-record-1.1.1.rst`):
 
 - The B ECO starts from the parasitics of each level's A sign-off run, each corner's file with its corner, and replaces them only on the nets that it routes again. One hold margin of 2 ps holds at every level, derived from the gap left between the ECO's timing and sign-off's (at most 0.5 ps). `make signoff` starts each level's ECO when its A run has ended.
-- The top's M8 and M9 straps stand every 5.4 um a rail (10.8 um before), and its sign-off configurations hold the worst of four alignments of the chip's bump grid (shifted half a pitch in x and in y). `make signoff` runs the other three (`make ir-alignments`) and fails if one of them reads more. At 10.8 um the worst alignment read 2.44%, over the top's 2.2%.
+- The top's M8 and M9 straps stand every 5.4 um a rail (10.8 um before), and its sign-off configurations hold the worst of four alignments of the chip's bump grid (shifted half a pitch in x and in y). `make signoff` runs the other three (`make ir-alignments`) and fails if one of them reads more. At 10.8 um the worst alignment read 2.44%, over the top's 2.2% (run 022).
 - Each partition's port buffers and port registers are placed within 16 um of their pins by a placement step that finds them by query (`flow/port_cells.tcl`). The largest load (3.6 fF) and least transition limit (145 ps, 95 ps in B) of a partition input are derived in the specification, and `make check-port-loads` holds the views to them.
-- The partitions' outputs between levels keep 15 ps more hold (-30 ps), so that the levels' mean clock arrivals may lie 15 ps apart in A (20 ps in B). The top chooses its partition delay buffers at SS and FF together, and the targets check holds the levels' means within 15 ps at both corners (30 ps at SS only before).
+- The partitions' outputs between levels keep 15 ps more hold (-30 ps), so that the levels' mean clock arrivals may lie 15 ps apart in A (20 ps in B). The top chooses its partition delay buffers at SS and FF together, and the targets check held the levels' means within 15 ps at both corners on the layout tool's own extraction (30 ps at SS only before). Since the release, flat timing holds them on sign-off's parasitics, 15 ps in A and 20 ps in B (DR-50, run 028).
 - `make check-cases` runs every spoilt case under `tests/cases/` and is part of `make signoff`. The floorplan check holds the lane's edge pins below its SRAM row, and `make hold-near-pins` counts the hold cells near the SRAM and input pins.
 
 Release 1.1 is commit `432a34f` (run 021), release 1.0.1 is commit `c65421e` (run 017 on `f3ba0ef`), and release 1.0 is commit `a8ad811` (run 014). Each is rebuilt from its commit with `make signoff`.
@@ -48,7 +48,7 @@ Every figure below comes from run 023: one `make signoff SIGNOFF_FLAGS=--record`
 | Hold at SS and FF, A stepping | 5 ps uncertainty | worst +5.7, +5.4, +6.5 ps, at FF | 023 |
 | Hold at SS and FF, B stepping | 10 ps uncertainty | worst +2.1, +1.6, +3.8 ps, at FF | 023 |
 | Flat timing across the hierarchy | no negative slack, both modes | A: setup +66.1 ps at SS, hold +4.0 ps at FF; B: hold +2.1 ps at FF; worst flop-to-flop boundary hold at FF +18.6 ps (A) and +13.6 ps (B) | 023 (own check) |
-| Levels' mean clock arrivals | within 15 ps at SS and FF (derived from the budgets) | 11.5 ps at SS and 8.4 ps at FF in flat timing; 4.8 and 6.5 ps in the targets check | 023 (own checks) |
+| Levels' mean clock arrivals | within 15 ps in A and 20 ps in B at SS and FF, on sign-off's parasitics (derived from the budgets) | 11.5 ps at SS and 8.4 ps at FF in flat timing, in both steppings; 4.8 and 6.5 ps on the own extraction, no longer checked | 023 (own checks), 028 |
 | Signal transition | 150 ps (A), 100 ps (B) | 92.6, 89.5, 93.3 ps at SS, the same in A and B | 023 |
 | Clock transition | 80 ps at SS | 53.0, 47.5, 52.5 ps at SS, the same in B (`make clock-slew`, from each sign-off run); sign-off's clock check holds clock pins to 60 ps at TT: 38.5, 31.2, 39.3 ps | 023 |
 | Partition input pins | at most 3.6 fF, transition limit at least 145 ps (95 ps in B), derived | largest 2.06 fF (lane) and 2.24 fF (reduce); least limit 149.2 and 149.1 ps (99.2 and 99.1 ps in B) | 023 (own check) |
@@ -87,10 +87,10 @@ The RTL changed after the freeze of `d2d810b` for one case of the second plan re
 Left open, and where it is written down:
 
 - The top is 1.446:1, against about 1.5:1, because the lanes are 1.13:1, and the lane is at 72.7% after routing (`doc/specification.rst`, Region sizes). No check holds the ratio itself.
-- The top's drop is judged at four alignments of the chip's bump grid (the engine's own and half a pitch off in x, y and both). The worst, which the configurations hold, reads 1.38% and the next 1.36% (y), so a later layout may swap them; `make ir-alignments` then fails the run. Other shifts were not run.
-- B hold slack stays small: +2.1, +1.6 and +3.8 ps (lane, reduce, top). The ECO's margin of 2 ps covers the gap of at most 0.5 ps that was measured and 1.4 ps for a path whose nets are all routed again.
-- The levels' clock offset rests on the top's choice of partition delay buffers on the placement's estimate of the wires. A correction from a global route's estimate made it worse and was taken out (run 023), and the flat figure (11.5 ps at SS) lies 4 ps under the limit.
-- The reduce's setup slack fell to +67.9 ps (from +101.8 ps) with its port cells at the pins, on an internal path of its row merge.
+- The top's drop is judged at four alignments of the chip's bump grid (the engine's own and half a pitch off in x, y and both). The held one reads 1.38% on `VSS`, and the shift in y reads the most on `VDD`, 1.36% (run 024), so a later layout may swap them, and `make ir-alignments` then fails the run. Quarter-pitch shifts in x and in y read at most 1.28% (run 027), and other shifts were not run.
+- B hold slack stays small: +2.1, +1.6 and +3.8 ps (lane, reduce, top, run 023). The ECO's margin of 2 ps covers the gap of at most 0.5 ps that was measured and 1.4 ps for a path whose nets are all routed again.
+- The levels' clock offset rests on the top's choice of partition delay buffers on the placement's estimate of the wires. A correction from a global route's estimate made it worse and was taken out (run 023), and the flat figure (11.5 ps at SS, run 023) lies 3.5 ps under the limit of 15 ps.
+- The reduce's setup slack fell to +67.9 ps in run 023 (from +101.8 ps in run 020) with its port cells at the pins, on an internal path of its row merge.
 - At a release only the top-level testbench counts, and four mutants of the lane survive on it: `cmd_out_row[7]` and `cmd_out_last` inverted, whose inversion is undone by the next lane in the chain, `prod_fwd_valid` inverted, which no instance's output drives, and the slot clock gate's enable stuck at 1, since every use of the copied fields is qualified by a slot bit. No input at the engine's ports can tell any of them from the design; the lane's own testbench (`tb/spmv_lane_tb.sv`) catches all four outside a release, and the bars are met either way.
 - The top's hold cells were last counted by path group on the layout of run 020 (939 of 965 behind the stream inputs), and not on this one.
 - The engine is about 109,000 placed cells against the estimate of 118,000, with `ELEMENT_FIFO_DEPTH` at its maximum of 24 (runs 001 and 023). The specification's planned cell counts (44,000, 40,000 and 20,000) are ceilings that nothing approaches.
@@ -106,6 +106,6 @@ The tools the project needs are the `signoff` command (the project's sign-off) a
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at every level, the lane through global placement, equivalence of that netlist with the RTL, `signoff run --early` at every level, and the project's floorplan check with its spoilt cases.
 
-Other targets: `make final-all` builds every level to GDS and views, `make final LEVEL=spmv_lane` one level, and `make eco-all` the B-stepping ECO of every level on its A database (`eco/`, into `build/<level>_b`), which reads the parasitics of the level's A sign-off run under `build/signoff/<level>`. `make signoff` rebuilds everything and runs the whole sign-off of every level in both steppings (configurations `signoff/<level>.toml` and `signoff/<level>_b.toml`), each step as soon as what it reads is there (a level's ECO after its A run, its B run after its ECO), then the project's own checks of each stepping (`make checks` and `make checks-b`: scan shift, reset, flat timing, the routed top's floorplan, the top's supply bumps against its die and alignment, the timing of `scan_en`, the partitions' input pins and port cells, and in A the targets), the top's drop at the other bump alignments (`make ir-alignments`), `make handoff`, which collects the hand-off views of every level in both steppings into `build/handoff/` (`doc/integration.rst`), two reports (sign-off's worst clock pin slew per corner, `make clock-slew`, and the SRAM paths, `make sram-timing-all`), and `make check-cases`, which shows each of the project's own checks failing on a spoilt input. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars. Flat timing reads the parasitics of the sign-off runs (`build/signoff/<configuration>/parasitics`) and writes the worst 20 paths through a partition pin at each corner, with the levels' mean clock arrivals, to `boundary_<mode>.txt`. `make hold-groups LEVEL=spmv_top` counts a level's hold cells by path group, and `make hold-near-pins` the partitions' hold cells near their SRAM and input pins. `build/` holds every output and is not part of the repository.
+Other targets: `make final-all` builds every level to GDS and views, `make final LEVEL=spmv_lane` one level, and `make eco-all` the B-stepping ECO of every level on its A database (`eco/`, into `build/<level>_b`), which reads the parasitics of the level's A sign-off run under `build/signoff/<level>`. `make signoff` rebuilds everything and runs the whole sign-off of every level in both steppings (configurations `signoff/<level>.toml` and `signoff/<level>_b.toml`), each step as soon as what it reads is there (a level's ECO after its A run, its B run after its ECO, and the top's runs after the partitions' views are written from those partitions' runs by `make signoff-views`), then the project's own checks of each stepping (`make checks` and `make checks-b`: scan shift, reset, flat timing, the routed top's floorplan, the top's supply bumps against its die and alignment, the timing of `scan_en`, the partitions' input pins and port cells, and in A the targets), the top's drop at the other bump alignments (`make ir-alignments`), `make handoff`, which collects the hand-off views of every level in both steppings, written from each configuration's sign-off parasitics, into `build/handoff/` (`doc/integration.rst`), two reports (sign-off's worst clock pin slew per corner, `make clock-slew`, and the SRAM paths, `make sram-timing-all`), and `make check-cases`, which shows each of the project's own checks failing on a spoilt input. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars. Flat timing reads the parasitics of the sign-off runs (`build/signoff/<configuration>/parasitics`) and writes the worst 20 paths through a partition pin at each corner, with the levels' mean clock arrivals, to `boundary_<mode>.txt`, and fails when those means lie more than 15 ps apart at SS or FF (20 ps in B). `make hold-groups LEVEL=spmv_top` counts a level's hold cells by path group, and `make hold-near-pins` the partitions' hold cells near their SRAM and input pins. `build/` holds every output and is not part of the repository.
 
 The documents are in `doc/`: the specification, the interface manual (ports, descriptors, arithmetic and ordering rules), the design review table and the integration notes. `runs/` keeps the table of runs, a record of each run that decided something, and `signoff.csv`, the figures that the sign-off command's record check compares.
