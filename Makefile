@@ -198,7 +198,8 @@ $(SIGNOFF_STATUS)/spmv_lane $(SIGNOFF_STATUS)/spmv_reduce:
 $(SIGNOFF_STATUS)/spmv_top: $(SIGNOFF_STATUS)/spmv_lane $(SIGNOFF_STATUS)/spmv_reduce
 	$(call signoff_run,$(@F))
 $(SIGNOFF_STATUS)/eco_%: $(SIGNOFF_STATUS)/%
-	$(call signoff_step,$(@F),$(ECO_MAKE) -j1 LEVEL=$* eco)
+	if [ "$$(cat $<)" = 0 ]; then $(call signoff_step,$(@F),$(ECO_MAKE) -j1 LEVEL=$* eco); \
+	else echo "not run, the a run of $* failed" > build/signoff/$(@F).log; echo 1 > $@; fi
 $(SIGNOFF_STATUS)/eco_spmv_top: $(SIGNOFF_STATUS)/eco_spmv_lane $(SIGNOFF_STATUS)/eco_spmv_reduce
 $(SIGNOFF_STATUS)/%_b: $(SIGNOFF_STATUS)/eco_%
 	if [ "$$(cat $<)" = 0 ]; then $(call signoff_run,$(@F),$(B_SIGNOFF_FLAGS)); \

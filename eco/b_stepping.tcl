@@ -148,6 +148,28 @@ foreach inst $frozen {
 }
 puts "b_stepping: [llength $frozen] frozen instances"
 
+# port buffers keep their masters, because the other level's constraints assume them. hold on a
+# port path is then fixed on the buffer's input net instead.
+proc port_buffers {} {
+  set buffers {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![regexp {^(BUF|HB)} [$master getName]]} continue
+      lappend buffers [$iterm getInst]
+    }
+  }
+  lsort -unique $buffers
+}
+
+set port_buffers [port_buffers]
+foreach inst $port_buffers {
+  set_dont_touch [get_cells [quoted [$inst getName]]]
+}
+puts "b_stepping: [llength $port_buffers] port buffers keep their masters"
+
 proc net_list {file names} {
   set channel [open $file w]
   puts $channel [join $names \n]
@@ -309,6 +331,10 @@ if {[llength $input_clock_pins] > 0} {
 write_sdc $results/6_final.sdc
 
 report_stage eco
+
+# each endpoint's hold at FF, for the gap to sign-off's timing of the same layout
+source eco/hold_endpoints.tcl
+write_hold_endpoints $reports/hold_endpoints_fast.txt fast
 
 # the b targets by the router's own timing, and its checker on the finished layout
 set faults {}

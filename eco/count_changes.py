@@ -18,6 +18,8 @@ HOLD_BUFFER = re.compile(r"^hold\d+$")
 # flip-flops, lockup latches and clock gates keep their places
 REGISTER = re.compile(r"^(ASYNC_)?(DFF|SDF|DHL|DLL|ICG)")
 
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
 KINDS = ("added", "resized", "vt_swapped", "replaced", "removed", "moved")
 
 
@@ -71,6 +73,36 @@ def read_components(path):
         place = PLACE.search(rest)
         cells[name.replace("\\", "")] = (master, place.groups()[1:] if place else None)
     return cells, int(units.group(1))
+
+
+def port_buffers(path, masters):
+    cells = read_components(path)[0]
+    text = open(path).read()
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        raise Fault(f"no NETS section in {path}")
+    buffers = set()
+    for statement in text[text.index(";", start) + 1:end].split(";"):
+        connections, _, options = statement.partition("+")
+        if re.search(r"\bUSE\s+(CLOCK|POWER|GROUND)\b", options):
+            continue
+        pins = CONNECTION.findall(connections)
+        if not any(name == "PIN" for name, _ in pins):
+            continue
+        for name, _ in pins:
+            name = name.replace("\\", "")
+            if name in cells and kind_of(cells[name][0], masters) == "cell" and split(cells[name][0])[0] == "BUF":
+                buffers.add(name)
+    return buffers
+
+
+def port_buffer_faults(buffers, before, after):
+    changed = sorted(f"{name} {before[name][0]} to {after[name][0]}" for name in buffers
+                     if name in after and after[name][0] != before[name][0])
+    if changed:
+        return changed, [f"{len(changed)} port buffers changed master, first {changed[0]}"]
+    return changed, []
 
 
 def split(master):
@@ -181,6 +213,8 @@ def main():
         frozen = sum(1 for master, _ in before.values()
                      if kind_of(master, masters) == "macro" or REGISTER.match(master))
 
+        buffers = port_buffers(args.start, masters)
+        changed_buffers, buffer_faults = port_buffer_faults(buffers, before, after)
         cells, area, slvt, hold_buffers, hold_area = figures(after, masters)
         if cells == 0 or area == 0:
             raise Fault(f"no standard cells in {args.eco}")
@@ -210,6 +244,8 @@ def main():
     print(f"  {frozen} flops, latches, clock gates and macros, {len(frozen_moved)} of them moved or removed")
     if frozen_moved:
         faults.append(f"{len(frozen_moved)} frozen instances moved or removed, first {frozen_moved[0]}")
+    print(f"  {len(buffers)} port buffers, {len(changed_buffers)} of them with another master")
+    faults.extend(buffer_faults)
     line = f"SLVT {slvt_share:.2f}% of {cells} cells ({slvt}), at most {args.slvt_max:g}%"
     print(f"  {line}")
     if slvt_share > args.slvt_max:
@@ -226,6 +262,8 @@ def main():
               f"hold buffers {hold_share:.2f}%")
     print()
 
+    for name in changed_buffers:
+        print(f"{'port buffer':<14} {name}")
     for name in frozen_moved:
         print(f"{'frozen':<14} {name}")
     for kind in KINDS:

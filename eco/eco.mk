@@ -19,6 +19,7 @@ SIGNOFF_ROOT ?= build/signoff
 ECO_PARASITICS ?= $(SIGNOFF_ROOT)/$(LEVEL)/parasitics
 ECO_SIGNOFF_SPEFS := $(foreach corner,SS FF TT,$(ECO_PARASITICS)/$(corner).spef)
 ECO_SPEFS := $(foreach corner,SS FF TT,$(ECO_DIR)/parasitics/$(corner).spef)
+ECO_SIGNOFF_REPORT = $(dir $(ECO_PARASITICS))report.json
 
 # hold is repaired past the b uncertainty by 2 ps at every level. sign-off read the ECO's layouts at
 # most 0.4 ps worse than the ECO, and a path whose nets are all routed again lacks up to 1.4 ps of via
@@ -66,13 +67,15 @@ ECO_RUN = $(ECO_MACRO_ENV) $(PNR_RUN)
 eco_timed = mkdir -p $(ECO_DIR)/logs && \
   start=$$(date +%s) && $(2) && echo "$(1) $$(( $$(date +%s) - start ))" >> $(ECO_DIR)/logs/times.txt
 
-.PHONY: eco eco-views eco-all eco-partition-views eco-cases eco-spef-cases signoff-b
+.PHONY: eco eco-views eco-all eco-partition-views eco-cases eco-spef-cases eco-spef-coupled-case eco-spef-units-case \
+  eco-parasitics-case signoff-b eco-gap eco-gap-level
 
 # repair, placement and routing on the a database
 $(ECO_DIR)/stamps/eco: $(A_DIR)/6_final.odb $(ECO_SIGNOFF_SPEFS) $(ECO_MACRO_LIBS) FORCE
-	$(call stamp,$(A_DIR)/6_final.odb $(ECO_SIGNOFF_SPEFS) $(ECO_SDC) $(ECO_SHIFT_SDC) \
+	$(call stamp,$(A_DIR)/6_final.odb $(ECO_SIGNOFF_SPEFS) $(ECO_SIGNOFF_REPORT) $(ECO_SDC) $(ECO_SHIFT_SDC) \
 	  $(wildcard constraints/$(LEVEL)/*.sdc) eco/b_stepping.tcl eco/spef_nets.py $(ECO_COMMON))
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/stamps/eco
+	$(PYTHON) eco/spef_nets.py layout $(A_DIR)/6_final.def $(ECO_SIGNOFF_SPEFS) --report $(ECO_SIGNOFF_REPORT)
 	$(call eco_timed,b_stepping,A_DIR=$(A_DIR) ECO_DIR=$(ECO_DIR) FUNC_SDC=$(ECO_SDC) \
 	  ECO_PARASITICS=$(ECO_PARASITICS) PYTHON=$(PYTHON) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INPUT_HOLD_EXTRA=$(ECO_INPUT_HOLD_EXTRA) ECO_INPUT_HOLD_PORTS="$(ECO_INPUT_HOLD_PORTS)" \
@@ -160,7 +163,30 @@ signoff-b: eco-all
 	done; \
 	exit $$status
 
-# the count must fail a layout that moved a flop and an SRAM and resized too many cells
+# the ECO's hold at FF of each endpoint against the same endpoint on the parasitics of the level's whole
+# b sign-off run, which must not read worse by more than the margin
+ECO_GAP_SIGNOFF_SPEF = $(SIGNOFF_ROOT)/$(LEVEL)_b/parasitics/FF.spef
+ECO_GAP_REPORTS = $(ECO_DIR)/reports
+
+eco-gap-level:
+	@test -f $(ECO_GAP_SIGNOFF_SPEF) || { echo "hold_gap: FAIL, missing $(ECO_GAP_SIGNOFF_SPEF)"; exit 1; }
+	@test -f $(ECO_DIR)/6_final.odb || { echo "hold_gap: FAIL, missing $(ECO_DIR)/6_final.odb"; exit 1; }
+	@rm -f $(ECO_GAP_REPORTS)/hold_endpoints_signoff_fast.txt
+	@ENDPOINTS_DB=$(ECO_DIR)/6_final.odb ENDPOINTS_SPEF=$(ECO_GAP_SIGNOFF_SPEF) ENDPOINTS_SDC=$(ECO_SDC) \
+	  ENDPOINTS_OUT=$(ECO_GAP_REPORTS)/hold_endpoints_signoff_fast.txt \
+	  $(ECO_RUN) -log $(ECO_DIR)/logs/hold_endpoints_signoff.log scripts/hold_endpoints.tcl > /dev/null \
+	  || { echo "hold_gap: FAIL, no endpoints, see $(ECO_DIR)/logs/hold_endpoints_signoff.log"; exit 1; }
+	@echo "hold gap $(LEVEL)_b: parasitics $(ECO_GAP_SIGNOFF_SPEF)"
+	@$(PYTHON) eco/hold_gap.py $(ECO_GAP_REPORTS)/hold_endpoints_fast.txt \
+	  $(ECO_GAP_REPORTS)/hold_endpoints_signoff_fast.txt --margin $(ECO_HOLD_MARGIN) > $(ECO_GAP_REPORTS)/hold_gap.txt; \
+	  status=$$?; cat $(ECO_GAP_REPORTS)/hold_gap.txt; exit $$status
+
+# every level, after the b sign-off runs
+eco-gap:
+	@failed=0; for level in $(LEVELS); do $(ECO_MAKE) LEVEL=$$level eco-gap-level || failed=1; done; exit $$failed
+
+# the count must fail a layout that moved a flop and an SRAM and resized too many cells, and one whose
+# port buffer took a hold cell's master
 ECO_CASES_DIR := build/checks/cases/eco
 
 eco-cases:
@@ -172,6 +198,23 @@ eco-cases:
 	fi
 	@grep "^count_changes: FAIL, .*frozen instances moved" $(ECO_CASES_DIR)/moved.log \
 	  || { cat $(ECO_CASES_DIR)/moved.log; echo "moved: no failure for the moved flop"; exit 1; }
+	@if $(PYTHON) eco/count_changes.py tests/cases/eco/start.def tests/cases/eco/port_resized.def \
+	  --lef $(CELL_LEFS) $(LEF_DIR)/fakeram_256x64.lef --changes-max $(ECO_CHANGES_MAX) \
+	  --slvt-max $(SLVT_SHARE_MAX) --hold-max $(HOLD_BUFFER_SHARE_MAX) > $(ECO_CASES_DIR)/port_resized.log; then \
+	  cat $(ECO_CASES_DIR)/port_resized.log; echo "port_resized: the count passed a port buffer of another master"; exit 1; \
+	fi
+	@grep "^count_changes: FAIL, .*1 port buffers changed master, first rebuffer4" $(ECO_CASES_DIR)/port_resized.log \
+	  || { cat $(ECO_CASES_DIR)/port_resized.log; echo "port_resized: no failure for the port buffer"; exit 1; }
+
+# the ECO must refuse parasitics of another layout, here the lane's b run against its a layout
+eco-cases: eco-parasitics-case
+eco-parasitics-case:
+	@mkdir -p $(ECO_CASES_DIR)
+	@if $(PYTHON) eco/spef_nets.py layout build/spmv_lane/6_final.def $(SIGNOFF_ROOT)/spmv_lane_b/parasitics/FF.spef \
+	  --report $(SIGNOFF_ROOT)/spmv_lane/report.json > $(ECO_CASES_DIR)/other_layout.log 2>&1; then \
+	  echo "other_layout: the ECO took the b layout's parasitics for the a layout"; exit 1; fi
+	@grep "^spef_nets: FAIL, .* is not of build/spmv_lane/6_final.def" $(ECO_CASES_DIR)/other_layout.log \
+	  || { cat $(ECO_CASES_DIR)/other_layout.log; echo "other_layout: no failure for the b layout's parasitics"; exit 1; }
 
 # a second read_spef replaces the nets that it names alone, and the merge gives the same. the spoilt
 # case puts a net into the second file that should keep sign-off's value, and the subset must fail
@@ -192,5 +235,30 @@ eco-spef-cases:
 	  --out $(ECO_CASES_DIR)/absent.spef > $(ECO_CASES_DIR)/absent.log 2>&1; then \
 	  echo "absent: the subset passed a net that the extraction lacks"; exit 1; fi
 	@grep "^spef_nets: FAIL, 1 listed nets are not in" $(ECO_CASES_DIR)/absent.log
+
+# a kept net that couples to a replaced one keeps that capacitance to ground, and files of other units
+# do not merge
+ECO_SPEF_MERGE = $(PYTHON) $(ECO_SPEF_NETS) merge $(1) tests/cases/eco/spef/$(2) --nets $(ECO_CASES_DIR)/b.txt \
+  --out $(ECO_CASES_DIR)/$(3).spef > $(ECO_CASES_DIR)/$(3).log 2>&1
+ECO_SPEF_NETS ?= eco/spef_nets.py
+COUPLED_NET_A = awk '/^\*D_NET \*1 /,/^\*END/' $(ECO_CASES_DIR)/coupled.spef
+
+eco-spef-cases: eco-spef-coupled-case eco-spef-units-case
+eco-spef-coupled-case:
+	@mkdir -p $(ECO_CASES_DIR)
+	@echo b > $(ECO_CASES_DIR)/b.txt
+	@$(call ECO_SPEF_MERGE,tests/cases/eco/spef/signoff_coupled.spef,extraction.spef,coupled) \
+	  || { cat $(ECO_CASES_DIR)/coupled.log; exit 1; }
+	@if $(COUPLED_NET_A) | grep -q '\*2:'; then \
+	  echo "coupled: net a keeps a coupling to a node of the replaced net b"; exit 1; fi
+	@$(COUPLED_NET_A) | grep -qx '2 \*1:1 0.0005' || { echo "coupled: net a lost its coupling capacitance"; exit 1; }
+	@echo "coupled: PASS, net a holds its 0.5 fF to b as ground capacitance"
+eco-spef-units-case:
+	@mkdir -p $(ECO_CASES_DIR)
+	@echo b > $(ECO_CASES_DIR)/b.txt
+	@if $(call ECO_SPEF_MERGE,tests/cases/eco/spef/signoff.spef,extraction_femtofarad.spef,units); then \
+	  echo "units: the merge passed an extraction in fF against sign-off's pF"; exit 1; fi
+	@grep "^spef_nets: FAIL, units differ" $(ECO_CASES_DIR)/units.log \
+	  || { cat $(ECO_CASES_DIR)/units.log; echo "units: no failure for the units"; exit 1; }
 
 endif

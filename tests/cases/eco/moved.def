@@ -21,4 +21,8 @@ COMPONENTS 15 ;
     - hold19 HB1xp67_ASAP7_75t_L + PLACED ( 71172 54540 ) N ;
     - rebuffer4 BUFx2_ASAP7_75t_L + PLACED ( 73440 54540 ) N ;
 END COMPONENTS
+NETS 2 ;
+    - clk ( PIN clk ) ( clkbuf_0_clk A ) + USE CLOCK ;
+    - cmd_out_flush ( PIN cmd_out_flush ) ( rebuffer4 Y ) + USE SIGNAL ;
+END NETS
 END DESIGN
