@@ -57,7 +57,7 @@ name = "*"
 input_ns = [0.02, 0.625]
 output_ns = [-0.030, 0.625]
 driver = "BUFx2_ASAP7_75t_L"
-load_ff = 3.0
+load_ff = 7.9
 
 [[coverage.exclude]]
 module = "reduce_drain"

@@ -21,7 +21,8 @@ set_max_transition -clock_path 80 [get_clocks clk]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-set_load 3 [all_outputs]
+# an output drives up to 4.25 fF of channel wire and a partition input of up to 3.6 fF
+set_load 7.9 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
