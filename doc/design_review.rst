@@ -250,3 +250,33 @@ The last column states what has been run and its result, with the run recorded i
      - ``make check-cases`` runs every spoilt case under ``tests/cases/``, with ``check-case-bump-pattern`` and ``check-case-floorplan`` (the floorplan check's cases of CI) among its prerequisites, and ``make signoff`` runs it and fails with it. The floorplan check fails a lane whose west or east pin reaches above the lower edge of its SRAM row. ``make hold-near-pins`` counts each partition's hold cells within 10 um of an SRAM signal pin or an input pin, and the figures of the specification and of run 019 come from it.
      - ``make check-cases`` in ``make signoff``; the spoilt cases ``tests/cases/floorplan/pin_beside_sram.sed`` (``prod_out_data[0]`` moved up beside an SRAM) and ``hold_near_no_sram`` (the lane's report on the top's layout).
      - Runs 023 and 024 ran ``make check-cases`` in ``make signoff``, with every spoilt case failing its check. The routed lane passes ``pins/below_sram_row`` (780 of 780 pins), and ``pin_beside_sram`` fails it.
+   * - DR-45
+     - The 2 ps B hold margin rested on a gap of 0.4 ps from a development build that no run record holds, beside a table that gives 1.8, 3.0 and 1.9 ps for the same layouts, and every gap compared the worst slack of the ECO with the worst slack of sign-off, which may lie at another endpoint.
+     - serious
+     - The ECO writes the hold slack at FF of every endpoint, and ``make eco-gap`` times the same B layout on sign-off's B parasitics and joins the two lists by endpoint. ``ECO_HOLD_MARGIN`` is the largest gap at a register or macro pin, rounded up (ECO hold margin in the specification). ``make eco-gap`` fails an endpoint whose gap exceeds the margin.
+     - ``make eco-gap`` after the B runs (``eco/hold_gap.py``, which also fails on lists of different endpoints or an unread line).
+     - Run 026 on the B layouts of run 024, reproduced by the ECO: largest gap 1.33 ps (lane), 1.12 ps (reduce) and 0.78 ps (top) at register and macro pins, none over 2 ps, so the margin stays 2 ps. The top's outputs read up to 10.46 ps better in the ECO, whose port budgets take one reference register for both corners, so ``make eco-gap`` fails at ``spmv_top``. Sign-off's own table of endpoints reads those outputs at +44.9 ps or more and no endpoint more than 1.34 ps under the ECO. Open.
+   * - DR-46
+     - ``eco/spef_nets.py merge`` kept the couplings of sign-off's other nets to nodes of the nets that it replaced, and the extraction's couplings to nodes in its own numbering, so the merged file named nodes that it no longer held. It compared no units, so an extraction in fF would have been read as pF.
+     - minor
+     - A coupling between a kept and a replaced net becomes ground capacitance on its own net's node, as the timers read any coupling, so every net keeps its total. The merge fails when ``*T_UNIT``, ``*C_UNIT``, ``*R_UNIT`` or ``*L_UNIT`` differ.
+     - ``make eco-spef-cases``: the spoilt cases ``tests/cases/eco/spef/signoff_coupled.spef`` (net a coupled to the replaced net b) and ``extraction_femtofarad.spef``.
+     - Run 026: both cases fail the earlier script and pass (coupling) or fail as intended (units) with the fixed one. On the lane of run 024 the merge at FF grounded 316 couplings of sign-off's nets and 156 of the extraction's, and the ECO gave the same B layouts.
+   * - DR-47
+     - ``make signoff`` started a level's ECO whatever its A run gave, and the ECO read whatever parasitics lay under ``build/signoff/<level>``, so a failed A run or the parasitics of another layout gave a B stepping repaired on the wrong wires.
+     - serious
+     - The ECO step runs only when the A run's status is 0, and otherwise ends with status 1 and a log line. At its start the ECO checks that sign-off's ``report.json`` lists the A ``6_final.def`` with its SHA-256 and that each SPEF names the level and holds exactly the DEF's routed nets (``eco/spef_nets.py layout``).
+     - The spoilt case ``other_layout`` in ``make eco-cases`` (the lane's B parasitics against its A layout).
+     - Run 026: the ECO step with an A status of 1 wrote ``not run, the a run of spmv_lane failed`` and status 1, and with 0 ran the ECO. The check passed run 024's parasitics at all three levels and failed ``other_layout`` on 39 nets that the A layout does not route.
+   * - DR-48
+     - The partitions' input limits (3.6 fF and 50 ps at the driver) assume a ``BUFx2_ASAP7_75t_L`` at every partition input, while the lane's B ECO turned the output buffer ``output622`` (``cmd_out_flush``) into a hold cell, which all four lanes carry.
+     - serious
+     - The ECO sets every port buffer dont_touch, so the hold repair puts its delay cell on the buffer's input net. ``eco/count_changes.py`` fails a port buffer whose master changed.
+     - The spoilt case ``tests/cases/eco/port_resized.def`` in ``make eco-cases``; ``make eco`` at every level.
+     - Run 026: the lane's ECO kept ``output622`` a ``BUFx3_ASAP7_75t_SL`` and added ``hold5674`` ahead of it (40 added, 0 resized, hold +2.1 ps at FF). The count fails run 024's lane B on ``output622`` and passes the new one. The reduce gave run 024's layout again. The top changed with the lane's B views (80 changes, as before). No B sign-off run has been made on these layouts.
+   * - DR-49
+     - The partition outputs were timed at 3 fF, while the specification allows up to 4.25 fF of channel wire and 3.6 fF of input pin on the other side.
+     - minor
+     - The partitions' outputs are timed at 7.9 fF, derived in the specification (Partition ports), in their constraints and sign-off configurations. The top's outputs keep 3 fF.
+     - Sign-off's ``sdc`` check holds the constraints to ``load_ff``, and its ``slack`` and ``electrical`` checks time the outputs at that load.
+     - Run 026: the lane and the reduce rebuilt at 7.9 fF. Sign-off's ``slack`` and ``electrical`` alone gave setup at SS +111.2 and +82.5 ps, hold at FF +6.0 and +5.5 ps and worst signal slew 91.3 and 89.5 ps (run 024: +90.3 and +67.9, +5.7 and +5.4, 92.6 and 89.5 ps), and the ECOs ended at +2.1 ps with 35 and 42 changes. No whole run has been made.

@@ -503,6 +503,8 @@ Every partition input is taken as driven by a ``BUFx2_ASAP7_75t_L`` (``set_drivi
 
 At SS, with the driver's input at the table's first transition (5 ps), a ``BUFx2_ASAP7_75t_L`` reaches a rising transition of 37.8 ps at 5.76 fF and 70.6 ps at 11.52 fF, so 50 ps at 7.9 fF. The channel wire is at most the 6.48 um channel and the 16 um from the driving buffer to its pin (`Port cells`_), 22.5 um at 0.189 fF an um on M4, which is 4.25 fF. That leaves 3.6 fF for the input pin.
 
+A partition output is timed at the load that this allows on the other side, the channel wire and the input pin at their limits, 4.25 + 3.6 = 7.85 fF, taken as 7.9 fF (``set_load`` in the partitions' constraints and ``load_ff`` in their sign-off configurations). The 4.25 fF of wire also counts the 16 um from the port buffer to its own pin, which the driving partition's extraction already holds, so the figure bounds the load from above. The top's outputs keep the 3 fF of the requirements.
+
 A pin's transition limit in the view is the stepping's limit less what its own net adds on the way to the port buffer. That net is at most 16 um, about 325 ohm, and with 3.6 fF it adds 2.2 RC = 2.6 ps. A pin must therefore allow at least the limit less 5 ps, 145 ps in A and 95 ps in B, and a view that asks for less has cells of the input that stand away from its pin.
 
 .. list-table:: Limits at each partition input, every corner of the func views
@@ -867,9 +869,13 @@ The B ECO then covers the internal paths whose hold slack lies between 0 and 5 p
 
 After routing, hold buffers take 2.5% of the cell area of the lane, 1.5% of the reduce and 4.4% of the top, and after the B ECO 2.63%, 1.50% and 4.58%, against the limit of 8% (run 023; release 1.1: 3.2%, 2.0% and 4.5%, and 3.44%, 2.36% and 4.51%, run 020). The partitions' shares fell with their port registers at the pins, whose input paths are short. The top's share had reached 7.7% in run 012, when its chains were stitched in stripe order across gated branches of the tree and their shift paths took 1,002 hold cells. Each chain at the top now takes the flops of one clock gate in a row, and its shift paths take 17 hold cells. Most of the top's remaining hold cells (939 of 965 in run 020, not counted again since) sit behind the stream inputs, whose budgets count from the early clock arrival at the reference register while each capture register is judged at its late arrival, about 170 ps down a tree that the two do not share.
 
-The delivered ECO is ``eco/b_stepping.tcl``, which ``make eco LEVEL=<level>`` runs on the level's routed A database, which it only reads, into ``build/<level>_b``. It times the A layout on the parasitics of the level's A sign-off run (``build/signoff/<level>/parasitics``), with ``SS.spef`` at the slow corner and ``FF.spef`` at the fast corner. Macros, flip-flops and the clock tree are set dont_touch and keep their places. Each round repairs slew to 100 ps, puts a buffer at an input pin whose slew from the assumed driver is over 50 ps, and repairs hold against 10 ps of uncertainty with the margin derived in `ECO hold margin`_, only at the ends that miss it. The registers behind ``s_val_*`` and ``s_desc_*`` take 3 ps more uncertainty in the ECO, because it takes their port budgets from one reference register for both corners. New and resized cells alone are legalized, and the nets whose pins changed or moved are routed again.
+The delivered ECO is ``eco/b_stepping.tcl``, which ``make eco LEVEL=<level>`` runs on the level's routed A database, which it only reads, into ``build/<level>_b``. It times the A layout on the parasitics of the level's A sign-off run (``build/signoff/<level>/parasitics``), with ``SS.spef`` at the slow corner and ``FF.spef`` at the fast corner. Before it starts, ``eco/spef_nets.py layout`` checks that these files belong to the A layout: sign-off's ``report.json`` of the run that wrote them must list the A ``6_final.def`` with that file's SHA-256, and each SPEF must name the level as its design and hold exactly the nets that the DEF routes. Parasitics of another layout would let the ECO repair paths that are not there. Macros, flip-flops and the clock tree are set dont_touch and keep their places.
 
-After each round the layout tool extracts the layout, and its values replace sign-off's on the nets routed again and on no other net (``eco/spef_nets.py``). A second ``read_spef`` on a corner replaces the nets that its file names and keeps the rest, which ``make eco-spef-cases`` shows on a small case, with a spoilt case that fails. The ECO writes sign-off's three files with those nets replaced to ``build/<level>_b/parasitics``, and the level's B timing views are written from them, one corner a session. The top's ECO and B sign-off use the partitions' B views.
+The port buffers (every buffer on the net of a signal pin of the level) are set dont_touch too and keep their masters, because the other level's constraints assume them, a ``BUFx2_ASAP7_75t_L`` at every partition input in particular. A port path that misses hold then gets its delay cell on the port buffer's input net. In release 1.1.1 the lane's ECO had turned the buffer of ``cmd_out_flush`` (``output622``, ``BUFx3_ASAP7_75t_SL``) into a ``HB1xp67_ASAP7_75t_L`` in all four lanes. With the buffer kept, the hold repair put a ``HB1xp67_ASAP7_75t_L`` ahead of it, and the lane's ECO added 40 cells and resized none (39 and 1 before, run 026). ``eco/count_changes.py`` fails a port buffer whose master changed. Each round repairs slew to 100 ps, puts a buffer at an input pin whose slew from the assumed driver is over 50 ps, and repairs hold against 10 ps of uncertainty with the margin derived in `ECO hold margin`_, only at the ends that miss it. The registers behind ``s_val_*`` and ``s_desc_*`` take 3 ps more uncertainty in the ECO, because it takes their port budgets from one reference register for both corners. New and resized cells alone are legalized, and the nets whose pins changed or moved are routed again.
+
+After each round the layout tool extracts the layout, and its values replace sign-off's on the nets routed again and on no other net (``eco/spef_nets.py``). A second ``read_spef`` on a corner replaces the nets that its file names and keeps the rest, which ``make eco-spef-cases`` shows on a small case, with a spoilt case that fails. The ECO writes sign-off's three files with those nets replaced to ``build/<level>_b/parasitics``, and the level's B timing views are written from them, one corner a session.
+
+In the merged files a coupling capacitance between a kept net and a replaced one becomes ground capacitance on the node of the net whose section lists it. This applies to sign-off's kept nets, whose couplings name nodes of the old route, and to the extraction's nets, whose couplings name nodes in the extraction's own numbering. Sign-off and the ECO both read a coupling as ground capacitance on that node, so each net keeps its total while no line names a node that the merged file lacks or numbers otherwise. On the lane of run 024 this grounded 316 couplings of sign-off's nets and 156 of the extraction's at FF. The merge fails when the two files differ in ``*T_UNIT``, ``*C_UNIT``, ``*R_UNIT`` or ``*L_UNIT``, and ``make eco-spef-cases`` holds both rules with a spoilt case each. The top's ECO and B sign-off use the partitions' B views.
 
 ``signoff/<level>_b.toml`` includes the B stepping's bars (``signoff/b_stepping.limits.toml``: 10 ps of hold uncertainty and 100 ps of signal transition) ahead of the level's locked limits, so that sign-off binds them first, and holds the B constraints in ``eco/constraints``, the A final netlist as the reference of the equivalence check, and a ``[frozen]`` table that keeps ports, pins, pin order, outline, clock tree and logic. ``eco/count_changes.py`` counts the cells added, resized and swapped against 4% and checks that no flip-flop, clock gate or macro moved, and the hold-buffer and SLVT shares.
 
@@ -878,42 +884,48 @@ ECO hold margin
 
 Sign-off extracts the B layout again as a whole, with the resistance of the vias, which the layout tool's extraction leaves out. Since the ECO now starts from sign-off's parasitics, its timing can differ from sign-off's only on the nets that it routed again and through their coupling to their neighbours. Up to release 1.1 the ECO timed the A layout on the layout tool's own extraction, and sign-off read B hold 1.8 to 3.0 ps worse than the ECO. The margins of 3 ps (5 ps in the reduce) were set to cover that gap, and the lane's margin was held at 3 ps by the 4% change limit.
 
-The gap was measured on the same B layouts, as the worst B hold at FF in the ECO's final report (``build/<level>_b/reports/eco_summary.txt``) and in sign-off's ``slack`` check, first on the A layouts of run 021 (which equal those of run 020) in a development build, then in the whole run 023 on the layouts of release 1.1.1. The func and shift modes give the same worst hold at FF at every level.
+The gap is measured endpoint by endpoint, because two worst slacks need not lie at the same endpoint. At its end the ECO writes the hold slack at FF of every endpoint, in ``func`` and in ``shift`` with ``scan_en`` held at 1 (``build/<level>_b/reports/hold_endpoints_fast.txt``). ``make eco-gap`` times the same B layout on the FF parasitics of the level's whole B sign-off run, with the B constraints and the fast corner alone (``scripts/hold_endpoints.tcl``), and ``eco/hold_gap.py`` joins the two lists by endpoint. A gap is the ECO's slack less that timing's, so a positive gap is hold that the ECO counted and sign-off's parasitics do not give. The check fails when any endpoint's gap exceeds ``ECO_HOLD_MARGIN`` or when the two lists do not hold the same endpoints.
 
-.. list-table:: Worst B hold at FF (ps)
+Run 026 measured the gap on the B layouts of the release run 024, with the ECO run again on run 024's A databases and parasitics, which gave the same ``6_final.def`` at every level. The figures count endpoints, and ``func`` and ``shift`` gave the same gap wherever it exceeds 0.5 ps.
+
+.. list-table:: Gap of the ECO's B hold at FF over sign-off's parasitics, run 024's layouts (run 026)
    :header-rows: 1
-   :widths: 16 14 14 10 14 14 10
+   :widths: 14 12 30 8 8 8 20
 
    * - Level
-     - ECO, run 021
-     - Sign-off, run 021
-     - Gap
-     - ECO, run 023
-     - Sign-off, run 023
-     - Gap
+     - Endpoints
+     - Largest gap at a register or macro pin
+     - Over 0.5 ps
+     - Over 1 ps
+     - Over 2 ps
+     - Largest gap at a port
    * - ``spmv_lane``
-     - +3.1
-     - +1.3
-     - 1.8
-     - +2.1
-     - +2.1
-     - 0.0
+     - 7,216
+     - 1.33 ps (``u_multiplier.digit_one_1[2]$_DFF_P_/SI``)
+     - 18
+     - 4
+     - 0
+     - 0.51 ps (``cmd_out_flush``)
    * - ``spmv_reduce``
-     - +5.1
-     - +2.1
-     - 3.0
-     - +2.1
-     - +1.6
-     - 0.5
+     - 10,987
+     - 1.12 ps (``u_result_block.g_bank[1].u_ram.u_regfile/ren_in``)
+     - 33
+     - 4
+     - 0
+     - 0.85 ps (``m_res_tdata[229]``)
    * - ``spmv_top``
-     - +3.1
-     - +1.2
-     - 1.9
-     - +3.8
-     - +3.8
-     - 0.0
+     - 7,487
+     - 0.78 ps (``u_lane0/cmd_in_data[82]``)
+     - 274
+     - 271
+     - 271
+     - 10.46 ps (``scan_out[0]``, ``s_val_tready``)
 
-One margin, ``ECO_HOLD_MARGIN``, holds at every level. It is the largest gap found on the layouts of run 021, 0.4 ps at the lane, plus an allowance of 1.4 ps for a hold path whose nets are all routed again by the ECO, which then lacks the whole via resistance of the path (about 1.4 ps, run 012). The sum of 1.8 ps is rounded up to 2 ps. Run 023 found the largest gap at the reduce, 0.5 ps, inside that margin. At the top the stream inputs' 3 ps more set the ECO's worst hold, so it ends at +3.8 ps. At the start of the ECO, before any change, the levels read +0.8, +0.4 and -4.8 ps at FF on sign-off's parasitics in run 023.
+``ECO_HOLD_MARGIN`` is the largest gap at a register or macro pin, 1.33 ps at the lane, rounded up to 2 ps. The earlier derivation compared the worst slacks of the two timings (1.8, 3.0 and 1.9 ps on the layouts of run 021, 0.0, 0.5 and 0.0 ps in run 023) and cannot show that every endpoint keeps its margin.
+
+The 271 ports of the top over 2 ps are its outputs (``m_res_*``, ``scan_out``, ``s_val_tready``), and their gap comes from the port budgets, not from the parasitics. The ECO times both corners in one session, in which the budgets count from one reference register chosen for both corners, while a session of one corner takes the register nearest that corner's own mean. On the same merged parasitics a session of FF alone reads these outputs 2.2 ps (``m_res_*``, ``scan_out``) to 10.5 ps (``s_val_tready``, ``scan_out[0]``) worse than the ECO, and the registers behind the stream inputs 3.1 ps better. Sign-off's own table of endpoints (``timing/func/FF/sta.tsv`` of each B run) reads the top's outputs 0.5 to 22.5 ps better than ``scripts/hold_endpoints.tcl``, and against that table no endpoint of the three levels lies more than 1.34 ps under the ECO's slack (``func`` at FF). ``make eco-gap`` therefore fails at ``spmv_top`` until the ECO takes its port budgets at each corner, although the session of FF alone reads each of those outputs at +22.4 ps or more, and sign-off's table the ``func`` ones at +44.9 ps or more.
+
+At the start of the ECO, before any change, the levels read +0.8, +0.4 and -4.8 ps at FF on sign-off's parasitics in run 023.
 
 With this margin the ECO changed the following in run 023 (``build/<level>_b/reports/changes.txt``).
 
@@ -952,7 +964,7 @@ With this margin the ECO changed the following in run 023 (``build/<level>_b/rep
 
 No cell was removed or replaced, no other cell moved, and no buffer was added at an input pin, since the port cells stand at their pins (`Port cells`_). Run 020 added 146, 288 and 0 cells and resized 1, 1 and 0 (0.83%, 1.06% and 0%), 18 of the lane's cells at its input pins.
 
-In ``make signoff`` each level's ECO starts when its A sign-off run has ended, and its B run starts when the ECO has ended. The top's ECO also waits for the partitions' ECOs, and the top's B run for the partitions' B runs. The top's B run therefore follows the top's A run, where it ran beside it before. With the step times of run 021 (A runs of 16.7, 18.8 and 30.4 minutes, B runs of 24.9, 19.4 and 31.7 minutes, one to two minutes for each ECO), the part of ``make signoff`` after the layouts grows from 62 minutes to about 84. Nearly all of the 22 minutes is the top's B run, which waits for the top's A run. Run 023 took 73 minutes in all, against 61 and 66 minutes for runs 020 and 021, with the top's drop at three more bump alignments beside the top's B run.
+In ``make signoff`` each level's ECO starts when its A sign-off run has passed, and its B run starts when the ECO has passed. After a failed A run the ECO is not run, its status is 1, and its log says that the A run failed. The top's ECO also waits for the partitions' ECOs, and the top's B run for the partitions' B runs. The top's B run therefore follows the top's A run, where it ran beside it before. With the step times of run 021 (A runs of 16.7, 18.8 and 30.4 minutes, B runs of 24.9, 19.4 and 31.7 minutes, one to two minutes for each ECO), the part of ``make signoff`` after the layouts grows from 62 minutes to about 84. Nearly all of the 22 minutes is the top's B run, which waits for the top's A run. Run 023 took 73 minutes in all, against 61 and 66 minutes for runs 020 and 021, with the top's drop at three more bump alignments beside the top's B run.
 
 Throughput
 ----------

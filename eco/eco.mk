@@ -21,9 +21,9 @@ ECO_SIGNOFF_SPEFS := $(foreach corner,SS FF TT,$(ECO_PARASITICS)/$(corner).spef)
 ECO_SPEFS := $(foreach corner,SS FF TT,$(ECO_DIR)/parasitics/$(corner).spef)
 ECO_SIGNOFF_REPORT = $(dir $(ECO_PARASITICS))report.json
 
-# hold is repaired past the b uncertainty by 2 ps at every level. sign-off read the ECO's layouts at
-# most 0.4 ps worse than the ECO, and a path whose nets are all routed again lacks up to 1.4 ps of via
-# resistance in the ECO's extraction. the top's stream inputs take 3 ps more, since the ECO takes
+# hold is repaired past the b uncertainty by 2 ps at every level. on the b layouts of run 024 sign-off's
+# parasitics read no register or macro pin more than 1.33 ps worse than the ECO did (make eco-gap, run
+# 026), and 2 ps is that gap rounded up. the top's stream inputs take 3 ps more, since the ECO takes
 # their budgets from one register for both corners. the extra is set for the top in its own make and
 # never exported, so no partition takes it.
 ECO_HOLD_MARGIN = 2
@@ -68,7 +68,7 @@ eco_timed = mkdir -p $(ECO_DIR)/logs && \
   start=$$(date +%s) && $(2) && echo "$(1) $$(( $$(date +%s) - start ))" >> $(ECO_DIR)/logs/times.txt
 
 .PHONY: eco eco-views eco-all eco-partition-views eco-cases eco-spef-cases eco-spef-coupled-case eco-spef-units-case \
-  eco-parasitics-case signoff-b eco-gap eco-gap-level
+  eco-parasitics-case eco-gap-case signoff-b eco-gap eco-gap-level
 
 # repair, placement and routing on the a database
 $(ECO_DIR)/stamps/eco: $(A_DIR)/6_final.odb $(ECO_SIGNOFF_SPEFS) $(ECO_MACRO_LIBS) FORCE
@@ -215,6 +215,16 @@ eco-parasitics-case:
 	  echo "other_layout: the ECO took the b layout's parasitics for the a layout"; exit 1; fi
 	@grep "^spef_nets: FAIL, .* is not of build/spmv_lane/6_final.def" $(ECO_CASES_DIR)/other_layout.log \
 	  || { cat $(ECO_CASES_DIR)/other_layout.log; echo "other_layout: no failure for the b layout's parasitics"; exit 1; }
+
+# the gap check must fail an SRAM pin that sign-off reads 2.5 ps worse than the ECO
+eco-cases: eco-gap-case
+eco-gap-case:
+	@mkdir -p $(ECO_CASES_DIR)
+	@if $(PYTHON) eco/hold_gap.py tests/cases/eco/hold_gap/eco.txt tests/cases/eco/hold_gap/signoff.txt \
+	  --margin $(ECO_HOLD_MARGIN) > $(ECO_CASES_DIR)/hold_gap.log 2>&1; then \
+	  cat $(ECO_CASES_DIR)/hold_gap.log; echo "hold_gap: the check passed a gap over the margin"; exit 1; fi
+	@grep "^hold_gap: FAIL, worst gap +2.500 ps at u_ram0.u_sram/we_in" $(ECO_CASES_DIR)/hold_gap.log \
+	  || { cat $(ECO_CASES_DIR)/hold_gap.log; echo "hold_gap: no failure for the SRAM pin"; exit 1; }
 
 # a second read_spef replaces the nets that it names alone, and the merge gives the same. the spoilt
 # case puts a net into the second file that should keep sign-off's value, and the subset must fail

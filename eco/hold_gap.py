@@ -48,14 +48,17 @@ def main():
 
     gaps = sorted(((eco[key] - signoff[key], key) for key in eco), reverse=True)
     worst, (worst_mode, worst_pin) = gaps[0]
-    print(f"{len(gaps)} endpoints in func and shift, ECO's worst hold {min(eco.values()):+.3f} ps, "
-          f"sign-off's {min(signoff.values()):+.3f} ps")
+    pin_gaps = {}
+    for gap, (_, pin) in gaps:
+        pin_gaps[pin] = max(gap, pin_gaps.get(pin, gap))
+    print(f"{len(pin_gaps)} endpoints, ECO's worst hold {min(eco.values()):+.3f} ps, "
+          f"sign-off's parasitics {min(signoff.values()):+.3f} ps")
     for bound in (0.5, 1.0, 2.0):
-        print(f"  gap over {bound:g} ps: {sum(1 for gap, _ in gaps if gap > bound)}")
+        print(f"  endpoints with a gap over {bound:g} ps: {sum(1 for gap in pin_gaps.values() if gap > bound)}")
     for gap, (mode, pin) in gaps[:10]:
         print(f"  {gap:+.3f} ps  {mode:<5} {pin}  ECO {eco[(mode, pin)]:+.3f}, sign-off {signoff[(mode, pin)]:+.3f}")
     line = f"worst gap {worst:+.3f} ps at {worst_pin} ({worst_mode}), margin {args.margin:g} ps"
-    over = sum(1 for gap, _ in gaps if gap > args.margin)
+    over = sum(1 for gap in pin_gaps.values() if gap > args.margin)
     if over:
         print(f"hold_gap: FAIL, {line}, {over} endpoints over it")
         return 1

@@ -89,4 +89,7 @@ Run  Commit       Level            Stage      Setup WNS  Setup TNS  Hold WNS  Ov
 023  ``d882aff``  reduce B         sign-off   +67.9 ps   0          +1.6 ps   0         0          4,081 um2  :doc:`023-record-1.1.1`
 023  ``d882aff``  top B            sign-off   +210.6 ps  0          +3.8 ps   0         0          1,928 um2  :doc:`023-record-1.1.1`
 024  ``5b8e0b2``  all six          release    as 023     0          as 023    0         0          as 023     :doc:`024-release-1.1.1`
+026  ``7f58766``  all three B      ECO        as 024     0          as 024    n/a       n/a        as 024     :doc:`026-eco-findings`
+026  ``f604d88``  ``spmv_lane``    timing     +111.2 ps  0          +6.0 ps   n/a       0          2,700 um2  :doc:`026-eco-findings`
+026  ``f604d88``  ``spmv_reduce``  timing     +82.5 ps   0          +5.5 ps   n/a       0          4,062 um2  :doc:`026-eco-findings`
 ===  ===========  ===============  =========  =========  =========  ========  ========  =========  =========  =========================================
