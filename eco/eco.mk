@@ -73,7 +73,7 @@ eco_timed = mkdir -p $(ECO_DIR)/logs && \
 # repair, placement and routing on the a database
 $(ECO_DIR)/stamps/eco: $(A_DIR)/6_final.odb $(ECO_SIGNOFF_SPEFS) $(ECO_MACRO_LIBS) FORCE
 	$(call stamp,$(A_DIR)/6_final.odb $(ECO_SIGNOFF_SPEFS) $(ECO_SIGNOFF_REPORT) $(ECO_SDC) $(ECO_SHIFT_SDC) \
-	  $(wildcard constraints/$(LEVEL)/*.sdc) eco/b_stepping.tcl eco/spef_nets.py $(ECO_COMMON))
+	  $(wildcard constraints/$(LEVEL)/*.sdc) eco/b_stepping.tcl eco/hold_endpoints.tcl eco/spef_nets.py $(ECO_COMMON))
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/stamps/eco
 	$(PYTHON) eco/spef_nets.py layout $(A_DIR)/6_final.def $(ECO_SIGNOFF_SPEFS) --report $(ECO_SIGNOFF_REPORT)
 	$(call eco_timed,b_stepping,A_DIR=$(A_DIR) ECO_DIR=$(ECO_DIR) FUNC_SDC=$(ECO_SDC) \
