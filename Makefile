@@ -274,7 +274,8 @@ signoff: final-all
 	$(MAKE) clock-slew > build/signoff/clock-slew.log 2>&1 || { status=1; failed="$$failed clock-slew"; }; \
 	$(MAKE) sram-timing-all > build/signoff/sram-timing.log 2>&1 || { status=1; failed="$$failed sram-timing"; }; \
 	$(MAKE) check-cases > build/signoff/check-cases.log 2>&1 || { status=1; failed="$$failed check-cases"; }; \
-	for log in $(SIGNOFF_STEPS) handoff clock-slew sram-timing check-cases; do \
+	$(ECO_MAKE) eco-gap > build/signoff/eco-gap.log 2>&1 || { status=1; failed="$$failed eco-gap"; }; \
+	for log in $(SIGNOFF_STEPS) handoff clock-slew sram-timing check-cases eco-gap; do \
 	  echo "== $$log"; cat build/signoff/$$log.log; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL,$$failed"; else echo "signoff: PASS"; fi; \

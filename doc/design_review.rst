@@ -253,9 +253,9 @@ The last column states what has been run and its result, with the run recorded i
    * - DR-45
      - The 2 ps B hold margin rested on a gap of 0.4 ps from a development build that no run record holds, beside a table that gives 1.8, 3.0 and 1.9 ps for the same layouts, and every gap compared the worst slack of the ECO with the worst slack of sign-off, which may lie at another endpoint.
      - serious
-     - The ECO writes the hold slack at FF of every endpoint, and ``make eco-gap`` times the same B layout on sign-off's B parasitics and joins the two lists by endpoint. ``ECO_HOLD_MARGIN`` is the largest gap at a register or macro pin, rounded up (ECO hold margin in the specification). ``make eco-gap`` fails an endpoint whose gap exceeds the margin.
+     - The ECO writes the hold slack at FF of every endpoint, and ``make eco-gap`` joins that list by endpoint with the hold slack in the tables of the level's B sign-off run at FF. ``ECO_HOLD_MARGIN`` is the largest gap at a register or macro pin, rounded up (ECO hold margin in the specification). ``make eco-gap`` fails an endpoint whose gap exceeds the margin.
      - ``make eco-gap`` after the B runs (``eco/hold_gap.py``, which also fails on lists of different endpoints or an unread line).
-     - Run 026 on the B layouts of run 024, reproduced by the ECO: largest gap 1.33 ps (lane), 1.12 ps (reduce) and 0.78 ps (top) at register and macro pins, none over 2 ps, so the margin stays 2 ps. The top's outputs read up to 10.46 ps better in the ECO, whose port budgets take one reference register for both corners, so ``make eco-gap`` fails at ``spmv_top``. Sign-off's own table of endpoints reads those outputs at +44.9 ps or more and no endpoint more than 1.34 ps under the ECO. Open.
+     - Run 026 on the B layouts of run 024, reproduced by the ECO, against run 024's B sign-off tables: largest gap 1.33 ps (lane), 1.12 ps (reduce) and 0.77 ps (top), none over 2 ps, so the margin stays 2 ps. Every port reads better in sign-off than in the ECO. A first version timed the layouts again with a script of the project's own, which read the top's outputs up to 10.5 ps worse than the ECO and up to 22.5 ps worse than sign-off, and was replaced.
    * - DR-46
      - ``eco/spef_nets.py merge`` kept the couplings of sign-off's other nets to nodes of the nets that it replaced, and the extraction's couplings to nodes in its own numbering, so the merged file named nodes that it no longer held. It compared no units, so an extraction in fF would have been read as pF.
      - minor

@@ -936,17 +936,17 @@ ECO hold margin
 
 Sign-off extracts the B layout again as a whole, with the resistance of the vias, which the layout tool's extraction leaves out. Since the ECO now starts from sign-off's parasitics, its timing can differ from sign-off's only on the nets that it routed again and through their coupling to their neighbours. Up to release 1.1 the ECO timed the A layout on the layout tool's own extraction, and sign-off read B hold 1.8 to 3.0 ps worse than the ECO (runs 020 and 021). The margins of 3 ps (5 ps in the reduce) were set to cover that gap, and the lane's margin was held at 3 ps by the 4% change limit.
 
-The gap is measured endpoint by endpoint, because two worst slacks need not lie at the same endpoint. At its end the ECO writes the hold slack at FF of every endpoint, in ``func`` and in ``shift`` with ``scan_en`` held at 1 (``build/<level>_b/reports/hold_endpoints_fast.txt``). ``make eco-gap`` times the same B layout on the FF parasitics of the level's whole B sign-off run, with the B constraints and the fast corner alone (``scripts/hold_endpoints.tcl``), and ``eco/hold_gap.py`` joins the two lists by endpoint. A gap is the ECO's slack less that timing's, so a positive gap is hold that the ECO counted and sign-off's parasitics do not give. The check fails when any endpoint's gap exceeds ``ECO_HOLD_MARGIN`` or when the two lists do not hold the same endpoints.
+The gap is measured endpoint by endpoint, because two worst slacks need not lie at the same endpoint. At its end the ECO writes the hold slack at FF of every endpoint, in ``func`` and in ``shift`` with ``scan_en`` held at 1 (``build/<level>_b/reports/hold_endpoints_fast.txt``). ``make eco-gap`` joins that list with the hold slack of each endpoint in the tables of the level's whole B sign-off run at FF (``timing/func/FF/sta.tsv`` and ``timing/shift/FF/sta.tsv``, ``eco/hold_gap.py``). A gap is the ECO's slack less sign-off's, so a positive gap is hold that the ECO counted and sign-off does not give. The check fails when any endpoint's gap exceeds ``ECO_HOLD_MARGIN``, when the two lists do not hold the same endpoints, or on a line that it cannot read.
 
-Run 026 measured the gap on the B layouts of the release run 024, with the ECO run again on run 024's A databases and parasitics, which gave the same ``6_final.def`` at every level. The figures count endpoints, and ``func`` and ``shift`` gave the same gap wherever it exceeds 0.5 ps.
+Run 026 measured the gap on the B layouts of the release run 024, with the ECO run again on run 024's A databases and parasitics, which gave the same ``6_final.def`` at every level, against the tables of run 024's B sign-off runs. The figures count endpoints, and ``func`` and ``shift`` gave the same largest gaps.
 
-.. list-table:: Gap of the ECO's B hold at FF over sign-off's parasitics, run 024's layouts (run 026)
+.. list-table:: Gap of the ECO's B hold at FF over sign-off's, run 024's layouts (run 026)
    :header-rows: 1
    :widths: 14 12 30 8 8 8 20
 
    * - Level
      - Endpoints
-     - Largest gap at a register or macro pin
+     - Largest gap
      - Over 0.5 ps
      - Over 1 ps
      - Over 2 ps
@@ -954,28 +954,26 @@ Run 026 measured the gap on the B layouts of the release run 024, with the ECO r
    * - ``spmv_lane``
      - 7,216
      - 1.33 ps (``u_multiplier.digit_one_1[2]$_DFF_P_/SI``)
-     - 18
-     - 4
+     - 90
+     - 3
      - 0
-     - 0.51 ps (``cmd_out_flush``)
+     - -10.5 ps (``cmd_out_column[1]``)
    * - ``spmv_reduce``
      - 10,987
-     - 1.12 ps (``u_result_block.g_bank[1].u_ram.u_regfile/ren_in``)
-     - 33
+     - 1.12 ps (``u_adder_tree.u_add_group.infinity_sign_1$_DFF_P_/SI``)
+     - 364
      - 4
      - 0
-     - 0.85 ps (``m_res_tdata[229]``)
+     - -14.9 ps (``m_res_tdata[229]``)
    * - ``spmv_top``
      - 7,487
-     - 0.78 ps (``u_lane0/cmd_in_data[82]``)
-     - 274
-     - 271
-     - 271
-     - 10.46 ps (``scan_out[0]``, ``s_val_tready``)
+     - 0.77 ps (``u_lane0/cmd_in_data[82]``)
+     - 3
+     - 0
+     - 0
+     - -8.2 ps (``scan_out[0]``)
 
-``ECO_HOLD_MARGIN`` is the largest gap at a register or macro pin, 1.33 ps at the lane, rounded up to 2 ps. The earlier derivation compared the worst slacks of the two timings (1.8, 3.0 and 1.9 ps on the layouts of run 021, 0.0, 0.5 and 0.0 ps in run 023) and cannot show that every endpoint keeps its margin.
-
-The 271 ports of the top over 2 ps are its outputs (``m_res_*``, ``scan_out``, ``s_val_tready``), and their gap comes from the port budgets, not from the parasitics. The ECO times both corners in one session, in which the budgets count from one reference register chosen for both corners, while a session of one corner takes the register nearest that corner's own mean. On the same merged parasitics a session of FF alone reads these outputs 2.2 ps (``m_res_*``, ``scan_out``) to 10.5 ps (``s_val_tready``, ``scan_out[0]``) worse than the ECO, and the registers behind the stream inputs 3.1 ps better. Sign-off's own table of endpoints (``timing/func/FF/sta.tsv`` of each B run) reads the top's outputs 0.5 to 22.5 ps better than ``scripts/hold_endpoints.tcl``, and against that table no endpoint of the three levels lies more than 1.34 ps under the ECO's slack (``func`` at FF). ``make eco-gap`` therefore fails at ``spmv_top`` until the ECO takes its port budgets at each corner, although the session of FF alone reads each of those outputs at +22.4 ps or more, and sign-off's table the ``func`` ones at +44.9 ps or more.
+``ECO_HOLD_MARGIN`` is the largest gap, 1.33 ps at the lane, rounded up to 2 ps. The earlier derivation compared the worst slacks of the two timings (1.8, 3.0 and 1.9 ps on the layouts of run 021, 0.0, 0.5 and 0.0 ps in run 023) and cannot show that every endpoint keeps its margin. Sign-off reads every port better than the ECO, because the ECO times both corners in one session, in which the port budgets count from one reference register chosen for both corners, while sign-off takes each corner's own.
 
 At the start of the ECO, before any change, the levels read +0.8, +0.4 and -4.8 ps at FF on sign-off's parasitics in run 023.
 

@@ -163,22 +163,16 @@ signoff-b: eco-all
 	done; \
 	exit $$status
 
-# the ECO's hold at FF of each endpoint against the same endpoint on the parasitics of the level's whole
+# the ECO's hold at FF of each endpoint against the same endpoint in the tables of the level's whole
 # b sign-off run, which must not read worse by more than the margin
-ECO_GAP_SIGNOFF_SPEF = $(SIGNOFF_ROOT)/$(LEVEL)_b/parasitics/FF.spef
+ECO_GAP_SIGNOFF_RUN = $(SIGNOFF_ROOT)/$(LEVEL)_b
 ECO_GAP_REPORTS = $(ECO_DIR)/reports
 
 eco-gap-level:
-	@test -f $(ECO_GAP_SIGNOFF_SPEF) || { echo "hold_gap: FAIL, missing $(ECO_GAP_SIGNOFF_SPEF)"; exit 1; }
-	@test -f $(ECO_DIR)/6_final.odb || { echo "hold_gap: FAIL, missing $(ECO_DIR)/6_final.odb"; exit 1; }
-	@rm -f $(ECO_GAP_REPORTS)/hold_endpoints_signoff_fast.txt
-	@ENDPOINTS_DB=$(ECO_DIR)/6_final.odb ENDPOINTS_SPEF=$(ECO_GAP_SIGNOFF_SPEF) ENDPOINTS_SDC=$(ECO_SDC) \
-	  ENDPOINTS_OUT=$(ECO_GAP_REPORTS)/hold_endpoints_signoff_fast.txt \
-	  $(ECO_RUN) -log $(ECO_DIR)/logs/hold_endpoints_signoff.log scripts/hold_endpoints.tcl > /dev/null \
-	  || { echo "hold_gap: FAIL, no endpoints, see $(ECO_DIR)/logs/hold_endpoints_signoff.log"; exit 1; }
-	@echo "hold gap $(LEVEL)_b: parasitics $(ECO_GAP_SIGNOFF_SPEF)"
-	@$(PYTHON) eco/hold_gap.py $(ECO_GAP_REPORTS)/hold_endpoints_fast.txt \
-	  $(ECO_GAP_REPORTS)/hold_endpoints_signoff_fast.txt --margin $(ECO_HOLD_MARGIN) > $(ECO_GAP_REPORTS)/hold_gap.txt; \
+	@test -f $(ECO_GAP_REPORTS)/hold_endpoints_fast.txt || { echo "hold_gap: FAIL, missing $(ECO_GAP_REPORTS)/hold_endpoints_fast.txt"; exit 1; }
+	@echo "hold gap $(LEVEL)_b: sign-off run $(ECO_GAP_SIGNOFF_RUN)"
+	@$(PYTHON) eco/hold_gap.py $(ECO_GAP_REPORTS)/hold_endpoints_fast.txt $(ECO_GAP_SIGNOFF_RUN) \
+	  --margin $(ECO_HOLD_MARGIN) > $(ECO_GAP_REPORTS)/hold_gap.txt; \
 	  status=$$?; cat $(ECO_GAP_REPORTS)/hold_gap.txt; exit $$status
 
 # every level, after the b sign-off runs

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import sys
 
 
@@ -26,16 +27,44 @@ def read_slacks(path):
     return slacks
 
 
+def read_signoff_run(path):
+    # each mode's table of sign-off's run at FF, hold slack rows in ns
+    slacks = {}
+    for mode in ("func", "shift"):
+        table = f"{path}/timing/{mode}/FF/sta.tsv"
+        try:
+            lines = open(table).read().splitlines()
+        except OSError as error:
+            raise Fault(str(error))
+        count = 0
+        for number, line in enumerate(lines, 1):
+            fields = line.split("\t")
+            if fields[0] != "slack" or fields[1] != "min":
+                continue
+            if len(fields) < 6:
+                raise Fault(f"unread line {number} of {table}: {line[:60]}")
+            try:
+                slack = 1000.0 * float(fields[4])
+            except ValueError:
+                raise Fault(f"unread slack on line {number} of {table}: {line[:60]}")
+            key = (mode, fields[5])
+            slacks[key] = min(slack, slacks.get(key, slack))
+            count += 1
+        if count == 0:
+            raise Fault(f"no hold slack in {table}")
+    return slacks
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("eco", help="the ECO's hold slack of each endpoint")
-    parser.add_argument("signoff", help="the same endpoints on sign-off's parasitics")
+    parser.add_argument("signoff", help="the same endpoints on sign-off's parasitics, or sign-off's run folder")
     parser.add_argument("--margin", type=float, required=True, help="the ECO's hold margin in ps")
     args = parser.parse_args()
 
     try:
         eco = read_slacks(args.eco)
-        signoff = read_slacks(args.signoff)
+        signoff = read_signoff_run(args.signoff) if os.path.isdir(args.signoff) else read_slacks(args.signoff)
         only_eco = sorted(set(eco) - set(signoff))
         only_signoff = sorted(set(signoff) - set(eco))
         if only_eco or only_signoff:

@@ -20,6 +20,16 @@ The ECO now writes the hold slack at FF of every endpoint in ``func`` and in ``s
 
 At register and macro pins the largest gap is 1.33 ps (lane), 1.12 ps (reduce) and 0.78 ps (top), with 18, 33 and 3 endpoints over 0.5 ps and none over 2 ps. ``ECO_HOLD_MARGIN`` stays 2 ps, now as 1.33 ps rounded up. The 271 ports of the top are its outputs. Timed again on the ECO's own merged parasitics with FF alone, they read the same 2.2 to 10.5 ps worse, so the gap comes from the port budgets: the ECO's session of two corners takes one reference register for both. Sign-off's own table of each B run (``timing/func/FF/sta.tsv``) was compared with both lists by a command typed in the shell, not by a script of the project. It reads the top's outputs 0.5 to 22.5 ps better than ``scripts/hold_endpoints.tcl``, and no endpoint of any level more than 1.334 ps under the ECO. ``make eco-gap`` fails at ``spmv_top`` for this reason and is not yet part of ``make signoff``.
 
+``make eco-gap`` was then changed to compare the ECO's list with the hold slack of each endpoint in the tables of the level's B sign-off run at FF (``timing/func/FF/sta.tsv`` and ``timing/shift/FF/sta.tsv``), which are sign-off's own figures, and ``scripts/hold_endpoints.tcl`` was removed. On the same lists and run 024's tables it passes at every level, with the same endpoints in both lists:
+
+::
+
+   hold_gap: PASS, worst gap +1.334 ps at u_multiplier.digit_one_1[2]$_DFF_P_/SI (shift), margin 2 ps
+   hold_gap: PASS, worst gap +1.124 ps at u_adder_tree.u_add_group.infinity_sign_1$_DFF_P_/SI (shift), margin 2 ps
+   hold_gap: PASS, worst gap +0.768 ps at u_lane0/cmd_in_data[82] (shift), margin 2 ps
+
+with 90, 364 and 3 endpoints over 0.5 ps, 3, 4 and 0 over 1 ps, and none over 2 ps. Every port reads better in sign-off than in the ECO (by at least 10.5, 14.9 and 8.2 ps at the worst port of each level). ``make signoff`` runs ``make eco-gap`` after the B runs.
+
 SPEF merge
 ----------
 
