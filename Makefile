@@ -261,3 +261,6 @@ include eco/eco.mk
 
 # the count of the b stepping's changes is a check of the project's own too
 check-cases: eco-cases
+
+# the c stepping's rtl, model and testbench, patched copies of the frozen files
+include eco/c_stepping.mk
