@@ -3,9 +3,9 @@
 C_DIR := build/c_stepping
 C_PATCHES := $(sort $(wildcard eco/c_stepping/*.patch))
 C_SOURCES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/cells/*.sv))
-C_BENCH_OUT := build/signoff-try/spmv_reduce_c
+C_BENCH_OUT ?= build/signoff-try/spmv_reduce_c
 
-.PHONY: c-sources c-bench c-bench-top
+.PHONY: c-sources c-bench c-bench-top c-stepping-cases
 
 c-sources: $(C_DIR)/applied
 
@@ -33,3 +33,19 @@ c-bench: $(C_DIR)/applied
 
 c-bench-top: $(C_DIR)/applied
 	signoff run signoff/spmv_top_c.toml -j $(THREADS) --only bench --out build/signoff-try/spmv_top_c
+
+# a patch whose context no longer matches the frozen file must stop the copy
+C_CASES_DIR := build/checks/cases/c_stepping
+
+c-stepping-cases:
+	@mkdir -p $(C_CASES_DIR)
+	@sed -f tests/cases/c_stepping/context_moved.sed eco/c_stepping/rtl.patch > $(C_CASES_DIR)/context_moved.patch
+	@cmp -s eco/c_stepping/rtl.patch $(C_CASES_DIR)/context_moved.patch \
+	  && { echo "context_moved: the sed script changed nothing"; exit 1; } || true
+	@if $(MAKE) --no-print-directory C_DIR=$(C_CASES_DIR)/copy C_PATCHES=$(C_CASES_DIR)/context_moved.patch \
+	  c-sources > $(C_CASES_DIR)/context_moved.log 2>&1; then \
+	  cat $(C_CASES_DIR)/context_moved.log; echo "context_moved: the copy took a patch that does not apply"; exit 1; \
+	fi
+	@grep "^c stepping: .* does not apply cleanly" $(C_CASES_DIR)/context_moved.log
+
+check-cases: c-stepping-cases
