@@ -132,8 +132,11 @@ Bits       Field
 [51]       run_row: a RUN named a row at or past the row count
 [52]       row_change: a RUN named another row while a row was open, or a FLUSH or ROWBLOCK came while a row was open
 [53]       bad_kind: a descriptor of unknown kind
+[73:64]    row_sums, C stepping only: the row sums added into this result block, held at 1023. 0 in the A and B steppings
 others     0
 =========  ==========================================================================
+
+In the C stepping, row_sums counts one for every close of a row since the previous status beat or the reset: a RUN with row end set, and the close of an open row by a RUN for another row, a ROWBLOCK or a FLUSH. A row closed twice counts twice. A malformed RUN closes nothing and counts nothing. The count stops at 1023 and stays there until the status beat. A row-block without RUNs and the second of two FLUSH descriptors back to back report 0. The other fields are those of the A and B steppings.
 
 Errors
 ------

@@ -954,6 +954,24 @@ No cell was removed or replaced, no other cell moved, and no buffer was added at
 
 In ``make signoff`` each level's ECO starts when its A sign-off run has ended, and its B run starts when the ECO has ended. The top's ECO also waits for the partitions' ECOs, and the top's B run for the partitions' B runs. The top's B run therefore follows the top's A run, where it ran beside it before. With the step times of run 021 (A runs of 16.7, 18.8 and 30.4 minutes, B runs of 24.9, 19.4 and 31.7 minutes, one to two minutes for each ECO), the part of ``make signoff`` after the layouts grows from 62 minutes to about 84. Nearly all of the 22 minutes is the top's B run, which waits for the top's A run. Run 023 took 73 minutes in all, against 61 and 66 minutes for runs 020 and 021, with the top's drop at three more bump alignments beside the top's B run.
 
+C stepping
+----------
+
+The C stepping changes the function of ``spmv_reduce`` in metal and via layers alone, on the B stepping's layout. The status beat then reports in bits [73:64] (``row_sums``) the number of row sums added into the result block that its drain sends. The field and its counting rules are given in the interface manual (Result stream). The lanes, the top and every other field stay as in the A and B steppings.
+
+The count is one 10-bit register, ``row_sums`` in ``spmv_reduce``, beside the sticky flags. It is raised by ``sum_valid``, which is stage 6 of the row merge's valid pipeline (``u_row_merge.stage_valid[6]``). That register is high for exactly one cycle for every close that reaches the row merge, because the merge and the result update are fixed pipelines that neither stall nor merge closes. Each pulse is one row sum, which the result update adds to the row's stored value and writes into the result block four cycles later. A row closed twice gives two pulses, whether the result update takes the second sum forwarded from its adder or the top holds the second close for up to two cycles. The closes made by a row change, a ROWBLOCK or a FLUSH pass the same path as their empty group. The register is cleared by the reset and by ``clear``, the pulse of ``reduce_drain`` that writes the status beat into the output buffer and also clears the sticky flags and the result block. It holds at 1023 instead of wrapping.
+
+An increment and ``clear`` never fall in one cycle. The drain leaves its WAIT state only when the row merge and the result update are empty, and ``clear`` comes two cycles after its STATUS state, while the top holds groups and flushes until ``drain_done``. The next close reaches the last stage of the row merge only after the drain has ended and a new group has passed the adder tree, the row accumulator and the six stages of the merge. The assertion ``row_sum_apart_from_clear`` in ``spmv_reduce`` checks this in every run of the bench. The count of a row-block is therefore complete when its status beat is written, and a sink that holds ``m_res_tready`` low during the status beat changes nothing.
+
+A row-block without RUNs adds no row sum, so its status beat reads 0. So does the second of two FLUSH descriptors back to back, since the first one's ``clear`` emptied the count and no close came between. A reset clears the count with the rest of the engine, and closes that were taken before the reset are never reported.
+
+The C stepping's RTL, model and testbench are the frozen files with the patches of ``eco/c_stepping`` applied (``rtl.patch``, ``model.patch``, ``tb.patch``). ``make c-sources`` copies ``rtl``, ``model`` and ``tb`` to ``build/c_stepping`` and applies the patches with no fuzz. Any reject, fuzz or offset fails it, which ``make c-stepping-cases`` shows on a patch whose context was changed, and the copy is made again when a patch or a frozen source changes. ``designs/spmv_reduce_c.json`` and ``designs/spmv_top_c.json`` name the patched copies, and ``make c-bench`` runs the patched testbench on the patched RTL in ``signoff/spmv_reduce_c.toml``. The testbench's whole-beat compare checks ``row_sums`` in every status beat of every test. Its ``row_sums`` test adds the cases of the count: 1,023 and 1,100 closes in one row-block, rows closed twice one and two cycles apart, two FLUSH descriptors back to back, a row-block without RUNs, a row closed by its FLUSH, a reset inside a row-block after some of its rows have closed, and every status beat held for 40 cycles by the sink while the next row-block waits. Sign-off allows a bench twelve runs, so the C bench replaces the third random seed with that test. The faults ``c_row_sums_wrap``, ``c_row_sums_kept`` and ``c_row_sums_unreset`` (``tests/faults``) spoil the count, and each must fail the bench.
+
+Spare cells and the metal ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mapping of the count onto the spare cells of the B layout, and its routing in metal and vias, are not yet written.
+
 Throughput
 ----------
 

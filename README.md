@@ -106,6 +106,6 @@ The tools the project needs are the `signoff` command (the project's sign-off) a
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at every level, the lane through global placement, equivalence of that netlist with the RTL, `signoff run --early` at every level, and the project's floorplan check with its spoilt cases.
 
-Other targets: `make final-all` builds every level to GDS and views, `make final LEVEL=spmv_lane` one level, and `make eco-all` the B-stepping ECO of every level on its A database (`eco/`, into `build/<level>_b`), which reads the parasitics of the level's A sign-off run under `build/signoff/<level>`. `make signoff` rebuilds everything and runs the whole sign-off of every level in both steppings (configurations `signoff/<level>.toml` and `signoff/<level>_b.toml`), each step as soon as what it reads is there (a level's ECO after its A run, its B run after its ECO), then the project's own checks of each stepping (`make checks` and `make checks-b`: scan shift, reset, flat timing, the routed top's floorplan, the top's supply bumps against its die and alignment, the timing of `scan_en`, the partitions' input pins and port cells, and in A the targets), the top's drop at the other bump alignments (`make ir-alignments`), `make handoff`, which collects the hand-off views of every level in both steppings into `build/handoff/` (`doc/integration.rst`), two reports (sign-off's worst clock pin slew per corner, `make clock-slew`, and the SRAM paths, `make sram-timing-all`), and `make check-cases`, which shows each of the project's own checks failing on a spoilt input. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars. Flat timing reads the parasitics of the sign-off runs (`build/signoff/<configuration>/parasitics`) and writes the worst 20 paths through a partition pin at each corner, with the levels' mean clock arrivals, to `boundary_<mode>.txt`. `make hold-groups LEVEL=spmv_top` counts a level's hold cells by path group, and `make hold-near-pins` the partitions' hold cells near their SRAM and input pins. `build/` holds every output and is not part of the repository.
+Other targets: `make final-all` builds every level to GDS and views, `make final LEVEL=spmv_lane` one level, and `make eco-all` the B-stepping ECO of every level on its A database (`eco/`, into `build/<level>_b`), which reads the parasitics of the level's A sign-off run under `build/signoff/<level>`. `make signoff` rebuilds everything and runs the whole sign-off of every level in both steppings (configurations `signoff/<level>.toml` and `signoff/<level>_b.toml`), each step as soon as what it reads is there (a level's ECO after its A run, its B run after its ECO), then the project's own checks of each stepping (`make checks` and `make checks-b`: scan shift, reset, flat timing, the routed top's floorplan, the top's supply bumps against its die and alignment, the timing of `scan_en`, the partitions' input pins and port cells, and in A the targets), the top's drop at the other bump alignments (`make ir-alignments`), `make handoff`, which collects the hand-off views of every level in both steppings into `build/handoff/` (`doc/integration.rst`), two reports (sign-off's worst clock pin slew per corner, `make clock-slew`, and the SRAM paths, `make sram-timing-all`), and `make check-cases`, which shows each of the project's own checks failing on a spoilt input. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars. Flat timing reads the parasitics of the sign-off runs (`build/signoff/<configuration>/parasitics`) and writes the worst 20 paths through a partition pin at each corner, with the levels' mean clock arrivals, to `boundary_<mode>.txt`. `make c-sources` applies the C stepping's patches (`eco/c_stepping`) to copies of the RTL, model and testbench under `build/c_stepping`, and `make c-bench` runs the patched testbench on the patched RTL (`signoff/spmv_reduce_c.toml`). `make hold-groups LEVEL=spmv_top` counts a level's hold cells by path group, and `make hold-near-pins` the partitions' hold cells near their SRAM and input pins. `build/` holds every output and is not part of the repository.
 
 The documents are in `doc/`: the specification, the interface manual (ports, descriptors, arithmetic and ordering rules), the design review table and the integration notes. `runs/` keeps the table of runs, a record of each run that decided something, and `signoff.csv`, the figures that the sign-off command's record check compares.
