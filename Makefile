@@ -1,6 +1,8 @@
 LEVEL ?= spmv_lane
 LEVELS := spmv_lane spmv_reduce spmv_top
 PARTITIONS := spmv_lane spmv_reduce
+# the configurations of the c stepping: the reduce that it changes, and the top that holds it
+C_LEVELS := spmv_reduce spmv_top
 
 # every run uses exactly this many threads, so that results repeat
 THREADS := 4
@@ -163,14 +165,18 @@ $(VIEWS_DIR)/$(LEVEL).gds: $(B)/6_final.gds
 # views of a level in either stepping from the parasitics of its whole sign-off run, as above, for the
 # hand-off and the top's sign-off runs. the top's own layout and ECO keep the views above, which exist
 # before the partitions' runs.
-SIGNOFF_VIEW_CONFIG = $(LEVEL)$(if $(filter b,$(STEPPING)),_b)
+# STEPPING=c takes the c reduce and the b lanes
+view_step = $(if $(filter b,$(STEPPING)),_b,$(if $(filter c,$(STEPPING)),$(if $(filter spmv_lane,$(1)),_b,_c)))
+SIGNOFF_VIEW_CONFIG = $(LEVEL)$(call view_step,$(LEVEL))
 SIGNOFF_VIEWS_DIR = build/$(SIGNOFF_VIEW_CONFIG)/signoff_views
 SIGNOFF_VIEW_PARASITICS = build/signoff/$(SIGNOFF_VIEW_CONFIG)/parasitics
 SIGNOFF_VIEW_SDCS_a := constraints/$(LEVEL)/*.sdc
 SIGNOFF_VIEW_SDCS_b := constraints/$(LEVEL)/*.sdc eco/constraints/$(LEVEL)/*.sdc
 SIGNOFF_VIEW_MODES_a := func:func.sdc shift:shift_view.sdc
 SIGNOFF_VIEW_MODES_b := func:b_stepping.sdc shift:b_stepping_shift_view.sdc
-signoff_view_macros = $(foreach level,$(PARTITIONS),build/$(level)$(if $(filter b,$(STEPPING)),_b)/signoff_views/$(level)_$(1).lib)
+SIGNOFF_VIEW_SDCS_c := $(SIGNOFF_VIEW_SDCS_b)
+SIGNOFF_VIEW_MODES_c := $(SIGNOFF_VIEW_MODES_b)
+signoff_view_macros = $(foreach level,$(PARTITIONS),build/$(level)$(call view_step,$(level))/signoff_views/$(level)_$(1).lib)
 SIGNOFF_VIEW_MACRO_ENV = $(if $(filter $(LEVEL),$(PARTITIONS)),,MACRO_SLOW_LIBS="$(call signoff_view_macros,slow)" \
   MACRO_FAST_LIBS="$(call signoff_view_macros,fast)" MACRO_TYPICAL_LIBS="$(call signoff_view_macros,typical)")
 
@@ -210,7 +216,7 @@ place-all:
 final-all:
 	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) final &&) true
 
-# every level to GDS, then the whole sign-off of each level in both steppings, the own checks of
+# every level to GDS, then the whole sign-off of each level in every stepping, the own checks of
 # each stepping and the hand-off views. a step starts once what it reads is there: a level's b ECO
 # reads the parasitics of its a run, the top's ECO the partitions' b views, a b run its ECO, and the
 # top's runs the partitions' runs of the same stepping (their levels check). each step leaves its
@@ -221,7 +227,8 @@ export SIGNOFF_FLAGS
 B_SIGNOFF_FLAGS = -D a_root=$(A_ROOT) -D b_root=$(ECO_ROOT)
 SIGNOFF_STATUS := build/signoff/status
 SIGNOFF_STEPS := eco_spmv_lane eco_spmv_reduce eco_spmv_top spmv_lane spmv_reduce views spmv_top \
-  spmv_lane_b spmv_reduce_b views-b spmv_top_b checks checks-b ir-alignments
+  spmv_lane_b spmv_reduce_b views-b spmv_top_b c_eco spmv_reduce_c views-c spmv_top_c checks checks-b checks-c \
+  ir-alignments
 
 # $(call signoff_step,STEP,COMMAND) runs a step with its log and keeps its status
 signoff_step = $(2) > build/signoff/$(1).log 2>&1; echo $$? > $(SIGNOFF_STATUS)/$(1)
@@ -251,16 +258,34 @@ $(SIGNOFF_STATUS)/spmv_top_b: $(SIGNOFF_STATUS)/eco_spmv_top $(SIGNOFF_STATUS)/s
 	elif [ "$$(cat $(SIGNOFF_STATUS)/views-b)" != 0 ]; then \
 	  echo "not run, the partitions' b views failed" > build/signoff/$(@F).log; echo 1 > $@; \
 	else $(call signoff_run,$(@F),$(B_SIGNOFF_FLAGS)); fi
+
+# the c stepping: the reduce's metal ECO on its b database, once the b run has passed and left its
+# parasitics, then its run, and the top's with the c reduce's views
+$(SIGNOFF_STATUS)/c_eco: $(SIGNOFF_STATUS)/spmv_reduce_b
+	if [ "$$(cat $<)" = 0 ]; then $(call signoff_step,$(@F),$(MAKE) -j1 LEVEL=spmv_reduce c-all); \
+	else echo "not run, the b run of spmv_reduce failed" > build/signoff/$(@F).log; echo 1 > $@; fi
+$(SIGNOFF_STATUS)/spmv_reduce_c: $(SIGNOFF_STATUS)/c_eco
+	if [ "$$(cat $<)" = 0 ]; then $(call signoff_run,$(@F),$(B_SIGNOFF_FLAGS)); \
+	else echo "not run, the c ECO failed" > build/signoff/$(@F).log; echo 1 > $@; fi
+$(SIGNOFF_STATUS)/spmv_top_c: $(SIGNOFF_STATUS)/spmv_reduce_c $(SIGNOFF_STATUS)/spmv_top_b
+	$(call signoff_step,views-c,$(MAKE) --no-print-directory LEVEL=spmv_reduce STEPPING=c signoff-views)
+	if [ "$$(cat $<)" != 0 ]; then echo "not run, the c run of spmv_reduce failed" > build/signoff/$(@F).log; echo 1 > $@; \
+	elif [ "$$(cat $(SIGNOFF_STATUS)/views-c)" != 0 ]; then \
+	  echo "not run, the c reduce's views failed" > build/signoff/$(@F).log; echo 1 > $@; \
+	else $(call signoff_run,$(@F),$(B_SIGNOFF_FLAGS)); fi
+
 $(SIGNOFF_STATUS)/checks: $(SIGNOFF_STATUS)/spmv_top
 	$(call signoff_step,$(@F),$(MAKE) -j1 checks)
 $(SIGNOFF_STATUS)/checks-b: $(SIGNOFF_STATUS)/spmv_top_b
 	$(call signoff_step,$(@F),$(MAKE) -j1 checks-b)
+$(SIGNOFF_STATUS)/checks-c: $(SIGNOFF_STATUS)/spmv_top_c
+	$(call signoff_step,$(@F),$(MAKE) -j1 checks-c)
 
 # the top's drop at the bump alignments that its configuration does not hold, against the one it holds
 $(SIGNOFF_STATUS)/ir-alignments: $(SIGNOFF_STATUS)/spmv_top
 	$(call signoff_step,$(@F),$(MAKE) -j1 ir-alignments)
 
-signoff-steps: $(SIGNOFF_STATUS)/checks $(SIGNOFF_STATUS)/checks-b $(SIGNOFF_STATUS)/ir-alignments
+signoff-steps: $(SIGNOFF_STATUS)/checks $(SIGNOFF_STATUS)/checks-b $(SIGNOFF_STATUS)/checks-c $(SIGNOFF_STATUS)/ir-alignments
 
 signoff: final-all
 	rm -rf $(SIGNOFF_STATUS)
@@ -287,12 +312,13 @@ signoff: final-all
 # and it fails without them.
 handoff:
 	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) signoff-views && $(MAKE) LEVEL=$(level) STEPPING=b signoff-views &&) true
-	$(PYTHON) scripts/handoff.py --levels $(LEVELS) --out build/handoff
+	$(foreach level,$(C_LEVELS),$(MAKE) LEVEL=$(level) STEPPING=c signoff-views &&) true
+	$(PYTHON) scripts/handoff.py --levels $(LEVELS) --c-levels $(C_LEVELS) --out build/handoff
 
 # the worst clock pin slew of each configuration at each corner, as its sign-off run read it
 clock-slew:
 	$(PYTHON) scripts/clock_slew.py --runs build/signoff --limit 80 \
-	  --configurations $(LEVELS) $(addsuffix _b,$(LEVELS)) > build/signoff/clock_slew.txt; \
+	  --configurations $(LEVELS) $(addsuffix _b,$(LEVELS)) $(addsuffix _c,$(C_LEVELS)) > build/signoff/clock_slew.txt; \
 	  status=$$?; cat build/signoff/clock_slew.txt; exit $$status
 
 # the main partition through placement, with its checks
@@ -311,5 +337,6 @@ include eco/eco.mk
 # the count of the b stepping's changes is a check of the project's own too
 check-cases: eco-cases
 
-# the c stepping's rtl, model and testbench, patched copies of the frozen files
+# the c stepping's rtl, model and testbench, patched copies of the frozen files, and its layout
 include eco/c_stepping.mk
+include eco/c_layout.mk

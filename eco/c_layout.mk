@@ -16,10 +16,12 @@ C_SHIFT_VIEW_SDC := eco/constraints/$(C_LEVEL)/b_stepping_shift_view.sdc
 C_BASE_PARASITICS ?= $(SIGNOFF_ROOT)/$(C_LEVEL)_b/parasitics
 C_BASE_SPEFS := $(foreach corner,SS FF TT,$(C_BASE_PARASITICS)/$(corner).spef)
 
-C_RTL_FILES = $(sort $(wildcard $(C_RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(C_RTL_DIR)/*.sv)))
+# packages first, as for the frozen rtl. the copies exist only once c-sources has run.
+C_RTL_DIR = $(C_SOURCE_DIR)/rtl
+C_RTL_FILES = $$(LC_ALL=C ls $(C_RTL_DIR)/*_pkg.sv | tr '\n' ' ')$$(LC_ALL=C ls $(C_RTL_DIR)/*.sv | grep -v '_pkg\.sv$$' | tr '\n' ' ')
 C_MAKE = $(MAKE) --no-print-directory -f Makefile LEVEL=$(C_LEVEL)
 
-.PHONY: c-synth c-eco c-views c-all
+.PHONY: c-synth c-eco c-views c-top c-all
 
 # the netlist of the patched RTL, which the c layout is proved equal to
 c-synth: c-sources
@@ -85,6 +87,25 @@ c-views: $(C_VIEWS_DIR)/$(C_LEVEL).lef $(C_VIEWS_DIR)/$(C_LEVEL).gds
 
 c-eco: $(C_DIR)/6_final.gds $(C_DIR)/reports/$(C_LEVEL)_c_final.png c-views
 
-c-all: c-synth c-eco
+# the top keeps its b layout, and its c GDS holds the c reduce
+C_TOP_B_DIR := $(ECO_ROOT)/spmv_top_b
+C_TOP_DIR := $(ECO_ROOT)/spmv_top_c
+C_TOP_VIEWS := $(ECO_ROOT)/spmv_lane_b/views/spmv_lane $(C_VIEWS_DIR)/$(C_LEVEL)
+
+$(C_TOP_DIR)/stamps/gds: $(C_TOP_B_DIR)/6_final.odb $(addsuffix .gds,$(C_TOP_VIEWS)) FORCE
+	$(call stamp,$(C_TOP_B_DIR)/6_final.odb $(C_TOP_B_DIR)/6_final.def $(addsuffix .gds,$(C_TOP_VIEWS)) \
+	  $(addsuffix .lef,$(C_TOP_VIEWS)) flow/gds.py $(FLOW_MAKE))
+$(C_TOP_DIR)/6_final.gds: $(C_TOP_DIR)/stamps/gds
+	mkdir -p $(C_TOP_DIR)/logs
+	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc; do cp $(C_TOP_B_DIR)/$$file $(C_TOP_DIR)/$$file; done
+	$(STREAM_RUN) -rd tech=$(STREAM_TECH) -rd design=$(C_TOP_DIR)/6_final.def \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(addsuffix .lef,$(C_TOP_VIEWS)))" \
+	  -rd layouts="$(CELL_GDS) $(addsuffix .gds,$(C_TOP_VIEWS))" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd output=$@ -r flow/gds.py > $(C_TOP_DIR)/logs/6_final_gds.log \
+	  || { cat $(C_TOP_DIR)/logs/6_final_gds.log; exit 1; }
+
+c-top: $(C_TOP_DIR)/6_final.gds
+
+c-all: c-synth c-eco c-top
 
 endif

@@ -4,6 +4,13 @@ set checkpoint $::env(B_DIR)/6_final.odb
 set corners {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl
+
+# the port budgets count from the register nearest the mean clock arrival on these wires, as in
+# sign-off, so the parasitics come before the constraints
+set signoff_spef [dict create slow SS fast FF]
+foreach corner $corners {
+  read_spef -corner $corner $::env(C_BASE_PARASITICS)/[dict get $signoff_spef $corner].spef
+}
 read_sdc $::env(FUNC_SDC)
 set results $::env(C_DIR)
 set reports $results/reports
@@ -19,17 +26,18 @@ proc center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# spare kinds, the pins that a function uses in each, and its output. an input that a
-# function leaves out stays on its tie, which makes an OAI21 a NAND2 with A2 low.
+# the spare kinds that can serve each function, with the pins that take each input and the
+# output. an input pin left out stays on its tie, low, so a NOR2 with B tied is an inverter,
+# and two pins on one net make an AOI21 a NOR2 and an AO22 an OR2.
 set spare_kinds {
-  INV   {{inv {A} Y}}
-  BUF   {{buf {A} Y}}
-  NAND2 {{nand2 {A B} Y} {oai21 {A1 B} Y}}
-  NOR2  {{nor2 {A B} Y}}
-  XOR2  {{xor2 {A B} Y}}
-  OAI21 {{oai21 {A1 A2 B} Y}}
-  AOI21 {{aoi21 {A1 A2 B} Y}}
-  MUX2  {{mux2 {A1 A2 B1 B2} Y}}
+  BUF   {{buf {{A}} Y} {xor2 {{A}} Y}}
+  INV   {{inv {{A}} Y} {nand2 {{A B}} Y} {nor2 {{A}} Y} {aoi21 {{B}} Y} {oai21 {{A1 B}} Y}}
+  NAND2 {{nand2 {{A} {B}} Y} {oai21 {{A1} {B}} Y}}
+  NOR2  {{nor2 {{A} {B}} Y} {aoi21 {{A1 A2} {B}} Y}}
+  XOR2  {{xor2 {{A} {B}} Y}}
+  AOI21 {{aoi21 {{A1} {A2} {B}} Y}}
+  AND2  {{mux2 {{A1} {A2}} Y}}
+  OR2   {{mux2 {{A1 A2} {B1 B2}} Y}}
 }
 
 # free spares of each kind, by name
@@ -44,24 +52,26 @@ if {[dict size $free] == 0} {
   error "the b database holds no spare cells"
 }
 
-proc nearest_spare {kind point} {
+# the free spare nearest to a point among the kinds that serve a function, taken from the free list
+proc nearest_spare {choices point} {
   global free
-  if {![dict exists $free $kind]} {
-    return ""
-  }
   lassign $point x y
   set best ""
-  set best_distance 0
-  foreach inst [dict get $free $kind] {
-    lassign [center $inst] cx cy
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+  foreach choice $choices {
+    set kind [lindex $choice 0]
+    if {![dict exists $free $kind]} continue
+    foreach inst [dict get $free $kind] {
+      lassign [center $inst] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list $inst $choice]
+        set best_distance $distance
+      }
     }
   }
   if {$best ne ""} {
-    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+    set kind [lindex $best 1 0]
+    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] [lindex $best 0]]
   }
   return $best
 }
@@ -99,24 +109,33 @@ proc touch {net_name} {
   dict set ::touched_nets $net_name 1
 }
 
+# the spares and their tie nets are dont_touch, which a used spare and, for the moment of the
+# change, its old net give up
 proc connect_spare_pin {inst pin net_name} {
   global block
+  $inst setDoNotTouch 0
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     touch [$old getName]
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $held
   }
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $net_name]
   }
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $held
   touch $net_name
 }
 
 proc flop {name d_net point} {
-  set inst [nearest_spare flop $point]
+  set inst [lindex [nearest_spare {{flop {{D}} QN}} $point] 0]
   if {$inst eq ""} {
     error "no spare flop left for $name"
   }
@@ -195,18 +214,18 @@ foreach gate $gates {
     set y [expr {$y + [lindex $point 1]}]
   }
   set point [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-  set inst ""
-  foreach choice [dict get $spare_kinds $function] {
-    lassign $choice kind pins output_pin
-    if {[llength $pins] != [llength $inputs]} continue
-    set inst [nearest_spare $kind $point]
-    if {$inst ne ""} break
-  }
+  lassign [nearest_spare [dict get $spare_kinds $function] $point] inst choice
   if {$inst eq ""} {
     error "no spare left for $name ($function)"
   }
-  foreach pin $pins net_name $inputs {
-    connect_spare_pin $inst $pin $net_name
+  lassign $choice kind pin_lists output_pin
+  if {[llength $pin_lists] != [llength $inputs]} {
+    error "gate $name ($function) has [llength $inputs] inputs"
+  }
+  foreach pins $pin_lists net_name $inputs {
+    foreach pin $pins {
+      connect_spare_pin $inst $pin $net_name
+    }
   }
   connect_spare_pin $inst $output_pin $output
   dict set located $name [center $inst]
@@ -295,8 +314,9 @@ foreach name {SS FF TT} {
     --nets $reports/rerouted.txt --out $results/parasitics/$name.spef]
 }
 foreach corner $corners {
-  read_spef -corner $corner $results/parasitics/[dict get {slow SS fast FF} $corner].spef
+  read_spef -corner $corner $results/parasitics/[dict get $signoff_spef $corner].spef
 }
+read_sdc $::env(FUNC_SDC)
 set faults {}
 report_checks -path_delay max -group_path_count 10 -corner slow -digits 1 > $reports/c_paths.txt
 report_checks -path_delay min -group_path_count 10 -corner fast -digits 1 > $reports/c_hold_paths.txt
@@ -308,6 +328,7 @@ report_checks -path_delay max -through [get_pins $patch_pins -filter "direction 
   -digits 1 -group_path_count 5 > $reports/c_patch_paths.txt
 report_checks -path_delay min -through [get_pins $patch_pins -filter "direction == output"] -corner fast \
   -digits 1 -group_path_count 5 > $reports/c_patch_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/c_rules.txt
 set summary [open $reports/c_summary.txt w]
 puts $summary [format "setup_wns %.1f ps" [worst_slack -max -corner slow]]
 foreach corner $corners {

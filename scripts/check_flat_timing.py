@@ -93,14 +93,14 @@ def main():
     parser.add_argument("--parasitics", required=True, help="how the parasitics were made, for the verdict")
     parser.add_argument("--boundary-paths", type=int, default=20)
     parser.add_argument("--offset-max", type=float, required=True, help="between the levels' mean arrivals")
-    parser.add_argument("--stepping", choices=("a", "b"), default="a")
+    parser.add_argument("--stepping", choices=("a", "b", "c"), default="a")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
     start = time.time()
     folder = Path(args.out)
-    name = f"check-flat-timing{' b stepping' if args.stepping == 'b' else ''}"
+    name = f"check-flat-timing{'' if args.stepping == 'a' else ' ' + args.stepping + ' stepping'}"
     try:
         for path in args.inputs:
             if not Path(path).is_file():

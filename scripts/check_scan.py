@@ -98,7 +98,7 @@ def main():
                         help="comma-separated instances of one partition, in the order of the top's chains")
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--testbench", required=True)
-    parser.add_argument("--stepping", choices=("a", "b"), default="a")
+    parser.add_argument("--stepping", choices=("a", "b", "c"), default="a")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
@@ -106,7 +106,7 @@ def main():
     start = time.time()
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
-    name = f"check-scan {args.level}{'_b' if args.stepping == 'b' else ''}"
+    name = f"check-scan {args.level}{'' if args.stepping == 'a' else '_' + args.stepping}"
     try:
         for path in [args.netlist, args.chains] + [path for part in args.partition for path in part[1:]]:
             if not Path(path).is_file():

@@ -2,14 +2,17 @@ CHECKS_DIR := build/checks
 export SIM_RUN := tools/checks/simulate.sh
 export PNR_RUN
 
-# the a stepping, or with STEPPING=b the b stepping's ECO of every level, whose results go to build/checks/b
+# the a stepping, or with STEPPING=b the b stepping's ECO of every level, whose results go to build/checks/b.
+# STEPPING=c takes the c reduce and the b lanes and top, and the sign-off runs of the c configurations.
 STEPPING ?= a
-STEP := $(if $(filter b,$(STEPPING)),_b)
-CHECKS_OUT := $(CHECKS_DIR)$(if $(STEP),/b)
+level_step = $(if $(filter b,$(STEPPING)),_b,$(if $(filter c,$(STEPPING)),$(if $(filter spmv_reduce,$(1)),_c,_b)))
+run_step = $(if $(filter c,$(STEPPING)),$(if $(filter spmv_lane,$(1)),_b,_c),$(call level_step,$(1)))
+STEP := $(call level_step,$(LEVEL))
+CHECKS_OUT := $(CHECKS_DIR)$(if $(filter a,$(STEPPING)),,/$(STEPPING))
 
 # the routed netlists and databases, or the placed ones with CHECK_STAGE=5_place
 CHECK_STAGE ?= 6_final
-checked = build/$(1)$(STEP)/$(CHECK_STAGE).$(2)
+checked = build/$(1)$(call level_step,$(1))/$(CHECK_STAGE).$(2)
 comma := ,
 
 # run time of each check, in seconds
@@ -17,7 +20,7 @@ CHECK_TIMES ?= $(CHECKS_OUT)/times.txt
 check_timed = start=$$(date +%s); $(2); status=$$?; \
   echo "$(1) $$(( $$(date +%s) - start ))" >> $(CHECK_TIMES); exit $$status
 
-.PHONY: hold-groups sram-timing sram-timing-all check-scan-enable checks checks-b check-scan check-scan-all check-reset check-flat-timing check-targets \
+.PHONY: hold-groups sram-timing sram-timing-all check-scan-enable checks checks-b checks-c check-scan check-scan-all check-reset check-flat-timing check-targets \
   check-targets-all check-floorplan-routed check-bump-pattern parasitics hold-near-pins hold-near-pins-level \
   check-port-loads check-port-cells
 
@@ -67,7 +70,7 @@ RESET_OUT = $(CHECKS_OUT)/spmv_top/reset_$(RESET_DESIGN)
 
 check-reset: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_OUT)
-	@$(call check_timed,check-reset,$(PYTHON) scripts/check_reset.py --design "$(RESET_DESIGN)$(if $(STEP),$(comma) b stepping)" \
+	@$(call check_timed,check-reset,$(PYTHON) scripts/check_reset.py --design "$(RESET_DESIGN)$(if $(STEP),$(comma) $(STEPPING) stepping)" \
 	  $(RESET_OPTIONS_$(RESET_DESIGN)) --files $(RESET_FILES_$(RESET_DESIGN)) scripts/reset_tb.sv \
 	  --out $(RESET_OUT))
 
@@ -96,6 +99,7 @@ level_parasitics = for level in $(1); do \
 # TT file is only required. the placed levels of a trial take the estimate of their placement.
 FLAT_SDC_a := constraints/spmv_top/func.sdc constraints/spmv_top/shift.sdc
 FLAT_SDC_b := eco/constraints/spmv_top/b_stepping.sdc eco/constraints/spmv_top/b_stepping_shift.sdc
+FLAT_SDC_c := $(FLAT_SDC_b)
 FLAT_MODES = --mode func $(word 1,$(FLAT_SDC_$(STEPPING))) --mode shift $(word 2,$(FLAT_SDC_$(STEPPING)))
 FLAT_OUT = $(CHECKS_OUT)/flat_timing
 FLAT_BOUNDARY_PATHS := 20
@@ -103,6 +107,7 @@ FLAT_BOUNDARY_PATHS := 20
 # and at FF as the partitions' output budgets allow. the own extraction read them up to 6.7 ps closer.
 CLOCK_OFFSET_MAX_a := 15
 CLOCK_OFFSET_MAX_b := 20
+CLOCK_OFFSET_MAX_c := 20
 FLAT_PARTITIONS := -:spmv_top u_lane0:spmv_lane u_lane1:spmv_lane u_lane2:spmv_lane u_lane3:spmv_lane \
   u_reduce:spmv_reduce
 flat_instance = $(word 1,$(subst :, ,$(1)))
@@ -110,7 +115,7 @@ flat_level = $(word 2,$(subst :, ,$(1)))
 
 SIGNOFF_CORNERS := slow:SS fast:FF typical:TT
 SIGNOFF_ROOT ?= build/signoff
-signoff_spef = $(SIGNOFF_ROOT)/$(1)$(STEP)/parasitics/$(2).spef
+signoff_spef = $(SIGNOFF_ROOT)/$(1)$(call run_step,$(1))/parasitics/$(2).spef
 FLAT_SPEF_SIGNOFF = $(foreach partition,$(FLAT_PARTITIONS),$(foreach corner,$(SIGNOFF_CORNERS),\
   $(call flat_instance,$(partition)) $(word 1,$(subst :, ,$(corner))) \
   $(call signoff_spef,$(call flat_level,$(partition)),$(word 2,$(subst :, ,$(corner))))))
@@ -189,6 +194,7 @@ check-bump-pattern:
 PORT_LOAD_CAPACITANCE_MAX := 3.6
 PORT_LOAD_TRANSITION_MIN_a := 145
 PORT_LOAD_TRANSITION_MIN_b := 95
+PORT_LOAD_TRANSITION_MIN_c := 95
 PORT_LOAD_VIEWS = $(foreach corner,slow fast typical,build/$(LEVEL)$(STEP)/signoff_views/$(LEVEL)_$(corner).lib)
 
 check-port-loads:
@@ -278,6 +284,21 @@ checks-b:
 	done; \
 	if [ -n "$$failed" ]; then echo "checks-b: FAIL,$$failed"; exit 1; fi; \
 	echo "checks-b: PASS"
+
+# the c stepping changes the reduce alone: its chains, scan_en and input pins, and the whole engine's
+# scan, reset and flat timing with the c reduce in the b top
+checks-c:
+	@failed=""; \
+	for level in spmv_reduce spmv_top; do \
+	  $(CHECK_MAKE) LEVEL=$$level STEPPING=c check-scan || failed="$$failed check-scan-$${level}_c"; \
+	done; \
+	$(CHECK_MAKE) LEVEL=spmv_top STEPPING=c check-reset || failed="$$failed check-reset-c"; \
+	$(CHECK_MAKE) LEVEL=spmv_top STEPPING=c check-flat-timing || failed="$$failed check-flat-timing-c"; \
+	$(CHECK_MAKE) LEVEL=spmv_reduce STEPPING=c check-scan-enable || failed="$$failed check-scan-enable-spmv_reduce_c"; \
+	$(CHECK_MAKE) LEVEL=spmv_reduce STEPPING=c check-port-loads || failed="$$failed check-port-loads-spmv_reduce_c"; \
+	$(CHECK_MAKE) LEVEL=spmv_reduce STEPPING=c check-port-cells || failed="$$failed check-port-cells-spmv_reduce_c"; \
+	if [ -n "$$failed" ]; then echo "checks-c: FAIL,$$failed"; exit 1; fi; \
+	echo "checks-c: PASS"
 
 # bad inputs
 # each case spoils a good input, and its check must fail with a line that matches the pattern given
@@ -538,11 +559,11 @@ hold-near-pins:
 # shift views' constraints, for the a database or, with STEPPING=b, the b database. sign-off's modes hold
 # scan_en constant, so this is the only timing of its paths.
 SCAN_ENABLE_LAYOUT = build/$(LEVEL)$(STEP)
-SCAN_ENABLE_SDC = $(if $(filter b,$(STEPPING)),eco/constraints/$(LEVEL)/b_stepping_shift_view.sdc,constraints/$(LEVEL)/shift_view.sdc)
-SCAN_ENABLE_SPEF = $(SIGNOFF_ROOT)/$(LEVEL)$(STEP)/parasitics/SS.spef
+SCAN_ENABLE_SDC = $(if $(filter b c,$(STEPPING)),eco/constraints/$(LEVEL)/b_stepping_shift_view.sdc,constraints/$(LEVEL)/shift_view.sdc)
+SCAN_ENABLE_SPEF = $(SIGNOFF_ROOT)/$(LEVEL)$(call run_step,$(LEVEL))/parasitics/SS.spef
 SCAN_ENABLE_OUT = $(CHECKS_OUT)/$(LEVEL)/scan_enable.txt
 scan_enable_macros = $(if $(filter $(LEVEL),$(PARTITIONS)),$(MACRO_LIBS),\
-  $(foreach level,$(PARTITIONS),build/$(level)$(STEP)/signoff_views/$(level)_$(1).lib))
+  $(foreach level,$(PARTITIONS),build/$(level)$(call level_step,$(level))/signoff_views/$(level)_$(1).lib))
 
 check-scan-enable:
 	@mkdir -p $(dir $(SCAN_ENABLE_OUT))

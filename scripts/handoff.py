@@ -21,7 +21,7 @@ def digest(path):
 
 
 def collect(level, stepping, build, out):
-    configuration = level if stepping == "a" else f"{level}_b"
+    configuration = level if stepping == "a" else f"{level}_{stepping}"
     layout = build / configuration
     signoff = build / "signoff" / configuration
     folder = out / configuration
@@ -75,12 +75,13 @@ def main():
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--c-levels", nargs="*", default=[], help="the levels that the c stepping changes")
     args = parser.parse_args()
     build, out = Path(args.build), Path(args.out)
     failed = False
     for level in args.levels:
-        for stepping in ("a", "b"):
-            name = level if stepping == "a" else f"{level}_b"
+        for stepping in ("a", "b", "c") if level in args.c_levels else ("a", "b"):
+            name = level if stepping == "a" else f"{level}_{stepping}"
             try:
                 count = collect(level, stepping, build, out)
                 print(f"handoff {name}: {count} files in {out / name}")

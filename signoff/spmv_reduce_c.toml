@@ -46,18 +46,17 @@ name = "*"
 input_ns = [0.02, 0.625]
 output_ns = [-0.030, 0.625]
 driver = "BUFx2_ASAP7_75t_L"
-load_ff = 3.0
+load_ff = 7.9
 
 [[coverage.exclude]]
 module = "reduce_drain"
 text = ["default: begin"]
 reason = "the drain state is only ever loaded with one of its five named codes, so no input reaches the three spare codes"
 
-# the frozen netlist already holds the stitched chains, so they are proved too
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
+stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # the count of row sums must wrap, keep its value past the status beat or survive a reset only
@@ -77,17 +76,18 @@ name = "c_row_sums_unreset"
 build = "make c-sources && patch -p1 -d build/c_stepping < tests/faults/c_row_sums_unreset.patch"
 fails = "bench"
 
-# layout tables as in b until the c layout exists
-# the b netlist is proved against the frozen a netlist
+# the c layout is the b database with spare cells wired in metal, proved against the netlist of
+# the patched RTL
 [files]
-synth = "$a_root/spmv_reduce/6_final.v"
-def = "$b_root/spmv_reduce_b/6_final.def"
-gds = "$b_root/spmv_reduce_b/6_final.gds"
+synth = "$b_root/spmv_reduce_c/synth/1_synth.v"
+def = "$b_root/spmv_reduce_c/6_final.def"
+gds = "$b_root/spmv_reduce_c/6_final.gds"
 
 [frozen]
-start = "$a_root/spmv_reduce/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
-reason = "the ECO may add, resize and swap cells and move the other standard cells a little, so placement and netlist are not kept. that flops and SRAMs have not moved is checked by eco/count_changes.py"
+start = "$b_root/spmv_reduce_b/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6"]
+reason = "a metal-only change: every cell of the b layout stays where it is, and the patch's gates are spare cells of the base layers that the new wires connect"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -227,31 +227,31 @@ names = [
 ]
 reason = "no descriptor kind uses bits 127 to 64 of a descriptor beat, so the ingress does not store them"
 
-# layout tables as in b until the c layout exists
-# the b netlist is proved against the frozen a netlist
+# the top's own layout is a copy of b's, and its GDS holds the c reduce
 [files]
 synth = "$a_root/spmv_top/6_final.v"
-def = "$b_root/spmv_top_b/6_final.def"
-gds = "$b_root/spmv_top_b/6_final.gds"
+def = "$b_root/spmv_top_c/6_final.def"
+gds = "$b_root/spmv_top_c/6_final.gds"
 
 [frozen]
-start = "$a_root/spmv_top/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
-reason = "the ECO may add, resize and swap cells and move the other standard cells a little, so placement and netlist are not kept. that flops and partitions have not moved is checked by eco/count_changes.py"
+start = "$b_root/spmv_top_b/6_final.def"
+keep = ["ports", "netlist", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree", "logic"]
+layers = []
+reason = "the c stepping changes the reduce alone, so the top keeps every cell and wire of its b layout"
 
 [[macro]]
 name = "spmv_lane"
 lef = "$b_root/spmv_lane_b/views/spmv_lane.lef"
 gds = "$b_root/spmv_lane_b/views/spmv_lane.gds"
-lib = { slow = "$b_root/spmv_lane_b/views/spmv_lane_slow.lib", typical = "$b_root/spmv_lane_b/views/spmv_lane_typical.lib", fast = "$b_root/spmv_lane_b/views/spmv_lane_fast.lib" }
+lib = { slow = "$b_root/spmv_lane_b/signoff_views/spmv_lane_slow.lib", typical = "$b_root/spmv_lane_b/signoff_views/spmv_lane_typical.lib", fast = "$b_root/spmv_lane_b/signoff_views/spmv_lane_fast.lib" }
 report = "$signoff_root/spmv_lane_b/report.json"
 
 [[macro]]
 name = "spmv_reduce"
-lef = "$b_root/spmv_reduce_b/views/spmv_reduce.lef"
-gds = "$b_root/spmv_reduce_b/views/spmv_reduce.gds"
-lib = { slow = "$b_root/spmv_reduce_b/views/spmv_reduce_slow.lib", typical = "$b_root/spmv_reduce_b/views/spmv_reduce_typical.lib", fast = "$b_root/spmv_reduce_b/views/spmv_reduce_fast.lib" }
-report = "$signoff_root/spmv_reduce_b/report.json"
+lef = "$b_root/spmv_reduce_c/views/spmv_reduce.lef"
+gds = "$b_root/spmv_reduce_c/views/spmv_reduce.gds"
+lib = { slow = "$b_root/spmv_reduce_c/signoff_views/spmv_reduce_slow.lib", typical = "$b_root/spmv_reduce_c/signoff_views/spmv_reduce_typical.lib", fast = "$b_root/spmv_reduce_c/signoff_views/spmv_reduce_fast.lib" }
+report = "$signoff_root/spmv_reduce_c/report.json"
 
 [[macro]]
 name = "fakeram_256x64"

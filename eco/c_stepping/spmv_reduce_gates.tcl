@@ -1,5 +1,5 @@
-# row_sums of the status beat in spare cells. the count is kept true in the flops, whose only
-# output is QN, so the gates below work on its complement (count_n).
+# row_sums of the status beat in spare cells. the flops keep the count itself and give only
+# its complement (count_n) on QN, as the flops of synthesis do.
 
 # registers of the b netlist
 set status_n [register_net u_drain.data_status QN]
@@ -35,35 +35,37 @@ for {set bit 0} {$bit < 10} {incr bit} {
   set count_n($bit) [flop row_sums_$bit eco_row_sums_next_$bit $middle]
 }
 
-# saturation at 1023
-for {set bit 0} {$bit < 10} {incr bit 2} {
-  set pair($bit) [gate ones_$bit NOR2 $count_n($bit) $count_n([expr {$bit + 1}])]
+# carry into each bit, from the complement of the ones below it: carry_n(bit) is low when every
+# bit below is one. the last term is full, which holds the count at 1023.
+set carry_n(1) $count_n(0)
+for {set bit 2} {$bit < 10} {incr bit 2} {
+  set pair($bit) [gate pair_$bit OR2 $count_n($bit) $count_n([expr {$bit + 1}])]
 }
-set low_n [gate low_n NAND2 $pair(0) $pair(2)]
-set middle_n [gate middle_n NAND2 $pair(4) $pair(6)]
-set low_ones [gate low_ones NOR2 $low_n $middle_n]
-set full_n [gate full_n NAND2 $low_ones $pair(8)]
-set full [gate full INV $full_n]
+set carry_n(2) [gate carry_n_2 OR2 $count_n(0) $count_n(1)]
+set carry_n(3) [gate carry_n_3 OR2 $carry_n(2) $count_n(2)]
+set carry_n(4) [gate carry_n_4 OR2 $carry_n(2) $pair(2)]
+set carry_n(5) [gate carry_n_5 OR2 $carry_n(4) $count_n(4)]
+set carry_n(6) [gate carry_n_6 OR2 $carry_n(4) $pair(4)]
+set carry_n(7) [gate carry_n_7 OR2 $carry_n(6) $count_n(6)]
+set carry_n(8) [gate carry_n_8 OR2 $carry_n(6) $pair(6)]
+set carry_n(9) [gate carry_n_9 OR2 $carry_n(8) $count_n(8)]
+set full_n [gate full_n OR2 $carry_n(8) $pair(8)]
 
-# increment, rippled up from bit 0
-set carry(0) [gate carry_0 NOR2 $sum_n $full]
+# increment
+set carry(0) [gate carry_0 INV $sum_n]
 for {set bit 1} {$bit < 10} {incr bit} {
-  set below [expr {$bit - 1}]
-  set carry_n($below) [gate carry_n_$below INV $carry($below)]
-  set carry($bit) [gate carry_$bit NOR2 $carry_n($below) $count_n($below)]
+  set carry($bit) [gate carry_$bit NOR2 $sum_n $carry_n($bit)]
 }
 
-# cleared by the status beat and by reset
+# cleared by the status beat and by reset, and held when full
 set clear [gate clear NOR2 $valid_n $status_n]
-set keep [gate keep NOR2 $clear $reset]
-set kill [gate kill INV $keep]
+set kill [gate kill OR2 $clear $reset]
 for {set bit 0} {$bit < 10} {incr bit} {
   set toggle_n [gate toggle_n_$bit XOR2 $count_n($bit) $carry($bit)]
-  gate row_sums_next_$bit NOR2 $kill $toggle_n
+  gate row_sums_next_$bit AOI21 $toggle_n $full_n $kill
 }
 
 # the status beat: data | (data_status & count), beside the entry registers
-set anchor ""
 for {set bit 0} {$bit < 10} {incr bit} {
   set nets {}
   foreach entry [lrange $entries [expr {4 * $bit}] [expr {4 * $bit + 3}]] {
@@ -72,10 +74,18 @@ for {set bit 0} {$bit < 10} {incr bit} {
       lappend nets $net
     }
   }
+  set x 0
+  set y 0
+  foreach entry [lrange $entries [expr {4 * $bit}] [expr {4 * $bit + 3}]] {
+    lassign [center [register $entry]] cx cy
+    set x [expr {$x + $cx}]
+    set y [expr {$y + $cy}]
+  }
+  set anchor [list [expr {$x / 4}] [expr {$y / 4}]]
+  set status_bit [gate status_bit_$bit NOR2 $status_n $count_n($bit)]
   set index 0
   foreach net $nets {
-    set data_n [gate data_n_${bit}_$index INV $net]
-    set merged [gate status_bit_${bit}_$index OAI21 $status_n $count_n($bit) $data_n]
+    set merged [gate status_data_${bit}_$index OR2 $net $status_bit]
     foreach entry [lrange $entries [expr {4 * $bit}] [expr {4 * $bit + 3}]] {
       if {[register_net $entry D] eq $net} {
         move_pin [[register $entry] getName] D $merged
