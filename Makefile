@@ -75,7 +75,7 @@ $(B)/3_pdn.odb: $(B)/stamps/pdn
 	$(call run_layout,3_pdn,pdn)
 
 $(B)/stamps/scan: $(B)/3_pdn.odb FORCE
-	$(call stamp,$< $(FUNC_SDCS) flow/scan.tcl $(LAYOUT_COMMON))
+	$(call stamp,$< $(FUNC_SDCS) flow/scan.tcl flow/spares.tcl $(LAYOUT_COMMON))
 $(B)/4_scan.odb: $(B)/stamps/scan
 	$(call run_layout,4_scan,scan)
 

@@ -34,6 +34,13 @@ if {$::env(PORT_CELL_DISTANCE) > 0} {
   }
 }
 
+# spare cells likewise
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # case analysis holds scan_en in the functional mode, and repair passes over a
 # constant net, so it is lifted while repair builds the scan_en buffer tree.
 estimate_parasitics -placement

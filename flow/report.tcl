@@ -36,6 +36,8 @@ set tap_area 0.0
 set fill_area 0.0
 set macro_area 0.0
 set slvt 0
+set spares 0
+set spare_area 0.0
 set fill_patterns $::env(FILL_CELLS)
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -63,6 +65,10 @@ foreach inst [$block getInsts] {
       incr holds
       set hold_area [expr {$hold_area + $area}]
     }
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
 set core [$block getCoreArea]
@@ -75,6 +81,8 @@ figure taps [format "%d, %.1f um2" $taps $tap_area]
 figure macro_area [format "%.1f um2" $macro_area]
 figure core_area [format "%.1f um2" $core_area]
 figure utilization [format "%.1f %%" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+figure spares [format "%d, %.1f um2" $spares $spare_area]
+figure utilization_no_spares [format "%.1f %%" [expr {100.0 * ($cell_area - $spare_area + $tap_area + $macro_area) / $core_area}]]
 figure slvt_share [format "%.1f %% (%d cells)" [expr {100.0 * $slvt / $cells}] $slvt]
 figure hold_buffers [format "%d, %.1f um2, %.1f %% of the cell area" $holds $hold_area [expr {100.0 * $hold_area / $cell_area}]]
 if {$fill_area > 0} {

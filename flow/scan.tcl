@@ -48,6 +48,8 @@ foreach line $kept {
 # placement for chain order
 global_placement -density $::env(PLACE_DENSITY)
 
+source flow/spares.tcl
+
 # clock groups
 # with SCAN_BY_CLOCK_GATE the flops of one clock gate follow each other in a chain, so that
 # most shift steps stay within one gated branch of the tree and its common path takes out the

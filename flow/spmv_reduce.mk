@@ -8,3 +8,6 @@ export PDN_GRID := flow/grid_partition.tcl
 # three M5 straps of each net over each register file, whose 8.36 um the core's 5.4 um pitch may cross once (run 019)
 export MACRO_STRAP_PITCH := 2.7
 export FLOORPLAN_INPUTS := build/spmv_lane/2_floorplan.pins
+
+# the result drain and output buffer take the metal-only changes, two of each kind they use in a cluster
+export SPARE_MIX := inv 1 buf 1 nand2 1 nor2 2 xor2 2 aoi21 1 oai21 1 mux2 2 flop 2

@@ -20,6 +20,10 @@ export PLACE_ROUTABILITY := 1
 export KEEP_PORT_BUFFERS := 1
 export PORT_CELL_DISTANCE := 0
 
+# one spare of each kind a cluster, on the strips and the margin alone
+export SPARE_PITCH := 24
+export SPARE_MIX := inv 1 buf 1 nand2 1 nor2 1 xor2 1 aoi21 1 oai21 1 mux2 1 flop 1
+
 # the scan outputs read 0 outside shift, so that they are known after reset
 export GATE_SCAN_OUTPUTS := 1
 
