@@ -82,6 +82,8 @@ check-floorplan-cases:
 	$(call floorplan_case,build/spmv_lane/5_place.def,sram_turned,$(LANE_CHECK),macros/orientation)
 	$(call floorplan_case,build/spmv_lane/5_place.def,pin_moved,$(LANE_CHECK),pins/cmd_in_*)
 	$(call floorplan_case,build/spmv_lane/5_place.def,pin_beside_sram,$(LANE_CHECK),pins/below_sram_row)
+	$(call floorplan_case,build/spmv_lane/5_place.def,spare_flops_taken,$(LANE_CHECK),spares/flop/count)
+	$(call floorplan_case,build/spmv_lane/5_place.def,spare_xor2_gathered,$(LANE_CHECK),spares/xor2/distance)
 	$(call floorplan_case,tests/cases/floorplan/top_plan.def,top_open_channel,$(TOP_CHECK),channels/u_lane0/u_lane2)
 	$(call floorplan_case,tests/cases/floorplan/top_plan.def,top_wide_channel,$(TOP_CHECK),channels/u_lane1/u_reduce)
 	$(call floorplan_case,tests/cases/floorplan/top_plan.def,top_lane_mirrored,$(TOP_CHECK),partitions/u_lane2)

@@ -23,6 +23,8 @@ LEVELS = {
         "pins_below_srams": ("W", "E"),
         "sram": "fakeram_256x64",
         "sram_pins_face": "channel",
+        "spares": {"inv": 38, "buf": 19, "nand2": 38, "nor2": 19, "xor2": 19, "aoi21": 19, "oai21": 19,
+                   "mux2": 19, "flop": 38},
     },
     "spmv_reduce": {
         "layers": ("M2", "M6"),
@@ -35,6 +37,8 @@ LEVELS = {
         ],
         "sram": "fakeregfile_128x64",
         "sram_pins_face": "W",
+        "spares": {"inv": 20, "buf": 20, "nand2": 20, "nor2": 40, "xor2": 40, "aoi21": 20, "oai21": 20,
+                   "mux2": 40, "flop": 40},
     },
     "spmv_top": {
         "layers": ("M2", "M7"),
@@ -53,6 +57,7 @@ LEVELS = {
         "partition_slots": {"u_lane0": (0, 1), "u_lane1": (1, 1), "u_lane2": (0, 0), "u_lane3": (1, 0),
                             "u_reduce": (2, 0)},
         "channel_max_um": 10.0,
+        "spares": {kind: 26 for kind in ("inv", "buf", "nand2", "nor2", "xor2", "aoi21", "oai21", "mux2", "flop")},
     },
 }
 
@@ -70,6 +75,22 @@ CHANNEL_SEARCH_UM = 30.0
 
 # partitions of one row or column line up within this
 SLOT_TOLERANCE_UM = 0.05
+
+# spare cells by kind, and the largest distance in x plus y from a cell to the nearest spare of each kind
+SPARE_MASTERS = {
+    "inv": "INVx2_ASAP7_75t_L",
+    "buf": "BUFx2_ASAP7_75t_L",
+    "nand2": "NAND2x1_ASAP7_75t_L",
+    "nor2": "NOR2x1_ASAP7_75t_L",
+    "xor2": "XOR2x1_ASAP7_75t_L",
+    "aoi21": "AOI21x1_ASAP7_75t_L",
+    "oai21": "OAI21x1_ASAP7_75t_L",
+    "mux2": "AO22x1_ASAP7_75t_L",
+    "flop": "SDFHx1_ASAP7_75t_L",
+}
+SPARE_NAME = re.compile(r"^spare_([a-z0-9]+)_(\d+)_(\d+)$")
+SPARE_SPACING_UM = 25.0
+PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 # DEF orientations applied to a direction
 ORIENT_TRANSFORM = {
@@ -541,6 +562,48 @@ def check_slots(report, design, boxes, slots):
                 + (f", but {'; '.join(faults)}" if faults else ""))
 
 
+def check_spares(report, design, macros, wanted):
+    spares = {kind: [] for kind in SPARE_MASTERS}
+    wrong = []
+    cells = []
+    for component in design["components"]:
+        macro = macros.get(component["master"])
+        if not component["placed"] or macro is None or macro["class"] != "CORE":
+            continue
+        width, height = macro["size"]
+        centre = (component["x"] + width / 2, component["y"] + height / 2)
+        match = SPARE_NAME.match(component["name"])
+        if match and match.group(1) in spares:
+            if component["master"] != SPARE_MASTERS[match.group(1)]:
+                wrong.append(f"{component['name']} is {component['master']}")
+            spares[match.group(1)].append(centre)
+        elif not component["name"].startswith("spare_") and not PHYSICAL_CELL.match(component["master"]):
+            cells.append(centre)
+    if not cells:
+        report.item("spares/cells", False, "no placed standard cell to measure from")
+        return
+    report.item("spares/masters", not wrong, f"{sum(len(v) for v in spares.values())} spare cells"
+                + (f", but {len(wrong)} of another master, such as {wrong[0]}" if wrong else ", each of its kind's master"))
+
+    # the cells' distinct places, each tried against the spares of a kind sorted by x
+    places = sorted(set((round(x, 2), round(y, 2)) for x, y in cells))
+    for kind, least in wanted.items():
+        found = spares[kind]
+        report.item(f"spares/{kind}/count", len(found) >= least,
+                    f"{len(found)} of {SPARE_MASTERS[kind]}, at least {least}")
+        if not found:
+            report.item(f"spares/{kind}/distance", False, "no spare of this kind to measure to")
+            continue
+        farthest, where = 0.0, None
+        for x, y in places:
+            nearest = min(abs(x - sx) + abs(y - sy) for sx, sy in found)
+            if nearest > farthest:
+                farthest, where = nearest, (x, y)
+        report.item(f"spares/{kind}/distance", farthest <= SPARE_SPACING_UM,
+                    f"every cell within {farthest:.1f} um of one, at most {SPARE_SPACING_UM:.0f} um, "
+                    f"the farthest at ({where[0]:.1f}, {where[1]:.1f})")
+
+
 def check_layers(report, design, layers, target, setting):
     low, high = target["layers"]
     report.item("layers/setting", setting == (low, high),
@@ -598,6 +661,7 @@ def main():
         check_pins_below_srams(report, design, macros, target)
     if "partitions" in target:
         check_partitions(report, design, macros, target)
+    check_spares(report, design, macros, target["spares"])
     check_layers(report, design, layers, target, (args.min_layer, args.max_layer))
     check_chains(report, Path(args.chains), target["chains"])
 
