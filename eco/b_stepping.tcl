@@ -148,6 +148,21 @@ foreach inst $frozen {
 }
 puts "b_stepping: [llength $frozen] frozen instances"
 
+# spare cells and their tie nets are left to the metal-only changes
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set_dont_touch [get_cells [quoted [$inst getName]]]
+    incr spares
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_tie_lo_* [$net getName]]} {
+    set_dont_touch [get_nets [quoted [$net getName]]]
+  }
+}
+puts "b_stepping: $spares spare cells kept"
+
 proc net_list {file names} {
   set channel [open $file w]
   puts $channel [join $names \n]

@@ -73,6 +73,48 @@ def read_components(path):
     return cells, int(units.group(1))
 
 
+def spare_pins(path):
+    text = open(path).read()
+    start = text.find("\nNETS")
+    end = text.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        raise Fault(f"no NETS section in {path}")
+    pins = {}
+    for statement in text[text.index(";", start) + 1:end].split(";"):
+        head = statement.split("+")[0]
+        name = re.match(r"\s*-\s+(\S+)", head)
+        if not name:
+            continue
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+            if inst.startswith("spare_"):
+                pins[(inst.replace("\\", ""), pin)] = name.group(1).replace("\\", "")
+    return pins
+
+
+def spare_faults(start, eco, before, after):
+    # spare cells are left to a later metal change: the ECO keeps each one's master, place and nets
+    spares = {name: cell for name, cell in before.items() if name.startswith("spare_")}
+    if not spares:
+        return 0, []
+    faults = []
+    for name, (master, place) in sorted(spares.items()):
+        if name not in after:
+            faults.append(f"{name} removed")
+        elif after[name][0] != master:
+            faults.append(f"{name} changed from {master} to {after[name][0]}")
+        elif after[name][1] != place:
+            faults.append(f"{name} moved")
+    # a hold buffer in a chain puts a spare flop's scan input on the buffer's net, which leaves the
+    # flop unused and in its chain, so the scan input alone may change
+    old, new = spare_pins(start), spare_pins(eco)
+    for key in sorted(set(old) | set(new)):
+        if key[1] == "SI" and REGISTER.match(spares.get(key[0], ("",))[0]):
+            continue
+        if key[0] in spares and old.get(key) != new.get(key):
+            faults.append(f"{key[0]}/{key[1]} on {new.get(key) or 'no net'}, was {old.get(key) or 'no net'}")
+    return len(spares), faults
+
+
 def split(master):
     match = ASAP7.match(master)
     if not match:
@@ -181,6 +223,7 @@ def main():
         frozen = sum(1 for master, _ in before.values()
                      if kind_of(master, masters) == "macro" or REGISTER.match(master))
 
+        spares, spares_changed = spare_faults(args.start, args.eco, before, after)
         cells, area, slvt, hold_buffers, hold_area = figures(after, masters)
         if cells == 0 or area == 0:
             raise Fault(f"no standard cells in {args.eco}")
@@ -210,6 +253,11 @@ def main():
     print(f"  {frozen} flops, latches, clock gates and macros, {len(frozen_moved)} of them moved or removed")
     if frozen_moved:
         faults.append(f"{len(frozen_moved)} frozen instances moved or removed, first {frozen_moved[0]}")
+    print(f"  {spares} spare cells, {len(spares_changed)} of them used, moved or removed")
+    if spares == 0:
+        faults.append("no spare cells in the frozen layout")
+    if spares_changed:
+        faults.append(f"{len(spares_changed)} spare cell changes, first {spares_changed[0]}")
     line = f"SLVT {slvt_share:.2f}% of {cells} cells ({slvt}), at most {args.slvt_max:g}%"
     print(f"  {line}")
     if slvt_share > args.slvt_max:

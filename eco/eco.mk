@@ -160,7 +160,8 @@ signoff-b: eco-all
 	done; \
 	exit $$status
 
-# the count must fail a layout that moved a flop and an SRAM and resized too many cells
+# the count must fail a layout that moved a flop and an SRAM and resized too many cells, and one
+# that wired a spare cell into the logic
 ECO_CASES_DIR := build/checks/cases/eco
 
 eco-cases:
@@ -172,6 +173,13 @@ eco-cases:
 	fi
 	@grep "^count_changes: FAIL, .*frozen instances moved" $(ECO_CASES_DIR)/moved.log \
 	  || { cat $(ECO_CASES_DIR)/moved.log; echo "moved: no failure for the moved flop"; exit 1; }
+	@if $(PYTHON) eco/count_changes.py tests/cases/eco/spare_start.def tests/cases/eco/spare_used.def \
+	  --lef $(CELL_LEFS) --changes-max $(ECO_CHANGES_MAX) --slvt-max $(SLVT_SHARE_MAX) \
+	  --hold-max $(HOLD_BUFFER_SHARE_MAX) > $(ECO_CASES_DIR)/spare_used.log; then \
+	  cat $(ECO_CASES_DIR)/spare_used.log; echo "spare_used: the count passed a used spare cell"; exit 1; \
+	fi
+	@grep "^count_changes: FAIL, .*spare cell changes, first spare_nand2_0_0/A on _0412_" $(ECO_CASES_DIR)/spare_used.log \
+	  || { cat $(ECO_CASES_DIR)/spare_used.log; echo "spare_used: no failure for the used spare"; exit 1; }
 
 # a second read_spef replaces the nets that it names alone, and the merge gives the same. the spoilt
 # case puts a net into the second file that should keep sign-off's value, and the subset must fail
