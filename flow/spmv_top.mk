@@ -44,7 +44,7 @@ export CTS_WIRE_LAYER := M6
 export MIN_CLOCK_LAYER := M6
 
 # cells for the last delay buffer ahead of a partition branch, a few ps apart
-export CTS_DELAY_CELLS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CTS_DELAY_CELLS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export FLOORPLAN_INPUTS := build/spmv_reduce/2_floorplan.pins
 
 $(MACRO_LEFS) $(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_TYPICAL_LIBS) $(MACRO_GDS): partition-views ;
