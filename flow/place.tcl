@@ -48,6 +48,17 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# a partition's scan_en gets a buffer at its pin, and the pin's net is kept from later repairs.
+# hold buffers on that net would each add their wire to the load that the pin presents.
+if {$::env(PORT_CELL_DISTANCE) > 0} {
+  set scan_en_net [get_nets -of_objects [get_ports scan_en]]
+  lassign [[$block findBTerm scan_en] getFirstPinLocation] found x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $scan_en_net \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name scan_en_pin -net_name scan_en_pin
+  set_dont_touch $scan_en_net
+}
+
 detailed_placement
 check_placement -verbose
 
