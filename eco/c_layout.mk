@@ -8,6 +8,7 @@ C_B_DIR := $(ECO_ROOT)/$(C_LEVEL)_b
 C_DIR := $(ECO_ROOT)/$(C_LEVEL)_c
 C_SYNTH_DIR := $(C_DIR)/synth
 C_PATCH := eco/c_stepping/$(C_LEVEL)_gates.tcl
+C_SCRIPT ?= eco/c_stepping.tcl
 C_SDC := eco/constraints/$(C_LEVEL)/b_stepping.sdc
 C_SHIFT_SDC := eco/constraints/$(C_LEVEL)/b_stepping_shift.sdc
 C_SHIFT_VIEW_SDC := eco/constraints/$(C_LEVEL)/b_stepping_shift_view.sdc
@@ -34,7 +35,7 @@ $(C_DIR)/6_final.odb: $(C_DIR)/stamps/eco
 	mkdir -p $(C_DIR)/logs
 	start=$$(date +%s) && B_DIR=$(C_B_DIR) C_DIR=$(C_DIR) C_PATCH=$(C_PATCH) FUNC_SDC=$(C_SDC) \
 	  C_BASE_PARASITICS=$(C_BASE_PARASITICS) PYTHON=$(PYTHON) \
-	  $(PNR_RUN) -log $(C_DIR)/logs/c_stepping.log eco/c_stepping.tcl > /dev/null \
+	  $(PNR_RUN) -log $(C_DIR)/logs/c_stepping.log $(C_SCRIPT) > /dev/null \
 	  && echo "c_stepping $$(( $$(date +%s) - start ))" >> $(C_DIR)/logs/times.txt \
 	  || { grep "^c_stepping:" $(C_DIR)/logs/c_stepping.log; tail -5 $(C_DIR)/logs/c_stepping.log; exit 1; }
 	grep "^c_stepping:" $(C_DIR)/logs/c_stepping.log

@@ -34,12 +34,30 @@ if {$::env(PORT_CELL_DISTANCE) > 0} {
   }
 }
 
+# spare cells likewise
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # case analysis holds scan_en in the functional mode, and repair passes over a
 # constant net, so it is lifted while repair builds the scan_en buffer tree.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# a partition's scan_en gets a buffer at its pin, and the pin's net is kept from later repairs.
+# hold buffers on that net would each add their wire to the load that the pin presents.
+if {$::env(PORT_CELL_DISTANCE) > 0} {
+  set scan_en_net [get_nets -of_objects [get_ports scan_en]]
+  lassign [[$block findBTerm scan_en] getFirstPinLocation] found x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $scan_en_net \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name scan_en_pin -net_name scan_en_pin
+  set_dont_touch $scan_en_net
+}
 
 detailed_placement
 check_placement -verbose

@@ -20,6 +20,10 @@ export PLACE_ROUTABILITY := 1
 export KEEP_PORT_BUFFERS := 1
 export PORT_CELL_DISTANCE := 0
 
+# one spare of each kind a cluster, on the strips and the margin alone
+export SPARE_PITCH := 24
+export SPARE_MIX := inv 1 buf 1 nand2 1 nor2 1 xor2 1 aoi21 1 oai21 1 mux2 1 flop 1
+
 # the scan outputs read 0 outside shift, so that they are known after reset
 export GATE_SCAN_OUTPUTS := 1
 
@@ -40,7 +44,7 @@ export CTS_WIRE_LAYER := M6
 export MIN_CLOCK_LAYER := M6
 
 # cells for the last delay buffer ahead of a partition branch, a few ps apart
-export CTS_DELAY_CELLS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CTS_DELAY_CELLS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export FLOORPLAN_INPUTS := build/spmv_reduce/2_floorplan.pins
 
 $(MACRO_LEFS) $(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_TYPICAL_LIBS) $(MACRO_GDS): partition-views ;
