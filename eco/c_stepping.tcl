@@ -31,7 +31,8 @@ proc center {inst} {
 # and two pins on one net make an AOI21 a NOR2 and an AO22 an OR2.
 set spare_kinds {
   BUF   {{buf {{A}} Y} {xor2 {{A}} Y}}
-  INV   {{inv {{A}} Y} {nand2 {{A B}} Y} {nor2 {{A}} Y} {aoi21 {{B}} Y} {oai21 {{A1 B}} Y}}
+  INV   {{inv {{A}} Y} {nand2 {{A B}} Y} {nor2 {{A}} Y}}
+  OAI21 {{oai21 {{A1} {A2} {B}} Y}}
   NAND2 {{nand2 {{A} {B}} Y} {oai21 {{A1} {B}} Y}}
   NOR2  {{nor2 {{A} {B}} Y} {aoi21 {{A1 A2} {B}} Y}}
   XOR2  {{xor2 {{A} {B}} Y}}
@@ -39,6 +40,8 @@ set spare_kinds {
   AND2  {{mux2 {{A1} {A2}} Y}}
   OR2   {{mux2 {{A1 A2} {B1 B2}} Y}}
 }
+
+set reach [expr {$::env(SPARE_REACH) * $dbu}]
 
 # free spares of each kind, by name
 set free [dict create]
@@ -52,12 +55,15 @@ if {[dict size $free] == 0} {
   error "the b database holds no spare cells"
 }
 
-# the free spare nearest to a point among the kinds that serve a function, taken from the free list
+# the free spare nearest to a point among the kinds that serve a function, taken from the free list.
+# the function's own kind is taken when one is free within SPARE_REACH, so that the others are left
+# for their own functions.
 proc nearest_spare {choices point} {
   global free
   lassign $point x y
   set best ""
   foreach choice $choices {
+    if {$best ne "" && $best_distance <= $::reach} break
     set kind [lindex $choice 0]
     if {![dict exists $free $kind]} continue
     foreach inst [dict get $free $kind] {

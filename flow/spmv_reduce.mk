@@ -10,4 +10,5 @@ export MACRO_STRAP_PITCH := 2.7
 export FLOORPLAN_INPUTS := build/spmv_lane/2_floorplan.pins
 
 # the result drain and output buffer take the metal-only changes, two of each kind they use in a cluster
-export SPARE_MIX := inv 1 buf 1 nand2 1 nor2 2 xor2 2 aoi21 1 oai21 1 mux2 2 flop 2
+export SPARE_PITCH := 16
+export SPARE_MIX := inv 2 buf 1 nand2 1 nor2 2 xor2 2 aoi21 2 oai21 2 mux2 3 flop 2

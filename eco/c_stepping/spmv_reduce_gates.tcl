@@ -65,7 +65,8 @@ for {set bit 0} {$bit < 10} {incr bit} {
   gate row_sums_next_$bit AOI21 $toggle_n $full_n $kill
 }
 
-# the status beat: data | (data_status & count), beside the entry registers
+# the status beat: data | (data_status & count), beside the entry registers. the OAI21 gives
+# !((status_n | count_n) & data_n)
 for {set bit 0} {$bit < 10} {incr bit} {
   set nets {}
   foreach entry [lrange $entries [expr {4 * $bit}] [expr {4 * $bit + 3}]] {
@@ -82,10 +83,10 @@ for {set bit 0} {$bit < 10} {incr bit} {
     set y [expr {$y + $cy}]
   }
   set anchor [list [expr {$x / 4}] [expr {$y / 4}]]
-  set status_bit [gate status_bit_$bit NOR2 $status_n $count_n($bit)]
   set index 0
   foreach net $nets {
-    set merged [gate status_data_${bit}_$index OR2 $net $status_bit]
+    set data_n [gate data_n_${bit}_$index INV $net]
+    set merged [gate status_data_${bit}_$index OAI21 $status_n $count_n($bit) $data_n]
     foreach entry [lrange $entries [expr {4 * $bit}] [expr {4 * $bit + 3}]] {
       if {[register_net $entry D] eq $net} {
         move_pin [[register $entry] getName] D $merged
