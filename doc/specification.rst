@@ -351,7 +351,7 @@ Hold buffers are needed at the SRAM inputs and at the partition input pins. In t
 Port cells
 ~~~~~~~~~~
 
-In both partitions the port cells stand in a strip along the pin edges before the rest is placed (``flow/port_cells.tcl``). The port cells of a port are the buffer on its net and the registers whose data pin that buffer drives or whose output drives it. A register between an input and an output, such as a command bit that a lane registers and passes on, belongs to the input. ``clk`` and ``scan_en`` have no port cells. The step finds them by query, places every buffer first and then every register at the free row position nearest its pin by wire length, keeps a density of 70% in the strip, and leaves the input bands for hold buffers free. The cells are fixed through global placement and then released, so that the legalizer and later repairs may shift them.
+In both partitions the port cells stand in a strip along the pin edges before the rest is placed (``flow/port_cells.tcl``). The port cells of a port are the buffer on its net and the registers whose data pin that buffer drives or whose output drives it. A register between an input and an output, such as a command bit that a lane registers and passes on, belongs to the input. ``clk`` and ``scan_en`` have no port cells. The step finds them by query, places every buffer first and then every register at the free row position nearest its pin by wire length, keeps a density of 70% in the strip, and leaves the input bands for hold buffers free. The cells are fixed through global placement and then released, so that the legalizer and later repairs may shift them. Once placement's repair has built the tree of ``scan_en``, a buffer is put at its pin and the pin's net is kept from later repairs. Hold buffers that the repairs put on that net each add their wire to the pin's load, which reached 8.95 fF in the lane in run 025 before this buffer.
 
 A port cell must stand within 16 um of its pin, measured from the pin to the cell's centre in x plus y. The lane's west edge sets this figure, because it carries 351 inputs with 697 cells (156.8 um2) over about 38 um of pins. At 70% that strip is 156.8 / 0.7 / 38 = 5.9 um deep, and it starts beyond the margin, the clearance and the input band (1.08 + 0.324 + 3.0 um), so its far side lies 10.3 um from the pins. A cell whose rows are full moves along the edge, which where the pins are densest adds about half of that depth, and the limit is 1.5 x 10.3 um, rounded up to 16 um. The buffers come first and stand within about 7.5 um. ``scripts/check_port_cells.py`` measures every listed cell after placement and after routing, and fails beyond the limit.
 
@@ -374,6 +374,125 @@ A port cell must stand within 16 um of its pin, measured from the pin to the cel
      - 586
      - 13.48
      - 7.43
+
+Spare cells
+~~~~~~~~~~~
+
+Every level carries clusters of spare cells, so that a change of function found after the base layers are taped out can be made in the metal layers alone. Each cluster has its own tie cell, and every input of its spares is tied low through it. The outputs of the combinational spares are left open. The combinational spares, the tie cells and the tie nets are set dont_touch, so that no repair of the flow or of the B-stepping ECO buffers, resizes or removes them.
+
+The spare flip-flops are scan flip-flops (the ``SDFHx1`` that the scan step uses), clocked from the level's ungated root clock net (``clk``) with their data input tied low. They are stitched into the chains by location like every other flip-flop, so a flip-flop that a change uses keeps its place in the clock tree and in its chain. The clock tree builder does not accept a dont_touch sink, so the spare flip-flops are left free in the A flow, and the B ECO sets them dont_touch with every other spare. The PDK has no 2:1 multiplexer, so the mux spare is an ``AO22x1_ASAP7_75t_L``, which becomes one with a spare inverter on its select.
+
+.. list-table:: Kinds of spare cell
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Kind
+     - Master
+     - Serves
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_L``
+     - inversions, the select of a mux
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - a long or loaded new net
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - gating, carries
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - clears, flags
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - sums, compares, inversions under control
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_L``
+     - carries, clears with a condition
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_L``
+     - saturation, set with a condition
+   * - ``mux2``
+     - ``AO22x1_ASAP7_75t_L``
+     - selects
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - new state, a retimed signal
+
+A metal-only change finds the spares by name, so the names are fixed. A spare is ``spare_<kind>_<cluster>_<index>``, with the cluster numbered from 0 over the level and the index from 0 within the cluster. The tie cell of a cluster is ``spare_tie_<cluster>`` (a ``TIELOx1_ASAP7_75t_L``) and its net ``spare_tie_lo_<cluster>``. The scan output of a spare flip-flop drives ``spare_flop_<cluster>_<index>_scan_qn`` to the next flip-flop of its chain.
+
+The scan stage places the clusters (``flow/spares.tcl``) after the global placement that orders the chains and before the chains are stitched. It lays a grid of tiles of ``SPARE_PITCH`` over the core. The free sites of the rows are those outside the macros with their halos, fixed cells and every placement blockage, partial ones included. A tile whose free sites hold 20 times the cluster's area gets one cluster at their mean position, so that a tile cut by a macro or by the edge of a strip has its cluster where its cells are. At the top the partitions and the channels are obstacles, and clusters stand in the west strip, the east strip and the south margin alone. Each spare takes the free run of sites nearest that position with one free site on either side. It stays FIRM through the place stage's global placement and is then released to PLACED for legalization, as the port cells are.
+
+Spacing
+^^^^^^^
+
+A late change joins a spare to the logic around it, and the new wire must meet the B stepping's 100 ps of transition without a repair. The weakest spare driver is the ``NAND2x1``, whose rising output at SS with an input transition of 80 ps reaches 88.1 ps at 5.76 fF and 149.7 ps at 11.52 fF. On the PDK's signal wires (32.3 ohm and 0.173 fF an um, the layer mean that the flow's estimates use) with two loads of 0.96 fF, a wire of 28 um makes 6.76 fF, 98.8 ps at the driver and an Elmore delay of 3.9 ps, about 99 ps at the far end. A spare therefore drives no more than 28 um of new wire. Every standard cell must lie within 25 um of a spare of each kind, from cell centre to cell centre in x plus y, which leaves 3 um for the router's detours.
+
+The farthest point of a square tile lies one pitch from its centre in x plus y. The partitions use 20 um, which leaves 5 um for the spread of a cluster's cells. The top's rows lie in strips at most 15.12 um wide, so a tile of 24 um keeps its cells within 7.6 + 12 = 19.6 um of the cluster.
+
+Counts
+^^^^^^
+
+The first change expected (the C stepping) is in the reduce, at the result drain and the output buffer. It needs about 10 flip-flops and 45 gates: 10 XOR2, about 12 NAND2, NOR2, AOI21 or OAI21 for the carry and the saturation, 10 NOR2 or AOI21 for the clear, 10 mux2 for the status bits and a few inverters. The spares near that logic must hold it with at least half of them left, which is 20 flip-flops, 20 XOR2, 20 mux2, 44 NAND2, NOR2, AOI21 and OAI21 with 20 of them NOR2 or AOI21, and about 6 inverters. A reduce cluster of two flip-flops, two XOR2, two mux2, two NOR2 and one of each other kind holds that in 10 clusters. The cells of the drain and the output buffer spread over the whole height of the reduce east of x = 13.5 um, so all 20 of its clusters lie within 25 um of one of them, with 37 spare flip-flops, 37 XOR2 and 37 mux2 among them (run 025).
+
+The lane's most likely changes are in the element FIFO control (pointers, counts and the enables of the entries' clock gates) and at the multiplier's output (rounding and the exponent). Its cluster holds two flip-flops, two NAND2 and two inverters, and one of each other kind. The top's are in the descriptor decode and the issue, in the west strip. Its strips hold few cells and many clusters, so one of each kind a cluster is enough there.
+
+The numbers of clusters follow from the grid and the floorplans. The counts below are the least that the floorplan check accepts.
+
+.. list-table:: Spare cells of each level
+   :header-rows: 1
+   :widths: 16 14 10 8 8 8 8 8 8 8 8 8
+
+   * - Level
+     - Tiles with a cluster
+     - Pitch (um)
+     - inv
+     - buf
+     - nand2
+     - nor2
+     - xor2
+     - aoi21
+     - oai21
+     - mux2
+     - flop
+   * - ``spmv_lane``
+     - 19 of 25
+     - 20
+     - 38
+     - 19
+     - 38
+     - 19
+     - 19
+     - 19
+     - 19
+     - 19
+     - 38
+   * - ``spmv_reduce``
+     - 20 of 27
+     - 20
+     - 20
+     - 20
+     - 20
+     - 40
+     - 40
+     - 20
+     - 20
+     - 40
+     - 40
+   * - ``spmv_top``
+     - 26 of 96
+     - 24
+     - 26
+     - 26
+     - 26
+     - 26
+     - 26
+     - 26
+     - 26
+     - 26
+     - 26
+
+With their tie cells the spares are 247 cells (33.5 um2) in the lane, 280 (40.2 um2) in the reduce and 260 (32.6 um2) at the top, 1.4%, 1.0% and 2.1% of the routed levels' cells. They are for late changes only. The flow's summaries (``spares`` and ``utilization_no_spares`` in ``<stage>_summary.txt``) give them apart, and `Size`_ counts them separately.
+
+The floorplan check measures the spares of a placed or routed level (items ``spares/<kind>/count`` and ``spares/<kind>/distance``) against the counts above and the spacing of 25 um, and ``make check-floorplan-cases`` shows it failing on a lane whose spare flip-flops of every other cluster were taken and on one whose XOR2 spares were gathered in a corner. ``eco/count_changes.py`` fails a B ECO that changed the master of a spare, moved or removed one, or put one of its pins on another net (``make eco-cases``).
 
 Power grid
 ~~~~~~~~~~
@@ -753,6 +872,8 @@ Size
      -
 
 The synthesized counts are those of the sign-off size check in run 005, and the placed counts those of the routed layouts of run 004, without taps and fill. The placed count grows by the port buffers, the repair and hold buffers and the clock tree. The lane is mostly the FP64 multiplier and the element FIFO. The reduce holds seven FP64 adders: three in the tree, one in the accumulator, two in the merge and one in the result update. The top holds the skid buffers, the decoder, the realigner's two-beat window, the expander and two copies of the issue register. The size check of sign-off accepts a synthesized level of up to 1.5 times its planned count.
+
+Every level also carries the spare cells of `Spare cells`_, which are for late changes and are counted apart from the logic: 247 in the lane, 280 in the reduce and 260 at the top, 1,528 in the engine (run 025). The flow's summaries give them on a line of their own, with the utilization with and without them.
 
 The engine synthesizes to about 77,000 cells against the estimate of 118,000. Run 001 traced the gap to the lane's multiplier, which synthesizes to about 7,400 cells where the estimate took it as most of 22,000. No logic is added to reach a size.
 

@@ -89,4 +89,7 @@ Run  Commit       Level            Stage      Setup WNS  Setup TNS  Hold WNS  Ov
 023  ``d882aff``  reduce B         sign-off   +67.9 ps   0          +1.6 ps   0         0          4,081 um2  :doc:`023-record-1.1.1`
 023  ``d882aff``  top B            sign-off   +210.6 ps  0          +3.8 ps   0         0          1,928 um2  :doc:`023-record-1.1.1`
 024  ``5b8e0b2``  all six          release    as 023     0          as 023    0         0          as 023     :doc:`024-release-1.1.1`
+025  ``fc5a8b4``  ``spmv_lane``    GDS        +86.5 ps   0          +5.1 ps   0         0          2,757 um2  :doc:`025-spare-cells`
+025  ``fc5a8b4``  ``spmv_reduce``  GDS        +78.5 ps   0          +4.3 ps   0         0          4,094 um2  :doc:`025-spare-cells`
+025  ``fc5a8b4``  ``spmv_top``     GDS        +226.7 ps  0          +8.1 ps   0         0          1,980 um2  :doc:`025-spare-cells`
 ===  ===========  ===============  =========  =========  =========  ========  ========  =========  =========  =========================================
