@@ -426,12 +426,12 @@ Spacing
 
 A late change joins a spare to the logic around it, and the new wire must meet the B stepping's 100 ps of transition without a repair. The weakest spare driver is the ``NAND2x1``, whose rising output at SS with an input transition of 80 ps reaches 88.1 ps at 5.76 fF and 149.7 ps at 11.52 fF. On the PDK's signal wires (32.3 ohm and 0.173 fF an um, the layer mean that the flow's estimates use) with two loads of 0.96 fF, a wire of 28 um makes 6.76 fF, 98.8 ps at the driver and an Elmore delay of 3.9 ps, about 99 ps at the far end. A spare therefore drives no more than 28 um of new wire. Every standard cell must lie within 25 um of a spare of each kind, from cell centre to cell centre in x plus y, which leaves 3 um for the router's detours.
 
-The farthest point of a square tile lies one pitch from its centre in x plus y. The partitions use 20 um, which leaves 5 um for the spread of a cluster's cells. The top's rows lie in strips at most 15.12 um wide, so a tile of 24 um keeps its cells within 7.6 + 12 = 19.6 um of the cluster.
+The farthest point of a square tile lies one pitch from its centre in x plus y. The lane uses 20 um, which leaves 5 um for the spread of a cluster's cells, and the reduce 16 um, for the density of spares that its C change needs. The top's rows lie in strips at most 15.12 um wide, so a tile of 24 um keeps its cells within 7.6 + 12 = 19.6 um of the cluster.
 
 Counts
 ^^^^^^
 
-The first change expected (the C stepping) is in the reduce, at the result drain and the output buffer. It needs about 10 flip-flops and 45 gates: 10 XOR2, about 12 NAND2, NOR2, AOI21 or OAI21 for the carry and the saturation, 10 NOR2 or AOI21 for the clear, 10 mux2 for the status bits and a few inverters. The spares near that logic must hold it with at least half of them left, which is 20 flip-flops, 20 XOR2, 20 mux2, 44 NAND2, NOR2, AOI21 and OAI21 with 20 of them NOR2 or AOI21, and about 6 inverters. A reduce cluster of two flip-flops, two XOR2, two mux2, two NOR2 and one of each other kind holds that in 10 clusters. The cells of the drain and the output buffer spread over the whole height of the reduce east of x = 13.5 um, so all 20 of its clusters lie within 25 um of one of them, with 37 spare flip-flops, 37 XOR2 and 37 mux2 among them (run 025).
+The first change expected (the C stepping) is in the reduce, at the result drain and the output buffer, with one input from the row merge (`Spare cells and the metal ECO`_). It takes 10 flip-flops and 76 gates: 10 XOR2, 10 AOI21, 10 OAI21, 14 mux2 (as OR2), 10 NOR2, 11 inverters and one buffer. The spares within 25 um of the registers that it connects to must hold it with at least half of them left, so that region needs at least 20 flip-flops, 20 XOR2, 20 AOI21, 20 OAI21, 28 mux2, 20 NOR2, 22 inverters and 2 buffers. The drain's registers and the entry registers of bits 64 to 73 stand in the south 40 um of the reduce, where a 16 um grid puts about 10 clusters across its width. A reduce cluster therefore holds two flip-flops, XOR2, AOI21, OAI21, NOR2 and inverters, three mux2, and one NAND2 and one buffer, 16 cells and a tie cell. The same clusters serve the row merge and the result update in the north half. The ECO reports the spares of each kind within 25 um of the registers that it connects to, before and after the change.
 
 The lane's most likely changes are in the element FIFO control (pointers, counts and the enables of the entries' clock gates) and at the multiplier's output (rounding and the exponent). Its cluster holds two flip-flops, two NAND2 and two inverters, and one of each other kind. The top's are in the descriptor decode and the issue, in the west strip. Its strips hold few cells and many clusters, so one of each kind a cluster is enough there.
 
@@ -466,17 +466,17 @@ The numbers of clusters follow from the grid and the floorplans. The counts belo
      - 19
      - 38
    * - ``spmv_reduce``
-     - 20 of 27
-     - 20
-     - 20
-     - 20
-     - 20
-     - 40
-     - 40
-     - 20
-     - 20
-     - 40
-     - 40
+     - 25 of 33
+     - 16
+     - 50
+     - 25
+     - 25
+     - 50
+     - 50
+     - 50
+     - 50
+     - 75
+     - 50
    * - ``spmv_top``
      - 26 of 96
      - 24
@@ -1153,7 +1153,13 @@ The C stepping's RTL, model and testbench are the frozen files with the patches 
 Spare cells and the metal ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mapping of the count onto the spare cells of the B layout, and its routing in metal and vias, are not yet written.
+The C layout of the reduce is an ECO on its routed B database (``eco/c_stepping.tcl``). No cell is added, moved or resized, and the fill stays as it is. The ECO takes the gates of the count from the spare cells, rewires their pins and routes the nets that it touched. The gates are listed by function in ``eco/c_stepping/spmv_reduce_gates.tcl``, which finds the B netlist's registers by their RTL names (``u_drain.data_status``, ``u_drain.data_valid``, ``reset_n_q``, ``u_row_merge.stage_valid[6]`` and the output buffer's entry registers ``g_entry[0..3].data[64..73]``).
+
+The flip-flops of the count keep the count itself and give its complement on ``QN``, as the synthesized flip-flops do, so that equivalence matches them to the registers of the patched RTL's netlist. The carry into bit k is low when the complement of every bit below is low, formed by a tree of OR2 (AO22 with both pins of a pair on one net). The next state of bit k is AOI21(XOR2(count_n[k], carry[k]), full_n, kill), where ``kill`` is the clear of the status beat or the reset and ``full_n`` is low at 1023, which holds the count there. The status word's bits take OAI21(data_status_n, count_n[k], NOT data), which is the old data bit or, in the status beat, the count. The merge's valid stands about 120 um from the drain, so a spare buffer repeats it halfway.
+
+A function is given the nearest free spare of its own kind within ``SPARE_REACH`` (25 um, `Spacing`_) of the pins that it connects, and only when there is none, the nearest of another kind that can serve it (a NAND2 with both inputs on one net as an inverter, an OAI21 with A2 on its tie as a NAND2, an AOI21 with A1 and A2 on one net as a NOR2). The gates of the count are placed near the middle of the drain's and the entry registers, and each status bit's gates near that bit's entry registers. Every net whose pins changed loses its wires, the incremental global route gives it guides, and the detailed router routes it on M2 to M6 with the other wires in place. Sign-off's ``frozen`` check holds the ports, pins, pin order, outline, placement, the base layers (the same cells in the same places, fill included) and the clock tree against the B layout, and the masks above M6. The change alters M1 to M6 and V1 to V5. M1 and V1 change wherever a new wire lands on a cell pin, and the repeated valid and the clear of the status beat cross the reduce on M4 to M6.
+
+The patched RTL is synthesized as the netlist that the C layout is proved equal to (``files.synth``, ``make c-synth``). Sign-off's parasitics of the B run, with the ECO's own extraction on the nets that it routed again, give the C views, from which the top's C configuration times the engine.
 
 Throughput
 ----------

@@ -37,8 +37,8 @@ LEVELS = {
         ],
         "sram": "fakeregfile_128x64",
         "sram_pins_face": "W",
-        "spares": {"inv": 20, "buf": 20, "nand2": 20, "nor2": 40, "xor2": 40, "aoi21": 20, "oai21": 20,
-                   "mux2": 40, "flop": 40},
+        "spares": {"inv": 50, "buf": 25, "nand2": 25, "nor2": 50, "xor2": 50, "aoi21": 50, "oai21": 50,
+                   "mux2": 75, "flop": 50},
     },
     "spmv_top": {
         "layers": ("M2", "M7"),
