@@ -252,26 +252,30 @@ $(SIGNOFF_STATUS)/eco_spmv_top: $(SIGNOFF_STATUS)/eco_spmv_lane $(SIGNOFF_STATUS
 $(SIGNOFF_STATUS)/%_b: $(SIGNOFF_STATUS)/eco_%
 	if [ "$$(cat $<)" = 0 ]; then $(call signoff_run,$(@F),$(B_SIGNOFF_FLAGS)); \
 	else echo "not run, the ECO of $* failed" > build/signoff/$(@F).log; echo 1 > $@; fi
-$(SIGNOFF_STATUS)/spmv_top_b: $(SIGNOFF_STATUS)/eco_spmv_top $(SIGNOFF_STATUS)/spmv_lane_b $(SIGNOFF_STATUS)/spmv_reduce_b
+$(SIGNOFF_STATUS)/views-b: $(SIGNOFF_STATUS)/spmv_lane_b $(SIGNOFF_STATUS)/spmv_reduce_b
 	$(call signoff_step,views-b,$(call signoff_views,b))
+$(SIGNOFF_STATUS)/spmv_top_b: $(SIGNOFF_STATUS)/eco_spmv_top $(SIGNOFF_STATUS)/views-b
 	if [ "$$(cat $<)" != 0 ]; then echo "not run, the ECO of spmv_top failed" > build/signoff/$(@F).log; echo 1 > $@; \
 	elif [ "$$(cat $(SIGNOFF_STATUS)/views-b)" != 0 ]; then \
 	  echo "not run, the partitions' b views failed" > build/signoff/$(@F).log; echo 1 > $@; \
 	else $(call signoff_run,$(@F),$(B_SIGNOFF_FLAGS)); fi
 
 # the c stepping: the reduce's metal ECO on its b database, once the b run has passed and left its
-# parasitics, then its run, and the top's with the c reduce's views
+# parasitics, then its run, and the top's, beside the top's b run, with the c reduce's views and the
+# top's c GDS
 $(SIGNOFF_STATUS)/c_eco: $(SIGNOFF_STATUS)/spmv_reduce_b
-	if [ "$$(cat $<)" = 0 ]; then $(call signoff_step,$(@F),$(MAKE) -j1 LEVEL=spmv_reduce c-all); \
+	if [ "$$(cat $<)" = 0 ]; then $(call signoff_step,$(@F),$(MAKE) -j1 LEVEL=spmv_reduce c-synth c-eco); \
 	else echo "not run, the b run of spmv_reduce failed" > build/signoff/$(@F).log; echo 1 > $@; fi
 $(SIGNOFF_STATUS)/spmv_reduce_c: $(SIGNOFF_STATUS)/c_eco
 	if [ "$$(cat $<)" = 0 ]; then $(call signoff_run,$(@F),$(B_SIGNOFF_FLAGS)); \
 	else echo "not run, the c ECO failed" > build/signoff/$(@F).log; echo 1 > $@; fi
-$(SIGNOFF_STATUS)/spmv_top_c: $(SIGNOFF_STATUS)/spmv_reduce_c $(SIGNOFF_STATUS)/spmv_top_b
-	$(call signoff_step,views-c,$(MAKE) --no-print-directory LEVEL=spmv_reduce STEPPING=c signoff-views)
+$(SIGNOFF_STATUS)/spmv_top_c: $(SIGNOFF_STATUS)/spmv_reduce_c $(SIGNOFF_STATUS)/eco_spmv_top $(SIGNOFF_STATUS)/views-b
+	$(call signoff_step,views-c,$(MAKE) --no-print-directory LEVEL=spmv_reduce c-top \
+	  && $(MAKE) --no-print-directory LEVEL=spmv_reduce STEPPING=c signoff-views)
 	if [ "$$(cat $<)" != 0 ]; then echo "not run, the c run of spmv_reduce failed" > build/signoff/$(@F).log; echo 1 > $@; \
-	elif [ "$$(cat $(SIGNOFF_STATUS)/views-c)" != 0 ]; then \
-	  echo "not run, the c reduce's views failed" > build/signoff/$(@F).log; echo 1 > $@; \
+	elif [ "$$(cat $(SIGNOFF_STATUS)/eco_spmv_top)" != 0 ]; then echo "not run, the ECO of spmv_top failed" > build/signoff/$(@F).log; echo 1 > $@; \
+	elif [ "$$(cat $(SIGNOFF_STATUS)/views-b)" != 0 ] || [ "$$(cat $(SIGNOFF_STATUS)/views-c)" != 0 ]; then \
+	  echo "not run, the partitions' views failed" > build/signoff/$(@F).log; echo 1 > $@; \
 	else $(call signoff_run,$(@F),$(B_SIGNOFF_FLAGS)); fi
 
 $(SIGNOFF_STATUS)/checks: $(SIGNOFF_STATUS)/spmv_top

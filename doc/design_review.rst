@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of Sapphire-SPMV, now the :doc:`specification`, was reviewed before any design work in three independent reads that had only the requirements and the plan. Each read worked concrete cases through the plan step by step for one kind of failure. One took ordinary operation, one took limits, errors and mode changes, and one took the budgets (area and pin counts against the floorplan, timing across boundaries and corners, and the clock and power plans). Each read recomputed the plan's figures in its field. Only faults that could be shown with a failing case were kept, and the plan was changed for each of them. A later change to the architecture is reviewed the same way.
+The plan of Sapphire-SPMV, now the :doc:`specification`, was reviewed before any design work in three independent reads that had only the requirements and the plan. Each read worked concrete cases through the plan step by step for one kind of failure. One took ordinary operation, one took limits, errors and mode changes, and one took the budgets (area and pin counts against the floorplan, timing across boundaries and corners, and the clock and power plans). Each read recomputed the plan's figures in its field. Only faults that could be shown with a failing case were kept, and the plan was changed for each of them. A later change to the architecture is reviewed the same way. The spare cells and the C stepping (DR-55 to DR-64) were reviewed by one read that had only the requirements and the plan's sections on them (the specification's Spare cells and C stepping, and the interface's result stream), with the plan's formulas simulated bit by bit.
 
 The following held up on paper: the accumulator's three partial sums and the merge for rows of one to five groups back to back, the alignment of the two lanes of a chain, the drain's four rows a beat, the area and the pin counts on each edge, the SRAM read path, the three-cycle add loop, the 500 ps and 560 ps port budgets, and the IR-drop split.
 
@@ -310,3 +310,63 @@ The last column states what has been run and its result, with the run recorded i
      - The constraints and the specification give 22 ps, of which an input assumes 20 ps, with A's 5 ps. The specification gives 18.8 ps at SS and 16.1 ps at FF (the message of commit ``d882aff`` says 23.0 ps, which no record supports). The integration notes follow release 1.1.1 (run 024 on ``5b8e0b2``, figures of run 023), the README gives 3.5 ps, and the figures name their runs. The ECO's comments and the specification describe its timing on sign-off's parasitics.
      - Reading against ``runs/023-record-1.1.1.rst``, ``runs/024-release-1.1.1.rst`` and the builds of run 024.
      - Documents only. ``ECO_HOLD_MARGIN`` and its derivation were left as they are.
+   * - DR-55
+     - The plan gave the next state of a count bit as AOI21(XOR2(``count_n[k]``, ``carry[k]``), ``full_n``, ``kill``) with ``carry[k]`` read as the OR of the complements below k and no increment in any gate. Worked through from 0, that count runs 0, 1022, 0, 1022 whatever the closes.
+     - serious
+     - The plan's text was wrong, not the gate list: ``carry[k]`` is NOR2(``sum_n``, ``carry_n[k]``), high when a row sum arrives and every bit below k is one, and ``carry_n[k]`` is the OR of the complements below k. The specification now gives both.
+     - ``equiv`` of ``spmv_reduce_c`` proves the C layout equal to the netlist of the patched RTL, and its ``gatesim`` runs the C testbench on the C netlist, both in the C sign-off run.
+     - Run 030: ``equiv`` passed on the C layout (6 of 6 items). The whole C run is run 031.
+   * - DR-56
+     - The nets of the change were longer or more loaded than the 28 um and two loads that a spare may drive: the merge's valid 120 um from the drain with one repeater (12.3 fF, about 158 ps), and ``full_n``, ``kill`` and the status flag each at ten gates. The first ECO read 272 slew violations up to 497 ps.
+     - serious
+     - The valid is repeated three times on the way and by two buffers near the count, ``full_n`` and ``kill`` come from three gates each and the status flag from two buffers, each bit's next-state gates stand beside its flip-flop, and a status gate taken far from its entry registers drives them through a buffer there. The mux spare became ``AO22x2`` and the spare flip-flop ``SDFHx2``, whose outputs carry doubled pins or a chain besides the new loads. The ECO fails on any slew violation on the own extraction.
+     - The ECO's own check; sign-off's ``electrical`` on ``spmv_reduce_c``.
+     - Run 030: 0 slew violations on the own extraction after the changes (272, 114, 34, 15 and 9 on the way).
+   * - DR-57
+     - The 28 um limit rests on the rising output of a NAND2x1 at 80 ps of input transition with 1.2 ps to spare, while a spare's input may reach 100 ps, NOR2, AOI21 and OAI21 pull up through two PMOS in series, and an OR2 made of an AO22 puts two pins on each input net.
+     - serious
+     - Not re-derived. The limit and the pitches stand as derived from the NAND2x1. The C change meets 100 ps by its own buffers (DR-56), which the ECO checks.
+     - None for the limit itself.
+     - Open.
+   * - DR-58
+     - The half-left counts failed on the plan's own figures (22 inverters needed against 20 near, one buffer counted where four are needed), and a 25 um radius on the reduce's grid holds four or five clusters, while the SRAM stack leaves the east column of tiles only its two ends.
+     - serious
+     - The gate list was recounted from the working netlist, the reduce's cluster holds two buffers and three mux2, and a tile with 200 or more registers of the drain, the output buffer, the row merge or the result update gets a second cluster. The ECO reports, for each kind, the spares within 25 um of the registers that it connects to and how many it used.
+     - ``build/spmv_reduce_c/reports/spares_near.txt`` of each C ECO.
+     - Run 030 and run 031 give the counts (Spare cells, Counts).
+   * - DR-59
+     - The new paths from an ungated spare flip-flop through an OAI21 into the gated entry registers had no hold budget, and the ECO adds no cells to repair them.
+     - serious
+     - The ECO times every path at FF with the B stepping's 10 ps of hold uncertainty on sign-off's B parasitics with its own nets replaced, and fails on a negative slack; sign-off's C run times them again.
+     - The ECO's own check; sign-off's ``slack`` on ``spmv_reduce_c``.
+     - Run 030: worst hold +2.1 ps at FF (the B stepping's own worst path) and setup +73.8 ps at SS on the ECO's timing.
+   * - DR-60
+     - The C views came from B's parasitics with only the touched nets extracted again, so the new wires' coupling to untouched nets was missing, and no check holds the wiring of untouched nets, which the router may move.
+     - minor
+     - The top's C sign-off and the hand-off take the C reduce's views from the parasitics of the reduce's whole C sign-off run (``make signoff-views STEPPING=c``), which extracts the whole layout. The wiring of untouched nets is not held by any check.
+     - Sign-off's ``spmv_top_c`` run on those views.
+     - The views: run 031. The wiring of untouched nets: open.
+   * - DR-61
+     - The interface said that a row-block without RUNs reports 0, while a ROWBLOCK that closes a row opened in the previous row-block adds a row sum, so ROWBLOCK A, RUN row 5 without row end, ROWBLOCK B, FLUSH reports 1 for a row-block B without RUNs.
+     - minor
+     - The interface now says that a row-block that starts with no row open and takes no RUN reports 0, and that a ROWBLOCK's close counts toward the next status beat.
+     - The C testbench's model compares every status beat of the random tests, which include row changes. No directed test of a ROWBLOCK close was added.
+     - Directed test: open.
+   * - DR-62
+     - The plan claimed that equivalence matches the count's spare flip-flops to the RTL's ``row_sums`` registers, whose names differ, and that the synthesized count may be clock-gated while the spares run on the ungated clock.
+     - minor
+     - No register map was given. Sign-off's ``equiv`` matches renamed registers itself.
+     - ``equiv`` of ``spmv_reduce_c``.
+     - Run 030: ``equiv`` passed (6 of 6 items, compared with ``scan_en`` = 0).
+   * - DR-63
+     - A tile whose free sites are under 20 times the cluster's area gets no cluster, so a cell at its far corner can lie 32 um (reduce) or 40 um (lane) from the nearest cluster.
+     - minor
+     - The floorplan check measures every placed standard cell against the nearest spare of each kind (``spares/<kind>/distance``, 25 um), so such a cell fails it.
+     - ``make check-floorplan`` in CI (lane, placed), the routed top in ``make checks``, and the spoilt cases ``spare_flops_taken`` and ``spare_xor2_gathered``.
+     - Run 025: every cell within 18.7, 21.7 and 20.3 um. The routed partitions' distances are not checked in ``make checks``.
+   * - DR-64
+     - Spares are released to PLACED for legalization, so later steps may move them after the distances were taken.
+     - minor
+     - The B ECO's count fails any spare that it moved, resized, removed or rewired (``eco/count_changes.py``), and sign-off's ``frozen`` holds the placement of the C layout against B.
+     - ``make eco-cases`` (``spare_used``), ``frozen`` of ``spmv_reduce_c``.
+     - Run 030: no spare changed in the reduce's B ECO.

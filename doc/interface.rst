@@ -136,7 +136,7 @@ Bits       Field
 others     0
 =========  ==========================================================================
 
-In the C stepping, row_sums counts one for every close of a row since the previous status beat or the reset: a RUN with row end set, and the close of an open row by a RUN for another row, a ROWBLOCK or a FLUSH. A row closed twice counts twice. A malformed RUN closes nothing and counts nothing. The count stops at 1023 and stays there until the status beat. A row-block without RUNs and the second of two FLUSH descriptors back to back report 0. The other fields are those of the A and B steppings.
+In the C stepping, row_sums counts one for every close of a row since the previous status beat or the reset: a RUN with row end set, and the close of an open row by a RUN for another row, a ROWBLOCK or a FLUSH. A row closed twice counts twice. A malformed RUN closes nothing and counts nothing. The count stops at 1023 and stays there until the status beat. A row-block that starts with no row open and takes no RUN, and the second of two FLUSH descriptors back to back, report 0. A ROWBLOCK that closes an open row counts that close toward the next status beat, which is that of the FLUSH that follows it. The other fields are those of the A and B steppings.
 
 Errors
 ------

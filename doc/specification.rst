@@ -380,7 +380,7 @@ Spare cells
 
 Every level carries clusters of spare cells, so that a change of function found after the base layers are taped out can be made in the metal layers alone. Each cluster has its own tie cell, and every input of its spares is tied low through it. The outputs of the combinational spares are left open. The combinational spares, the tie cells and the tie nets are set dont_touch, so that no repair of the flow or of the B-stepping ECO buffers, resizes or removes them.
 
-The spare flip-flops are scan flip-flops (the ``SDFHx1`` that the scan step uses), clocked from the level's ungated root clock net (``clk``) with their data input tied low. They are stitched into the chains by location like every other flip-flop, so a flip-flop that a change uses keeps its place in the clock tree and in its chain. The clock tree builder does not accept a dont_touch sink, so the spare flip-flops are left free in the A flow, and the B ECO sets them dont_touch with every other spare. The PDK has no 2:1 multiplexer, so the mux spare is an ``AO22x1_ASAP7_75t_L``, which becomes one with a spare inverter on its select.
+The spare flip-flops are scan flip-flops (``SDFHx2``, the scan step's flip-flop at twice the drive, since a used one's only output ``QN`` carries its chain as well as its new loads), clocked from the level's ungated root clock net (``clk``) with their data input tied low. They are stitched into the chains by location like every other flip-flop, so a flip-flop that a change uses keeps its place in the clock tree and in its chain. The clock tree builder does not accept a dont_touch sink, so the spare flip-flops are left free in the A flow, and the B ECO sets them dont_touch with every other spare. The PDK has no 2:1 multiplexer, so the mux spare is an ``AO22x2_ASAP7_75t_L``, which becomes one with a spare inverter on its select. It also serves as an OR2 or an AND2 with two pins on one net, and the x2 size drives the doubled load of such a net and five gates within the 100 ps of the B stepping (run 030).
 
 .. list-table:: Kinds of spare cell
    :header-rows: 1
@@ -411,10 +411,10 @@ The spare flip-flops are scan flip-flops (the ``SDFHx1`` that the scan step uses
      - ``OAI21x1_ASAP7_75t_L``
      - saturation, set with a condition
    * - ``mux2``
-     - ``AO22x1_ASAP7_75t_L``
+     - ``AO22x2_ASAP7_75t_L``
      - selects
    * - ``flop``
-     - ``SDFHx1_ASAP7_75t_L``
+     - ``SDFHx2_ASAP7_75t_L``
      - new state, a retimed signal
 
 A metal-only change finds the spares by name, so the names are fixed. A spare is ``spare_<kind>_<cluster>_<index>``, with the cluster numbered from 0 over the level and the index from 0 within the cluster. The tie cell of a cluster is ``spare_tie_<cluster>`` (a ``TIELOx1_ASAP7_75t_L``) and its net ``spare_tie_lo_<cluster>``. The scan output of a spare flip-flop drives ``spare_flop_<cluster>_<index>_scan_qn`` to the next flip-flop of its chain.
@@ -431,7 +431,7 @@ The farthest point of a square tile lies one pitch from its centre in x plus y. 
 Counts
 ^^^^^^
 
-The first change expected (the C stepping) is in the reduce, at the result drain and the output buffer, with one input from the row merge (`Spare cells and the metal ECO`_). It takes 10 flip-flops and 76 gates: 10 XOR2, 10 AOI21, 10 OAI21, 14 mux2 (as OR2), 10 NOR2, 11 inverters and one buffer. The spares within 25 um of the registers that it connects to must hold it with at least half of them left, so that region needs at least 20 flip-flops, 20 XOR2, 20 AOI21, 20 OAI21, 28 mux2, 20 NOR2, 22 inverters and 2 buffers. The drain's registers and the entry registers of bits 64 to 73 stand in the south 40 um of the reduce, where a 16 um grid puts about 10 clusters across its width. A reduce cluster therefore holds two flip-flops, XOR2, AOI21, OAI21, NOR2 and inverters, three mux2, and one NAND2 and one buffer, 16 cells and a tie cell. The same clusters serve the row merge and the result update in the north half. The ECO reports the spares of each kind within 25 um of the registers that it connects to, before and after the change.
+The first change expected (the C stepping) is in the reduce, at the result drain and the output buffer, with one input from the row merge (`Spare cells and the metal ECO`_). Its gate list takes 10 flip-flops and about 80 gates: 10 XOR2, 10 AOI21, 10 OAI21, about 15 mux2 (as OR2), about 12 NOR2, about 10 inverters and a buffer for each long or loaded net (run 030 gives the counts of each kind). The spares within 25 um of the registers that it connects to must hold it with at least half of them left. The drain's registers and the entry registers of bits 64 to 73 stand in the south 40 um of the reduce, where the SRAM stack leaves the east column of tiles only its two ends. A reduce cluster therefore holds two flip-flops, buffers, inverters, NOR2, XOR2, AOI21 and OAI21, three mux2 and one NAND2, 18 cells and a tie cell, and a tile that holds at least 200 registers of the drain, the output buffer, the row merge or the result update gets a second cluster (``SPARE_FOCUS``), which three tiles do. The same clusters serve the row merge and the result update, the other logic most likely to change, in the north half. The ECO reports the spares of each kind within 25 um of the registers that it connects to, before and after the change.
 
 The lane's most likely changes are in the element FIFO control (pointers, counts and the enables of the entries' clock gates) and at the multiplier's output (rounding and the exponent). Its cluster holds two flip-flops, two NAND2 and two inverters, and one of each other kind. The top's are in the descriptor decode and the issue, in the west strip. Its strips hold few cells and many clusters, so one of each kind a cluster is enough there.
 
@@ -466,17 +466,17 @@ The numbers of clusters follow from the grid and the floorplans. The counts belo
      - 19
      - 38
    * - ``spmv_reduce``
-     - 25 of 33
+     - 24 of 33, 3 with two
      - 16
-     - 50
-     - 25
-     - 25
-     - 50
-     - 50
-     - 50
-     - 50
-     - 75
-     - 50
+     - 54
+     - 54
+     - 27
+     - 54
+     - 54
+     - 54
+     - 54
+     - 81
+     - 54
    * - ``spmv_top``
      - 26 of 96
      - 24
@@ -1155,7 +1155,7 @@ Spare cells and the metal ECO
 
 The C layout of the reduce is an ECO on its routed B database (``eco/c_stepping.tcl``). No cell is added, moved or resized, and the fill stays as it is. The ECO takes the gates of the count from the spare cells, rewires their pins and routes the nets that it touched. The gates are listed by function in ``eco/c_stepping/spmv_reduce_gates.tcl``, which finds the B netlist's registers by their RTL names (``u_drain.data_status``, ``u_drain.data_valid``, ``reset_n_q``, ``u_row_merge.stage_valid[6]`` and the output buffer's entry registers ``g_entry[0..3].data[64..73]``).
 
-The flip-flops of the count keep the count itself and give its complement on ``QN``, as the synthesized flip-flops do, so that equivalence matches them to the registers of the patched RTL's netlist. The carry into bit k is low when the complement of every bit below is low, formed by a tree of OR2 (AO22 with both pins of a pair on one net). The next state of bit k is AOI21(XOR2(count_n[k], carry[k]), full_n, kill), where ``kill`` is the clear of the status beat or the reset and ``full_n`` is low at 1023, which holds the count there. The status word's bits take OAI21(data_status_n, count_n[k], NOT data), which is the old data bit or, in the status beat, the count. The merge's valid stands about 120 um from the drain, so a spare buffer repeats it halfway.
+The flip-flops of the count keep the count itself and give its complement on ``QN``, as the synthesized flip-flops do, so that equivalence matches them to the registers of the patched RTL's netlist. ``carry_n[k]``, the OR of ``count_n[0]`` to ``count_n[k-1]``, is low when every bit below k is one, and comes from a tree of OR2 (AO22 with both pins of a pair on one net). ``carry[k]`` = NOR2(``sum_n``, ``carry_n[k]``) is high when a row sum arrives (``sum_n``, the complement of ``u_row_merge.stage_valid[6]``, low) and every bit below k is one, and ``carry[0]`` is the inverse of ``sum_n``. XOR2(``count_n[k]``, ``carry[k]``) is the complement of count[k] XOR carry[k], and the next state of bit k is AOI21 of it with ``full_n`` and ``kill``: 0 when ``kill`` (the clear of the status beat or the reset) is high, 1 when ``full_n`` (the OR of all ten complements) is low at 1023, and count[k] XOR carry[k] otherwise. The status word's bits take OAI21(data_status_n, count_n[k], NOT data), which is the old data bit or, in the status beat, the count. The merge's valid stands about 120 um from the drain, so three spare buffers repeat it, one every quarter of the way. ``full_n``, ``kill`` and the status beat's flag each drive ten gates, so each comes from two gates or buffers of five loads.
 
 A function is given the nearest free spare of its own kind within ``SPARE_REACH`` (25 um, `Spacing`_) of the pins that it connects, and only when there is none, the nearest of another kind that can serve it (a NAND2 with both inputs on one net as an inverter, an OAI21 with A2 on its tie as a NAND2, an AOI21 with A1 and A2 on one net as a NOR2). The gates of the count are placed near the middle of the drain's and the entry registers, and each status bit's gates near that bit's entry registers. Every net whose pins changed loses its wires, the incremental global route gives it guides, and the detailed router routes it on M2 to M6 with the other wires in place. Sign-off's ``frozen`` check holds the ports, pins, pin order, outline, placement, the base layers (the same cells in the same places, fill included) and the clock tree against the B layout, and the masks above M6. The change alters M1 to M6 and V1 to V5. M1 and V1 change wherever a new wire lands on a cell pin, and the repeated valid and the clear of the status beat cross the reduce on M4 to M6.
 

@@ -27,14 +27,14 @@ proc center {inst} {
 }
 
 # the spare kinds that can serve each function, with the pins that take each input and the
-# output. an input pin left out stays on its tie, low, so a NOR2 with B tied is an inverter,
-# and two pins on one net make an AOI21 a NOR2 and an AO22 an OR2.
+# output. an input pin left out stays on its tie, low, so an OAI21 with A2 tied is a NAND2,
+# and two pins on one net make a NAND2 an inverter and an AO22 an OR2.
 set spare_kinds {
   BUF   {{buf {{A}} Y} {xor2 {{A}} Y}}
-  INV   {{inv {{A}} Y} {nand2 {{A B}} Y} {nor2 {{A}} Y}}
+  INV   {{inv {{A}} Y} {nand2 {{A B}} Y}}
   OAI21 {{oai21 {{A1} {A2} {B}} Y}}
   NAND2 {{nand2 {{A} {B}} Y} {oai21 {{A1} {B}} Y}}
-  NOR2  {{nor2 {{A} {B}} Y} {aoi21 {{A1 A2} {B}} Y}}
+  NOR2  {{nor2 {{A} {B}} Y}}
   XOR2  {{xor2 {{A} {B}} Y}}
   AOI21 {{aoi21 {{A1} {A2} {B}} Y}}
   AND2  {{mux2 {{A1} {A2}} Y}}
@@ -88,6 +88,7 @@ proc register {name} {
   foreach inst [$block getInsts] {
     set inst_name [string map {\\ ""} [$inst getName]]
     if {$inst_name eq $name || [string first "$name\$" $inst_name] == 0} {
+      dict set ::registers [$inst getName] $inst
       return $inst
     }
   }
@@ -168,7 +169,15 @@ proc move_pin {inst_name pin net_name} {
   lappend ::moved_pins [list $inst_name $pin $net_name]
 }
 
+# gates whose loads are far from the spare that serves them, if so, get a buffer near the loads
+set far_repeated {}
+proc repeat_if_far {name} {
+  lappend ::far_repeated $name
+}
+
 set flop_d [dict create]
+set registers [dict create]
+set all_spares $free
 source $::env(C_PATCH)
 
 # a gate is placed at the nearest free spare of its kind to the middle of the pins that it
@@ -238,6 +247,28 @@ foreach gate $gates {
   lappend used [list $name $kind $inst]
 }
 
+# a gate that had to be taken far from where it was wanted drives its loads through a spare
+# buffer there
+foreach name $far_repeated {
+  set gate [lsearch -inline -index 0 $gates $name]
+  lassign $gate - function inputs output anchor
+  lassign [dict get $located $name] x y
+  lassign $anchor ax ay
+  if {abs($x - $ax) + abs($y - $ay) <= $reach / 2} continue
+  lassign [nearest_spare [dict get $spare_kinds BUF] $anchor] inst choice
+  if {$inst eq ""} {
+    error "no spare buffer left to repeat $name"
+  }
+  set repeated ${output}_near
+  connect_spare_pin $inst [lindex $choice 1 0 0] $output
+  connect_spare_pin $inst [lindex $choice 2] $repeated
+  lappend used [list ${name}_near [lindex $choice 0] $inst]
+  set moved_pins [lmap moved $moved_pins {
+    lassign $moved inst_name pin net_name
+    list $inst_name $pin [expr {$net_name eq $output ? $repeated : $net_name}]
+  }]
+}
+
 foreach {name entry} $flop_d {
   lassign $entry inst d_net
   connect_spare_pin $inst D $d_net
@@ -263,6 +294,31 @@ foreach kind [lsort [dict keys $spare_count]] {
     [expr {[dict get $spare_count $kind] - $left}] $left [dict get $spare_count $kind]]
 }
 close $summary
+
+# the spares of each kind within reach of the registers that the change connects to, and how many
+# of them it used
+set used_names [lmap entry $used {[lindex $entry 2] getName}]
+set near [open $reports/spares_near.txt w]
+foreach kind [lsort [dict keys $all_spares]] {
+  set count 0
+  set taken 0
+  foreach inst [dict get $all_spares $kind] {
+    lassign [center $inst] x y
+    foreach register [dict values $registers] {
+      lassign [center $register] rx ry
+      if {abs($x - $rx) + abs($y - $ry) <= $reach} {
+        incr count
+        if {[$inst getName] in $used_names} {
+          incr taken
+        }
+        break
+      }
+    }
+  }
+  puts $near [format "%-6s %4d within %g um of the registers, %4d used, %4d left" $kind $count \
+    $::env(SPARE_REACH) $taken [expr {$count - $taken}]]
+}
+close $near
 puts "c_stepping: [llength $used] spares used, [dict size $touched_nets] nets routed again"
 
 # routing of the touched nets alone
@@ -308,8 +364,10 @@ write_spef $results/6_final.spef
 # sign-off's parasitics of the b layout, with the touched nets from the own extraction, for the
 # views and the timing below
 set record [open $reports/rerouted.txt w]
+# a tie net whose every spare was taken keeps its tie cell alone, with no wire to extract
 foreach net_name [lsort [dict keys $touched_nets]] {
-  if {[[$block findNet $net_name] getSigType] in {SIGNAL CLOCK}} {
+  set net [$block findNet $net_name]
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
     puts $record $net_name
   }
 }

@@ -6,7 +6,7 @@ CI_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 early_input = $(firstword $(wildcard build/$(1)/5_place.def) build/$(1)/1_synth.v)
 
 # steps in order, each run even when an earlier one fails
-CI_STEPS := sources \
+CI_STEPS := sources c-bench \
             flow equiv synth-spmv_reduce synth-spmv_top \
             early-spmv_lane early-spmv_reduce early-spmv_top \
             floorplan floorplan-cases
@@ -30,6 +30,10 @@ ci:
 # the three levels' function checks run side by side, since each takes several minutes
 ci-sources:
 	$(CI_MAKE) -j3 --output-sync=target ci-sources-spmv_lane ci-sources-spmv_reduce ci-sources-spmv_top
+
+# the c stepping's testbench on its patched rtl
+ci-c-bench:
+	$(CI_MAKE) c-bench C_BENCH_OUT=$(CI_OUT)/spmv_reduce_c
 
 ci-sources-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$*

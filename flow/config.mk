@@ -66,6 +66,9 @@ export SCAN_BY_CLOCK_GATE := 0
 # spare cells, one cluster of this mix in each tile of a grid of this pitch (um) that has room
 export SPARE_PITCH := 20
 export SPARE_MIX := inv 2 buf 1 nand2 2 nor2 1 xor2 1 aoi21 1 oai21 1 mux2 1 flop 2
+# a tile with at least SPARE_FOCUS_REGISTERS registers whose names match SPARE_FOCUS gets two clusters
+export SPARE_FOCUS :=
+export SPARE_FOCUS_REGISTERS := 0
 # a late change takes the spares of its own kind within this distance (um) of where it wants them
 export SPARE_REACH := 25
 export CHANNEL := 6.48

@@ -6,8 +6,8 @@ set spare_masters {
   xor2 XOR2x1_ASAP7_75t_L
   aoi21 AOI21x1_ASAP7_75t_L
   oai21 OAI21x1_ASAP7_75t_L
-  mux2 AO22x1_ASAP7_75t_L
-  flop SDFHx1_ASAP7_75t_L
+  mux2 AO22x2_ASAP7_75t_L
+  flop SDFHx2_ASAP7_75t_L
 }
 set spare_tie [lindex [split $::env(TIE_LOW) /] 0]
 set spare_tie_port [lindex [split $::env(TIE_LOW) /] 1]
@@ -70,6 +70,16 @@ foreach {kind count} [concat tie 1 $spare_mix] {
   set cell [$db findMaster $master]
   incr cluster_area [expr {$count * [$cell getWidth] * [$cell getHeight]}]
 }
+# registers of the logic most likely to change, by name
+set focus_places {}
+foreach pattern $::env(SPARE_FOCUS) {
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set box [$inst getBBox]
+    lappend focus_places [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+
 set sites {}
 for {set tier 0} {$tier < $tiers} {incr tier} {
   for {set column 0} {$column < $columns} {incr column} {
@@ -95,7 +105,19 @@ for {set tier 0} {$tier < $tiers} {incr tier} {
     }
     set row_height [[[lindex $rows 0] getSite] getHeight]
     if {$room * $site_width * $row_height < 20 * $cluster_area} continue
-    lappend sites [list [expr {$sum_x / $room}] [expr {$sum_y / $room}]]
+    set site [list [expr {$sum_x / $room}] [expr {$sum_y / $room}]]
+    lappend sites $site
+
+    # a tile that holds many registers of the logic most likely to change gets a second cluster
+    set focus 0
+    foreach {x y} $focus_places {
+      if {$x >= $tile_lx && $x < $tile_ux && $y >= $tile_ly && $y < $tile_uy} {
+        incr focus
+      }
+    }
+    if {[llength $focus_places] > 0 && $focus >= $::env(SPARE_FOCUS_REGISTERS)} {
+      lappend sites $site
+    }
   }
 }
 if {[llength $sites] == 0} {

@@ -11,4 +11,7 @@ export FLOORPLAN_INPUTS := build/spmv_lane/2_floorplan.pins
 
 # the result drain and output buffer take the metal-only changes, two of each kind they use in a cluster
 export SPARE_PITCH := 16
-export SPARE_MIX := inv 2 buf 1 nand2 1 nor2 2 xor2 2 aoi21 2 oai21 2 mux2 3 flop 2
+export SPARE_MIX := inv 2 buf 2 nand2 1 nor2 2 xor2 2 aoi21 2 oai21 2 mux2 3 flop 2
+# the drain and the output buffer, the row merge and the result update
+export SPARE_FOCUS := u_drain.* u_output_buffer.* u_row_merge.* u_result_update.*
+export SPARE_FOCUS_REGISTERS := 200

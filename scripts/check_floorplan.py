@@ -37,8 +37,8 @@ LEVELS = {
         ],
         "sram": "fakeregfile_128x64",
         "sram_pins_face": "W",
-        "spares": {"inv": 50, "buf": 25, "nand2": 25, "nor2": 50, "xor2": 50, "aoi21": 50, "oai21": 50,
-                   "mux2": 75, "flop": 50},
+        "spares": {"inv": 54, "buf": 54, "nand2": 27, "nor2": 54, "xor2": 54, "aoi21": 54, "oai21": 54,
+                   "mux2": 81, "flop": 54},
     },
     "spmv_top": {
         "layers": ("M2", "M7"),
@@ -85,8 +85,8 @@ SPARE_MASTERS = {
     "xor2": "XOR2x1_ASAP7_75t_L",
     "aoi21": "AOI21x1_ASAP7_75t_L",
     "oai21": "OAI21x1_ASAP7_75t_L",
-    "mux2": "AO22x1_ASAP7_75t_L",
-    "flop": "SDFHx1_ASAP7_75t_L",
+    "mux2": "AO22x2_ASAP7_75t_L",
+    "flop": "SDFHx2_ASAP7_75t_L",
 }
 SPARE_NAME = re.compile(r"^spare_([a-z0-9]+)_(\d+)_(\d+)$")
 SPARE_SPACING_UM = 25.0

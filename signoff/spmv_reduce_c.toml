@@ -86,7 +86,9 @@ gds = "$b_root/spmv_reduce_c/6_final.gds"
 [frozen]
 start = "$b_root/spmv_reduce_b/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6"]
+# sign-off holds the layers listed here. the change alters M1 to M6 and V1 to V5, where the partition
+# routes, and leaves every mask above M6 as it is.
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only change: every cell of the b layout stays where it is, and the patch's gates are spare cells of the base layers that the new wires connect"
 
 [[macro]]
