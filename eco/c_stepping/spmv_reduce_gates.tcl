@@ -80,14 +80,17 @@ foreach name {u_drain.data_status u_drain.data_valid} {
   set x [expr {$x + $cx / 2}]
   set y [expr {$y + $cy / 2}]
 }
-set anchor [list $x $y]
+set drain [list $x $y]
+set anchor $drain
 set clear [gate clear NOR2 $valid_n $status_n]
-set anchor $middle
+set anchor [center [register reset_n_q]]
 set reset_near [gate reset_repeater BUF $reset]
+set anchor $drain
 foreach third {0 1 2} {
   set keep [gate keep_$third NOR2 $clear $reset_near]
   set kill($third) [gate kill_$third INV $keep]
 }
+set anchor $middle
 
 # each bit's next state beside its flop
 for {set bit 0} {$bit < 10} {incr bit} {
