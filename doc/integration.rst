@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``spmv_top`` is delivered as one hard macro of 271.728 x 187.92 um (51,063 um2; release 1.0.1 was 307.152 x 205.2 um). The accelerator places one for each HBM pseudo-channel pair, 32 in all. The memory fabric feeds it from the west and the NoC router takes its results on the east. Its ports and everything seen at them are defined in :doc:`interface`, and its port budgets in :ref:`top-port-budgets`. It comes in two steppings with the same outline, pins and function: A, and B, a hold and transition ECO on the frozen A databases. This page lists what the chip needs beyond the interface for release 1.1.1, from the whole sign-off of run 023 (commit ``d882aff``), whose figures the release run 024 (commit ``5b8e0b2``) compared, unless a figure names another run.
+``spmv_top`` is delivered as one hard macro of 271.728 x 187.92 um (51,063 um2; release 1.0.1 was 307.152 x 205.2 um). The accelerator places one for each HBM pseudo-channel pair, 32 in all. The memory fabric feeds it from the west and the NoC router takes its results on the east. Its ports and everything seen at them are defined in :doc:`interface`, and its port budgets in :ref:`top-port-budgets`. It comes in three steppings with the same outline and pins: A, B, a hold and transition ECO on the frozen A databases with the same function, and C, a change of function in the reduce's metal layers on the B databases. This page lists what the chip needs beyond the interface for release 1.1.1, from the whole sign-off of run 023 (commit ``d882aff``), whose figures the release run 024 (commit ``5b8e0b2``) compared, unless a figure names another run.
 
 Edges and pins
 --------------
@@ -128,7 +128,7 @@ Each partition's own grid drops 0.33% (lane) and 0.43% (reduce) below its pins (
 Hand-off views
 --------------
 
-``make handoff`` collects the views of every level in both steppings into ``build/handoff/<configuration>/`` (``spmv_lane``, ``spmv_reduce``, ``spmv_top`` and ``spmv_lane_b``, ``spmv_reduce_b``, ``spmv_top_b``), each with a ``MANIFEST.txt`` that gives every file's source and SHA-256. ``make signoff`` ends with it, since the parasitics and the constraints come from the whole sign-off run of each configuration.
+``make handoff`` collects the views of every level in every stepping into ``build/handoff/<configuration>/`` (``spmv_lane``, ``spmv_reduce``, ``spmv_top``, ``spmv_lane_b``, ``spmv_reduce_b``, ``spmv_top_b``, ``spmv_reduce_c`` and ``spmv_top_c``), each with a ``MANIFEST.txt`` that gives every file's source and SHA-256. ``make signoff`` ends with it, since the parasitics and the constraints come from the whole sign-off run of each configuration.
 
 .. list-table::
    :header-rows: 1
@@ -185,5 +185,7 @@ Each Liberty view is written in a session of its own, from the routed layout, si
 ``scan_en`` has the budget of ``scan_in`` in both modes: 0 ps at the earliest from the mean clock arrival at the engine's registers, and 2000 ps at the latest in shift (500 ps in ``func``). Sign-off's modes hold ``scan_en`` constant, so the project's own check times it with the constraints of the ``shift`` views, and the worst hold at the flip-flops' SE pins is +21.6 ps at FF at the top and +15.3 ps (lane) and +11.1 ps (reduce) inside the partitions, and +16.6, +10.3 and +6.1 ps in B (run 023).
 
 The B configurations differ from A in their constraints and in the cells of the ECO. The B constraints (``eco/constraints/<level>/``) add 10 ps of hold uncertainty, against 5 ps in A, and a signal transition limit of 100 ps, against 150 ps. The ECO times each level on the parasitics of its A sign-off run and repairs hold to 2 ps past the B uncertainty. In release 1.1.1 it added 39, 28 and 70 cells to the lane, the reduce and the top, resized 1, 0 and 10 and swapped none to another Vt (:doc:`specification`, B-stepping ECO). The B sign-off's worst hold slack at FF is +2.1, +1.6 and +3.8 ps (lane, reduce, top, run 023).
+
+The C stepping changes ``spmv_reduce`` alone, in metal and vias on the B stepping's layout, and its status beat carries ``row_sums`` in bits [73:64] (:doc:`interface`, Result stream). Its base layers are those of B: the same cells in the same places, fill included, and the same ports, pins and outline, which sign-off's ``frozen`` check holds against the B layout. The masks that differ from B are M1 to M6 and V1 to V5, since the change takes spare cells from up to 120 um apart. Every mask from V6 up is B's. The lanes and the top's own layout are those of B, so ``spmv_top_c`` differs from ``spmv_top_b`` only in the reduce that it holds and in the views of that reduce. The C configurations keep the B stepping's bars (10 ps of hold uncertainty and 100 ps of signal transition), and their views come from the whole C sign-off runs of ``spmv_reduce_c`` and ``spmv_top_c`` (``build/handoff/spmv_reduce_c`` and ``spmv_top_c``).
 
 The two SRAM macros of the PDK, ``fakeram_256x64`` and ``fakeregfile_128x64``, are abstract models. They have a LEF and a typical Liberty view only, and the GDS holds no layout for them. Timing inside the engine through an SRAM at the slow and fast corners, the hold closure at their inputs, and all power and IR-drop figures rest on that typical view and are estimates. The port arcs of the engine's own Liberty views do not pass through an SRAM.

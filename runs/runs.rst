@@ -98,4 +98,5 @@ Run  Commit       Level            Stage      Setup WNS  Setup TNS  Hold WNS  Ov
 027  ``987d5b6``  ``spmv_top``     IR drop    n/a        n/a        n/a       n/a       n/a        as 023     :doc:`027-ir-quarter-pitch`
 028  ``4f5a845``  ``spmv_top``     timing     +210.6 ps  0          +6.5 ps   n/a       n/a        as 023     :doc:`028-offset-and-views-on-signoff-parasitics`
 029  ``56e97c7``  reduce C         bench      n/a        n/a        n/a       n/a       n/a        n/a        :doc:`029-c-stepping-function`
+030  ``adc07ce``  reduce C         ECO        +75.0 ps   0          +2.0 ps   n/a       0          as B       :doc:`030-c-eco-development`
 ===  ===========  ===============  =========  =========  =========  ========  ========  =========  =========  =========================================
