@@ -350,16 +350,16 @@ check-case-flat-timing:
 # the top with the reduce's clock a little early, just past the offset that each stepping allows
 check-case-clock-offset:
 	@mkdir -p $(CASES_DIR)
-	sed -f tests/cases/checks/reduce_delay_fast.sed $(call checked,spmv_top,v) > $(CASES_DIR)/reduce_delay_fast.v
-	$(call expect_failure,reduce_delay_fast,$(CASE_MAKE) LEVEL=spmv_top check-flat-timing \
-	  FLAT_MODES="--mode func constraints/spmv_top/func.sdc" FLAT_OUT=$(CASES_DIR)/reduce_delay_fast \
-	  FLAT_NETLISTS="$(foreach level,$(PARTITIONS),$(call checked,$(level),v)) $(CASES_DIR)/reduce_delay_fast.v",\
-	  FAIL$(comma) func slow: the levels' mean clock arrivals 1[5-9].[0-9] ps apart$(comma) over 15)
-	sed -f tests/cases/checks/reduce_delay_slvt.sed build/spmv_top_b/6_final.v > $(CASES_DIR)/reduce_delay_slvt.v
-	$(call expect_failure,reduce_delay_slvt,$(CASE_MAKE) LEVEL=spmv_top STEPPING=b check-flat-timing \
-	  FLAT_MODES="--mode func $(word 1,$(FLAT_SDC_b))" FLAT_OUT=$(CASES_DIR)/reduce_delay_slvt \
-	  FLAT_NETLISTS="$(foreach level,$(PARTITIONS),build/$(level)_b/6_final.v) $(CASES_DIR)/reduce_delay_slvt.v",\
-	  FAIL$(comma) func slow: the levels' mean clock arrivals 2[0-4].[0-9] ps apart$(comma) over 20)
+	$(PYTHON) tests/cases/checks/clock_offset_sdc.py --results $(CHECKS_DIR)/flat_timing/func/results_slow.txt \
+	  --sdc constraints/spmv_top/func.sdc --limit $(CLOCK_OFFSET_MAX_a) --out $(CASES_DIR)/offset_past_a.sdc
+	$(call expect_failure,offset_past_a,$(CASE_MAKE) LEVEL=spmv_top check-flat-timing \
+	  FLAT_MODES="--mode func $(CASES_DIR)/offset_past_a.sdc" FLAT_OUT=$(CASES_DIR)/offset_past_a,\
+	  FAIL$(comma) func slow: the levels' mean clock arrivals 15.[0-9] ps apart$(comma) over 15)
+	$(PYTHON) tests/cases/checks/clock_offset_sdc.py --results $(CHECKS_DIR)/b/flat_timing/func/results_slow.txt \
+	  --sdc $(word 1,$(FLAT_SDC_b)) --limit $(CLOCK_OFFSET_MAX_b) --out $(CASES_DIR)/offset_past_b.sdc
+	$(call expect_failure,offset_past_b,$(CASE_MAKE) LEVEL=spmv_top STEPPING=b check-flat-timing \
+	  FLAT_MODES="--mode func $(CASES_DIR)/offset_past_b.sdc" FLAT_OUT=$(CASES_DIR)/offset_past_b,\
+	  FAIL$(comma) func slow: the levels' mean clock arrivals 20.[0-9] ps apart$(comma) over 20)
 
 # the b stepping's constraints with more hold uncertainty, and sign-off's parasitics without one file
 SIGNOFF_CONFIGURATIONS = $(foreach level,$(LEVELS),$(level) $(level)_b)
