@@ -284,8 +284,8 @@ The last column states what has been run and its result, with the run recorded i
      - The targets check held the levels' mean clock arrivals within 15 ps on the layout tool's own extraction, which read run 023's top 4.8 ps apart at SS and 6.5 ps at FF, while sign-off's parasitics read 11.5 and 8.4 ps. The limit is derived for the arrivals as sign-off times them, so a tree that read 14.9 ps could stand about 21 ps apart there, past the 15 ps of A and the 20 ps of B, and flat timing failed only on a negative slack.
      - serious
      - Flat timing, which reads each level's sign-off parasitics, holds the spread of the levels' means within 15 ps in A and 20 ps in B at SS and at FF (``CLOCK_OFFSET_MAX_a`` and ``_b``) and gives it in its closing line. The targets check no longer times the hierarchy. The specification's derivation (D + U - 5 with D = 15 ps, an output minimum of -30 ps) was checked and stands.
-     - Flat timing in ``make checks`` and ``make checks-b``, with the spoilt cases ``reduce_delay_fast`` (A, the reduce's delay buffer as a ``BUFx4f``) and ``reduce_delay_slvt`` (B, an SLVT ``BUFx3``) in ``make check-cases``.
-     - Run 028 on run 024's build: 11.5 ps at SS and 8.4 ps at FF in both steppings, and the cases fail at 16.7 ps (A) and 20.6 ps (B). No whole run has been made with the change.
+     - Flat timing in ``make checks`` and ``make checks-b``, with the spoilt cases ``offset_past_a`` and ``offset_past_b`` in ``make check-cases``, which delay the wire into the reduce's clock pin so that the levels' means lie 0.5 ps past the limit at SS on whatever layout the run has (``tests/cases/checks/clock_offset_sdc.py``).
+     - Run 028 on run 024's build: 11.5 ps at SS and 8.4 ps at FF in both steppings, and the cases failed at 16.7 ps (A) and 20.6 ps (B) with delay-buffer swaps that matched only that layout's buffers. On the same build the cases that delay the reduce's clock wire fail at 15.5 ps (A) and 20.5 ps (B), and they replaced the swaps. No whole run has been made with the change.
    * - DR-51
      - The top's sign-off runs and the hand-off read the partitions' timing views from the layout tool's own extraction in A, and from the ECO's parasitics in B, not from the parasitics that each partition was signed off with. The hand-off's top views came from the own extraction too.
      - minor

@@ -348,18 +348,23 @@ check-case-flat-timing:
 	  FLAT_MODES="--mode func $(CASES_DIR)/period_cut.sdc" FLAT_OUT=$(CASES_DIR)/period_cut,FAIL$(comma) func slow setup: WNS)
 
 # the top with the reduce's clock a little early, just past the offset that each stepping allows
+# the spoilt constraints delay the wire into the reduce's clock pin, whose own delay a first run at 0 ps
+# shows whether it passes or not, so that the levels' means lie 0.5 ps past the limit at SS
+offset_case = $(PYTHON) tests/cases/checks/clock_offset_sdc.py --results $(1)/flat_timing/func/results_slow.txt \
+  --sdc $(2) --limit $(3) $(if $(5),--zero $(CASES_DIR)/$(4)_zero/func/results_slow.txt) --out $(CASES_DIR)/$(4).sdc \
+  && $(CASE_MAKE) LEVEL=spmv_top STEPPING=$(6) check-flat-timing FLAT_MODES="--mode func $(CASES_DIR)/$(4).sdc" \
+  FLAT_OUT=$(CASES_DIR)/$(4)$(if $(5),,_zero)
+
 check-case-clock-offset:
 	@mkdir -p $(CASES_DIR)
-	$(PYTHON) tests/cases/checks/clock_offset_sdc.py --results $(CHECKS_DIR)/flat_timing/func/results_slow.txt \
-	  --sdc constraints/spmv_top/func.sdc --limit $(CLOCK_OFFSET_MAX_a) --out $(CASES_DIR)/offset_past_a.sdc
-	$(call expect_failure,offset_past_a,$(CASE_MAKE) LEVEL=spmv_top check-flat-timing \
-	  FLAT_MODES="--mode func $(CASES_DIR)/offset_past_a.sdc" FLAT_OUT=$(CASES_DIR)/offset_past_a,\
-	  FAIL$(comma) func slow: the levels' mean clock arrivals 15.[0-9] ps apart$(comma) over 15)
-	$(PYTHON) tests/cases/checks/clock_offset_sdc.py --results $(CHECKS_DIR)/b/flat_timing/func/results_slow.txt \
-	  --sdc $(word 1,$(FLAT_SDC_b)) --limit $(CLOCK_OFFSET_MAX_b) --out $(CASES_DIR)/offset_past_b.sdc
-	$(call expect_failure,offset_past_b,$(CASE_MAKE) LEVEL=spmv_top STEPPING=b check-flat-timing \
-	  FLAT_MODES="--mode func $(CASES_DIR)/offset_past_b.sdc" FLAT_OUT=$(CASES_DIR)/offset_past_b,\
-	  FAIL$(comma) func slow: the levels' mean clock arrivals 20.[0-9] ps apart$(comma) over 20)
+	-$(call offset_case,$(CHECKS_DIR),constraints/spmv_top/func.sdc,$(CLOCK_OFFSET_MAX_a),offset_past_a,,a) \
+	  > $(CASES_DIR)/offset_past_a_zero.log 2>&1
+	$(call expect_failure,offset_past_a,$(call offset_case,$(CHECKS_DIR),constraints/spmv_top/func.sdc,$(CLOCK_OFFSET_MAX_a),offset_past_a,1,a),\
+	  FAIL$(comma) .*func slow: the levels' mean clock arrivals 15.[0-9] ps apart$(comma) over 15)
+	-$(call offset_case,$(CHECKS_DIR)/b,$(word 1,$(FLAT_SDC_b)),$(CLOCK_OFFSET_MAX_b),offset_past_b,,b) \
+	  > $(CASES_DIR)/offset_past_b_zero.log 2>&1
+	$(call expect_failure,offset_past_b,$(call offset_case,$(CHECKS_DIR)/b,$(word 1,$(FLAT_SDC_b)),$(CLOCK_OFFSET_MAX_b),offset_past_b,1,b),\
+	  FAIL$(comma) .*func slow: the levels' mean clock arrivals 20.[0-9] ps apart$(comma) over 20)
 
 # the b stepping's constraints with more hold uncertainty, and sign-off's parasitics without one file
 SIGNOFF_CONFIGURATIONS = $(foreach level,$(LEVELS),$(level) $(level)_b)
