@@ -106,7 +106,7 @@ fails = "bench"
 patch = "tests/faults/reset_gating_async.patch"
 fails = "bench"
 
-# written by scripts/bump_pattern.py --shift 21.6 25.5 for the 271.728 x 187.92 um die: the chip's bump grid,
+# written by scripts/bump_pattern.py --shift 21.6 25.5 for the 271.296 x 187.92 um die: the chip's bump grid,
 # 43.2 um a rail in x and 51 um in y, stands 21.6 um east and 25.5 um north of the engine's own. 16 um pads are
 # cut at the die's edge, and each pad's current enters the M9 straps of its rail under it, at points 4 um apart.
 [power]
