@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``spmv_top`` is delivered as one hard macro of 271.728 x 187.92 um (51,063 um2; release 1.0.1 was 307.152 x 205.2 um). The accelerator places one for each HBM pseudo-channel pair, 32 in all. The memory fabric feeds it from the west and the NoC router takes its results on the east. Its ports and everything seen at them are defined in :doc:`interface`, and its port budgets in :ref:`top-port-budgets`. It comes in three steppings with the same outline and pins: A, B, a hold and transition ECO on the frozen A databases with the same function, and C, a change of function in the reduce's metal layers on the B databases. This page lists what the chip needs beyond the interface for release 1.1.1, from the whole sign-off of run 023 (commit ``d882aff``), whose figures the release run 024 (commit ``5b8e0b2``) compared, unless a figure names another run.
+``spmv_top`` is delivered as one hard macro of 271.296 x 187.92 um (50,982 um2; release 1.1.1 was 271.728 um wide and release 1.0.1 307.152 x 205.2 um). The accelerator places one for each HBM pseudo-channel pair, 32 in all. The memory fabric feeds it from the west and the NoC router takes its results on the east. Its ports and everything seen at them are defined in :doc:`interface`, and its port budgets in :ref:`top-port-budgets`. It comes in three steppings with the same outline and pins: A, B, a hold and transition ECO on the frozen A databases with the same function, and C, a change of function in the reduce's metal layers on the B databases. This page lists what the chip needs beyond the interface for release 1.1.1, from the whole sign-off of run 023 (commit ``d882aff``), whose figures the release run 024 (commit ``5b8e0b2``) compared, unless a figure names another run.
 
 Edges and pins
 --------------

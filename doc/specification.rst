@@ -227,9 +227,9 @@ A partition's core is sized so that its standard cells and macros fill 70% of it
 
 The lane's shape is chosen for the outline of the top. The top is about 2.2 lane heights tall and 2.9 lane widths wide, so a lane of about 1.15:1 makes it 1.5:1. At 70% the lane's core is about 7,600 um2. Two stacked ``fakeram_256x64`` (16.72 x 42.0 um each) need a core at least 84.6 um tall, and lanes that tall give the top about 1.44:1 at best, so the four SRAMs stand in one row along the lane's north edge (`Partition floorplans`_). The lane's height is then set by its edge pins. All 780 pins of its west and east edges stand below the SRAM row, since a pin beside an SRAM is reached from the logic only over the SRAM, and such pins cost the top's boundary paths 130 ps in run 018 (attempt 1). The floorplan check fails a lane whose west or east pin reaches above the lower edge of the SRAM row (item ``pins/below_sram_row``). They alternate between M4 at every third track (0.144 um) and M6 at every third track (0.192 um) clear of the lane's M6 straps, and 82.08 um is the least core height whose 39.1 um below the SRAM row holds 429 of them. With 2,229.6 um2 of synthesized cells and 2,809.0 um2 of macros, the lane's core width is (2,229.6 x 1.10 + 2,809.0) / 0.70 / 82.08 = 91.6 um before taps and 92.88 um with them. The cells therefore set the width. The SRAM row sets only the least width, since four SRAMs and two channels of 9.72 um rows with their halos take 90.64 um (90.72 um on the 0.432 um grid).
 
-The reduce stands beside both lane rows and the row channel between them, so its die is 2 x 84.24 + 6.576 = 175.056 um tall and its core 172.896 um. The row channel is 6.576 um, a whole number of 0.192 um steps with the lane's height, so that both lane rows stand on the 0.192 um grid that puts the lanes' M4 and M6 pins on the top's tracks (run 018, attempt 5). With 3,672.7 um2 of cells and 1,123.6 um2 of macros the reduce's core width is (3,672.7 x 1.07 + 1,123.6) / 0.70 / 172.896 = 41.8 um before taps and 42.768 um with them.
+The reduce stands beside both lane rows and the row channel between them, so its die is 2 x 84.24 + 6.576 = 175.056 um tall and its core 172.896 um. The row channel is 6.576 um, a whole number of 0.192 um steps with the lane's height, so that both lane rows stand on the 0.192 um grid that puts the lanes' M4 and M6 pins on the top's tracks (run 018, attempt 5). With 3,662.7 um2 of cells and 1,123.6 um2 of macros the reduce's core width is (3,662.7 x 1.07 + 1,123.6) / 0.70 / 172.896 = 41.7 um before taps and 42.336 um with them (run 031). Release 1.1.1 synthesized 3,672.7 um2 with its outputs timed at 3 fF and had a core of 42.768 um.
 
-The top's own cells (1,405.6 um2 after synthesis) need about 2,010 um2 of rows at 70%, which the south margin alone holds, so each strip takes the least width that its routing and pins allow. The east strip holds only the buffers of the result ports, since the reduce's own registers drive the result pins, and is 4.32 um wide. The west strip carries the command bus north and south to the input pins of both lane rows beside the 388 stream pins. At 10.8 um it overflowed in global routing and at 12.96 um the bus detoured to 173 ps of transition (run 019), so it keeps 14 um and the 1.08 um halo, 15.12 um. The top's core is 15.12 + 1.08 + 2 x 95.04 + 2 x 6.48 + 44.928 + 1.08 + 4.32 = 269.568 um wide. Its height of 185.76 um holds the south margin (8.712 um, to the 0.192 um grid), the reduce (175.056 um) and 1.992 um of rounding above it. The die is 271.728 x 187.92 um, 51,063 um2 and 1.446:1, 19.0% under release 1.0.1's 63,028 um2, or about 0.38 mm2 less over the 32 engines.
+The top's own cells (1,405.6 um2 after synthesis) need about 2,010 um2 of rows at 70%, which the south margin alone holds, so each strip takes the least width that its routing and pins allow. The east strip holds only the buffers of the result ports, since the reduce's own registers drive the result pins, and is 4.32 um wide. The west strip carries the command bus north and south to the input pins of both lane rows beside the 388 stream pins. At 10.8 um it overflowed in global routing and at 12.96 um the bus detoured to 173 ps of transition (run 019), so it keeps 14 um and the 1.08 um halo, 15.12 um. The top's core is 15.12 + 1.08 + 2 x 95.04 + 2 x 6.48 + 44.496 + 1.08 + 4.32 = 269.136 um wide. Its height of 185.76 um holds the south margin (8.712 um, to the 0.192 um grid), the reduce (175.056 um) and 1.992 um of rounding above it. The die is 271.296 x 187.92 um, 50,982 um2 and 1.444:1 (run 031), 19.1% under release 1.0.1's 63,028 um2, or about 0.39 mm2 less over the 32 engines. Release 1.1.1's die was 271.728 um wide, with the wider reduce.
 
 The placement starts at 70.7% in the lane and 68.8% in the reduce (run 019). The clock tree, the hold buffers and the slew repair then raise the lane to 72.6% and the reduce to 71.2% after routing. The top's utilization of 83.6% counts the five partitions as macros. Its own rows, cells and taps over row area, are filled to 38.0% in the west strip, 8.4% in the east strip and 45.1% in the south margin after routing (run 020). The east strip holds its port buffers at 8.4%, and was not narrowed below 4.32 um.
 
@@ -988,17 +988,17 @@ Release 1.1 keeps the RTL and shrinks the outlines to the 70% of `Region sizes`_
      - 7,623.6
      - 1.13:1
    * - ``spmv_reduce``
-     - 44.928 x 175.056
-     - 42.768 x 172.896
-     - 7,864.9
-     - 7,394.4
-     - 1:3.90
+     - 44.496 x 175.056
+     - 42.336 x 172.896
+     - 7,789.3
+     - 7,315.7
+     - 1:3.93
    * - ``spmv_top``
-     - 271.728 x 187.920
-     - 269.568 x 185.760
-     - 51,063.1
-     - 50,075.0
-     - 1.446:1
+     - 271.296 x 187.920
+     - 269.136 x 185.760
+     - 50,981.9
+     - 49,994.7
+     - 1.444:1
 
 B-stepping ECO
 --------------
