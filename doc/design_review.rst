@@ -255,7 +255,7 @@ The last column states what has been run and its result, with the run recorded i
      - serious
      - The ECO writes the hold slack at FF of every endpoint, and ``make eco-gap`` joins that list by endpoint with the hold slack in the tables of the level's B sign-off run at FF. ``ECO_HOLD_MARGIN`` is the largest gap at a register or macro pin, rounded up (ECO hold margin in the specification). ``make eco-gap`` fails an endpoint whose gap exceeds the margin.
      - ``make eco-gap`` after the B runs (``eco/hold_gap.py``, which also fails on lists of different endpoints or an unread line).
-     - Run 026 on the B layouts of run 024, reproduced by the ECO, against run 024's B sign-off tables: largest gap 1.33 ps (lane), 1.12 ps (reduce) and 0.77 ps (top), none over 2 ps, so the margin stays 2 ps. Every port reads better in sign-off than in the ECO. A first version timed the layouts again with a script of the project's own, which read the top's outputs up to 10.5 ps worse than the ECO and up to 22.5 ps worse than sign-off, and was replaced.
+     - Run 026 on the B layouts of run 024, reproduced by the ECO, against run 024's B sign-off tables: largest gap 1.33 ps (lane), 1.12 ps (reduce) and 0.77 ps (top), none over 2 ps. A first version timed the layouts again with a script of the project's own, which read the top's outputs up to 10.5 ps worse than the ECO and up to 22.5 ps worse than sign-off, and was replaced. On the layouts of run 031 the reduce's gap reached 2.24 ps at a register file's write address and ``make eco-gap`` failed, so the margin became 3 ps.
    * - DR-46
      - ``eco/spef_nets.py merge`` kept the couplings of sign-off's other nets to nodes of the nets that it replaced, and the extraction's couplings to nodes in its own numbering, so the merged file named nodes that it no longer held. It compared no units, so an extraction in fF would have been read as pF.
      - minor

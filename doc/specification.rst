@@ -1094,7 +1094,7 @@ Run 026 measured the gap on the B layouts of the release run 024, with the ECO r
      - 0
      - -8.2 ps (``scan_out[0]``)
 
-``ECO_HOLD_MARGIN`` is the largest gap, 1.33 ps at the lane, rounded up to 2 ps. The earlier derivation compared the worst slacks of the two timings (1.8, 3.0 and 1.9 ps on the layouts of run 021, 0.0, 0.5 and 0.0 ps in run 023) and cannot show that every endpoint keeps its margin. Sign-off reads every port better than the ECO, because the ECO times both corners in one session, in which the port budgets count from one reference register chosen for both corners, while sign-off takes each corner's own.
+The largest gap on run 024's layouts was 1.33 ps at the lane, which a margin of 2 ps covered. On the layouts of the record run 031, with the spare cells and the partitions' outputs at 7.9 fF, ``make eco-gap`` read the reduce's B layout 2.24 ps worse in sign-off than in the ECO at one endpoint, the write address ``waddr_in[0]`` of the register file ``u_result_block.g_bank[0].u_ram.u_regfile`` (shift at FF), and failed. The lane's largest gap was 1.60 ps and the top's 1.12 ps, with 1, 0 and 0 endpoints over 2 ps. ``ECO_HOLD_MARGIN`` is therefore 3 ps at every level, the largest gap of run 031 rounded up. The earlier derivation compared the worst slacks of the two timings (1.8, 3.0 and 1.9 ps on the layouts of run 021, 0.0, 0.5 and 0.0 ps in run 023) and cannot show that every endpoint keeps its margin. Sign-off reads every port better than the ECO, because the ECO times both corners in one session, in which the port budgets count from one reference register chosen for both corners, while sign-off takes each corner's own.
 
 At the start of the ECO, before any change, the levels read +0.8, +0.4 and -4.8 ps at FF on sign-off's parasitics in run 023.
 

@@ -21,12 +21,12 @@ ECO_SIGNOFF_SPEFS := $(foreach corner,SS FF TT,$(ECO_PARASITICS)/$(corner).spef)
 ECO_SPEFS := $(foreach corner,SS FF TT,$(ECO_DIR)/parasitics/$(corner).spef)
 ECO_SIGNOFF_REPORT = $(dir $(ECO_PARASITICS))report.json
 
-# hold is repaired past the b uncertainty by 2 ps at every level. on the b layouts of run 024 sign-off's
-# parasitics read no register or macro pin more than 1.33 ps worse than the ECO did (make eco-gap, run
-# 026), and 2 ps is that gap rounded up. the top's stream inputs take 3 ps more, since the ECO takes
-# their budgets from one register for both corners. the extra is set for the top in its own make and
-# never exported, so no partition takes it.
-ECO_HOLD_MARGIN = 2
+# hold is repaired past the b uncertainty by 3 ps at every level. sign-off read the write address of a
+# reduce register file 2.24 ps worse than the ECO did on the b layouts of run 031 (make eco-gap), and 3 ps
+# is that gap rounded up. the top's stream inputs take 3 ps more, since the ECO takes their budgets from
+# one register for both corners. the extra is set for the top in its own make and never exported, so no
+# partition takes it.
+ECO_HOLD_MARGIN = 3
 ECO_INPUT_HOLD_PORTS = $(if $(filter $(LEVEL),$(PARTITIONS)),,s_val_* s_desc_*)
 ECO_INPUT_HOLD_EXTRA = 3
 export ECO_SLEW_MARGIN ?= 0
