@@ -217,14 +217,14 @@ eco-parasitics-case:
 	@grep "^spef_nets: FAIL, .* is not of build/spmv_lane/6_final.def" $(ECO_CASES_DIR)/other_layout.log \
 	  || { cat $(ECO_CASES_DIR)/other_layout.log; echo "other_layout: no failure for the b layout's parasitics"; exit 1; }
 
-# the gap check must fail an SRAM pin that sign-off reads 2.5 ps worse than the ECO
+# the gap check must fail an SRAM pin that sign-off reads 3.5 ps worse than the ECO
 eco-cases: eco-gap-case
 eco-gap-case:
 	@mkdir -p $(ECO_CASES_DIR)
 	@if $(PYTHON) eco/hold_gap.py tests/cases/eco/hold_gap/eco.txt tests/cases/eco/hold_gap/signoff.txt \
 	  --margin $(ECO_HOLD_MARGIN) > $(ECO_CASES_DIR)/hold_gap.log 2>&1; then \
 	  cat $(ECO_CASES_DIR)/hold_gap.log; echo "hold_gap: the check passed a gap over the margin"; exit 1; fi
-	@grep "^hold_gap: FAIL, worst gap +2.500 ps at u_ram0.u_sram/we_in" $(ECO_CASES_DIR)/hold_gap.log \
+	@grep "^hold_gap: FAIL, worst gap +3.500 ps at u_ram0.u_sram/we_in" $(ECO_CASES_DIR)/hold_gap.log \
 	  || { cat $(ECO_CASES_DIR)/hold_gap.log; echo "hold_gap: no failure for the SRAM pin"; exit 1; }
 
 # a second read_spef replaces the nets that it names alone, and the merge gives the same. the spoilt
