@@ -315,7 +315,7 @@ The last column states what has been run and its result, with the run recorded i
      - serious
      - The plan's text was wrong, not the gate list: ``carry[k]`` is NOR2(``sum_n``, ``carry_n[k]``), high when a row sum arrives and every bit below k is one, and ``carry_n[k]`` is the OR of the complements below k. The specification now gives both.
      - ``equiv`` of ``spmv_reduce_c`` proves the C layout equal to the netlist of the patched RTL, and its ``gatesim`` runs the C testbench on the C netlist, both in the C sign-off run.
-     - Run 030: ``equiv`` passed on the C layout (6 of 6 items). The whole C run is run 031.
+     - Run 030: ``equiv`` passed on the C layout (6 of 6 items). Run 032: SIGNOFF PASS at ``spmv_reduce_c`` and ``spmv_top_c``, ``gatesim`` included (the C testbench on the C netlists).
    * - DR-56
      - The nets of the change were longer or more loaded than the 28 um and two loads that a spare may drive: the merge's valid 120 um from the drain with one repeater (12.3 fF, about 158 ps), and ``full_n``, ``kill`` and the status flag each at ten gates. The first ECO read 272 slew violations up to 497 ps.
      - serious
@@ -333,19 +333,19 @@ The last column states what has been run and its result, with the run recorded i
      - serious
      - The gate list was recounted from the working netlist, the reduce's cluster holds two buffers and three mux2, and a tile with 200 or more registers of the drain, the output buffer, the row merge or the result update gets a second cluster. The ECO reports, for each kind, the spares within 25 um of the registers that it connects to and how many it used.
      - ``build/spmv_reduce_c/reports/spares_near.txt`` of each C ECO.
-     - Run 030 and run 031 give the counts (Spare cells, Counts).
+     - Run 032: within 25 um of those registers the change left 17 of 27 flops, 16 of 26 XOR2, 25 of 40 mux2, and exactly half of the NOR2 (13 of 26) and buffers (13 of 26).
    * - DR-59
      - The new paths from an ungated spare flip-flop through an OAI21 into the gated entry registers had no hold budget, and the ECO adds no cells to repair them.
      - serious
      - The ECO times every path at FF with the B stepping's 10 ps of hold uncertainty on sign-off's B parasitics with its own nets replaced, and fails on a negative slack; sign-off's C run times them again.
      - The ECO's own check; sign-off's ``slack`` on ``spmv_reduce_c``.
-     - Run 030: worst hold +2.1 ps at FF (the B stepping's own worst path) and setup +73.8 ps at SS on the ECO's timing.
+     - Run 030: worst hold +2.1 ps at FF (the B stepping's own worst path) and setup +73.8 ps at SS on the ECO's timing. Run 032: sign-off read the C reduce at +3.1 ps hold and +75.0 ps setup, as the B reduce.
    * - DR-60
      - The C views came from B's parasitics with only the touched nets extracted again, so the new wires' coupling to untouched nets was missing, and no check holds the wiring of untouched nets, which the router may move.
      - minor
      - The top's C sign-off and the hand-off take the C reduce's views from the parasitics of the reduce's whole C sign-off run (``make signoff-views STEPPING=c``), which extracts the whole layout. The wiring of untouched nets is not held by any check.
      - Sign-off's ``spmv_top_c`` run on those views.
-     - The views: run 031. The wiring of untouched nets: open.
+     - The views: run 032 (``spmv_top_c`` passed on them). The wiring of untouched nets: open.
    * - DR-61
      - The interface said that a row-block without RUNs reports 0, while a ROWBLOCK that closes a row opened in the previous row-block adds a row sum, so ROWBLOCK A, RUN row 5 without row end, ROWBLOCK B, FLUSH reports 1 for a row-block B without RUNs.
      - minor
@@ -357,7 +357,7 @@ The last column states what has been run and its result, with the run recorded i
      - minor
      - No register map was given. Sign-off's ``equiv`` matches renamed registers itself.
      - ``equiv`` of ``spmv_reduce_c``.
-     - Run 030: ``equiv`` passed (6 of 6 items, compared with ``scan_en`` = 0).
+     - Runs 030 and 032: ``equiv`` passed (6 of 6 items, compared with ``scan_en`` = 0).
    * - DR-63
      - A tile whose free sites are under 20 times the cluster's area gets no cluster, so a cell at its far corner can lie 32 um (reduce) or 40 um (lane) from the nearest cluster.
      - minor
@@ -369,4 +369,4 @@ The last column states what has been run and its result, with the run recorded i
      - minor
      - The B ECO's count fails any spare that it moved, resized, removed or rewired (``eco/count_changes.py``), and sign-off's ``frozen`` holds the placement of the C layout against B.
      - ``make eco-cases`` (``spare_used``), ``frozen`` of ``spmv_reduce_c``.
-     - Run 030: no spare changed in the reduce's B ECO.
+     - Run 032: no spare changed in any level's B ECO, and ``frozen`` passed at ``spmv_reduce_c``.

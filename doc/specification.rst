@@ -1098,9 +1098,9 @@ The largest gap on run 024's layouts was 1.33 ps at the lane, which a margin of 
 
 At the start of the ECO, before any change, the levels read +0.8, +0.4 and -4.8 ps at FF on sign-off's parasitics in run 023.
 
-With this margin the ECO changed the following in run 023 (``build/<level>_b/reports/changes.txt``).
+With this margin the ECO changed the following in the release run 032 (``build/<level>_b/reports/changes.txt``).
 
-.. list-table:: B-stepping changes (margin 2 ps, run 023)
+.. list-table:: B-stepping changes (margin 3 ps, run 032)
    :header-rows: 1
    :widths: 20 16 12 12 14 14 12
 
@@ -1112,28 +1112,28 @@ With this margin the ECO changed the following in run 023 (``build/<level>_b/rep
      - Share (limit 4%)
      - Hold cells
    * - ``spmv_lane``
-     - 17,440
-     - 39
-     - 1
+     - 17,825
+     - 165
      - 0
-     - 0.23%
-     - 2.63%
+     - 0
+     - 0.93%
+     - 3.17%
    * - ``spmv_reduce``
-     - 26,925
-     - 28
+     - 27,679
+     - 125
      - 0
      - 0
-     - 0.10%
-     - 1.50%
+     - 0.45%
+     - 1.65%
    * - ``spmv_top``
-     - 12,236
-     - 70
-     - 10
+     - 12,269
+     - 26
      - 0
-     - 0.65%
-     - 4.58%
+     - 0
+     - 0.21%
+     - 4.09%
 
-No cell was removed or replaced, no other cell moved, and no buffer was added at an input pin, since the port cells stand at their pins (`Port cells`_). Run 020 added 146, 288 and 0 cells and resized 1, 1 and 0 (0.83%, 1.06% and 0%), 18 of the lane's cells at its input pins.
+Release 1.1.1 (run 023, margin 2 ps) added 39, 28 and 70 cells and resized 1, 0 and 10. No cell was removed or replaced, no other cell moved, and no buffer was added at an input pin, since the port cells stand at their pins (`Port cells`_). Run 020 added 146, 288 and 0 cells and resized 1, 1 and 0 (0.83%, 1.06% and 0%), 18 of the lane's cells at its input pins.
 
 In ``make signoff`` each level's ECO starts when its A sign-off run has passed, and its B run starts when the ECO has passed. After a failed A run the ECO is not run, its status is 1, and its log says that the A run failed. The top's ECO also waits for the partitions' ECOs, and the top's B run for the partitions' B runs. The top's B run therefore follows the top's A run, where it ran beside it before. With the step times of run 021 (A runs of 16.7, 18.8 and 30.4 minutes, B runs of 24.9, 19.4 and 31.7 minutes, one to two minutes for each ECO), the part of ``make signoff`` after the layouts grows from 62 minutes to about 84. Nearly all of the 22 minutes is the top's B run, which waits for the top's A run. Run 023 took 73 minutes in all, against 61 and 66 minutes for runs 020 and 021, with the top's drop at three more bump alignments beside the top's B run.
 
@@ -1158,6 +1158,8 @@ The C layout of the reduce is an ECO on its routed B database (``eco/c_stepping.
 The flip-flops of the count keep the count itself and give its complement on ``QN``, as the synthesized flip-flops do, so that equivalence matches them to the registers of the patched RTL's netlist. ``carry_n[k]``, the OR of ``count_n[0]`` to ``count_n[k-1]``, is low when every bit below k is one, and comes from a tree of OR2 (AO22 with both pins of a pair on one net). ``carry[k]`` = NOR2(``sum_n``, ``carry_n[k]``) is high when a row sum arrives (``sum_n``, the complement of ``u_row_merge.stage_valid[6]``, low) and every bit below k is one, and ``carry[0]`` is the inverse of ``sum_n``. XOR2(``count_n[k]``, ``carry[k]``) is the complement of count[k] XOR carry[k], and the next state of bit k is AOI21 of it with ``full_n`` and ``kill``: 0 when ``kill`` (the clear of the status beat or the reset) is high, 1 when ``full_n`` (the OR of all ten complements) is low at 1023, and count[k] XOR carry[k] otherwise. The status word's bits take OAI21(data_status_n, count_n[k], NOT data), which is the old data bit or, in the status beat, the count. The merge's valid stands about 120 um from the drain, so three spare buffers repeat it, one every quarter of the way. ``full_n``, ``kill`` and the status beat's flag each drive ten gates, so each comes from two gates or buffers of five loads.
 
 A function is given the nearest free spare of its own kind within ``SPARE_REACH`` (25 um, `Spacing`_) of the pins that it connects, and only when there is none, the nearest of another kind that can serve it (a NAND2 with both inputs on one net as an inverter, an OAI21 with A2 on its tie as a NAND2, an AOI21 with A1 and A2 on one net as a NOR2). The gates of the count are placed near the middle of the drain's and the entry registers, and each status bit's gates near that bit's entry registers. Every net whose pins changed loses its wires, the incremental global route gives it guides, and the detailed router routes it on M2 to M6 with the other wires in place. Sign-off's ``frozen`` check holds the ports, pins, pin order, outline, placement, the base layers (the same cells in the same places, fill included) and the clock tree against the B layout, and the masks above M6. The change alters M1 to M6 and V1 to V5. M1 and V1 change wherever a new wire lands on a cell pin, and the repeated valid and the clear of the status beat cross the reduce on M4 to M6.
+
+In the release run 032 the ECO took 23 s and used 96 spares (10 flip-flops, 10 XOR2, 10 AOI21, 10 OAI21, 15 mux2, 13 NOR2, 12 inverters, 14 buffers and 2 NAND2), none of the lanes' or the top's. It routed 120 nets again, whose wire grew from 449.6 um to 1,863.8 um, and its own timing read setup +75.0 ps at SS and hold +3.1 ps at FF with no slew over 100 ps, as the B ECO read the B layout (+75.0 ps and +3.1 ps). Within 25 um of the registers that it connects to it left 17 of 27 flip-flops, 16 of 26 XOR2, 17 of 27 AOI21, 16 of 26 OAI21, 25 of 40 mux2, 13 of 26 NOR2, 14 of 26 inverters, 13 of 26 buffers and 11 of 13 NAND2 (``spares_near.txt``).
 
 The patched RTL is synthesized as the netlist that the C layout is proved equal to (``files.synth``, ``make c-synth``). Sign-off's parasitics of the B run, with the ECO's own extraction on the nets that it routed again, give the C views, from which the top's C configuration times the engine.
 

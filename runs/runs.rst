@@ -100,4 +100,5 @@ Run  Commit       Level            Stage      Setup WNS  Setup TNS  Hold WNS  Ov
 029  ``56e97c7``  reduce C         bench      n/a        n/a        n/a       n/a       n/a        n/a        :doc:`029-c-stepping-function`
 030  ``adc07ce``  reduce C         ECO        +75.0 ps   0          +2.0 ps   n/a       0          as B       :doc:`030-c-eco-development`
 031  ``adc07ce``  all eight        record     +110.5 ps  0          +1.6 ps   0         0          as 031     :doc:`031-record-1.2`
+032  ``a922251``  all eight        release    +110.5 ps  0          +2.8 ps   0         0          as 031     :doc:`032-release-1.2`
 ===  ===========  ===============  =========  =========  =========  ========  ========  =========  =========  =========================================
