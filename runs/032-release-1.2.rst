@@ -49,4 +49,4 @@ The A layouts equal run 031's, since nothing that the A flow reads changed betwe
      - 86 min
      - 78 min
 
-The levels' mean clock arrivals lay 10.7 ps apart at SS and 5.0 ps at FF in ``func`` flat timing, and flat hold at FF read +4.9 ps in A and +3.1 ps in B and C. The reduce's C ECO used the same 96 spares as in run 031 and took 23 s. Not run: CI, which ran afterwards alone on the machine.
+The levels' mean clock arrivals lay 10.7 ps apart at SS and 5.0 ps at FF in ``func`` flat timing, and flat hold at FF read +4.9 ps in A and +3.1 ps in B and C. The reduce's C ECO used the same 96 spares as in run 031 and took 23 s. CI (``.ci/run``) then passed in a fresh clone of ``2191e68`` with an empty HOME, alone on the machine: 11 steps passed, the C testbench among them, in 6 minutes 52 s.

@@ -8,7 +8,7 @@ The picture shows the routed `spmv_top` of release 1.2 (the release run 032, com
 
 ## Release 1.2
 
-Release 1.2 is every level in three steppings, A, B and C, signed off by the release run 032: one `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit `a922251` with an empty build folder, which builds every level with its spare cells to GDS, the B ECO of every level, the reduce's C ECO and the top's C GDS, runs the whole sign-off of all eight configurations with the release bars, the project's own checks of the three steppings (`make checks`, `make checks-b`, `make checks-c`), the top's drop at the other bump alignments, the hand-off views, every spoilt case and the B ECO's gap check (`make eco-gap`). It took 78 minutes and gave SIGNOFF PASS at `spmv_lane`, `spmv_reduce`, `spmv_top`, `spmv_lane_b`, `spmv_reduce_b`, `spmv_top_b`, `spmv_reduce_c` and `spmv_top_c`, with every own check passing, every spoilt case failing its check, `make eco-gap` passing at every level, the `record` check passing at every configuration, and the hand-off views of all eight configurations collected (`runs/032-release-1.2.rst`). The figures below are those of run 032 unless a figure names another run; run 032 compared them with those of the record run 031 (`runs/031-record-1.2.rst`, on `adc07ce`) in its `record` check. `signoff/pending` is empty. Release 1.1.1 is commit `5b8e0b2`.
+Release 1.2 is every level in three steppings, A, B and C, signed off by the release run 032: one `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit `a922251` with an empty build folder, which builds every level with its spare cells to GDS, the B ECO of every level, the reduce's C ECO and the top's C GDS, runs the whole sign-off of all eight configurations with the release bars, the project's own checks of the three steppings (`make checks`, `make checks-b`, `make checks-c`), the top's drop at the other bump alignments, the hand-off views, every spoilt case and the B ECO's gap check (`make eco-gap`). It took 78 minutes and gave SIGNOFF PASS at `spmv_lane`, `spmv_reduce`, `spmv_top`, `spmv_lane_b`, `spmv_reduce_b`, `spmv_top_b`, `spmv_reduce_c` and `spmv_top_c`, with every own check passing, every spoilt case failing its check, `make eco-gap` passing at every level, the `record` check passing at every configuration, and the hand-off views of all eight configurations collected (`runs/032-release-1.2.rst`). The figures below are those of run 032 unless a figure names another run; run 032 compared them with those of the record run 031 (`runs/031-record-1.2.rst`, on `adc07ce`) in its `record` check. `signoff/pending` is empty. CI passed in a fresh clone of `2191e68` with an empty HOME, alone on the machine (7 minutes). The commits after `a922251` add only that run's record, documents and pictures. Release 1.1.1 is commit `5b8e0b2`, release 1.1 `432a34f`, release 1.0.1 `c65421e` and release 1.0 `a8ad811`.
 
 Release 1.2 differs from release 1.1.1 in three ways (DR-45 to DR-64 in `doc/design_review.rst`; runs 025 to 032):
 
