@@ -50,7 +50,7 @@ A RUN describes n = length + 1 (1 to 512) consecutive stored elements of one row
 
 A BLOCK starts a new block. Its slice select chooses which of the two resident vector slices the runs that follow read.
 
-A ROWBLOCK starts a new row-block of row count + 1 rows (1 to 512) whose first row has the global index given by the row-block base. The base is only reported in the status beat.
+A ROWBLOCK starts a new row-block of row count + 1 rows (1 to 512) whose first row has the global index given by the row-block base. The base is only reported in the status beat. A ROWBLOCK leaves the result block and the collected flags as they are. Without a FLUSH before it, the rows already summed below the new row count are sent with the next FLUSH, and the others are dropped.
 
 A VLOAD writes beat count + 1 (1 to 128) beats of the value stream into the target slice. Beat j writes x[4j] to x[4j+3] of the slice, so a full slice of 512 entries takes 128 beats. Entries beyond the loaded beats keep their contents.
 
@@ -72,7 +72,7 @@ A VLOAD beat holds x[4j+k] in element k.
 Processing
 ----------
 
-A run of n elements is processed as ceil(n/4) groups. Group g of a run covers columns c = start + 4g to c + 3 and the matching elements, one element for each of the four lanes, and lanes whose column lies beyond the run's end are masked. Lane i multiplies its element by x[c + i] of the selected slice. Every cycle one group can be issued. A run of n elements takes ceil(n/4) cycles, and runs and rows follow each other without a bubble, so peak rate is four stored elements a cycle. A BLOCK, a ROWBLOCK or a descriptor of unknown kind may cost one issue cycle.
+A run of n elements is processed as ceil(n/4) groups. Group g of a run covers columns c = start + 4g to c + 3 and the matching elements, one element for each of the four lanes, and lanes whose column lies beyond the run's end are masked. Lane i multiplies its element by x[c + i] of the selected slice. Every cycle one group can be issued. A run of n elements takes ceil(n/4) cycles, and runs and rows follow each other without a bubble, so peak rate is four stored elements a cycle. A BLOCK or a descriptor of unknown kind may cost one issue cycle, and a ROWBLOCK up to three.
 
 Arithmetic
 ~~~~~~~~~~
@@ -117,7 +117,7 @@ A row opens with the first RUN that names it and closes after a RUN with row end
 Result stream
 -------------
 
-A FLUSH sends ceil((row count + 1)/4) result beats and then one status beat. Result beat b holds rows 4b to 4b + 3 of the row-block, row 4b + k in ``m_res_tdata[64k+63:64k]``. A row that was not written since the last drain reads +0, and so do the rows past the row count in the last beat. ``m_res_tlast`` is high on the status beat only. After the status beat every row of the result block reads +0 again.
+A FLUSH sends ceil((row count + 1)/4) result beats and then one status beat. Result beat b holds rows 4b to 4b + 3 of the row-block, row 4b + k in ``m_res_tdata[64k+63:64k]``. A row that was not written since the last drain reads +0, and so do the rows past the row count in the last beat. ``m_res_tlast`` is high on the status beat only. ``m_res_tvalid`` stays high from the first result beat to the status beat, so a drain sends a beat in every cycle with ``m_res_tready`` high. After the status beat every row of the result block reads +0 again.
 
 Status beat:
 
@@ -136,7 +136,7 @@ Bits       Field
 others     0
 =========  ==========================================================================
 
-In the C stepping, row_sums counts one for every close of a row since the previous status beat or the reset: a RUN with row end set, and the close of an open row by a RUN for another row, a ROWBLOCK or a FLUSH. A row closed twice counts twice. A malformed RUN closes nothing and counts nothing. The count stops at 1023 and stays there until the status beat. A row-block that starts with no row open and takes no RUN, and the second of two FLUSH descriptors back to back, report 0. A ROWBLOCK that closes an open row counts that close toward the next status beat, which is that of the FLUSH that follows it. The other fields are those of the A and B steppings.
+In the C stepping, row_sums counts one for every close of a row since the previous status beat or the reset: a RUN with row end set, and the close of an open row by a RUN for another row, a ROWBLOCK or a FLUSH. A row closed twice counts twice. A malformed RUN closes nothing and counts nothing. The count stops at 1023 and stays there until the status beat. A row-block without RUNs after a FLUSH or a reset, and the second of two FLUSH descriptors back to back, report 0. A ROWBLOCK clears nothing, so the closes before it, its own close of an open row among them, count toward the status beat of the FLUSH that follows it. The other fields are those of the A and B steppings.
 
 Errors
 ------
@@ -161,9 +161,9 @@ RUN, ROWBLOCK or FLUSH while a drain is in progress       Held until the drain e
 A row closed twice, three or more cycles apart            The second row sum is added to the first result.
 A row closed twice, one or two cycles apart               The second close is held for up to two cycles, then as above. This costs up to two cycles of throughput.
 Value stream ahead of the descriptor stream               Value beats are taken while the ingress buffers have room (at least two beats), then ``s_val_tready`` stays low.
-Value stream behind the descriptor stream                 Descriptors are taken while the descriptor queue has room, then ``s_desc_tready`` stays low. Groups wait for their values.
+Value stream behind the descriptor stream                 Descriptors are taken while the queues behind the decoder have room, and ``s_desc_tready`` may fall and rise again meanwhile. Once they are full it stays low. How many descriptors are taken is free. Groups wait for their values.
 ``m_res_tready`` low during a drain                        The drain stops. No beat is lost or repeated.
-Row-block without RUNs (ROWBLOCK, FLUSH)                  Drains rows of +0 and a status beat.
+Row-block without RUNs (ROWBLOCK, FLUSH)                  Drains rows of +0 and a status beat when a FLUSH or a reset came before it. Otherwise the rows summed before its ROWBLOCK are drained as Descriptors states.
 Two FLUSH descriptors back to back                        The second drains after the first, with the same row-block base and row count and rows of +0.
 ========================================================  ==================================================================
 
@@ -188,7 +188,7 @@ H4 and H5                              The engine runs. Both ``tready`` outputs 
 H6 on                                  Both ``tready`` outputs are high while the engine has room.
 =====================================  ==========================================================================
 
-At power-up every output is undefined until edge L4 of the first reset. The three handshake outputs change only after a rising edge of ``clk``, never with ``rst_n`` itself. When ``rst_n`` is low at L1 alone, the engine is cleared at the single edge L4, which is then also H3. A transfer offered in the first cycle after ``rst_n`` rises completes once ``tready`` rises.
+In every case an edge clears the engine exactly when ``rst_n`` was low at the third edge before it, and the three handshake outputs are low in the cycle before such an edge, so resets that overlap act as both their sequences together. At power-up every output is undefined until edge L4 of the first reset. The three handshake outputs change only after a rising edge of ``clk``, never with ``rst_n`` itself. When ``rst_n`` is low at L1 alone, the engine is cleared at the single edge L4, which is then also H3. A transfer offered in the first cycle after ``rst_n`` rises completes once ``tready`` rises.
 
 Partition boundaries
 --------------------

@@ -156,6 +156,10 @@ The holds are listed below. Each is released by the condition in the last column
      - top
      - ``s_desc_tready``
      - The expander takes a descriptor
+   * - Two ROWBLOCKs taken and not yet issued
+     - top
+     - A further ROWBLOCK at the decoder, then ``s_desc_tready``
+     - The older ROWBLOCK issues
    * - Elements of the next group not yet pushed
      - top
      - Issue of that group
@@ -1146,7 +1150,7 @@ The count is one 10-bit register, ``row_sums`` in ``spmv_reduce``, beside the st
 
 An increment and ``clear`` never fall in one cycle. The drain leaves its WAIT state only when the row merge and the result update are empty, and ``clear`` comes two cycles after its STATUS state, while the top holds groups and flushes until ``drain_done``. The next close reaches the last stage of the row merge only after the drain has ended and a new group has passed the adder tree, the row accumulator and the six stages of the merge. The assertion ``row_sum_apart_from_clear`` in ``spmv_reduce`` checks this in every run of the bench. The count of a row-block is therefore complete when its status beat is written, and a sink that holds ``m_res_tready`` low during the status beat changes nothing.
 
-A row-block without RUNs adds no row sum, so its status beat reads 0. So does the second of two FLUSH descriptors back to back, since the first one's ``clear`` emptied the count and no close came between. A reset clears the count with the rest of the engine, and closes that were taken before the reset are never reported.
+A row-block without RUNs adds no row sum, so its status beat reads 0 after a FLUSH or a reset. So does the second of two FLUSH descriptors back to back, since the first one's ``clear`` emptied the count and no close came between. A ROWBLOCK clears neither the count nor the result block, so the closes before it, its own close of an open row among them, count toward the next status beat. A reset clears the count with the rest of the engine, and closes that were taken before the reset are never reported.
 
 The C stepping's RTL, model and testbench are the frozen files with the patches of ``eco/c_stepping`` applied (``rtl.patch``, ``model.patch``, ``tb.patch``). ``make c-sources`` copies ``rtl``, ``model`` and ``tb`` to ``build/c_stepping`` and applies the patches with no fuzz. Any reject, fuzz or offset fails it, which ``make c-stepping-cases`` shows on a patch whose context was changed, and the copy is made again when a patch or a frozen source changes. ``designs/spmv_reduce_c.json`` and ``designs/spmv_top_c.json`` name the patched copies, and ``make c-bench`` runs the patched testbench on the patched RTL in ``signoff/spmv_reduce_c.toml``. The testbench's whole-beat compare checks ``row_sums`` in every status beat of every test. Its ``row_sums`` test adds the cases of the count: 1,023 and 1,100 closes in one row-block, rows closed twice one and two cycles apart, two FLUSH descriptors back to back, a row-block without RUNs, a row closed by its FLUSH, a reset inside a row-block after some of its rows have closed, and every status beat held for 40 cycles by the sink while the next row-block waits. Sign-off allows a bench twelve runs, so the C bench replaces the third random seed with that test. The faults ``c_row_sums_wrap``, ``c_row_sums_kept`` and ``c_row_sums_unreset`` (``tests/faults``) spoil the count, and each must fail the bench.
 
