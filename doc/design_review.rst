@@ -349,7 +349,7 @@ The last column states what has been run and its result, with the run recorded i
    * - DR-61
      - The interface said that a row-block without RUNs reports 0, while a ROWBLOCK that closes a row opened in the previous row-block adds a row sum, so ROWBLOCK A, RUN row 5 without row end, ROWBLOCK B, FLUSH reports 1 for a row-block B without RUNs.
      - minor
-     - The interface now says that a row-block that starts with no row open and takes no RUN reports 0, and that a ROWBLOCK's close counts toward the next status beat.
+     - The interface says that a row-block without RUNs reports 0 only after a FLUSH or a reset, and that a ROWBLOCK clears nothing, so its close counts toward the next status beat.
      - The C testbench's model compares every status beat of the random tests, which include row changes. No directed test of a ROWBLOCK close was added.
      - Directed test: open.
    * - DR-62

@@ -494,7 +494,7 @@ The numbers of clusters follow from the grid and the floorplans. The counts belo
      - 26
      - 26
 
-With their tie cells the spares are 247 cells (33.5 um2) in the lane, 280 (40.2 um2) in the reduce and 260 (32.6 um2) at the top, 1.4%, 1.0% and 2.1% of the routed levels' cells. They are for late changes only. The flow's summaries (``spares`` and ``utilization_no_spares`` in ``<stage>_summary.txt``) give them apart, and `Size`_ counts them separately.
+With their tie cells the spares are 247 cells in the lane, 513 in the reduce and 260 at the top, 1.39%, 1.85% and 2.12% of the levels' placed cells (run 031). They are for late changes only. The flow's summaries (``spares`` and ``utilization_no_spares`` in ``<stage>_summary.txt``) give them apart, and `Size`_ counts them separately.
 
 The floorplan check measures the spares of a placed or routed level (items ``spares/<kind>/count`` and ``spares/<kind>/distance``) against the counts above and the spacing of 25 um, and ``make check-floorplan-cases`` shows it failing on a lane whose spare flip-flops of every other cluster were taken and on one whose XOR2 spares were gathered in a corner. ``eco/count_changes.py`` fails a B ECO that changed the master of a spare, moved or removed one, or put one of its pins on another net (``make eco-cases``).
 
@@ -931,7 +931,7 @@ Size
 
 The synthesized counts are those of the sign-off size check in run 005, and the placed counts those of the routed layouts of run 004, without taps and fill. The placed count grows by the port buffers, the repair and hold buffers and the clock tree. The lane is mostly the FP64 multiplier and the element FIFO. The reduce holds seven FP64 adders: three in the tree, one in the accumulator, two in the merge and one in the result update. The top holds the skid buffers, the decoder, the realigner's two-beat window, the expander and two copies of the issue register. The size check of sign-off accepts a synthesized level of up to 1.5 times its planned count.
 
-Every level also carries the spare cells of `Spare cells`_, which are for late changes and are counted apart from the logic: 247 in the lane, 280 in the reduce and 260 at the top, 1,528 in the engine (run 025). The flow's summaries give them on a line of their own, with the utilization with and without them.
+Every level also carries the spare cells of `Spare cells`_, which are for late changes and are counted apart from the logic: 247 in the lane, 513 in the reduce and 260 at the top, 1,761 in the engine (run 031). The flow's summaries give them on a line of their own, with the utilization with and without them.
 
 The engine synthesizes to about 77,000 cells against the estimate of 118,000. Run 001 traced the gap to the lane's multiplier, which synthesizes to about 7,400 cells where the estimate took it as most of 22,000. No logic is added to reach a size.
 

@@ -28,7 +28,7 @@ Release 1.2 differs from release 1.1.1 in three ways (DR-45 to DR-64 in `doc/des
 | B ECO: added, resized (share of instances) | 39, 1 (0.23%); 28, 0 (0.10%); 70, 10 (0.65%) | added 165, 125, 26; resized 0, 0, 0 (0.93%, 0.45%, 0.21%) |
 | C ECO | none | 96 spares of the reduce used (10 flops), no cell added, moved or resized, 120 nets routed again (449.6 um of wire before, 1,863.8 um after), masks M1 to M6 and V1 to V5, 23 s |
 | Levels' mean clock arrivals apart, SS and FF, on sign-off's parasitics | 11.5 and 8.4 ps | 10.7 and 5.0 ps (`func`; 11.1 and 5.0 ps in `shift`), the same in B and C |
-| Top's drop, worst alignment, VDD and VSS (limit 2.2%) | 1.36% (y) and 1.38% (xy) | 1.37% (y) and 1.39% (xy); the held alignment xy reads 1.16% on VDD |
+| Top's drop, worst alignment, VDD and VSS (limit 2.2%) | 1.36% (y) and 1.38% (xy) | 1.37% (y) and 1.39% (xy); the held alignment's VDD drop was not recorded |
 | Partitions' drop (limit 0.8%) | 0.33%, 0.43% | 0.33%, 0.67% |
 | Die area (lane, reduce, top) | 8,006.2, 7,864.9, 51,063.1 um2 | 8,006.2, 7,789.3, 50,981.9 um2 (reduce 44.496 um wide) |
 | Power, workload at TT | lane 29.45 mW, reduce 37.71 mW, engine 161.0 mW | lane 29.68 mW, reduce 38.16 mW, engine 162.3 mW (C 162.3 mW) |
